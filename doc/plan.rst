@@ -1,0 +1,578 @@
+====================================
+Whitethroat-STR design specification
+====================================
+
+Whitethroat-STR recovers symbol timing for the burst carriers of the hub
+demodulator. The channelizer delivers one complex sample per cycle of ``clk``
+(115.2 MHz), carriers interleaved in frequency order. The top writes each
+sample into a two-port bank of the partition that owns the carrier and
+estimates the coarse timing of every new burst. Four identical partitions
+interpolate, cancel the spectral skirts of adjacent carriers, track timing
+with a Gardner loop and slice, and the top merges their soft decisions onto
+one output link.
+
+This document is the specification. It is exact wherever a result can be
+observed at the ports, because the Python reference model and the RTL are
+written from it independently and must agree bit for bit, symbol order
+included. Ports and registers are in *Whitethroat-STR interface*
+(``doc/interface.rst``); the review of this plan is in
+``doc/design_review.rst``.
+
+Sizes and names
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - carriers per partition, ``C`` (``CARRIERS`` in ``str_pkg``)
+     - 8 (6 to 8 allowed)
+   * - carriers in total
+     - 4C, numbered 0 to 4C-1 in frequency order
+   * - sample clock ``clk``
+     - 8.680 ns, one accepted sample per cycle at most
+   * - register clock ``clk_reg``
+     - 20 ns, asynchronous to ``clk``
+   * - samples per symbol
+     - 2
+   * - symbol rate per carrier
+     - 115.2 / (4C x 2) MHz, 1.8 Msym/s at C = 8
+   * - aggregate symbol rate
+     - one symbol every two cycles on average
+
+Carrier ``c`` belongs to partition ``p = c div C`` as local carrier
+``l = c mod C``. Its lower neighbor is ``c-1`` and its upper neighbor
+``c+1``. Carrier 0 has no lower neighbor and carrier 4C-1 no upper one.
+
+Numbers
+-------
+
+All arithmetic is on two's complement integers. ``x >>> n`` is an arithmetic
+shift right, which rounds towards minus infinity. ``sat_n(x)`` clamps ``x``
+to the range of an n-bit signed number. Positions are unsigned 32-bit
+numbers in units of 2^-16 sample (16 integer and 16 fraction bits) and wrap
+modulo 2^32. Sample indices are 16-bit and wrap modulo 2^16. A comparison
+``a >= b`` of two indices means that ``(a - b) mod 2^16`` is below 2^15.
+
+Cycles
+------
+
+"Cycle x" is one period of ``clk``. A value registered "at the end of x" is
+visible "in x+1". Cycle 0 is the first cycle after reset in which
+``smp_ready`` is 1. Every timing rule below counts from there, and the
+reference model reproduces the design cycle by cycle at the level of jobs,
+memory ports and link transfers.
+
+Top level
+=========
+
+Sample writer
+-------------
+
+``smp_ready`` is 1 in every cycle after the sample domain has left reset, so
+a sample is accepted in every cycle with ``smp_valid`` at 1.
+
+The writer keeps an expected carrier ``e`` (0 after reset) and a round index
+``k`` (16-bit, 0 after reset). For each accepted sample:
+
+#. The carrier is ``c = 0`` if ``smp_first`` is 1, else ``c = e``.
+#. If ``smp_first`` differs from ``(e == 0)``, the order-error counter
+   (``ORDER_ERRORS``) increments, saturating at 65535. The sample is still
+   written, as carrier ``c``.
+#. If ``c`` is 0 and this is not the first sample after reset, ``k``
+   increments. The sample's index is ``k``.
+#. The sample goes to bank ``2p + (k mod 2)`` at address
+   ``64 l + ((k div 2) mod 64)``, as the word ``{8'b0, smp_q, smp_i}``.
+#. ``e`` becomes ``(c + 1) mod 4C``.
+
+A sample accepted in cycle ``t`` is written into its bank at the end of
+``t+2``. In the same cycle ``t+2`` the partition sees the sample notify
+(``sn_valid``, ``sn_carrier = l``, ``sn_index = k``, ``sn_start``,
+``sn_last``) at its port. The partition's scheduler counts the sample as
+written from cycle ``t+4``.
+
+Each bank holds 64 samples of each of its carriers, so a carrier keeps its
+last 128 samples. A read and a write on one address in one cycle would
+return an undefined word. The overrun rule below keeps every read at least
+eight samples behind the newest write, so it never happens.
+
+Timing estimator
+----------------
+
+The estimator runs in input order on every accepted sample, with one state
+per carrier: window open, sample count ``j``, accumulators ``P`` and ``Q``
+(24-bit), previous sample and start index ``k0``. The window length is
+``W = min(64, max(2, CONTROL.window))``.
+
+For a sample ``(I, Q)`` of carrier ``c`` with index ``k``:
+
+* ``smp_start`` at 1 opens the window: ``j = 0``, ``P = (I*I + Q*Q) >> 8``,
+  ``Q = 0``, ``k0 = k``. A window that was still open is abandoned.
+* Otherwise, with the window open: ``j = j + 1``, the sign ``s`` is +1 for
+  even ``j`` and -1 for odd ``j``, and
+
+  * ``P = P + s * ((I*I + Q*Q) >> 8)``
+  * ``Q = Q + s * ((I*I_prev + Q*Q_prev) >>> 8)``
+
+* The previous sample becomes ``(I, Q)``.
+* The window closes after this sample when ``j + 1 == W`` or ``smp_last``
+  is 1. The closed window is sent to the vectoring CORDIC.
+
+Both accumulators stay within 23 bits for any input, so they never wrap.
+The CORDIC turns ``(P, Q)`` into the angle ``a`` (16-bit, 65536 is one
+turn):
+
+.. code-block:: text
+
+   x = P; y = Q; a = 0                       (27-bit x and y)
+   if x < 0: x = -x; y = -y; a = 32768
+   for i in 0..13:
+       if y >= 0: x, y, a = x + (y >>> i), y - (x >>> i), a + ATAN[i]
+       else:      x, y, a = x - (y >>> i), y + (x >>> i), a - ATAN[i]
+   ATAN = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1
+
+The coarse-timing load carries ``ct_phase = (65536 - a) mod 65536``, the
+timing phase as a fraction of a symbol, and ``ct_index = k0``. When the
+window of carrier ``c`` closes on a sample accepted in cycle ``t``,
+``ct_valid`` is at the port of partition ``p`` in cycle ``t+24`` with
+``ct_carrier = l``.
+
+Symbol merge
+------------
+
+The top holds one input register for each partition and a 16-entry output
+FIFO. ``sym_ready`` towards partition ``p`` is 1 in a cycle exactly when the
+input register of ``p`` is empty in that cycle. A symbol offered by the
+partition in a cycle with ``sym_ready`` at 1 fills the register at the end
+of that cycle.
+
+In each cycle the merge looks at the full input registers in round-robin
+order, starting at a pointer (0 after reset). It moves the first one into
+the output FIFO if the FIFO holds fewer than 16 entries in that cycle, then
+sets the pointer to the next partition after it. The FIFO's head is offered
+on the output link (``sym_valid``, ``sym_carrier = pC + l``, ``sym_soft``,
+``sym_first``) from the cycle after it enters an empty FIFO, and leaves at
+the end of a cycle with ``sym_valid`` and ``sym_ready`` both 1. So the link
+can carry one symbol in every cycle, twice the average rate, which lets all
+carriers catch up after simultaneous burst starts.
+
+Register port and blocks
+------------------------
+
+The register port, its reset behavior and the register map are in
+*Whitethroat-STR interface*. The top decodes words 768 to 1023 itself and
+relays the others to the partitions: response-table writes go to all four
+partitions, table reads to the partition selected by ``CONTROL.readback``,
+and per-carrier words to the carrier's partition with the local carrier
+number in the address. The relay is one request at a time. A partition
+answers each request with one ``rr_rvalid`` pulse, at least two cycles
+later, with the read data (zero for a write).
+
+Skirt relay
+-----------
+
+Each skirt link between neighboring partitions passes through one register
+stage in the spine, in both directions. The links below partition 0 and
+above partition 3 are tied to zero.
+
+Partition
+=========
+
+A partition serves its ``C`` local carriers with one job pipeline. A job
+computes one interpolant of one carrier. Jobs alternate between on-time
+interpolants, which give a symbol, and mid interpolants halfway between,
+which feed only the Gardner detector.
+
+Partition ports
+---------------
+
+All partition ports are on the long edge that faces the spine. Every port
+is driven by a flop and captured by a flop, apart from clock, reset and the
+static test inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+   * - clock, reset, test
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``,
+       ``scan_out[3:0]``
+   * - bank reads
+     - ``bk0_rd_en``, ``bk0_rd_addr[8:0]``, ``bk0_rd_data[31:0]``, and the
+       same for ``bk1_``
+   * - sample notify
+     - ``sn_valid``, ``sn_carrier[2:0]``, ``sn_index[15:0]``, ``sn_start``,
+       ``sn_last``
+   * - coarse-timing load
+     - ``ct_valid``, ``ct_carrier[2:0]``, ``ct_phase[15:0]``,
+       ``ct_index[15:0]``
+   * - register relay
+     - ``rr_valid``, ``rr_write``, ``rr_addr[9:0]``, ``rr_wdata[31:0]``,
+       ``rr_rvalid``, ``rr_rdata[31:0]``
+   * - symbols
+     - ``sym_valid``, ``sym_ready``, ``sym_carrier[2:0]``,
+       ``sym_soft[23:0]``, ``sym_first``
+   * - skirts
+     - for each of ``skirt_lo_in_``, ``skirt_lo_out_``, ``skirt_hi_in_`` and
+       ``skirt_hi_out_``: ``valid``, ``pos[4:0]``, ``data[31:0]``,
+       ``state[42:0]``
+
+The sample index is 16 bits wide on ``sn_`` and ``ct_`` so that the
+partition compares indices without tracking laps of the bank. The top
+drives the partitions' ``rst_n`` straight from its reset synchronizer. That
+output rises one cycle before cycle 0, since ``smp_ready`` is a flop behind
+it, so the partition's slot counter resets to 15 and reads 0 in cycle 0.
+
+Carrier context
+---------------
+
+Each local carrier has a context in flops. Its fields, and their values
+after reset, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - width
+     - meaning
+   * - ``active``
+     - 1
+     - a burst is being processed (0)
+   * - ``pos``
+     - 32
+     - position of the next interpolant
+   * - ``ontime``
+     - 1
+     - the next interpolant is on-time (1)
+   * - ``rate``
+     - 12
+     - timing rate in 2^-16 sample per interpolant (0)
+   * - ``integ``
+     - 12
+     - loop integrator (0)
+   * - ``z_prev``
+     - 2 x 14
+     - last cancelled on-time interpolant (0)
+   * - ``y_mid``
+     - 2 x 14
+     - last mid interpolant (0)
+   * - ``count``
+     - 7
+     - on-time symbols completed in this burst, modulo 128 (0)
+   * - ``burst``
+     - 2
+     - burst number, modulo 4 (0)
+   * - ``tracking``
+     - 1
+     - result of the tracking test of the last job (0)
+   * - ``end``, ``end_valid``
+     - 16 + 1
+     - last sample index of the current burst (0)
+   * - ``pend``, ``pend_end``, ``pend_end_valid``
+     - 1 + 16 + 1
+     - a following burst has started, and its end (0)
+   * - ``newest``
+     - 16
+     - newest written sample index (0)
+
+Sample notify updates ``newest``, ``end`` and the pending burst:
+
+* ``newest`` becomes ``sn_index``.
+* ``sn_start`` with ``active`` at 1 and ``end_valid`` at 0 sets
+  ``end = sn_index - 1`` and ``end_valid``. Then, whatever ``active`` is, it
+  sets ``pend`` and clears ``pend_end_valid``.
+* ``sn_last`` sets ``pend_end = sn_index`` and ``pend_end_valid`` if
+  ``pend`` is 1, else ``end = sn_index`` and ``end_valid``.
+
+A coarse-timing load of local carrier ``l`` seen at the port in cycle ``x``
+rewrites the context at the end of ``x+1``: ``active = 1``,
+``pos = ((ct_index + 1) << 16) + (ct_phase << 1)``, ``ontime = 1``,
+``rate = integ = 0``, ``z_prev = y_mid = 0``, ``count = 0``,
+``burst = burst + 1``, ``tracking = 0``, ``end = pend_end``,
+``end_valid = pend_end_valid``, ``pend = pend_end_valid = 0``. It also
+clears the carrier's skirt valid bits. A burst that was still active is cut
+short; its remaining symbols are lost and ``cut`` in ``COUNTERS``
+increments. The load wins over a job of the same carrier that writes back
+in the same cycle.
+
+Scheduling
+----------
+
+The scheduler has a 4-bit slot counter, 0 in cycle 0 and incremented in
+every cycle. In a cycle where the counter is even, slot ``s = counter / 2``
+belongs to local carrier ``s``; slots ``C`` to 7 stay idle. So each carrier
+gets a slot every 16 cycles, and the partition starts at most one job every
+2 cycles.
+
+In its slot, with ``b = pos >> 16`` and the context as visible in that
+cycle, carrier ``l``:
+
+#. does nothing if ``active`` is 0;
+#. ends its burst (``active = 0`` at the end of the cycle) if ``end_valid``
+   is 1 and ``b + 2 > end``;
+#. drops its burst (``active = 0``, ``overrun`` in ``COUNTERS`` increments)
+   if ``newest - (b - 1)``, taken as a signed 16-bit number, exceeds 120;
+#. otherwise starts a job if ``newest >= b + 2`` and, for an on-time job,
+   both fewer than 8 symbols are reserved and no on-time job started in the
+   previous slot (two cycles earlier). Mid jobs are never blocked by the
+   symbol path.
+
+Nothing in the rule depends on a neighbor, so no job ever waits for another
+carrier. A context is written back 14 cycles after its job starts, before
+the carrier's next slot. Starting an on-time job reserves one symbol; a
+symbol leaving the partition's output link frees it.
+
+The job is tracking if ``newest - b <= 3`` when it starts.
+
+Job pipeline
+------------
+
+A job started in cycle ``J`` (the job register holds it in ``J``) runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - J
+     - context read; bank addresses formed
+   * - J+1
+     - bank read of samples ``b-1`` and ``b`` on ``bk0_`` and ``bk1_``
+   * - J+2
+     - bank read of samples ``b+1`` and ``b+2``; neighbor state sampled
+   * - J+4, J+5
+     - read data registered in the partition
+   * - J+7
+     - skirt buffer read of the word from the lower neighbor (on-time)
+   * - J+8
+     - skirt buffer read of the word from the upper neighbor (on-time);
+       response table read for the lower neighbor
+   * - J+9
+     - response table read for the upper neighbor
+   * - J+11
+     - cancelled interpolant ``z`` registered
+   * - J+12
+     - decision registered; symbol enters the output queue at the end
+   * - J+13
+     - skirt words registered; context written back at the end
+   * - J+14
+     - local skirt words start to be written; link words leave
+
+Sample ``s`` lies in ``bk0_`` if ``s`` is even and ``bk1_`` if odd, at
+address ``64 l + ((s >> 1) mod 64)``. The top registers the bank's read
+data next to the bank, and the partition registers it again at its port.
+
+Interpolator
+------------
+
+The Farrow interpolator evaluates the cubic Lagrange polynomial through the
+samples ``x_m1, x_0, x_1, x_2`` at indices ``b-1`` to ``b+2``, for I and Q
+alike, with ``mu = (pos & 0xffff) >> 6``:
+
+.. code-block:: text
+
+   c3 = -x_m1 + 3*x_0 - 3*x_1 + x_2
+   c2 = 3*x_m1 - 6*x_0 + 3*x_1
+   c1 = -2*x_m1 - 3*x_0 + 6*x_1 - x_2
+   c0 = 6*x_0
+   t  = c3
+   t  = ((t * mu) >>> 10) + c2
+   t  = ((t * mu) >>> 10) + c1
+   t  = ((t * mu) >>> 10) + c0
+   y  = (t * 10923) >>> 16
+
+The coefficients are scaled by 6 to keep them integer, and the last line
+divides by 6. For 12-bit samples every ``c`` fits in 16 bits, ``t`` in 19
+bits and ``y`` in 14 bits.
+
+Skirt cancellation
+------------------
+
+On an on-time job with count ``S``, the canceller reads the word from the
+lower neighbor at address ``{l, 0, S[4:0]}`` in cycle J+7 and the word from
+the upper neighbor at ``{l, 1, S[4:0]}`` in J+8 (the address is
+``64 l + 32 side + S[4:0]``). A word counts when its valid bit
+``valid[l][side][S mod 8]``, as it stands in the read cycle, is 1 and its tag
+equals ``{burst, S[6:5]}``; the valid bit is cleared at the end of the read
+cycle. Then
+
+.. code-block:: text
+
+   zI = sat14(yI - wI_lo - wI_hi)       (a word that does not count is 0)
+   zQ = sat14(yQ - wQ_lo - wQ_hi)
+
+A skirt word is ``{tag[3:0], wQ[13:0], wI[13:0]}``. Mid interpolants are not
+cancelled: ``z = y``.
+
+Gardner detector and loop filter
+--------------------------------
+
+A mid job only stores ``y_mid = y``. An on-time job computes
+
+.. code-block:: text
+
+   e     = (zI_prev - zI) * yI_mid + (zQ_prev - zQ) * yQ_mid
+   es    = sat16(e >>> 12)
+   integ = clamp(integ + (es >>> ki), -2048, 2047)
+   rate  = clamp(integ + (es >>> kp), -2048, 2047)
+   z_prev = z; count = count + 1
+
+with ``kp`` and ``ki`` from the carrier's ``CTRL`` word. Every job then
+advances ``pos = pos + 65536 + rate``, with the rate after the update, and
+toggles ``ontime``. A late sampling instant gives a negative error, so the
+rate shrinks the step and the next interpolants move earlier.
+
+Slicer
+------
+
+For QPSK (``CTRL.psk8`` = 0) the soft values are
+``soft0 = sat8(zI >>> 4)``, ``soft1 = sat8(zQ >>> 4)`` and ``soft2 = 0``,
+and the decision is ``d = (±91, ±91)`` with the signs of ``zI`` and ``zQ``
+(0 counts as positive). For 8PSK ``soft2 = sat8((|zI| - |zQ|) >>> 4)`` is
+added, and the decision is the nearest of the eight points at odd
+multiples of 22.5 degrees with amplitude 127:
+``dI = ±(|zI| >= |zQ| ? 117 : 49)`` and ``dQ = ±(|zI| >= |zQ| ? 49 : 117)``.
+The symbol is ``{soft2, soft1, soft0}`` with ``sym_first`` set for count 0.
+
+Skirt regeneration
+------------------
+
+A decision makes at most one word for each neighbor. The regenerator sends
+a word to a neighbor only if, for this on-time job:
+
+* ``CONTROL.skirts`` is 1,
+* the job is tracking,
+* the neighbor exists, and its state sampled in J+2 shows it active and
+  tracking.
+
+The target is the neighbor's first on-time interpolant at least two symbols
+after this one, predicted at the nominal symbol period. From this job's
+position ``t`` and the neighbor's sampled state (next on-time position
+``pn``, count ``Sn``, burst ``Bn``):
+
+.. code-block:: text
+
+   d = signed32(t + 4*65536 - pn)
+   k = 1 if d <= 0 else max(1, (d + 131071) >> 17)
+   r = signed32(pn + k*131072 - t - 4*65536)
+   send only if k < 8 and r < 131072
+   phase  = r >> 9                     (0 to 255)
+   target = (Sn + k) mod 128
+   tag    = {Bn, target[6:5]}
+
+The neighbor's next on-time position is its ``pos`` if its ``ontime`` is 1,
+else ``pos + 65536 + rate``. The table is read at ``phase`` for each
+neighbor, bits 63:32 for the lower one and bits 31:0 for the upper one, each
+half ``{hQ[15:0], hI[15:0]}``. The word is
+
+.. code-block:: text
+
+   wI = sat14((dI*hI - dQ*hQ) >>> 10)
+   wQ = sat14((dI*hQ + dQ*hI) >>> 10)
+
+The delay from the decision to its target is therefore always between two
+and three symbols, and ``phase`` tells the table where in that symbol the
+target lies.
+
+A word for a neighbor in the same partition goes into the local write queue
+at the end of J+13, the lower neighbor's first. A word from carrier 0 to its
+lower neighbor leaves on ``skirt_lo_out_``, and one from carrier ``C-1`` to
+its upper neighbor on ``skirt_hi_out_``, registered at the end of J+13, with
+``pos = target[4:0]`` and the tag in the word. It reaches the receiving
+partition's port in J+15 and its input register in J+16.
+
+Skirt buffer write port
+-----------------------
+
+In every cycle port A writes the first pending word of: the word in the
+``skirt_lo_in_`` register, the word in the ``skirt_hi_in_`` register, the
+head of the local queue. A link word stays pending until written. A word
+for receiving carrier ``r`` and side ``side`` with full count ``target``
+(its ``pos`` and the lap in its tag) is accepted only if
+``(target - count_r) mod 128 < 8``, with ``count_r`` as visible in the write
+cycle. An accepted word is written at address ``64 r + 32 side + pos`` and
+sets ``valid[r][side][target mod 8]`` at the end of the cycle; a word that
+is not accepted is dropped and writes nothing. If a set and a clear of one
+valid bit fall in one cycle, the bit is cleared.
+
+When two decisions aim at one position, the later word replaces the
+earlier one.
+
+Deadline
+--------
+
+A decision registered in J+12 must be written by the end of J+20. Local
+words are written in J+14 and J+15 unless link words come first, and a
+link word in J+16 or J+17. The design asserts on every word that it is
+written within the deadline.
+
+Why words are always in time
+----------------------------
+
+The sender is tracking, so when its job starts in ``J`` the sample
+``b+4`` is not yet written, where ``b`` is the integer part of the
+decision's position ``t``. The target lies at least four samples after
+``t``, so the receiver's job for it needs sample ``b+6``. Samples of one
+carrier are written at least 32 cycles apart, so that job cannot read the
+buffer before ``J + 64 + 7``, well after the deadline at ``J+20``.
+
+Edge state
+----------
+
+Each partition drives ``skirt_lo_out_state`` with the state of local
+carrier 0 and ``skirt_hi_out_state`` with that of carrier ``C-1``, from a
+register loaded in every cycle with the context as visible in that cycle.
+The receiving partition's input register therefore shows the sender's
+context as it was three cycles earlier. The state is
+``{active, tracking, burst[1:0], count[6:0], pn[31:0]}`` (43 bits), with
+``pn`` the next on-time position as defined above.
+
+Output queue
+------------
+
+The partition queue holds 8 symbols, output register included. A symbol
+entering an empty queue at the end of a cycle is offered on ``sym_`` in the
+next cycle, and leaves at the end of a cycle in which ``sym_valid`` and
+``sym_ready`` are both 1. The reservation rule keeps the queue from
+overflowing.
+
+Response table port
+-------------------
+
+The regenerator reads the table in J+8 and J+9 of every on-time job. A
+register access to the table uses the port in a cycle without a regenerator
+read. A write sets the bit mask of the addressed 32-bit half only, so the
+other half keeps its value.
+
+Catch-up and overrun
+====================
+
+A carrier starts at the first sample of its burst when its coarse timing
+loads, about ``W`` samples behind the writer. It gets a slot every 16
+cycles and needs one job per sample, while a sample arrives every 4C
+cycles, so at C = 8 it catches up at twice the nominal rate, less the slots
+lost to the on-time spacing rule. A 64-sample window leaves it about 65
+samples behind, which clears in about 70 samples. The bank holds 128
+samples, and the overrun rule drops a burst whose oldest needed sample is
+more than 120 samples behind the newest, which keeps reads clear of the
+writer. Dropped bursts are counted in ``COUNTERS``.
+
+Resets
+======
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own domain. In test mode the synchronizers pass the
+reset port straight through. The partitions use the sample domain's
+synchronized reset from the top. What each reset does at the ports, alone
+and in mid-traffic, is stated in *Whitethroat-STR interface*.
+
+Scan and clock gating
+=====================
+
+Both levels use full scan. The partition has four chains and the top four
+of its own, and the partition chains reach the top through its scan ports.
+Chains never mix clocks. Each carrier context has its own clock gate
+(``sg13g2_slgcp_1`` behind ``str_clock_gate``), enabled in the cycles that
+write the context, with the test enable on ``scan_en``.
