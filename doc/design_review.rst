@@ -1,0 +1,152 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice from the requirements and the plan alone. Each
+row gives the failing case that was shown, its severity, the fix now in
+*Whitethroat-STR design specification*, and the bench run or layout run that
+covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Two adjacent carriers that each wait for the other's skirts before
+       reading a position deadlock, and the banks overwrite their history.
+     - high
+     - Cancellation never waits. The scheduler's rule has no neighbor term,
+       and a decision aims at least two symbols ahead (Scheduling, Skirt
+       regeneration).
+     - every run; assertion in the partition that a carrier eligible by its
+       own state starts a job in its slot
+   * - DR-2
+     - With two words per neighbor per decision and clearing on use, the
+       single write port of the skirt buffer misses the 8-cycle deadline
+       when three on-time jobs come back to back.
+     - high
+     - One word per neighbor per decision, cancellation on on-time
+       interpolants only, valid bits and tags in place of clearing, link
+       words first, table read before the decision, on-time jobs at least
+       4 cycles apart (Skirt buffer write port, Deadline).
+     - ``allstart``; deadline assertion on every word in every run
+   * - DR-3
+     - A new carrier starts about 70 samples behind its tracking neighbors,
+       more than the 32-position lap, so its skirts land on wrong laps.
+     - high
+     - Skirts flow only while both carriers are tracking; catch-up from
+       the slot rate; 120-sample overrun bound with the burst dropped and
+       counted (Catch-up and overrun).
+     - ``neighbors``, ``allstart``, ``overrun``
+   * - DR-4
+     - A 32-bit register write to the 64-bit table overwrote the other
+       half.
+     - medium
+     - The table's bit mask selects the addressed half; regenerator reads
+       go first (Response table port).
+     - ``regmap``, all 512 words written and read back during traffic
+   * - DR-5
+     - When two symbol clocks slip, two decisions aim at one position.
+     - medium
+     - The later word replaces the earlier one, in the model too.
+     - ``slip``
+   * - DR-6
+     - Skirts left for an idle carrier, or from a burst that ended
+       mid-lap, are subtracted from the next burst.
+     - medium
+     - Burst number and lap in every tag, valid bits cleared at each burst
+       start, skirts only between tracking carriers, edge state on the link.
+     - ``neighbors``, ``short``
+   * - DR-7
+     - A register read caught by a sample-domain reset was acknowledged
+       with cleared data.
+     - medium
+     - The ``clk_reg`` acknowledge state is cleared by a ``clk_reg`` copy of
+       ``rst_n`` that asserts at once; the access is carried out after the
+       reset (interface, Resets).
+     - ``rst_n``
+   * - DR-8
+     - The skirt buffer does not fit upright in the partition, and turned
+       by 90 degrees its Metal4 supply stripes cannot be reached.
+     - high
+     - Both partition macros in R0 with pins to the spine; the buffer in
+       the east half one row below the table.
+     - partition floorplan run with the floorplan check
+   * - DR-9
+     - The top's grid cannot reach the spine's cells, and the crossing
+       between partitions 1 and 2 has no free layer over the banks.
+     - medium
+     - Vertical TopMetal1 straps in the logic bands, Metal5 over the banks,
+       40 um gaps on the centre line for the crossing on Metal2 and Metal4.
+     - top floorplan and grid run
+   * - DR-10
+     - The spine's area used 15 um2 per cell against 17 elsewhere.
+     - low
+     - Spine recomputed; the first synthesis replaces the estimates.
+     - first synthesis run in ``runs/``
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A 4-bit tag repeats every 128 symbols, so words left by a neighbor
+       whose burst ended match again and are subtracted; also after
+       ``rst_n`` and from random memory contents at power-up.
+     - high
+     - Valid bits for the next eight positions of each carrier and side,
+       set by an accepted write, cleared by the on-time read, at every
+       burst start and by reset; a word counts only with its valid bit and
+       its tag (Skirt cancellation, Skirt buffer write port).
+     - ``neighbors``, ``short``, ``rst_n``
+   * - R2-2
+     - Aiming at "two symbols after the neighbor's last completed one"
+       made the delay one or two symbols depending on job order, so the
+       table was read for the wrong delay.
+     - high
+     - The target is the neighbor's first on-time instant at least two
+       symbols after the decision's own, computed from positions, so the
+       delay is always two to three symbols; the model reproduces the job
+       order cycle by cycle (Skirt regeneration, Cycles).
+     - ``workload``, ``slip``
+   * - R2-3
+     - With all carriers starting together, catch-up needs one symbol per
+       cycle, twice the output link's average.
+     - medium
+     - The output link carries one symbol per cycle at peak and two cycles
+       per symbol on average; the merge moves one symbol per cycle (Symbol
+       merge).
+     - ``allstart``
+   * - R2-4
+     - A burst that starts right after the previous one ends lost the
+       previous burst's remaining symbols, or ran its timing into the new
+       burst.
+     - medium
+     - The end of the current burst is kept, the next burst waits as
+       pending, and the context switches when the next coarse timing loads
+       (Carrier context).
+     - ``neighbors``, ``short``
+   * - R2-5
+     - A sample-domain reset withdrew a given acknowledge while
+       ``reg_req`` was still high, and the access was repeated.
+     - medium
+     - Once ``reg_ack`` is high it and ``reg_rdata`` hold until ``reg_req``
+       falls, whatever ``rst_n`` does; only accesses not yet acknowledged
+       are restarted (interface, Resets).
+     - ``rst_reg``
