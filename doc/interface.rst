@@ -174,8 +174,8 @@ merge and is fixed for a given input and ``sym_ready`` pattern. Holding
 ``sym_ready`` low backs up into the partitions and slows their carriers;
 a carrier that falls more than 120 samples behind loses its burst.
 
-Soft values are signed and scaled so that a noiseless symbol at full
-amplitude is near +-64 on each axis. QPSK uses ``soft0`` (I) and ``soft1``
+Soft values are signed. With samples near 1,024 per axis, a noiseless QPSK
+symbol gives soft values near +-64. QPSK uses ``soft0`` (I) and ``soft1``
 (Q), and ``soft2`` is 0. 8PSK adds ``soft2``, positive when ``|I| > |Q|``.
 
 Register port
@@ -247,8 +247,8 @@ writes. Writes to read-only words are ignored.
    * - 512 + 8c
      - ``CTRL`` of carrier ``c``
      - RW
-     - bit 0 ``psk8`` (0: QPSK, 1: 8PSK), bits 7:4 ``kp`` (reset 4),
-       bits 11:8 ``ki`` (reset 9)
+     - bit 0 ``psk8`` (0: QPSK, 1: 8PSK), bits 7:4 ``kp`` (reset 0),
+       bits 11:8 ``ki`` (reset 5)
    * - 513 + 8c
      - ``STATUS``
      - RO

@@ -261,6 +261,9 @@ after reset, are:
    * - ``count``
      - 7
      - on-time symbols completed in this burst, modulo 128 (0)
+   * - ``first``
+     - 1
+     - the next on-time symbol is the burst's first (0)
    * - ``burst``
      - 2
      - burst number, modulo 4 (0)
@@ -288,14 +291,23 @@ Sample notify updates ``newest``, ``end`` and the pending burst:
 
 A coarse-timing load of local carrier ``l`` seen at the port in cycle ``x``
 rewrites the context at the end of ``x+1``: ``active = 1``,
-``pos = ((ct_index + 1) << 16) + (ct_phase << 1)``, ``ontime = 1``,
-``rate = integ = 0``, ``z_prev = y_mid = 0``, ``count = 0``,
+``pos = ((ct_index + 2) << 16) + (ct_phase << 1)``, ``ontime = 1``,
+``rate = integ = 0``, ``z_prev = y_mid = 0``, ``count = 0``, ``first = 1``,
 ``burst = burst + 1``, ``tracking = 0``, ``end = pend_end``,
 ``end_valid = pend_end_valid``, ``pend = pend_end_valid = 0``. It also
 clears the carrier's skirt valid bits. A burst that was still active is cut
 short; its remaining symbols are lost and ``cut`` in ``COUNTERS``
-increments. The load wins over a job of the same carrier that writes back
-in the same cycle.
+increments, counted when ``active`` is 1 in cycle ``x+1`` even if the slot
+ends the burst in that cycle. Every job of the carrier still in flight at
+the load loses its write-back, while its symbol and skirt words still go
+out. Where a load and a sample notify change one context at the same edge,
+the load comes first. A sample with both ``sn_start`` and ``sn_last`` is
+taken as a start followed by a last.
+
+The offset of two samples in ``pos`` puts the first on-time interpolant
+at the symbol centre that the estimator found. With one sample it would
+sit half a symbol off, the Gardner detector's unstable point, and the
+loop did not settle in the model.
 
 Scheduling
 ----------
@@ -320,11 +332,14 @@ cycle, carrier ``l``:
    symbol path.
 
 Nothing in the rule depends on a neighbor, so no job ever waits for another
-carrier. A context is written back 14 cycles after its job starts, before
-the carrier's next slot. Starting an on-time job reserves one symbol; a
+carrier. A job writes back ``pos``, ``ontime``, ``rate``, ``integ``, ``z_prev``,
+``y_mid``, ``count``, ``first`` and ``tracking`` at the end of J+13, so they
+are visible from J+14, before the carrier's next slot. Notify, load and the
+slot own the other fields. Starting an on-time job reserves one symbol; a
 symbol leaving the partition's output link frees it.
 
-The job is tracking if ``newest - b <= 3`` when it starts.
+The job is tracking if ``newest - b <= 3`` when it starts; the
+context's ``tracking`` takes this value at the write-back.
 
 Job pipeline
 ------------
@@ -417,7 +432,7 @@ A mid job only stores ``y_mid = y``. An on-time job computes
    es    = sat16(e >>> 12)
    integ = clamp(integ + (es >>> ki), -2048, 2047)
    rate  = clamp(integ + (es >>> kp), -2048, 2047)
-   z_prev = z; count = count + 1
+   z_prev = z; count = count + 1; first = 0
 
 with ``kp`` and ``ki`` from the carrier's ``CTRL`` word. Every job then
 advances ``pos = pos + 65536 + rate``, with the rate after the update, and
@@ -434,7 +449,8 @@ and the decision is ``d = (±91, ±91)`` with the signs of ``zI`` and ``zQ``
 added, and the decision is the nearest of the eight points at odd
 multiples of 22.5 degrees with amplitude 127:
 ``dI = ±(|zI| >= |zQ| ? 117 : 49)`` and ``dQ = ±(|zI| >= |zQ| ? 49 : 117)``.
-The symbol is ``{soft2, soft1, soft0}`` with ``sym_first`` set for count 0.
+The symbol is ``{soft2, soft1, soft0}``, with ``sym_first`` equal to the
+context's ``first``.
 
 Skirt regeneration
 ------------------
@@ -494,8 +510,9 @@ for receiving carrier ``r`` and side ``side`` with full count ``target``
 ``(target - count_r) mod 128 < 8``, with ``count_r`` as visible in the write
 cycle. An accepted word is written at address ``64 r + 32 side + pos`` and
 sets ``valid[r][side][target mod 8]`` at the end of the cycle; a word that
-is not accepted is dropped and writes nothing. If a set and a clear of one
-valid bit fall in one cycle, the bit is cleared.
+is not accepted is dropped and writes nothing, but still takes its cycle
+of the port. If a set and a clear of one valid bit fall in one cycle, the
+bit is cleared.
 
 When two decisions aim at one position, the later word replaces the
 earlier one.

@@ -1,0 +1,164 @@
+"""Unit tests of the reference model's arithmetic and a short end-to-end run."""
+
+import math
+import os
+import sys
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+import gen_cases  # noqa: E402
+import str_model  # noqa: E402
+
+
+# Interpolator
+
+def test_farrow_returns_x0_at_mu_zero():
+    rng = np.random.default_rng(1)
+    for _ in range(2000):
+        x = [int(v) for v in rng.integers(-2048, 2048, 4)]
+        y = str_model.farrow(x[0], x[1], x[2], x[3], 0)
+        assert x[1] - 1 <= y <= x[1]
+
+
+def test_farrow_follows_a_cubic():
+    def cubic(t):
+        return 40 * t ** 3 - 150 * t ** 2 + 300 * t - 700
+
+    x = [cubic(t) for t in (-1, 0, 1, 2)]
+    for mu in (128, 256, 512, 768, 1000):
+        expected = cubic(mu / 1024)
+        assert abs(str_model.farrow(*x, mu) - expected) <= 2
+
+
+def test_farrow_extremes_stay_in_range():
+    for x in ([2047, -2048, 2047, -2048], [-2048, 2047, 2047, -2048], [2047] * 4):
+        for mu in range(0, 1024, 31):
+            y = str_model.farrow(*x, mu)
+            assert -8192 <= y < 8192
+
+
+# Coarse timing
+
+@pytest.mark.parametrize("p, q", [(100000, 0), (0, 100000), (-100000, 0), (0, -100000),
+                                  (70000, 70000), (-50000, 86603), (123456, -98765),
+                                  (-4000000, -3000000)])
+def test_cordic_angle(p, q):
+    expected = math.atan2(q, p) / (2 * math.pi) * 65536
+    angle = str_model.cordic_angle(p, q)
+    assert abs(((angle - expected + 32768) % 65536) - 32768) <= 3
+
+
+def test_estimator_measures_timing_phase():
+    settings = str_model.Settings()
+    model = str_model.Model(settings)
+    tau = 0.6
+    k = np.arange(40)
+    rng = np.random.default_rng(3)
+    values = gen_cases.QPSK_POINTS[rng.integers(0, 4, 30)]
+    signal = sum(v * gen_cases.raised_cosine((k - tau - 2 * m) / 2.0) for m, v in enumerate(values))
+    for index, sample in enumerate(signal):
+        model.estimate(0, 5, index, int(round(sample.real)), int(round(sample.imag)),
+                       1 if index == 0 else 0, 0)
+    _, carrier, start, phase, _, _ = model.estimates[0]
+    assert (carrier, start) == (5, 0)
+    assert abs(phase * 2 / 65536 - tau) < 0.15
+
+
+# Saturation and slicing
+
+def test_saturation():
+    assert str_model.sat(200, 8) == 127
+    assert str_model.sat(-200, 8) == -128
+    assert str_model.sat(-128, 8) == -128
+    assert str_model.sat(9000, 14) == 8191
+    assert str_model.signed(0x3FFF, 14) == -1
+
+
+def test_slicer_qpsk_and_8psk():
+    soft, d_i, d_q = str_model.slice_symbol(1024, -1024, 0)
+    assert soft == 0x00C040 and (d_i, d_q) == (91, -91)
+    soft, d_i, d_q = str_model.slice_symbol(4000, 0, 0)
+    assert soft & 0xFF == 0x7F and (d_i, d_q) == (91, 91)
+    soft, d_i, d_q = str_model.slice_symbol(-1300, 540, 1)
+    assert (d_i, d_q) == (-117, 49)
+    assert soft >> 16 == (1300 - 540) >> 4
+
+
+def test_loop_filter_clamps():
+    assert str_model.loop_filter(32767, 2040, 0, 0) == (2047, 2047)
+    assert str_model.loop_filter(-32768, -2040, 0, 0) == (-2048, -2048)
+    assert str_model.loop_filter(-1, 0, 4, 9) == (-1, -2)
+
+
+def test_gardner_sign_for_late_sampling():
+    # rising transition sampled late: the mid sample already lies above zero
+    _, es = str_model.gardner_error((1000, 1000), (-1000, -1000), (300, 300))
+    assert es < 0
+
+
+# Skirt aiming and words
+
+@pytest.mark.parametrize("offset, expected", [
+    (4 * 65536 + 1000, None),
+    (4 * 65536, None),
+    (4 * 65536 - 1, (1, 255)),
+    (3 * 65536, (1, 128)),
+    (-10 * 65536, (7, 0)),
+    (-10 * 65536 - 1, None),
+])
+def test_aim(offset, expected):
+    t = 0x7FFF1234
+    pn = (t + offset) & 0xFFFFFFFF
+    assert str_model.aim(t, pn) == expected
+
+
+def test_skirt_word_packing():
+    tap = ((-300 & 0xFFFF) << 16) | 500
+    word = str_model.skirt_word(91, -91, tap, 0b1011)
+    w_i, w_q, tag = str_model.unpack_word(word)
+    assert tag == 0b1011
+    assert w_i == (91 * 500 - (-91) * (-300)) >> 10
+    assert w_q == (91 * (-300) + (-91) * 500) >> 10
+
+
+def test_table_half_write_keeps_other_half():
+    settings = str_model.Settings()
+    settings.write(10, 0x11112222)
+    settings.write(11, 0x33334444)
+    settings.write(10, 0x55556666)
+    assert settings.table[5] == 0x3333444455556666
+    assert settings.read(11) == 0x33334444
+
+
+# End to end
+
+def small_scenario():
+    scenario = gen_cases.Scenario("unit", 150, 11)
+    scenario.program(gen_cases.KP, gen_cases.KI, psk8_carriers=(3,))
+    scenario.span(2, 4, 140)
+    scenario.span(3, 6, 60)
+    scenario.span(3, 61, 130)
+    return scenario
+
+
+def test_end_to_end_run():
+    scenario = small_scenario()
+    stimulus = scenario.stimulus()
+    first = str_model.run_case(scenario.settings, stimulus)
+    again = str_model.run_case(scenario.settings, stimulus)
+    assert first.symbols == again.symbols
+    assert first.symbol_cycles == again.symbol_cycles
+
+    by_carrier = {}
+    for carrier, _, flag in first.symbols:
+        by_carrier.setdefault(carrier, []).append(flag)
+    assert set(by_carrier) == {2, 3}
+    assert by_carrier[2][0] == 1 and sum(by_carrier[2]) == 1
+    assert sum(by_carrier[3]) == 2
+    assert 55 <= len(by_carrier[2]) <= 68
+    assert first.order_errors == 0
+    assert first.read_register(str_model.ADDRESS_SYMBOLS) == len(first.symbols)
+    status = first.read_register(str_model.CARRIER_BASE + 8 * 3 + 1)
+    assert status & 1 == 0 and (status >> 2) & 3 == 2
