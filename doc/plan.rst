@@ -163,7 +163,9 @@ Register port and blocks
 The register port, its reset behavior and the register map are in
 *Whitethroat-STR interface*. The top decodes words 768 to 1023 itself and
 relays the others to the partitions: response-table writes go to all four
-partitions, table reads to the partition selected by ``CONTROL.readback``,
+partitions, and so do writes to ``CONTROL``, since each partition keeps its
+own copy of ``CONTROL.skirts``. Table reads go to the partition selected by
+``CONTROL.readback``,
 and per-carrier words to the carrier's partition with the local carrier
 number in the address. The relay is one request at a time. A partition
 answers each request with one ``rr_rvalid`` pulse, at least two cycles
@@ -344,7 +346,9 @@ context's ``tracking`` takes this value at the write-back.
 Job pipeline
 ------------
 
-A job started in cycle ``J`` (the job register holds it in ``J``) runs:
+A job started in cycle ``J`` (the job register holds it in ``J``) runs as
+below. A step listed in cycle X has its result captured at the end of X.
+The one exception is the write-back, whose values are visible from J+14.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +478,7 @@ position ``t`` and the neighbor's sampled state (next on-time position
    k = 1 if d <= 0 else max(1, (d + 131071) >> 17)
    r = signed32(pn + k*131072 - t - 4*65536)
    send only if k < 8 and r < 131072
-   phase  = r >> 9                     (0 to 255)
+   phase  = r >> 9                     (0 to 255; r is never negative)
    target = (Sn + k) mod 128
    tag    = {Bn, target[6:5]}
 
@@ -551,9 +555,13 @@ Output queue
 
 The partition queue holds 8 symbols, output register included. A symbol
 entering an empty queue at the end of a cycle is offered on ``sym_`` in the
-next cycle, and leaves at the end of a cycle in which ``sym_valid`` and
-``sym_ready`` are both 1. The reservation rule keeps the queue from
-overflowing.
+next cycle. It transfers at the end of a cycle in which ``sym_valid`` and
+``sym_ready`` are both 1. The partition captures ``sym_ready`` in a flop
+like every other input, so it sees the transfer one cycle later: the queue
+pops, and the symbol's reservation is freed, at the end of the cycle after
+the transfer, and the next symbol is offered from the cycle after that. The
+top's ``sym_ready`` is 0 in that cycle anyway, because its input register
+has just filled. The reservation rule keeps the queue from overflowing.
 
 Response table port
 -------------------

@@ -304,6 +304,7 @@ class Partition:
         self.contexts = [Context() for _ in range(carriers)]
         self.jobs = []
         self.reserved = 0
+        self.sent = False
         self.last_ontime_start = None
         self.queue = deque()
         self.skirt_memory = [None] * 512
@@ -374,8 +375,11 @@ class Partition:
         if word is not None:
             self.write_port(word, source, n, skirt_read, updates)
 
-        # symbol output
-        if self.queue and model.merge_registers[self.index] is None:
+        # symbol output; the transfer is seen through the registered sym_ready
+        # one cycle later, when the queue pops and the reservation is freed
+        if self.sent:
+            updates.partition_pops.append(self)
+        elif self.queue and model.merge_registers[self.index] is None:
             updates.partition_sends.append(self.index)
 
     def schedule(self, n, local, updates):
@@ -573,6 +577,7 @@ class Updates:
         self.local_pushes = []
         self.port_writes = []
         self.partition_sends = []
+        self.partition_pops = []
 
 
 # Top
@@ -715,11 +720,14 @@ class Model:
             self.fifo.append(self.merge_registers[move])
             self.merge_registers[move] = None
             self.merge_pointer = (move + 1) % 4
+        for partition in updates.partition_pops:
+            partition.queue.popleft()
+            partition.reserved -= 1
+            partition.sent = False
         for p in updates.partition_sends:
             partition = self.partitions[p]
-            carrier, soft, first = partition.queue.popleft()
-            self.merge_registers[p] = (carrier, soft, first)
-            partition.reserved -= 1
+            self.merge_registers[p] = partition.queue[0]
+            partition.sent = True
 
         # symbols entering partition queues
         for partition, symbol in updates.symbol_pushes:
