@@ -1,0 +1,173 @@
+// Register relay of the partition: per-carrier registers, counters and response-table access
+module str_partition_regs
+  import str_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // relay ports
+  input  logic                          rr_valid,
+  input  logic                          rr_write,
+  input  logic [REG_ADDR_WIDTH-1:0]     rr_addr,
+  input  logic [REG_DATA_WIDTH-1:0]     rr_wdata,
+  output logic                          rr_rvalid,
+  output logic [REG_DATA_WIDTH-1:0]     rr_rdata,
+
+  // carrier state and events
+  input  context_t [CARRIERS-1:0]       contexts,
+  input  logic [CARRIERS-1:0]           overrun,
+  input  logic [CARRIERS-1:0]           cut,
+
+  // settings
+  output logic [CARRIERS-1:0]           psk8,
+  output logic [CARRIERS*4-1:0]         kp,
+  output logic [CARRIERS*4-1:0]         ki,
+  output logic                          skirts_enable,
+
+  // response table
+  output logic                          access_request,
+  output logic                          access_write,
+  output logic [8:0]                    access_word,
+  output logic [31:0]                   access_data,
+  input  logic                          access_grant,
+  input  logic [63:0]                   table_data
+);
+
+  localparam logic [REG_ADDR_WIDTH-1:0] CONTROL_ADDRESS = 10'd769;
+
+  logic                      request;
+  logic                      request_write;
+  logic [REG_ADDR_WIDTH-1:0] request_address;
+  logic [REG_DATA_WIDTH-1:0] request_data;
+  logic                      table_request;
+  logic                      carrier_request;
+  logic [LOCAL_WIDTH-1:0]    carrier;
+  logic [2:0]                word;
+  logic                      carrier_exists;
+  logic [REG_DATA_WIDTH-1:0] carrier_data;
+  logic [1:0]                read_wait;
+  logic                      read_half;
+  logic [15:0]               overrun_count [CARRIERS];
+  logic [15:0]               cut_count [CARRIERS];
+
+  // relay capture
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      request_write <= 1'b0;
+      request_address <= '0;
+      request_data <= '0;
+    end else begin
+      request <= rr_valid;
+      request_write <= rr_write;
+      request_address <= rr_addr;
+      request_data <= rr_wdata;
+    end
+  end
+
+  // decode
+  assign table_request = request && !request_address[9];
+  assign carrier_request = request && (request_address[9:8] == 2'b10);
+  assign carrier = request_address[5:3];
+  assign word = request_address[2:0];
+  assign carrier_exists = int'(carrier) < CARRIERS;
+
+  always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    context_t current;
+    /* verilator lint_on UNUSEDSIGNAL */
+    current = contexts[carrier_exists ? carrier : '0];
+    carrier_data = '0;
+    if (carrier_exists) begin
+      case (word)
+        3'd0: carrier_data = {20'd0, ki[carrier*4 +: 4], kp[carrier*4 +: 4], 3'd0, psk8[carrier]};
+        3'd1: carrier_data = {17'd0, current.count, 4'd0, current.burst, current.tracking, current.active};
+        3'd2: carrier_data = 32'(current.rate);
+        3'd3: carrier_data = {cut_count[carrier], overrun_count[carrier]};
+        default: carrier_data = '0;
+      endcase
+    end
+  end
+
+  // settings
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      psk8 <= '0;
+      kp <= {CARRIERS{4'd0}};
+      ki <= {CARRIERS{4'd5}};
+      skirts_enable <= 1'b1;
+    end else if (request && request_write) begin
+      if (carrier_request && carrier_exists && word == 3'd0) begin
+        psk8[carrier] <= request_data[0];
+        kp[carrier*4 +: 4] <= request_data[7:4];
+        ki[carrier*4 +: 4] <= request_data[11:8];
+      end
+      if (request_address == CONTROL_ADDRESS) begin
+        skirts_enable <= request_data[12];
+      end
+    end
+  end
+
+  // counters, saturating
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        overrun_count[c] <= '0;
+        cut_count[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (overrun[c] && overrun_count[c] != 16'hffff) begin
+          overrun_count[c] <= overrun_count[c] + 16'd1;
+        end
+        if (cut[c] && cut_count[c] != 16'hffff) begin
+          cut_count[c] <= cut_count[c] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // table access, waits for a cycle without a regenerator read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_request <= 1'b0;
+      access_write <= 1'b0;
+      access_word <= '0;
+      access_data <= '0;
+    end else if (table_request) begin
+      access_request <= 1'b1;
+      access_write <= request_write;
+      access_word <= request_address[8:0];
+      access_data <= request_data;
+    end else if (access_grant) begin
+      access_request <= 1'b0;
+    end
+  end
+
+  // answers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_wait <= '0;
+      read_half <= 1'b0;
+      rr_rvalid <= 1'b0;
+      rr_rdata <= '0;
+    end else begin
+      read_wait <= {read_wait[0], access_grant && !access_write};
+      if (access_grant) begin
+        read_half <= access_word[0];
+      end
+      rr_rvalid <= 1'b0;
+      rr_rdata <= '0;
+      if (request && !table_request) begin
+        rr_rvalid <= 1'b1;
+        rr_rdata <= (carrier_request && !request_write) ? carrier_data : '0;
+      end else if (access_grant && access_write) begin
+        rr_rvalid <= 1'b1;
+      end else if (read_wait[1]) begin
+        rr_rvalid <= 1'b1;
+        rr_rdata <= read_half ? table_data[63:32] : table_data[31:0];
+      end
+    end
+  end
+
+endmodule
