@@ -1,0 +1,44 @@
+# str_top layout through global placement
+
+T_LAYOUT := build/str_top/layout
+T_NETLIST := build/str_top/synth/str_top.v
+T_PARTITION_LEF := build/str_partition/layout/str_partition.lef
+T_PARTITION_LIBS = $(wildcard build/str_partition/layout/str_partition_*.lib)
+T_COMMON := flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/tracks.tcl
+T_SETTINGS := flow/str_top/settings.tcl
+OPENROAD ?= openroad
+run_layout ?= $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+
+.PHONY: floorplan-top place-top
+
+# The partition's abstract is written with its placement.
+$(T_PARTITION_LEF):
+	$(MAKE) place-partition
+
+# floorplan, scan flops and power grid
+$(T_LAYOUT)/floorplan.key: $(T_NETLIST) $(T_PARTITION_LEF) FORCE
+	@mkdir -p $(T_LAYOUT)
+	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(T_NETLIST) $(T_PARTITION_LEF) $(T_SDC) $(T_COMMON) \
+		$(T_SETTINGS) flow/str_top/floorplan.tcl flow/str_top/scan.tcl flow/str_top/pdn.tcl)
+
+$(T_LAYOUT)/2_floorplan.def: $(T_LAYOUT)/floorplan.key
+	$(call run_layout,flow/str_top/floorplan.tcl,$(T_LAYOUT)/2_floorplan.log)
+	@grep -E '^(floorplan|pins|scan):' $(T_LAYOUT)/2_floorplan.log
+
+# global placement, scan chains and the placement report
+$(T_LAYOUT)/place.key: $(T_LAYOUT)/2_floorplan.def FORCE
+	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(T_LAYOUT)/2_floorplan.def $(T_SDC) $(T_COMMON) \
+		$(T_SETTINGS) flow/str_top/place.tcl flow/str_top/scan.tcl $(T_PARTITION_LIBS))
+
+$(T_LAYOUT)/3_place.def: $(T_LAYOUT)/place.key
+	$(call run_layout,flow/str_top/place.tcl,$(T_LAYOUT)/3_place.log)
+	@grep -E '^(scan|place):|Total  ' $(T_LAYOUT)/3_place.log
+
+# pictures of each stage
+build/str_top/%.png: $(T_LAYOUT)/%.def flow/str_top/picture.tcl
+	STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/str_top/picture.tcl \
+		> $(T_LAYOUT)/$*_picture.log 2>&1 || { tail -n 30 $(T_LAYOUT)/$*_picture.log; exit 1; }
+	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
+
+floorplan-top: $(T_LAYOUT)/2_floorplan.def build/str_top/2_floorplan.png
+place-top: $(T_LAYOUT)/3_place.def build/str_top/3_place.png

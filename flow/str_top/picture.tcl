@@ -1,0 +1,14 @@
+# Picture of one stage of the top, from its DEF: the grid at the floorplan,
+# the cells at placement
+
+source flow/str_top/settings.tcl
+source flow/common/libraries.tcl
+read_lef $partition_lef
+set stage $::env(STAGE)
+read_def $layout_dir/$stage.def
+
+set options {-display_option {Misc/Instances/Names false}}
+if {$stage ne "2_floorplan"} {
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
+save_image -width 2400 {*}$options build/str_top/$stage.png
