@@ -142,6 +142,14 @@ Second review
        pending, and the context switches when the next coarse timing loads
        (Carrier context).
      - ``neighbors``, ``short``
+   * - R2-6
+     - Found in the reference model at C = 6: a carrier behind a tracking
+       lower neighbor lost every spare slot to the on-time spacing rule and
+       stayed behind for the whole burst, without skirts.
+     - medium
+     - Only tracking on-time jobs, the ones that send skirt words, are
+       spaced (Scheduling).
+     - ``workload``, ``allstart`` at C = 6
    * - R2-5
      - A sample-domain reset withdrew a given acknowledge while
        ``reg_req`` was still high, and the access was repeated.

@@ -329,9 +329,16 @@ cycle, carrier ``l``:
 #. drops its burst (``active = 0``, ``overrun`` in ``COUNTERS`` increments)
    if ``newest - (b - 1)``, taken as a signed 16-bit number, exceeds 120;
 #. otherwise starts a job if ``newest >= b + 2`` and, for an on-time job,
-   both fewer than 8 symbols are reserved and no on-time job started in the
-   previous slot (two cycles earlier). Mid jobs are never blocked by the
-   symbol path.
+   fewer than 8 symbols are reserved and, if the job is tracking, no
+   tracking on-time job started in the previous slot (two cycles earlier).
+   Mid jobs are never blocked by the symbol path.
+
+Only tracking on-time jobs send skirt words, so only they are spaced, which
+keeps the skirt buffer's write port below one word per cycle. A carrier
+that is catching up is never held back by its neighbor. With the spacing
+applied to every on-time job, a carrier at C = 6 that fell behind a
+tracking lower neighbor lost its one spare slot in three to the rule and
+never caught up.
 
 Nothing in the rule depends on a neighbor, so no job ever waits for another
 carrier. A job writes back ``pos``, ``ontime``, ``rate``, ``integ``, ``z_prev``,

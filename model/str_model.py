@@ -395,12 +395,13 @@ class Partition:
             return
         if not index_ge(context.newest, (b + 2) & 0xFFFF):
             return
+        tracking = 1 if signed(context.newest - b, 16) <= TRACKING_LAG else 0
         if context.ontime:
             if self.reserved >= RESERVATION_LIMIT:
                 return
-            if self.last_ontime_start == n - 2:
+            # only jobs that can send skirt words are spaced
+            if tracking and self.last_ontime_start == n - 2:
                 return
-        tracking = 1 if signed(context.newest - b, 16) <= TRACKING_LAG else 0
         job = Job(local, n, context.snapshot(), tracking)
         updates.new_jobs.append((self, job))
 
@@ -772,7 +773,8 @@ class Model:
             partition.jobs.append(job)
             if job.ontime:
                 partition.reserved += 1
-                partition.last_ontime_start = n
+                if job.tracking:
+                    partition.last_ontime_start = n
             self.last_activity = n
 
         # valid bit clears win over sets

@@ -162,3 +162,62 @@ def test_end_to_end_run():
     assert first.read_register(str_model.ADDRESS_SYMBOLS) == len(first.symbols)
     status = first.read_register(str_model.CARRIER_BASE + 8 * 3 + 1)
     assert status & 1 == 0 and (status >> 2) & 3 == 2
+
+
+def test_end_to_end_at_six_carriers(tmp_path):
+    scenario = gen_cases.Scenario("unit6", 150, 12, carriers=6)
+    scenario.program(gen_cases.KP, gen_cases.KI, psk8_carriers=(6,))
+    scenario.span(5, 4, 140)
+    scenario.span(6, 6, 140)
+    model, lines = gen_cases.emit(scenario, str(tmp_path))
+
+    by_carrier = {}
+    for carrier, _, flag in model.symbols:
+        by_carrier.setdefault(carrier, []).append(flag)
+    assert set(by_carrier) == {5, 6}
+    assert all(sum(flags) == 1 and 55 <= len(flags) <= 68 for flags in by_carrier.values())
+
+    # skirt words cross the partition 0/1 edge in both directions
+    crossing = {(p, w.partition.index) for p, job in model.finished_jobs for w in job.words}
+    assert crossing == {(0, 1), (1, 0)}
+
+    with open(tmp_path / "stim.hex") as handle:
+        words = [int(line, 16) for line in handle if not line.startswith("//")][:-1]
+    firsts = [i for i, word in enumerate(words) if (word >> 25) & 1]
+    assert firsts[:3] == [0, 24, 48]
+
+    reads = {}
+    with open(tmp_path / "post.hex") as handle:
+        for line in handle:
+            if not line.startswith("//"):
+                word = int(line, 16)
+                reads[(word >> 32) & 0x3FF] = word & 0xFFFFFFFF
+    assert reads[str_model.ADDRESS_CONFIG] == 6
+    assert reads[str_model.CARRIER_BASE + 8 * 23] == gen_cases.KI << 8
+    assert reads[str_model.CARRIER_BASE + 8 * 24] == 0
+    assert "carriers per partition: 6, so 24 carriers and rounds of 24 cycles" in lines
+
+
+@pytest.mark.parametrize("carriers", [6, 7, 8])
+def test_cases_fit_every_carrier_count(carriers):
+    for name, case in gen_cases.CASES.items():
+        scenario = case(carriers)
+        assert len(scenario.register_writes) >= 4 * carriers
+        spans = {}
+        for burst in scenario.bursts:
+            assert 0 <= burst.carrier < 4 * carriers, name
+            assert burst.start <= burst.last < scenario.rounds, name
+            spans.setdefault(burst.carrier, []).append((burst.start, burst.last))
+        for carrier, bursts in spans.items():
+            bursts.sort()
+            assert all(a[1] < b[0] for a, b in zip(bursts, bursts[1:])), (name, carrier)
+
+
+def test_carriers_from_package(tmp_path):
+    package = tmp_path / "str_pkg.sv"
+    package.write_text("package str_pkg;\n  parameter int TOTAL_CARRIERS = PARTITIONS * CARRIERS;\n"
+                       "  parameter int CARRIERS = 6;\nendpackage\n")
+    assert gen_cases.package_carriers(str(package)) == 6
+    package.write_text("package str_pkg;\n  parameter int TOTAL_CARRIERS = 24;\nendpackage\n")
+    with pytest.raises(SystemExit):
+        gen_cases.package_carriers(str(package))
