@@ -1,0 +1,65 @@
+# Synthesis, layout, simulation and equivalence tools
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+TOOL_THREADS ?= 8
+
+# what each stage key records of the tools
+SYNTH_VERSION = $(shell $(SYNTH) --version 2>&1 | head -n 1)
+PNR_VERSION = $(shell $(PNR) --version 2>&1 | head -n 1)
+SIM_VERSION = $(shell $(SIM) --version 2>&1 | head -n 1)
+EQUIV_VERSION = $(shell $(EQUIV) --version 2>&1 | head -n 1)
+
+# layout scripts: $(PNR_RUN) SCRIPT.tcl
+PNR_RUN = $(PNR) -threads $(TOOL_THREADS) -no_splash -exit
+
+# kit views for synthesis and equivalence, slow corner
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SYNTH_CORNER := slow_1p08V_125C
+SYNTH_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(SYNTH_CORNER).lib \
+              $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$(SYNTH_CORNER).lib \
+              $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(SYNTH_CORNER).lib
+SYNTH_FILES := tools/synth.tcl tools/tools.mk
+
+# Synthesis of one level into folder OUT:
+#   $(call synthesize,TOP,OUT,SDC,RTL[,BLACK BOX[,ITS LIBERTY]])
+synthesize = \
+	mkdir -p $(2) && \
+	$(SYNTH) tools/synth.tcl top=$(1) out=$(2) sdc=$(3) threads=$(TOOL_THREADS) \
+		$(if $(5),box=$(5)) $(if $(6),box_lib=$(6)) $(4) > $(2)/synth.log 2>&1 || \
+	{ tail -n 30 $(2)/synth.log; exit 1; }
+
+# Equivalence of NETLIST with the RTL, in folder WORK:
+#   $(call equivalence,TOP,WORK,NETLIST,RTL,STAGES,CLOCKS,RESETS,CONSTANTS,REMOVED PORTS)
+# The reference is written afresh from the RTL, without the removed outputs.
+EQUIV_FILES := tools/eqcheck_job.py tools/tools.mk
+equivalence = \
+	rm -rf $(2) && mkdir -p $(2)/reference && \
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) \
+		$(addprefix --remove-port ,$(9)) --ignore-assertions \
+		--findings $(2)/reference/reference.found -o $(2)/reference/reference.v $(4) \
+		> $(2)/reference/ref.log 2>&1 || { cat $(2)/reference/ref.log; exit 1; } && \
+	python3 tools/eqcheck_job.py --work $(2) --top $(1) --threads $(TOOL_THREADS) \
+		--reference $(2)/reference/reference.v --netlist $(3) \
+		$(if $(5),--stages $(5)) $(addprefix --lib ,$(SYNTH_LIBS)) \
+		$(addprefix --clock ,$(6)) $(addprefix --reset ,$(7)) $(addprefix --constant ,$(8)) \
+		$(addprefix --remove-port ,$(9)) && \
+	$(call run_equivalence,$(2),$(3))
+
+# Equivalence of NETLIST with GOLDEN, a netlist already proved equal to the
+# RTL, register by register:
+#   $(call equivalence_netlists,TOP,WORK,NETLIST,GOLDEN,CLOCKS,CONSTANTS,REMOVED PORTS)
+equivalence_netlists = \
+	rm -rf $(2) && mkdir -p $(2) && \
+	python3 tools/eqcheck_job.py --work $(2) --top $(1) --threads $(TOOL_THREADS) \
+		--golden $(4) --netlist $(3) $(addprefix --lib ,$(SYNTH_LIBS)) \
+		$(addprefix --clock ,$(5)) $(addprefix --constant ,$(6)) $(addprefix --remove-port ,$(7)) && \
+	$(call run_equivalence,$(2),$(3))
+
+# Only exit 0 is a proof; 2 (no answer) fails like a difference.
+run_equivalence = \
+	work=$$(realpath $(1)) && cd $$work && $(EQUIV) --config job.yaml > run.log 2>&1; \
+	status=$$?; tail -n 3 $$work/run.log; \
+	if [ $$status -ne 0 ]; then echo "equivalence of $(2): eqcheck exit $$status, not proved"; exit 1; fi
