@@ -377,8 +377,10 @@ The one exception is the write-back, whose values are visible from J+14.
        response table read for the lower neighbor
    * - J+9
      - response table read for the upper neighbor
-   * - J+11
+   * - J+10
      - cancelled interpolant ``z`` registered
+   * - J+11
+     - Gardner error
    * - J+12
      - decision registered; symbol enters the output queue at the end
    * - J+13
@@ -573,7 +575,8 @@ has just filled. The reservation rule keeps the queue from overflowing.
 Response table port
 -------------------
 
-The regenerator reads the table in J+8 and J+9 of every on-time job. A
+The regenerator reads the table in J+8 and J+9 of every on-time job,
+whether or not it then sends a word. A
 register access to the table uses the port in a cycle without a regenerator
 read. A write sets the bit mask of the addressed 32-bit half only, so the
 other half keeps its value.

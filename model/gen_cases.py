@@ -416,12 +416,12 @@ def case_backpressure(carriers):
 
 
 def case_regmap(carriers):
-    scenario = Scenario("regmap", 380, 103, carriers)
+    scenario = Scenario("regmap", 2300, 103, carriers)
     scenario.write(str_model.ADDRESS_CONTROL, 32)
     scenario.program(KP, KI, psk8_carriers=range(0, scenario.total, 4), table=False)
     if scenario.total < 32:
         scenario.write(str_model.CARRIER_BASE + 8 * scenario.total, 0xFF1)
-    stagger(scenario, 2, 3, 370, spread=10)
+    stagger(scenario, 2, 3, 2290, spread=10)
     text = ("Register map during traffic: CONTROL.skirts is 0, so the symbols do not depend on "
             "the response table, which the testbench writes and reads during traffic. The table "
             "is not programmed here.")

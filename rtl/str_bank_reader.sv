@@ -1,8 +1,8 @@
 // Bank reader. A job's base index b gives two reads on each bank: samples
 // b-1 and b leave in J+1, b+1 and b+2 in J+2. The top registers address and
 // data at the bank, so the words reach the partition port in J+4 and J+5 and
-// are registered there, and the four samples leave in J+6 in index order,
-// with the fraction mu that travels alongside.
+// are registered there. The first pair is held in index order from J+6, when
+// the second pair joins it, and the fraction mu travels alongside.
 module str_bank_reader
   import str_pkg::*;
 (
@@ -25,7 +25,7 @@ module str_bank_reader
   input  logic [BANK_DATA_WIDTH-1:0]    bk1_rd_data,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // samples in J+6
+  // samples in J+6, x_m1 in the low bits
   output logic [4*2*SAMPLE_WIDTH-1:0]   samples,
   output logic [9:0]                    mu
 );
@@ -33,18 +33,12 @@ module str_bank_reader
   logic [5:0]                 half;
   logic [BANK_ADDR_WIDTH-1:0] even_first;
   logic [BANK_ADDR_WIDTH-1:0] odd_first;
-  logic [BANK_ADDR_WIDTH-1:0] even_second;
-  logic [BANK_ADDR_WIDTH-1:0] odd_second;
   logic                       second_valid;
-  logic [BANK_ADDR_WIDTH-1:0] even_pending;
-  logic [BANK_ADDR_WIDTH-1:0] odd_pending;
   logic [4:0]                 valid_pipe;
   logic [5:0]                 parity_pipe;
   logic [9:0]                 mu_pipe [6];
   logic [2*SAMPLE_WIDTH-1:0]  bk0_data;
   logic [2*SAMPLE_WIDTH-1:0]  bk1_data;
-  logic [2*SAMPLE_WIDTH-1:0]  bk0_first;
-  logic [2*SAMPLE_WIDTH-1:0]  bk1_first;
   logic [2*SAMPLE_WIDTH-1:0]  x_m1;
   logic [2*SAMPLE_WIDTH-1:0]  x_0;
   logic [2*SAMPLE_WIDTH-1:0]  x_1;
@@ -54,10 +48,8 @@ module str_bank_reader
   assign half = job_base[6:1];
   assign even_first = {job_carrier, half};
   assign odd_first = {job_carrier, job_base[0] ? half : half - 6'd1};
-  assign even_second = {job_carrier, half + 6'd1};
-  assign odd_second = {job_carrier, job_base[0] ? half + 6'd1 : half};
 
-  // port registers, first pair in J+1 and second pair in J+2
+  // port registers; the second pair lies one word above the first on both banks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bk0_rd_en <= 1'b0;
@@ -65,22 +57,16 @@ module str_bank_reader
       bk1_rd_en <= 1'b0;
       bk1_rd_addr <= '0;
       second_valid <= 1'b0;
-      even_pending <= '0;
-      odd_pending <= '0;
     end else begin
       second_valid <= job_valid;
-      if (job_valid) begin
-        even_pending <= even_second;
-        odd_pending <= odd_second;
-      end
       bk0_rd_en <= job_valid || second_valid;
       bk1_rd_en <= job_valid || second_valid;
-      if (job_valid) begin
+      if (second_valid) begin
+        bk0_rd_addr <= {bk0_rd_addr[8:6], bk0_rd_addr[5:0] + 6'd1};
+        bk1_rd_addr <= {bk1_rd_addr[8:6], bk1_rd_addr[5:0] + 6'd1};
+      end else begin
         bk0_rd_addr <= even_first;
         bk1_rd_addr <= odd_first;
-      end else if (second_valid) begin
-        bk0_rd_addr <= even_pending;
-        bk1_rd_addr <= odd_pending;
       end
     end
   end
@@ -103,26 +89,24 @@ module str_bank_reader
     end
   end
 
-  // read data, registered at the port and the first pair held one more cycle
+  // read data, registered at the port; the first pair is put in index order
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bk0_data <= '0;
       bk1_data <= '0;
-      bk0_first <= '0;
-      bk1_first <= '0;
+      x_m1 <= '0;
+      x_0 <= '0;
     end else begin
       bk0_data <= bk0_rd_data[23:0];
       bk1_data <= bk1_rd_data[23:0];
       if (valid_pipe[4]) begin
-        bk0_first <= bk0_data;
-        bk1_first <= bk1_data;
+        x_m1 <= parity_pipe[4] ? bk0_data : bk1_data;
+        x_0 <= parity_pipe[4] ? bk1_data : bk0_data;
       end
     end
   end
 
-  // samples in index order
-  assign x_m1 = parity_pipe[5] ? bk0_first : bk1_first;
-  assign x_0 = parity_pipe[5] ? bk1_first : bk0_first;
+  // second pair in index order
   assign x_1 = parity_pipe[5] ? bk0_data : bk1_data;
   assign x_2 = parity_pipe[5] ? bk1_data : bk0_data;
 

@@ -13,26 +13,25 @@ module str_context
   // sample notify
   input  logic                      notify,
   input  logic [INDEX_WIDTH-1:0]    notify_index,
+  input  logic [INDEX_WIDTH-1:0]    notify_previous,
   input  logic                      notify_start,
   input  logic                      notify_last,
 
   // coarse-timing load
   input  logic                      load,
-  input  logic [PHASE_WIDTH-1:0]    load_phase,
-  input  logic [INDEX_WIDTH-1:0]    load_index,
+  input  logic [POSITION_WIDTH-1:0] load_pos,
 
   // end or drop from the scheduler
   input  logic                      finish,
 
-  // job write-back
+  // job write-back; an on-time job updates the loop, a mid job only y_mid
   input  logic                      writeback,
+  input  logic                      writeback_ontime,
   input  logic [POSITION_WIDTH-1:0] writeback_pos,
   input  logic signed [RATE_WIDTH-1:0] writeback_rate,
   input  logic signed [RATE_WIDTH-1:0] writeback_integ,
-  input  complex_t                  writeback_z_prev,
-  input  complex_t                  writeback_y_mid,
+  input  complex_t                  writeback_z,
   input  logic [COUNT_WIDTH-1:0]    writeback_count,
-  input  logic                      writeback_first,
   input  logic                      writeback_tracking,
 
   output context_t                  state
@@ -58,13 +57,16 @@ module str_context
     if (writeback) begin
       next_state.pos = writeback_pos;
       next_state.ontime = !state.ontime;
-      next_state.rate = writeback_rate;
-      next_state.integ = writeback_integ;
-      next_state.z_prev = writeback_z_prev;
-      next_state.y_mid = writeback_y_mid;
-      next_state.count = writeback_count;
-      next_state.first = writeback_first;
       next_state.tracking = writeback_tracking;
+      if (writeback_ontime) begin
+        next_state.rate = writeback_rate;
+        next_state.integ = writeback_integ;
+        next_state.z_prev = writeback_z;
+        next_state.count = writeback_count;
+        next_state.first = 1'b0;
+      end else begin
+        next_state.y_mid = writeback_z;
+      end
     end
 
     // end or drop
@@ -75,7 +77,7 @@ module str_context
     // coarse-timing load
     if (load) begin
       next_state.active = 1'b1;
-      next_state.pos = {load_index + 16'd2, 16'd0} + {15'd0, load_phase, 1'b0};
+      next_state.pos = load_pos;
       next_state.ontime = 1'b1;
       next_state.rate = '0;
       next_state.integ = '0;
@@ -96,7 +98,7 @@ module str_context
       next_state.newest = notify_index;
       if (notify_start) begin
         if (next_state.active && !next_state.end_valid) begin
-          next_state.end_index = notify_index - 16'd1;
+          next_state.end_index = notify_previous;
           next_state.end_valid = 1'b1;
         end
         next_state.pending = 1'b1;

@@ -1,43 +1,62 @@
-// Gardner timing error of an on-time job in J+12, scaled to 16 bits and registered for J+13
+// Gardner timing error of an on-time job, e = (z_prev - z) . y_mid, shifted
+// right by 12; the loop filter saturates it to 16 bits. One multiply-add
+// serves both halves of the sum, and its operands always come straight from
+// registers: in J+10 it forms z_prev . y_mid, and in J+11 it adds z . (-y_mid)
+// to that. The operands are loaded at the end of J+9 and J+10; jobs start
+// only in even cycles, so the loads never meet.
 module str_gardner
   import str_pkg::*;
 (
   input  logic               clk,
   input  logic               rst_n,
-  input  complex_t           cancelled,
+  input  logic               load_context,
+  input  logic               load_cancelled,
+  input  logic               finish,
   input  complex_t           z_prev,
   input  complex_t           y_mid,
-  output logic signed [15:0] error_scaled
+  input  complex_t           cancelled,
+  output logic signed [17:0] error_shifted
 );
 
-  localparam int PRODUCT_WIDTH = 2 * VALUE_WIDTH + 1;
+  localparam int SUM_WIDTH = 30;
 
-  logic signed [VALUE_WIDTH:0]      step_i;
-  logic signed [VALUE_WIDTH:0]      step_q;
-  logic signed [PRODUCT_WIDTH:0]    error;
-  logic signed [PRODUCT_WIDTH-12:0] error_shifted;
-  logic signed [15:0]               error_saturated;
+  logic signed [VALUE_WIDTH-1:0] left_i;
+  logic signed [VALUE_WIDTH-1:0] left_q;
+  logic signed [VALUE_WIDTH:0]   right_i;
+  logic signed [VALUE_WIDTH:0]   right_q;
+  logic signed [SUM_WIDTH-1:0]   addend;
+  logic signed [SUM_WIDTH-1:0]   sum;
 
-  // sum of products
-  assign step_i = (VALUE_WIDTH+1)'(z_prev.i) - (VALUE_WIDTH+1)'(cancelled.i);
-  assign step_q = (VALUE_WIDTH+1)'(z_prev.q) - (VALUE_WIDTH+1)'(cancelled.q);
+  assign sum = addend + left_i * right_i + left_q * right_q;
 
-  assign error = (PRODUCT_WIDTH+1)'(step_i) * (PRODUCT_WIDTH+1)'(y_mid.i)
-               + (PRODUCT_WIDTH+1)'(step_q) * (PRODUCT_WIDTH+1)'(y_mid.q);
-
-  // scaling
-  assign error_shifted = (PRODUCT_WIDTH-11)'(error >>> 12);
-
-  str_saturate #(.IN_WIDTH(PRODUCT_WIDTH-11), .OUT_WIDTH(16)) u_saturate (
-    .value  (error_shifted),
-    .result (error_saturated)
-  );
+  // operands of the next half
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_i <= '0;
+      left_q <= '0;
+      right_i <= '0;
+      right_q <= '0;
+      addend <= '0;
+    end else if (load_context) begin
+      left_i <= z_prev.i;
+      left_q <= z_prev.q;
+      right_i <= (VALUE_WIDTH+1)'(y_mid.i);
+      right_q <= (VALUE_WIDTH+1)'(y_mid.q);
+      addend <= '0;
+    end else if (load_cancelled) begin
+      left_i <= cancelled.i;
+      left_q <= cancelled.q;
+      right_i <= -right_i;
+      right_q <= -right_q;
+      addend <= sum;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_scaled <= '0;
-    end else begin
-      error_scaled <= error_saturated;
+      error_shifted <= '0;
+    end else if (finish) begin
+      error_shifted <= 18'(sum >>> 12);
     end
   end
 

@@ -1,76 +1,146 @@
-// PI loop filter and NCO. In J+13 an on-time job updates the integrator and
-// the rate from the scaled error, every job advances its position by one
-// interpolant, and the new values are written back at the end of the cycle.
-// A coarse-timing load while the job was in flight changes the burst number,
-// and then the job writes nothing back, because its context belongs to the
-// burst that the load cut short.
+// PI loop filter and NCO. The loop state and gains of a job are taken into
+// registers a cycle ahead of their use. In J+12 an on-time job saturates the
+// Gardner error, updates the integrator and forms the rate before its final
+// clamp; in J+13 the rate is
+// clamped, every job advances its position by one interpolant, and the new
+// values are written back at the end of the cycle. Both error terms are
+// clamped to 13 bits first, which changes no result because the integrator
+// and the rate clamp to 12 bits, and three rate candidates are added in
+// parallel, one for each way the integrator can clamp. A coarse-timing load
+// while the job was in flight changes the burst number, and the job then
+// writes nothing back.
 module str_loop_filter
   import str_pkg::*;
 (
-  // job and context fields are used in part
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  job_t                          job,
-  input  context_t                      current,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  complex_t                      cancelled,
-  input  logic signed [15:0]            error_scaled,
-  input  logic [3:0]                    kp,
-  input  logic [3:0]                    ki,
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // J+11
+  input  logic                          load_loop,
+  input  logic signed [RATE_WIDTH-1:0]  context_integ,
+  input  logic signed [RATE_WIDTH-1:0]  context_rate,
+  input  logic [3:0]                    context_kp,
+  input  logic [3:0]                    context_ki,
+
+  // J+12
+  input  logic                          update,
+  input  logic                          update_ontime,
+  input  logic signed [17:0]            error_shifted,
+
+  // J+13
+  input  logic                          job_valid,
+  input  logic [BURST_WIDTH-1:0]        job_burst,
+  input  logic [BURST_WIDTH-1:0]        context_burst,
+  input  logic [POSITION_WIDTH-1:0]     context_pos,
+  input  logic [COUNT_WIDTH-1:0]        context_count,
   output logic                          writeback,
   output logic [POSITION_WIDTH-1:0]     pos,
   output logic signed [RATE_WIDTH-1:0]  rate,
   output logic signed [RATE_WIDTH-1:0]  integ,
-  output complex_t                      z_prev,
-  output complex_t                      y_mid,
-  output logic [COUNT_WIDTH-1:0]        count,
-  output logic                          first
+  output logic [COUNT_WIDTH-1:0]        count
 );
 
-  logic signed [15:0] error_proportional;
-  logic signed [15:0] error_integral;
-  logic signed [16:0] integ_sum;
-  logic signed [16:0] rate_sum;
+  localparam logic signed [14:0] RATE_HIGH = 15'sd2047;
+  localparam logic signed [14:0] RATE_LOW = -15'sd2048;
+  localparam logic signed [12:0] TERM_HIGH = 13'sh0fff;
+  localparam logic signed [12:0] TERM_LOW = 13'sh1000;
+
+  logic signed [RATE_WIDTH-1:0] loop_integ;
+  logic signed [RATE_WIDTH-1:0] loop_rate;
+  logic [3:0]                   loop_kp;
+  logic [3:0]                   loop_ki;
+  logic signed [12:0]           term_integral;
+  logic signed [12:0]           term_proportional;
+  logic signed [14:0]           integ_sum;
+  logic signed [14:0]           rate_sum;
+  logic signed [14:0]           rate_sum_high;
+  logic signed [14:0]           rate_sum_low;
+  logic signed [14:0]           rate_open;
   logic signed [RATE_WIDTH-1:0] integ_next;
-  logic signed [RATE_WIDTH-1:0] rate_next;
+  logic signed [14:0]           rate_next;
 
-  assign writeback = job.valid && (job.burst == current.burst);
+  // loop state and gains of the job
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_integ <= '0;
+      loop_rate <= '0;
+      loop_kp <= '0;
+      loop_ki <= '0;
+    end else if (load_loop) begin
+      loop_integ <= context_integ;
+      loop_rate <= context_rate;
+      loop_kp <= context_kp;
+      loop_ki <= context_ki;
+    end
+  end
 
-  // integrator and rate
-  assign error_proportional = error_scaled >>> kp;
-  assign error_integral = error_scaled >>> ki;
-  assign integ_sum = 17'(current.integ) + 17'(error_integral);
+  // Error terms clamp13(sat16(e >>> 12) >>> k). Whether and where a term
+  // clamps is seen from the error's top bits and the gain, beside the shift.
+  function automatic logic signed [12:0] error_term(logic signed [17:0] error, logic [3:0] gain);
+    logic signed [12:0] shifted;
+    logic               wide;
+    logic               clamped;
+    logic signed [12:0] limit;
+    shifted = 13'(error >>> gain);
+    wide = error[17:15] != {3{error[17]}};
+    case (gain)
+      4'd0: clamped = error[17:12] != {6{error[17]}};
+      4'd1: clamped = error[17:13] != {5{error[17]}};
+      4'd2: clamped = error[17:14] != {4{error[17]}};
+      default: clamped = wide;
+    endcase
+    if (gain <= 4'd2) begin
+      limit = error[17] ? TERM_LOW : TERM_HIGH;
+    end else begin
+      limit = (error[17] ? TERM_LOW : TERM_HIGH) >>> (gain - 4'd3);
+    end
+    return clamped ? limit : shifted;
+  endfunction
 
-  str_saturate #(.IN_WIDTH(17), .OUT_WIDTH(RATE_WIDTH)) u_integ (
+  assign term_integral = error_term(error_shifted, loop_ki);
+  assign term_proportional = error_term(error_shifted, loop_kp);
+
+  // integrator and the rate candidates
+  assign integ_sum = 15'(loop_integ) + 15'(term_integral);
+  assign rate_sum = 15'(loop_integ) + 15'(term_integral) + 15'(term_proportional);
+  assign rate_sum_high = RATE_HIGH + 15'(term_proportional);
+  assign rate_sum_low = RATE_LOW + 15'(term_proportional);
+
+  str_saturate #(.IN_WIDTH(15), .OUT_WIDTH(RATE_WIDTH)) u_integ (
     .value  (integ_sum),
     .result (integ_next)
   );
 
-  assign rate_sum = 17'(integ_next) + 17'(error_proportional);
-
-  str_saturate #(.IN_WIDTH(17), .OUT_WIDTH(RATE_WIDTH)) u_rate (
-    .value  (rate_sum),
-    .result (rate_next)
-  );
-
-  // new context values
   always_comb begin
-    integ = current.integ;
-    rate = current.rate;
-    z_prev = current.z_prev;
-    y_mid = current.y_mid;
-    count = current.count;
-    first = current.first;
-    if (job.ontime) begin
-      integ = integ_next;
-      rate = rate_next;
-      z_prev = cancelled;
-      count = current.count + 7'd1;
-      first = 1'b0;
+    if (!update_ontime) begin
+      rate_open = 15'(loop_rate);
+    end else if (integ_sum > RATE_HIGH) begin
+      rate_open = rate_sum_high;
+    end else if (integ_sum < RATE_LOW) begin
+      rate_open = rate_sum_low;
     end else begin
-      y_mid = cancelled;
+      rate_open = rate_sum;
     end
   end
 
-  assign pos = current.pos + 32'h0001_0000 + POSITION_WIDTH'(rate);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integ <= '0;
+      rate_next <= '0;
+    end else if (update) begin
+      integ <= integ_next;
+      rate_next <= rate_open;
+    end
+  end
+
+  // J+13: final clamp and the position
+  str_saturate #(.IN_WIDTH(15), .OUT_WIDTH(RATE_WIDTH)) u_rate (
+    .value  (rate_next),
+    .result (rate)
+  );
+
+  assign writeback = job_valid && (job_burst == context_burst);
+  assign pos = advance(context_pos, rate);
+  assign count = context_count + 7'd1;
 
 endmodule

@@ -127,41 +127,46 @@ module str_partition
   logic [CARRIERS-1:0]      overrun;
   logic [CARRIERS-1:0]      load;
   logic [CARRIERS-1:0]      cut;
+  logic [CARRIERS-1:0]      writeback_select;
   logic                     writeback;
   logic [POSITION_WIDTH-1:0] writeback_pos;
   logic signed [RATE_WIDTH-1:0] writeback_rate;
   logic signed [RATE_WIDTH-1:0] writeback_integ;
-  complex_t                 writeback_z_prev;
-  complex_t                 writeback_y_mid;
+  complex_t                 writeback_z;
   logic [COUNT_WIDTH-1:0]   writeback_count;
-  logic                     writeback_first;
   job_t                     job;
   job_t                     job_pipe [1:STAGES];
 
+  // sample notify and load values shared by the contexts
+  logic [INDEX_WIDTH-1:0]    notify_previous;
+  logic [POSITION_WIDTH-1:0] load_pos;
+
+  assign notify_previous = notify_index - 16'd1;
+  assign load_pos = {load_index + {14'd0, 1'b1, load_phase[15]}, load_phase[14:0], 1'b0};
+
   for (genvar c = 0; c < CARRIERS; c++) begin : g_carrier
-    assign load[c] = load_valid && (int'(load_carrier) == c);
+    assign load[c] = load_valid && (load_carrier == LOCAL_WIDTH'(c));
     assign cut[c] = load[c] && contexts[c].active;
 
     str_context u_context (
       .clk                (clk),
       .rst_n              (rst_n),
       .scan_en            (scan_en),
-      .notify             (notify_valid && (int'(notify_carrier) == c)),
+      .notify             (notify_valid && (notify_carrier == LOCAL_WIDTH'(c))),
       .notify_index       (notify_index),
+      .notify_previous    (notify_previous),
       .notify_start       (notify_start),
       .notify_last        (notify_last),
       .load               (load[c]),
-      .load_phase         (load_phase),
-      .load_index         (load_index),
+      .load_pos           (load_pos),
       .finish             (finish[c]),
-      .writeback          (writeback && (int'(job_pipe[13].carrier) == c)),
+      .writeback          (writeback && writeback_select[c]),
+      .writeback_ontime   (job_pipe[13].ontime),
       .writeback_pos      (writeback_pos),
       .writeback_rate     (writeback_rate),
       .writeback_integ    (writeback_integ),
-      .writeback_z_prev   (writeback_z_prev),
-      .writeback_y_mid    (writeback_y_mid),
+      .writeback_z        (writeback_z),
       .writeback_count    (writeback_count),
-      .writeback_first    (writeback_first),
       .writeback_tracking (job_pipe[13].tracking),
       .state              (contexts[c])
     );
@@ -196,10 +201,70 @@ module str_partition
     end
   end
 
+  // context fields and settings read by the later stages
+  logic [CARRIERS-1:0]          gardner_select;
+  logic [CARRIERS-1:0]          loop_select;
+  logic [CARRIERS-1:0]          slicer_select;
+  complex_t                     read_z_prev;
+  complex_t                     read_y_mid;
+  logic signed [RATE_WIDTH-1:0] read_integ;
+  logic signed [RATE_WIDTH-1:0] read_rate;
+  logic [POSITION_WIDTH-1:0]    read_pos;
+  logic [COUNT_WIDTH-1:0]       read_count;
+  logic [BURST_WIDTH-1:0]       read_burst;
+  logic [CARRIERS-1:0]          psk8;
+  logic [CARRIERS*4-1:0]        kp;
+  logic [CARRIERS*4-1:0]        ki;
+  logic                         skirts_enable;
+  logic                         slicer_psk8;
+  logic                         level_psk8;
+  logic [3:0]                   loop_kp;
+  logic [3:0]                   loop_ki;
+
+  assign gardner_select = carrier_select(job_pipe[9].carrier);
+  assign loop_select = carrier_select(job_pipe[11].carrier);
+  assign slicer_select = carrier_select(job_pipe[12].carrier);
+  assign writeback_select = carrier_select(job_pipe[13].carrier);
+
+  always_comb begin
+    read_z_prev = '0;
+    read_y_mid = '0;
+    read_integ = '0;
+    read_rate = '0;
+    read_pos = '0;
+    read_count = '0;
+    read_burst = '0;
+    level_psk8 = 1'b0;
+    loop_kp = '0;
+    loop_ki = '0;
+    slicer_psk8 = 1'b0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (gardner_select[c]) begin
+        read_z_prev = read_z_prev | contexts[c].z_prev;
+        read_y_mid = read_y_mid | contexts[c].y_mid;
+        level_psk8 = level_psk8 | psk8[c];
+      end
+      if (loop_select[c]) begin
+        read_integ = read_integ | contexts[c].integ;
+        read_rate = read_rate | contexts[c].rate;
+        loop_kp = loop_kp | kp[c*4 +: 4];
+        loop_ki = loop_ki | ki[c*4 +: 4];
+      end
+      if (slicer_select[c]) begin
+        slicer_psk8 = slicer_psk8 | psk8[c];
+      end
+      if (writeback_select[c]) begin
+        read_pos = read_pos | contexts[c].pos;
+        read_count = read_count | contexts[c].count;
+        read_burst = read_burst | contexts[c].burst;
+      end
+    end
+  end
+
   // bank reads and interpolation
   logic [4*2*SAMPLE_WIDTH-1:0] samples;
   logic [9:0]                  mu;
-  complex_t                    interpolant;
+  logic [2*T3_WIDTH-1:0]       sums;
 
   str_bank_reader u_bank_reader (
     .clk           (clk),
@@ -219,11 +284,11 @@ module str_partition
   );
 
   str_farrow u_farrow (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .samples           (samples),
-    .mu                (mu),
-    .interpolant       (interpolant)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .samples (samples),
+    .mu      (mu),
+    .sums    (sums)
   );
 
   // skirt cancellation
@@ -238,6 +303,7 @@ module str_partition
   logic                        read_side;
   logic [2:0]                  read_slot;
   logic [CARRIERS*16-1:0]      valid_bits;
+  complex_t                    cancelled_next;
   complex_t                    cancelled;
 
   str_skirt_cancel u_skirt_cancel (
@@ -245,9 +311,8 @@ module str_partition
     .rst_n          (rst_n),
     .job_lower_read (job_pipe[7]),
     .job_upper_read (job_pipe[8]),
-    .job_lower_hold (job_pipe[9]),
-    .job_upper_hold (job_pipe[10]),
-    .job_subtract   (job_pipe[11]),
+    .job_lower_word (job_pipe[9]),
+    .job_upper_word (job_pipe[10]),
     .valid_bits     (valid_bits),
     .read_enable    (skirt_read_enable),
     .read_address   (skirt_read_address),
@@ -256,34 +321,31 @@ module str_partition
     .read_carrier   (read_carrier),
     .read_side      (read_side),
     .read_slot      (read_slot),
-    .interpolant    (interpolant),
+    .sums           (sums),
+    .cancelled_next (cancelled_next),
     .cancelled      (cancelled)
   );
 
   // slicer and symbol queue
-  logic [CARRIERS-1:0]    psk8;
-  logic [CARRIERS*4-1:0]  kp;
-  logic [CARRIERS*4-1:0]  ki;
-  logic                   skirts_enable;
   logic                   symbol_valid;
   logic [LOCAL_WIDTH-1:0] symbol_carrier;
   logic [SOFT_WIDTH-1:0]  symbol_soft;
   logic                   symbol_first;
-  logic signed [7:0]      decision_i;
-  logic signed [7:0]      decision_q;
+  logic                   slice_negative_i;
+  logic                   slice_negative_q;
+  logic                   slice_major_i;
 
   str_slicer u_slicer (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .job            (job_pipe[12]),
-    .psk8           (psk8[job_pipe[12].carrier]),
-    .cancelled      (cancelled),
-    .symbol_valid   (symbol_valid),
-    .symbol_carrier (symbol_carrier),
-    .symbol_soft    (symbol_soft),
-    .symbol_first   (symbol_first),
-    .decision_i     (decision_i),
-    .decision_q     (decision_q)
+    .job                 (job_pipe[12]),
+    .psk8                (slicer_psk8),
+    .cancelled           (cancelled),
+    .symbol_valid        (symbol_valid),
+    .symbol_carrier      (symbol_carrier),
+    .symbol_soft         (symbol_soft),
+    .symbol_first        (symbol_first),
+    .slice_negative_i    (slice_negative_i),
+    .slice_negative_q    (slice_negative_q),
+    .slice_major_i       (slice_major_i)
   );
 
   str_symbol_queue u_symbol_queue (
@@ -302,45 +364,51 @@ module str_partition
   );
 
   // timing loop
-  context_t           writeback_context;
-  complex_t           cancelled_late;
-  logic signed [15:0] error_scaled;
-
-  assign writeback_context = contexts[job_pipe[13].carrier];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cancelled_late <= '0;
-    end else begin
-      cancelled_late <= cancelled;
-    end
-  end
+  logic signed [17:0] error_shifted;
 
   str_gardner u_gardner (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .cancelled          (cancelled),
-    .z_prev             (contexts[job_pipe[12].carrier].z_prev),
-    .y_mid              (contexts[job_pipe[12].carrier].y_mid),
-    .error_scaled       (error_scaled)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .load_context   (job_pipe[9].valid && job_pipe[9].ontime),
+    .load_cancelled (job_pipe[10].valid && job_pipe[10].ontime),
+    .finish         (job_pipe[11].valid && job_pipe[11].ontime),
+    .z_prev         (read_z_prev),
+    .y_mid          (read_y_mid),
+    .cancelled      (cancelled_next),
+    .error_shifted  (error_shifted)
   );
 
   str_loop_filter u_loop_filter (
-    .job                (job_pipe[13]),
-    .current            (writeback_context),
-    .cancelled          (cancelled_late),
-    .error_scaled       (error_scaled),
-    .kp                 (kp[job_pipe[13].carrier*4 +: 4]),
-    .ki                 (ki[job_pipe[13].carrier*4 +: 4]),
-    .writeback          (writeback),
-    .pos                (writeback_pos),
-    .rate               (writeback_rate),
-    .integ              (writeback_integ),
-    .z_prev             (writeback_z_prev),
-    .y_mid              (writeback_y_mid),
-    .count              (writeback_count),
-    .first              (writeback_first)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .load_loop     (job_pipe[11].valid),
+    .context_integ (read_integ),
+    .context_rate  (read_rate),
+    .context_kp    (loop_kp),
+    .context_ki    (loop_ki),
+    .update        (job_pipe[12].valid),
+    .update_ontime (job_pipe[12].ontime),
+    .error_shifted (error_shifted),
+    .job_valid     (job_pipe[13].valid),
+    .job_burst     (job_pipe[13].burst),
+    .context_burst (read_burst),
+    .context_pos   (read_pos),
+    .context_count (read_count),
+    .writeback     (writeback),
+    .pos           (writeback_pos),
+    .rate          (writeback_rate),
+    .integ         (writeback_integ),
+    .count         (writeback_count)
   );
+
+  // z of the job for its write-back in J+13
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writeback_z <= '0;
+    end else if (job_pipe[12].valid) begin
+      writeback_z <= cancelled;
+    end
+  end
 
   // skirt regeneration
   logic                        table_read;
@@ -356,38 +424,46 @@ module str_partition
   logic [SKIRT_DATA_WIDTH-1:0] upper_data;
 
   str_regenerator u_regenerator (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .skirts_enable      (skirts_enable),
-    .job_pos            (job_pos),
-    .job_sample         (job_pipe[2]),
-    .job_lower_read     (job_pipe[8]),
-    .job_upper_read     (job_pipe[9]),
-    .job_lower_taps     (job_pipe[10]),
-    .job_upper_taps     (job_pipe[11]),
-    .job_words          (job_pipe[13]),
-    .contexts           (contexts),
-    .lo_in_state        (lo_in_state),
-    .hi_in_state        (hi_in_state),
-    .table_read         (table_read),
-    .table_address      (table_address),
-    .table_data         (table_data),
-    .decision_i         (decision_i),
-    .decision_q         (decision_q),
-    .push_lower         (push_lower),
-    .lower_carrier      (lower_carrier),
-    .lower_pos          (lower_pos),
-    .lower_data         (lower_data),
-    .push_upper         (push_upper),
-    .upper_carrier      (upper_carrier),
-    .upper_pos          (upper_pos),
-    .upper_data         (upper_data),
-    .skirt_lo_out_valid (skirt_lo_out_valid),
-    .skirt_lo_out_pos   (skirt_lo_out_pos),
-    .skirt_lo_out_data  (skirt_lo_out_data),
-    .skirt_hi_out_valid (skirt_hi_out_valid),
-    .skirt_hi_out_pos   (skirt_hi_out_pos),
-    .skirt_hi_out_data  (skirt_hi_out_data)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .skirts_enable       (skirts_enable),
+    .job                 (job),
+    .job_pos             (job_pos),
+    .job_select          (job_pipe[1]),
+    .job_sample          (job_pipe[2]),
+    .job_aim             (job_pipe[3]),
+    .job_target          (job_pipe[7]),
+    .job_lower_read      (job_pipe[8]),
+    .job_upper_read      (job_pipe[9]),
+    .job_level           (job_pipe[9]),
+    .job_lower_taps      (job_pipe[10]),
+    .job_upper_taps      (job_pipe[11]),
+    .job_decision        (job_pipe[12]),
+    .job_words           (job_pipe[13]),
+    .contexts            (contexts),
+    .lo_in_state         (lo_in_state),
+    .hi_in_state         (hi_in_state),
+    .table_read          (table_read),
+    .table_address       (table_address),
+    .table_data          (table_data),
+    .level_psk8          (level_psk8),
+    .slice_negative_i    (slice_negative_i),
+    .slice_negative_q    (slice_negative_q),
+    .slice_major_i       (slice_major_i),
+    .push_lower          (push_lower),
+    .lower_carrier       (lower_carrier),
+    .lower_pos           (lower_pos),
+    .lower_data          (lower_data),
+    .push_upper          (push_upper),
+    .upper_carrier       (upper_carrier),
+    .upper_pos           (upper_pos),
+    .upper_data          (upper_data),
+    .skirt_lo_out_valid  (skirt_lo_out_valid),
+    .skirt_lo_out_pos    (skirt_lo_out_pos),
+    .skirt_lo_out_data   (skirt_lo_out_data),
+    .skirt_hi_out_valid  (skirt_hi_out_valid),
+    .skirt_hi_out_pos    (skirt_hi_out_pos),
+    .skirt_hi_out_data   (skirt_hi_out_data)
   );
 
   // skirt buffer and its write port
@@ -482,11 +558,11 @@ module str_partition
       skirt_hi_out_state <= '0;
     end else begin
       skirt_lo_out_state <= {contexts[0].active, contexts[0].tracking, contexts[0].burst, contexts[0].count,
-                             contexts[0].ontime ? contexts[0].pos
-                             : contexts[0].pos + 32'h0001_0000 + POSITION_WIDTH'(contexts[0].rate)};
-      skirt_hi_out_state <= {contexts[LAST].active, contexts[LAST].tracking, contexts[LAST].burst, contexts[LAST].count,
+                             contexts[0].ontime ? contexts[0].pos : advance(contexts[0].pos, contexts[0].rate)};
+      skirt_hi_out_state <= {contexts[LAST].active, contexts[LAST].tracking, contexts[LAST].burst,
+                             contexts[LAST].count,
                              contexts[LAST].ontime ? contexts[LAST].pos
-                             : contexts[LAST].pos + 32'h0001_0000 + POSITION_WIDTH'(contexts[LAST].rate)};
+                             : advance(contexts[LAST].pos, contexts[LAST].rate)};
     end
   end
 

@@ -43,14 +43,21 @@ module str_partition_regs
   logic                      carrier_request;
   logic [LOCAL_WIDTH-1:0]    carrier;
   logic [2:0]                word;
-  logic                      carrier_exists;
   logic [REG_DATA_WIDTH-1:0] carrier_data;
   logic [1:0]                read_wait;
   logic                      read_half;
+  logic [CARRIERS-1:0]       overrun_event;
+  logic [CARRIERS-1:0]       cut_event;
   logic [15:0]               overrun_count [CARRIERS];
   logic [15:0]               cut_count [CARRIERS];
+  logic [15:0]               overrun_selected;
+  logic [15:0]               cut_selected;
+  logic [15:0]               overrun_next;
+  logic [15:0]               cut_next;
 
-  // relay capture
+  // Relay capture. A request is held until it is answered, because the top
+  // sends the next one only after every addressed partition has answered;
+  // a table access therefore uses the held request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
@@ -59,9 +66,11 @@ module str_partition_regs
       request_data <= '0;
     end else begin
       request <= rr_valid;
-      request_write <= rr_write;
-      request_address <= rr_addr;
-      request_data <= rr_wdata;
+      if (rr_valid) begin
+        request_write <= rr_write;
+        request_address <= rr_addr;
+        request_data <= rr_wdata;
+      end
     end
   end
 
@@ -70,22 +79,20 @@ module str_partition_regs
   assign carrier_request = request && (request_address[9:8] == 2'b10);
   assign carrier = request_address[5:3];
   assign word = request_address[2:0];
-  assign carrier_exists = int'(carrier) < CARRIERS;
 
   always_comb begin
-    /* verilator lint_off UNUSEDSIGNAL */
-    context_t current;
-    /* verilator lint_on UNUSEDSIGNAL */
-    current = contexts[carrier_exists ? carrier : '0];
     carrier_data = '0;
-    if (carrier_exists) begin
-      case (word)
-        3'd0: carrier_data = {20'd0, ki[carrier*4 +: 4], kp[carrier*4 +: 4], 3'd0, psk8[carrier]};
-        3'd1: carrier_data = {17'd0, current.count, 4'd0, current.burst, current.tracking, current.active};
-        3'd2: carrier_data = 32'(current.rate);
-        3'd3: carrier_data = {cut_count[carrier], overrun_count[carrier]};
-        default: carrier_data = '0;
-      endcase
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (carrier == LOCAL_WIDTH'(c)) begin
+        case (word)
+          3'd0: carrier_data = {20'd0, ki[c*4 +: 4], kp[c*4 +: 4], 3'd0, psk8[c]};
+          3'd1: carrier_data = {17'd0, contexts[c].count, 4'd0, contexts[c].burst, contexts[c].tracking,
+                                contexts[c].active};
+          3'd2: carrier_data = 32'(contexts[c].rate);
+          3'd3: carrier_data = {cut_count[c], overrun_count[c]};
+          default: carrier_data = '0;
+        endcase
+      end
     end
   end
 
@@ -97,10 +104,12 @@ module str_partition_regs
       ki <= {CARRIERS{4'd5}};
       skirts_enable <= 1'b1;
     end else if (request && request_write) begin
-      if (carrier_request && carrier_exists && word == 3'd0) begin
-        psk8[carrier] <= request_data[0];
-        kp[carrier*4 +: 4] <= request_data[7:4];
-        ki[carrier*4 +: 4] <= request_data[11:8];
+      for (int c = 0; c < CARRIERS; c++) begin
+        if (carrier_request && carrier == LOCAL_WIDTH'(c) && word == 3'd0) begin
+          psk8[c] <= request_data[0];
+          kp[c*4 +: 4] <= request_data[7:4];
+          ki[c*4 +: 4] <= request_data[11:8];
+        end
       end
       if (request_address == CONTROL_ADDRESS) begin
         skirts_enable <= request_data[12];
@@ -108,20 +117,42 @@ module str_partition_regs
     end
   end
 
-  // counters, saturating
+  // Counters, saturating, one cycle behind their events. At most one carrier
+  // drops a burst and at most one is loaded in a cycle, so each counter kind
+  // has one incrementer.
+  always_comb begin
+    overrun_selected = '0;
+    cut_selected = '0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (overrun_event[c]) begin
+        overrun_selected = overrun_selected | overrun_count[c];
+      end
+      if (cut_event[c]) begin
+        cut_selected = cut_selected | cut_count[c];
+      end
+    end
+  end
+
+  assign overrun_next = (overrun_selected == 16'hffff) ? overrun_selected : overrun_selected + 16'd1;
+  assign cut_next = (cut_selected == 16'hffff) ? cut_selected : cut_selected + 16'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      overrun_event <= '0;
+      cut_event <= '0;
       for (int c = 0; c < CARRIERS; c++) begin
         overrun_count[c] <= '0;
         cut_count[c] <= '0;
       end
     end else begin
+      overrun_event <= overrun;
+      cut_event <= cut;
       for (int c = 0; c < CARRIERS; c++) begin
-        if (overrun[c] && overrun_count[c] != 16'hffff) begin
-          overrun_count[c] <= overrun_count[c] + 16'd1;
+        if (overrun_event[c]) begin
+          overrun_count[c] <= overrun_next;
         end
-        if (cut[c] && cut_count[c] != 16'hffff) begin
-          cut_count[c] <= cut_count[c] + 16'd1;
+        if (cut_event[c]) begin
+          cut_count[c] <= cut_next;
         end
       end
     end
@@ -131,18 +162,16 @@ module str_partition_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_request <= 1'b0;
-      access_write <= 1'b0;
-      access_word <= '0;
-      access_data <= '0;
     end else if (table_request) begin
       access_request <= 1'b1;
-      access_write <= request_write;
-      access_word <= request_address[8:0];
-      access_data <= request_data;
     end else if (access_grant) begin
       access_request <= 1'b0;
     end
   end
+
+  assign access_write = request_write;
+  assign access_word = request_address[8:0];
+  assign access_data = request_data;
 
   // answers
   always_ff @(posedge clk or negedge rst_n) begin

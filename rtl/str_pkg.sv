@@ -2,7 +2,7 @@
 package str_pkg;
 
   // carriers per partition, 6 to 8
-  parameter int CARRIERS = 8;
+  parameter int CARRIERS = 6;
   parameter int PARTITIONS = 4;
   parameter int TOTAL_CARRIERS = PARTITIONS * CARRIERS;
 
@@ -17,6 +17,9 @@ package str_pkg;
   parameter int POSITION_WIDTH = 32;
   parameter int RATE_WIDTH = 12;
   parameter int VALUE_WIDTH = 14;
+  parameter int T3_WIDTH = 15;
+  parameter int PRODUCT_WIDTH = 23;
+  parameter int PAIR_WIDTH = 2 * (PRODUCT_WIDTH - 10) + 2;
   parameter int COUNT_WIDTH = 7;
   parameter int BURST_WIDTH = 2;
   parameter int SOFT_WIDTH = 24;
@@ -81,5 +84,28 @@ package str_pkg;
     logic first;
     logic [BURST_WIDTH-1:0] burst;
   } job_t;
+
+  // one-hot select of a local carrier, empty for a number past the last carrier
+  function automatic logic [CARRIERS-1:0] carrier_select(logic [LOCAL_WIDTH-1:0] carrier);
+    logic [CARRIERS-1:0] select;
+    for (int c = 0; c < CARRIERS; c++) begin
+      select[c] = (carrier == LOCAL_WIDTH'(c));
+    end
+    return select;
+  endfunction
+
+  // pos + 65536 + rate, the high half chosen by the carry of the low half
+  function automatic logic [POSITION_WIDTH-1:0] advance(logic [POSITION_WIDTH-1:0] pos,
+                                                         logic signed [RATE_WIDTH-1:0] rate);
+    logic [16:0] low;
+    logic [15:0] high;
+    low = {1'b0, pos[15:0]} + {1'b0, 16'(rate)};
+    case ({low[16], rate[RATE_WIDTH-1]})
+      2'b01: high = pos[31:16];
+      2'b10: high = pos[31:16] + 16'd2;
+      default: high = pos[31:16] + 16'd1;
+    endcase
+    return {high, low[15:0]};
+  endfunction
 
 endpackage

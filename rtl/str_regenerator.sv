@@ -1,9 +1,10 @@
-// Skirt regenerator. From the job's position and each neighbor's state
-// sampled in J+2 it finds the neighbor's first on-time interpolant at least
-// two symbols ahead and the relative timing phase to it (J+3 to J+6). The
-// table is read at those phases in J+8 and J+9, before the decision exists,
-// so that in J+13 the registered decision only scales the taps. Words for
-// local neighbors go to the write queue and edge words out on the links.
+// Skirt regenerator. For a tracking on-time job it takes each neighbor's
+// state in J+2 and finds the neighbor's first on-time interpolant at least two
+// symbols ahead and the relative timing phase to it, the low half of the sum
+// in J+2 and the high half in J+3. The table is read at those phases in J+8
+// and J+9 and the taps multiplied by both decision levels in J+10 and J+11,
+// so the decision only picks, negates and adds them in J+12 and J+13. Words
+// for local neighbors go to the write queue and edge words out on the links.
 module str_regenerator
   import str_pkg::*;
 (
@@ -11,15 +12,20 @@ module str_regenerator
   input  logic                          rst_n,
   input  logic                          skirts_enable,
 
-  // job in J, and the pipeline stages it passes
-  input  logic [POSITION_WIDTH-1:0]     job_pos,
-  // job fields are used in part
+  // job in J and the pipeline stages it passes; fields are used in part
   /* verilator lint_off UNUSEDSIGNAL */
+  input  job_t                          job,
+  input  logic [POSITION_WIDTH-1:0]     job_pos,
+  input  job_t                          job_select,
   input  job_t                          job_sample,
+  input  job_t                          job_aim,
+  input  job_t                          job_target,
   input  job_t                          job_lower_read,
   input  job_t                          job_upper_read,
+  input  job_t                          job_level,
   input  job_t                          job_lower_taps,
   input  job_t                          job_upper_taps,
+  input  job_t                          job_decision,
   input  job_t                          job_words,
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -28,14 +34,16 @@ module str_regenerator
   input  edge_state_t                   lo_in_state,
   input  edge_state_t                   hi_in_state,
 
-  // response table
+  // response table and the modulation of the carrier whose taps it holds
   output logic                          table_read,
   output logic [7:0]                    table_address,
   input  logic [63:0]                   table_data,
+  input  logic                          level_psk8,
 
-  // decision in J+13
-  input  logic signed [7:0]             decision_i,
-  input  logic signed [7:0]             decision_q,
+  // decision in J+12
+  input  logic                          slice_negative_i,
+  input  logic                          slice_negative_q,
+  input  logic                          slice_major_i,
 
   // local words, registered into the queue at the end of J+13
   output logic                          push_lower,
@@ -59,283 +67,288 @@ module str_regenerator
   localparam int SIDES = 2;
   localparam int LAST = CARRIERS - 1;
 
-  // neighbor 0 is the lower one, neighbor 1 the upper one
-  edge_state_t                   neighbor [SIDES];
-  logic [POSITION_WIDTH-1:0]     position_pipe [2];
-  logic [7:0]                    phase_pipe [SIDES][2];
-  logic [SIDES-1:0]              send_pipe [6];
-  logic [COUNT_WIDTH-1:0]        target_pipe [SIDES][6];
-  logic [BURST_WIDTH-1:0]        burst_pipe [SIDES][6];
-  logic [SIDES-1:0]              send_first;
-  logic [7:0]                    phase_first [SIDES];
-  logic [COUNT_WIDTH-1:0]        target_first [SIDES];
-  logic [BURST_WIDTH-1:0]        burst_first [SIDES];
-  logic [SIDES-1:0]              send;
-  logic [COUNT_WIDTH-1:0]        target [SIDES];
-  logic [BURST_WIDTH-1:0]        burst [SIDES];
-  logic [31:0]                   taps_lower;
-  logic [31:0]                   taps_upper;
-  logic [SKIRT_DATA_WIDTH-1:0]   word [SIDES];
-  logic                          job_tracking_ontime;
-  logic [LOCAL_WIDTH-1:0]        carrier_sample;
+  // Only tracking on-time jobs send words, and those start at least four
+  // cycles apart, so each register below holds one sender until the next.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic sender(job_t stage);
+    return stage.valid && stage.ontime && stage.tracking;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign carrier_sample = job_sample.carrier;
+  logic [POSITION_WIDTH-1:0]  position;
+  logic [CARRIERS-1:0]        sample_select;
+  logic [CARRIERS-1:0]        lower_next;
+  logic [CARRIERS-1:0]        upper_next;
+  logic [CARRIERS-1:0]        neighbor_select [SIDES];
+  logic [SIDES-1:0]           edge_side;
+  logic [SIDES-1:0]           send;
+  logic [7:0]                 phase [SIDES];
+  logic [COUNT_WIDTH-1:0]     target [SIDES];
+  logic [BURST_WIDTH-1:0]     burst [SIDES];
+  logic [SKIRT_DATA_WIDTH-1:0] word [SIDES];
 
-  // job position to J+2
+  // position of the sender
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      position_pipe[0] <= '0;
-      position_pipe[1] <= '0;
-    end else begin
-      position_pipe[0] <= job_pos;
-      position_pipe[1] <= position_pipe[0];
+      position <= '0;
+    end else if (sender(job)) begin
+      position <= job_pos;
     end
   end
 
-  // neighbor states sampled in J+2
+  // neighbors of the job in J+2, decoded in J+1; the edge carriers take the link states
+  assign sample_select = carrier_select(job_select.carrier);
+
   always_comb begin
-    /* verilator lint_off UNUSEDSIGNAL */
-    context_t lower_context;
-    context_t upper_context;
-    /* verilator lint_on UNUSEDSIGNAL */
-    lower_context = contexts[(carrier_sample == '0) ? '0 : carrier_sample - 3'd1];
-    upper_context = contexts[(int'(carrier_sample) >= LAST) ? LOCAL_WIDTH'(LAST) : carrier_sample + 3'd1];
-    if (carrier_sample == '0) begin
-      neighbor[0] = lo_in_state;
-    end else begin
-      neighbor[0].active = lower_context.active;
-      neighbor[0].tracking = lower_context.tracking;
-      neighbor[0].burst = lower_context.burst;
-      neighbor[0].count = lower_context.count;
-      neighbor[0].next_ontime = lower_context.ontime ? lower_context.pos
-                              : lower_context.pos + 32'h0001_0000 + POSITION_WIDTH'(lower_context.rate);
-    end
-    if (int'(carrier_sample) >= LAST) begin
-      neighbor[1] = hi_in_state;
-    end else begin
-      neighbor[1].active = upper_context.active;
-      neighbor[1].tracking = upper_context.tracking;
-      neighbor[1].burst = upper_context.burst;
-      neighbor[1].count = upper_context.count;
-      neighbor[1].next_ontime = upper_context.ontime ? upper_context.pos
-                              : upper_context.pos + 32'h0001_0000 + POSITION_WIDTH'(upper_context.rate);
+    lower_next = '0;
+    upper_next = '0;
+    for (int c = 0; c < CARRIERS - 1; c++) begin
+      lower_next[c] = sample_select[c+1];
+      upper_next[c+1] = sample_select[c];
     end
   end
 
-  assign job_tracking_ontime = job_sample.valid && job_sample.ontime && job_sample.tracking && skirts_enable;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      neighbor_select[0] <= '0;
+      neighbor_select[1] <= '0;
+      edge_side <= '0;
+    end else begin
+      neighbor_select[0] <= lower_next;
+      neighbor_select[1] <= upper_next;
+      edge_side <= {sample_select[LAST], sample_select[0]};
+    end
+  end
 
   for (genvar side = 0; side < SIDES; side++) begin : g_side
-    logic                      usable_2;
-    logic [POSITION_WIDTH-1:0] next_ontime_2;
-    logic [COUNT_WIDTH-1:0]    count_2;
-    logic [BURST_WIDTH-1:0]    burst_2;
-    logic [POSITION_WIDTH-1:0] position_2;
-    logic signed [32:0]        distance;
-    logic signed [33:0]        rounded;
-    logic [15:0]               steps;
-    logic                      near;
-    logic [2:0]                symbols;
-    logic [31:0]               remainder;
-    logic signed [32:0]        distance_3;
+    // neighbor state and the low half of e = t + 4*65536 - pn - 1 in J+2
+    logic                      usable;
+    logic                      active;
+    logic                      tracking;
+    logic [BURST_WIDTH-1:0]    state_burst;
+    logic [COUNT_WIDTH-1:0]    state_count;
+    logic [POSITION_WIDTH-1:0] state_pos;
+    logic signed [RATE_WIDTH-1:0] state_rate;
+    logic                      mid;
+    logic [15:0]               rate_term;
+    // the bits below the phase only carry
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [17:0]               low;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // registered in J+2
     logic                      usable_3;
     logic [COUNT_WIDTH-1:0]    count_3;
     logic [BURST_WIDTH-1:0]    burst_3;
-    logic [31:0]               distance_4;
-    logic [2:0]                symbols_4;
-    logic                      usable_4;
+    logic [15:0]               pos_high_3;
+    logic                      mid_3;
+    logic                      rate_negative_3;
+    logic [1:0]                carry_3;
+    logic [6:0]                low_3;
+
+    // J+3, high half of e and the aim
+    logic [15:0]               high;
+    logic                      aimed;
+
+    // registered in J+3 and J+7
+    logic                      send_4;
+    logic [7:0]                phase_4;
+    logic [2:0]                steps_4;
     logic [COUNT_WIDTH-1:0]    count_4;
     logic [BURST_WIDTH-1:0]    burst_4;
-    logic [31:0]               remainder_5;
-    logic                      usable_5;
-    logic [COUNT_WIDTH-1:0]    target_5;
-    logic [BURST_WIDTH-1:0]    burst_5;
-    logic [7:0]                phase_6;
-    logic                      send_6;
-    logic [COUNT_WIDTH-1:0]    target_6;
-    logic [BURST_WIDTH-1:0]    burst_6;
+    logic                      send_8;
+    logic [7:0]                phase_8;
+    logic [COUNT_WIDTH-1:0]    target_8;
+    logic [BURST_WIDTH-1:0]    burst_8;
+    logic                      send_12;
+    logic [COUNT_WIDTH-1:0]    target_12;
+    logic [BURST_WIDTH-1:0]    burst_12;
 
-    // J+3, distance to four samples past this job
-    assign distance = 33'($signed(position_2 + 32'h0004_0000 - next_ontime_2));
-
-    // J+4, symbols to the target
-    assign rounded = 34'(distance_3) + 34'sd131071;
-    assign steps = 16'(rounded >>> 17);
+    // The next on-time position pn of a neighbor in the partition is its
+    // pos, or pos + 65536 + rate after a mid job; a link state carries pn.
     always_comb begin
-      if (distance_3 <= 0) begin
-        near = 1'b1;
-        symbols = 3'd1;
+      active = 1'b0;
+      tracking = 1'b0;
+      state_burst = '0;
+      state_count = '0;
+      state_pos = '0;
+      state_rate = '0;
+      mid = 1'b0;
+      if (edge_side[side]) begin
+        active = (side == 0) ? lo_in_state.active : hi_in_state.active;
+        tracking = (side == 0) ? lo_in_state.tracking : hi_in_state.tracking;
+        state_burst = (side == 0) ? lo_in_state.burst : hi_in_state.burst;
+        state_count = (side == 0) ? lo_in_state.count : hi_in_state.count;
+        state_pos = (side == 0) ? lo_in_state.next_ontime : hi_in_state.next_ontime;
       end else begin
-        near = steps < 16'd8;
-        symbols = steps[2:0];
+        for (int c = 0; c < CARRIERS; c++) begin
+          if (neighbor_select[side][c]) begin
+            active = active | contexts[c].active;
+            tracking = tracking | contexts[c].tracking;
+            state_burst = state_burst | contexts[c].burst;
+            state_count = state_count | contexts[c].count;
+            state_pos = state_pos | contexts[c].pos;
+            state_rate = state_rate | contexts[c].rate;
+            mid = mid | !contexts[c].ontime;
+          end
+        end
       end
     end
 
-    // J+5, offset of the target past the point four samples ahead
-    assign remainder = {12'd0, symbols_4, 17'd0} - distance_4;
+    // e = t + ~pn + 0x40000, with ~pn = ~pos - 65536 - rate after a mid job
+    assign usable = sender(job_sample) && skirts_enable && active && tracking;
+    assign rate_term = mid ? ~16'(state_rate) : 16'd0;
+    assign low = {2'd0, position[15:0]} + {2'd0, ~state_pos[15:0]} + {2'd0, rate_term} + {17'd0, mid};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        usable_2 <= 1'b0;
-        next_ontime_2 <= '0;
-        count_2 <= '0;
-        burst_2 <= '0;
-        position_2 <= '0;
-        distance_3 <= '0;
         usable_3 <= 1'b0;
         count_3 <= '0;
         burst_3 <= '0;
-        distance_4 <= '0;
-        symbols_4 <= '0;
-        usable_4 <= 1'b0;
+        pos_high_3 <= '0;
+        mid_3 <= 1'b0;
+        rate_negative_3 <= 1'b0;
+        carry_3 <= '0;
+        low_3 <= '0;
+      end else if (sender(job_sample)) begin
+        usable_3 <= usable;
+        count_3 <= state_count;
+        burst_3 <= state_burst;
+        pos_high_3 <= ~state_pos[31:16];
+        mid_3 <= mid;
+        rate_negative_3 <= state_rate[RATE_WIDTH-1];
+        carry_3 <= low[17:16];
+        low_3 <= low[15:9];
+      end
+    end
+
+    // e is d - 1, so d > 0 is e >= 0, and k - 1 and the phase are bit fields
+    assign high = position[31:16] + pos_high_3 + (mid_3 ? 16'd3 : 16'd4)
+                + ((mid_3 && !rate_negative_3) ? 16'hffff : 16'd0) + 16'(carry_3);
+    assign aimed = (high[15:4] == '0) && (high[3:1] != 3'b111);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        send_4 <= 1'b0;
+        phase_4 <= '0;
+        steps_4 <= '0;
         count_4 <= '0;
         burst_4 <= '0;
-        remainder_5 <= '0;
-        usable_5 <= 1'b0;
-        target_5 <= '0;
-        burst_5 <= '0;
-        phase_6 <= '0;
-        send_6 <= 1'b0;
-        target_6 <= '0;
-        burst_6 <= '0;
+        send_8 <= 1'b0;
+        phase_8 <= '0;
+        target_8 <= '0;
+        burst_8 <= '0;
+        send_12 <= 1'b0;
+        target_12 <= '0;
+        burst_12 <= '0;
       end else begin
-        usable_2 <= job_tracking_ontime && neighbor[side].active && neighbor[side].tracking;
-        next_ontime_2 <= neighbor[side].next_ontime;
-        count_2 <= neighbor[side].count;
-        burst_2 <= neighbor[side].burst;
-        position_2 <= position_pipe[1];
-
-        distance_3 <= distance;
-        usable_3 <= usable_2;
-        count_3 <= count_2;
-        burst_3 <= burst_2;
-
-        distance_4 <= distance_3[31:0];
-        symbols_4 <= symbols;
-        usable_4 <= usable_3 && near;
-        count_4 <= count_3;
-        burst_4 <= burst_3;
-
-        remainder_5 <= remainder;
-        usable_5 <= usable_4;
-        target_5 <= count_4 + {4'd0, symbols_4};
-        burst_5 <= burst_4;
-
-        // J+6, phase and the send decision
-        phase_6 <= remainder_5[16:9];
-        send_6 <= usable_5 && ($signed(remainder_5) < 32'sd131072);
-        target_6 <= target_5;
-        burst_6 <= burst_5;
-      end
-    end
-  end
-
-  // results of J+6 from both sides
-  assign send_first = {g_side[1].send_6, g_side[0].send_6};
-  assign phase_first[0] = g_side[0].phase_6;
-  assign phase_first[1] = g_side[1].phase_6;
-  assign target_first[0] = g_side[0].target_6;
-  assign target_first[1] = g_side[1].target_6;
-  assign burst_first[0] = g_side[0].burst_6;
-  assign burst_first[1] = g_side[1].burst_6;
-
-  // table reads, lower neighbor in J+8 and upper neighbor in J+9
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int side = 0; side < SIDES; side++) begin
-        for (int i = 0; i < 2; i++) begin
-          phase_pipe[side][i] <= '0;
+        if (sender(job_aim)) begin
+          send_4 <= usable_3 && aimed;
+          phase_4 <= ~{high[0], low_3};
+          steps_4 <= high[3:1];
+          count_4 <= count_3;
+          burst_4 <= burst_3;
+        end
+        if (sender(job_target)) begin
+          send_8 <= send_4;
+          phase_8 <= phase_4;
+          target_8 <= count_4 + {4'd0, steps_4} + 7'd1;
+          burst_8 <= burst_4;
+        end
+        if (sender(job_upper_taps)) begin
+          send_12 <= send_8;
+          target_12 <= target_8;
+          burst_12 <= burst_8;
         end
       end
-    end else begin
-      for (int side = 0; side < SIDES; side++) begin
-        phase_pipe[side][0] <= phase_first[side];
-        phase_pipe[side][1] <= phase_pipe[side][0];
-      end
     end
+
+    assign send[side] = send_12;
+    assign phase[side] = phase_8;
+    assign target[side] = target_12;
+    assign burst[side] = burst_12;
   end
 
+  // table reads of every on-time job, lower neighbor in J+8 and upper in J+9
   always_comb begin
     table_read = 1'b0;
-    table_address = phase_pipe[0][0];
+    table_address = phase[0];
     if (job_lower_read.valid && job_lower_read.ontime) begin
       table_read = 1'b1;
-      table_address = phase_pipe[0][0];
     end else if (job_upper_read.valid && job_upper_read.ontime) begin
       table_read = 1'b1;
-      table_address = phase_pipe[1][1];
+      table_address = phase[1];
     end
   end
 
-  // send decisions to J+13
+  // Taps times the major and minor level: lower taps in J+10, upper taps in
+  // J+11, through one set of multipliers
+  logic                            level_8psk;
+  logic                            upper_half;
+  logic signed [15:0]              tap_i;
+  logic signed [15:0]              tap_q;
+  logic [6:0]                      level_major;
+  logic [6:0]                      level_minor;
+  logic signed [PRODUCT_WIDTH-1:0] major_i;
+  logic signed [PRODUCT_WIDTH-1:0] minor_i;
+  logic signed [PRODUCT_WIDTH-1:0] major_q;
+  logic signed [PRODUCT_WIDTH-1:0] minor_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 6; i++) begin
-        send_pipe[i] <= '0;
-        for (int side = 0; side < SIDES; side++) begin
-          target_pipe[side][i] <= '0;
-          burst_pipe[side][i] <= '0;
-        end
-      end
+      level_8psk <= 1'b0;
+      upper_half <= 1'b0;
     end else begin
-      send_pipe[0] <= send_first;
-      for (int side = 0; side < SIDES; side++) begin
-        target_pipe[side][0] <= target_first[side];
-        burst_pipe[side][0] <= burst_first[side];
+      if (sender(job_level)) begin
+        level_8psk <= level_psk8;
       end
-      for (int i = 1; i < 6; i++) begin
-        send_pipe[i] <= send_pipe[i-1];
-        for (int side = 0; side < SIDES; side++) begin
-          target_pipe[side][i] <= target_pipe[side][i-1];
-          burst_pipe[side][i] <= burst_pipe[side][i-1];
-        end
-      end
+      upper_half <= sender(job_lower_taps);
     end
   end
 
-  assign send = send_pipe[5];
-  assign target[0] = target_pipe[0][5];
-  assign target[1] = target_pipe[1][5];
-  assign burst[0] = burst_pipe[0][5];
-  assign burst[1] = burst_pipe[1][5];
+  assign {tap_q, tap_i} = upper_half ? table_data[31:0] : table_data[63:32];
+  assign level_major = level_8psk ? 7'd117 : 7'd91;
+  assign level_minor = level_8psk ? 7'd49 : 7'd91;
+  assign major_i = tap_i * $signed({1'b0, level_major});
+  assign minor_i = tap_i * $signed({1'b0, level_minor});
+  assign major_q = tap_q * $signed({1'b0, level_major});
+  assign minor_q = tap_q * $signed({1'b0, level_minor});
 
-  // taps, held from the table's read register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      taps_lower <= '0;
-      taps_upper <= '0;
-    end else begin
-      if (job_lower_taps.valid && job_lower_taps.ontime) begin
-        taps_lower <= table_data[63:32];
-      end
-      if (job_upper_taps.valid && job_upper_taps.ontime) begin
-        taps_upper <= table_data[31:0];
+  // products until J+12, then the sums they make for the decision until J+13
+  for (genvar side = 0; side < SIDES; side++) begin : g_products
+    logic [4*PRODUCT_WIDTH-1:0] products;
+    logic [2*PAIR_WIDTH-1:0]    pairs;
+    logic [2*VALUE_WIDTH-1:0]   data;
+
+    str_skirt_scale u_scale (
+      .products   (products),
+      .negative_i (slice_negative_i),
+      .negative_q (slice_negative_q),
+      .major_i    (slice_major_i),
+      .pairs      (pairs),
+      .pairs_held (products[2*PAIR_WIDTH-1:0]),
+      .data       (data)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        products <= '0;
+      end else if (sender(side == 0 ? job_lower_taps : job_upper_taps)) begin
+        products <= {minor_q, major_q, minor_i, major_i};
+      end else if (sender(job_decision)) begin
+        products[2*PAIR_WIDTH-1:0] <= pairs;
       end
     end
+
+    assign word[side] = {burst[side], target[side][6:5], data};
   end
-
-  // scaling by the decision
-  str_skirt_scale u_scale_lower (
-    .decision_i (decision_i),
-    .decision_q (decision_q),
-    .taps       (taps_lower),
-    .tag        ({burst[0], target[0][6:5]}),
-    .word       (word[0])
-  );
-
-  str_skirt_scale u_scale_upper (
-    .decision_i (decision_i),
-    .decision_q (decision_q),
-    .taps       (taps_upper),
-    .tag        ({burst[1], target[1][6:5]}),
-    .word       (word[1])
-  );
 
   // words to the queue and the links in J+13
-  assign push_lower = send[0] && (job_words.carrier != '0);
+  assign push_lower = sender(job_words) && send[0] && (job_words.carrier != '0);
   assign lower_carrier = job_words.carrier - 3'd1;
   assign lower_pos = target[0][4:0];
   assign lower_data = word[0];
-  assign push_upper = send[1] && (int'(job_words.carrier) != LAST);
+  assign push_upper = sender(job_words) && send[1] && (job_words.carrier != LOCAL_WIDTH'(LAST));
   assign upper_carrier = job_words.carrier + 3'd1;
   assign upper_pos = target[1][4:0];
   assign upper_data = word[1];
@@ -349,10 +362,10 @@ module str_regenerator
       skirt_hi_out_pos <= '0;
       skirt_hi_out_data <= '0;
     end else begin
-      skirt_lo_out_valid <= send[0] && (job_words.carrier == '0);
+      skirt_lo_out_valid <= sender(job_words) && send[0] && (job_words.carrier == '0);
       skirt_lo_out_pos <= target[0][4:0];
       skirt_lo_out_data <= word[0];
-      skirt_hi_out_valid <= send[1] && (int'(job_words.carrier) == LAST);
+      skirt_hi_out_valid <= sender(job_words) && send[1] && (job_words.carrier == LOCAL_WIDTH'(LAST));
       skirt_hi_out_pos <= target[1][4:0];
       skirt_hi_out_data <= word[1];
     end

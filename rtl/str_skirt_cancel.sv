@@ -1,7 +1,9 @@
 // Skirt canceller. An on-time job reads the word from its lower neighbor in
 // J+7 and from its upper neighbor in J+8, sampling and clearing the valid
-// bit of the position in the same cycle. In J+11 a word counts when its bit
-// was set and its tag matches, and the counted words are subtracted.
+// bit of the position in the same cycle. A word counts when its bit was set
+// and its tag matches. In J+10 the last Horner sum is divided by 6 and the
+// counted words are subtracted in one sum, so z is registered for J+11 and
+// held for two cycles.
 module str_skirt_cancel
   import str_pkg::*;
 (
@@ -11,9 +13,8 @@ module str_skirt_cancel
   /* verilator lint_off UNUSEDSIGNAL */
   input  job_t                         job_lower_read,
   input  job_t                         job_upper_read,
-  input  job_t                         job_lower_hold,
-  input  job_t                         job_upper_hold,
-  input  job_t                         job_subtract,
+  input  job_t                         job_lower_word,
+  input  job_t                         job_upper_word,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [CARRIERS*16-1:0]       valid_bits,
 
@@ -28,30 +29,30 @@ module str_skirt_cancel
   output logic                         read_side,
   output logic [2:0]                   read_slot,
 
-  input  complex_t                     interpolant,
+  input  logic [2*T3_WIDTH-1:0]        sums,
+  output complex_t                     cancelled_next,
   output complex_t                     cancelled
 );
+
+  localparam logic signed [14:0] ONE_SIXTH = 15'sd10923;
 
   logic                        lower_read;
   logic                        upper_read;
   logic                        valid_sample;
-  logic [3:0]                  lower_valid;
-  logic [2:0]                  upper_valid;
-  logic [SKIRT_DATA_WIDTH-1:0] lower_word;
-  logic [SKIRT_DATA_WIDTH-1:0] upper_word;
-  skirt_word_t                 lower;
-  skirt_word_t                 upper;
-  logic [3:0]                  expected_tag;
+  logic [1:0]                  lower_valid;
+  logic [1:0]                  upper_valid;
+  skirt_word_t                 word;
   logic                        lower_counts;
   logic                        upper_counts;
-  logic signed [VALUE_WIDTH+1:0] sum_i;
-  logic signed [VALUE_WIDTH+1:0] sum_q;
-  complex_t                    result;
+  complex_t                    lower_counted;
+  complex_t                    upper_counted;
+  logic signed [31:0]          total_i;
+  logic signed [31:0]          total_q;
 
   assign lower_read = job_lower_read.valid && job_lower_read.ontime;
   assign upper_read = job_upper_read.valid && job_upper_read.ontime;
 
-  // one read per cycle, on-time jobs are 4 cycles apart
+  // one read per cycle, on-time jobs are at least 2 cycles apart
   always_comb begin
     read_enable = lower_read || upper_read;
     read_side = !lower_read;
@@ -67,62 +68,66 @@ module str_skirt_cancel
   end
 
   assign read_clear = read_enable;
-  assign valid_sample = read_enable && valid_bits[{read_carrier, read_side, read_slot}];
 
-  // valid bits and data to J+11
+  always_comb begin
+    logic [15:0] carrier_bits;
+    carrier_bits = '0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (read_carrier == LOCAL_WIDTH'(c)) begin
+        carrier_bits = valid_bits[c*16 +: 16];
+      end
+    end
+    valid_sample = carrier_bits[{read_side, read_slot}];
+  end
+
+  // valid bits until the words arrive, lower in J+9 and upper in J+10
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lower_valid <= '0;
       upper_valid <= '0;
-      lower_word <= '0;
-      upper_word <= '0;
     end else begin
-      lower_valid <= {lower_valid[2:0], lower_read && valid_sample};
-      upper_valid <= {upper_valid[1:0], upper_read && valid_sample};
-      if (job_lower_hold.valid && job_lower_hold.ontime) begin
-        lower_word <= read_data;
-      end
-      if (job_upper_hold.valid && job_upper_hold.ontime) begin
-        upper_word <= read_data;
-      end
+      lower_valid <= {lower_valid[0], lower_read && valid_sample};
+      upper_valid <= {upper_valid[0], upper_read && valid_sample};
     end
   end
 
-  // subtraction in J+11
-  assign lower = lower_word;
-  assign upper = upper_word;
-  assign expected_tag = {job_subtract.burst, job_subtract.count[6:5]};
-  assign lower_counts = job_subtract.ontime && lower_valid[3] && (lower.tag == expected_tag);
-  assign upper_counts = job_subtract.ontime && upper_valid[2] && (upper.tag == expected_tag);
+  // tags
+  assign word = read_data;
+  assign lower_counts = job_lower_word.ontime && lower_valid[1]
+                     && (word.tag == {job_lower_word.burst, job_lower_word.count[6:5]});
+  assign upper_counts = job_upper_word.ontime && upper_valid[1]
+                     && (word.tag == {job_upper_word.burst, job_upper_word.count[6:5]});
+  assign upper_counted = upper_counts ? {word.q, word.i} : '0;
 
-  always_comb begin
-    sum_i = (VALUE_WIDTH+2)'(interpolant.i);
-    sum_q = (VALUE_WIDTH+2)'(interpolant.q);
-    if (lower_counts) begin
-      sum_i = sum_i - (VALUE_WIDTH+2)'(lower.i);
-      sum_q = sum_q - (VALUE_WIDTH+2)'(lower.q);
-    end
-    if (upper_counts) begin
-      sum_i = sum_i - (VALUE_WIDTH+2)'(upper.i);
-      sum_q = sum_q - (VALUE_WIDTH+2)'(upper.q);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lower_counted <= '0;
+    end else if (job_lower_word.valid) begin
+      lower_counted <= lower_counts ? {word.q, word.i} : '0;
     end
   end
 
-  str_saturate #(.IN_WIDTH(VALUE_WIDTH+2), .OUT_WIDTH(VALUE_WIDTH)) u_saturate_i (
-    .value  (sum_i),
-    .result (result.i)
+  // division by 6 and subtraction in J+10
+  assign total_i = $signed(sums[0 +: T3_WIDTH]) * ONE_SIXTH
+                 - 32'($signed({lower_counted.i, 16'd0})) - 32'($signed({upper_counted.i, 16'd0}));
+  assign total_q = $signed(sums[T3_WIDTH +: T3_WIDTH]) * ONE_SIXTH
+                 - 32'($signed({lower_counted.q, 16'd0})) - 32'($signed({upper_counted.q, 16'd0}));
+
+  str_saturate #(.IN_WIDTH(16), .OUT_WIDTH(VALUE_WIDTH)) u_saturate_i (
+    .value  (16'(total_i >>> 16)),
+    .result (cancelled_next.i)
   );
 
-  str_saturate #(.IN_WIDTH(VALUE_WIDTH+2), .OUT_WIDTH(VALUE_WIDTH)) u_saturate_q (
-    .value  (sum_q),
-    .result (result.q)
+  str_saturate #(.IN_WIDTH(16), .OUT_WIDTH(VALUE_WIDTH)) u_saturate_q (
+    .value  (16'(total_q >>> 16)),
+    .result (cancelled_next.q)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cancelled <= '0;
-    end else begin
-      cancelled <= result;
+    end else if (job_upper_word.valid) begin
+      cancelled <= cancelled_next;
     end
   end
 

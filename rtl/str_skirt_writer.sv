@@ -102,7 +102,14 @@ module str_skirt_writer
 
   // acceptance window
   assign target = {selected.data[29:28], selected.pos};
-  assign receiver_count = contexts[selected.carrier].count;
+  always_comb begin
+    receiver_count = '0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (selected.carrier == LOCAL_WIDTH'(c)) begin
+        receiver_count = contexts[c].count;
+      end
+    end
+  end
   assign distance = target - receiver_count;
   assign accept = selected_valid && (distance < 7'd8);
 
@@ -114,13 +121,13 @@ module str_skirt_writer
   always_comb begin
     valid_set = '0;
     valid_clear = '0;
-    if (accept) begin
-      valid_set[{selected.carrier, selected.side, target[2:0]}] = 1'b1;
-    end
-    if (read_clear) begin
-      valid_clear[{read_carrier, read_side, read_slot}] = 1'b1;
-    end
     for (int c = 0; c < CARRIERS; c++) begin
+      if (accept && selected.carrier == LOCAL_WIDTH'(c)) begin
+        valid_set[c*16 + int'({selected.side, target[2:0]})] = 1'b1;
+      end
+      if (read_clear && read_carrier == LOCAL_WIDTH'(c)) begin
+        valid_clear[c*16 + int'({read_side, read_slot})] = 1'b1;
+      end
       if (load_clear[c]) begin
         valid_clear[c*16 +: 16] = '1;
       end
@@ -150,7 +157,7 @@ module str_skirt_writer
         lo_pending <= 1'b1;
         lo_pos <= lo_in_pos;
         lo_data <= lo_in_data;
-        end else if (lo_pending) begin
+      end else if (lo_pending) begin
         lo_pending <= 1'b0;
       end
       if (hi_in_valid) begin

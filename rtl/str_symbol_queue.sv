@@ -1,4 +1,7 @@
-// Symbol queue of eight entries, the output register included
+// Output queue of eight symbols, the output register included. The transfer
+// is seen through the registered sym_ready one cycle late, so the queue pops
+// and frees the reservation at the end of the cycle after the transfer. The
+// seven entries behind the output register shift towards it on a pop.
 module str_symbol_queue
   import str_pkg::*;
 (
@@ -20,32 +23,32 @@ module str_symbol_queue
   localparam int ENTRY_WIDTH = LOCAL_WIDTH + SOFT_WIDTH + 1;
 
   logic [ENTRY_WIDTH-1:0] entries [DEPTH];
-  logic [2:0]             read_pointer;
-  logic [2:0]             write_pointer;
   logic [2:0]             fill;
+  logic [2:0]             fill_after_pop;
+  logic                   taken;
   logic                   output_free;
   logic                   from_fifo;
   logic                   bypass;
   logic                   fifo_write;
   logic [ENTRY_WIDTH-1:0] incoming;
-  logic [ENTRY_WIDTH-1:0] head;
+  logic [ENTRY_WIDTH-1:0] behind [DEPTH];
 
-  assign leave = sym_valid && sym_ready;
-  assign output_free = !sym_valid || sym_ready;
+  // transfer of the last cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= sym_valid && sym_ready;
+    end
+  end
+
+  assign leave = taken;
+  assign output_free = !sym_valid || taken;
   assign from_fifo = output_free && (fill != 3'd0);
   assign bypass = output_free && (fill == 3'd0) && push;
   assign fifo_write = push && !bypass;
   assign incoming = {push_carrier, push_soft, push_first};
-
-  // head of the entries, the pointer never reaches 7
-  always_comb begin
-    head = entries[0];
-    for (int i = 1; i < DEPTH; i++) begin
-      if (int'(read_pointer) == i) begin
-        head = entries[i];
-      end
-    end
-  end
+  assign fill_after_pop = fill - {2'd0, from_fifo};
 
   // output register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -57,7 +60,7 @@ module str_symbol_queue
     end else if (output_free) begin
       sym_valid <= from_fifo || bypass;
       if (from_fifo) begin
-        {sym_carrier, sym_soft, sym_first} <= head;
+        {sym_carrier, sym_soft, sym_first} <= entries[0];
       end else if (bypass) begin
         {sym_carrier, sym_soft, sym_first} <= incoming;
       end
@@ -65,27 +68,36 @@ module str_symbol_queue
   end
 
   // entries behind it
+  always_comb begin
+    for (int i = 0; i < DEPTH - 1; i++) begin
+      behind[i] = entries[i+1];
+    end
+    behind[DEPTH-1] = entries[DEPTH-1];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer <= '0;
-      write_pointer <= '0;
       fill <= '0;
       for (int i = 0; i < DEPTH; i++) begin
         entries[i] <= '0;
       end
     end else begin
-      if (fifo_write) begin
-        entries[write_pointer] <= incoming;
-        write_pointer <= (int'(write_pointer) == DEPTH - 1) ? 3'd0 : write_pointer + 3'd1;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (fifo_write && 3'(i) == fill_after_pop) begin
+          entries[i] <= incoming;
+        end else if (from_fifo) begin
+          entries[i] <= behind[i];
+        end
       end
-      if (from_fifo) begin
-        read_pointer <= (int'(read_pointer) == DEPTH - 1) ? 3'd0 : read_pointer + 3'd1;
-      end
-      fill <= fill + {2'd0, fifo_write} - {2'd0, from_fifo};
+      fill <= fill_after_pop + {2'd0, fifo_write};
     end
   end
 
   assert_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
-    fifo_write |-> (fill < 3'(DEPTH)) || from_fifo);
+    fifo_write |-> fill_after_pop < 3'(DEPTH));
+
+  // the top's input register has just filled, so it cannot take another symbol
+  assert_no_second_transfer: assert property (@(posedge clk) disable iff (!rst_n)
+    taken |-> !sym_ready);
 
 endmodule

@@ -6,6 +6,11 @@ synth = "build/str_top/synth/str_top.v"
 def = "build/str_top/layout/final.def"
 gds = "build/str_top/layout/final.gds"
 
+# The layout reads the kit's own technology LEF, whose via rules the DEF
+# names, so sign-off reads the same views.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/str_top.func.sdc"]
