@@ -90,9 +90,16 @@ VERILATOR_LINT = verilator --lint-only -Wall -Wno-fatal -Wno-SPECIFYIGN --timing
 lint_log = mkdir -p build/lint && $(VERILATOR_LINT) --top-module $(1) $(2) > build/lint/$(1).log 2>&1; \
 	grep -E '^%Error|^%Warning[^:]*: (rtl|tb)/' build/lint/$(1).log && exit 1 || true
 
+# The bench's delays follow its +period_ns argument, so they are not
+# constants, and it drives the reset from both its clock and its tasks. Its
+# tasks also use blocking assignments on clock edges, initialised state and
+# fields of the case words that a run does not need; the RTL is held to
+# all of these.
+BENCH_LINT_WAIVERS := -Wno-ZERODLY -Wno-SYNCASYNCNET -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL
+
 lint:
 	@$(call lint_log,str_top,$(TOP_RTL))
-	@$(call lint_log,str_tb,$(TOP_RTL) $(BENCH))
+	@$(call lint_log,str_tb,$(BENCH_LINT_WAIVERS) $(TOP_RTL) $(BENCH))
 	@echo "lint: clean"
 
 # model tests and the testbench on the RTL, at both levels
