@@ -611,3 +611,62 @@ of its own, and the partition chains reach the top through its scan ports.
 Chains never mix clocks. Each carrier context has its own clock gate
 (``sg13g2_slgcp_1`` behind ``str_clock_gate``), enabled in the cycles that
 write the context, with the test enable on ``scan_en``.
+
+Size
+====
+
+The first synthesis at ``CARRIERS`` = 8 (run ``synth-1`` in ``runs/``)
+gave 31,147 logic cells in the partition and 29,254 in the top's own
+logic, about twice the 16,000 and 14,000 of the first estimate. The shared
+job datapath is about 22,000 cells whatever the carrier count, so the
+carrier count moves the partition by only about 1,100 cells per carrier.
+We set ``CARRIERS`` = 6, the setting nearest 16,000 per partition, after
+re-pipelining: the partition then has 26,438 logic cells (3,724 flops)
+against 28,738 at 8 (run ``synth-2``). The design therefore serves 24
+carriers at 2.4 Msym/s each, and the aggregate rate is unchanged.
+
+Timing budgets
+==============
+
+Every partition port runs from a flop to a flop, with one exception: the
+partition's ``rst_n`` comes from the top's synchronizer and is timed as a
+recovery path. The top's side of a port carries the spine wires, up to
+2.8 mm, about 1.1 ns when repeated, so it gets 60% of the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - input and output delay at a partition port, max
+     - 0.6 x 8.680 = 5.208 ns, min 0
+   * - left inside the partition, after 0.26 ns uncertainty
+     - 8.680 - 5.208 - 0.26 = 3.21 ns
+   * - scan shift, both levels
+     - 40% of 40 ns outside
+
+The bank's clock-to-output time at the slow corner is 6.6 to 6.9 ns. With
+0.26 ns uncertainty and 5% derate on the data path, about 1.17 ns is left
+for the wire and the capture flop's setup, so the read data is captured
+in flops at the bank's pins, and no logic sits between any memory output
+and its first flop.
+
+Clocking
+========
+
+``clk`` enters on the west edge and is the only clock of the partitions.
+The top balances its own tree against the partitions' insertion delay,
+taken from their timing views. Each carrier context has its own clock
+gate; the other partition registers are clocked directly. ``clk_reg``
+clocks only the register port's handshake side at the top. The two clocks
+are asynchronous: every crossing goes through a two-flop synchronizer or
+is held data qualified by one, and each is bounded by a maximum delay of
+one ``clk`` period with hold checks removed. Uncertainty is 0.26 ns for
+setup and 0.05 ns for hold in both modes.
+
+Static IR drop
+==============
+
+The 3% limit is split between the levels, since their drops add: 1.5% in a
+partition measured from its TopMetal1 pins, and 1.5% at the top from its
+TopMetal2 grid to the partitions' pins and the spine's cells.
