@@ -1,0 +1,71 @@
+Runs
+====
+
+One row per run that decided something; each has a record beside this
+file. Slack is worst setup slack at the slow corner (5% derate, 0.26 ns
+uncertainty) in ns, TNS in ns, hold at the fast corner; overflow is from
+global routing; area is standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-1
+     - partition, C = 8
+     - synthesis
+     - -1.48 (ideal)
+     - -416
+     - not run
+     - not run
+     - not run
+     - 483,428
+     - 01_first_synthesis
+   * - synth-1
+     - top, C = 8
+     - synthesis
+     - -1.24 (ideal)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 544,094
+     - 01_first_synthesis
+   * - place-p1
+     - partition, C = 8
+     - global placement
+     - -0.580
+     - -11.2
+     - -0.21 (ideal clocks)
+     - 0
+     - not run
+     - 548,497 (scan)
+     - 02_first_placement
+   * - place-t1
+     - top, C = 8
+     - global placement
+     - -0.913
+     - -239.5
+     - -0.20 (ideal clocks)
+     - 0
+     - not run
+     - 638,326 (scan)
+     - 02_first_placement
+   * - synth-2
+     - partition, C = 6
+     - global placement
+     - -0.081
+     - -0.09
+     - not run
+     - not run
+     - not run
+     - 405,637
+     - 03_carriers_six
