@@ -2,7 +2,7 @@
 
 P_LAYOUT := build/str_partition/layout
 P_NETLIST := build/str_partition/synth/str_partition.v
-P_COMMON := flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/tracks.tcl
+P_COMMON := flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/tracks.tcl flow/common/die_plan.tcl
 P_SETTINGS := flow/str_partition/settings.tcl
 OPENROAD ?= openroad
 
@@ -33,7 +33,7 @@ $(P_LAYOUT)/3_place.def: $(P_LAYOUT)/place.key
 	@grep -E '^(scan|place):|^Design area|Total  ' $(P_LAYOUT)/3_place.log
 
 # floorplan and scan targets, held on every placement
-$(P_LAYOUT)/3_place.checked: $(P_LAYOUT)/3_place.def scripts/check_floorplan.py
+$(P_LAYOUT)/3_place.checked: $(P_LAYOUT)/3_place.def scripts/check_floorplan.py flow/common/die_plan.tcl
 	python3 scripts/check_floorplan.py --floorplan $(P_LAYOUT)/2_floorplan.def --placed $(P_LAYOUT)/3_place.def
 	@touch $@
 

@@ -21,17 +21,19 @@ RESPONSE_TABLE = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SKIRT_BUFFER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 SRAM_SUPPLIES = {"VDD": {"VDD!", "VDDARRAY!"}, "VSS": {"VSS!"}}
 
-# pin groups along the south edge, west to east
+# pin groups along the south edge, west to east, and the bank each reads
 PIN_GROUPS = [
-    ("symbols", r"sym_"),
-    ("register relay", r"rr_"),
-    ("coarse-timing load", r"ct_"),
-    ("sample notify", r"sn_"),
-    ("bank 0 reads", r"bk0_"),
-    ("clock, reset and test", r"(clk|rst_n|test_mode|scan_en|scan_in|scan_out)\b"),
-    ("bank 1 reads", r"bk1_"),
-    ("skirts", r"skirt_"),
+    ("symbols", r"sym_", None),
+    ("register relay", r"rr_", None),
+    ("coarse-timing load", r"ct_", None),
+    ("sample notify", r"sn_", None),
+    ("bank 0 reads", r"bk0_", 0),
+    ("clock, reset and test", r"(clk|rst_n|test_mode|scan_en|scan_in|scan_out)\b", None),
+    ("bank 1 reads", r"bk1_", 1),
+    ("skirts", r"skirt_", None),
 ]
+# A bank group's centre may miss its bank's by the rounding to the site grid.
+BANK_CENTRE_TOLERANCE = 0.48
 
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp")
@@ -174,11 +176,26 @@ def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
+def bank_centres(die, plan, lef):
+    """Centres of banks 0 and 1 in the partition's frame, from the top's die plan.
+
+    Partition 0 sits at the die's west end in R0. Bank 1's east edge lies half
+    the crossing gap west of the die's centre line, which lies half a channel
+    east of the partition, and bank 0 lies west of bank 1.
+    """
+    width = lef.size[plan["bank_cell"]][0]
+    centre_line = die[2] + float(plan["partition_channel"]) / 2
+    bank1 = centre_line - float(plan["crossing_gap"]) / 2 - width / 2
+    bank0 = bank1 - width - float(plan["bank_spacing"])
+    return bank0, bank1
+
+
 class Checker:
-    def __init__(self, lef, settings, limits):
+    def __init__(self, lef, settings, limits, plan):
         self.lef = lef
         self.settings = settings
         self.limits = limits
+        self.plan = plan
         self.failures = []
         self.notes = []
 
@@ -316,13 +333,13 @@ class Checker:
                 self.fail("pins: %s is not on the south edge (%.2f, %.2f)" % (name, x0, y0))
             if layer not in PIN_LAYERS:
                 self.fail("pins: %s is on %s" % (name, layer))
-            groups = [i for i, (_, pattern) in enumerate(PIN_GROUPS) if re.match(pattern, name)]
+            groups = [i for i, (_, pattern, _) in enumerate(PIN_GROUPS) if re.match(pattern, name)]
             if len(groups) != 1:
                 self.fail("pins: %s belongs to no group of the spine's order" % name)
                 continue
             spans[groups[0]].append((x0 + x1) / 2)
         previous = None
-        for (label, _), xs in zip(PIN_GROUPS, spans):
+        for (label, _, _), xs in zip(PIN_GROUPS, spans):
             if not xs:
                 self.fail("pins: no %s pins" % label)
                 continue
@@ -330,6 +347,23 @@ class Checker:
                 self.fail("pins: %s start at %.2f um, west of the end of %s at %.2f um"
                           % (label, min(xs), previous[0], previous[1]))
             previous = (label, max(xs))
+
+        # bank read groups over their banks
+        missing = [key for key in ("partition_channel", "crossing_gap", "bank_spacing", "bank_cell")
+                   if key not in self.plan]
+        if missing or self.plan["bank_cell"] not in self.lef.size:
+            self.fail("pins: the die plan lacks %s, so the bank groups cannot be checked"
+                      % (", ".join(missing) or "a known bank cell"))
+            return
+        centres = bank_centres(design.die, self.plan, self.lef)
+        for (label, _, bank), xs in zip(PIN_GROUPS, spans):
+            if bank is None or not xs:
+                continue
+            centre = (min(xs) + max(xs)) / 2
+            self.notes.append("%s centred at %.2f um, bank %d at %.2f um" % (label, centre, bank, centres[bank]))
+            if abs(centre - centres[bank]) > BANK_CENTRE_TOLERANCE:
+                self.fail("pins: %s centred at %.2f um, not over bank %d at %.2f um"
+                          % (label, centre, bank, centres[bank]))
 
     # scan chains, traced through the placed netlist
     def check_scan(self, design):
@@ -490,6 +524,7 @@ def main():
     parser.add_argument("--placed", help="DEF after placement")
     parser.add_argument("--settings", default=os.path.join(root, "flow", "str_partition", "settings.tcl"))
     parser.add_argument("--limits", default=os.path.join(root, "signoff", "str_partition.limits.toml"))
+    parser.add_argument("--die-plan", default=os.path.join(root, "flow", "common", "die_plan.tcl"))
     parser.add_argument("--lef", action="append", default=[
         os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
         os.path.join(kit, "sg13g2_sram", "lef", RESPONSE_TABLE + ".lef"),
@@ -504,12 +539,13 @@ def main():
     try:
         lef = Lef(args.lef)
         settings = read_settings(args.settings)
+        plan = read_settings(args.die_plan)
         with open(args.limits, "rb") as handle:
             limits = tomllib.load(handle)
     except OSError as error:
         print("check_floorplan: FAIL, cannot read %s" % error.filename)
         return 1
-    checker = Checker(lef, settings, limits)
+    checker = Checker(lef, settings, limits, plan)
     if "settings" in only:
         checker.check_settings()
     if "outline" in only:

@@ -1,5 +1,6 @@
-"""The floorplan check fails on a partition whose skirt buffer is turned."""
+"""The floorplan check fails on a turned skirt buffer and on bank pins away from their banks."""
 
+import importlib.util
 import os
 import subprocess
 import sys
@@ -7,15 +8,56 @@ import sys
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 CHECK = os.path.join(ROOT, "scripts", "check_floorplan.py")
 TURNED = os.path.join(ROOT, "tests", "cases", "floorplan_macro_turned.def")
+DIE_PLAN = os.path.join(ROOT, "flow", "common", "die_plan.tcl")
+
+spec = importlib.util.spec_from_file_location("check_floorplan", CHECK)
+check_floorplan = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(check_floorplan)
+
+# a partition outline, and two pins of each group in the spine's order
+DIE = (0.0, 0.0, 1685.76, 842.94)
+GROUPS = [
+    ["sym_valid", "sym_ready"],
+    ["rr_valid", "rr_write"],
+    ["ct_valid", "ct_carrier[0]"],
+    ["sn_valid", "sn_start"],
+    ["bk0_rd_addr[0]", "bk0_rd_en"],
+    ["clk", "rst_n"],
+    ["bk1_rd_addr[0]", "bk1_rd_en"],
+    ["skirt_lo_in_valid", "skirt_hi_out_valid"],
+]
 
 
-def run_check(def_path):
-    return subprocess.run([sys.executable, CHECK, "--only", "macros", "--placed", def_path],
+def run_check(def_path, check):
+    return subprocess.run([sys.executable, CHECK, "--only", check, "--placed", def_path],
                           capture_output=True, text=True)
 
 
+def write_pins(path, xs):
+    """A DEF of the outline with the pins of GROUPS at xs on the south edge."""
+    names = [name for group in GROUPS for name in group]
+    lines = ["VERSION 5.8 ;", "DESIGN str_partition ;", "UNITS DISTANCE MICRONS 1000 ;",
+             "DIEAREA ( 0 0 ) ( %d %d ) ;" % (DIE[2] * 1000, DIE[3] * 1000),
+             "ROW ROW_0 CoreSite 11520 11340 N DO 3416 BY 1 STEP 480 0 ;",
+             "PINS %d ;" % len(names)]
+    for index, (name, x) in enumerate(zip(names, xs)):
+        layer = "Metal2" if index % 2 == 0 else "Metal4"
+        lines.append("    - %s + NET %s + DIRECTION INPUT + USE SIGNAL\n"
+                     "      + PORT + LAYER %s ( -100 -360 ) ( 100 360 ) + PLACED ( %d 360 ) N ;"
+                     % (name, name, layer, round(x * 1000)))
+    lines += ["END PINS", "END DESIGN", ""]
+    path.write_text("\n".join(lines))
+    return str(path)
+
+
+def bank_centres():
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    lef = check_floorplan.Lef([os.path.join(kit, "sg13g2_sram", "lef", check_floorplan.SKIRT_BUFFER + ".lef")])
+    return check_floorplan.bank_centres(DIE, check_floorplan.read_settings(DIE_PLAN), lef)
+
+
 def test_turned_skirt_buffer_fails():
-    result = run_check(TURNED)
+    result = run_check(TURNED, "macros")
     assert result.returncode == 1
     assert "u_skirt_buffer.u_memory is placed E, not R0" in result.stdout
 
@@ -25,5 +67,21 @@ def test_upright_skirt_buffer_passes(tmp_path):
         text = handle.read()
     upright = tmp_path / "upright.def"
     upright.write_text(text.replace("( 1102030 509750 ) E ;", "( 1102030 509750 ) N ;"))
-    result = run_check(str(upright))
+    result = run_check(str(upright), "macros")
     assert result.returncode == 0, result.stdout
+
+
+def test_bank_pins_over_their_banks_pass(tmp_path):
+    bank0, bank1 = bank_centres()
+    xs = [20.16, 21.12, 100.32, 101.28, 300.0, 300.96, 500.16, 501.12,
+          bank0 - 0.48, bank0 + 0.48, 990.24, 991.2, bank1 - 0.48, bank1 + 0.48, 1600.8, 1601.76]
+    result = run_check(write_pins(tmp_path / "over.def", xs), "pins")
+    assert result.returncode == 0, result.stdout
+
+
+def test_bank_pins_packed_from_the_west_fail(tmp_path):
+    xs = [11.52 + 2.4 * index for index in range(16)]
+    result = run_check(write_pins(tmp_path / "packed.def", xs), "pins")
+    assert result.returncode == 1
+    assert "bank 0 reads centred at" in result.stdout
+    assert "not over bank 1" in result.stdout

@@ -95,46 +95,133 @@ set table_x1 [expr {$table_x0 + $table_width}]
 create_blockage -region [list [expr {$table_x1 + $macro_halo}] $table_y0 $core_x1 $core_y1] \
   -max_density $eco_max_density
 
-# pins along the south edge
-set pin_order {}
+# pin groups, west to east
+set group_ports {}
 foreach group $pin_groups {
-  set group_ports {}
+  set names {}
   foreach pattern $group {
-    set names {}
     foreach port [get_ports $pattern] {
       lappend names [get_full_name $port]
     }
-    lappend group_ports {*}[lsort -dictionary $names]
   }
-  lappend pin_order $group_ports
+  lappend group_ports [lsort -dictionary $names]
 }
-set pin_count [llength [concat {*}$pin_order]]
-if {$pin_count != [llength [get_ports *]] || $pin_count != [llength [lsort -unique [concat {*}$pin_order]]]} {
+set pin_count [llength [concat {*}$group_ports]]
+if {$pin_count != [llength [get_ports *]] || $pin_count != [llength [lsort -unique [concat {*}$group_ports]]]} {
   error "pin groups hold $pin_count ports, the design has [llength [get_ports *]]"
 }
 
-# Pins share the edge evenly at a whole number of sites, with a fixed gap
-# between groups, and end at the core's east edge, so the skirt links meet
-# the neighbor at the die's centre line. Metal2 and Metal4 alternate, which
-# gives each layer twice the pitch.
-set edge_length [expr {$core_x1 - $core_x0}]
-set group_count [llength $pin_groups]
-set gaps [expr {($group_count - 1) * $pin_group_gap}]
-set pin_pitch [expr {floor(($edge_length - $gaps) / ($pin_count - $group_count) / $site_width) * $site_width}]
-set used_length [expr {$pin_pitch * ($pin_count - $group_count) + $gaps}]
-set x [expr {$core_x0 + floor(($edge_length - $used_length) / $site_width) * $site_width}]
+proc on_sites {x} {
+  return [expr {round($x / $::site_width) * $::site_width}]
+}
+
+# span of GROUPS laid at PITCH with GAP between them
+proc run_length {groups pitch gap} {
+  set pins 0
+  foreach group $groups {
+    incr pins [llength [lindex $::group_ports $group]]
+  }
+  return [expr {($pins - [llength $groups]) * $pitch + ([llength $groups] - 1) * $gap}]
+}
+
+# name and x of every pin of GROUPS, laid from X
+proc lay_pins {groups x pitch gap} {
+  set places {}
+  foreach group $groups {
+    foreach name [lindex $::group_ports $group] {
+      lappend places $name $x
+      set x [expr {$x + $pitch}]
+    }
+    set x [expr {$x - $pitch + $gap}]
+  }
+  return $places
+}
+
+# Bank read groups
+# At the top, partition 0 sits at the die's west end in R0, and banks 0 and 1
+# lie under it with bank 1's east edge half the crossing gap west of the die's
+# centre line, which is half a channel east of this outline. MY and R180
+# reflect x about that line, where the east banks mirror the west ones, and
+# MX keeps x, so the groups of every instance lie over banks 2p and 2p+1.
+source flow/common/die_plan.tcl
+set bank_master [[ord::get_db] findMaster $bank_cell]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set centre_line [expr {$die_width + $partition_channel / 2.0}]
+set bank1_centre [expr {$centre_line - $crossing_gap / 2.0 - $bank_width / 2.0}]
+set bank0_centre [expr {$bank1_centre - $bank_width - $bank_spacing}]
+set bank0_group [lsearch -exact $pin_groups {bk0_*}]
+set bank1_group [lsearch -exact $pin_groups {bk1_*}]
+set pin_x {}
+foreach group [list $bank0_group $bank1_group] centre [list $bank0_centre $bank1_centre] {
+  set x [on_sites [expr {$centre - [run_length $group $pin_pitch 0] / 2.0}]]
+  lappend pin_x {*}[lay_pins $group $x $pin_pitch 0]
+}
+
+# clock, reset and test halfway between the bank groups
+set middle_groups {}
+for {set group [expr {$bank0_group + 1}]} {$group < $bank1_group} {incr group} {
+  lappend middle_groups $group
+}
+set x [on_sites [expr {($bank0_centre + $bank1_centre - [run_length $middle_groups $pin_pitch $pin_group_gap]) / 2.0}]]
+lappend pin_x {*}[lay_pins $middle_groups $x $pin_pitch $pin_group_gap]
+
+# Skirts end at the core's east edge, so the skirt links of neighbouring
+# partitions meet at the die's centre line.
+set east_groups {}
+for {set group [expr {$bank1_group + 1}]} {$group < [llength $pin_groups]} {incr group} {
+  lappend east_groups $group
+}
+set length [run_length $east_groups $pin_pitch $pin_group_gap]
+set x [expr {floor(($core_x1 - $length) / $site_width) * $site_width}]
+lappend pin_x {*}[lay_pins $east_groups $x $pin_pitch $pin_group_gap]
+
+# The groups west of bank 0 share the rest of the edge at the widest pitch
+# that fits.
+set west_groups {}
+for {set group 0} {$group < $bank0_group} {incr group} {
+  lappend west_groups $group
+}
+set west_end [expr {[dict get $pin_x [lindex $group_ports $bank0_group 0]] - $pin_group_gap}]
+set west_pins [llength [concat {*}[lrange $group_ports 0 [expr {$bank0_group - 1}]]]]
+set west_span [expr {$west_end - $core_x0 - ($bank0_group - 1) * $pin_group_gap}]
+set west_pitch [expr {floor($west_span / ($west_pins - $bank0_group) / $site_width) * $site_width}]
+lappend pin_x {*}[lay_pins $west_groups $core_x0 $west_pitch $pin_group_gap]
+
+# every group clear of the next, and the pins within the core's span
+set previous_end [expr {$core_x0 - $pin_group_gap}]
+for {set group 0} {$group < [llength $group_ports]} {incr group} {
+  set xs {}
+  foreach name [lindex $group_ports $group] {
+    lappend xs [dict get $pin_x $name]
+  }
+  set xs [lsort -real $xs]
+  if {[lindex $xs 0] < $previous_end + $pin_group_gap - 1e-6} {
+    error [format "pin group {%s} starts at %.2f um, within %.2f um of the group before" \
+      [lindex $pin_groups $group] [lindex $xs 0] $pin_group_gap]
+  }
+  set previous_end [lindex $xs end]
+}
+if {$west_pitch < $pin_pitch || $previous_end > $core_x1 + 1e-6} {
+  error [format "the pins do not fit along the south edge (west pitch %.2f um, last pin at %.2f um)" \
+    $west_pitch $previous_end]
+}
+
+# Metal2 and Metal4 alternate from west to east, which gives each layer
+# twice the pitch.
 set pin_length 0.72
 set index 0
-foreach group_ports $pin_order {
-  foreach name $group_ports {
-    place_pin -pin_name $name -layer [lindex $pin_layers [expr {$index % 2}]] \
-      -location [list $x [expr {$pin_length / 2.0}]] -pin_size [list 0.2 $pin_length]
-    set x [expr {$x + $pin_pitch}]
-    incr index
-  }
-  set x [expr {$x - $pin_pitch + $pin_group_gap}]
+foreach {name x} [lsort -real -stride 2 -index 1 $pin_x] {
+  place_pin -pin_name $name -layer [lindex $pin_layers [expr {$index % 2}]] \
+    -location [list $x [expr {$pin_length / 2.0}]] -pin_size [list 0.2 $pin_length]
+  incr index
 }
-puts [format "pins: %d on the south edge at a pitch of %.2f um" $pin_count $pin_pitch]
+set centres {}
+foreach group [list $bank0_group $bank1_group] {
+  set xs [lmap name [lindex $group_ports $group] {dict get $pin_x $name}]
+  lappend centres [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+}
+puts [format "pins: %d on the south edge at %.2f um, %.2f um west of bank 0; bank 0 reads centred at %.2f um (bank %.2f), bank 1 reads at %.2f um (bank %.2f)" \
+  $pin_count $pin_pitch $west_pitch [lindex $centres 0] $bank0_centre [lindex $centres 1] $bank1_centre]
 
 # scan flops
 # The flops are swapped before the grid is built, the order that scan

@@ -14,5 +14,5 @@ gui::show [join [list \
   {gui::set_display_controls "Shape Types/Pins" visible true} \
   {gui::set_display_controls "Misc/Instances/Blockages" visible true} \
   {gui::set_display_controls "Misc/Scale bar" visible true} \
-  "save_image -width 1600 $image" \
+  "save_image -width 1000 $image" \
   ] "; "] false

@@ -29,7 +29,8 @@ set pin_groups {
   {skirt_lo_in_* skirt_lo_out_* skirt_hi_in_* skirt_hi_out_*}
 }
 set pin_layers {Metal2 Metal4}
-set pin_group_gap 20.16
+set pin_pitch 0.96
+set pin_group_gap 4.8
 
 # power grid
 set rail_width 0.44
