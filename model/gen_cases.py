@@ -67,7 +67,8 @@ PSK8_POINTS = (AMPLITUDE * math.sqrt(2.0) * math.hypot(117, 49) / math.hypot(91,
 
 
 class Burst:
-    def __init__(self, carrier, start, symbols, tau, ppm, psk8, rng, last=None, marked=True):
+    def __init__(self, carrier, start, symbols, tau, ppm, psk8, rng, last=None, marked=True,
+                 gain=1.0):
         self.carrier = carrier
         self.start = start
         self.symbols_count = symbols
@@ -75,7 +76,7 @@ class Burst:
         self.period = 2.0 * (1.0 + ppm * 1e-6)
         self.marked = marked
         points = PSK8_POINTS if psk8 else QPSK_POINTS
-        self.values = points[rng.integers(0, len(points), symbols)]
+        self.values = gain * points[rng.integers(0, len(points), symbols)]
         self.instants = start + 2.0 + tau + self.period * np.arange(symbols)
         if last is None:
             last = int(math.ceil(self.instants[-1])) + 2
@@ -128,11 +129,12 @@ class Scenario:
             psk8 = 1 if carrier in psk8_carriers else 0
             self.write(str_model.CARRIER_BASE + 8 * carrier, (ki << 8) | (kp << 4) | psk8)
 
-    def burst(self, carrier, start, symbols, tau=None, ppm=None, last=None, marked=True):
+    def burst(self, carrier, start, symbols, tau=None, ppm=None, last=None, marked=True,
+              gain=1.0):
         tau = self.timing[carrier] if tau is None else tau
         ppm = self.ppm[carrier] if ppm is None else ppm
         burst = Burst(carrier, start, symbols, tau, ppm, self.settings.psk8(carrier), self.rng,
-                      last, marked)
+                      last, marked, gain)
         self.bursts.append(burst)
         return burst
 
@@ -582,11 +584,14 @@ def case_short(carriers):
     for carrier, bursts in spans.items():
         for start, last in bursts:
             scenario.span(carrier, start, last)
+    # a burst driven into the converter's limits, so soft values saturate both ways
+    scenario.span(10, 20, 400, gain=2.4)
     scenario.gap_cycles(20, (5, 400), 2, np.random.default_rng(1110))
     scenario.describe(
         "Short bursts: lengths of 1, 2, 5, 12, 20, 31 and 33 samples against a window of 32, "
         "so most windows close on smp_last; back-to-back bursts where the next load arrives "
-        "while the previous burst is still catching up, which cuts it.")
+        "while the previous burst is still catching up, which cuts it. Carrier 10 is driven "
+        "into clipping, so its soft values saturate at both ends.")
     return scenario
 
 
