@@ -105,8 +105,8 @@ lint:
 # model tests and the testbench on the RTL, at both levels
 test:
 	python3 -m pytest -q tests
-	signoff run -j $(TOOL_THREADS) signoff/str_partition.toml --only lock,design,bench --out build/signoff/str_partition.test
-	signoff run -j $(TOOL_THREADS) signoff/str_top.toml --only lock,design,bench --out build/signoff/str_top.test
+	signoff run -j $(TOOL_THREADS) signoff/str_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/str_partition.test
+	signoff run -j $(TOOL_THREADS) signoff/str_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/str_top.test
 
 # Constraints before routing, on the partition's placed layout and on the
 # top's synthesized netlist.

@@ -396,7 +396,15 @@ def case_workload(carriers):
 def case_backpressure(carriers):
     scenario = Scenario("backpressure", 620, 102, carriers)
     scenario.program(KP, KI, psk8_carriers=range(0, scenario.total, 3))
-    stagger(scenario, 3, 2, 600, spread=20)
+    split = range(1, scenario.total, 4)
+    steady = [c for c in range(scenario.total) if c not in split]
+    stagger(scenario, 3, 2, 600, carriers=steady, spread=20)
+
+    # bursts that restart just before the first stall, so that first symbols
+    # wait in a full output queue among others
+    for order, carrier in enumerate(split):
+        scenario.span(carrier, 3 + 2 * carrier, 120)
+        scenario.span(carrier, 140 + order, 600)
 
     # times for 32-cycle rounds; the random lengths stay in cycles
     at = scenario.scaled
@@ -411,7 +419,8 @@ def case_backpressure(carriers):
     scenario.describe(
         "Backpressure: all carriers active, sym_ready low for %d and %d cycles, random short "
         "low periods between cycles %d and %d, and %d cycles near the end. Carriers fall "
-        "behind and catch up without an overrun."
+        "behind and catch up without an overrun. Every fourth carrier starts a second burst "
+        "just before the first stall, so first symbols queue behind others."
         % (at(6200) - at(5000), at(10600) - at(9000), at(12500), at(15500),
            at(17600) - at(16500)))
     return scenario
@@ -532,7 +541,11 @@ def case_overrun(carriers):
     scenario = Scenario("overrun", 520, 108, carriers)
     lower = range(2 * carriers)
     late = range(2 * carriers, 3 * carriers)
-    scenario.program(KP, KI, psk8_carriers=range(carriers // 2, carriers // 2 + carriers))
+
+    # The shortest window loads a carrier while its next sample is still on
+    # the way, so the first slots see the position ahead of the newest sample.
+    scenario.program(KP, KI, psk8_carriers=range(carriers // 2, carriers // 2 + carriers),
+                     control=(1 << 12) | 2)
     for carrier in lower:
         scenario.span(carrier, 4 + carrier, 300)
     for carrier in late:
@@ -584,14 +597,17 @@ def case_short(carriers):
     for carrier, bursts in spans.items():
         for start, last in bursts:
             scenario.span(carrier, start, last)
-    # a burst driven into the converter's limits, so soft values saturate both ways
-    scenario.span(10, 20, 400, gain=2.4)
+    # bursts driven into the converter's limits, one in each partition, so
+    # soft values and the loop's proportional term saturate
+    for carrier in (0, 10, 14, 4 * carriers - 1):
+        scenario.span(carrier, 20 + carrier, 400, gain=2.4)
     scenario.gap_cycles(20, (5, 400), 2, np.random.default_rng(1110))
     scenario.describe(
         "Short bursts: lengths of 1, 2, 5, 12, 20, 31 and 33 samples against a window of 32, "
         "so most windows close on smp_last; back-to-back bursts where the next load arrives "
-        "while the previous burst is still catching up, which cuts it. Carrier 10 is driven "
-        "into clipping, so its soft values saturate at both ends.")
+        "while the previous burst is still catching up, which cuts it. Carriers 0, 10, 14 and %d "
+        "are driven into clipping, so their soft values saturate at both ends."
+        % (4 * carriers - 1))
     return scenario
 
 
