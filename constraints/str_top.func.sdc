@@ -9,14 +9,16 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # test inputs
-# Layout leaves both inputs free (test_inputs_free set before this file is
-# read), so that scan paths get hold repair and scan_en gets a buffer tree.
+# Functional operation holds test_mode low: reset synchronizers are in circuit.
+# Layout holds it too, because a free test_mode opens recovery paths through
+# the reset bypass that functional operation never has.
+set_case_analysis 0 [get_ports test_mode]
+# Layout leaves scan_en free (test_inputs_free set before this file is read),
+# so that shift paths get hold repair and scan_en gets a buffer tree.
 if {[info exists ::test_inputs_free] && $::test_inputs_free} {
-    set test_inputs [get_ports {test_mode scan_en}]
+    set test_inputs [get_ports scan_en]
 } else {
     set test_inputs {}
-    # Functional operation holds test_mode low: reset synchronizers are in circuit.
-    set_case_analysis 0 [get_ports test_mode]
     # Functional operation holds scan_en low: flops load their functional data.
     set_case_analysis 0 [get_ports scan_en]
 }

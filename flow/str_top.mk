@@ -4,7 +4,7 @@ T_LAYOUT := build/str_top/layout
 T_NETLIST := build/str_top/synth/str_top.v
 T_PARTITION_LEF := build/str_partition/layout/str_partition.lef
 T_PARTITION_LIBS = $(wildcard build/str_partition/layout/str_partition_*.lib)
-T_COMMON := flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/tracks.tcl
+T_COMMON := flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/tracks.tcl flow/common/die_plan.tcl
 T_SETTINGS := flow/str_top/settings.tcl
 OPENROAD ?= openroad
 run_layout ?= $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
@@ -40,5 +40,5 @@ build/str_top/%.png: $(T_LAYOUT)/%.def flow/str_top/picture.tcl
 		> $(T_LAYOUT)/$*_picture.log 2>&1 || { tail -n 30 $(T_LAYOUT)/$*_picture.log; exit 1; }
 	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
 
-floorplan-top: $(T_LAYOUT)/2_floorplan.def build/str_top/2_floorplan.png
+floorplan-top: $(T_LAYOUT)/2_floorplan.def
 place-top: $(T_LAYOUT)/3_place.def build/str_top/3_place.png

@@ -35,15 +35,16 @@ foreach inst [$block getInsts] {
 # Die and spine
 # The die is two partitions wide with a channel between them, and two
 # partitions plus the spine high. The spine spans the die and holds the top's
-# cells and banks at 53%. The partitions are hardened and not counted. With
-# the planned 14,000 cells at 17 um2 this gives:
-#   width    2 x 1,410 + 30                            = 2,850 um
-#   spine    (238,000 + 8 x 685.49 x 219.77) / 0.53    = 2,723,000 um2
-#   height   2,723,000 / 2,850 = 955 um, so 254 rows   = 960.12 um
-#   die      2,850 x (2 x 705 + 960.12)                = 2,850 x 2,370 um
-# The script takes the synthesized cells instead, and rounds the spine up to
-# an even number of rows so that the bank rows sit symmetrically about a row
-# boundary.
+# cells and banks at 53%. The partitions are hardened and not counted. At
+# CARRIERS = 6 the top has 28,123 cells, 567,180 um2 with its 5,716 flops at
+# scan size, and the partition is 1,685.76 x 842.94 um:
+#   width    2 x 1,685.76 + 30                         = 3,401.52 um
+#   spine    (567,180 + 8 x 685.49 x 219.77) / 0.53    = 3,344,115 um2
+#   height   3,344,115 / 3,401.52 = 983.1 um, 262 rows = 990.36 um
+#   die      3,401.52 x (2 x 842.94 + 990.36)          = 3,401.52 x 2,676.24 um
+#   use      1,772,381 / (3,401.52 x 990.36)           = 52.6%
+# The spine is rounded up to an even number of rows so that the bank rows sit
+# symmetrically about a row boundary.
 set partition [[ord::get_db] findMaster $partition_cell]
 set partition_width [expr {double([$partition getWidth]) / $dbu}]
 set partition_height [expr {double([$partition getHeight]) / $dbu}]
@@ -132,6 +133,41 @@ foreach inst [$block getInsts] {
 }
 if {[lsort $placed] ne {0 1 2 3 4 5 6 7}} {
   error "banks found: $placed"
+}
+
+# banks under their read pins
+# Bank 2p + g is read through the bkg_ pins of u_partp. The offset runs from
+# the bank's centre to the middle of that pin group, the height from the
+# bank's pin edge to the pins. A group whose middle misses the bank's span
+# stops the run.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_cell} continue
+  regexp {(\d+)} [$inst getName] -> index
+  set reader [$block findInst "u_part[expr {$index / 2}]"]
+  set prefix "bk[expr {$index % 2}]_"
+  set xs {}
+  set pin_y 0
+  foreach iterm [$reader getITerms] {
+    if {![string match "$prefix*" [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set box [$inst getBBox]
+  set bank_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {[$inst getOrient] eq "MX"} {
+    set bank_edge [expr {double([$box yMax]) / $dbu}]
+  } else {
+    set bank_edge [expr {double([$box yMin]) / $dbu}]
+  }
+  set group_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set offset [expr {$group_x - $bank_x}]
+  puts [format "floorplan: bank %d, %s pins of %s from %.2f to %.2f um, offset %.2f um, height %.2f um" \
+    $index $prefix [$reader getName] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+    $offset [expr {abs($pin_y - $bank_edge)}]]
+  if {abs($offset) > $bank_width / 2} {
+    error "bank $index does not lie under the $prefix pins of [$reader getName]"
+  }
 }
 
 # Rows

@@ -11,4 +11,4 @@ set options {-display_option {Misc/Instances/Names false}}
 if {$stage ne "2_floorplan"} {
   lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
-save_image -width 2400 {*}$options build/str_top/$stage.png
+save_image -width 1000 {*}$options build/str_top/$stage.png

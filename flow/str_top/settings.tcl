@@ -14,13 +14,10 @@ set partition_libs {
   slow build/str_partition/layout/str_partition_slow.lib
   fast build/str_partition/layout/str_partition_fast.lib
 }
-set bank_cell RM_IHPSG13_2P_512x32_c2_bm_bist
+source flow/common/die_plan.tcl
 
 # floorplan
 set utilization 0.53
-set partition_channel 30.0
-set crossing_gap 40.0
-set bank_spacing 4.0
 set row_height 3.78
 set row_halo 1.89
 set row_min_width 50.0
