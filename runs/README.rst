@@ -69,3 +69,23 @@ global routing; area is standard-cell area in um2.
      - not run
      - 405,637
      - 03_carriers_six
+   * - place-p2
+     - partition, C = 6
+     - global placement
+     - +0.231
+     - 0
+     - -0.044 (ideal clocks)
+     - 0
+     - not run
+     - 459,867 (scan)
+     - 04_second_placement
+   * - place-t2
+     - top, C = 6
+     - global placement
+     - +0.418
+     - 0
+     - -0.192 (ideal clocks)
+     - 0
+     - not run
+     - 567,180 (scan)
+     - 04_second_placement
