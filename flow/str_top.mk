@@ -42,3 +42,12 @@ build/str_top/%.png: $(T_LAYOUT)/%.def flow/str_top/picture.tcl
 
 floorplan-top: $(T_LAYOUT)/2_floorplan.def
 place-top: $(T_LAYOUT)/3_place.def build/str_top/3_place.png
+
+# The README's picture of the placed top, committed with this rule
+doc/images/str_top_place.png: $(T_LAYOUT)/3_place.def flow/str_top/picture.tcl
+	mkdir -p doc/images
+	STAGE=3_place WIDTH=640 IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/str_top/picture.tcl \
+		> $(T_LAYOUT)/readme_picture.log 2>&1 || { tail -n 30 $(T_LAYOUT)/readme_picture.log; exit 1; }
+
+readme-picture: doc/images/str_top_place.png
+.PHONY: readme-picture

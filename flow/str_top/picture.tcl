@@ -11,4 +11,12 @@ set options {-display_option {Misc/Instances/Names false}}
 if {$stage ne "2_floorplan"} {
   lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
-save_image -width 1000 {*}$options build/str_top/$stage.png
+set width 1000
+if {[info exists ::env(WIDTH)]} {
+  set width $::env(WIDTH)
+}
+set image build/str_top/$stage.png
+if {[info exists ::env(IMAGE)]} {
+  set image $::env(IMAGE)
+}
+save_image -width $width {*}$options $image
