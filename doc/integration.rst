@@ -1,0 +1,70 @@
+=================
+Integration notes
+=================
+
+Whitethroat-STR sits between the channelizer and the decoder. This page is
+for the chip team that places it; the ports and registers themselves are
+specified in *Whitethroat-STR interface*.
+
+Placement and pins
+==================
+
+The top is a rectangle of 3,401.52 x 2,676.24 um (run ``place-t2``), with
+every port on the west edge on Metal3, from south to north in this order:
+clocks and resets (``clk``, ``rst_n``, ``clk_reg``, ``rst_reg_n``), the
+sample input, the symbol output, the register port, then ``test_mode``,
+``scan_en``, ``scan_in`` and ``scan_out``. The order is matched to the
+channelizer and the decoder and is fixed at RTL freeze. The block routes
+signals up to TopMetal1 and takes power on TopMetal2.
+
+Clocks and resets
+=================
+
+``clk`` is the sample clock at 115.2 MHz and must also carry the
+channelizer's sample link and the decoder's symbol link, which are timed
+against it with 3.5 ns and 3.9 ns of external delay. ``clk_reg`` runs at
+50 MHz with no phase relation to ``clk``; the register port is timed with
+9 ns of external delay on ``clk_reg``. Both resets may be asserted at any
+time and are released inside the block through synchronizers, so the chip
+needs no reset sequencing between them. After ``rst_n`` the block accepts
+samples from the first cycle with ``smp_ready`` at 1.
+
+Bring-up
+========
+
+Program the response table and the per-carrier ``CTRL`` words while the
+carriers are idle, then start the sample stream. ``CONTROL.skirts`` may
+stay at its reset value of 1 once the table holds the responses of the
+channelizer's filter; with an empty table the cancellation subtracts
+nothing. The ``kp`` and ``ki`` reset values (0 and 5) are the gains the
+reference model locks with.
+
+The decoder must accept one symbol per cycle at peak. The average rate is
+one symbol every two cycles. A decoder that holds ``sym_ready`` low slows
+the carriers and, past about 120 samples of lag, drops bursts.
+
+Test
+====
+
+``test_mode`` and ``scan_en`` are 0 in functional mode. ``scan_in`` and
+``scan_out`` carry 20 chains: chains 0 to 15 are the four chains of each
+partition (partition ``p``, chain ``i`` at ``4p + i``), chains 16 to 18 are
+the top's ``clk`` flops and chain 19 its ``clk_reg`` flops. Shift runs
+every clock at 25 MHz with ``test_mode`` and ``scan_en`` at 1, and 40% of
+the shift period at each port for the tester.
+
+Power
+=====
+
+The block's static IR budget is 3% of the supply, of which 1.5% is used
+inside each partition from its TopMetal1 pins and 1.5% at the top from its
+TopMetal2 grid. The chip's grid must deliver the supply to the TopMetal2
+straps within the chip's own share.
+
+Hand-off views
+==============
+
+The Makefile builds, for the top and the partition, the GDS, the abstract
+LEF, Liberty for the slow, typical and fast corners, the netlist, SPEF and
+the SDC by mode. None of them has been built yet from a routed layout (see
+the README's status).
