@@ -64,7 +64,8 @@ straps within the chip's own share.
 Hand-off views
 ==============
 
-The Makefile builds, for the top and the partition, the GDS, the abstract
+The hand-off is, for the top and the partition, the GDS, the abstract
 LEF, Liberty for the slow, typical and fast corners, the netlist, SPEF and
-the SDC by mode. None of them has been built yet from a routed layout (see
-the README's status).
+the SDC by mode. The layout stages that build them after placement are
+not yet in the Makefile, so none of them exists yet (see the README's
+status).
