@@ -625,6 +625,61 @@ re-pipelining: the partition then has 26,438 logic cells (3,724 flops)
 against 28,738 at 8 (run ``synth-2``). The design therefore serves 24
 carriers at 2.4 Msym/s each, and the aggregate rate is unchanged.
 
+Floorplan
+=========
+
+Sizes come from the synthesized netlists at ``CARRIERS`` = 6, with flops
+counted at their scan size, at 52% utilization in the partition and 53%
+over the spine (runs ``place-p2`` and ``place-t2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells + macros (um2)
+     - outline (um)
+     - utilization at floorplan
+   * - partition
+     - 459,867 + 243,831
+     - 1,685.76 x 842.94 (2:1), core 1,662.72 x 820.26
+     - 51.6%
+   * - spine
+     - 567,180 + 1,205,201
+     - 3,401.52 x 990.36
+     - 52.6%
+   * - top die
+     -
+     - 3,401.52 x 2,676.24
+     -
+
+The die is two partitions wide plus one 30 um channel
+(2 x 1,685.76 + 30 = 3,401.52 um), and two partitions plus the spine tall.
+The spine's height is its area at 53% over the die's width, rounded up to
+an even number of 3.78 um rows.
+
+In the partition (R0, spine to the south) the response table lies along the
+north edge in the west, and the skirt buffer in the east one step lower,
+both R0 with their pins facing south. The region east of the table along
+the north edge, 868 x 119 um, carries a partial blockage at 35% and is kept
+free for a later change to the skirt path. Pins run along the south edge
+west to east: symbols, register relay, coarse-timing load, sample notify,
+bank 0 reads, clock, reset and test, bank 1 reads, skirts. The two bank
+groups are centred over the banks that serve them at the top, so the read
+wires run straight down.
+
+At the top, partition 0 is at the north-west (R0), partition 1 north-east
+(MY), partition 2 south-east (R180) and partition 3 south-west (MX). The
+spine holds two rows of banks back to back, 4 um apart in a row: banks 0,
+1, 3, 2 in the upper row with pins up, and 6, 7, 5, 4 in the lower row with
+pins down, so each bank lies under the pins that read it. A 40 um gap on
+the centre line between banks 1 and 3 and between 7 and 5 carries the
+skirt links between partitions 1 and 2 on Metal2, Metal4 and TopMetal1.
+
+The partition's grid is Metal1 rails, Metal5 straps that also cross the
+SRAMs' Metal4 supply pins, and TopMetal1 straps, which are its supply pins.
+The top adds TopMetal2 over the whole die, joining the partitions' pins,
+TopMetal1 straps in the spine's logic bands, and Metal5 over the banks.
+
 Timing budgets
 ==============
 
