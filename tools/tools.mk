@@ -63,3 +63,21 @@ run_equivalence = \
 	work=$$(realpath $(1)) && cd $$work && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	status=$$?; tail -n 3 $$work/run.log; \
 	if [ $$status -ne 0 ]; then echo "equivalence of $(2): eqcheck exit $$status, not proved"; exit 1; fi
+
+# Four-state simulation of bench TOP in folder OUT, with netlists on the
+# kit's cell models, which run untimed:
+#   $(call simulate,TOP,OUT,FILES,PLUSARGS,PASS LINE)
+# It passes on exit 0 with the bench's own PASS line in the log, so a run
+# that stops early fails.
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+simulate = ( \
+	mkdir -p $(2) && printf '%s\n' $(3) > $(2)/files.f && \
+	start=$$EPOCHREALTIME && \
+	$(SIM) sim -f $(2)/files.f --top $(1) --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+		-nospecify --timescale 1ns/1ps $(4) > $(2)/sim.log 2>&1; \
+	status=$$?; \
+	grep -E 'PASS|FAIL' $(2)/sim.log; \
+	awk -v start=$$start -v end=$$EPOCHREALTIME -v status=$$status \
+		'BEGIN { printf "simulation of $(1) in $(2): exit %d, %.1f s\n", status, end - start }'; \
+	[ $$status -eq 0 ] && grep -q '^$(5)' $(2)/sim.log )
