@@ -1,12 +1,14 @@
-# str_partition layout through global placement
+# str_partition layout, from the floorplan to GDS and the hand-off views
 
 P_LAYOUT := build/str_partition/layout
 P_NETLIST := build/str_partition/synth/str_partition.v
 P_COMMON := flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/tracks.tcl flow/common/die_plan.tcl
 P_SETTINGS := flow/str_partition/settings.tcl
+P_FINISH_SETTINGS := $(P_SETTINGS) flow/str_partition/finish_settings.tcl
 OPENROAD ?= openroad
 
-.PHONY: floorplan-partition place-partition check-floorplan-partition picture-partition
+.PHONY: floorplan-partition place-partition check-floorplan-partition picture-partition \
+	cts-partition route-partition gds-partition views-partition
 
 # run_layout = $(call run_layout,SCRIPT,LOG)
 run_layout = $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
@@ -47,3 +49,58 @@ $(P_LAYOUT)/str_partition_place.png: $(P_LAYOUT)/3_place.def flow/str_partition/
 	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
 
 picture-partition: $(P_LAYOUT)/str_partition_place.png
+
+# clock tree, port buffers and timing repair
+$(P_LAYOUT)/cts.key: $(P_LAYOUT)/3_place.def FORCE
+	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(P_LAYOUT)/3_place.def $(P_SDC) $(P_COMMON) \
+		$(P_FINISH_SETTINGS) flow/str_partition/cts.tcl)
+
+$(P_LAYOUT)/4_cts.def: $(P_LAYOUT)/cts.key
+	$(call run_layout,flow/str_partition/cts.tcl,$(P_LAYOUT)/4_cts.log)
+	@grep -E '^(cts):|^Design area' $(P_LAYOUT)/4_cts.log
+
+cts-partition: $(P_LAYOUT)/4_cts.def
+
+# global and detailed routing, fill
+$(P_LAYOUT)/route.key: $(P_LAYOUT)/4_cts.def FORCE
+	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(P_LAYOUT)/4_cts.def $(P_SDC) $(P_COMMON) \
+		$(P_FINISH_SETTINGS) flow/str_partition/route.tcl)
+
+$(P_LAYOUT)/final.def: $(P_LAYOUT)/route.key
+	$(call run_layout,flow/str_partition/route.tcl,$(P_LAYOUT)/5_route.log)
+	@grep -E '^(route):|^Design area' $(P_LAYOUT)/5_route.log
+
+route-partition: $(P_LAYOUT)/final.def
+
+# timing views, one corner a session, and the abstract
+P_VIEW_CORNERS := slow typ fast
+P_VIEWS := $(foreach corner,$(P_VIEW_CORNERS),$(P_LAYOUT)/str_partition_$(corner).lib)
+
+$(P_LAYOUT)/views.key: $(P_LAYOUT)/final.def FORCE
+	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(P_LAYOUT)/final.def $(P_SDC) \
+		$(P_FINISH_SETTINGS) flow/str_partition/views.tcl)
+
+$(P_LAYOUT)/str_partition_%.lib: $(P_LAYOUT)/views.key
+	VIEW_CORNER=$* $(call run_layout,flow/str_partition/views.tcl,$(P_LAYOUT)/7_views_$*.log)
+	@grep -E '^views:' $(P_LAYOUT)/7_views_$*.log
+
+# the abstract comes with the slow view
+$(P_LAYOUT)/str_partition.lef: $(P_LAYOUT)/str_partition_slow.lib
+
+views-partition: $(P_VIEWS) $(P_LAYOUT)/str_partition.lef
+
+# GDS: the routed DEF with the kit's layouts of its cells and SRAMs
+KLAYOUT ?= klayout
+P_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+P_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach sram,$(P_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
+P_CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(P_SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds)
+P_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+$(P_LAYOUT)/final.gds: $(P_LAYOUT)/final.def scripts/merge_gds.py
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def=$(P_LAYOUT)/final.def -rd out=$@ -rd top=str_partition \
+		-rd lefs="$(P_LEFS)" -rd gds="$(P_CELL_GDS)" -rd map=$(P_LAYER_MAP) \
+		> $(P_LAYOUT)/6_gds.log 2>&1 || { tail -n 30 $(P_LAYOUT)/6_gds.log; exit 1; }
+	@grep -E '^gds:' $(P_LAYOUT)/6_gds.log
+
+gds-partition: $(P_LAYOUT)/final.gds

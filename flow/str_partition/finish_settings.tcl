@@ -1,0 +1,20 @@
+# str_partition settings from the clock tree on, by stage
+
+source flow/str_partition/settings.tcl
+
+# clock tree and timing repair
+# The kit's cells allow a fanout of 8, the tree's leaves included.
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set hold_margin 0.1
+
+# global and detailed routing
+# Signal wires start on Metal2: on Metal1 they ran 0.21 um under the skirt
+# buffer's edge, short of the wide-metal spacing that the router does not check.
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_bottom_layer Metal2
+set route_top_layer Metal5
+set route_slack_limit -0.8
+set diode_cell sg13g2_antennanp
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
