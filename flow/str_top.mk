@@ -28,7 +28,7 @@ $(T_LAYOUT)/2_floorplan.def: $(T_LAYOUT)/floorplan.key
 # global placement, scan chains and the placement report
 $(T_LAYOUT)/place.key: $(T_LAYOUT)/2_floorplan.def FORCE
 	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(T_LAYOUT)/2_floorplan.def $(T_SDC) $(T_COMMON) \
-		$(T_SETTINGS) flow/str_top/place.tcl flow/str_top/scan.tcl $(T_PARTITION_LIBS))
+		$(T_SETTINGS) flow/str_top/place.tcl flow/str_top/scan.tcl flow/str_top/crossing.tcl $(T_PARTITION_LIBS))
 
 $(T_LAYOUT)/3_place.def: $(T_LAYOUT)/place.key
 	$(call run_layout,flow/str_top/place.tcl,$(T_LAYOUT)/3_place.log)
@@ -51,3 +51,53 @@ doc/images/str_top_place.png: $(T_LAYOUT)/3_place.def flow/str_top/picture.tcl
 
 readme-picture: doc/images/str_top_place.png
 .PHONY: readme-picture
+
+# clock tree and timing repair
+T_CTS_SETTINGS := $(T_SETTINGS) flow/str_top/cts_settings.tcl
+
+$(T_LAYOUT)/cts.key: $(T_LAYOUT)/3_place.def FORCE
+	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(T_LAYOUT)/3_place.def $(T_SDC) $(T_COMMON) \
+		$(T_CTS_SETTINGS) flow/str_top/cts.tcl $(T_PARTITION_LIBS))
+
+$(T_LAYOUT)/4_cts.def: $(T_LAYOUT)/cts.key
+	$(call run_layout,flow/str_top/cts.tcl,$(T_LAYOUT)/4_cts.log)
+	@grep -E '^(cts):|^Design area' $(T_LAYOUT)/4_cts.log
+
+cts-top: $(T_LAYOUT)/4_cts.def
+.PHONY: cts-top
+
+# antenna diodes, global and detailed routing, fill
+T_ROUTE_SETTINGS := $(T_CTS_SETTINGS) flow/str_top/route_settings.tcl
+
+$(T_LAYOUT)/route.key: $(T_LAYOUT)/4_cts.def FORCE
+	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(T_LAYOUT)/4_cts.def $(T_SDC) $(T_COMMON) \
+		$(T_ROUTE_SETTINGS) flow/str_top/route.tcl flow/str_top/crossing.tcl $(T_PARTITION_LIBS))
+
+$(T_LAYOUT)/final.def: $(T_LAYOUT)/route.key
+	$(call run_layout,flow/str_top/route.tcl,$(T_LAYOUT)/5_route.log)
+	@grep -E '^(route):|^Design area' $(T_LAYOUT)/5_route.log
+
+route-top: $(T_LAYOUT)/final.def
+.PHONY: route-top
+
+# GDS: the routed DEF with the kit's layouts of its cells and banks, and the
+# partitions' own GDS
+T_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist
+T_PARTITION_GDS := build/str_partition/layout/final.gds
+T_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach sram,$(T_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef) $(T_PARTITION_LEF)
+# The partition's GDS comes first, so that the cells that it shares with
+# the top are taken once, from it, rather than twice under new names.
+T_CELL_GDS := $(T_PARTITION_GDS) $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach sram,$(T_SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds)
+T_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+KLAYOUT ?= klayout
+
+$(T_LAYOUT)/final.gds: $(T_LAYOUT)/final.def $(T_PARTITION_GDS) scripts/merge_gds.py
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def=$(T_LAYOUT)/final.def -rd out=$@ -rd top=str_top \
+		-rd lefs="$(T_LEFS)" -rd gds="$(T_CELL_GDS)" -rd map=$(T_LAYER_MAP) \
+		> $(T_LAYOUT)/6_gds.log 2>&1 || { tail -n 30 $(T_LAYOUT)/6_gds.log; exit 1; }
+	@grep -E '^gds:' $(T_LAYOUT)/6_gds.log
+
+gds-top: $(T_LAYOUT)/final.gds
+.PHONY: gds-top
