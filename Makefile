@@ -1,12 +1,13 @@
 # Whitethroat-STR build
 
 include tools/tools.mk
--include flow/str_partition.mk flow/str_top.mk
+-include flow/str_partition.mk flow/str_top.mk flow/flat.mk
 
 .DEFAULT_GOAL := help
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: help lint test ci signoff synth-partition synth-top equiv-partition equiv-placed early-partition early-top FORCE
+.PHONY: help lint test ci signoff synth-partition synth-top equiv-partition equiv-placed early-partition early-top FORCE \
+	scan-shift-partition scan-shift-top reset-x-partition reset-x-top own-checks own-checks-faults
 
 PARTITION_RTL := $(shell python3 scripts/design_files.py designs/str_partition.json)
 TOP_RTL := $(shell python3 scripts/design_files.py designs/str_top.json)
@@ -25,6 +26,7 @@ PARTITION_VIEW := $(wildcard $(PARTITION_SLOW_LIB))
 help:
 	@echo "lint test ci signoff"
 	@echo "synth-partition synth-top equiv-partition equiv-placed early-partition early-top"
+	@echo "own-checks own-checks-faults"
 
 # Stage keys
 # Each stage depends on a key file that scripts/stamp.py rewrites only when
@@ -120,6 +122,70 @@ early-partition: $(PARTITION_EARLY)
 early-top: $(TOP_EARLY)
 	signoff run -j $(TOOL_THREADS) signoff/str_top.toml --early $(TOP_EARLY) --out build/signoff/str_top.early
 
+# Netlist checks of our own
+# Shift through every scan chain in test mode, against the lengths that the
+# stitching reported, and a four-state run from reset with idle inputs, in
+# which no control output may be unknown. The top runs flat, on the
+# partition's netlist too.
+PARTITION_SIM_NETLIST ?= build/str_partition/layout/3_place.v
+TOP_SIM_NETLIST ?= build/str_top/layout/3_place.v
+PARTITION_SCAN_LOG ?= build/str_partition/layout/3_place.log
+TOP_SCAN_LOG ?= build/str_top/layout/3_place.log
+NETLIST_MODELS := $(LINT_MODELS)
+
+partition_sim_files = $(NETLIST_MODELS) $(1) tests/harness/str_partition_harness.sv
+top_sim_files = $(NETLIST_MODELS) $(1) $(2) tests/harness/str_top_harness.sv
+partition_lengths = --partition-log $(PARTITION_SCAN_LOG) --partition-netlist $(PARTITION_SIM_NETLIST)
+top_lengths = $(partition_lengths) --top-log $(TOP_SCAN_LOG) --top-netlist $(TOP_SIM_NETLIST)
+
+# $(call scan_shift,OUT,LENGTH OPTIONS,FILES)
+scan_shift = \
+	mkdir -p $(1) && python3 scripts/scan_lengths.py $(2) --output $(1)/expected.memh && \
+	$(call simulate,scan_shift_tb,$(1),$(3) tests/scan/scan_shift_tb.sv,+expected=$(1)/expected.memh,scan shift: PASS)
+
+# $(call reset_x,OUT,FILES)
+reset_x = $(call simulate,reset_x_tb,$(1),$(2) tests/reset/reset_x_tb.sv,,reset x: PASS)
+
+scan-shift-partition: $(PARTITION_SIM_NETLIST) $(PARTITION_SCAN_LOG)
+	@$(call scan_shift,build/scan/partition,$(partition_lengths),$(call partition_sim_files,$(PARTITION_SIM_NETLIST)))
+
+scan-shift-top: $(PARTITION_SIM_NETLIST) $(TOP_SIM_NETLIST) $(PARTITION_SCAN_LOG) $(TOP_SCAN_LOG)
+	@$(call scan_shift,build/scan/top,$(top_lengths),$(call top_sim_files,$(PARTITION_SIM_NETLIST),$(TOP_SIM_NETLIST)))
+
+reset-x-partition: $(PARTITION_SIM_NETLIST)
+	@$(call reset_x,build/reset/partition,$(call partition_sim_files,$(PARTITION_SIM_NETLIST)))
+
+reset-x-top: $(PARTITION_SIM_NETLIST) $(TOP_SIM_NETLIST)
+	@$(call reset_x,build/reset/top,$(call top_sim_files,$(PARTITION_SIM_NETLIST),$(TOP_SIM_NETLIST)))
+
+own-checks: scan-shift-partition scan-shift-top reset-x-partition reset-x-top
+
+# Each check must fail on a copy of the netlist with one fault, which
+# tests/netlist_fault.py makes: a scan data pin tied off in the middle of
+# partition chain 2, a flop skipped in the middle of top chain 17, and x in
+# place of rr_rvalid and reg_ack. The bench must name exactly the one chain
+# or output.
+SCAN_FAULTS := build/scan/faults
+RESET_FAULTS := build/reset/faults
+fault = python3 tests/netlist_fault.py $(1) --module $(2) --output $(3)
+
+# $(call expect_failure,CHECK,WHAT,FOLDER,REPORT)
+expect_failure = \
+	if $(1); then echo "faults: $(2) passed"; exit 1; fi; \
+	grep -q '$(4)' $(3)/sim.log || { echo "faults: $(2) did not end in '$(4)'"; exit 1; }; \
+	echo "faults: $(2) failed as it must"
+
+own-checks-faults: $(PARTITION_SIM_NETLIST) $(TOP_SIM_NETLIST) $(PARTITION_SCAN_LOG) $(TOP_SCAN_LOG)
+	@mkdir -p $(SCAN_FAULTS) $(RESET_FAULTS)
+	@$(call fault,open --chain 2 --netlist $(PARTITION_SIM_NETLIST),str_partition,$(SCAN_FAULTS)/str_partition_open.v)
+	@$(call expect_failure,$(call scan_shift,$(SCAN_FAULTS)/partition,$(partition_lengths),$(call partition_sim_files,$(SCAN_FAULTS)/str_partition_open.v)),partition chain 2 open,$(SCAN_FAULTS)/partition,scan shift: FAIL. 1 of 4 chains)
+	@$(call fault,skip --chain 17 --netlist $(TOP_SIM_NETLIST),str_top,$(SCAN_FAULTS)/str_top_skip.v)
+	@$(call expect_failure,$(call scan_shift,$(SCAN_FAULTS)/top,$(top_lengths),$(call top_sim_files,$(PARTITION_SIM_NETLIST),$(SCAN_FAULTS)/str_top_skip.v)),top chain 17 short,$(SCAN_FAULTS)/top,scan shift: FAIL. 1 of 20 chains)
+	@$(call fault,x-output --port rr_rvalid --netlist $(PARTITION_SIM_NETLIST),str_partition,$(RESET_FAULTS)/str_partition_x.v)
+	@$(call expect_failure,$(call reset_x,$(RESET_FAULTS)/partition,$(call partition_sim_files,$(RESET_FAULTS)/str_partition_x.v)),partition rr_rvalid at x,$(RESET_FAULTS)/partition,reset x: FAIL. 1 of 6 control outputs)
+	@$(call fault,x-output --port reg_ack --netlist $(TOP_SIM_NETLIST),str_top,$(RESET_FAULTS)/str_top_x.v)
+	@$(call expect_failure,$(call reset_x,$(RESET_FAULTS)/top,$(call top_sim_files,$(PARTITION_SIM_NETLIST),$(RESET_FAULTS)/str_top_x.v)),top reg_ack at x,$(RESET_FAULTS)/top,reset x: FAIL. 1 of 3 control outputs)
+
 # Continuous integration: lint, tests, the partition through global
 # placement, the equivalence of its netlist and the early checks.
 ci: lint test
@@ -129,7 +195,7 @@ ci: lint test
 
 # Sign-off from a clean checkout: every level to GDS, then the sign-off
 # command at each level, the partition first.
-SIGNOFF_STAGES ?= synth-partition route-partition views-partition synth-top route-top
+SIGNOFF_STAGES ?= synth-partition route-partition gds-partition views-partition synth-top route-top gds-top
 signoff:
 	@for stage in $(SIGNOFF_STAGES); do \
 		$(MAKE) -n $$stage > /dev/null 2>&1 || { echo "signoff: the stage $$stage does not exist yet"; exit 1; }; \

@@ -89,3 +89,23 @@ global routing; area is standard-cell area in um2.
      - not run
      - 567,180 (scan)
      - 04_second_placement
+   * - route-p1
+     - partition, C = 6
+     - GDS, whole sign-off
+     - +0.762
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 502,155
+     - 05_first_routed
+   * - route-t1
+     - top, C = 6
+     - GDS, timing and layout sign-off
+     - +0.835
+     - 0
+     - +0.063
+     - 14 edges, routed clean
+     - 0 (router)
+     - 659,410
+     - 05_first_routed

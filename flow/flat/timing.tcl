@@ -1,0 +1,60 @@
+# Flat timing of the top with its four partitions, from the sign-off runs'
+# netlists and parasitics, one mode and one corner per session
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top_run $::env(FLAT_TOP_RUN)
+set partition_run $::env(FLAT_PARTITION_RUN)
+set report_dir $::env(FLAT_REPORT_DIR)
+file mkdir $report_dir
+
+# corner libraries
+set corner_libraries {
+  slow_1p08V_125C {cells slow_1p08V_125C srams slow_1p08V_125C}
+  fast_1p32V_m40C {cells fast_1p32V_m40C srams fast_1p32V_m55C}
+}
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set view [dict get $corner_libraries $corner]
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $view cells].lib
+foreach cell {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  read_liberty $kit_dir/sg13g2_sram/lib/${cell}_[dict get $view srams].lib
+}
+
+# both levels' final netlists, linked flat
+read_verilog $partition_run/layout/final.v
+read_verilog $top_run/layout/final.v
+link_design str_top
+
+# parasitics: each partition copy by its instance path, then the top
+foreach instance [get_cells -filter "ref_name == str_partition" *] {
+  read_spef -path [get_full_name $instance] $partition_run/parasitics/$corner.spef
+}
+read_spef $top_run/parasitics/$corner.spef
+
+# the sign-off constraints of the mode, with the tree built
+set ::clock_tree_built 1
+read_sdc constraints/str_top.$mode.sdc
+
+# a deliberate change for the check's own test, such as a cut period
+if {[info exists ::env(FLAT_EXTRA)]} {
+  source $::env(FLAT_EXTRA)
+}
+
+# results
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set total [sta::total_negative_slack -max]
+set prefix $report_dir/${mode}_$corner
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $prefix.setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $prefix.hold.rpt
+set summary [format "flat_timing %s %s setup %.3f ns tns %.3f ns hold %.3f ns" \
+  $mode $corner $setup $total $hold]
+puts $summary
+set output [open $prefix.summary w]
+puts $output $summary
+close $output
+if {$setup < 0.0 || $hold < 0.0} {
+  puts "flat_timing: FAIL in $mode at $corner"
+  exit 1
+}
+puts "flat_timing: PASS in $mode at $corner"
