@@ -66,6 +66,7 @@ Hand-off views
 
 The hand-off is, for the top and the partition, the GDS, the abstract
 LEF, Liberty for the slow, typical and fast corners, the netlist, SPEF and
-the SDC by mode. The layout stages that build them after placement are
-not yet in the Makefile, so none of them exists yet (see the README's
-status).
+the SDC by mode. The partition's GDS, LEF, three Liberty views, netlist and
+SPEF are built by ``make views-partition``; the top's assembled GDS and
+netlist by ``make gds-top``. The top's own abstract and views are not built
+yet.
