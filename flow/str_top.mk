@@ -67,15 +67,26 @@ cts-top: $(T_LAYOUT)/4_cts.def
 .PHONY: cts-top
 
 # antenna diodes, global and detailed routing, fill
-T_ROUTE_SETTINGS := $(T_CTS_SETTINGS) flow/str_top/route_settings.tcl
+T_ROUTE_SETTINGS := $(T_CTS_SETTINGS) flow/str_top/route_settings.tcl tools/hooks/routed_repair.tcl
 
 $(T_LAYOUT)/route.key: $(T_LAYOUT)/4_cts.def FORCE
 	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(T_LAYOUT)/4_cts.def $(T_SDC) $(T_COMMON) \
 		$(T_ROUTE_SETTINGS) flow/str_top/route.tcl flow/str_top/crossing.tcl $(T_PARTITION_LIBS))
 
-$(T_LAYOUT)/final.def: $(T_LAYOUT)/route.key
+$(T_LAYOUT)/5_route.def: $(T_LAYOUT)/route.key
 	$(call run_layout,flow/str_top/route.tcl,$(T_LAYOUT)/5_route.log)
 	@grep -E '^(route):|^Design area' $(T_LAYOUT)/5_route.log
+
+# ECO on the routed database: delay cells for port hold
+T_ECO_SETTINGS := $(T_ROUTE_SETTINGS) flow/str_top/eco_settings.tcl
+
+$(T_LAYOUT)/eco.key: $(T_LAYOUT)/5_route.def FORCE
+	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(T_LAYOUT)/5_route.def $(T_SDC) $(T_COMMON) \
+		$(T_ECO_SETTINGS) flow/str_top/eco.tcl $(T_PARTITION_LIBS))
+
+$(T_LAYOUT)/final.def: $(T_LAYOUT)/eco.key
+	$(call run_layout,flow/str_top/eco.tcl,$(T_LAYOUT)/6_eco.log)
+	@grep -E '^eco:' $(T_LAYOUT)/6_eco.log
 
 route-top: $(T_LAYOUT)/final.def
 .PHONY: route-top
@@ -96,8 +107,20 @@ KLAYOUT ?= klayout
 $(T_LAYOUT)/final.gds: $(T_LAYOUT)/final.def $(T_PARTITION_GDS) scripts/merge_gds.py
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def=$(T_LAYOUT)/final.def -rd out=$@ -rd top=str_top \
 		-rd lefs="$(T_LEFS)" -rd gds="$(T_CELL_GDS)" -rd map=$(T_LAYER_MAP) \
-		> $(T_LAYOUT)/6_gds.log 2>&1 || { tail -n 30 $(T_LAYOUT)/6_gds.log; exit 1; }
-	@grep -E '^gds:' $(T_LAYOUT)/6_gds.log
+		> $(T_LAYOUT)/7_gds.log 2>&1 || { tail -n 30 $(T_LAYOUT)/7_gds.log; exit 1; }
+	@grep -E '^gds:' $(T_LAYOUT)/7_gds.log
 
 gds-top: $(T_LAYOUT)/final.gds
 .PHONY: gds-top
+
+# West-edge pins, checked against the order frozen at RTL freeze. The
+# frozen table is written by freeze-pins, which is run only to change it.
+T_FROZEN_PINS := doc/str_top_pins.csv
+
+pin-table: $(T_LAYOUT)/final.def
+	python3 scripts/pin_table.py $(T_LAYOUT)/final.def --csv build/str_top/pins.csv --frozen $(T_FROZEN_PINS)
+
+freeze-pins: $(T_LAYOUT)/final.def
+	python3 scripts/pin_table.py $(T_LAYOUT)/final.def --csv $(T_FROZEN_PINS)
+
+.PHONY: pin-table freeze-pins

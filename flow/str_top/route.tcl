@@ -113,7 +113,7 @@ check_antennas -report_file $layout_dir/5_route_antenna.rpt
 # Hold into the banks' data pins came out about 0.08 ns below the global
 # routes' figure at sign-off, so it is repaired once more on the routed
 # wires, with the margin that the fast corner's smaller capacitance takes.
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $extraction_rules]
+source $routed_repair_hook
 check_antennas -report_file $layout_dir/5_route_antenna.rpt
 
 # fill
@@ -121,9 +121,9 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-write_verilog $layout_dir/final.v
+write_db $layout_dir/5_route.odb
+write_def $layout_dir/5_route.def
+write_verilog $layout_dir/5_route.v
 
 # report
 estimate_parasitics -global_routing

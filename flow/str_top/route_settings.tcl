@@ -16,4 +16,5 @@ set route_bottom_layer Metal1
 set route_top_layer TopMetal1
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set routed_hold_margin 0.06
+set routed_repair_hook tools/hooks/routed_repair.tcl
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
