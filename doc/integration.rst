@@ -9,13 +9,52 @@ specified in *Whitethroat-STR interface*.
 Placement and pins
 ==================
 
-The top is a rectangle of 3,401.52 x 2,676.24 um (run ``place-t2``), with
-every port on the west edge on Metal3, from south to north in this order:
-clocks and resets (``clk``, ``rst_n``, ``clk_reg``, ``rst_reg_n``), the
-sample input, the symbol output, the register port, then ``test_mode``,
-``scan_en``, ``scan_in`` and ``scan_out``. The order is matched to the
-channelizer and the decoder and is fixed at RTL freeze. The block routes
-signals up to TopMetal1 and takes power on TopMetal2.
+The top is a rectangle of 3,401.52 x 2,676.24 um. Every port is on the
+west edge on Metal3, over the spine, and the block routes signals up to
+TopMetal1 and takes power on TopMetal2. The pin order is matched to the
+channelizer above and the decoder below and was fixed at RTL freeze. From
+north to south, with bits in ascending order (run ``route-t2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - pins
+     - y, north to south (um)
+   * - ``clk``, ``rst_n``, ``clk_reg``, ``rst_reg_n``
+     - 4
+     - 1,830.78 to 1,814.40
+   * - ``smp_valid``, ``smp_ready``
+     - 2
+     - 1,808.94 to 1,803.90
+   * - ``smp_i``, ``smp_q``
+     - 24
+     - 1,798.44 to 1,674.54
+   * - ``smp_first``, ``smp_start``, ``smp_last``
+     - 3
+     - 1,669.08 to 1,658.58
+   * - ``sym_valid``, ``sym_ready``, ``sym_carrier``
+     - 7
+     - 1,653.12 to 1,620.78
+   * - ``sym_soft``, ``sym_first``
+     - 25
+     - 1,615.32 to 1,485.96
+   * - ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr``
+     - 13
+     - 1,480.92 to 1,416.24
+   * - ``reg_wdata``, ``reg_rdata``
+     - 64
+     - 1,410.78 to 1,071.84
+   * - ``test_mode``, ``scan_en``
+     - 2
+     - 1,066.38 to 1,060.92
+   * - ``scan_in``, ``scan_out``
+     - 40
+     - 1,055.46 to 845.46
+
+The pitch is 5.38 um on average, snapped to the Metal3 tracks. Every pin,
+with its place, is listed in ``doc/str_top_pins.csv``, and ``make
+pin-table`` fails if a new layout moves any of them.
 
 Clocks and resets
 =================

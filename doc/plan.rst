@@ -652,6 +652,34 @@ over the spine (runs ``place-p2`` and ``place-t2``).
      - 3,401.52 x 2,676.24
      -
 
+The first routed pass (runs ``route-p2`` and ``route-t2``) kept these
+outlines, and they are the ones frozen with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - size (um)
+     - area (um2)
+   * - partition die
+     - 1,685.76 x 842.94
+     - 1,420,995
+   * - partition core
+     - 1,662.72 x 820.26, from (11.52, 11.34)
+     - 1,363,863
+   * - top die
+     - 3,401.52 x 2,676.24
+     - 9,103,284
+   * - top core
+     - 3,401.28 x 2,676.24, the whole die on the site grid
+     - 9,102,642
+   * - spine (top rows)
+     - 3,401.52 x 990.36
+     - 3,368,729
+
+The top's core is the whole die, so that its TopMetal2 grid crosses the
+partitions, and its rows are cut back to the spine's two logic bands.
+
 The die is two partitions wide plus one 30 um channel
 (2 x 1,685.76 + 30 = 3,401.52 um), and two partitions plus the spine tall.
 The spine's height is its area at 53% over the die's width, rounded up to
@@ -700,6 +728,12 @@ recovery path. The top's side of a port carries the spine wires, up to
    * - scan shift, both levels
      - 40% of 40 ns outside
 
+Flat timing across both levels (run ``route-t2``) confirms the split. At
+the slow corner the worst path into a partition input has 1.27 ns of setup
+slack and the worst path out of a partition output 1.53 ns; at the fast
+corner hold across the edge is at least 0.145 ns. The budgets are kept as
+they are.
+
 The bank's clock-to-output time at the slow corner is 6.6 to 6.9 ns. With
 0.26 ns uncertainty and 5% derate on the data path, about 1.17 ns is left
 for the wire and the capture flop's setup, so the read data is captured
@@ -725,3 +759,15 @@ Static IR drop
 The 3% limit is split between the levels, since their drops add: 1.5% in a
 partition measured from its TopMetal1 pins, and 1.5% at the top from its
 TopMetal2 grid to the partitions' pins and the spine's cells.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit ``92e4d5f``, the last change to
+``rtl/``, which the first routed pass of both levels, the sign-off runs and
+flat timing were built from. None of those runs called for an RTL change.
+From here an RTL change needs a reason from a report, a review or a failing
+test, written in its commit. The outlines above and the west-edge pin order
+(Integration notes, Placement and pins) were fixed at the
+same time, and ``make pin-table`` checks the pins of every new layout
+against the frozen list.

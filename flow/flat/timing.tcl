@@ -49,6 +49,23 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded >
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $prefix.hold.rpt
 set summary [format "flat_timing %s %s setup %.3f ns tns %.3f ns hold %.3f ns" \
   $mode $corner $setup $total $hold]
+
+# Paths across the partition edge, for the port budgets: into the partitions'
+# inputs, and out of their outputs.
+set partitions [get_cells -filter "ref_name == str_partition" *]
+set partition_inputs [get_pins -of_objects $partitions -filter "direction == input"]
+set partition_outputs [get_pins -of_objects $partitions -filter "direction == output"]
+foreach {side pins} [list inputs $partition_inputs outputs $partition_outputs] {
+  set worst {}
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -through $pins -path_delay $delay] 0]
+    if {$path eq ""} {
+      error "flat_timing: no $delay path through the partitions' $side"
+    }
+    lappend worst [get_property $path slack]
+  }
+  puts [format "flat_timing %s %s partition %s setup %.3f ns hold %.3f ns" $mode $corner $side {*}$worst]
+}
 puts $summary
 set output [open $prefix.summary w]
 puts $output $summary
