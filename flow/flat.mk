@@ -18,13 +18,25 @@ flat-timing:
 	done; \
 	exit $$status
 
-# The check must fail on a clock cut to half its period.
+# The check must fail on a clock cut to half its period (setup), and on a
+# partition whose clock arrives late (the clock offset). Each fault is named
+# with the miss that it must show, as fault:miss.
+FLAT_FAULTS := flat_half_period:setup flat_partition_slow:clock_offset
+
 flat-timing-fault:
-	@if $(MAKE) --no-print-directory flat-timing FLAT_REPORT_DIR=build/flat_fault \
-	    FLAT_EXTRA=$(CURDIR)/tests/cases/flat_half_period.tcl > build/flat_fault.log 2>&1; then \
-	  echo "flat_timing: a half period passed, the check is broken"; exit 1; \
-	else \
-	  echo "flat_timing: a half period fails, as it must"; \
-	fi
+	@status=0; \
+	for entry in $(FLAT_FAULTS); do \
+	  fault=$${entry%%:*}; miss=$${entry##*:}; miss=$${miss//_/ }; \
+	  log=build/flat_fault_$$fault.log; \
+	  if $(MAKE) --no-print-directory flat-timing FLAT_REPORT_DIR=build/flat_fault/$$fault \
+	      FLAT_EXTRA=$(CURDIR)/tests/cases/$$fault.tcl > $$log 2>&1; then \
+	    echo "flat_timing: $$fault passed, the check is broken"; status=1; \
+	  elif ! grep -q "^flat_timing: FAIL.*$$miss" $$log; then \
+	    echo "flat_timing: $$fault failed without a $$miss miss, see $$log"; status=1; \
+	  else \
+	    echo "flat_timing: $$fault fails on $$miss, as it must"; \
+	  fi; \
+	done; \
+	exit $$status
 
 .PHONY: flat-timing flat-timing-fault

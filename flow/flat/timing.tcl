@@ -50,6 +50,41 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded >
 set summary [format "flat_timing %s %s setup %.3f ns tns %.3f ns hold %.3f ns" \
   $mode $corner $setup $total $hold]
 
+# Clock arrival across the levels
+# The top's tree is balanced against the partitions' views. Here each
+# partition's mean clock arrival at its registers is compared with the top's
+# own registers on clk, within the 0.3 ns that sign-off allows port
+# registers around their mean.
+set clock_offset_limit 0.3
+set arrivals [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  set name [get_full_name $pin]
+  if {![regexp {^(u_part\d+)/} $name -> group]} {
+    set group top
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} {
+    error "flat_timing: no clock arrival at $name"
+  }
+  dict lappend arrivals $group $arrival
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set top_arrival [mean [dict get $arrivals top]]
+set clock_offset 0.0
+set clock_line [format "flat_timing %s %s clock top %.3f ns" $mode $corner $top_arrival]
+foreach group [lsort [dict keys $arrivals]] {
+  if {$group eq "top"} continue
+  set arrival [mean [dict get $arrivals $group]]
+  append clock_line [format ", %s %.3f" $group $arrival]
+  set clock_offset [expr {max($clock_offset, abs($arrival - $top_arrival))}]
+}
+if {[dict size $arrivals] != 5} {
+  error "flat_timing: registers of [expr {[dict size $arrivals] - 1}] partitions found, not 4"
+}
+puts [format "%s, largest offset %.3f ns" $clock_line $clock_offset]
+
 # Paths across the partition edge, for the port budgets: into the partitions'
 # inputs, and out of their outputs.
 set partitions [get_cells -filter "ref_name == str_partition" *]
@@ -70,8 +105,18 @@ puts $summary
 set output [open $prefix.summary w]
 puts $output $summary
 close $output
-if {$setup < 0.0 || $hold < 0.0} {
-  puts "flat_timing: FAIL in $mode at $corner"
+set misses {}
+if {$setup < 0.0} {
+  lappend misses setup
+}
+if {$hold < 0.0} {
+  lappend misses hold
+}
+if {$clock_offset > $clock_offset_limit} {
+  lappend misses "clock offset over $clock_offset_limit ns"
+}
+if {[llength $misses] > 0} {
+  puts "flat_timing: FAIL in $mode at $corner: [join $misses {, }]"
   exit 1
 }
 puts "flat_timing: PASS in $mode at $corner"
