@@ -97,7 +97,12 @@ P_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcel
 P_CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(P_SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds)
 P_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-$(P_LAYOUT)/final.gds: $(P_LAYOUT)/final.def scripts/merge_gds.py
+KLAYOUT_VERSION = $(shell $(KLAYOUT) -v 2>&1 | head -n 1)
+
+$(P_LAYOUT)/gds.key: $(P_LAYOUT)/final.def FORCE
+	@$(call stage_key,$@,$(KLAYOUT_VERSION),$(P_LAYOUT)/final.def scripts/merge_gds.py $(P_LEFS) $(P_CELL_GDS) $(P_LAYER_MAP))
+
+$(P_LAYOUT)/final.gds: $(P_LAYOUT)/gds.key
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def=$(P_LAYOUT)/final.def -rd out=$@ -rd top=str_partition \
 		-rd lefs="$(P_LEFS)" -rd gds="$(P_CELL_GDS)" -rd map=$(P_LAYER_MAP) \
 		> $(P_LAYOUT)/6_gds.log 2>&1 || { tail -n 30 $(P_LAYOUT)/6_gds.log; exit 1; }

@@ -104,7 +104,10 @@ T_CELL_GDS := $(T_PARTITION_GDS) $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gd
 T_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 KLAYOUT ?= klayout
 
-$(T_LAYOUT)/final.gds: $(T_LAYOUT)/final.def $(T_PARTITION_GDS) scripts/merge_gds.py
+$(T_LAYOUT)/gds.key: $(T_LAYOUT)/final.def $(T_PARTITION_GDS) FORCE
+	@$(call stage_key,$@,$(KLAYOUT_VERSION),$(T_LAYOUT)/final.def scripts/merge_gds.py $(T_LEFS) $(T_CELL_GDS) $(T_LAYER_MAP))
+
+$(T_LAYOUT)/final.gds: $(T_LAYOUT)/gds.key
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def=$(T_LAYOUT)/final.def -rd out=$@ -rd top=str_top \
 		-rd lefs="$(T_LEFS)" -rd gds="$(T_CELL_GDS)" -rd map=$(T_LAYER_MAP) \
 		> $(T_LAYOUT)/7_gds.log 2>&1 || { tail -n 30 $(T_LAYOUT)/7_gds.log; exit 1; }

@@ -49,5 +49,9 @@ for name in sorted(used):
 if missing:
     sys.exit(f"merge_gds: no layout for {len(missing)} cells: {' '.join(missing[:10])}")
 
-layout.write(settings["out"])
+# Without timestamps the same DEF gives the same bytes, so that a rebuilt GDS
+# matches the one that sign-off has seen.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(settings["out"], save_options)
 print(f"gds: {settings['out']} with {len(used)} cells under {settings['top']}")
