@@ -1,7 +1,7 @@
 # Synthesis of one level with gatesyn
-#   gatesyn tools/synth.tcl top=NAME out=DIR sdc=FILE [box=MODULE] [box_lib=LIB] [threads=N] RTL...
+#   gatesyn tools/synth.tcl top=NAME out=DIR sdc=FILE [box=MODULE] [box_lib=LIB] [names=words|flat] [threads=N] RTL...
 
-set options [dict create threads 8 box "" box_lib ""]
+set options [dict create threads 8 box "" box_lib "" names words]
 set sources {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -60,7 +60,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
-set read_options [list -top $top -ignore_assertions]
+# Bits of unpacked arrays are named by element (sum_q[1][10]), or with
+# names=flat by their place in the whole array (sum_q[34]), as the sign-off
+# comparison with the RTL names them. By element it paired the partition's
+# arrays, but none of the top's estimator arrays, which are read and written
+# at run-time indexes.
+set array_names [dict get {words words flat registers} [dict get $options names]]
+set read_options [list -top $top -ignore_assertions -arrays $array_names]
 if {[dict get $options box] ne ""} {
     lappend read_options -blackbox [dict get $options box]
 }

@@ -24,11 +24,12 @@ SYNTH_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(SYNTH_CORNER).lib \
 SYNTH_FILES := tools/synth.tcl tools/tools.mk
 
 # Synthesis of one level into folder OUT:
-#   $(call synthesize,TOP,OUT,SDC,RTL[,BLACK BOX[,ITS LIBERTY]])
+#   $(call synthesize,TOP,OUT,SDC,RTL[,BLACK BOX[,ITS LIBERTY[,ARRAY NAMES]]])
+# ARRAY NAMES is words (the default) or flat; see synth.tcl.
 synthesize = \
 	mkdir -p $(2) && \
 	$(SYNTH) tools/synth.tcl top=$(1) out=$(2) sdc=$(3) threads=$(TOOL_THREADS) \
-		$(if $(5),box=$(5)) $(if $(6),box_lib=$(6)) $(4) > $(2)/synth.log 2>&1 || \
+		$(if $(5),box=$(5)) $(if $(6),box_lib=$(6)) $(if $(7),names=$(7)) $(4) > $(2)/synth.log 2>&1 || \
 	{ tail -n 30 $(2)/synth.log; exit 1; }
 
 # Equivalence of NETLIST with the RTL, in folder WORK:
