@@ -43,11 +43,15 @@ $(P_SYNTH)/str_partition.v: $(P_SYNTH).key
 	$(call synthesize,str_partition,$(P_SYNTH),$(P_SDC),$(PARTITION_RTL))
 	@python3 scripts/cell_summary.py $(P_SYNTH)/cells.txt $(P_SYNTH)/slack.txt | tee $(P_SYNTH)/summary.txt
 
+# The top names its array bits flat, which the sign-off comparison with
+# the RTL needs for the timing estimator (tools/README.rst).
+T_ARRAY_NAMES := flat
+
 $(T_SYNTH).key: FORCE
-	@$(call stage_key,$@,$(SYNTH_VERSION),$(TOP_RTL) $(T_SDC) $(SYNTH_FILES) $(PARTITION_VIEW))
+	@$(call stage_key,$@,$(SYNTH_VERSION) names=$(T_ARRAY_NAMES),$(TOP_RTL) $(T_SDC) $(SYNTH_FILES) $(PARTITION_VIEW))
 
 $(T_SYNTH)/str_top.v: $(T_SYNTH).key
-	$(call synthesize,str_top,$(T_SYNTH),$(T_SDC),$(TOP_RTL),str_partition,$(PARTITION_VIEW))
+	$(call synthesize,str_top,$(T_SYNTH),$(T_SDC),$(TOP_RTL),str_partition,$(PARTITION_VIEW),$(T_ARRAY_NAMES))
 	@python3 scripts/cell_summary.py $(T_SYNTH)/cells.txt $(T_SYNTH)/slack.txt | tee $(T_SYNTH)/summary.txt
 
 synth-partition: $(P_SYNTH)/str_partition.v

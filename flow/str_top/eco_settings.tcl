@@ -3,8 +3,8 @@
 source flow/str_top/route_settings.tcl
 
 # port hold
-# Flat timing reads input hold 0.07 to 0.10 ns worse than this level alone
-# (runs route-t1 and route-t2), so inputs keep 0.15 ns here.
+# Flat timing read input hold 0.07 to 0.10 ns worse than this level alone
+# (runs route-t1 and eco-t1), so inputs keep 0.15 ns here.
 set port_hold_margin 0.15
-set port_delay_cell sg13g2_dlygate4sd3_1
+set port_delay_cell sg13g2_dlygate4sd1_1
 set port_hold_rounds 3

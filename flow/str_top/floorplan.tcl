@@ -174,7 +174,7 @@ foreach inst [$block getInsts] {
 # The kit has no tap cells, so rows are only cut. The minimum width drops the
 # pieces in the partition channel, beside the bank rows and in the crossing
 # gap, which leaves rows in the two logic bands alone.
-cut_rows -halo_width_x $row_halo -halo_width_y $row_halo -row_min_width $row_min_width
+cut_rows -halo_width_x $row_halo_x -halo_width_y $row_halo_y -row_min_width $row_min_width
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -19,7 +19,12 @@ source flow/common/die_plan.tcl
 # floorplan
 set utilization 0.53
 set row_height 3.78
-set row_halo 1.89
+# Rows stop 2.4 um short of a bank's side. A cell's NWell reaches 0.24 um
+# past its row, the bank's own NWell lies at its edge, and the kit's rule
+# NW.b1 wants 1.8 um of PWell between them. A halo of 1.89 um, snapped to
+# the sites, left 1.7 um on the west side of bank 0.
+set row_halo_x 2.4
+set row_halo_y 1.89
 set row_min_width 50.0
 set pin_layer Metal3
 set pin_order {
