@@ -198,12 +198,22 @@ ci: lint test
 	$(MAKE) early-partition early-top
 
 # Sign-off from a clean checkout: every level to GDS, then the sign-off
-# command at each level, the partition first.
+# command at each level, the partition first, then the project's own checks
+# on the runs' netlists and parasitics. Every step runs, and any failure
+# fails the target at the end. The sign-off runs stand on lines of their
+# own, without $(MAKE), so that make -n only prints them.
 SIGNOFF_STAGES ?= synth-partition route-partition gds-partition views-partition synth-top route-top gds-top
+SIGNOFF_OWN_CHECKS ?= own-checks own-checks-faults flat-timing flat-timing-fault strict-antenna-top
+SIGNOFF_FAILED := build/signoff.failed
 signoff:
 	@for stage in $(SIGNOFF_STAGES); do \
 		$(MAKE) -n $$stage > /dev/null 2>&1 || { echo "signoff: the stage $$stage does not exist yet"; exit 1; }; \
 	done
 	$(MAKE) $(SIGNOFF_STAGES)
-	signoff run -j $(TOOL_THREADS) signoff/str_partition.toml
-	signoff run -j $(TOOL_THREADS) signoff/str_top.toml
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run -j $(TOOL_THREADS) signoff/str_partition.toml || touch $(SIGNOFF_FAILED)
+	signoff run -j $(TOOL_THREADS) signoff/str_top.toml || touch $(SIGNOFF_FAILED)
+	@for check in $(SIGNOFF_OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; touch $(SIGNOFF_FAILED); }; \
+	done
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a step failed, see above"; exit 1; fi

@@ -127,3 +127,20 @@ freeze-pins: $(T_LAYOUT)/final.def
 	python3 scripts/pin_table.py $(T_LAYOUT)/final.def --csv $(T_FROZEN_PINS)
 
 .PHONY: pin-table freeze-pins
+
+# Antennas in the assembled GDS by a stricter copy of the kit's deck, which
+# counts a diode only where the driver's own metal reaches it. The kit's
+# deck passes nets that only a higher metal joins to their diode, and the
+# partitions' abstracts carry no antenna areas. About 20 minutes.
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+T_ANTENNA := build/str_top/antenna
+
+strict-antenna-top: $(T_LAYOUT)/final.gds
+	@mkdir -p $(T_ANTENNA)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(dir $(KIT_ANTENNA_DECK))'|" $(KIT_ANTENNA_DECK) > $(T_ANTENNA)/strict.drc
+	$(KLAYOUT) -b -r $(T_ANTENNA)/strict.drc -rd input=$(T_LAYOUT)/final.gds -rd topcell=str_top \
+		-rd report=$(CURDIR)/$(T_ANTENNA)/antenna.lyrdb > $(T_ANTENNA)/antenna.log 2>&1 || { tail -n 20 $(T_ANTENNA)/antenna.log; exit 1; }
+	python3 scripts/marker_count.py $(T_ANTENNA)/antenna.lyrdb --label strict_antenna
+
+.PHONY: strict-antenna-top
