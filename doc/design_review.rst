@@ -79,14 +79,20 @@ First review
      - high
      - Both partition macros in R0 with pins to the spine; the buffer in
        the east half one row below the table.
-     - partition floorplan run with the floorplan check
+     - ``place-p2``: the floorplan check passes (both macros R0, pins to
+       the spine, keep-outs, pin side); ``route-p2``: the partition's whole
+       sign-off run passes its grid, macros and routing checks
    * - DR-9
      - The top's grid cannot reach the spine's cells, and the crossing
        between partitions 1 and 2 has no free layer over the banks.
      - medium
      - Vertical TopMetal1 straps in the logic bands, Metal5 over the banks,
        40 um gaps on the centre line for the crossing on Metal2 and Metal4.
-     - top floorplan and grid run
+     - ``route-t2``: the top's grid, macros and routing checks pass in its
+       whole sign-off run; global routing leaves 23 gcell edges over the
+       adjusted capacity and none short of real tracks, detailed routing
+       ends with no violations, and 126 nets cross the spine in the 40 um
+       gaps (Metal2 56, Metal4 77, TopMetal1 5)
    * - DR-10
      - The spine's area used 15 um2 per cell against 17 elsewhere.
      - low

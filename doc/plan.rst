@@ -673,6 +673,9 @@ outlines, and they are the ones frozen with the RTL:
    * - top core
      - 3,401.28 x 2,676.24, the whole die on the site grid
      - 9,102,642
+   * - top rows (the core as sign-off counts it)
+     - 3,401.28 x 982.80, from (0, 846.72)
+     - 3,342,778
    * - spine (top rows)
      - 3,401.52 x 990.36
      - 3,368,729
@@ -729,9 +732,9 @@ recovery path. The top's side of a port carries the spine wires, up to
      - 40% of 40 ns outside
 
 Flat timing across both levels (run ``route-t2``) confirms the split. At
-the slow corner the worst path into a partition input has 1.27 ns of setup
-slack and the worst path out of a partition output 1.53 ns; at the fast
-corner hold across the edge is at least 0.145 ns. The budgets are kept as
+the slow corner the worst path into a partition input has 0.92 ns of setup
+slack and the worst path out of a partition output 1.41 ns. At the fast
+corner hold across the edge is at least 0.169 ns. The budgets are kept as
 they are.
 
 The bank's clock-to-output time at the slow corner is 6.6 to 6.9 ns. With

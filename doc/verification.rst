@@ -115,10 +115,13 @@ Surviving mutants
        alternating symbols at a 6% rate offset, and we found no input that
        reaches the clamp. This stays open.
 
-Not run yet
-===========
+Netlist runs
+============
 
-Gate-level simulation of the synthesized and routed netlists, the scan
-shift simulation through every chain, and the short four-state simulation
-of the netlist after reset have not been run; they need the routed
-netlists.
+Both whole sign-off runs (``route-p2``, ``route-t2``) simulate the bench on
+the synthesized and routed netlists (``gatesim``), and both pass. The
+project's own runs on the final netlists, ``make own-checks``, also pass:
+the scan shift bench gives every one of the 20 chains exactly its stitched
+length, and in the four-state run no control output of either level is
+unknown after reset. ``make own-checks-faults`` shows each of these benches
+failing on a netlist with one fault put in.

@@ -109,3 +109,33 @@ global routing; area is standard-cell area in um2.
      - 0 (router)
      - 659,410
      - 05_first_routed
+   * - route-p2
+     - partition, C = 6
+     - GDS, whole sign-off PASS
+     - +0.762
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 502,155
+     - 06_signoff_both_levels
+   * - eco-t1
+     - top, C = 6
+     - GDS, whole sign-off FAIL (rtl, drc)
+     - +0.835
+     - 0
+     - +0.063
+     - 14 edges, routed clean
+     - 62 (NW.b1)
+     - 660,220
+     - 06_signoff_both_levels
+   * - route-t2
+     - top, C = 6
+     - GDS, whole sign-off PASS
+     - +0.407
+     - 0
+     - +0.050
+     - 23 edges, routed clean
+     - 0
+     - 665,988
+     - 06_signoff_both_levels

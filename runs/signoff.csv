@@ -1,0 +1,29 @@
+name,figure,value
+str_partition,bench_cycles_per_symbol,2.0003
+str_partition,cell_area_um2,502155
+str_partition,core_area_um2,1.36386e+06
+str_partition,die_area_um2,1.42099e+06
+str_partition,excepted_endpoints,7454
+str_partition,exceptions,6
+str_partition,hold_slack_ns,0.069298
+str_partition,max_delays_ns,16
+str_partition,period_ns,8.68
+str_partition,power_mw,21.4047
+str_partition,setup_slack_ns,0.761851
+str_partition,synth_cells,27507
+str_partition,timed_endpoints,23237
+str_partition,wire_length_um,1.58306e+06
+str_top,bench_cycles_per_symbol,2.0003
+str_top,cell_area_um2,665988
+str_top,core_area_um2,3.34278e+06
+str_top,die_area_um2,9.10328e+06
+str_top,excepted_endpoints,11774
+str_top,exceptions,16
+str_top,hold_slack_ns,0.049839
+str_top,max_delays_ns,64.68
+str_top,period_ns,8.68
+str_top,power_mw,129.324
+str_top,setup_slack_ns,0.406605
+str_top,synth_cells,28123
+str_top,timed_endpoints,37549
+str_top,wire_length_um,3.67762e+06
