@@ -50,6 +50,13 @@ $(P_LAYOUT)/str_partition_place.png: $(P_LAYOUT)/3_place.def flow/str_partition/
 
 picture-partition: $(P_LAYOUT)/str_partition_place.png
 
+# The README's picture of the routed partition, committed with this rule
+doc/images/str_partition_final.png: $(P_LAYOUT)/final.def flow/str_partition/picture.tcl
+	mkdir -p doc/images
+	STAGE=final WIDTH=640 IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/str_partition/picture.tcl \
+		> $(P_LAYOUT)/readme_picture.log 2>&1 || { tail -n 30 $(P_LAYOUT)/readme_picture.log; exit 1; }
+	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
+
 # clock tree, port buffers and timing repair
 $(P_LAYOUT)/cts.key: $(P_LAYOUT)/3_place.def FORCE
 	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(P_LAYOUT)/3_place.def $(P_SDC) $(P_COMMON) \

@@ -49,7 +49,14 @@ doc/images/str_top_place.png: $(T_LAYOUT)/3_place.def flow/str_top/picture.tcl
 	STAGE=3_place WIDTH=640 IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/str_top/picture.tcl \
 		> $(T_LAYOUT)/readme_picture.log 2>&1 || { tail -n 30 $(T_LAYOUT)/readme_picture.log; exit 1; }
 
-readme-picture: doc/images/str_top_place.png
+# and of the routed top
+doc/images/str_top_final.png: $(T_LAYOUT)/final.def flow/str_top/picture.tcl
+	mkdir -p doc/images
+	STAGE=final WIDTH=640 IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/str_top/picture.tcl \
+		> $(T_LAYOUT)/readme_final_picture.log 2>&1 || { tail -n 30 $(T_LAYOUT)/readme_final_picture.log; exit 1; }
+	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
+
+readme-picture: doc/images/str_top_place.png doc/images/str_top_final.png doc/images/str_partition_final.png
 .PHONY: readme-picture
 
 # clock tree and timing repair

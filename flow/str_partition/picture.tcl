@@ -1,18 +1,39 @@
-# Picture of the placed partition, for the README
+# Picture of one stage of the partition, from its DEF
 
 source flow/str_partition/settings.tcl
 source flow/common/libraries.tcl
-read_def $layout_dir/3_place.def
+set stage 3_place
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+read_def $layout_dir/$stage.def
 
 # The view is set up inside a window that is never shown.
 set image [file normalize $layout_dir/str_partition_place.png]
-gui::show [join [list \
-  {gui::set_display_controls "*" visible false} \
-  {gui::set_display_controls "Instances/*" visible true} \
-  {gui::set_display_controls "Layers/Metal1" visible true} \
-  {gui::set_display_controls "Layers/TopMetal1" visible true} \
+if {[info exists ::env(IMAGE)]} {
+  set image [file normalize $::env(IMAGE)]
+}
+set width 1000
+if {[info exists ::env(WIDTH)]} {
+  set width $::env(WIDTH)
+}
+set layers {Metal1 TopMetal1}
+if {$stage eq "final"} {
+  set layers {Metal2 Metal3 Metal4 Metal5 TopMetal1}
+}
+set controls [list {gui::set_display_controls "*" visible false} \
+  {gui::set_display_controls "Instances/*" visible true}]
+foreach layer $layers {
+  lappend controls "gui::set_display_controls \"Layers/$layer\" visible true"
+}
+if {$stage eq "final"} {
+  lappend controls {gui::set_display_controls "Nets/Signal" visible true} \
+    {gui::set_display_controls "Nets/Clock" visible true} \
+    {gui::set_display_controls "Shape Types/Routing/*" visible true}
+}
+lappend controls \
   {gui::set_display_controls "Shape Types/Pins" visible true} \
   {gui::set_display_controls "Misc/Instances/Blockages" visible true} \
   {gui::set_display_controls "Misc/Scale bar" visible true} \
-  "save_image -width 1000 $image" \
-  ] "; "] false
+  "save_image -width $width $image"
+gui::show [join $controls "; "] false
