@@ -162,7 +162,7 @@ reset-x-partition: $(PARTITION_SIM_NETLIST)
 reset-x-top: $(PARTITION_SIM_NETLIST) $(TOP_SIM_NETLIST)
 	@$(call reset_x,build/reset/top,$(call top_sim_files,$(PARTITION_SIM_NETLIST),$(TOP_SIM_NETLIST)))
 
-own-checks: scan-shift-partition scan-shift-top reset-x-partition reset-x-top pin-table
+own-checks: scan-shift-partition scan-shift-top reset-x-partition reset-x-top pin-table check-floorplan-partition check-floorplan-top
 
 # Each check must fail on a copy of the netlist with one fault, which
 # tests/netlist_fault.py makes: a scan data pin tied off in the middle of

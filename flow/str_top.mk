@@ -151,3 +151,11 @@ strict-antenna-top: $(T_LAYOUT)/final.gds
 	python3 scripts/marker_count.py $(T_ANTENNA)/antenna.lyrdb --label strict_antenna
 
 .PHONY: strict-antenna-top
+
+# The top's floorplan against the plan: partitions in their corners and
+# orientations, channels, banks in the spine, and the spine's utilization.
+check-floorplan-top: $(T_LAYOUT)/2_floorplan.def $(T_LAYOUT)/final.def
+	python3 scripts/check_top_floorplan.py --partition-lef $(T_PARTITION_LEF) \
+		--floorplan $(T_LAYOUT)/2_floorplan.def --placed $(T_LAYOUT)/final.def
+
+.PHONY: check-floorplan-top
