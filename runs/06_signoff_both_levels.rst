@@ -129,6 +129,26 @@ The partitions' registers are clocked up to 0.14 ns before the top's at
 the slow corner and 0.07 ns at the fast one, inside the 0.3 ns bound of
 the check.
 
+Clean checkout
+--------------
+
+``make signoff`` from a clean checkout of commit ``3457dc0``, in a build
+folder of its own, rebuilt both levels and ran both whole sign-off runs
+and the own checks::
+
+   SIGNOFF PASS str_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS str_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   scan shift: PASS, 20 chains
+   reset x: PASS, 3 control outputs
+   pin_table: equal to the frozen order in doc/str_top_pins.csv
+   flat_timing: PASS in func at slow_1p08V_125C
+   strict_antenna: 0 markers over 31 rules
+
+The lock was not compared there, because the clean checkout stands where
+the locked limits cannot be reached; in the working checkout it passes.
+The top's final DEF and the partition's GDS are byte for byte those of
+``route-t2`` and ``route-p2``.
+
 Not run or still open
 ---------------------
 
