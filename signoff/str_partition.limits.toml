@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline frozen with the RTL: 1,685.76 x 842.94 um, from 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 1421000

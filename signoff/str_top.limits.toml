@@ -67,3 +67,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 2.02
+
+# Outline frozen with the RTL: 3,401.52 x 2,676.24 um, from 53% utilization over the spine.
+[[goal]]
+figure = "die_area_um2"
+max = 9104000
