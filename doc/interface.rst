@@ -264,7 +264,17 @@ writes. Writes to read-only words are ignored.
      - bits 15:0 ``overrun`` (bursts dropped behind the writer),
        bits 31:16 ``cut`` (bursts cut short by the next burst's load), both
        saturating
-   * - 516 + 8c to 519 + 8c
+   * - 516 + 8c
+     - ``SQUELCH``
+     - RW
+     - bits 11:0 ``threshold`` (reset 0), bits 23:16 ``length`` (reset 0,
+       which turns the squelch off)
+   * - 517 + 8c
+     - ``SQUELCH_STATE``
+     - RO
+     - bit 0 ``squelched``, bits 15:8 ``run`` (consecutive on-time symbols
+       above the threshold, saturating at 255)
+   * - 518 + 8c, 519 + 8c
      - reserved
      - RO
      - forwarded to the carrier's partition, read as 0
@@ -298,6 +308,25 @@ writes. Writes to read-only words are ignored.
 Carriers numbered 4C and above, when C is below 8, read as 0 and ignore
 writes. Register contents on ``clk`` reset with ``rst_n``.
 
+``SQUELCH`` and ``SQUELCH_STATE`` exist from the squelch ECO on (release
+1.0). In the frozen design before it they read as 0 and ignore writes, which
+is the behavior with every ``length`` at 0.
+
+Squelch
+-------
+
+A carrier whose ``SQUELCH.length`` is not 0 counts its consecutive on-time
+symbols whose loop rate (as read in ``RATE``) has a magnitude strictly above
+``SQUELCH.threshold``. When the count reaches ``length`` the carrier is
+squelched: its next on-time symbols send no skirt words to either neighbor,
+inside the partition or across a partition edge, until an on-time symbol
+at or below the threshold ends the squelch. Neighbors then subtract nothing
+on that side, so their soft values change. The carrier's own symbols, its
+loop and the skirts that it receives are not affected. A coarse-timing load
+of the carrier clears the count and the squelch. The exact rules, with the
+cycles at which each event acts, are in *Whitethroat-STR design
+specification*, Squelch.
+
 Settings are changed while the carriers they act on are idle. The table can
 be written and read at any time, but a table write during traffic with
 ``CONTROL.skirts`` at 1 changes skirts from a cycle that the register
@@ -327,3 +356,27 @@ Meeting requests
      - Round robin, one symbol per cycle.
    * - register access caught by either reset, and a request right after
      - See Resets above.
+   * - write of ``SQUELCH`` and the on-time symbol that would engage or
+       release the squelch
+     - The symbol's update uses the settings as they stand when it is made.
+       Whether the write comes before or after it depends on the register
+       port's crossing, so either outcome can occur. The write itself never
+       changes ``run`` or ``squelched``, and the next symbol uses the new
+       settings.
+   * - coarse-timing load, or a burst cut short by one, while squelched
+     - The load clears ``run`` and ``squelched`` with the rest of the
+       context. On-time jobs of the old burst still in flight send their
+       words only if the carrier was not squelched when they were checked,
+       and change no state.
+   * - ``rst_n`` alone while squelched
+     - Settings and state reset to 0, so the squelch is off. An access in
+       the first cycle after the reset sees the reset values.
+   * - ``rst_reg_n`` alone while squelched
+     - No effect on the squelch, its settings or the skirts. An access made
+       right after it reads the state as it then stands.
+   * - table writes while squelched
+     - As without the squelch. The table is still read for every on-time
+       job, so accesses wait for the same free cycles.
+   * - read of ``SQUELCH_STATE`` while a symbol updates it
+     - The read returns the state of the cycle in which the partition holds
+       the request, before or after the update as the crossing decides.

@@ -581,6 +581,103 @@ register access to the table uses the port in a cycle without a regenerator
 read. A write sets the bit mask of the addressed 32-bit half only, so the
 other half keeps its value.
 
+Squelch
+=======
+
+The squelch is the one change made after sign-off, as an ECO on the frozen
+partition (Squelch ECO below). It stops a carrier's skirts while its loop is
+far from lock, so that decisions which are likely wrong are not subtracted
+from its neighbors. The frozen design behaves as the squelched design with
+every ``SQUELCH.length`` at 0.
+
+The filtered timing error is the loop filter's output, the carrier's
+``rate`` after the update of an on-time job, which is the value written back
+to the context and read in ``RATE``. Its magnitude ``|rate|`` runs from 0 to
+2,048 and is compared with the carrier's 12-bit unsigned
+``SQUELCH.threshold``, strictly: the symbol is *above* when
+``|rate| > threshold``. A threshold of 2,048 or more is never exceeded.
+
+Each local carrier has two settings, ``threshold`` (12 bits) and ``length``
+(8 bits), and two state fields, ``run`` (8 bits) and ``squelched``
+(1 bit). All four reset to 0 with ``rst_n``. ``length`` at 0 turns the
+squelch off.
+
+Update
+------
+
+The state changes only at the end of J+13 of an on-time job that writes
+back (its burst still equals the context's burst in J+13), with the
+settings as visible in J+13:
+
+.. code-block:: text
+
+   if length == 0:           run = 0; squelched = 0
+   elif |rate| > threshold:  run = min(run + 1, 255)
+                             squelched = squelched or (run >= length)   (the new run)
+   else:                     run = 0; squelched = 0
+
+So the squelch engages at the ``length``-th consecutive on-time symbol
+above the threshold, and releases at the first on-time symbol at or below
+it. Mid interpolants and jobs that lose their write-back change nothing. A
+coarse-timing load of the carrier clears ``run`` and ``squelched`` at the
+end of ``x+1``, the edge at which it rewrites the context, and wins over an
+update at the same edge. The state otherwise holds, also after the burst
+ends, until the next load. A write of ``SQUELCH`` changes the settings only:
+the state keeps its value and the next update uses the new settings, so a
+carrier that is squelched when ``length`` is written to 0 stays squelched
+until its next on-time symbol.
+
+Skirts of a squelched carrier
+-----------------------------
+
+An on-time job of a carrier whose ``squelched`` is 1 in the job's J+11
+sends no skirt word, to either neighbor, local or across a link: the
+regenerator's send decisions, taken in J+3, are dropped in J+11. Every
+other step of the job is unchanged. The table is still read in J+8 and
+J+9, so register accesses to the table see the same port usage, and the
+edge state on ``skirt_lo_out_state`` and ``skirt_hi_out_state`` still
+follows the context. Only the sender is squelched: the carrier still
+receives and subtracts its neighbors' words.
+
+The update that engages the squelch happens in J+13, after that job's own
+J+11, so the job that engages it still sends its words, and the next
+on-time job is the first without. Likewise the job that releases the
+squelch sends none, and the next one sends again.
+
+A neighbor receives no word for the positions that a squelched carrier's
+decisions would have aimed at. Its valid bit for such a position stays 0,
+so the word counts as zero and nothing is subtracted on that side. A word
+written before the squelch engaged is still subtracted when its position
+comes up. For carrier 0 of a partition the lost word is the one on
+``skirt_lo_out_``, and for carrier ``C-1`` the one on ``skirt_hi_out_``, so
+a squelch at an edge changes the neighboring partition's soft values in the
+same way.
+
+Registers
+---------
+
+The settings and state sit in the carrier's reserved words 516 + 8c and
+517 + 8c (*Whitethroat-STR interface*, Register map), which the top already
+relays to the carrier's partition. A write reaches the settings at the end
+of the cycle in which the partition holds the relayed request, and a read
+returns the state as it stands in that cycle.
+
+Squelch ECO
+-----------
+
+The squelch logic is placed in the region kept free east of the response
+table (Floorplan), 868 x 119 um under a 35% partial blockage, close to the
+register relay's decode and to the regenerator's send registers. It reads
+only registers of the frozen partition: the loop filter's unclamped rate of
+J+13, the job pipeline's J+11 and J+13 stages, the contexts' burst numbers,
+the coarse-timing load register and the relay's held request. It drives
+two kinds of existing register inputs: the regenerator's two J+11 send
+registers, through an AND gate in front of each, and the relay's read data
+register, through an OR gate in front of each bit that a squelch word
+returns. Every new path starts and ends at a flop in one cycle of ``clk``,
+with no exception. Its new registers are scan flops on the existing tree,
+added to the end of partition chain 3.
+
 Catch-up and overrun
 ====================
 
