@@ -164,3 +164,73 @@ Second review
        falls, whatever ``rst_n`` does; only accesses not yet acknowledged
        are restarted (interface, Resets).
      - ``rst_reg``
+
+Squelch review
+==============
+
+The squelch plan (specification, Squelch) was reviewed before its patch
+was written, from the requirements and the plan, with the frozen RTL and
+the routed partition read to check the plan's statements about existing
+registers, distances and slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SQ-1
+     - The ECO tapped the loop filter's rate register before its final
+       clamp, while the rule compares the clamped rate. With threshold
+       2047, integ 2000 and a scaled error of 1504 the register holds
+       3551, the written-back rate is 2047, and the squelch engaged where
+       the rule says it must not; every threshold of 2048 or more could
+       be exceeded.
+     - medium
+     - The squelch logic clamps the register to 12 bits again, so the
+       compared value is the written-back ``rate`` (Squelch ECO).
+     - ``squelch``: thresholds 0, 2046, 2047, 2048 and 4095 with the rate
+       saturated both ways
+   * - SQ-2
+     - With a sender at rate -2048, two successive decisions aim at one
+       neighbor position. The engaging job sends (checked in J+11,
+       engaged in J+13) and the next is squelched, so the neighbor
+       subtracts the earlier word, where the plan said nothing is
+       subtracted.
+     - medium
+     - A squelched job writes nothing, the buffer holds exactly the words
+       sent, and the replace rule acts among those (Skirts of a squelched
+       carrier).
+     - ``squelch``: shared-target case with the sender at -2048
+   * - SQ-3
+     - The interface said the squelched carrier's own symbols and loop are
+       not affected. Its neighbors slice without its skirts, so the words
+       they send back change, and its soft values by about 6 and its rate
+       can change too.
+     - medium
+     - Reworded in both documents. The bench compares every symbol with
+       the reference model, never with a run without the squelch.
+     - ``squelch``, every symbol against the model
+   * - SQ-4
+     - All 174 new flops at the end of chain 3 give chains of 931, 931,
+       931 and 1,105, which breaks the rule that chains differ by one flop
+       at most and lengthens the top's longest chain by 19%.
+     - low
+     - The new flops are spread over the ends of the four chains, 43, 43,
+       44 and 44, and the scan-shift check reads the lengths from the ECO
+       stage's log (Squelch ECO).
+     - ``make own-checks`` on the ECO'd netlists (scan shift at both
+       levels)
+   * - SQ-5
+     - 388 of the partition's 511 leaf clock nets already drive 8 sinks,
+       and only 27 free leaf slots lie within 100 um of the region, so the
+       new flops cannot hang on existing leaves within the fanout limit of
+       8. Reset and scan enable have the same problem.
+     - low
+     - A small clock subtree of about 22 leaf buffers under 3 branch
+       buffers, matched to the frozen registers' latency, and branches of
+       the reset and scan-enable trees (Squelch ECO).
+     - sign-off ``electrical`` and ``clocks`` of the ECO'd partition

@@ -320,14 +320,16 @@ symbols whose loop rate (as read in ``RATE``) has a magnitude strictly above
 ``SQUELCH.threshold``. When the count reaches ``length`` the carrier is
 squelched: its next on-time symbols send no skirt words to either neighbor,
 inside the partition or across a partition edge, until an on-time symbol
-at or below the threshold ends the squelch. Neighbors then subtract nothing
-on that side, so their soft values change. The carrier's own symbols, its
-loop and the skirts that it receives are not affected. A coarse-timing load
+at or below the threshold ends the squelch. Words already sent are still
+subtracted, and where no word was sent a neighbor subtracts nothing on
+that side, so its soft values change, and through the skirts that it sends
+back, those of the squelched carrier can change too. A coarse-timing load
 of the carrier clears the count and the squelch. The exact rules, with the
 cycles at which each event acts, are in *Whitethroat-STR design
 specification*, Squelch.
 
-Settings are changed while the carriers they act on are idle. The table can
+Settings are changed while the carriers they act on are idle, apart from
+``SQUELCH``, which may be written at any time (Meeting requests). The table can
 be written and read at any time, but a table write during traffic with
 ``CONTROL.skirts`` at 1 changes skirts from a cycle that the register
 port's crossing decides, so the soft values that follow are not fixed.

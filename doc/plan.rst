@@ -644,14 +644,22 @@ J+11, so the job that engages it still sends its words, and the next
 on-time job is the first without. Likewise the job that releases the
 squelch sends none, and the next one sends again.
 
-A neighbor receives no word for the positions that a squelched carrier's
-decisions would have aimed at. Its valid bit for such a position stays 0,
-so the word counts as zero and nothing is subtracted on that side. A word
-written before the squelch engaged is still subtracted when its position
-comes up. For carrier 0 of a partition the lost word is the one on
-``skirt_lo_out_``, and for carrier ``C-1`` the one on ``skirt_hi_out_``, so
-a squelch at an edge changes the neighboring partition's soft values in the
-same way.
+A squelched job writes nothing into any skirt buffer, so each buffer and
+its valid bits hold exactly the words that were sent, and the rule that a
+later word aimed at one position replaces an earlier one applies among
+those alone. Words of jobs checked before the squelch engaged, the engaging
+job's own among them, are still subtracted at their targets, even where
+they are written after the engaging update. Where nothing was sent for a
+position, the valid bit stays 0 and the word counts as zero. For carrier 0
+of a partition the words concerned are those on ``skirt_lo_out_``, and for
+carrier ``C-1`` those on ``skirt_hi_out_``, so a squelch at a partition edge
+acts on the neighboring partition in the same way.
+
+The squelched carrier's own job steps are unchanged, but its neighbors now
+slice without its skirts, so their decisions, their loops and the words
+they send back can change. The skirts that the squelched carrier receives,
+and with them its own soft values, rate and squelch count, can therefore
+change too. Only the reference model tells what the outcome is.
 
 Registers
 ---------
@@ -666,17 +674,31 @@ Squelch ECO
 -----------
 
 The squelch logic is placed in the region kept free east of the response
-table (Floorplan), 868 x 119 um under a 35% partial blockage, close to the
-register relay's decode and to the regenerator's send registers. It reads
-only registers of the frozen partition: the loop filter's unclamped rate of
-J+13, the job pipeline's J+11 and J+13 stages, the contexts' burst numbers,
-the coarse-timing load register and the relay's held request. It drives
-two kinds of existing register inputs: the regenerator's two J+11 send
-registers, through an AND gate in front of each, and the relay's read data
-register, through an OR gate in front of each bit that a squelch word
-returns. Every new path starts and ends at a flop in one cycle of ``clk``,
-with no exception. Its new registers are scan flops on the existing tree,
-added to the end of partition chain 3.
+table (Floorplan), 868 x 119 um under a 35% partial blockage. About 174
+scan flops and their logic take some 21,000 um2, a fifth of the region. It
+reads only registers of the frozen partition: the loop filter's J+13 rate
+register, which holds the rate before its final clamp and is clamped to 12
+bits again in the squelch logic, so that the compared value is exactly the
+written-back ``rate``; the job pipeline's J+11 and J+13 stages; the
+contexts' burst numbers; the coarse-timing load register; and the relay's
+held request, whose squelch words it decodes itself. It drives two kinds
+of existing register inputs: the regenerator's two J+11 send registers,
+through an AND gate in front of each, and the relay's read data register,
+through an OR gate in front of each bit that a squelch word returns. Every
+new path starts and ends at a flop in one cycle of ``clk``, with no
+exception. The sources lie 0.4 to 2.1 mm from the region, about 1 ns of
+repeated wire at most, against more than 1.5 ns of slack on the paths
+that the gates join.
+
+Every leaf net of the partition's clock tree already drives up to 8 sinks,
+the kit's fanout limit, so the new registers get a small tree of their own
+(about 22 leaf buffers under 3 branch buffers) hung on an existing branch
+near the region and matched to the latency of the frozen registers (1.00
+to 1.16 ns). The reset and the scan enable get branches of their own in
+the same way. The new scan flops are added at the ends of the four
+partition chains, 43, 43, 44 and 44 of them, which keeps the chains within
+one flop of each other, and the scan-shift check reads the new lengths from
+the ECO stage's log.
 
 Catch-up and overrun
 ====================
