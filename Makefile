@@ -1,7 +1,7 @@
 # Whitethroat-STR build
 
 include tools/tools.mk
--include flow/str_partition.mk flow/str_top.mk flow/flat.mk flow/eco.mk
+-include flow/str_partition.mk flow/str_top.mk flow/flat.mk flow/eco.mk flow/str_top_eco.mk
 
 .DEFAULT_GOAL := help
 SHELL := /bin/bash

@@ -1,66 +1,7 @@
-include = "signoff/str_partition.limits.toml"
+include = ["signoff/str_partition.limits.toml", "signoff/str_partition.common.toml"]
 design = "designs/str_partition.json"
 
 [files]
 synth = "build/str_partition/synth/str_partition.v"
 def = "build/str_partition/layout/final.def"
 gds = "build/str_partition/layout/final.gds"
-
-# The layout reads the kit's own technology LEF, whose via rules the DEF
-# names, so sign-off reads the same views.
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/str_partition.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/str_partition.shift.sdc"]
-
-# Port budgets: the top's side gets 60% of the sample period, the partition
-# keeps 40%. Shift leaves 40% of its period outside, as at the top.
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 5.208]
-output_ns = [0.0, 5.208]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode the top passes its reset port straight to this one, so the tester asserts and releases it directly"
-
-[[allow]]
-what = "unread_input"
-names = ["bk0_rd_data[24]", "bk0_rd_data[25]", "bk0_rd_data[26]", "bk0_rd_data[27]", "bk0_rd_data[28]", "bk0_rd_data[29]", "bk0_rd_data[30]", "bk0_rd_data[31]", "bk1_rd_data[24]", "bk1_rd_data[25]", "bk1_rd_data[26]", "bk1_rd_data[27]", "bk1_rd_data[28]", "bk1_rd_data[29]", "bk1_rd_data[30]", "bk1_rd_data[31]"]
-reason = "a bank word is {8'b0, q, i}; its top byte is carried to keep the bank port 32 bits wide and is never read"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition has no reset synchronizer of its own, so test mode changes nothing inside it; the port stays for the planned test interface"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the flops after the floorplan and are stitched after global placement, behind the scan ports that the RTL declares"

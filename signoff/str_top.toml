@@ -1,4 +1,4 @@
-include = "signoff/str_top.limits.toml"
+include = ["signoff/str_top.limits.toml", "signoff/str_top.common.toml"]
 design = "designs/str_top.json"
 
 [files]
@@ -6,67 +6,8 @@ synth = "build/str_top/synth/str_top.v"
 def = "build/str_top/layout/final.def"
 gds = "build/str_top/layout/final.gds"
 
-# The layout reads the kit's own technology LEF, whose via rules the DEF
-# names, so sign-off reads the same views.
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/str_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/str_top.shift.sdc"]
-
-# Scan ports carry no functional data, but keep 40% of the sample period
-# outside in functional mode as in shift.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 3.472]
-output_ns = [0.0, 3.472]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
 [[macro]]
 name = "str_partition"
 lef = "build/str_partition/layout/str_partition.lef"
 gds = "build/str_partition/layout/final.gds"
 lib = { slow = "build/str_partition/layout/str_partition_slow.lib", typical = "build/str_partition/layout/str_partition_typ.lib", fast = "build/str_partition/layout/str_partition_fast.lib" }
-
-# register port
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_port.cross_request*", "u_reg_port.cross_ack*"]
-reason = "request and acknowledge levels of the four-phase handshake, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port.held_write*", "u_reg_port.held_addr*", "u_reg_port.held_wdata*", "u_reg_port.held_rdata*"]
-reason = "loaded before the request or acknowledge level rises and held until its synchronized copy has been answered"
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "rst_reg_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released through a two-flop synchronizer in each domain that it resets"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in test mode the synchronizers pass each reset port straight to the clear pins, so the tester asserts and releases it directly"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the flops after the floorplan and are stitched after global placement, behind the scan ports that the RTL declares"

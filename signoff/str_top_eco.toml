@@ -1,0 +1,21 @@
+include = ["signoff/str_top.limits.toml", "signoff/str_top.common.toml"]
+design = "designs/str_top_eco.json"
+
+[files]
+synth = "build/str_top/synth/str_top.v"
+def = "build/str_top_eco/layout/final.def"
+gds = "build/str_top_eco/layout/final.gds"
+
+[[macro]]
+name = "str_partition"
+lef = "build/str_partition_eco/layout/str_partition.lef"
+gds = "build/str_partition_eco/layout/final.gds"
+lib = { slow = "build/str_partition_eco/layout/str_partition_slow.lib", typical = "build/str_partition_eco/layout/str_partition_typ.lib", fast = "build/str_partition_eco/layout/str_partition_fast.lib" }
+
+# The top's own layout is the frozen one: re-assembly changes only the
+# partition views and GDS that it reads.
+[frozen]
+start = "build/str_top/layout/final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+reason = "the squelch ECO changes only the inside of the partitions, whose outline, pins and macros stay as frozen"
