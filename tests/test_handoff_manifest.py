@@ -1,0 +1,76 @@
+"""The hand-off check fails on a view that is missing, empty, changed or unlisted."""
+
+import os
+import subprocess
+import sys
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+SCRIPT = os.path.join(ROOT, "scripts", "handoff_manifest.py")
+VIEWS = ["str_partition.lef", "str_partition_slow.spef", "str_top_slow.spef"]
+
+
+def spef(scale):
+    return f'*SPEF "ieee 1481-1999"\n*T_UNIT 1 NS\n*C_UNIT {scale} PF\n*R_UNIT 1 OHM\n'
+
+
+def folder(tmp_path):
+    (tmp_path / "str_partition.lef").write_text("MACRO str_partition\nEND str_partition\n")
+    (tmp_path / "str_partition_slow.spef").write_text(spef("1.12"))
+    (tmp_path / "str_top_slow.spef").write_text(spef("1.12"))
+    result = subprocess.run([sys.executable, SCRIPT, "write", "--folder", str(tmp_path), "--commit", "abc1234",
+                             "--partition", "build/p/layout", "route-p", "abc1234",
+                             "--top", "build/t/layout", "route-t", "abc1234", *VIEWS],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    return tmp_path
+
+
+def check(path, views=VIEWS):
+    return subprocess.run([sys.executable, SCRIPT, "check", "--folder", str(path), *views],
+                          capture_output=True, text=True)
+
+
+def test_complete_folder_passes(tmp_path):
+    path = folder(tmp_path)
+    result = check(path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS, 3 views" in result.stdout
+    manifest = (path / "MANIFEST").read_text()
+    assert "build/p/layout/str_partition.lef\troute-p\tabc1234" in manifest
+    assert "capacitance x1.12" in manifest
+
+
+def test_empty_and_missing_views_fail(tmp_path):
+    path = folder(tmp_path)
+    (path / "str_partition.lef").write_text("")
+    os.remove(path / "str_top_slow.spef")
+    result = check(path)
+    assert result.returncode != 0
+    assert "str_partition.lef is empty" in result.stdout
+    assert "str_top_slow.spef is missing" in result.stdout
+
+
+def test_changed_view_fails(tmp_path):
+    path = folder(tmp_path)
+    (path / "str_partition.lef").write_text("MACRO str_partition\nEND str_partitiom\n")
+    result = check(path)
+    assert result.returncode != 0
+    assert "not the file that MANIFEST lists" in result.stdout
+
+
+def test_unlisted_view_fails(tmp_path):
+    path = folder(tmp_path)
+    result = check(path, VIEWS + ["str_top.gds"])
+    assert result.returncode != 0
+    assert "str_top.gds is not listed" in result.stdout
+
+
+def test_scales_of_the_levels_must_agree(tmp_path):
+    path = folder(tmp_path)
+    (path / "str_top_slow.spef").write_text(spef("1.0"))
+    subprocess.run([sys.executable, SCRIPT, "write", "--folder", str(path), "--commit", "abc1234",
+                    "--partition", "build/p/layout", "route-p", "abc1234",
+                    "--top", "build/t/layout", "route-t", "abc1234", *VIEWS], check=True, capture_output=True)
+    result = check(path)
+    assert result.returncode != 0
+    assert "differ in capacitance scale" in result.stdout
