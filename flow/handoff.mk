@@ -1,0 +1,167 @@
+# Hand-off views for chip integration, and the partition's port budgets
+
+HANDOFF_PARTITION_LAYOUT ?= build/str_partition_eco/layout
+HANDOFF_TOP_LAYOUT ?= build/str_top_eco/layout
+HANDOFF_PARTITION_RUN ?= $(notdir $(patsubst %/layout,%,$(HANDOFF_PARTITION_LAYOUT)))
+HANDOFF_TOP_RUN ?= $(notdir $(patsubst %/layout,%,$(HANDOFF_TOP_LAYOUT)))
+
+# A layout folder does not record the commit that built it, so each level
+# takes this checkout's unless told otherwise.
+HANDOFF_COMMIT := $(shell git describe --always --dirty --abbrev=7 2>/dev/null || echo unknown)
+HANDOFF_PARTITION_COMMIT ?= $(HANDOFF_COMMIT)
+HANDOFF_TOP_COMMIT ?= $(HANDOFF_COMMIT)
+
+HANDOFF := build/handoff
+H_WORK := build/handoff.work
+H_PART := $(HANDOFF_PARTITION_LAYOUT)
+H_TOP := $(HANDOFF_TOP_LAYOUT)
+STA ?= sta
+run_layout ?= $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+
+H_CORNERS := slow typ fast
+H_MODES := func shift
+H_PARTITION_COPIES := str_partition.lef str_partition.gds str_partition.v \
+	$(foreach corner,$(H_CORNERS),str_partition_$(corner).lib str_partition_$(corner).spef)
+H_TOP_COPIES := str_top.gds str_top.v
+H_VIEWS := $(H_PARTITION_COPIES) $(H_TOP_COPIES) $(foreach corner,$(H_CORNERS),str_top_$(corner).spef) \
+	$(foreach level,str_partition str_top,$(foreach mode,$(H_MODES),$(level).$(mode).sdc)) \
+	str_partition.budgets.sdc
+
+h_env = HANDOFF_PARTITION_LAYOUT=$(H_PART) HANDOFF_TOP_LAYOUT=$(H_TOP) HANDOFF_WORK=$(H_WORK) HANDOFF_DIR=$(HANDOFF)
+
+.PHONY: handoff handoff-faults
+
+# copies of the partition's views and the assembled top
+H_PARTITION_SOURCES := $(addprefix $(H_PART)/,str_partition.lef final.gds final.v \
+	$(foreach corner,$(H_CORNERS),str_partition_$(corner).lib final_$(corner).spef))
+
+$(H_WORK)/partition.key: FORCE
+	@$(call stage_key,$@,$(H_PART),$(H_PARTITION_SOURCES))
+
+$(H_WORK)/top.key: FORCE
+	@$(call stage_key,$@,$(H_TOP),$(H_TOP)/final.gds $(H_TOP)/final.v)
+
+# $(call handoff_copy,VIEW,SOURCE,KEY)
+define handoff_copy
+$(HANDOFF)/$(1): $(3)
+	@mkdir -p $(HANDOFF)
+	cp $(2) $$@
+endef
+$(eval $(call handoff_copy,str_partition.lef,$(H_PART)/str_partition.lef,$(H_WORK)/partition.key))
+$(eval $(call handoff_copy,str_partition.gds,$(H_PART)/final.gds,$(H_WORK)/partition.key))
+$(eval $(call handoff_copy,str_partition.v,$(H_PART)/final.v,$(H_WORK)/partition.key))
+$(foreach corner,$(H_CORNERS), \
+	$(eval $(call handoff_copy,str_partition_$(corner).lib,$(H_PART)/str_partition_$(corner).lib,$(H_WORK)/partition.key)) \
+	$(eval $(call handoff_copy,str_partition_$(corner).spef,$(H_PART)/final_$(corner).spef,$(H_WORK)/partition.key)))
+$(eval $(call handoff_copy,str_top.gds,$(H_TOP)/final.gds,$(H_WORK)/top.key))
+$(eval $(call handoff_copy,str_top.v,$(H_TOP)/final.v,$(H_WORK)/top.key))
+
+# top parasitics, one corner a session
+$(H_WORK)/top_spef.key: FORCE
+	@$(call stage_key,$@,$(PNR_VERSION),$(H_TOP)/final.def $(H_PART)/str_partition.lef \
+		flow/handoff/settings.tcl flow/handoff/top_spef.tcl)
+
+$(HANDOFF)/str_top_%.spef: $(H_WORK)/top_spef.key
+	HANDOFF_CORNER=$* $(h_env) $(call run_layout,flow/handoff/top_spef.tcl,$(H_WORK)/top_spef_$*.log)
+	@grep -E '^handoff:' $(H_WORK)/top_spef_$*.log
+
+# Stand-alone SDC
+# The project's constraints are read on the routed design at the slow corner
+# and written back as the timer holds them. Their reference-pin delays are
+# then made plain, and the result must read cleanly in a plain timer session
+# on the final netlist and time every port as the held constraints do.
+H_SDC_SCRIPTS := flow/handoff/settings.tcl flow/handoff/resolve_sdc.tcl flow/handoff/check_sdc.tcl \
+	scripts/standalone_sdc.py
+
+# $(call check_sdc,LEVEL,SDC,NETLIST,SPEF,BLOCK LIBERTY,SLACKS,REFERENCE SLACKS,LOG[,SDC VARIABLES])
+check_sdc = \
+	count=$$(grep -c /opt/signoff $(2)); \
+	if [ "$$count" != 0 ]; then echo "check_sdc: FAIL, $(2) names /opt/signoff $$count times"; exit 1; fi; \
+	HANDOFF_LEVEL=$(1) HANDOFF_SDC=$(2) HANDOFF_NETLIST=$(3) $(if $(4),HANDOFF_SPEF=$(4)) \
+		$(if $(5),HANDOFF_BLOCK_LIB=$(5)) $(if $(6),HANDOFF_SLACKS=$(6)) $(if $(7),HANDOFF_REFERENCE=$(7)) \
+		$(if $(9),HANDOFF_SDC_VARIABLES="$(9)") \
+		$(STA) -threads $(TOOL_THREADS) -no_splash -exit flow/handoff/check_sdc.tcl > $(8) 2>&1; \
+	status=$$?; grep -E '^check_sdc:' $(8); \
+	if grep -qE '^(Warning|Error)|\[(WARNING|ERROR)' $(8); then \
+		grep -E '^(Warning|Error)|\[(WARNING|ERROR)' $(8) | head -n 5; echo "check_sdc: FAIL, $(2) reads with warnings"; exit 1; \
+	fi; \
+	[ $$status -eq 0 ] || { tail -n 5 $(8); exit 1; }
+
+# $(call handoff_sdc,LEVEL,MODE,SPEF,NETLIST,BLOCK LIBERTY,RUN,LAYOUT)
+handoff_sdc = \
+	prefix=$(H_WORK)/$(1).$(2); \
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_SPEF=$(3) $(h_env) \
+		$(call run_layout,flow/handoff/resolve_sdc.tcl,$$prefix.resolve.log); \
+	grep -E '^handoff:' $$prefix.resolve.log || exit 1; \
+	python3 scripts/standalone_sdc.py $$prefix.held.sdc $$prefix.arrivals.tsv --output $$prefix.sdc \
+		--level $(1) --mode $(2) --run $(6) --layout $(7) || exit 1; \
+	$(call check_sdc,$(1),$$prefix.held.sdc,$(4),$(3),$(5),$$prefix.held.slacks,,$$prefix.held_check.log); \
+	$(call check_sdc,$(1),$$prefix.sdc,$(4),$(3),$(5),$$prefix.slacks,$$prefix.held.slacks,$$prefix.check.log); \
+	mv $$prefix.sdc $(HANDOFF)/$(1).$(2).sdc
+
+$(H_WORK)/str_partition_sdc.key: FORCE
+	@$(call stage_key,$@,$(PNR_VERSION) $(HANDOFF_PARTITION_RUN) $(H_PART),$(H_PART)/final.odb $(H_PART)/final.v \
+		$(H_PART)/final_slow.spef constraints/str_partition.func.sdc constraints/str_partition.shift.sdc $(H_SDC_SCRIPTS))
+
+$(foreach mode,$(H_MODES),$(HANDOFF)/str_partition.$(mode).sdc): $(HANDOFF)/str_partition.%.sdc: $(H_WORK)/str_partition_sdc.key
+	@mkdir -p $(HANDOFF)
+	@$(call handoff_sdc,str_partition,$*,$(H_PART)/final_slow.spef,$(H_PART)/final.v,,$(HANDOFF_PARTITION_RUN),$(H_PART))
+
+$(H_WORK)/str_top_sdc.key: $(HANDOFF)/str_top_slow.spef FORCE
+	@$(call stage_key,$@,$(PNR_VERSION) $(HANDOFF_TOP_RUN) $(H_TOP),$(H_TOP)/final.def $(H_TOP)/final.v \
+		$(H_PART)/str_partition.lef $(H_PART)/str_partition_slow.lib $(HANDOFF)/str_top_slow.spef \
+		constraints/str_top.func.sdc constraints/str_top.shift.sdc $(H_SDC_SCRIPTS))
+
+$(foreach mode,$(H_MODES),$(HANDOFF)/str_top.$(mode).sdc): $(HANDOFF)/str_top.%.sdc: $(H_WORK)/str_top_sdc.key
+	@mkdir -p $(HANDOFF)
+	@$(call handoff_sdc,str_top,$*,$(HANDOFF)/str_top_slow.spef,$(H_TOP)/final.v,$(H_PART)/str_partition_slow.lib,$(HANDOFF_TOP_RUN),$(H_TOP))
+
+# Partition budgets by port group, from the held constraints of both modes.
+# The table in the integration notes must match them, and the budget file
+# must read cleanly in either mode.
+H_HELD := $(foreach mode,$(H_MODES),$(H_WORK)/str_partition.$(mode).held.sdc)
+H_ARRIVALS := $(foreach mode,$(H_MODES),$(H_WORK)/str_partition.$(mode).arrivals.tsv)
+
+$(H_WORK)/budgets.key: $(HANDOFF)/str_partition.func.sdc $(HANDOFF)/str_partition.shift.sdc FORCE
+	@$(call stage_key,$@,$(HANDOFF_PARTITION_RUN),$(H_HELD) $(H_ARRIVALS) scripts/partition_budgets.py \
+		flow/handoff/check_sdc.tcl doc/integration.rst)
+
+$(HANDOFF)/str_partition.budgets.sdc: $(H_WORK)/budgets.key
+	python3 scripts/partition_budgets.py --held $(H_HELD) --arrivals $(H_ARRIVALS) --run $(HANDOFF_PARTITION_RUN) \
+		--output $(H_WORK)/str_partition.budgets.sdc --table $(H_WORK)/budgets.rst --doc doc/integration.rst
+	@for mode in $(H_MODES); do \
+		$(call check_sdc,str_partition,$(H_WORK)/str_partition.budgets.sdc,$(H_PART)/final.v,,,,,$(H_WORK)/budgets_$$mode.log,budget_mode $$mode); \
+	done
+	mv $(H_WORK)/str_partition.budgets.sdc $@
+
+# MANIFEST, then the check of every view
+handoff: $(addprefix $(HANDOFF)/,$(H_VIEWS))
+	python3 scripts/handoff_manifest.py write --folder $(HANDOFF) --commit $(HANDOFF_COMMIT) \
+		--partition $(H_PART) $(HANDOFF_PARTITION_RUN) $(HANDOFF_PARTITION_COMMIT) \
+		--top $(H_TOP) $(HANDOFF_TOP_RUN) $(HANDOFF_TOP_COMMIT) $(H_VIEWS)
+	python3 scripts/handoff_manifest.py check --folder $(HANDOFF) $(H_VIEWS)
+
+# The SDC check must fail on a name that matches nothing, on a delay that
+# times a port differently, and on the project's own constraints, which
+# source the sign-off helper.
+H_FAULTS := $(H_WORK)/faults
+
+handoff-faults: $(HANDOFF)/str_partition.func.sdc
+	@mkdir -p $(H_FAULTS)
+	@sed -e '0,/\[get_ports {sym_ready}\]/s//[get_ports {sym_readz}]/' $(HANDOFF)/str_partition.func.sdc > $(H_FAULTS)/unmatched.sdc
+	@awk '!done && /^set_input_delay .* -max .*sym_ready/ { $$2 = sprintf("%.6f", $$2 + 0.5); done = 1 } { print }' \
+		$(HANDOFF)/str_partition.func.sdc > $(H_FAULTS)/moved.sdc
+	@cp constraints/str_partition.func.sdc $(H_FAULTS)/project.sdc
+	@status=0; \
+	for case in unmatched:'match nothing' moved:'differ from the reference' project:'names /opt/signoff'; do \
+		name=$${case%%:*}; expected=$${case#*:}; \
+		if ( $(call check_sdc,str_partition,$(H_FAULTS)/$$name.sdc,$(H_PART)/final.v,$(H_PART)/final_slow.spef,,$(H_FAULTS)/$$name.slacks,$(H_WORK)/str_partition.func.held.slacks,$(H_FAULTS)/$$name.log) ) \
+			> $(H_FAULTS)/$$name.out 2>&1; then \
+			echo "handoff-faults: $$name passed the SDC check"; status=1; \
+		elif ! grep -q "$$expected" $(H_FAULTS)/$$name.out; then \
+			echo "handoff-faults: $$name failed without '$$expected'"; cat $(H_FAULTS)/$$name.out; status=1; \
+		else \
+			echo "handoff-faults: $$name fails the SDC check, as it must"; \
+		fi; \
+	done; \
+	exit $$status

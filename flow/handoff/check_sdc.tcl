@@ -1,0 +1,107 @@
+# A hand-off SDC in a plain timer session on the final netlist at the slow
+# corner: it must read without an error, every name in it must match, and
+# with HANDOFF_REFERENCE every port must time as in that file
+
+set level $::env(HANDOFF_LEVEL)
+set sdc $::env(HANDOFF_SDC)
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# slow corner views and the final netlist
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach cell {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  read_liberty $kit_dir/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
+}
+if {[info exists ::env(HANDOFF_BLOCK_LIB)]} {
+  read_liberty $::env(HANDOFF_BLOCK_LIB)
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $level
+if {[info exists ::env(HANDOFF_SPEF)]} {
+  read_spef $::env(HANDOFF_SPEF)
+}
+
+# the constraints, with any variables that select a part of them
+if {[info exists ::env(HANDOFF_SDC_VARIABLES)]} {
+  foreach {name value} $::env(HANDOFF_SDC_VARIABLES) {
+    set ::$name $value
+  }
+}
+if {[catch {read_sdc $sdc} message]} {
+  puts "check_sdc: FAIL, $sdc does not read: $message"
+  exit 1
+}
+
+# every name that the file gives must match
+set input [open $sdc]
+set text [read $input]
+close $input
+set unmatched {}
+set names 0
+foreach {- kind list} [regexp -all -inline {\[get_(ports|pins|clocks|cells|nets) +\{([^\}]*)\}\]} $text] {
+  foreach name $list {
+    incr names
+    if {[llength [get_$kind -quiet $name]] == 0} {
+      lappend unmatched "$kind $name"
+    }
+  }
+}
+foreach {- kind name} [regexp -all -inline {\[get_(ports|pins|clocks|cells|nets) +([^\{\]\s-][^\]\s]*)\]} $text] {
+  incr names
+  if {[llength [get_$kind -quiet $name]] == 0} {
+    lappend unmatched "$kind $name"
+  }
+}
+if {[llength $unmatched] > 0} {
+  puts "check_sdc: FAIL, [llength $unmatched] of $names names in $sdc match nothing: [lrange $unmatched 0 9]"
+  exit 1
+}
+puts "check_sdc: $sdc read, all $names names match"
+
+# slack of every port, as recovery and removal are timed in sign-off
+if {![info exists ::env(HANDOFF_SLACKS)]} {
+  exit 0
+}
+sta::set_recovery_removal_checks_enabled 1
+set slacks [dict create]
+dict set slacks "" [list [sta::worst_slack -max] [sta::worst_slack -min]]
+foreach port [get_ports *] {
+  dict set slacks [get_full_name $port] [list [get_property $port slack_max] [get_property $port slack_min]]
+}
+set output [open $::env(HANDOFF_SLACKS) w]
+dict for {name pair} $slacks {
+  puts $output "$name\t[join $pair \t]"
+}
+close $output
+puts [format "check_sdc: worst setup %.3f ns, hold %.3f ns" {*}[dict get $slacks ""]]
+if {![info exists ::env(HANDOFF_REFERENCE)]} {
+  exit 0
+}
+
+# against the reference, within a picosecond
+set input [open $::env(HANDOFF_REFERENCE)]
+set differ {}
+set compared 0
+foreach line [split [string trimright [read $input] \n] \n] {
+  set reference [lassign [split $line \t] name]
+  if {![dict exists $slacks $name]} {
+    lappend differ "$name missing"
+    continue
+  }
+  foreach side {setup hold} expected $reference found [dict get $slacks $name] {
+    incr compared
+    if {$expected eq $found} {
+      continue
+    }
+    if {[string is double -strict $expected] && [string is double -strict $found]
+        && abs($expected) < 1e6 && abs($found) < 1e6 && abs($expected - $found) <= 0.001} {
+      continue
+    }
+    lappend differ [format "%s %s %s against %s" [expr {$name eq "" ? "worst" : $name}] $side $found $expected]
+  }
+}
+close $input
+if {[llength $differ] > 0} {
+  puts "check_sdc: FAIL, [llength $differ] of $compared slacks differ from the reference: [lrange $differ 0 9]"
+  exit 1
+}
+puts "check_sdc: all $compared port and worst slacks as in the reference"
