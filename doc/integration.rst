@@ -103,9 +103,134 @@ straps within the chip's own share.
 Hand-off views
 ==============
 
-The hand-off is, for the top and the partition, the GDS, the abstract
-LEF, Liberty for the slow, typical and fast corners, the netlist, SPEF and
-the SDC by mode. The partition's GDS, LEF, three Liberty views, netlist and
-SPEF are built by ``make views-partition``; the top's assembled GDS and
-netlist by ``make gds-top``. The top's own abstract and views are not built
-yet.
+The hand-off holds, for both levels, the GDS (the top's assembled with the
+partitions), the final netlist, SPEF at the slow, typical and fast
+corners and the SDC of each mode, and for the partition the abstract LEF
+and Liberty at the three corners, each written in a session with only its
+own corner loaded. ``make handoff`` collects them into ``build/handoff``
+with a ``MANIFEST`` that gives each file's size, checksum and contents and
+the run and commit that it comes from, and it fails when a view is missing
+or empty. It takes the layouts from ``build/str_partition_eco/layout`` and
+``build/str_top_eco/layout`` unless ``HANDOFF_PARTITION_LAYOUT`` and
+``HANDOFF_TOP_LAYOUT`` name others. A layout folder does not record its
+run or commit, so ``HANDOFF_PARTITION_RUN``, ``HANDOFF_TOP_RUN``,
+``HANDOFF_PARTITION_COMMIT`` and ``HANDOFF_TOP_COMMIT`` give them for the
+``MANIFEST``. The top's own abstract and Liberty views are not built yet.
+
+The top's SPEF is extracted with the kit's rules and scaled like the
+partition's (capacitance x1.12 at slow, x0.88 at fast). It holds the top's
+own nets, and each partition instance takes the partition's SPEF under its
+instance path.
+
+The SDC files stand alone. The project's constraints count port delays
+from the mean clock arrival at the registers, through a helper of the
+sign-off tool that a chip team does not have. For the hand-off the
+constraints are read on the routed design with its parasitics at the slow
+corner, and the clock arrival of the reference register is folded into
+every port delay, so that each port times as with the project's
+constraints at that corner. Each file's head gives the arrival values and
+the run. Note that the clock arrives earlier at the fast corner, where
+these delays make input hold look better than it is. Hold at the fast
+corner is signed off in the block's own runs.
+
+Partition budgets
+=================
+
+Each partition port is budgeted as derived in the plan's Timing budgets
+section. The top's side gets 60% of the sample period in functional mode
+and 40% of the shift period in scan shift, and the minimum delay is 0, so
+each side meets hold on its own. The delays count from the mean clock
+arrival at the partition's registers, not from its clock pin. On the routed
+partition (run ``route-p2``) that mean is 1.221 ns after the pin at the
+slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - direction
+     - functional, max / min (ns)
+     - shift, max / min (ns)
+   * - bank reads
+     - ``bk0_rd_data[31:0]``, ``bk1_rd_data[31:0]``
+     - input
+     - 5.208 / 0
+     - 16 / 0
+   * - bank reads
+     - ``bk0_rd_addr[8:0]``, ``bk0_rd_en``, ``bk1_rd_addr[8:0]``, ``bk1_rd_en``
+     - output
+     - 5.208 / 0
+     - 16 / 0
+   * - sample notify
+     - ``sn_carrier[2:0]``, ``sn_index[15:0]``, ``sn_last``, ``sn_start``, ``sn_valid``
+     - input
+     - 5.208 / 0
+     - 16 / 0
+   * - coarse-timing load
+     - ``ct_carrier[2:0]``, ``ct_index[15:0]``, ``ct_phase[15:0]``, ``ct_valid``
+     - input
+     - 5.208 / 0
+     - 16 / 0
+   * - register relay
+     - ``rr_addr[9:0]``, ``rr_valid``, ``rr_wdata[31:0]``, ``rr_write``
+     - input
+     - 5.208 / 0
+     - 16 / 0
+   * - register relay
+     - ``rr_rdata[31:0]``, ``rr_rvalid``
+     - output
+     - 5.208 / 0
+     - 16 / 0
+   * - symbols
+     - ``sym_ready``
+     - input
+     - 5.208 / 0
+     - 16 / 0
+   * - symbols
+     - ``sym_carrier[2:0]``, ``sym_first``, ``sym_soft[23:0]``, ``sym_valid``
+     - output
+     - 5.208 / 0
+     - 16 / 0
+   * - skirts
+     - ``skirt_hi_in_data[31:0]``, ``skirt_hi_in_pos[4:0]``, ``skirt_hi_in_state[42:0]``, ``skirt_hi_in_valid``, ``skirt_lo_in_data[31:0]``, ``skirt_lo_in_pos[4:0]``, ``skirt_lo_in_state[42:0]``, ``skirt_lo_in_valid``
+     - input
+     - 5.208 / 0
+     - 16 / 0
+   * - skirts
+     - ``skirt_hi_out_data[31:0]``, ``skirt_hi_out_pos[4:0]``, ``skirt_hi_out_state[42:0]``, ``skirt_hi_out_valid``, ``skirt_lo_out_data[31:0]``, ``skirt_lo_out_pos[4:0]``, ``skirt_lo_out_state[42:0]``, ``skirt_lo_out_valid``
+     - output
+     - 5.208 / 0
+     - 16 / 0
+   * - clock, reset, test
+     - ``clk``
+     - input
+     - clock, 8.68 ns
+     - clock, 40 ns
+   * - clock, reset, test
+     - ``rst_n``
+     - input
+     - 5.208 / 0
+     - 16 at most, no hold check
+   * - clock, reset, test
+     - ``scan_en``, ``test_mode``
+     - input
+     - held at 0
+     - held at 1
+   * - clock, reset, test
+     - ``scan_in[3:0]``
+     - input
+     - 5.208 / 0
+     - 16 / 0
+   * - clock, reset, test
+     - ``scan_out[3:0]``
+     - output
+     - 5.208 / 0
+     - 16 / 0
+
+In scan shift the top passes its reset port straight to ``rst_n``, so the
+tester asserts it directly. It is bounded to 16 ns and has no hold check.
+
+``make handoff`` writes these budgets into ``str_partition.budgets.sdc``,
+both modes in one file (``budget_mode`` selects one), and fails when this
+table no longer matches the partition's constraints.
