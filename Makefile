@@ -1,7 +1,7 @@
 # Whitethroat-STR build
 
 include tools/tools.mk
--include flow/str_partition.mk flow/str_top.mk flow/flat.mk
+-include flow/str_partition.mk flow/str_top.mk flow/flat.mk flow/handoff.mk
 
 .DEFAULT_GOAL := help
 SHELL := /bin/bash
@@ -27,6 +27,7 @@ help:
 	@echo "lint test ci signoff"
 	@echo "synth-partition synth-top equiv-partition equiv-placed early-partition early-top"
 	@echo "own-checks own-checks-faults"
+	@echo "handoff handoff-faults"
 
 # Stage keys
 # Each stage depends on a key file that scripts/stamp.py rewrites only when
