@@ -66,7 +66,7 @@
       "+test=misorder",
       "+test=overrun",
       "+test=rst_n",
-      "+test=rst_reg",
+      "+test=rst_reg +case=clamp",
       "+test=short"
     ]
   },

@@ -61,6 +61,21 @@ def response_table():
     return entries
 
 
+def scaled_table(entries, factor):
+    """Every tap of a table multiplied by an integer factor, held to 16 bits."""
+    scaled = []
+    for entry in entries:
+        halves = []
+        for half in (entry >> 32, entry & 0xFFFFFFFF):
+            h_i = str_model.signed(half, 16) * factor
+            h_q = str_model.signed(half >> 16, 16) * factor
+            if not (-32768 <= h_i < 32768 and -32768 <= h_q < 32768):
+                raise ValueError("scaled tap out of 16 bits")
+            halves.append(((h_q & 0xFFFF) << 16) | (h_i & 0xFFFF))
+        scaled.append((halves[0] << 32) | halves[1])
+    return scaled
+
+
 QPSK_POINTS = np.array([1 + 1j, -1 + 1j, -1 - 1j, 1 - 1j]) * AMPLITUDE
 PSK8_POINTS = (AMPLITUDE * math.sqrt(2.0) * math.hypot(117, 49) / math.hypot(91, 91)
                * np.exp(1j * np.pi * (2 * np.arange(8) + 1) / 8))
@@ -105,6 +120,7 @@ class Scenario:
         self.notes = []
         self.measure = None
         self.table_programmed = False
+        self.fixed_samples = {}
 
     def scaled(self, cycles):
         """A time given in cycles of 32-cycle rounds, moved to this round length."""
@@ -144,6 +160,11 @@ class Scenario:
         symbols = max(0, int((last - 2 - start - 2 - tau) // 2) + 1)
         return self.burst(carrier, start, symbols, last=last, **options)
 
+    def fix(self, carrier, start, values):
+        """Samples of one carrier from round start on, in place of signal and noise."""
+        for offset, value in enumerate(values):
+            self.fixed_samples[(carrier, start + offset)] = value
+
     def gap_cycles(self, count, rounds, longest, rng=None):
         rng = self.rng if rng is None else rng
         for _ in range(count):
@@ -167,6 +188,8 @@ class Scenario:
                     if 0 <= neighbor < total:
                         samples[neighbor, low:high] += burst.values[m] * leak_pulse(delay, side)
         samples += self.rng.normal(0.0, NOISE, samples.shape) + 1j * self.rng.normal(0.0, NOISE, samples.shape)
+        for (carrier, k), value in self.fixed_samples.items():
+            samples[carrier, k] = value
         return samples
 
     def markers(self):
@@ -352,6 +375,14 @@ def emit(scenario, directory, trace_directory=None):
     latency = max((w.written - w.decision for w in words), default=0)
     lines.append("largest lag at a job start: %d samples; latest skirt word written %d cycles after its decision"
                  % (lag, latency))
+    queue = max(p.max_local_queue for p in model.partitions)
+    lines.append("largest local skirt queue occupancy: %d" % queue)
+    updates = [(p * model.carriers + job.carrier, job) for p, job in model.finished_jobs
+               if job.ontime and not job.killed]
+    largest = max((abs(job.es) for _, job in updates), default=0)
+    clamped = sum(1 for carrier, job in updates
+                  if not -4096 <= job.es >> scenario.settings.kp(carrier) <= 4095)
+    lines.append("largest |es|: %d; loop updates whose proportional term clamps: %d" % (largest, clamped))
     if lock is not None:
         lines.append("timing error after 100 symbols: mean %.3f, 95th percentile %.3f samples (%d symbols)"
                      % lock)
@@ -611,6 +642,43 @@ def case_short(carriers):
     return scenario
 
 
+def case_clamp(carriers):
+    scenario = Scenario("clamp", 200, 111, carriers)
+    c = carriers
+    scenario.table = scaled_table(response_table(), 36)
+    scenario.program(KP, KI)
+
+    # other gains: kp 1 and 2, and ki 2, which drives the integrator into its clamp
+    for carrier, kp, ki in ((2, KP, 2), (3, 1, KI), (4, 2, KI)):
+        scenario.write(str_model.CARRIER_BASE + 8 * carrier, (ki << 8) | (kp << 4))
+
+    # tracking neighbors inside partition 0 and across the partition 2/3 edge
+    for carrier in (1, 2, 3, 4, 3 * c - 2, 3 * c - 1, 3 * c, 3 * c + 1):
+        scenario.span(carrier, 3 + carrier % 5, 190, gain=1.5)
+
+    # A quarter-rate tone over the window puts the interpolants on samples
+    # (mu = 0). After it the pattern holds the detector at its worst phase,
+    # where full-scale samples give |es| of 4,098 and more.
+    alone = c + c // 2
+    start = 20
+    burst = scenario.span(alone, start, 190, gain=0.0)
+    tone = [2047, 0, -2048, 0]
+    pattern = [-2048, -2048, 2047, -2048]
+    window = scenario.settings.window
+    values = [tone[k % 4] if k < window else pattern[k % 4] for k in range(burst.last + 1 - start)]
+    scenario.fix(alone, start, [complex(v, v) for v in values])
+    scenario.describe(
+        "Loop filter clamps: the response table is the usual one with every tap multiplied by "
+        "36 (largest tap 32,760), so the words that carriers 1 to 4 and %d to %d subtract at 1.5 "
+        "times the usual level are far larger than their own samples and the cancelled "
+        "interpolants reach the 14-bit limit. Carrier %d, with idle neighbors, carries "
+        "full-scale samples that hold the Gardner detector at its worst phase. The "
+        "proportional term clamps at kp 0 on both kinds of carrier. Carriers 3 and 4 run at "
+        "kp 1 and 2, and carrier 2 at ki 2."
+        % (3 * c - 2, 3 * c + 1, alone))
+    return scenario
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -623,6 +691,7 @@ CASES = {
     "reset_a": lambda carriers: case_reset("reset_a", 109, carriers),
     "reset_b": lambda carriers: case_reset("reset_b", 119, carriers),
     "short": case_short,
+    "clamp": case_clamp,
 }
 
 
