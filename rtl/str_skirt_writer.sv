@@ -214,4 +214,9 @@ module str_skirt_writer
   assert_upper_link_deadline: assert property (@(posedge clk) disable iff (!rst_n)
     hi_pending |-> hi_age <= 3'd4);
 
+  // Pushes come in odd cycles at least four apart and link words hold the
+  // port only in even cycles, so legal traffic never fills entries 2 and 3.
+  assert_queue_occupancy: assert property (@(posedge clk) disable iff (!rst_n)
+    queue_count <= 3'd2);
+
 endmodule
