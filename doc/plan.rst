@@ -722,6 +722,16 @@ re-pipelining: the partition then has 26,438 logic cells (3,724 flops)
 against 28,738 at 8 (run ``synth-2``). The design therefore serves 24
 carriers at 2.4 Msym/s each, and the aggregate rate is unchanged.
 
+The skirt writer's local queue is four entries deep, but legal traffic
+never puts more than two words in it (*Verification*, Skirt queue depth).
+Entries 2 and 3 are dead area. In the synthesized partition of the frozen
+RTL they hold 82 flops (41 bits each), and 284 more cells drive nothing
+else, so 366 cells and 6,618 um2 in all. A trial synthesis with a
+two-entry queue, on a copy of the RTL and recorded in no run, gave 27,148
+cells against 27,509 and 398,046 um2 of cell area against 405,637, so 361
+cells and 1.9% of the cell area per partition, and about 1,450 cells over
+the four. The RTL is frozen, so the entries stay.
+
 Floorplan
 =========
 

@@ -53,7 +53,9 @@ Runs
        write in flight, and an access right after it ends (DR-7)
    * - ``rst_reg``
      - the register-domain reset in mid-access during traffic, and an
-       acknowledge that must survive ``rst_n`` (R2-5)
+       acknowledge that must survive ``rst_n`` (R2-5). Its traffic is the
+       ``clamp`` case (``+case=clamp``), in which the loop filter's
+       proportional term and integrator clamp
    * - ``short``
      - bursts shorter than the window, bursts cut by the next load, and
        bursts driven into clipping so soft values saturate
@@ -64,14 +66,24 @@ instances exercised.
 Assertions in the RTL, active in every run: every skirt word is written
 within 8 cycles of its decision (DR-2); a carrier whose own conditions
 allow a job in its slot starts one, so no job waits on a neighbor (DR-1);
-the symbol reservation stays in range.
+the symbol reservation stays in range; the local skirt queue never holds
+more than two words (see Skirt queue depth below).
+
+Sign-off allows the bench twelve runs. Eleven are used and the twelfth is
+kept free, so a new case goes into a run whose test works with any
+traffic. ``rst_reg`` is such a run, because a reset of the register domain
+leaves the sample traffic alone. It runs ``clamp`` in place of
+``neighbors``, which keeps its own run.
 
 Results
 =======
 
-At commit ``20c0831`` (``make test``), all eleven runs pass at both
-levels, and the workload measures 2.0003 cycles per symbol against the
-goal of 2.02.
+On commit ``c97f5c3`` all eleven runs pass at both levels (sign-off's
+``bench`` group, ``--only lock,design,bench``), and the workload measures
+2.0003 cycles per symbol against the goal of 2.02. Coverage and mutants
+come from sign-off's ``coverage`` and ``mutants`` groups on the same
+commit. The mutants run took 224 s for the partition and 453 s for the top
+at 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -80,23 +92,29 @@ goal of 2.02.
      - partition
      - top
    * - lines covered
-     - 98.9% (705 of 713)
-     - 99.1% (1,239 of 1,250)
+     - 99.7% (711 of 713)
+     - 99.6% (1,245 of 1,250)
    * - branches covered
-     - 97.1% (268 of 276)
-     - 97.8% (453 of 463)
+     - 98.9% (273 of 276)
+     - 98.9% (458 of 463)
    * - mutants caught, all modules (bar 26 of 30)
      - 29 of 30
-     - 29 of 30
+     - 30 of 30
    * - mutants caught, control logic (bar 14 of 20)
      - 20 of 20
      - 20 of 20
 
-Most of the lines not covered are the loop filter's rate clamps, which the
-cases do not reach (see the second survivor below).
+The ``clamp`` case covers the loop filter's gain cases 1 and 2, its term
+clamp and both integrator clamps, which no case reached before (at commit
+``20c0831`` the lines stood at 705 of 713 and 1,239 of 1,250). What is left
+is the upper link's wait behind a lower link word in the skirt writer,
+which legal traffic never needs (see Skirt queue depth), the saturation of
+the ``overrun`` and ``cut`` counters at 65,535, the register port's
+handling of a request withdrawn before its acknowledge, and the test-mode
+arm of the reset synchronizer.
 
-Surviving mutants
------------------
+Surviving mutant
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -104,16 +122,125 @@ Surviving mutants
    * - mutant
      - why no test catches it
    * - the local skirt queue's write enable for one entry stuck at 1
-       (``str_skirt_writer``)
-     - The queue is four deep, but in every case the model never holds more
-       than two words in it, so the deeper entries are never read. No legal
-       input fills them, so this is listed rather than tested.
-   * - the loop filter's clamp of the proportional term selected for a gain
-       above 2 when the gain is 0 to 2 (``str_loop_filter``)
-     - The clamp acts only when the scaled Gardner error reaches 4,096 at
-       gain 0. The largest error in any case is 2,962, with full-scale
-       alternating symbols at a 6% rate offset, and we found no input that
-       reaches the clamp. This stays open.
+       (``str_skirt_writer``, partition draw, mutant 6)
+     - Legal traffic never holds more than two words in the four-entry
+       queue (Skirt queue depth below), so entries 2 and 3 are written but
+       never read. No legal input can show the mutant, so it stays listed.
+       The assertion ``assert_queue_occupancy`` holds the bound in every
+       run.
+
+The loop filter's clamp of the proportional term, selected as for a gain
+above 2 while the gain is 0 to 2 (``str_loop_filter``, top draw, mutant 10),
+survived until the ``clamp`` case. It is now caught by the run
+``test=rst_reg,case=clamp``: symbol 417, from carrier 1 in the mutated
+partition 0, comes out as ``008057`` instead of ``008056``.
+
+Loop filter clamp
+-----------------
+
+The proportional term is ``clamp13(es >>> kp)``. For ``kp`` 0 to 2 it clamps
+when ``es`` is at least 4,096, 8,192 or 16,384, or below the negative of
+that. The widths bound ``es``: ``z`` is held to 14 bits, so
+``z_prev - z`` lies within 16,383, and the interpolant of 12-bit samples is
+at most 2,561 in magnitude (samples 2047, -2048, -2048, 2047 at ``mu`` =
+506). So ``|e|`` is at most 2 x 16,383 x 2,561 and ``|es|`` at most 20,487,
+and every one of the three clamps is within reach of legal inputs. The
+16-bit saturation of ``es`` never acts.
+
+Plain samples, which nothing cancels, give much less. With the loop at rate
+0 the three interpolants share one ``mu``, and over every full-scale sample
+pattern and every ``mu`` the largest ``|es|`` is 4,150 (at ``mu`` = 71),
+only just past the clamp at ``kp`` 0. It needs the detector at its worst
+phase, with the interpolants within 0.16 of a sample, which a locked loop
+stays away from. Ordinary bursts stay far below: the largest ``|es|`` in the
+other cases is 1,957, in ``short``, whose bursts are clipped.
+
+The ``clamp`` case reaches the clamp both ways (figures from the model, as
+in the case's ``info.txt``, at C = 6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - carriers
+     - how
+     - largest ``|es|``
+     - clamped updates at ``kp`` 0
+   * - 1, 2, 17, 18
+     - response table with every tap times 36, tracking neighbors at 1.5
+       times the usual level
+     - 6,963
+     - 14
+   * - 9
+     - full-scale samples at the detector's worst phase, neighbors idle
+     - 4,221
+     - 35
+
+Carrier 9 first clamps at 4,098 with ``mu`` = 0, where the interpolator
+returns -2049 for a sample of -2048. The loop then swings its rate between
+its limits, the interpolants fall at different phases, and every second
+update clamps at -4,216 to -4,221. Carriers 3 and 4 run at ``kp`` 1 and 2
+and reach 4,710 and 3,903, so the clamps of those gains are used by no
+case. Carrier 2 runs at ``ki`` 2, and its integrator clamps three times at
+the top and four times at the bottom.
+
+The mutant was first checked by hand on a copy of the RTL outside the
+repository, with the function's gain test stuck at 0 for the proportional
+term only. With the mutation in all four partitions the run fails at
+carrier 9, and with it in partition 0 alone at carrier 1 (symbol 417), as
+in sign-off's mutants run.
+
+Skirt queue depth
+-----------------
+
+The local write queue of each partition is four entries deep, but it never
+holds more than two words. This follows from the schedule, because every
+partition's slot counter leaves reset in the same cycle and they run in
+step. Cycles below are counted modulo 16, the slot counter's value, at
+C = 6.
+
+#. Carrier ``l`` starts jobs only in cycles ``2l``, so in 0, 2, 4, 6, 8 and
+   10. Only tracking on-time jobs send skirt words, and two of them never
+   start in consecutive slots, so any two such jobs start at least 4 cycles
+   apart.
+#. A job started in ``J`` pushes its local words at the end of ``J+13``, at
+   most two, so pushes happen in cycles 13, 15, 1, 3, 5 and 7 (carriers 0
+   to 5), always odd. Carrier 0 pushes only its upper word and carrier 5
+   only its lower one, since their other words leave on the links.
+#. The word from the partition below comes from its carrier 5, started in
+   cycle 10, and is in the lower input register in ``J+16``, cycle 10. The
+   word from the partition above comes from its carrier 0 and is in the
+   upper input register in cycle 0. Each link word takes the port in its
+   first cycle, since the two never meet. So the queue head is held back
+   only in cycles 0 and 10, always even.
+#. The occupancy after a cycle is the occupancy before it, less one if the
+   head was written, plus the pushes. Take two pushes in cycles ``m`` and
+   ``n``, with ``n`` at least ``m+4``, and at most two words queued after
+   ``m``. Cycle ``m+2`` is odd, so the head is written if there is one, and
+   at most one word is left in cycle ``n``. Cycle ``n`` is odd as well, so
+   that word is written while the new ones arrive, and at most two words
+   are queued after ``n``. The queue is empty after reset, so by induction
+   it never holds more than two words.
+
+Two words are reached whenever a tracking on-time job of carriers 1 to 4
+has both neighbors tracking. For example carrier 1 starts in cycle 2 and
+pushes two words at the end of cycle 15. If a word from the partition above
+is pending in cycle 16 (counter 0), it takes the port, the first local word
+is written in 17 and the second in 18, which is ``J+16``, well inside the
+deadline at ``J+20``. The next tracking on-time job can start in cycle 6
+and pushes in 19, after the queue is empty. The same holds for any C from
+6 to 8, because the link words then arrive in cycles 0 and ``2(C-1)``, both
+even. It also follows that an upper link word never waits behind a lower
+one, which is the one branch of the skirt writer that coverage misses.
+
+The model agrees: in every case the local queue's largest occupancy
+(``info.txt``) is 2 or less. The assertion ``assert_queue_occupancy`` in
+the skirt writer checks ``queue_count <= 2`` in every cycle of every run at
+both levels, and all runs pass with it. To see it fail, its bound was cut to
+1 in a copy of the RTL outside the repository: the ``workload`` run then
+stops on the assertion in partition 3 at 152,425 ns. The assertion changes
+no logic, and the synthesized partition netlist is byte for byte the one of
+the frozen RTL. The unused entries are an area cost, given in the plan's
+Size section.
 
 Netlist runs
 ============
