@@ -22,3 +22,45 @@ $(ECO_SRC)/applied: $(ECO_SRC).key
 	@touch $@
 
 eco-src: $(ECO_SRC)/applied
+
+# synthesis of the patched partition, as the frozen one
+ECO_PARTITION_RTL := $(shell python3 scripts/design_files.py designs/str_partition_eco.json)
+ECO_P_SYNTH := build/str_partition_eco/synth
+
+.PHONY: synth-partition-eco synth-squelch-eco equiv-partition-eco
+
+$(ECO_P_SYNTH).key: $(ECO_SRC)/applied FORCE
+	@$(call stage_key,$@,$(SYNTH_VERSION),$(ECO_PARTITION_RTL) $(P_SDC) $(SYNTH_FILES))
+
+$(ECO_P_SYNTH)/str_partition.v: $(ECO_P_SYNTH).key
+	$(call synthesize,str_partition,$(ECO_P_SYNTH),$(P_SDC),$(ECO_PARTITION_RTL))
+	@python3 scripts/cell_summary.py $(ECO_P_SYNTH)/cells.txt $(ECO_P_SYNTH)/slack.txt | tee $(ECO_P_SYNTH)/summary.txt
+
+synth-partition-eco: $(ECO_P_SYNTH)/str_partition.v
+
+# the squelch logic alone, for its size and the names of its registers
+ECO_SQUELCH_RTL := $(addprefix $(ECO_SRC)/rtl/,str_pkg.sv str_saturate.sv str_squelch.sv)
+ECO_SQUELCH_SDC := constraints/str_squelch.sdc
+ECO_SQUELCH_SYNTH := build/str_partition_eco/squelch
+
+$(ECO_SQUELCH_SYNTH).key: $(ECO_SRC)/applied FORCE
+	@$(call stage_key,$@,$(SYNTH_VERSION),$(ECO_SQUELCH_RTL) $(ECO_SQUELCH_SDC) $(SYNTH_FILES))
+
+$(ECO_SQUELCH_SYNTH)/str_squelch.v: $(ECO_SQUELCH_SYNTH).key
+	$(call synthesize,str_squelch,$(ECO_SQUELCH_SYNTH),$(ECO_SQUELCH_SDC),$(ECO_SQUELCH_RTL))
+	@python3 scripts/cell_summary.py $(ECO_SQUELCH_SYNTH)/cells.txt $(ECO_SQUELCH_SYNTH)/slack.txt \
+		| tee $(ECO_SQUELCH_SYNTH)/summary.txt
+
+synth-squelch-eco: $(ECO_SQUELCH_SYNTH)/str_squelch.v
+
+# equivalence of the patched netlist with the patched RTL
+ECO_P_EQUIV := build/str_partition_eco/equivalence
+
+$(ECO_P_EQUIV)/synth.key: $(ECO_P_SYNTH)/str_partition.v FORCE
+	@$(call stage_key,$@,$(EQUIV_VERSION) $(SYNTH_VERSION),$(ECO_P_SYNTH)/str_partition.v $(ECO_PARTITION_RTL) $(EQUIV_FILES))
+
+$(ECO_P_EQUIV)/synth/proved: $(ECO_P_EQUIV)/synth.key
+	$(call equivalence,str_partition,$(ECO_P_EQUIV)/synth,$(ECO_P_SYNTH)/str_partition.v,$(ECO_PARTITION_RTL),$(ECO_P_SYNTH)/stages,clk,rst_n=0)
+	@touch $@
+
+equiv-partition-eco: $(ECO_P_EQUIV)/synth/proved
