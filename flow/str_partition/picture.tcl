@@ -2,6 +2,12 @@
 
 source flow/str_partition/settings.tcl
 source flow/common/libraries.tcl
+
+# layout folder, the partition's own unless LAYOUT_DIR names another
+if {[info exists ::env(LAYOUT_DIR)]} {
+  set layout_dir $::env(LAYOUT_DIR)
+}
+
 set stage 3_place
 if {[info exists ::env(STAGE)]} {
   set stage $::env(STAGE)

@@ -2,6 +2,11 @@
 
 source flow/str_partition/finish_settings.tcl
 
+# layout folder, the partition's own unless LAYOUT_DIR names another
+if {[info exists ::env(LAYOUT_DIR)]} {
+  set layout_dir $::env(LAYOUT_DIR)
+}
+
 # The kit's extraction rules are nominal. Slow and fast take the spread of
 # its other rule sets as a capacitance scale, as sign-off does.
 set view_corners {
