@@ -5,6 +5,7 @@ include tools/tools.mk
 -include flow/str_top.mk
 -include flow/flat.mk
 -include flow/eco.mk
+-include flow/str_partition_eco.mk
 -include flow/str_top_eco.mk
 -include flow/handoff.mk
 
