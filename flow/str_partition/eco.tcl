@@ -459,72 +459,29 @@ foreach {port name pins} [list $reset_port reset $reset_pins $enable_port enable
 }
 
 # scan
-# The new registers go to the end of the chain, in bands across the region
-# from the end nearer the chain's last frozen flop. The chain's port buffer
-# moves to the last new register, and a tap takes the frozen flop's output.
-set out_port "scan_out\[$eco_scan_chain\]"
-set net [[$block findBTerm $out_port] getNet]
-set port_input NULL
-while 1 {
-  set source [driver $net]
-  if {$source eq "NULL"} {
-    error "eco: $out_port has no driver"
-  }
-  set inst [$source getInst]
-  if {[$inst findITerm SCD] ne "NULL"} break
-  if {[repeater_output $inst] eq ""} {
-    error "eco: $out_port is driven through [$inst getName], which is no buffer"
-  }
-  set port_input [$inst findITerm A]
-  set net [$port_input getNet]
-}
-if {$port_input eq "NULL"} {
-  error "eco: $out_port has no buffer after its last flop"
-}
-set tail $inst
-set band [expr {int($scan_band_height * $dbu)}]
-set keyed {}
-foreach inst $register_insts {
-  lassign [center $inst] x y
-  set row [expr {($y - $region_y0) / $band}]
-  lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
-}
-set order [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}]
-lassign [center $tail] tx ty
-lassign [center [lindex $order 0]] fx fy
-lassign [center [lindex $order end]] lx ly
-if {abs($lx - $tx) + abs($ly - $ty) < abs($fx - $tx) + abs($fy - $ty)} {
-  set order [lreverse $order]
-}
-for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-  if {![feeds_one_flop [lindex $order $index]]} break
-}
-if {$index < 0} {
-  error "eco: every new register feeds one flop only"
-}
-set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-set tail_net [[$tail findITerm Q] getNet]
-set scan_tap [new_inst $tap_buffer_cell squelch_scan_tap $tx $ty]
-[$scan_tap findITerm A] connect $tail_net
-set previous [new_net "${squelch_prefix}scan_in"]
-[$scan_tap findITerm X] connect $previous
-foreach inst $order {
-  [$inst findITerm SCD] connect $previous
-  set previous [[$inst findITerm Q] getNet]
-}
-$port_input disconnect
-$port_input connect $previous
-touch $tail_net
+# The new registers are shared out over the ends of all chains, west to
+# east as the chains lie, so that the chains stay within one flop of each
+# other.
+set by_x [lsort -integer -index 1 [lmap inst $register_insts {list $inst [lindex [center $inst] 0]}]]
+set count [llength $by_x]
+set first 0
+set tail_nets {}
 set chain_lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set size [expr {$count / $scan_chains + ($chain >= $scan_chains - $count % $scan_chains ? 1 : 0)}]
+  set group [lmap item [lrange $by_x $first [expr {$first + $size - 1}]] {lindex $item 0}]
+  incr first $size
+  lappend tail_nets [extend_chain $chain $group]
+  lappend chain_lengths [expr {[lindex $chain_lengths_before $chain] + $size}]
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length [scan_chain_length $chain]
-  lappend chain_lengths $length
+  if {$length != [lindex $chain_lengths $chain]} {
+    error "eco: chain $chain holds $length flops, [lindex $chain_lengths $chain] expected"
+  }
   puts "scan: chain $chain holds $length flops, from scan_in\[$chain\] to scan_out\[$chain\]"
 }
-if {[lindex $chain_lengths $eco_scan_chain] != [lindex $chain_lengths_before $eco_scan_chain] + [llength $register_insts]} {
-  error "eco: chain $eco_scan_chain holds [lindex $chain_lengths $eco_scan_chain] flops after the ECO"
-}
-puts "eco: chain $eco_scan_chain continues from [$tail getName] through [llength $order] new registers ([step_seconds])"
+puts "eco: $count new registers at the ends of $scan_chains chains ([step_seconds])"
 global_connect
 
 # legalization
@@ -567,7 +524,7 @@ puts [format "eco: worst setup slack %.3f ns at the slow corner, worst hold slac
 
 # clock latency of the new registers against the frozen ones they talk to
 set partners {}
-foreach net [concat [dict values $sources] [list $tail_net]] {
+foreach net [concat [dict values $sources] $tail_nets] {
   dict set partners [[driver $net] getInst] 1
 }
 foreach inst $hookup_insts {

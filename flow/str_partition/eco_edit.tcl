@@ -359,6 +359,74 @@ proc scan_chain_length {chain} {
   }
 }
 
+# Last flop of a chain, and the input of the buffer behind it on the way
+# to the chain's output port.
+proc chain_end {chain} {
+  set out_port "scan_out\[$chain\]"
+  set net [[$::block findBTerm $out_port] getNet]
+  set port_input NULL
+  while 1 {
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      error "eco: $out_port has no driver"
+    }
+    set inst [$source getInst]
+    if {[$inst findITerm SCD] ne "NULL"} break
+    if {[repeater_output $inst] eq ""} {
+      error "eco: $out_port is driven through [$inst getName], which is no buffer"
+    }
+    set port_input [$inst findITerm A]
+    set net [$port_input getNet]
+  }
+  if {$port_input eq "NULL"} {
+    error "eco: $out_port has no buffer after its last flop"
+  }
+  return [list $inst $port_input]
+}
+
+# Appends REGISTERS to a chain in bands across the region, from the end
+# nearer the chain's last flop, whose output a tap takes. The port's buffer
+# moves to the last new register, which must not be a possible first
+# synchronizer stage. Returns the tapped net.
+proc extend_chain {chain registers} {
+  lassign [chain_end $chain] tail port_input
+  set band [expr {int($::scan_band_height * $::dbu)}]
+  set keyed {}
+  foreach inst $registers {
+    lassign [center $inst] x y
+    set row [expr {($y - $::region_y0) / $band}]
+    lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+  }
+  set order [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}]
+  lassign [center $tail] tx ty
+  lassign [center [lindex $order 0]] fx fy
+  lassign [center [lindex $order end]] lx ly
+  if {abs($lx - $tx) + abs($ly - $ty) < abs($fx - $tx) + abs($fy - $ty)} {
+    set order [lreverse $order]
+  }
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![feeds_one_flop [lindex $order $index]]} break
+  }
+  if {$index < 0} {
+    error "eco: every new register for chain $chain feeds one flop only"
+  }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
+  set tail_net [[$tail findITerm Q] getNet]
+  set tap [new_inst $::tap_buffer_cell "squelch_scan_tap$chain" $tx $ty]
+  [$tap findITerm A] connect $tail_net
+  set previous [new_net "${::squelch_prefix}scan_in\[$chain\]"]
+  [$tap findITerm X] connect $previous
+  foreach inst $order {
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+  $port_input disconnect
+  $port_input connect $previous
+  touch $tail_net
+  return $tail_net
+}
+
 # frozen cells whose place, orientation or cell differ from the start
 proc frozen_changes {} {
   set changed {}

@@ -63,8 +63,6 @@ set tree_buffer_cell sg13g2_buf_8
 # slow corner, repeated wire on Metal2 to Metal5 (ns a millimetre)
 set buffered_wire_delay 1.2
 
-# scan
-set eco_scan_chain 3
 
 # report
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
