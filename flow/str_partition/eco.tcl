@@ -296,7 +296,8 @@ puts "eco: [llength $module_insts] module cells, [llength $register_insts] of th
 # placement of the module
 # A few rounds of pulling each cell to the mean of its nets' centers, with
 # the taps and gates outside as fixed points, give each cell a target in
-# the region; the cells then take the nearest free sites, flops first.
+# the region. Each cell then takes the nearest free sites: the registers
+# first, then the clock buffers among them, then the logic, widest first.
 set in_module {}
 foreach inst $module_insts {
   dict set in_module $inst 1
@@ -357,15 +358,9 @@ for {set round 0} {$round < 40} {incr round} {
       [expr {max($region_y0, min($region_y1, $y / $weight))}]]
   }
 }
-set order {}
-foreach inst $module_insts {
-  lappend order [list $inst [expr {[$inst findITerm SCD] ne "NULL" ? 0 : 1}] [[$inst getMaster] getWidth]]
-}
-foreach item [lsort -integer -index 1 [lsort -integer -decreasing -index 2 $order]] {
-  set inst [lindex $item 0]
+foreach inst $register_insts {
   region_place $inst {*}[dict get $position $inst]
 }
-puts "eco: module placed in the region ([step_seconds])"
 
 # clock
 # The registers are cut into groups of at most the fanout limit by place,
@@ -437,6 +432,18 @@ touch $hang
 incr clock_buffers
 puts [format "eco: clock of %d registers on %d buffers in %d levels, hung on %s at %.0f %.0f um" \
   [llength $register_insts] $clock_buffers $level [$hang getName] [um $sx] [um $sy]]
+
+set logic {}
+foreach inst $module_insts {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    lappend logic [list $inst [[$inst getMaster] getWidth]]
+  }
+}
+foreach item [lsort -integer -decreasing -index 1 $logic] {
+  set inst [lindex $item 0]
+  region_place $inst {*}[dict get $position $inst]
+}
+puts "eco: module placed in the region ([step_seconds])"
 
 # reset and scan enable
 # One buffer beside the chosen net of the port's tree drives a new net to

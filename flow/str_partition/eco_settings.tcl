@@ -50,10 +50,7 @@ set eco_place_density 0.5
 set tap_buffer_cell sg13g2_buf_2
 
 # clock, reset and scan enable
-# Leaves of buf_8 rather than the tree's usual buf_4 make up for the long
-# wire from the frozen tree, so the new registers' latency stays close to
-# that of the frozen registers they talk to.
-set clock_leaf_cell sg13g2_buf_8
+set clock_leaf_cell sg13g2_buf_4
 set clock_branch_cell sg13g2_buf_8
 set clock_root_cell sg13g2_buf_16
 set fanout_limit $clock_cluster_size
