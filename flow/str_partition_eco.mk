@@ -5,8 +5,8 @@ E_LAYOUT := build/str_partition_eco/layout
 E_SETTINGS := $(P_FINISH_SETTINGS) flow/str_partition/eco_settings.tcl
 
 # The ECO copies the squelch module as synthesized alone from the patched
-# sources.
-SQUELCH_NETLIST := build/str_partition_eco/squelch/str_squelch.v
+# sources (flow/eco.mk).
+SQUELCH_NETLIST := $(ECO_SQUELCH_SYNTH)/str_squelch.v
 
 .PHONY: eco-partition gds-partition-eco views-partition-eco picture-partition-eco
 
