@@ -25,9 +25,11 @@ P_SDC := constraints/str_partition.func.sdc
 T_SDC := constraints/str_top.func.sdc
 
 # The top is synthesized with the partition as a black box, timed by the
-# partition's slow view once layout has written one.
-PARTITION_SLOW_LIB ?= build/str_partition/layout/str_partition_slow.lib
-PARTITION_VIEW := $(wildcard $(PARTITION_SLOW_LIB))
+# partition's slow view, so the partition is routed first. The view is a
+# prerequisite rather than a file found when make starts: from a clean
+# checkout the top would otherwise be synthesized without it and again,
+# differently, by the next make call.
+PARTITION_VIEW := build/str_partition/layout/str_partition_slow.lib
 
 help:
 	@echo "lint test ci signoff"
@@ -54,7 +56,7 @@ $(P_SYNTH)/str_partition.v: $(P_SYNTH).key
 # the RTL needs for the timing estimator (tools/README.rst).
 T_ARRAY_NAMES := flat
 
-$(T_SYNTH).key: FORCE
+$(T_SYNTH).key: $(PARTITION_VIEW) FORCE
 	@$(call stage_key,$@,$(SYNTH_VERSION) names=$(T_ARRAY_NAMES),$(TOP_RTL) $(T_SDC) $(SYNTH_FILES) $(PARTITION_VIEW))
 
 $(T_SYNTH)/str_top.v: $(T_SYNTH).key

@@ -3,7 +3,8 @@
 T_LAYOUT := build/str_top/layout
 T_NETLIST := build/str_top/synth/str_top.v
 T_PARTITION_LEF := build/str_partition/layout/str_partition.lef
-T_PARTITION_LIBS = $(wildcard build/str_partition/layout/str_partition_*.lib)
+# The partition's views, in the order that the stage keys list them
+T_PARTITION_LIBS := $(sort $(P_VIEWS))
 T_COMMON := flow/common/libraries.tcl flow/common/parasitics.tcl flow/common/tracks.tcl flow/common/die_plan.tcl
 T_SETTINGS := flow/str_top/settings.tcl
 OPENROAD ?= openroad
@@ -26,7 +27,7 @@ $(T_LAYOUT)/2_floorplan.def: $(T_LAYOUT)/floorplan.key
 	@grep -E '^(floorplan|pins|scan):' $(T_LAYOUT)/2_floorplan.log
 
 # global placement, scan chains and the placement report
-$(T_LAYOUT)/place.key: $(T_LAYOUT)/2_floorplan.def FORCE
+$(T_LAYOUT)/place.key: $(T_LAYOUT)/2_floorplan.def $(T_PARTITION_LIBS) FORCE
 	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(T_LAYOUT)/2_floorplan.def $(T_SDC) $(T_COMMON) \
 		$(T_SETTINGS) flow/str_top/place.tcl flow/str_top/scan.tcl flow/str_top/crossing.tcl $(T_PARTITION_LIBS))
 
@@ -62,7 +63,7 @@ readme-picture: doc/images/str_top_place.png doc/images/str_top_final.png doc/im
 # clock tree and timing repair
 T_CTS_SETTINGS := $(T_SETTINGS) flow/str_top/cts_settings.tcl
 
-$(T_LAYOUT)/cts.key: $(T_LAYOUT)/3_place.def FORCE
+$(T_LAYOUT)/cts.key: $(T_LAYOUT)/3_place.def $(T_PARTITION_LIBS) FORCE
 	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(T_LAYOUT)/3_place.def $(T_SDC) $(T_COMMON) \
 		$(T_CTS_SETTINGS) flow/str_top/cts.tcl $(T_PARTITION_LIBS))
 
@@ -76,7 +77,7 @@ cts-top: $(T_LAYOUT)/4_cts.def
 # antenna diodes, global and detailed routing, fill
 T_ROUTE_SETTINGS := $(T_CTS_SETTINGS) flow/str_top/route_settings.tcl tools/hooks/routed_repair.tcl
 
-$(T_LAYOUT)/route.key: $(T_LAYOUT)/4_cts.def FORCE
+$(T_LAYOUT)/route.key: $(T_LAYOUT)/4_cts.def $(T_PARTITION_LIBS) FORCE
 	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(T_LAYOUT)/4_cts.def $(T_SDC) $(T_COMMON) \
 		$(T_ROUTE_SETTINGS) flow/str_top/route.tcl flow/str_top/crossing.tcl $(T_PARTITION_LIBS))
 
@@ -87,7 +88,7 @@ $(T_LAYOUT)/5_route.def: $(T_LAYOUT)/route.key
 # ECO on the routed database: delay cells for port hold
 T_ECO_SETTINGS := $(T_ROUTE_SETTINGS) flow/str_top/eco_settings.tcl
 
-$(T_LAYOUT)/eco.key: $(T_LAYOUT)/5_route.def FORCE
+$(T_LAYOUT)/eco.key: $(T_LAYOUT)/5_route.def $(T_PARTITION_LIBS) FORCE
 	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(T_LAYOUT)/5_route.def $(T_SDC) $(T_COMMON) \
 		$(T_ECO_SETTINGS) flow/str_top/eco.tcl $(T_PARTITION_LIBS))
 
