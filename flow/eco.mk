@@ -64,3 +64,42 @@ $(ECO_P_EQUIV)/synth/proved: $(ECO_P_EQUIV)/synth.key
 	@touch $@
 
 equiv-partition-eco: $(ECO_P_EQUIV)/synth/proved
+
+# Own checks of the ECO'd design: scan shift and four-state reset on the
+# final netlists of both levels, with the chain lengths that the ECO stage
+# wrote, the pin table, both floorplans (the ECO's cells inside their
+# region), flat timing on the ECO's sign-off runs and the strict antenna
+# deck on the re-assembled GDS. The same checks must still fail on their
+# faults.
+ECO_CHECK_VARS := PARTITION_SIM_NETLIST=build/str_partition_eco/layout/final.v \
+	PARTITION_SCAN_LOG=build/str_partition_eco/layout/6_eco.log \
+	TOP_SIM_NETLIST=build/str_top_eco/layout/final.v \
+	FLAT_TOP_RUN=build/signoff/str_top_eco FLAT_PARTITION_RUN=build/signoff/str_partition_eco \
+	FLAT_REPORT_DIR=build/flat_eco T_ANTENNA=build/str_top_eco/antenna \
+	T_ANTENNA_GDS=build/str_top_eco/layout/final.gds \
+	CHECKED_PARTITION_LEF=build/str_partition_eco/layout/str_partition.lef
+
+check-floorplan-partition-eco: build/str_partition_eco/layout/final.def
+	python3 scripts/check_floorplan.py --floorplan $(P_LAYOUT)/2_floorplan.def \
+		--placed build/str_partition_eco/layout/final.def --eco-cells u_squelch.
+
+ECO_OWN_CHECKS := scan-shift-partition scan-shift-top reset-x-partition reset-x-top pin-table \
+	check-floorplan-partition-eco check-floorplan-top
+
+own-checks-eco:
+	$(MAKE) --no-print-directory $(ECO_OWN_CHECKS) $(ECO_CHECK_VARS)
+
+own-checks-faults-eco:
+	$(MAKE) --no-print-directory own-checks-faults $(ECO_CHECK_VARS)
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing $(ECO_CHECK_VARS)
+
+flat-timing-fault-eco:
+	$(MAKE) --no-print-directory flat-timing-fault $(ECO_CHECK_VARS)
+
+strict-antenna-top-eco:
+	$(MAKE) --no-print-directory strict-antenna-top $(ECO_CHECK_VARS)
+
+.PHONY: check-floorplan-partition-eco own-checks-eco own-checks-faults-eco flat-timing-eco \
+	flat-timing-fault-eco strict-antenna-top-eco

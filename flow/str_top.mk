@@ -141,13 +141,14 @@ freeze-pins: $(T_LAYOUT)/final.def
 # deck passes nets that only a higher metal joins to their diode, and the
 # partitions' abstracts carry no antenna areas. About 20 minutes.
 KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-T_ANTENNA := build/str_top/antenna
+T_ANTENNA ?= build/str_top/antenna
+T_ANTENNA_GDS ?= $(T_LAYOUT)/final.gds
 
-strict-antenna-top: $(T_LAYOUT)/final.gds
+strict-antenna-top: $(T_ANTENNA_GDS)
 	@mkdir -p $(T_ANTENNA)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(dir $(KIT_ANTENNA_DECK))'|" $(KIT_ANTENNA_DECK) > $(T_ANTENNA)/strict.drc
-	$(KLAYOUT) -b -r $(T_ANTENNA)/strict.drc -rd input=$(T_LAYOUT)/final.gds -rd topcell=str_top \
+	$(KLAYOUT) -b -r $(T_ANTENNA)/strict.drc -rd input=$(T_ANTENNA_GDS) -rd topcell=str_top \
 		-rd report=$(CURDIR)/$(T_ANTENNA)/antenna.lyrdb > $(T_ANTENNA)/antenna.log 2>&1 || { tail -n 20 $(T_ANTENNA)/antenna.log; exit 1; }
 	python3 scripts/marker_count.py $(T_ANTENNA)/antenna.lyrdb --label strict_antenna
 
@@ -155,8 +156,10 @@ strict-antenna-top: $(T_LAYOUT)/final.gds
 
 # The top's floorplan against the plan: partitions in their corners and
 # orientations, channels, banks in the spine, and the spine's utilization.
+CHECKED_PARTITION_LEF ?= $(T_PARTITION_LEF)
+
 check-floorplan-top: $(T_LAYOUT)/2_floorplan.def $(T_LAYOUT)/final.def
-	python3 scripts/check_top_floorplan.py --partition-lef $(T_PARTITION_LEF) \
+	python3 scripts/check_top_floorplan.py --partition-lef $(CHECKED_PARTITION_LEF) \
 		--floorplan $(T_LAYOUT)/2_floorplan.def --placed $(T_LAYOUT)/final.def
 
 .PHONY: check-floorplan-top

@@ -172,6 +172,11 @@ def box(component, lef):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
+def inside(a, b, tolerance):
+    return (a[0] >= b[0] - tolerance and a[1] >= b[1] - tolerance
+            and a[2] <= b[2] + tolerance and a[3] <= b[3] + tolerance)
+
+
 def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
@@ -198,6 +203,7 @@ class Checker:
         self.plan = plan
         self.failures = []
         self.notes = []
+        self.eco_prefix = None
 
     def fail(self, message):
         self.failures.append(message)
@@ -304,6 +310,21 @@ class Checker:
         blocked = [b for density, b in design.blockages if density <= 100 * ECO_DENSITY
                    and b[0] <= region[0] + tolerance and b[1] <= region[1] + tolerance
                    and b[2] >= region[2] - tolerance and b[3] >= region[3] - tolerance]
+        # After the ECO the region holds the ECO's own cells, and nothing of
+        # them may lie outside it.
+        if self.eco_prefix:
+            cells = {n: c for n, c in design.components.items() if n.startswith(self.eco_prefix)}
+            outside = [n for n, c in cells.items()
+                       if c["x"] is None or not inside(box(c, self.lef), region, tolerance)]
+            self.notes.append("ECO region %.0f x %.0f um holds %d of %d cells named %s*"
+                              % (region[2] - region[0], region[3] - region[1],
+                                 len(cells) - len(outside), len(cells), self.eco_prefix))
+            if not cells:
+                self.fail("ECO region: no cell is named %s*" % self.eco_prefix)
+            if outside:
+                self.fail("ECO region: %d cells named %s* lie outside it, such as %s"
+                          % (len(outside), self.eco_prefix, outside[0]))
+            return
         if not blocked:
             self.fail("ECO region: no blockage of %.0f%% or less over (%.2f %.2f) (%.2f %.2f)"
                       % (100 * ECO_DENSITY, *region))
@@ -530,6 +551,8 @@ def main():
         os.path.join(kit, "sg13g2_sram", "lef", RESPONSE_TABLE + ".lef"),
         os.path.join(kit, "sg13g2_sram", "lef", SKIRT_BUFFER + ".lef"),
     ])
+    parser.add_argument("--eco-cells", metavar="PREFIX",
+                        help="the layout is after the ECO: cells named PREFIX* must lie in the ECO region")
     parser.add_argument("--only", action="append",
                         choices=["settings", "outline", "macros", "pins", "scan", "layers"],
                         help="run only these checks")
@@ -546,6 +569,7 @@ def main():
         print("check_floorplan: FAIL, cannot read %s" % error.filename)
         return 1
     checker = Checker(lef, settings, limits, plan)
+    checker.eco_prefix = args.eco_cells
     if "settings" in only:
         checker.check_settings()
     if "outline" in only:

@@ -49,13 +49,14 @@ def replace_pin(lines, instance, pin, net):
     sys.exit(f"netlist fault: pin {pin} of {name} not found")
 
 
-# flops of one chain, from its scan input through buffers and inverters
+# flops of one chain, from its scan input through buffers, inverters and
+# the delay cells of hold repair
 def trace_chain(instances, chain):
     loads = {}
     for instance in instances:
         for pin, net in instance[4].items():
             loads.setdefault(net, []).append((pin, instance))
-    repeaters = {"sg13g2_buf_": "X", "sg13g2_inv_": "Y"}
+    repeaters = {"sg13g2_buf_": "X", "sg13g2_inv_": "Y", "sg13g2_dlygate": "X"}
     flops = []
     net = f"scan_in[{chain}]"
     while net is not None:

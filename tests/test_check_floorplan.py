@@ -85,3 +85,47 @@ def test_bank_pins_packed_from_the_west_fail(tmp_path):
     assert result.returncode == 1
     assert "bank 0 reads centred at" in result.stdout
     assert "not over bank 1" in result.stdout
+
+
+def write_eco_layout(path, squelch_cells):
+    """A DEF of the partition's outline with both macros in place and the given ECO cells."""
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    lef = check_floorplan.Lef([
+        os.path.join(kit, "sg13g2_sram", "lef", check_floorplan.RESPONSE_TABLE + ".lef"),
+        os.path.join(kit, "sg13g2_sram", "lef", check_floorplan.SKIRT_BUFFER + ".lef")])
+    table_w, table_h = lef.size[check_floorplan.RESPONSE_TABLE]
+    buffer_w, buffer_h = lef.size[check_floorplan.SKIRT_BUFFER]
+    core = (11.52, 11.34, 1674.24, 831.6)
+    table = (core[0], core[3] - table_h)
+    buffer = (core[2] - buffer_w, table[1] - 40.0 - buffer_h)
+    components = [("u_table", check_floorplan.RESPONSE_TABLE, table, "FIXED"),
+                  ("u_buffer", check_floorplan.SKIRT_BUFFER, buffer, "FIXED")]
+    components += [(name, "sg13g2_inv_1", place, "PLACED") for name, place in squelch_cells]
+    lines = ["VERSION 5.8 ;", "DESIGN str_partition ;", "UNITS DISTANCE MICRONS 1000 ;",
+             "DIEAREA ( 0 0 ) ( %d %d ) ;" % (DIE[2] * 1000, DIE[3] * 1000),
+             "ROW ROW_0 CoreSite 11520 11340 N DO 3464 BY 1 STEP 480 0 ;",
+             "ROW ROW_1 CoreSite 11520 827820 FS DO 3464 BY 1 STEP 480 0 ;",
+             "COMPONENTS %d ;" % len(components)]
+    for name, cell, (x, y), status in components:
+        lines.append("    - %s %s + %s ( %d %d ) N ;" % (name, cell, status, round(x * 1000), round(y * 1000)))
+    lines += ["END COMPONENTS", "END DESIGN", ""]
+    path.write_text("\n".join(lines))
+    return str(path)
+
+
+def run_eco_check(def_path):
+    return subprocess.run([sys.executable, CHECK, "--only", "macros", "--placed", def_path,
+                           "--eco-cells", "u_squelch."], capture_output=True, text=True)
+
+
+def test_eco_cell_outside_region_fails(tmp_path):
+    inside = write_eco_layout(tmp_path / "inside.def", [("u_squelch.cell_a", (1200.0, 780.0))])
+    result = run_eco_check(inside)
+    assert "ECO region" in result.stdout
+    assert "outside" not in result.stdout, result.stdout
+
+    outside = write_eco_layout(tmp_path / "outside.def", [("u_squelch.cell_a", (1200.0, 780.0)),
+                                                         ("u_squelch.cell_b", (1200.0, 300.0))])
+    result = run_eco_check(outside)
+    assert result.returncode != 0
+    assert "ECO region: 1 cells named u_squelch.* lie outside it, such as u_squelch.cell_b" in result.stdout
