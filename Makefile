@@ -117,11 +117,14 @@ lint:
 	@$(call lint_log,str_tb,$(BENCH_LINT_WAIVERS) $(TOP_RTL) $(BENCH))
 	@echo "lint: clean"
 
-# model tests and the testbench on the RTL, at both levels
+# model tests and the testbench on the RTL, at both levels, and the bench on
+# the squelch ECO's patched sources
 test:
 	python3 -m pytest -q tests
 	signoff run -j $(TOOL_THREADS) signoff/str_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/str_partition.test
 	signoff run -j $(TOOL_THREADS) signoff/str_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/str_top.test
+	$(MAKE) --no-print-directory eco-src
+	signoff run -j $(TOOL_THREADS) signoff/str_partition_eco.toml --only lock,design,bench --out build/signoff/str_partition_eco.test
 
 # Constraints before routing, on the partition's placed layout and on the
 # top's synthesized netlist.
@@ -206,22 +209,31 @@ ci: lint test
 	$(MAKE) equiv-placed
 	$(MAKE) early-partition early-top
 
-# Sign-off from a clean checkout: every level to GDS, then the sign-off
-# command at each level, the partition first, then the project's own checks
-# on the runs' netlists and parasitics. Every step runs, and any failure
-# fails the target at the end. The sign-off runs stand on lines of their
-# own, without $(MAKE), so that make -n only prints them.
-SIGNOFF_STAGES ?= synth-partition route-partition gds-partition views-partition synth-top route-top gds-top
-SIGNOFF_OWN_CHECKS ?= own-checks own-checks-faults flat-timing flat-timing-fault strict-antenna-top
+# Sign-off from a clean checkout: every level to GDS, the squelch ECO on the
+# frozen partition and the top re-assembled with it, then the sign-off
+# command on all four configurations, each partition beside its ECO and then
+# each top beside its re-assembly, and the project's own checks on the ECO'd
+# design. Every step runs, and any failure fails the target at the end. Each
+# run's output is in build/signoff/NAME.log.
+SIGNOFF_STAGES ?= synth-partition route-partition gds-partition views-partition synth-top route-top gds-top \
+	eco-src synth-partition-eco synth-squelch-eco eco-partition gds-partition-eco views-partition-eco reassemble-top
+SIGNOFF_OWN_CHECKS ?= own-checks-eco own-checks-faults-eco flat-timing-eco flat-timing-fault-eco strict-antenna-top-eco
 SIGNOFF_FAILED := build/signoff.failed
+
+# $(call signoff_pair,NAME NAME): two whole sign-off runs side by side
+signoff_pair = \
+	for name in $(1); do \
+		( signoff run -j $(TOOL_THREADS) signoff/$$name.toml > build/signoff/$$name.log 2>&1 || touch $(SIGNOFF_FAILED) ) & \
+	done; \
+	wait; \
+	for name in $(1); do tail -n 1 build/signoff/$$name.log; done
+
 signoff:
-	@for stage in $(SIGNOFF_STAGES); do \
-		$(MAKE) -n $$stage > /dev/null 2>&1 || { echo "signoff: the stage $$stage does not exist yet"; exit 1; }; \
-	done
 	$(MAKE) $(SIGNOFF_STAGES)
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run -j $(TOOL_THREADS) signoff/str_partition.toml || touch $(SIGNOFF_FAILED)
-	signoff run -j $(TOOL_THREADS) signoff/str_top.toml || touch $(SIGNOFF_FAILED)
+	@mkdir -p build/signoff
+	@$(call signoff_pair,str_partition str_partition_eco)
+	@$(call signoff_pair,str_top str_top_eco)
 	@for check in $(SIGNOFF_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; touch $(SIGNOFF_FAILED); }; \
 	done
