@@ -139,3 +139,33 @@ global routing; area is standard-cell area in um2.
      - 0
      - 665,988
      - 06_signoff_both_levels
+   * - record-p3
+     - partition, C = 6
+     - whole sign-off PASS, outline goal
+     - +0.762
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 502,155
+     - 07_closure_outline_goals
+   * - record-t3
+     - top, C = 6
+     - whole sign-off PASS, outline goal
+     - +0.407
+     - 0
+     - +0.050
+     - 23 edges, routed clean
+     - 0
+     - 665,988
+     - 07_closure_outline_goals
+   * - clean-2
+     - both, clean checkout
+     - both PASS with the lock, own checks pass
+     - +0.762, +0.480
+     - 0
+     - +0.069, +0.082
+     - 0
+     - 0
+     - 502,155, 667,080
+     - 07_closure_outline_goals
