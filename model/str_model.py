@@ -7,6 +7,7 @@ within a cycle never matters. Jobs, memory ports, queues and the skirt links
 are modelled at the cycle where the design specification places them.
 """
 
+import copy
 from collections import deque
 
 # Timing and sizes
@@ -23,6 +24,8 @@ OVERRUN_LAG = 120
 TRACKING_LAG = 3
 EDGE_STATE_DELAY = 3
 LOAD_OFFSET = 2
+SQUELCH_CHECK = 11
+RUN_LIMIT = 255
 
 ATAN_TABLE = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 
@@ -38,6 +41,9 @@ ADDRESS_CONTROL = 769
 ADDRESS_ORDER_ERRORS = 770
 ADDRESS_SYMBOLS = 771
 ADDRESS_CONFIG = 772
+WORD_SQUELCH = 4
+WORD_SQUELCH_STATE = 5
+SQUELCH_MASK = 0x00FF0FFF
 
 
 class ModelError(AssertionError):
@@ -124,6 +130,14 @@ def loop_filter(es, integ, kp, ki):
     return integ, rate
 
 
+def squelch_update(run, squelched, rate, threshold, length):
+    """Squelch state after an on-time symbol with the written-back rate."""
+    if length == 0 or abs(rate) <= threshold:
+        return 0, 0
+    run = min(run + 1, RUN_LIMIT)
+    return run, 1 if squelched or run >= length else 0
+
+
 def aim(t, pn):
     """Return (k, phase) for a skirt aimed from position t at a neighbor whose
     next on-time position is pn, or None when no word is sent."""
@@ -158,6 +172,7 @@ class Settings:
         self.carriers = carriers
         self.control = CONTROL_RESET
         self.ctrl = [CTRL_RESET] * (4 * carriers)
+        self.squelch = [0] * (4 * carriers)
         self.table = [0] * 256
 
     @property
@@ -177,6 +192,12 @@ class Settings:
     def ki(self, carrier):
         return (self.ctrl[carrier] >> 8) & 0xF
 
+    def threshold(self, carrier):
+        return self.squelch[carrier] & 0xFFF
+
+    def length(self, carrier):
+        return (self.squelch[carrier] >> 16) & 0xFF
+
     def write(self, address, data):
         data &= 0xFFFFFFFF
         if address < TABLE_WORDS:
@@ -187,6 +208,8 @@ class Settings:
             carrier, word = (address - CARRIER_BASE) >> 3, address & 7
             if word == 0 and carrier < 4 * self.carriers:
                 self.ctrl[carrier] = data & 0xFF1
+            elif word == WORD_SQUELCH and carrier < 4 * self.carriers:
+                self.squelch[carrier] = data & SQUELCH_MASK
         elif address == ADDRESS_CONTROL:
             self.control = data & 0x137F
 
@@ -197,6 +220,8 @@ class Settings:
             carrier, word = (address - CARRIER_BASE) >> 3, address & 7
             if word == 0 and carrier < 4 * self.carriers:
                 return self.ctrl[carrier]
+            if word == WORD_SQUELCH and carrier < 4 * self.carriers:
+                return self.squelch[carrier]
             return None
         if address == ADDRESS_ID:
             return ID_VALUE
@@ -271,7 +296,7 @@ class Word:
 class Job:
     __slots__ = ("carrier", "start", "context", "ontime", "b", "mu", "tracking",
                  "samples", "neighbors", "skirt_words", "y", "z", "e",
-                 "es", "symbol", "decision", "killed", "words", "integ", "rate")
+                 "es", "symbol", "decision", "killed", "words", "integ", "rate", "squelched")
 
     def __init__(self, carrier, start, context, tracking):
         self.carrier = carrier
@@ -294,6 +319,7 @@ class Job:
         self.words = []
         self.integ = context.integ
         self.rate = context.rate
+        self.squelched = 0
 
 
 class Partition:
@@ -315,6 +341,8 @@ class Partition:
         self.edge_history = {}
         self.overrun = [0] * carriers
         self.cut = [0] * carriers
+        self.run = [0] * carriers
+        self.squelched = [0] * carriers
         self.max_local_queue = 0
 
     def carrier_number(self, local):
@@ -358,6 +386,8 @@ class Partition:
                 skirt_read = self.read_skirt(job, 0, updates)
             elif age == 8 and job.ontime:
                 skirt_read = self.read_skirt(job, 1, updates)
+            elif age == SQUELCH_CHECK and job.ontime:
+                job.squelched = self.squelched[job.carrier]
             elif age == 12:
                 self.decide(job, n, updates)
             elif age == WRITEBACK_DELAY:
@@ -511,7 +541,7 @@ class Partition:
         model = self.model
         settings = model.settings
         carriers = model.carriers
-        if not settings.skirts or not job.tracking:
+        if not settings.skirts or not job.tracking or job.squelched:
             return
         d_i, d_q = job.decision
         t = job.context.pos
@@ -562,6 +592,9 @@ class Partition:
 
     # Register view
 
+    def squelch_state(self, local):
+        return (self.run[local] << 8) | self.squelched[local]
+
     def status(self, local):
         context = self.contexts[local]
         return (context.count << 8) | (context.burst << 2) | (context.tracking << 1) | context.active
@@ -596,8 +629,9 @@ class EstimatorState:
 
 
 class Model:
-    def __init__(self, settings, trace=None):
-        self.settings = settings
+    def __init__(self, settings, trace=None, accesses=None):
+        # writes during traffic act on a copy, so the caller's settings stay those before traffic
+        self.settings = copy.deepcopy(settings)
         self.carriers = settings.carriers
         self.total = 4 * self.carriers
         self.partitions = [Partition(self, p) for p in range(4)]
@@ -621,6 +655,10 @@ class Model:
         self.finished_jobs = []
         self.load_notify_collisions = 0
         self.estimates = []
+        self.accesses = {} if accesses is None else accesses
+        self.access_results = []
+        self.squelch_events = {}
+        self.squelch_history = {}
 
     def schedule_event(self, cycle, event):
         self.events.setdefault(cycle, []).append(event)
@@ -693,7 +731,18 @@ class Model:
                     break
         pop = bool(self.fifo) and ready
 
+        # register accesses during traffic: reads see this cycle, writes land at its end
+        writes = []
+        for write, address, data in self.accesses.get(n, []):
+            if write:
+                writes.append((address, data))
+                self.access_results.append((n, True, address, data))
+            else:
+                self.access_results.append((n, False, address, self.read_register(address)))
+
         self.apply(n, updates, move, pop)
+        for address, data in writes:
+            self.settings.write(address, data)
         if valid:
             self.last_sample = n
 
@@ -761,6 +810,8 @@ class Model:
             context = partition.contexts[job.carrier]
             for name, value in fields.items():
                 setattr(context, name, value)
+            if job.ontime:
+                self.update_squelch(n, partition, job.carrier, job.rate)
             self.last_activity = n
 
         # slot actions
@@ -807,6 +858,9 @@ class Model:
             context.pend = 0
             context.pend_end_valid = 0
             partition.valid[local] = [[0] * 8 for _ in range(2)]
+            partition.run[local] = 0
+            partition.squelched[local] = 0
+            self.squelch_event(n, partition, local)
             loaded.add((p, local))
             self.last_activity = n
 
@@ -829,6 +883,20 @@ class Model:
                 else:
                     context.end = index
                     context.end_valid = 1
+
+    def update_squelch(self, n, partition, local, rate):
+        carrier = partition.carrier_number(local)
+        settings = self.settings
+        partition.run[local], partition.squelched[local] = squelch_update(
+            partition.run[local], partition.squelched[local], rate,
+            settings.threshold(carrier), settings.length(carrier))
+        self.squelch_event(n, partition, local)
+
+    def squelch_event(self, n, partition, local):
+        """Edges that may change a carrier's squelch state, with the state after them."""
+        carrier = partition.carrier_number(local)
+        self.squelch_events.setdefault(carrier, []).append(n)
+        self.squelch_history.setdefault(carrier, []).append((n, partition.squelch_state(local)))
 
     def busy(self):
         if self.events or self.fifo or any(r is not None for r in self.merge_registers):
@@ -866,10 +934,12 @@ class Model:
             return value
         if CARRIER_BASE <= address < ADDRESS_ID:
             carrier, word = (address - CARRIER_BASE) >> 3, address & 7
-            if carrier >= self.total or word >= 4:
+            if carrier >= self.total or word > WORD_SQUELCH_STATE:
                 return 0
             partition = self.partitions[carrier // self.carriers]
             local = carrier % self.carriers
+            if word == WORD_SQUELCH_STATE:
+                return partition.squelch_state(local)
             if word == 1:
                 return partition.status(local)
             if word == 2:
@@ -896,6 +966,8 @@ class Model:
                     line += " z=%s e=%d es=%d integ=%d rate=%d" % (job.z, job.e, job.es, job.integ, job.rate)
                     line += " count=%d sym=%06x" % (job.context.count, job.symbol[1])
                 line += " tracking=%d" % job.tracking
+                if job.ontime and job.squelched:
+                    line += " squelched"
                 if job.killed:
                     line += " killed"
                 for word in job.words:
@@ -910,7 +982,7 @@ def decode_symbol(symbol):
     return (first << 29) | (carrier << 24) | soft
 
 
-def run_case(settings, stimulus, trace=None):
-    model = Model(settings, trace)
+def run_case(settings, stimulus, trace=None, accesses=None):
+    model = Model(settings, trace, accesses)
     model.run(stimulus)
     return model

@@ -132,6 +132,45 @@ def test_table_half_write_keeps_other_half():
     assert settings.read(11) == 0x33334444
 
 
+# Squelch
+
+@pytest.mark.parametrize("rate, threshold, above", [
+    (-2048, 2047, True), (2047, 2047, False), (2047, 2046, True), (-2048, 2048, False),
+    (-2048, 4095, False), (1, 0, True), (0, 0, False), (-5, 5, False), (-6, 5, True),
+])
+def test_squelch_compares_magnitude_strictly(rate, threshold, above):
+    run, squelched = str_model.squelch_update(0, 0, rate, threshold, 1)
+    assert (run, squelched) == ((1, 1) if above else (0, 0))
+
+
+def test_squelch_engages_at_length_and_saturates():
+    run, squelched = 0, 0
+    for symbol in range(1, 300):
+        run, squelched = str_model.squelch_update(run, squelched, 900, 800, 3)
+        assert run == min(symbol, 255)
+        assert squelched == (1 if symbol >= 3 else 0)
+    assert str_model.squelch_update(run, squelched, 800, 800, 3) == (0, 0)
+
+
+def test_squelch_off_and_settings_change():
+    assert str_model.squelch_update(7, 1, 2047, 0, 0) == (0, 0)
+    # a longer length does not release a squelched carrier that stays above
+    assert str_model.squelch_update(2, 1, 2047, 0, 200) == (3, 1)
+
+
+def test_squelch_registers():
+    settings = str_model.Settings(6)
+    base = str_model.CARRIER_BASE + 8 * 23
+    settings.write(base + 4, 0xFFFFFFFF)
+    assert settings.read(base + 4) == 0x00FF0FFF
+    assert (settings.threshold(23), settings.length(23)) == (4095, 255)
+    settings.write(str_model.CARRIER_BASE + 8 * 24 + 4, 0xFFFFFFFF)
+    model = str_model.Model(settings)
+    assert model.read_register(str_model.CARRIER_BASE + 8 * 24 + 4) == 0
+    assert model.read_register(base + 5) == 0
+    assert model.read_register(base + 6) == 0
+
+
 # End to end
 
 def small_scenario():
