@@ -1,6 +1,7 @@
 """Stimulus and expected output for the testbench cases in tests/cases/."""
 
 import argparse
+import copy
 import math
 import os
 import re
@@ -121,6 +122,12 @@ class Scenario:
         self.measure = None
         self.table_programmed = False
         self.fixed_samples = {}
+        self.accesses = []
+        self.squelch_case = False
+        self.gap_lines = {}
+        self.checks = []
+        self.shared_target = False
+        self.stimulus_words = None
 
     def scaled(self, cycles):
         """A time given in cycles of 32-cycle rounds, moved to this round length."""
@@ -144,6 +151,17 @@ class Scenario:
         for carrier in range(self.total):
             psk8 = 1 if carrier in psk8_carriers else 0
             self.write(str_model.CARRIER_BASE + 8 * carrier, (ki << 8) | (kp << 4) | psk8)
+
+    def squelch(self, carrier, threshold, length):
+        self.squelch_case = True
+        self.write(squelch_address(carrier), (length << 16) | threshold)
+
+    def write_in_traffic(self, line, carrier, threshold, length):
+        self.accesses.append((line, "access", True, squelch_address(carrier),
+                              (length << 16) | threshold))
+
+    def read_in_traffic(self, line, carrier, word=str_model.WORD_SQUELCH_STATE, kind="access"):
+        self.accesses.append((line, kind, False, str_model.CARRIER_BASE + 8 * carrier + word, None))
 
     def burst(self, carrier, start, symbols, tau=None, ppm=None, last=None, marked=True,
               gain=1.0):
@@ -201,6 +219,11 @@ class Scenario:
         return starts, lasts
 
     def stimulus(self):
+        if self.stimulus_words is None:
+            self.stimulus_words = self.make_stimulus()
+        return self.stimulus_words
+
+    def make_stimulus(self):
         samples = self.signal()
         quantized_i = np.clip(np.round(samples.real), -2048, 2047).astype(int)
         quantized_q = np.clip(np.round(samples.imag), -2048, 2047).astype(int)
@@ -209,6 +232,8 @@ class Scenario:
         for k in range(self.rounds):
             carriers = range(self.early_first.get(k, self.total))
             for c in carriers:
+                if (k, c) in self.gaps:
+                    self.gap_lines[(k, c)] = len(lines)
                 for _ in range(self.gaps.get((k, c), 0)):
                     lines.append(0)
                 first = 1 if c == 0 and k not in self.drop_first else 0
@@ -218,6 +243,7 @@ class Scenario:
                 word |= (1 if (c, k) in starts else 0) << 26
                 word |= (1 if (c, k) in lasts else 0) << 27
                 lines.append(word)
+        self.stimulus_lines = len(lines)
         ready = np.ones(len(lines), dtype=int)
         for low, high in self.ready_low:
             ready[low:min(high, len(lines))] = 0
@@ -288,6 +314,9 @@ def setup_reads(scenario):
     if scenario.total < 32:
         carriers.append(scenario.total)
     reads += [str_model.CARRIER_BASE + 8 * c for c in carriers]
+    if scenario.squelch_case:
+        for carrier in range(scenario.total):
+            reads += [squelch_address(carrier), squelch_address(carrier) + 1]
     return [(address, idle.read_register(address)) for address in reads]
 
 
@@ -306,6 +335,9 @@ def post_reads(scenario, model):
         if model.total < 32:
             base = str_model.CARRIER_BASE + 8 * model.total
             addresses += [base, base + 1, base + 2, base + 3]
+    if scenario.squelch_case:
+        for carrier in range(model.total + (1 if model.total < 32 else 0)):
+            addresses += [squelch_address(carrier), squelch_address(carrier) + 1]
     return [(address, model.read_register(address)) for address in addresses]
 
 
@@ -323,7 +355,7 @@ def emit(scenario, directory, trace_directory=None):
     if trace_directory is not None:
         os.makedirs(trace_directory, exist_ok=True)
         trace = os.path.join(trace_directory, scenario.name + ".trace")
-    model = str_model.Model(scenario.settings, trace)
+    model = str_model.Model(scenario.settings, trace, access_schedule(scenario))
     model.run(stimulus)
     if model.load_notify_collisions:
         raise str_model.ModelError("%s: coarse-timing load and sample notify meet" % scenario.name)
@@ -389,9 +421,343 @@ def emit(scenario, directory, trace_directory=None):
     if scenario.measure is not None:
         first, last, ratio = measure_window(scenario, model)
         lines.append("measure cycles_per_symbol over symbols [%d, %d): %.3f" % (first, last, ratio))
+    if scenario.squelch_case:
+        lines += squelch_report(scenario, stimulus, model)
     with open(os.path.join(directory, "info.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return model, lines
+
+
+# Squelch
+
+# Stimulus lines from a register request during traffic to its acknowledge;
+# the testbench fails when an access takes longer.
+ACCESS_WINDOW = 36
+RESET_WINDOW = 64
+
+
+def squelch_address(carrier):
+    return str_model.CARRIER_BASE + 8 * carrier + str_model.WORD_SQUELCH
+
+
+def address_carrier(address):
+    return (address - str_model.CARRIER_BASE) >> 3
+
+
+def access_window(kind):
+    return RESET_WINDOW if kind == "rst_reg_n" else ACCESS_WINDOW
+
+
+def access_schedule(scenario):
+    schedule = {}
+    for line, kind, write, address, data in scenario.accesses:
+        if kind != "rst_n":
+            schedule.setdefault(line, []).append((write, address, data))
+    return schedule
+
+
+def quiet(model, carrier, low, high):
+    """No squelch update or load of the carrier at the end of cycles low to high."""
+    return not any(low <= edge <= high for edge in model.squelch_events.get(carrier, []))
+
+
+def state_at(model, carrier, cycle):
+    state = 0
+    for edge, value in model.squelch_history.get(carrier, []):
+        if edge >= cycle:
+            break
+        state = value
+    return state
+
+
+def access_lines(scenario, model):
+    """Checks the accesses during traffic and returns their lines for info.txt.
+
+    A write lands, and a read samples, in some cycle from its line to its
+    acknowledge. The carrier must not update or load its squelch state in that
+    window, nor one cycle after it, so the outcome does not depend on where
+    the crossing puts the access.
+    """
+    results = iter(model.access_results)
+    lines = []
+    previous = -1
+    for order, (line, kind, write, address, data) in enumerate(scenario.accesses):
+        window = access_window(kind)
+        if line + window >= scenario.stimulus_lines:
+            raise str_model.ModelError("%s: access at line %d ends after the stimulus"
+                                       % (scenario.name, line))
+        if line <= previous:
+            raise str_model.ModelError("%s: access at line %d overlaps the one before"
+                                       % (scenario.name, line))
+        previous = line + window
+        carrier = address_carrier(address)
+        if not quiet(model, carrier, line, line + window + 1):
+            raise str_model.ModelError("%s: carrier %d changes its squelch state within the "
+                                       "window of the access at line %d" % (scenario.name, carrier, line))
+        if kind == "rst_n":
+            if order != len(scenario.accesses) - 1:
+                raise str_model.ModelError("%s: rst_n must be the last event" % scenario.name)
+            if not state_at(model, carrier, line) & 1:
+                raise str_model.ModelError("%s: carrier %d is not squelched at the rst_n line"
+                                           % (scenario.name, carrier))
+            lines.append("rst_n in traffic: line %d, asserted by line %d, read word %d, data 00000000"
+                         % (line, line + window, address))
+            continue
+        cycle, _, _, value = next(results)
+        if cycle != line:
+            raise str_model.ModelError("%s: access order" % scenario.name)
+        if kind == "rst_reg_n":
+            lines.append("rst_reg_n in traffic: line %d, acknowledged by line %d, read word %d, data %08x"
+                         % (line, line + window, address, value))
+        else:
+            lines.append("access in traffic: line %d, acknowledged by line %d, %s word %d, data %08x"
+                         % (line, line + window, "write" if write else "read", address, value))
+    return lines
+
+
+def ontime_jobs(model, carrier):
+    partition, local = divmod(carrier, model.carriers)
+    return [job for p, job in sorted(model.finished_jobs, key=lambda item: item[1].start)
+            if p == partition and job.carrier == local and job.ontime and not job.killed]
+
+
+def shared_targets(model):
+    """Engaging jobs with a word at the position that the next, squelched,
+    on-time job of the sender would have aimed at, and the receiving job."""
+    found = []
+    for carrier in range(model.total):
+        jobs = ontime_jobs(model, carrier)
+        for engaging, held in zip(jobs, jobs[1:]):
+            if engaging.squelched or not held.squelched:
+                continue
+            for word in engaging.words:
+                for other in held.held:
+                    if (other.partition, other.receiver, other.side, other.target) != \
+                            (word.partition, word.receiver, word.side, word.target):
+                        continue
+                    receiver = word.partition.index * model.carriers + word.receiver
+                    readers = [job for job in ontime_jobs(model, receiver)
+                               if job.start > held.start and job.context.count == word.target]
+                    if not word.accepted or not readers:
+                        continue
+                    reader = readers[0]
+                    counted = reader.skirt_words[word.side] == str_model.unpack_word(word.data)[:2]
+                    found.append((carrier, engaging, held, receiver, word, reader, counted))
+    return found
+
+
+def soft_without(model, job, side, carrier):
+    """The job's soft value had it not subtracted the word on one side."""
+    z_i, z_q = job.y
+    other = job.skirt_words[1 - side]
+    if other is not None:
+        z_i, z_q = z_i - other[0], z_q - other[1]
+    return str_model.slice_symbol(str_model.sat(z_i, 14), str_model.sat(z_q, 14),
+                                  model.settings.psk8(carrier))[0]
+
+
+class UnclampedModel(str_model.Model):
+    """Compares the loop filter's sum before its final clamp, the fault that
+    the squelch logic's own clamp prevents."""
+
+    def update_squelch(self, n, partition, job):
+        raw = job.integ + (job.es >> self.settings.kp(partition.carrier_number(job.carrier)))
+        saved, job.rate = job.rate, raw
+        super().update_squelch(n, partition, job)
+        job.rate = saved
+
+
+def variant_symbols(scenario, stimulus, writes=(), accesses=True, model_class=str_model.Model,
+                    dropped=None):
+    settings = copy.deepcopy(scenario.settings)
+    for address, data in writes:
+        settings.write(address, data)
+    schedule = access_schedule(scenario) if accesses else None
+    if dropped is not None:
+        schedule.pop(dropped)
+    model = model_class(settings, None, schedule)
+    model.run(stimulus)
+    return model.symbols
+
+
+def differences(symbols, other):
+    """Differing symbols by carrier, in output order of each carrier."""
+    mine, theirs = {}, {}
+    for carrier, soft, first in symbols:
+        mine.setdefault(carrier, []).append((soft, first))
+    for carrier, soft, first in other:
+        theirs.setdefault(carrier, []).append((soft, first))
+    result = {}
+    for carrier in sorted(set(mine) | set(theirs)):
+        a, b = mine.get(carrier, []), theirs.get(carrier, [])
+        count = sum(1 for x, y in zip(a, b) if x != y) + abs(len(a) - len(b))
+        if count:
+            result[carrier] = count
+    return result
+
+
+def difference_text(result):
+    if not result:
+        return "none"
+    return "%d, carriers %s" % (sum(result.values()),
+                                ", ".join("%d (%d)" % item for item in result.items()))
+
+
+def squelch_report(scenario, stimulus, model):
+    settings = scenario.settings
+    lines = [""]
+    jobs = [job for _, job in model.finished_jobs]
+    held = [w for job in jobs for w in job.held]
+    lines.append("on-time jobs squelched: %d, skirt words held back: %d"
+                 % (sum(1 for job in jobs if job.ontime and job.squelched), len(held)))
+    links = {}
+    for p, job in model.finished_jobs:
+        for word in job.held:
+            if word.partition.index != p:
+                name = "skirt_%s_out_ of partition %d" % ("lo" if word.partition.index < p else "hi", p)
+                links[name] = links.get(name, 0) + 1
+    if links:
+        lines += textwrap.wrap("held back on the links: " + ", ".join(
+            "%d on %s" % (count, name) for name, count in sorted(links.items())), 79)
+    for carrier in range(scenario.total):
+        word = settings.squelch[carrier]
+        accessed = any(address_carrier(a[3]) == carrier and a[2] for a in scenario.accesses)
+        if not word and not accessed:
+            continue
+        ontime = ontime_jobs(model, carrier)
+        kp = settings.kp(carrier)
+        raw = [job.integ + (job.es >> kp) for job in ontime]
+        engaged = sum(1 for before, after in zip([0] + [v for _, v in model.squelch_history.get(carrier, [])],
+                                                 [v for _, v in model.squelch_history.get(carrier, [])])
+                      if not before & 1 and after & 1)
+        final = model.read_register(squelch_address(carrier) + 1)
+        text = ("carrier %d, threshold %d and length %d before traffic: %d on-time symbols, "
+                "rate at 2047: %d, at -2048: %d"
+                % (carrier, settings.threshold(carrier), settings.length(carrier), len(ontime),
+                   sum(1 for job in ontime if job.rate == 2047),
+                   sum(1 for job in ontime if job.rate == -2048)))
+        if raw:
+            text += ", before the clamp %d to %d" % (min(raw), max(raw))
+        text += ("; squelch engaged %d times, %d jobs squelched, %d words held back; final run %d, squelched %d"
+                 % (engaged, sum(1 for job in ontime if job.squelched),
+                    sum(len(job.held) for job in ontime), final >> 8, final & 1))
+        lines += textwrap.wrap(text, 79)
+    shown = False
+    for carrier, engaging, held_job, receiver, word, reader, counted in shared_targets(model):
+        text = ("shared target: carrier %d engages at rate %d in its on-time job of cycle %d, and "
+                "its next on-time job (cycle %d, squelched) would have aimed at the same position "
+                "%d of carrier %d, whose job of cycle %d "
+                % (carrier, engaging.rate, engaging.start, held_job.start, word.target, receiver,
+                   reader.start))
+        if counted:
+            without = soft_without(model, reader, word.side, receiver)
+            text += ("subtracts the engaging job's word: soft value %06x, %06x without it"
+                     % (reader.symbol[1], without))
+            shown = shown or (engaging.rate == -2048 and without != reader.symbol[1])
+        else:
+            text += "does not subtract the engaging job's word"
+        lines += textwrap.wrap(text, 79)
+    if scenario.shared_target and not shown:
+        raise str_model.ModelError("%s: no shared target at rate -2048 that changes a soft value"
+                                   % scenario.name)
+
+    off = [(squelch_address(c), 0) for c in range(scenario.total)]
+    result = differences(model.symbols, variant_symbols(scenario, stimulus, writes=off, accesses=False))
+    lines += textwrap.wrap("symbols that differ from the same traffic with the squelch off: %s"
+                           % difference_text(result), 79)
+    for label, options, expected in scenario.checks:
+        result = differences(model.symbols, variant_symbols(scenario, stimulus, **options))
+        missing = expected - set(result) if isinstance(expected, set) else set()
+        if bool(result) != bool(expected) or missing:
+            raise str_model.ModelError("%s: %s: %s" % (scenario.name, label, difference_text(result)))
+        lines += textwrap.wrap("symbols that differ %s: %s" % (label, difference_text(result)), 79)
+    if scenario.accesses:
+        lines += [""] + textwrap.wrap(
+            "Register accesses during traffic, in order. The testbench requests each one from "
+            "its line on and fails unless it is acknowledged by the line given. From the line to "
+            "one line after that, the carrier makes no squelch update and no load, so the cycle "
+            "in which the crossing lands a write or samples a read cannot change the outcome. "
+            "rst_reg_n and rst_n are each carried out only in the run of that reset.", 79)
+        lines += access_lines(scenario, model)
+    return lines
+
+
+def preview(scenario):
+    """The case's traffic with the accesses placed so far."""
+    model = str_model.Model(scenario.settings, None, access_schedule(scenario))
+    model.run(scenario.stimulus())
+    return model
+
+
+def quiet_after(model, carrier, wanted, after=0, window=ACCESS_WINDOW):
+    """First line from `after` on at which the carrier's state is as `wanted`
+    says and stays so for an access window."""
+    states = dict(model.squelch_history.get(carrier, []))
+    candidates = [(after, state_at(model, carrier, after))]
+    candidates += [(edge + 1, states[edge]) for edge in sorted(states) if edge + 1 > after]
+    for line, state in candidates:
+        if wanted(state) and quiet(model, carrier, line, line + window + 1):
+            return line
+    raise str_model.ModelError("carrier %d has no quiet window in the wanted squelch state" % carrier)
+
+
+def squelched(state):
+    return state & 1
+
+
+def any_state(state):
+    return True
+
+
+def run_is(count):
+    return lambda state: state >> 8 == count
+
+
+def wild_loop(scenario, carrier, ppm):
+    """A carrier at 2.4 times the usual level and a 2% symbol clock offset,
+    with both loop gains at 0, so its rate often saturates at either end."""
+    scenario.write(str_model.CARRIER_BASE + 8 * carrier, 0)
+    return {"ppm": ppm, "gain": 2.4}
+
+
+class Timeline:
+    """Accesses during traffic placed one after another, each at the first
+    quiet line from its earliest one on. A write changes what follows it, so
+    the traffic is run again after each one."""
+
+    def __init__(self, scenario):
+        self.scenario = scenario
+        self.free = 0
+        self.model = None
+
+    def line(self, carrier, earliest, test, window=ACCESS_WINDOW):
+        if self.model is None:
+            self.model = preview(self.scenario)
+        line = quiet_after(self.model, carrier, test, max(earliest, self.free), window)
+        self.free = line + window + 1
+        return line
+
+    def write(self, carrier, earliest, test, threshold, length):
+        line = self.line(carrier, earliest, test)
+        self.scenario.write_in_traffic(line, carrier, threshold, length)
+        self.model = None
+        return line
+
+    def read(self, carrier, earliest, test, word=str_model.WORD_SQUELCH_STATE):
+        line = self.line(carrier, earliest, test)
+        self.scenario.read_in_traffic(line, carrier, word)
+        return line
+
+    def reset(self, kind, carrier, earliest):
+        window = RESET_WINDOW if kind == "rst_reg_n" else ACCESS_WINDOW
+        line = self.line(carrier, earliest, squelched, window)
+        self.scenario.read_in_traffic(line, carrier, kind=kind)
+        return line
+
+    def gap(self, rounds):
+        """First line of the sample input gap before the given round."""
+        self.scenario.stimulus()
+        return self.scenario.gap_lines[(rounds, 0)]
 
 
 # Cases
@@ -679,6 +1045,187 @@ def case_clamp(carriers):
     return scenario
 
 
+def case_squelch_levels(carriers):
+    scenario = Scenario("squelch_levels", 640, 201, carriers)
+    c = carriers
+    scenario.program(KP, KI, psk8_carriers=(2, c + 2))
+    total = scenario.total
+    low, high = -20000, 20000
+    wild = {1: low, 3: high, c + 1: high, c + 3: low, 2 * c + 1: low, 2 * c + 3: high, 3 * c + 3: low}
+    settings = {1: (2047, 1), 3: (2047, 1), c + 1: (2046, 1), c + 3: (2046, 2), 2 * c + 1: (2048, 1),
+                2 * c + 3: (4095, 1), 3 * c + 1: (0, 255), 3 * c + 3: (0, 0), 3 * c + 5: (0, 1)}
+    steady = 3 * c + 1
+    for carrier in range(total):
+        options = wild_loop(scenario, carrier, wild[carrier]) if carrier in wild else {}
+        if carrier == steady:
+            options = {"ppm": -25000}
+        scenario.span(carrier, 4 + carrier, 620 - carrier % 3, **options)
+    for carrier, (threshold, length) in settings.items():
+        scenario.squelch(carrier, threshold, length)
+
+    def changed(carrier, threshold, length):
+        return {"writes": [(squelch_address(carrier), (length << 16) | threshold)]}
+
+    scenario.checks = [
+        ("with carrier 1 at threshold 2048", changed(1, 2048, 1), True),
+        ("with carrier 3 at threshold 2046", changed(3, 2046, 1), True),
+        ("with carrier %d at threshold 2047" % (c + 1), changed(c + 1, 2047, 1), True),
+        ("with carrier %d at threshold 2047" % (2 * c + 1), changed(2 * c + 1, 2047, 1), True),
+        ("with carrier %d at threshold 2046" % (2 * c + 3), changed(2 * c + 3, 2046, 1), True),
+        ("when the rate is compared before its final clamp", {"model_class": UnclampedModel}, True),
+        ("with carrier %d at length 254" % steady, changed(steady, 0, 254), True),
+        ("with carrier %d at length 1" % (3 * c + 3), changed(3 * c + 3, 0, 1), True),
+    ]
+    scenario.shared_target = True
+
+    timeline = Timeline(scenario)
+    timeline.read(1, 0, squelched)
+    timeline.read(c + 3, 0, run_is(1))
+    timeline.read(c + 3, 0, squelched)
+    timeline.read(2 * c + 1, 250 * total, any_state)
+    timeline.read(3 * c + 3, 270 * total, any_state)
+    timeline.read(steady, 0, run_is(254))
+    timeline.read(steady, 0, run_is(255))
+    scenario.describe(
+        "Squelch thresholds and lengths. Carriers %s run at 2.4 times the usual level with a "
+        "symbol clock 2%% fast or slow and both loop gains at 0, so their rate often saturates, "
+        "mostly at -2048 on %s and at 2047 on %s. Thresholds 2047 and 2046 at length 1 on "
+        "carriers 1, 3 and %d, 2046 at length 2 on %d, 2048 and 4095 on %d and %d, which never "
+        "engage, and length 0 with threshold 0 on %d, which stays off. Carrier %d keeps its rate "
+        "far from 0, engages at its 255th symbol above threshold 0, and its run saturates at "
+        "255. Carrier %d has threshold 0 at length 1. The other carriers are ordinary "
+        "neighbors, whose soft values the squelch changes."
+        % (listing(sorted(wild)), listing(sorted(k for k, v in wild.items() if v < 0)),
+           listing(sorted(k for k, v in wild.items() if v > 0)), c + 1, c + 3, 2 * c + 1,
+           2 * c + 3, 3 * c + 3, steady, 3 * c + 5))
+    return scenario
+
+
+def case_squelch_edges(carriers):
+    scenario = Scenario("squelch_edges", 420, 202, carriers)
+    c = carriers
+    total = scenario.total
+    scenario.program(KP, KI, psk8_carriers=range(1, total, 3))
+    for carrier in range(total):
+        scenario.span(carrier, 4 + 3 * (c - 1 - carrier % c) + carrier // c, 410 - carrier % 4)
+
+    # local carrier 0 sends down on skirt_lo_out_, local C-1 up on skirt_hi_out_
+    edges = {0: "the lowest carrier", c: "partition 1, local 0",
+             2 * c - 1: "partition 1, local %d" % (c - 1), 3 * c - 1: "partition 2, local %d" % (c - 1),
+             3 * c: "partition 3, local 0", total - 1: "the highest carrier"}
+    across = {c: c - 1, 2 * c - 1: 2 * c, 3 * c - 1: 3 * c, 3 * c: 3 * c - 1}
+    for carrier in edges:
+        scenario.squelch(carrier, 60, 2)
+    across[0] = 1
+    across[total - 1] = total - 2
+    scenario.checks = [("with the squelch of carrier %d off" % carrier,
+                        {"writes": [(squelch_address(carrier), 0)]}, {neighbor})
+                       for carrier, neighbor in across.items()]
+
+    timeline = Timeline(scenario)
+    for order, carrier in enumerate(edges):
+        timeline.read(carrier, 2000 + 600 * order, squelched)
+    scenario.describe(
+        "Squelch at the partition edges and the ends of the design: carriers %s (%s) have "
+        "threshold 60 at length 2, so each engages and releases many times. Their words to "
+        "the next partition leave on skirt_lo_out_ or skirt_hi_out_ and are held back while "
+        "squelched, which changes the soft values on the far side of the edge. Every carrier "
+        "is active, a third of them 8PSK."
+        % (listing(sorted(edges)), "; ".join(edges[carrier] for carrier in sorted(edges))))
+    return scenario
+
+
+def case_squelch_reprogram(carriers):
+    scenario = Scenario("squelch_reprogram", 400, 203, carriers)
+    c = carriers
+    total = scenario.total
+    scenario.program(KP, KI, psk8_carriers=(3, c + 1, 2 * c + 3))
+    engage, shorten, reload = 2, c + 3, 2 * c + 2
+    for carrier in range(total):
+        if carrier != reload:
+            scenario.span(carrier, 4 + 3 * (c - 1 - carrier % c) + carrier // c, 390 - carrier % 3)
+    scenario.span(reload, 8, 150)
+    scenario.span(reload, 200, 385)
+    scenario.squelch(shorten, 90, 6)
+    scenario.squelch(reload, 0, 1)
+
+    # sample input gaps, in which every carrier runs out of samples and stops
+    scenario.gaps[(200, 0)] = 300
+    scenario.gaps[(280, 0)] = 300
+    timeline = Timeline(scenario)
+    first_gap, second_gap = timeline.gap(200), timeline.gap(280)
+
+    # between two updates of a running carrier
+    on = timeline.write(engage, 2500, any_state, 0, 3)
+    timeline.read(engage, on, squelched, str_model.WORD_SQUELCH)
+    timeline.read(engage, on, squelched)
+    up = timeline.write(engage, 4000, squelched, 4095, 3)
+    timeline.read(engage, up, lambda state: state == 0)
+
+    # run at 3 of 6, then length 2
+    shorter = timeline.write(shorten, 3000, run_is(3), 90, 2)
+    timeline.read(shorten, shorter, any_state)
+    timeline.read(reload, 160 * total, squelched)
+
+    # in the gaps: on again, then length 0 while squelched
+    timeline.write(engage, first_gap + 60, any_state, 0, 1)
+    timeline.read(engage, first_gap + 300, squelched)
+    off = timeline.write(engage, second_gap + 60, squelched, 0, 0)
+    timeline.read(engage, off, squelched)
+    timeline.read(engage, second_gap + 300, lambda state: state == 0)
+    timeline.read(reload, second_gap + 300, any_state)
+
+    scenario.checks = [
+        ("without the length 2 write to carrier %d" % shorten, {"dropped": shorter}, True),
+        ("without the length 0 write to carrier %d" % engage, {"dropped": off}, True),
+    ]
+    scenario.describe(
+        "SQUELCH written during traffic. Carrier %d starts with the squelch off and gets "
+        "length 3 at threshold 0 between two of its updates, so it engages three symbols later; "
+        "threshold 4095 then releases it at its next symbol. In the first of two 300-cycle gaps "
+        "of the sample input it gets length 1 again and engages at its first symbol after the "
+        "gap; in the second gap its length goes to 0 while it is squelched, which keeps it "
+        "squelched until its next symbol. Carrier %d counts to 3 of length 6 at threshold 90 "
+        "and is then given length 2. Carrier %d (threshold 0, length 1) ends its first burst "
+        "squelched, keeps that state until the next burst's load and counts again from 0. "
+        "Each write lies where no update of its carrier can fall between the request and the "
+        "acknowledge, so the crossing cannot change the outcome; the reads check the state at "
+        "such quiet points."
+        % (engage, shorten, reload))
+    return scenario
+
+
+def case_squelch_reset(carriers):
+    scenario = Scenario("squelch_reset", 400, 204, carriers)
+    c = carriers
+    total = scenario.total
+    scenario.program(KP, KI, psk8_carriers=(2, c + 5))
+    for carrier in range(total):
+        scenario.span(carrier, 4 + 3 * (c - 1 - carrier % c) + carrier // c, 390 - carrier % 3)
+    held = (1, c + 4, 3 * c + 1)
+    for carrier in held:
+        scenario.squelch(carrier, 0, 1)
+    scenario.squelch(2 * c, 90, 2)
+    scenario.gaps[(150, 0)] = 300
+    timeline = Timeline(scenario)
+    gap = timeline.gap(150)
+    timeline.read(held[0], 2500, squelched)
+    reg_reset = timeline.reset("rst_reg_n", held[1], gap + 60)
+    timeline.read(held[1], reg_reset, squelched, str_model.WORD_SQUELCH)
+    timeline.read(held[2], 5000, squelched)
+    timeline.read(held[0], 230 * total, squelched)
+    sample_reset = timeline.reset("rst_n", held[0], 240 * total)
+    scenario.describe(
+        "Resets in mid-squelch. Carriers %s are squelched from their first symbols (threshold "
+        "0, length 1) and carrier %d engages and releases at threshold 90, length 2. The "
+        "rst_reg run pulses rst_reg_n alone at line %d, in a gap of the sample input while "
+        "carrier %d is squelched, and reads its state in the first cycle after the reset; "
+        "traffic and every symbol go on unchanged. The rst_n run asserts rst_n alone at line "
+        "%d while carrier %d is squelched, reads its state in the first cycle after the reset, "
+        "which must be 0, and then finds every SQUELCH and SQUELCH_STATE at 0."
+        % (listing(held), 2 * c, reg_reset, held[1], sample_reset, held[0]))
+    return scenario
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -692,6 +1239,10 @@ CASES = {
     "reset_b": lambda carriers: case_reset("reset_b", 119, carriers),
     "short": case_short,
     "clamp": case_clamp,
+    "squelch_levels": case_squelch_levels,
+    "squelch_edges": case_squelch_edges,
+    "squelch_reprogram": case_squelch_reprogram,
+    "squelch_reset": case_squelch_reset,
 }
 
 

@@ -296,7 +296,8 @@ class Word:
 class Job:
     __slots__ = ("carrier", "start", "context", "ontime", "b", "mu", "tracking",
                  "samples", "neighbors", "skirt_words", "y", "z", "e",
-                 "es", "symbol", "decision", "killed", "words", "integ", "rate", "squelched")
+                 "es", "symbol", "decision", "killed", "words", "integ", "rate", "squelched",
+                 "held")
 
     def __init__(self, carrier, start, context, tracking):
         self.carrier = carrier
@@ -320,6 +321,7 @@ class Job:
         self.integ = context.integ
         self.rate = context.rate
         self.squelched = 0
+        self.held = []
 
 
 class Partition:
@@ -541,7 +543,7 @@ class Partition:
         model = self.model
         settings = model.settings
         carriers = model.carriers
-        if not settings.skirts or not job.tracking or job.squelched:
+        if not settings.skirts or not job.tracking:
             return
         d_i, d_q = job.decision
         t = job.context.pos
@@ -567,14 +569,21 @@ class Partition:
             if 0 <= local < carriers:
                 word = Word(self, local, receiver_side, target, data, decision_cycle,
                             (self.index, job.carrier), phase)
-                updates.local_pushes.append((self, word))
             else:
                 other = model.partitions[self.index + (-1 if side == 0 else 1)]
                 receiver = carriers - 1 if side == 0 else 0
                 word = Word(other, receiver, receiver_side, target, data, decision_cycle,
                             (self.index, job.carrier), phase)
+
+            # a squelched job sends nothing; its words are kept for the trace only
+            if job.squelched:
+                job.held.append(word)
+                continue
+            if word.partition is self:
+                updates.local_pushes.append((self, word))
+            else:
                 # out register at the end of J+13, spine relay, input register
-                other.link_arrivals.append((n + 3, receiver_side, word))
+                word.partition.link_arrivals.append((n + 3, receiver_side, word))
             job.words.append(word)
 
     def write_port(self, word, source, n, skirt_read, updates):
@@ -811,7 +820,7 @@ class Model:
             for name, value in fields.items():
                 setattr(context, name, value)
             if job.ontime:
-                self.update_squelch(n, partition, job.carrier, job.rate)
+                self.update_squelch(n, partition, job)
             self.last_activity = n
 
         # slot actions
@@ -884,11 +893,12 @@ class Model:
                     context.end = index
                     context.end_valid = 1
 
-    def update_squelch(self, n, partition, local, rate):
+    def update_squelch(self, n, partition, job):
+        local = job.carrier
         carrier = partition.carrier_number(local)
         settings = self.settings
         partition.run[local], partition.squelched[local] = squelch_update(
-            partition.run[local], partition.squelched[local], rate,
+            partition.run[local], partition.squelched[local], job.rate,
             settings.threshold(carrier), settings.length(carrier))
         self.squelch_event(n, partition, local)
 
@@ -967,7 +977,7 @@ class Model:
                     line += " count=%d sym=%06x" % (job.context.count, job.symbol[1])
                 line += " tracking=%d" % job.tracking
                 if job.ontime and job.squelched:
-                    line += " squelched"
+                    line += " squelched, %d words held" % len(job.held)
                 if job.killed:
                     line += " killed"
                 for word in job.words:
