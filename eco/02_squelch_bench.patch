@@ -109,7 +109,7 @@
          reg_set(base + 10'(w), 32'hFFFF_FFFF);
          reg_check(base + 10'(w), 32'h0, $sformatf("word %0d of carrier %0d", w, c));
        end
-@@ -1062,6 +1117,156 @@
+@@ -1062,9 +1117,160 @@
      reg_check(ADDR_CONTROL, CONTROL_RESET, "CONTROL after an acknowledged read and rst_n");
    endtask
  
@@ -266,26 +266,37 @@
    // Main sequence
    initial begin : main
      string name;
-@@ -1087,13 +1292,23 @@
++    string squelch_name;
+     for (int w = 0; w < 512; w++)
+       table_known[w] = 1'b0;
+     shadow_reset();
+@@ -1072,6 +1278,10 @@
+       test_name = "workload";
+     name = test_name;
+     void'($value$plusargs("case=%s", name));
++
++    // the reset runs take a squelch case for their reset in mid-squelch
++    squelch_name = "";
++    void'($value$plusargs("squelch_case=%s", squelch_name));
+     $display("test %s, clk %0.3f ns, clk_reg %0.3f ns", test_name, clk_period, reg_period);
+ 
+     // power-on reset of both domains
+@@ -1087,13 +1297,20 @@
      read_config();
  
      case (test_name)
 -      "rst_n":
 +      "rst_n": begin
          run_rst_n();
-+        if (name != test_name)
-+          squelch_case(name, KIND_RST_N);
++        if (squelch_name != "")
++          squelch_case(squelch_name, KIND_RST_N);
 +      end
        "rst_reg": begin
          if (name == test_name)
            name = "neighbors";
--        run_rst_reg(name);
-+        if (name.len() > 7 && name.substr(0, 7) == "squelch_") begin
-+          run_rst_reg("neighbors");
-+          squelch_case(name, KIND_RST_REG);
-+        end else begin
-+          run_rst_reg(name);
-+        end
+         run_rst_reg(name);
++        if (squelch_name != "")
++          squelch_case(squelch_name, KIND_RST_REG);
        end
 +      "squelch":
 +        run_squelch(name == test_name ? "" : name);
