@@ -127,6 +127,7 @@ class Scenario:
         self.gap_lines = {}
         self.checks = []
         self.shared_target = False
+        self.cut_in_flight = None
         self.stimulus_words = None
 
     def scaled(self, cycles):
@@ -521,6 +522,12 @@ def ontime_jobs(model, carrier):
             if p == partition and job.carrier == local and job.ontime and not job.killed]
 
 
+def killed_ontime(model, carrier):
+    partition, local = divmod(carrier, model.carriers)
+    return sum(1 for p, job in model.finished_jobs
+               if p == partition and job.carrier == local and job.ontime and job.killed)
+
+
 def shared_targets(model):
     """Engaging jobs with a word at the position that the next, squelched,
     on-time job of the sender would have aimed at, and the receiving job."""
@@ -567,8 +574,20 @@ class UnclampedModel(str_model.Model):
         job.rate = saved
 
 
-def variant_symbols(scenario, stimulus, writes=(), accesses=True, model_class=str_model.Model,
-                    dropped=None):
+class LostUpdateModel(str_model.Model):
+    """Lets on-time jobs that lose their write-back to a load still update the
+    squelch state."""
+
+    def apply(self, n, updates, move, pop):
+        lost = [(partition, job) for partition, job, _ in updates.writebacks
+                if job.killed and job.ontime]
+        super().apply(n, updates, move, pop)
+        for partition, job in lost:
+            self.update_squelch(n, partition, job)
+
+
+def variant(scenario, stimulus, writes=(), accesses=True, model_class=str_model.Model,
+            dropped=None):
     settings = copy.deepcopy(scenario.settings)
     for address, data in writes:
         settings.write(address, data)
@@ -577,7 +596,13 @@ def variant_symbols(scenario, stimulus, writes=(), accesses=True, model_class=st
         schedule.pop(dropped)
     model = model_class(settings, None, schedule)
     model.run(stimulus)
-    return model.symbols
+    return model
+
+
+def state_reads(scenario, model):
+    """SQUELCH_STATE as the testbench reads it, during traffic and after."""
+    reads = [value for _, write, _, value in model.access_results if not write]
+    return reads + [model.read_register(squelch_address(c) + 1) for c in range(scenario.total)]
 
 
 def differences(symbols, other):
@@ -641,6 +666,12 @@ def squelch_report(scenario, stimulus, model):
         text += ("; squelch engaged %d times, %d jobs squelched, %d words held back; final run %d, squelched %d"
                  % (engaged, sum(1 for job in ontime if job.squelched),
                     sum(len(job.held) for job in ontime), final >> 8, final & 1))
+        killed = killed_ontime(model, carrier)
+        if killed:
+            text += "; %d on-time jobs lost their update to a load" % killed
+        elif carrier == scenario.cut_in_flight:
+            raise str_model.ModelError("%s: no on-time job of carrier %d in flight at a load"
+                                       % (scenario.name, carrier))
         lines += textwrap.wrap(text, 79)
     shown = False
     for carrier, engaging, held_job, receiver, word, reader, counted in shared_targets(model):
@@ -662,15 +693,19 @@ def squelch_report(scenario, stimulus, model):
                                    % scenario.name)
 
     off = [(squelch_address(c), 0) for c in range(scenario.total)]
-    result = differences(model.symbols, variant_symbols(scenario, stimulus, writes=off, accesses=False))
+    other = variant(scenario, stimulus, writes=off, accesses=False)
     lines += textwrap.wrap("symbols that differ from the same traffic with the squelch off: %s"
-                           % difference_text(result), 79)
+                           % difference_text(differences(model.symbols, other.symbols)), 79)
+    reads = state_reads(scenario, model)
     for label, options, expected in scenario.checks:
-        result = differences(model.symbols, variant_symbols(scenario, stimulus, **options))
+        other = variant(scenario, stimulus, **options)
+        result = differences(model.symbols, other.symbols)
+        changed = sum(1 for a, b in zip(reads, state_reads(scenario, other)) if a != b)
         missing = expected - set(result) if isinstance(expected, set) else set()
-        if bool(result) != bool(expected) or missing:
+        if not (result or changed) or missing:
             raise str_model.ModelError("%s: %s: %s" % (scenario.name, label, difference_text(result)))
-        lines += textwrap.wrap("symbols that differ %s: %s" % (label, difference_text(result)), 79)
+        lines += textwrap.wrap("symbols that differ %s: %s; SQUELCH_STATE reads that differ: %d"
+                               % (label, difference_text(result), changed), 79)
     if scenario.accesses:
         lines += [""] + textwrap.wrap(
             "Register accesses during traffic, in order. The testbench requests each one from "
@@ -1140,20 +1175,27 @@ def case_squelch_reprogram(carriers):
     c = carriers
     total = scenario.total
     scenario.program(KP, KI, psk8_carriers=(3, c + 1, 2 * c + 3))
-    engage, shorten, reload = 2, c + 3, 2 * c + 2
+    engage, shorten, reload, cut = 2, c + 3, 2 * c + 2, 3 * c + 2
     for carrier in range(total):
-        if carrier != reload:
+        if carrier not in (reload, cut):
             scenario.span(carrier, 4 + 3 * (c - 1 - carrier % c) + carrier // c, 390 - carrier % 3)
     scenario.span(reload, 8, 150)
     scenario.span(reload, 200, 385)
+    for start, last in ((30, 79), (80, 82), (83, 385)):
+        scenario.span(cut, start, last)
     scenario.squelch(shorten, 90, 6)
     scenario.squelch(reload, 0, 1)
+    scenario.squelch(cut, 0, 1)
+    scenario.cut_in_flight = cut
 
     # sample input gaps, in which every carrier runs out of samples and stops
     scenario.gaps[(200, 0)] = 300
     scenario.gaps[(280, 0)] = 300
     timeline = Timeline(scenario)
     first_gap, second_gap = timeline.gap(200), timeline.gap(280)
+
+    # between the loads of the short second burst
+    timeline.read(cut, 2100, any_state)
 
     # between two updates of a running carrier
     on = timeline.write(engage, 2500, any_state, 0, 3)
@@ -1178,6 +1220,7 @@ def case_squelch_reprogram(carriers):
     scenario.checks = [
         ("without the length 2 write to carrier %d" % shorten, {"dropped": shorter}, True),
         ("without the length 0 write to carrier %d" % engage, {"dropped": off}, True),
+        ("when jobs that lose their write-back still update", {"model_class": LostUpdateModel}, True),
     ]
     scenario.describe(
         "SQUELCH written during traffic. Carrier %d starts with the squelch off and gets "
@@ -1188,10 +1231,12 @@ def case_squelch_reprogram(carriers):
         "squelched until its next symbol. Carrier %d counts to 3 of length 6 at threshold 90 "
         "and is then given length 2. Carrier %d (threshold 0, length 1) ends its first burst "
         "squelched, keeps that state until the next burst's load and counts again from 0. "
+        "Carrier %d (threshold 0, length 1) has bursts of 50, 3 and 303 samples, and each load "
+        "cuts the burst before while on-time jobs are in flight, whose updates are lost. "
         "Each write lies where no update of its carrier can fall between the request and the "
         "acknowledge, so the crossing cannot change the outcome; the reads check the state at "
         "such quiet points."
-        % (engage, shorten, reload))
+        % (engage, shorten, reload, cut))
     return scenario
 
 
