@@ -109,7 +109,7 @@
          reg_set(base + 10'(w), 32'hFFFF_FFFF);
          reg_check(base + 10'(w), 32'h0, $sformatf("word %0d of carrier %0d", w, c));
        end
-@@ -1062,9 +1117,160 @@
+@@ -1062,9 +1117,172 @@
      reg_check(ADDR_CONTROL, CONTROL_RESET, "CONTROL after an acknowledged read and rst_n");
    endtask
  
@@ -242,8 +242,20 @@
 +      check_read_only(base + 10'd5, state, $sformatf("SQUELCH_STATE of carrier %0d", c));
 +      reg_set(base + 10'd4, 32'hFFFF_FFFF);
 +      reg_check(base + 10'd4, SQUELCH_MASK, $sformatf("SQUELCH of carrier %0d all ones", c));
++
++      // neighboring words neither see nor reach SQUELCH
++      reg_check(base, ctrl_shadow[c], $sformatf("CTRL of carrier %0d beside SQUELCH", c));
++      for (int w = 6; w < 8; w++) begin
++        reg_set(base + 10'(w), 32'h0);
++        reg_check(base + 10'(w), 32'h0, $sformatf("word %0d of carrier %0d beside SQUELCH", w, c));
++      end
++      reg_check(base + 10'd4, SQUELCH_MASK, $sformatf("SQUELCH of carrier %0d after writes beside it", c));
++
 +      reg_set(base + 10'd4, 32'h0);
 +      reg_check(base + 10'd4, 32'h0, $sformatf("SQUELCH of carrier %0d all zeros", c));
++      for (int w = 5; w < 8; w++)
++        reg_set(base + 10'(w), 32'hFFFF_FFFF);
++      reg_check(base + 10'd4, 32'h0, $sformatf("SQUELCH of carrier %0d after writes beside it", c));
 +      reg_check(base + 10'd5, state, $sformatf("SQUELCH_STATE of carrier %0d after SQUELCH writes", c));
 +    end
 +  endtask
@@ -270,7 +282,7 @@
      for (int w = 0; w < 512; w++)
        table_known[w] = 1'b0;
      shadow_reset();
-@@ -1072,6 +1278,10 @@
+@@ -1072,6 +1290,10 @@
        test_name = "workload";
      name = test_name;
      void'($value$plusargs("case=%s", name));
@@ -281,7 +293,7 @@
      $display("test %s, clk %0.3f ns, clk_reg %0.3f ns", test_name, clk_period, reg_period);
  
      // power-on reset of both domains
-@@ -1087,13 +1297,20 @@
+@@ -1087,13 +1309,20 @@
      read_config();
  
      case (test_name)
