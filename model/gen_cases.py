@@ -586,6 +586,21 @@ class LostUpdateModel(str_model.Model):
             self.update_squelch(n, partition, job)
 
 
+class UpdateOverLoadModel(str_model.Model):
+    """Lets an update win over a load of the carrier at the same edge."""
+
+    def update_squelch(self, n, partition, job):
+        super().update_squelch(n, partition, job)
+        local = job.carrier
+        self.updated.append((partition, local, partition.run[local], partition.squelched[local]))
+
+    def apply(self, n, updates, move, pop):
+        self.updated = []
+        super().apply(n, updates, move, pop)
+        for partition, local, run, squelched in self.updated:
+            partition.run[local], partition.squelched[local] = run, squelched
+
+
 def variant(scenario, stimulus, writes=(), accesses=True, model_class=str_model.Model,
             dropped=None):
     settings = copy.deepcopy(scenario.settings)
@@ -764,17 +779,20 @@ class Timeline:
         self.scenario = scenario
         self.free = 0
         self.model = None
+        self.state_before = 0
 
-    def line(self, carrier, earliest, test, window=ACCESS_WINDOW):
+    def line(self, carrier, earliest, test, window=ACCESS_WINDOW, longer=0):
         if self.model is None:
             self.model = preview(self.scenario)
-        line = quiet_after(self.model, carrier, test, max(earliest, self.free), window)
+        line = quiet_after(self.model, carrier, test, max(earliest, self.free), window + longer)
         self.free = line + window + 1
         return line
 
-    def write(self, carrier, earliest, test, threshold, length):
-        line = self.line(carrier, earliest, test)
+    def write(self, carrier, earliest, test, threshold, length, longer=0):
+        """A write; `longer` keeps the quiet window open for accesses that follow it."""
+        line = self.line(carrier, earliest, test, longer=longer)
         self.scenario.write_in_traffic(line, carrier, threshold, length)
+        self.state_before = state_at(self.model, carrier, line)
         self.model = None
         return line
 
@@ -1170,32 +1188,86 @@ def case_squelch_edges(carriers):
     return scenario
 
 
-def case_squelch_reprogram(carriers):
+def reprogram_traffic(carriers, cut, cut_timing, meet=None, meet_timing=(0, 0, 0)):
     scenario = Scenario("squelch_reprogram", 400, 203, carriers)
     c = carriers
     total = scenario.total
     scenario.program(KP, KI, psk8_carriers=(3, c + 1, 2 * c + 3))
-    engage, shorten, reload, cut = 2, c + 3, 2 * c + 2, 3 * c + 2
+    reload = 2 * c + 2
     for carrier in range(total):
-        if carrier not in (reload, cut):
+        if carrier not in (reload, cut, meet):
             scenario.span(carrier, 4 + 3 * (c - 1 - carrier % c) + carrier // c, 390 - carrier % 3)
     scenario.span(reload, 8, 150)
     scenario.span(reload, 200, 385)
-    for start, last in ((30, 79), (80, 82), (83, 385)):
-        scenario.span(cut, start, last)
-    scenario.squelch(shorten, 90, 6)
-    scenario.squelch(reload, 0, 1)
-    scenario.squelch(cut, 0, 1)
+    # bursts of 50, 3 and up to 300 samples, moved by whole rounds and by
+    # pauses of one slot in the input
+    for carrier, first, (pause, shift, lead) in ((cut, 30, cut_timing), (meet, 120, meet_timing)):
+        if carrier is not None:
+            if pause:
+                scenario.gaps[(first + 40, 0)] = pause
+            for start, last in ((first + lead, first + 49 + shift), (first + 50 + shift, first + 52 + shift),
+                                (first + 53 + shift, 385)):
+                scenario.span(carrier, start, last)
+    scenario.squelch(c + 3, 90, 6)
+    for carrier in (reload, cut, meet):
+        if carrier is not None:
+            scenario.squelch(carrier, 0, 1)
     scenario.cut_in_flight = cut
 
     # sample input gaps, in which every carrier runs out of samples and stops
     scenario.gaps[(200, 0)] = 300
     scenario.gaps[(280, 0)] = 300
+    return scenario
+
+
+def meeting_edge(model, carrier):
+    """First edge at which an update and a load of the carrier meet."""
+    edges = model.squelch_events.get(carrier, [])
+    return next((edge for edge in sorted(set(edges)) if edges.count(edge) > 1), None)
+
+
+def case_squelch_reprogram(carriers):
+    c = carriers
+    engage, shorten, reload = 2, c + 3, 2 * c + 2
+
+    # The bursts of two carriers are moved until a load cuts one of them with
+    # an on-time job in flight and a load of the other meets an on-time
+    # update. That needs the carrier's slot 12 cycles before the load to hold
+    # an on-time job. At C = 8 a round is two slots long, so only a pause of
+    # one slot in the input changes which job that slot holds.
+    total = 4 * c
+    used = [engage - 1, engage, engage + 1, shorten, reload]
+
+    def slot_before_load(carrier, low, high):
+        # the load's edge lies 25 cycles after the sample that closes the window
+        return any(low <= (k * total + carrier + 25 - 2 * (carrier % c)) % 16 <= high for k in range(16))
+
+    timings = [(pause, shift, lead) for pause in (0, 16) for shift in range(4) for lead in range(4)]
+    cut = next(carrier for carrier in range(3 * c + 2, total) if slot_before_load(carrier, 0, 12))
+    used.append(cut)
+    cut_timing = next((timing for timing in timings if killed_ontime(
+        preview(reprogram_traffic(carriers, cut, timing)), cut)), None)
+    if cut_timing is None:
+        raise str_model.ModelError("squelch_reprogram: no on-time job in flight at a load")
+    slotted = [carrier for carrier in range(total)
+               if carrier not in used and slot_before_load(carrier, 13, 13)]
+    for meet, meet_timing in ((carrier, timing) for carrier in slotted for timing in timings):
+        scenario = reprogram_traffic(carriers, cut, cut_timing, meet, meet_timing)
+        model = preview(scenario)
+        met = meeting_edge(model, meet)
+        if met is not None and killed_ontime(model, cut):
+            break
+    else:
+        raise str_model.ModelError("squelch_reprogram: no load meets an update")
+    partition, local = divmod(cut, c)
+    lost = min(job.start for p, job in model.finished_jobs
+               if p == partition and job.carrier == local and job.ontime and job.killed)
+
     timeline = Timeline(scenario)
     first_gap, second_gap = timeline.gap(200), timeline.gap(280)
 
-    # between the loads of the short second burst
-    timeline.read(cut, 2100, any_state)
+    # after a lost update
+    timeline.read(cut, lost + str_model.WRITEBACK_DELAY + 1, any_state)
 
     # between two updates of a running carrier
     on = timeline.write(engage, 2500, any_state, 0, 3)
@@ -1204,15 +1276,19 @@ def case_squelch_reprogram(carriers):
     up = timeline.write(engage, 4000, squelched, 4095, 3)
     timeline.read(engage, up, lambda state: state == 0)
 
-    # run at 3 of 6, then length 2
-    shorter = timeline.write(shorten, 3000, run_is(3), 90, 2)
+    # after the load that meets an update, whose state holds to the next load
+    timeline.read(meet, met + 1, any_state)
+
+    # run at 2 to 4 of 6, then length 2
+    shorter = timeline.write(shorten, 3000, lambda state: 2 <= state >> 8 <= 4 and not state & 1, 90, 2)
+    counted = timeline.state_before >> 8
     timeline.read(shorten, shorter, any_state)
     timeline.read(reload, 160 * total, squelched)
 
     # in the gaps: on again, then length 0 while squelched
     timeline.write(engage, first_gap + 60, any_state, 0, 1)
     timeline.read(engage, first_gap + 300, squelched)
-    off = timeline.write(engage, second_gap + 60, squelched, 0, 0)
+    off = timeline.write(engage, second_gap + 60, squelched, 0, 0, longer=ACCESS_WINDOW + 1)
     timeline.read(engage, off, squelched)
     timeline.read(engage, second_gap + 300, lambda state: state == 0)
     timeline.read(reload, second_gap + 300, any_state)
@@ -1221,6 +1297,7 @@ def case_squelch_reprogram(carriers):
         ("without the length 2 write to carrier %d" % shorten, {"dropped": shorter}, True),
         ("without the length 0 write to carrier %d" % engage, {"dropped": off}, True),
         ("when jobs that lose their write-back still update", {"model_class": LostUpdateModel}, True),
+        ("when an update wins over a load at the same edge", {"model_class": UpdateOverLoadModel}, True),
     ]
     scenario.describe(
         "SQUELCH written during traffic. Carrier %d starts with the squelch off and gets "
@@ -1228,15 +1305,17 @@ def case_squelch_reprogram(carriers):
         "threshold 4095 then releases it at its next symbol. In the first of two 300-cycle gaps "
         "of the sample input it gets length 1 again and engages at its first symbol after the "
         "gap; in the second gap its length goes to 0 while it is squelched, which keeps it "
-        "squelched until its next symbol. Carrier %d counts to 3 of length 6 at threshold 90 "
-        "and is then given length 2. Carrier %d (threshold 0, length 1) ends its first burst "
+        "squelched until its next symbol. Carrier %d counts to %d of length 6 at threshold "
+        "90 and is then given length 2. Carrier %d (threshold 0, length 1) ends its first burst "
         "squelched, keeps that state until the next burst's load and counts again from 0. "
-        "Carrier %d (threshold 0, length 1) has bursts of 50, 3 and 303 samples, and each load "
-        "cuts the burst before while on-time jobs are in flight, whose updates are lost. "
+        "Carriers %d and %d (threshold 0, length 1) have bursts of 50, 3 and about 300 samples. "
+        "A load cuts the burst before while on-time jobs of carrier %d are in flight, whose "
+        "updates are lost, and a load of carrier %d meets an update at one edge (cycle %d), "
+        "where the load wins. "
         "Each write lies where no update of its carrier can fall between the request and the "
         "acknowledge, so the crossing cannot change the outcome; the reads check the state at "
         "such quiet points."
-        % (engage, shorten, reload, cut))
+        % (engage, shorten, counted, reload, cut, meet, cut, meet, met))
     return scenario
 
 
