@@ -77,9 +77,10 @@
       "+test=slip",
       "+test=misorder",
       "+test=overrun",
-      "+test=rst_n",
-      "+test=rst_reg",
-      "+test=short"
+      "+test=rst_n +squelch_case=squelch_reset",
+      "+test=rst_reg +case=clamp +squelch_case=squelch_reset",
+      "+test=short",
+      "+test=squelch"
     ]
   },
   "spec": "doc/plan.rst",
