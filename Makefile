@@ -127,7 +127,8 @@ test:
 	signoff run -j $(TOOL_THREADS) signoff/str_partition_eco.toml --only lock,design,bench --out build/signoff/str_partition_eco.test
 
 # Constraints before routing, on the partition's placed layout and on the
-# top's synthesized netlist.
+# top's synthesized netlist. The top's check reads the partition's views at
+# every corner, which the top's synthesis has routed it for already.
 PARTITION_PLACED_DEF ?= build/str_partition/layout/3_place.def
 PARTITION_EARLY ?= $(PARTITION_PLACED_DEF)
 TOP_EARLY ?= $(T_SYNTH)/str_top.v
@@ -135,7 +136,7 @@ TOP_EARLY ?= $(T_SYNTH)/str_top.v
 early-partition: $(PARTITION_EARLY)
 	signoff run -j $(TOOL_THREADS) signoff/str_partition.toml --early $(PARTITION_EARLY) --out build/signoff/str_partition.early
 
-early-top: $(TOP_EARLY)
+early-top: $(TOP_EARLY) $(P_VIEWS) $(P_LAYOUT)/str_partition.lef
 	signoff run -j $(TOOL_THREADS) signoff/str_top.toml --early $(TOP_EARLY) --out build/signoff/str_top.early
 
 # Netlist checks of our own

@@ -6,6 +6,26 @@ Whitethroat-STR sits between the channelizer and the decoder. This page is
 for the chip team that places it; the ports and registers themselves are
 specified in *Whitethroat-STR interface*.
 
+Instantiation
+=============
+
+The block is the module ``str_top`` (``rtl/str_top.sv`` and the files that
+it instantiates, listed in order in ``designs/str_top_eco.json``). It has
+no parameters to set at the chip level. ``CARRIERS`` in ``str_pkg`` is 6
+and is fixed by the layout. The four partitions are instances
+``u_part0`` to ``u_part3`` of the hardened block ``str_partition``, one
+layout used four times (R0, MY, R180 and MX). A chip that takes the block
+as a hard macro needs the assembled GDS, the top's netlist with the
+partition as a black box, and the partition's LEF, Liberty, netlist and
+SPEF listed under Hand-off views. The eight banks
+(``RM_IHPSG13_2P_512x32_c2_bm_bist``) and the response tables and skirt
+buffers inside the partitions (``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
+``RM_IHPSG13_2P_512x32_c2_bm_bist``) are the kit's SRAMs and need its views.
+
+The released design is the one with the squelch ECO: the frozen RTL with
+``eco/01_squelch_rtl.patch`` applied, which ``make eco-src`` writes into
+``build/eco/src``.
+
 Placement and pins
 ==================
 
@@ -82,6 +102,19 @@ The decoder must accept one symbol per cycle at peak. The average rate is
 one symbol every two cycles. A decoder that holds ``sym_ready`` low slows
 the carriers and, past about 120 samples of lag, drops bursts.
 
+Squelch
+=======
+
+Each carrier has a squelch that stops its skirts while its loop rate
+stays above a threshold (*Whitethroat-STR interface*, Squelch). It is off
+after reset. To use it, write ``SQUELCH`` (word 516 + 8c) with the
+threshold in bits 11:0 and the number of consecutive on-time symbols in
+bits 23:16. ``SQUELCH_STATE`` (word 517 + 8c) shows whether the carrier is
+squelched (bit 0) and the current count (bits 15:8). Unlike the other
+settings, ``SQUELCH`` may be written during a burst. The rate is in units of
+2^-16 sample per interpolant, so a threshold of 655 lets the loop correct
+the symbol period by about 1% before the count starts.
+
 Test
 ====
 
@@ -91,6 +124,34 @@ partition (partition ``p``, chain ``i`` at ``4p + i``), chains 16 to 18 are
 the top's ``clk`` flops and chain 19 its ``clk_reg`` flops. Shift runs
 every clock at 25 MHz with ``test_mode`` and ``scan_en`` at 1, and 40% of
 the shift period at each port for the tester.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - clock
+   * - 0, 1 of each partition (0, 1, 4, 5, 8, 9, 12, 13)
+     - 974
+     - ``clk``
+   * - 2, 3 of each partition (2, 3, 6, 7, 10, 11, 14, 15)
+     - 975
+     - ``clk``
+   * - 16, 17
+     - 1,877
+     - ``clk``
+   * - 18
+     - 1,876
+     - ``clk``
+   * - 19
+     - 86
+     - ``clk_reg``
+
+The partition chains were 931 flops long before the squelch ECO, which
+added 43, 43, 44 and 44 flops at their ends. The lengths come from the
+layout logs of the ECO stage and the top's placement, and ``make
+own-checks-eco`` shifts a pattern through every chain of the final
+netlists.
 
 Power
 =====
