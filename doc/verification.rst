@@ -69,9 +69,9 @@ allow a job in its slot starts one, so no job waits on a neighbor (DR-1);
 the symbol reservation stays in range; the local skirt queue never holds
 more than two words (see Skirt queue depth below).
 
-Sign-off allows the bench twelve runs. Eleven are used and the twelfth is
-kept free, so a new case goes into a run whose test works with any
-traffic. ``rst_reg`` is such a run, because a reset of the register domain
+Sign-off allows the bench twelve runs. The frozen design uses eleven, and
+the squelch ECO the twelfth (Squelch ECO below), so a new case goes into a
+run whose test works with any traffic. ``rst_reg`` is such a run, because a reset of the register domain
 leaves the sample traffic alone. It runs ``clamp`` in place of
 ``neighbors``, which keeps its own run.
 
@@ -241,6 +241,70 @@ stops on the assertion in partition 3 at 152,425 ns. The assertion changes
 no logic, and the synthesized partition netlist is byte for byte the one of
 the frozen RTL. The unused entries are an area cost, given in the plan's
 Size section.
+
+Squelch ECO
+===========
+
+The squelch was verified on the patched sources that ``make eco-src``
+writes, with a bench patch of its own (``eco/02_squelch_bench.patch``),
+written from the specification by someone other than the RTL's author.
+The reference model has the squelch, off by default, and every earlier
+case regenerates unchanged from it. Four generated cases cover the squelch
+(``tests/cases/README.rst``), and the bench uses its twelfth run for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``squelch``
+     - the cases ``squelch_levels``, ``squelch_edges`` and
+       ``squelch_reprogram`` in sequence with a reset between them:
+       thresholds 0, 2046, 2047, 2048 and 4095 against rates saturated at
+       both ends (SQ-1), lengths 0, 1, 2 and 255 and a count that saturates,
+       the shared target of SQ-2, squelched carriers at every partition edge
+       and at both ends of the design, ``SQUELCH`` written during traffic to
+       engage, release, shorten and turn off, loads that clear a squelch,
+       cut a burst or meet an update at one edge; then the bit masks and
+       read-only behavior of both words
+   * - ``rst_n``, ``rst_reg``
+     - as before, and in mid-squelch with a read in the first cycle after
+       the reset (``+squelch_case=squelch_reset``)
+
+Every symbol and every ``SQUELCH_STATE`` read is compared with the model
+bit for bit. Accesses during traffic are placed where the carrier has no
+update and no load within the window in which the register port's crossing
+can land them, so the outcome does not depend on the crossing. The bench
+also fails if an acknowledge comes later than that window. On the frozen
+design the eleven earlier runs pass and the ``squelch`` run fails at its
+first ``SQUELCH`` read-back, which shows that it tests the new logic.
+
+Results of the whole sign-off run of the ECO'd partition (``squelch-p1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO'd partition
+   * - bench
+     - all 12 runs pass, 2.0003 cycles per symbol
+   * - lines covered
+     - 99.7%
+   * - branches covered
+     - 99.0%
+   * - mutants caught, all modules (bar 26 of 30)
+     - 28 of 30
+   * - mutants caught, control logic (bar 14 of 20)
+     - 20 of 20
+
+Two mutants survive. One is the skirt queue's entry (above). The other is
+in the squelch's clamp of the rate (``str_saturate`` as ``u_squelch.u_rate``):
+bit 0 of the constant in ``value < MINIMUM`` is inverted, so the test reads
+``value < -2047``. That differs from the original only at ``value`` =
+-2048, and there both branches give -2048, the clamp's ``MINIMUM`` on one
+side and ``value`` itself on the other. No input can show it, and it stays
+listed; the sign-off analysis did not prove it within its time. With two
+other seeds every mutant drawn in ``str_squelch`` was caught.
 
 Netlist runs
 ============

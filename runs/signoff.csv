@@ -13,6 +13,20 @@ str_partition,setup_slack_ns,0.761851
 str_partition,synth_cells,27507
 str_partition,timed_endpoints,23237
 str_partition,wire_length_um,1.58306e+06
+str_partition_eco,bench_cycles_per_symbol,2.0003
+str_partition_eco,cell_area_um2,523995
+str_partition_eco,core_area_um2,1.36386e+06
+str_partition_eco,die_area_um2,1.42099e+06
+str_partition_eco,excepted_endpoints,7802
+str_partition_eco,exceptions,6
+str_partition_eco,hold_slack_ns,0.092081
+str_partition_eco,max_delays_ns,16
+str_partition_eco,period_ns,8.68
+str_partition_eco,power_mw,22.6894
+str_partition_eco,setup_slack_ns,0.68344
+str_partition_eco,synth_cells,28419
+str_partition_eco,timed_endpoints,24281
+str_partition_eco,wire_length_um,1.84259e+06
 str_top,bench_cycles_per_symbol,2.0003
 str_top,cell_area_um2,665988
 str_top,core_area_um2,3.34278e+06
