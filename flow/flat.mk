@@ -40,3 +40,58 @@ flat-timing-fault:
 	exit $$status
 
 .PHONY: flat-timing flat-timing-fault
+
+# Clock insertion delay and skew of each group of sinks, flat across both
+# levels: the top's registers on each clock, each partition's registers and
+# SRAMs, and each bank. One session a corner, tables in CLOCK_TREE_DIR.
+CLOCK_TREE_DIR ?= build/clock_tree
+CLOCK_TREE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+clock-tree-report:
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@status=0; \
+	for corner in $(CLOCK_TREE_CORNERS); do \
+	  log=$(CLOCK_TREE_DIR)/$$corner.log; rm -f $(CLOCK_TREE_DIR)/$$corner.csv; \
+	  FLAT_CORNER=$$corner FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_PARTITION_RUN=$(FLAT_PARTITION_RUN) \
+	    CLOCK_TREE_DIR=$(CLOCK_TREE_DIR) $(if $(CLOCK_TREE_EXTRA),CLOCK_TREE_EXTRA=$(CLOCK_TREE_EXTRA)) \
+	    $(PNR_RUN) flow/flat/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -hE "^(clock_tree|Error)" $$log; \
+	  test -s $(CLOCK_TREE_DIR)/$$corner.csv || { echo "clock_tree: no table for $$corner, see $$log"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "clock_tree: FAIL"; exit 1; fi; \
+	head -n 1 $(CLOCK_TREE_DIR)/$(firstword $(CLOCK_TREE_CORNERS)).csv > $(CLOCK_TREE_DIR)/clock_tree.csv; \
+	for corner in $(CLOCK_TREE_CORNERS); do tail -n +2 $(CLOCK_TREE_DIR)/$$corner.csv >> $(CLOCK_TREE_DIR)/clock_tree.csv; done; \
+	echo "clock_tree: PASS, table in $(CLOCK_TREE_DIR)/clock_tree.csv"
+
+# The report must fail on a run whose fast corner has no parasitics, and on
+# a bank whose clock pins are cut off the tree.
+CLOCK_TREE_FAULT_DIR := build/clock_tree_fault
+CLOCK_TREE_NO_SPEF := $(CLOCK_TREE_FAULT_DIR)/top_run_without_fast_spef
+
+clock-tree-report-fault:
+	@rm -rf $(CLOCK_TREE_FAULT_DIR)
+	@mkdir -p $(CLOCK_TREE_NO_SPEF)/layout $(CLOCK_TREE_NO_SPEF)/parasitics
+	@ln -s $(abspath $(FLAT_TOP_RUN))/layout/final.v $(CLOCK_TREE_NO_SPEF)/layout/final.v
+	@ln -s $(abspath $(FLAT_TOP_RUN))/parasitics/slow_1p08V_125C.spef $(CLOCK_TREE_NO_SPEF)/parasitics/slow_1p08V_125C.spef
+	@status=0; \
+	log=$(CLOCK_TREE_FAULT_DIR)/no_spef.log; \
+	if $(MAKE) --no-print-directory clock-tree-report FLAT_TOP_RUN=$(CLOCK_TREE_NO_SPEF) \
+	    CLOCK_TREE_DIR=$(CLOCK_TREE_FAULT_DIR)/no_spef > $$log 2>&1; then \
+	  echo "clock_tree: a run without fast parasitics passed, the check is broken"; status=1; \
+	elif ! grep -q "fast_1p32V_m40C can't be read" $$log; then \
+	  echo "clock_tree: a run without fast parasitics failed for another reason, see $$log"; status=1; \
+	else \
+	  echo "clock_tree: a run without fast parasitics fails, as it must"; \
+	fi; \
+	log=$(CLOCK_TREE_FAULT_DIR)/bank_unclocked.log; \
+	if $(MAKE) --no-print-directory clock-tree-report CLOCK_TREE_EXTRA=$(CURDIR)/tests/cases/clock_tree_bank_unclocked.tcl \
+	    CLOCK_TREE_DIR=$(CLOCK_TREE_FAULT_DIR)/bank_unclocked > $$log 2>&1; then \
+	  echo "clock_tree: an unclocked bank passed, the check is broken"; status=1; \
+	elif ! grep -q "no sinks in group clk bank5" $$log; then \
+	  echo "clock_tree: an unclocked bank failed for another reason, see $$log"; status=1; \
+	else \
+	  echo "clock_tree: an unclocked bank fails, as it must"; \
+	fi; \
+	exit $$status
+
+.PHONY: clock-tree-report clock-tree-report-fault
