@@ -897,6 +897,169 @@ is held data qualified by one, and each is bounded by a maximum delay of
 one ``clk`` period with hold checks removed. Uncertainty is 0.26 ns for
 setup and 0.05 ns for hold in both modes.
 
+Insertion delay and skew
+------------------------
+
+``make clock-tree-report`` times both levels flat, from the sign-off runs'
+netlists and parasitics, at the slow and the fast corner, and groups the
+clock sinks: the top's registers on each clock, each partition's
+registers, response table and skirt buffer, and the two clock pins of each
+bank. A sink's arrival is taken midway between its early and late arrival,
+as sign-off takes it, so the 5% derates cancel. The offset is a group's
+mean against the mean of the top's registers. On the sign-off runs of
+``route-t2`` (top) and ``route-p2`` (partition), with the report of
+commit ``186af84``, the trees are (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - slow mean
+     - slow skew
+     - slow offset
+     - fast mean
+     - fast skew
+     - fast offset
+   * - top registers
+     - 5630
+     - 2.358
+     - 0.384
+     -
+     - 1.029
+     - 0.194
+     -
+   * - top registers, ``clk_reg``
+     - 86
+     - 0.602
+     - 0.004
+     -
+     - 0.244
+     - 0.003
+     -
+   * - partition 0 registers
+     - 3724
+     - 2.292
+     - 0.108
+     - -0.066
+     - 0.984
+     - 0.047
+     - -0.045
+   * - partition 1 registers
+     - 3724
+     - 2.234
+     - 0.108
+     - -0.124
+     - 0.967
+     - 0.047
+     - -0.062
+   * - partition 2 registers
+     - 3724
+     - 2.227
+     - 0.108
+     - -0.131
+     - 0.963
+     - 0.047
+     - -0.066
+   * - partition 3 registers
+     - 3724
+     - 2.392
+     - 0.108
+     - +0.033
+     - 1.056
+     - 0.047
+     - +0.027
+   * - bank 0
+     - 2
+     - 2.545
+     - 0.001
+     - +0.187
+     - 1.140
+     - 0.001
+     - +0.110
+   * - bank 1
+     - 2
+     - 2.414
+     - 0.000
+     - +0.055
+     - 1.019
+     - 0.000
+     - -0.010
+   * - bank 2
+     - 2
+     - 2.236
+     - 0.001
+     - -0.122
+     - 0.996
+     - 0.001
+     - -0.033
+   * - bank 3
+     - 2
+     - 2.369
+     - 0.000
+     - +0.011
+     - 1.012
+     - 0.000
+     - -0.017
+   * - bank 4
+     - 2
+     - 2.214
+     - 0.000
+     - -0.144
+     - 0.983
+     - 0.000
+     - -0.046
+   * - bank 5
+     - 2
+     - 2.338
+     - 0.001
+     - -0.020
+     - 0.995
+     - 0.001
+     - -0.034
+   * - bank 6
+     - 2
+     - 2.491
+     - 0.001
+     - +0.133
+     - 1.076
+     - 0.001
+     - +0.047
+   * - bank 7
+     - 2
+     - 2.451
+     - 0.000
+     - +0.093
+     - 1.063
+     - 0.000
+     - +0.034
+
+Inside every partition the response table is clocked 0.055 ns (slow) and
+0.024 ns (fast) before the partition's registers, and the skirt buffer
+0.037 and 0.018 ns before, the same in every copy. At the slow corner
+the partitions' registers arrive between 0.131 ns before and 0.033 ns
+after the top's, well inside the 0.3 ns that flat timing allows.
+
+The top's own registers spread from 2.196 to 2.580 ns at the slow corner
+and from 0.965 to 1.160 ns at the fast one, which matches sign-off's clock
+skew of 0.384 ns. The tree was built to 0.06 ns at the slow corner on the
+placement's wire estimates, and the spread came with routing. The global
+routes show it larger still, 0.51 ns (slow) and 0.37 ns (fast), so hold
+is repaired only on the extracted wires (run ``route-t3``). Every
+register is 13 cells deep, and most of the spread lies between the five
+trunk branches that carry the top's registers, whose means differ by
+0.30 ns at the slow corner against at most 0.16 ns within one branch.
+The banks hang on the same trunk, from 0.144 ns before to 0.187 ns
+after the top's registers, with bank 0 the latest at both corners. A late
+bank clock costs hold into the bank's write pins, where the SRAM's own
+hold time is 0.35 ns at the fast corner, and setup of the read data,
+which leaves the bank 6.6 to 6.9 ns after its clock at the slow corner.
+
+The table is timed with the kit's Liberty files, as the layout and flat
+timing are. Sign-off reads an earlier revision of the standard cells,
+which on the same parasitics of ``route-t2`` gives the top 0.16 ns more
+setup slack and 0.025 ns more hold slack.
+
 Static IR drop
 ==============
 
