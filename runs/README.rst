@@ -169,3 +169,13 @@ global routing; area is standard-cell area in um2.
      - 0
      - 502,155, 667,080
      - 07_closure_outline_goals
+   * - route-t3
+     - top, C = 6
+     - trial, not adopted; sign-off in parts
+     - +0.810
+     - 0
+     - +0.064
+     - 11 edges, routed clean
+     - 0
+     - 656,987
+     - 08_top_clock_tree
