@@ -1044,8 +1044,13 @@ The top's own registers spread from 2.196 to 2.580 ns at the slow corner
 and from 0.965 to 1.160 ns at the fast one, which matches sign-off's clock
 skew of 0.384 ns. The tree was built to 0.06 ns at the slow corner on the
 placement's wire estimates, and the spread came with routing. The global
-routes show it larger still, 0.51 ns (slow) and 0.37 ns (fast), so hold
-is repaired only on the extracted wires (run ``route-t3``). Every
+routes show it larger still, 0.51 ns (slow) and 0.37 ns (fast). The
+released top repairs hold on the global routes and again on the extracted
+wires, and the first repair pads paths against skew that the routed tree
+does not have. A trial that repairs hold only on the extracted wires (run
+``route-t3``) left the tree as it was and raised setup from +0.41 to
++0.81 ns. It came after the top had been frozen for the squelch ECO, so it
+waits for the next layout of the top. Every
 register is 13 cells deep, and most of the spread lies between the five
 trunk branches that carry the top's registers, whose means differ by
 0.30 ns at the slow corner against at most 0.16 ns within one branch.
@@ -1054,6 +1059,12 @@ after the top's registers, with bank 0 the latest at both corners. A late
 bank clock costs hold into the bank's write pins, where the SRAM's own
 hold time is 0.35 ns at the fast corner, and setup of the read data,
 which leaves the bank 6.6 to 6.9 ns after its clock at the slow corner.
+
+In the ECO'd partition the squelch's 174 registers hang on a subtree of
+their own (26 buffers) on an existing branch. The ECO stage measures them
+at 1.339 ns from the partition's clock pin at the slow corner (1.317 to
+1.354), against 1.327 ns for the 104 frozen registers that they exchange
+data with, and at 0.568 against 0.527 ns at the fast corner.
 
 The table is timed with the kit's Liberty files, as the layout and flat
 timing are. Sign-off reads an earlier revision of the standard cells,

@@ -56,3 +56,12 @@ $(E_LAYOUT)/str_partition_eco.png: $(E_LAYOUT)/final.def flow/str_partition/pict
 	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
 
 picture-partition-eco: $(E_LAYOUT)/str_partition_eco.png
+
+# The README's picture of the ECO'd partition, committed with this rule
+doc/images/str_partition_eco.png: $(E_LAYOUT)/final.def flow/str_partition/picture.tcl
+	mkdir -p doc/images
+	LAYOUT_DIR=$(E_LAYOUT) STAGE=final WIDTH=640 IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit \
+		flow/str_partition/picture.tcl > $(E_LAYOUT)/readme_picture.log 2>&1 || { tail -n 30 $(E_LAYOUT)/readme_picture.log; exit 1; }
+	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
+
+readme-picture: doc/images/str_partition_eco.png
