@@ -192,8 +192,8 @@ registers, distances and slack.
      - medium
      - The squelch logic clamps the register to 12 bits again, so the
        compared value is the written-back ``rate`` (Squelch ECO).
-     - ``squelch``: thresholds 0, 2046, 2047, 2048 and 4095 with the rate
-       saturated both ways
+     - ``squelch`` (case ``squelch_levels``): thresholds 0, 2046, 2047,
+       2048 and 4095 with the rate saturated both ways
    * - SQ-2
      - With a sender at rate -2048, two successive decisions aim at one
        neighbor position. The engaging job sends (checked in J+11,
@@ -204,7 +204,8 @@ registers, distances and slack.
      - A squelched job writes nothing, the buffer holds exactly the words
        sent, and the replace rule acts among those (Skirts of a squelched
        carrier).
-     - ``squelch``: shared-target case with the sender at -2048
+     - ``squelch`` (case ``squelch_levels``): shared target with the
+       sender at -2048
    * - SQ-3
      - The interface said the squelched carrier's own symbols and loop are
        not affected. Its neighbors slice without its skirts, so the words
@@ -222,8 +223,8 @@ registers, distances and slack.
      - The new flops are spread over the ends of the four chains, 43, 43,
        44 and 44, and the scan-shift check reads the lengths from the ECO
        stage's log (Squelch ECO).
-     - ``make own-checks`` on the ECO'd netlists (scan shift at both
-       levels)
+     - ``make own-checks-eco``: chains of 974, 974, 975 and 975 flops,
+       scan shift at both levels
    * - SQ-5
      - 388 of the partition's 511 leaf clock nets already drive 8 sinks,
        and only 27 free leaf slots lie within 100 um of the region, so the
@@ -233,4 +234,5 @@ registers, distances and slack.
      - A small clock subtree of about 22 leaf buffers under 3 branch
        buffers, matched to the frozen registers' latency, and branches of
        the reset and scan-enable trees (Squelch ECO).
-     - sign-off ``electrical`` and ``clocks`` of the ECO'd partition
+     - sign-off ``electrical`` and ``clocks`` of the ECO'd partition (run
+       ``squelch-p1``)
