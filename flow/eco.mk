@@ -84,7 +84,7 @@ check-floorplan-partition-eco: build/str_partition_eco/layout/final.def
 		--placed build/str_partition_eco/layout/final.def --eco-cells u_squelch.
 
 ECO_OWN_CHECKS := scan-shift-partition scan-shift-top reset-x-partition reset-x-top pin-table \
-	check-floorplan-partition-eco check-floorplan-top
+	check-floorplan-partition-eco check-floorplan-top check-top-reassembly
 
 own-checks-eco:
 	$(MAKE) --no-print-directory $(ECO_OWN_CHECKS) $(ECO_CHECK_VARS)

@@ -22,3 +22,12 @@ $(TE_LAYOUT)/final.gds: $(TE_LAYOUT)/gds.key
 	@grep -E '^gds:' $(TE_LAYOUT)/7_gds.log
 
 reassemble-top: $(TE_LAYOUT)/final.gds
+
+# The re-assembled top must be the frozen top's layout, byte for byte.
+REASSEMBLED_DEF ?= $(TE_LAYOUT)/final.def
+
+check-top-reassembly: $(REASSEMBLED_DEF)
+	@cmp $(T_LAYOUT)/final.def $(REASSEMBLED_DEF) || { echo "top re-assembly: FAIL, the DEF differs from the frozen top's"; exit 1; }
+	@echo "top re-assembly: PASS, the DEF is the frozen top's"
+
+.PHONY: check-top-reassembly
