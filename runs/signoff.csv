@@ -41,3 +41,17 @@ str_top,setup_slack_ns,0.406605
 str_top,synth_cells,28123
 str_top,timed_endpoints,37549
 str_top,wire_length_um,3.67762e+06
+str_top_eco,bench_cycles_per_symbol,2.0003
+str_top_eco,cell_area_um2,665988
+str_top_eco,core_area_um2,3.34278e+06
+str_top_eco,die_area_um2,9.10328e+06
+str_top_eco,excepted_endpoints,11774
+str_top_eco,exceptions,16
+str_top_eco,hold_slack_ns,0.049839
+str_top_eco,max_delays_ns,64.68
+str_top_eco,period_ns,8.68
+str_top_eco,power_mw,134.463
+str_top_eco,setup_slack_ns,0.406605
+str_top_eco,synth_cells,28123
+str_top_eco,timed_endpoints,37549
+str_top_eco,wire_length_um,3.67762e+06
