@@ -194,6 +194,55 @@ the run. Note that the clock arrives earlier at the fast corner, where
 these delays make input hold look better than it is. Hold at the fast
 corner is signed off in the block's own runs.
 
+Models behind the views
+=======================
+
+The partition's Liberty files are abstracts of its routed layout, written
+by the layout tool one corner at a time from extracted parasitics. The
+top's timing at its own level, and everything the chip derives from those
+files, rests on them, so such figures are estimates until the chip is
+timed flat. Flat timing across both levels (``make flat-timing-eco``) is
+the project's own check of the levels together. The kit's SRAMs have
+Liberty at all three corners, so no figure rests on a typical-only model.
+The power of each partition instance at the top is taken from the
+partition's own run, on its own workload activity.
+
+The standard cells are timed with two revisions of the kit's Liberty.
+Layout, flat timing, the partition's Liberty files and the stand-alone SDC
+use the kit's own files (revision 0.1.4). The sign-off command reads the
+copy that comes with the flow scripts (0.1.3). On the top of the released
+design the kit's own files give 0.16 ns less setup slack at the slow
+corner and 0.025 ns less hold slack at the fast corner, and the hand-off
+SDC shows the worst setup of the top at +0.18 ns where sign-off reports
++0.41 ns.
+
+Sign-off runs
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - what it signed off
+   * - ``record-p3``
+     - ``signoff/str_partition.toml``
+     - the frozen partition, SIGNOFF PASS
+   * - ``record-t3``
+     - ``signoff/str_top.toml``
+     - the frozen top, SIGNOFF PASS
+   * - ``squelch-p1``
+     - ``signoff/str_partition_eco.toml``
+     - the partition with the squelch ECO, SIGNOFF PASS
+   * - ``squelch-t1``
+     - ``signoff/str_top_eco.toml``
+     - the top re-assembled with it, the released design
+   * - ``clean-3``
+     - all four, by ``make signoff`` from a clean checkout
+     - see ``runs/09_squelch_eco.rst``
+
+The figures of each run are in ``runs/signoff.csv``.
+
 Partition budgets
 =================
 
