@@ -1089,3 +1089,10 @@ test, written in its commit. The outlines above and the west-edge pin order
 (Integration notes, Placement and pins) were fixed at the
 same time, and ``make pin-table`` checks the pins of every new layout
 against the frozen list.
+
+One change has been made to ``rtl/`` since: the skirt writer's assertion
+that its local queue never holds more than two words (commit ``c97f5c3``,
+*Verification*, Skirt queue depth). It changes no logic, and the
+synthesized partition netlist is byte for byte the one of ``92e4d5f``. The
+squelch is added as a patch in ``eco/`` (Squelch), so ``rtl/`` still
+rebuilds the frozen layouts.

@@ -179,3 +179,33 @@ global routing; area is standard-cell area in um2.
      - 0
      - 656,987
      - 08_top_clock_tree
+   * - squelch-p1
+     - partition with the squelch ECO
+     - whole sign-off PASS, and with ``--release``
+     - +0.683
+     - 0
+     - +0.092
+     - ECO, routed clean
+     - 0
+     - 524,000
+     - 09_squelch_eco
+   * - squelch-t1
+     - top re-assembled with it
+     - whole sign-off PASS, and with ``--release``
+     - +0.407
+     - 0
+     - +0.050
+     - unchanged
+     - 0
+     - 665,988
+     - 09_squelch_eco
+   * - clean-3
+     - all four, clean checkout
+     - three PASS, the re-assembled top PASS after its fix
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
+     - 09_squelch_eco
