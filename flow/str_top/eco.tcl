@@ -12,11 +12,22 @@ read_sdc $func_sdc
 source flow/common/parasitics.tcl
 set block [ord::get_db_block]
 
+# The kit's extraction rules are nominal. Each corner takes the spread of
+# its other rule sets as a capacitance scale, as sign-off does, so that hold
+# is judged on the fast corner's lighter wires.
 proc extract {} {
-  global extraction_rules layout_dir
+  global extraction_rules layout_dir corner_capacitance
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $layout_dir/6_eco.spef
-  read_spef $layout_dir/6_eco.spef
+  set input [open $layout_dir/6_eco.spef]
+  set text [read $input]
+  close $input
+  foreach {corner scale} $corner_capacitance {
+    set output [open $layout_dir/6_eco_$corner.spef w]
+    puts -nonewline $output [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $output
+    read_spef -corner $corner $layout_dir/6_eco_$corner.spef
+  }
 }
 
 # Both sign-off modes hold scan_en by case analysis, so its paths are left
@@ -38,6 +49,25 @@ proc short_port_paths {margin} {
   return [lsort -real -index 0 $paths]
 }
 
+# bank pin paths short of the bank margin, worst first
+proc short_bank_paths {margin} {
+  set paths {}
+  foreach path [find_timing_paths -to [bank_pins] -path_delay min -corner fast \
+      -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    lappend paths [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  return [lsort -real -index 0 $paths]
+}
+
+proc bank_pins {} {
+  return [get_pins -of_objects [get_cells -hierarchical $::bank_pattern] -filter "direction == input"]
+}
+
+proc worst_bank_hold {} {
+  return [get_property [lindex [find_timing_paths -to [bank_pins] -path_delay min -corner fast] 0] slack]
+}
+
 proc worst_port_hold {} {
   set worst 1e9
   foreach port [timed_inputs] {
@@ -50,7 +80,9 @@ proc worst_port_hold {} {
 
 extract
 set hold_before [worst_port_hold]
-puts [format "eco: worst input port hold slack %.3f ns at the fast corner before" $hold_before]
+set bank_hold_before [worst_bank_hold]
+puts [format "eco: worst input port hold slack %.3f ns, worst bank pin hold slack %.3f ns at the fast corner before" \
+  $hold_before $bank_hold_before]
 
 # edits
 remove_fillers
@@ -91,6 +123,32 @@ if {[llength $left] > 0} {
   error "eco: [llength $left] input paths stay below $port_hold_margin ns after $port_hold_rounds rounds"
 }
 
+# Bank pin hold
+# The banks want 0.38 ns of hold at the fast corner and are clocked up to
+# 0.17 ns after the flops that feed them, while their write and read
+# address and data paths have 7 ns of setup to spare. A delay cell in front
+# of every bank pin below the bank margin then costs no setup.
+set bank_cells 0
+for {set round 1} {$round <= $port_hold_rounds} {incr round} {
+  set short [short_bank_paths $bank_hold_margin]
+  if {[llength $short] == 0} break
+  foreach entry $short {
+    lassign $entry slack start endpoint
+    set pin [get_pins $endpoint]
+    lappend touched_nets [get_full_name [get_nets -of_objects $pin]]
+    set cell [insert_buffer -buffer_cell $port_delay_cell -load_pins [list $pin] \
+      -buffer_name bank_hold_delay -net_name bank_hold_net]
+    set inst [$block findInst [get_full_name $cell]]
+    lappend touched_nets [[[$inst findITerm X] getNet] getName]
+    incr bank_cells
+    puts [format "eco: round %d, %s to %s at %.3f ns, delay cell %s" $round $start $endpoint $slack [get_full_name $cell]]
+  }
+}
+set left [short_bank_paths $bank_hold_margin]
+if {[llength $left] > 0} {
+  error "eco: [llength $left] bank pin paths stay below $bank_hold_margin ns after $port_hold_rounds rounds"
+}
+
 # Only the new cells move: the rest is locked while they are legalized.
 foreach inst $unchanged {
   $inst setPlacementStatus LOCKED
@@ -125,5 +183,7 @@ write_verilog $layout_dir/final.v
 extract
 puts [format "eco: %d delay cells, worst input port hold slack %.3f ns before and %.3f ns after, extracted" \
   $delay_cells $hold_before [worst_port_hold]]
+puts [format "eco: %d delay cells, worst bank pin hold slack %.3f ns before and %.3f ns after, extracted" \
+  $bank_cells $bank_hold_before [worst_bank_hold]]
 puts [format "eco: worst setup slack %.3f ns at the slow corner, worst hold slack %.3f ns at the fast corner, extracted" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]

@@ -79,14 +79,9 @@ set guides $layout_dir/5_route.guide
 global_route -guide_file $guides -congestion_report_file $layout_dir/5_route_congestion.rpt -verbose
 puts "route: [crossing_nets $guides $crossing_layers]"
 
-# Hold into the banks reads worse on the global routes than on the
-# placement, and extraction agrees with the routes, so hold is repaired
-# again here.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental
+# No hold repair on the global routes: their trunk estimates spread the
+# tree wider than the routed wires do, and the padding it added cost the
+# sym_ready paths 0.4 ns of setup. Hold is repaired once, on extracted wires.
 
 # Judged here before the long detailed route: the global routes' wires
 # read slower than extraction will.
@@ -110,9 +105,6 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 check_antennas -report_file $layout_dir/5_route_antenna.rpt
 
 # hold on extracted wires
-# Hold into the banks' data pins came out about 0.08 ns below the global
-# routes' figure at sign-off, so it is repaired once more on the routed
-# wires, with the margin that the fast corner's smaller capacitance takes.
 source $routed_repair_hook
 check_antennas -report_file $layout_dir/5_route_antenna.rpt
 

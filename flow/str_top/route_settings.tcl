@@ -15,6 +15,8 @@ set diode_cell sg13g2_antennanp
 set route_bottom_layer Metal1
 set route_top_layer TopMetal1
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set routed_hold_margin 0.06
+# The same margin as after the clock tree. With 0.06 ns, sign-off read
+# +0.036 ns of hold into bank 0 (run route-t3).
+set routed_hold_margin 0.1
 set routed_repair_hook tools/hooks/routed_repair.tcl
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
