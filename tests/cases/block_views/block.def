@@ -1,0 +1,9 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN blk ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 50000 ) ;
+COMPONENTS 0 ;
+END COMPONENTS
+END DESIGN
