@@ -25,7 +25,7 @@ H_PARTITION_COPIES := str_partition.lef str_partition.gds str_partition.v \
 H_TOP_COPIES := str_top.gds str_top.v
 H_VIEWS := $(H_PARTITION_COPIES) $(H_TOP_COPIES) $(foreach corner,$(H_CORNERS),str_top_$(corner).spef) \
 	$(foreach level,str_partition str_top,$(foreach mode,$(H_MODES),$(level).$(mode).sdc)) \
-	str_partition.budgets.sdc
+	str_partition.budgets.sdc str_top.lef $(foreach corner,$(H_CORNERS),str_top_$(corner).lib)
 
 h_env = HANDOFF_PARTITION_LAYOUT=$(H_PART) HANDOFF_TOP_LAYOUT=$(H_TOP) HANDOFF_WORK=$(H_WORK) HANDOFF_DIR=$(HANDOFF)
 
@@ -64,6 +64,39 @@ $(H_WORK)/top_spef.key: FORCE
 $(HANDOFF)/str_top_%.spef: $(H_WORK)/top_spef.key
 	HANDOFF_CORNER=$* $(h_env) $(call run_layout,flow/handoff/top_spef.tcl,$(H_WORK)/top_spef_$*.log)
 	@grep -E '^handoff:' $(H_WORK)/top_spef_$*.log
+
+# top abstract, and the top's timing views one corner a session
+$(H_WORK)/top_abstract.key: FORCE
+	@$(call stage_key,$@,$(PNR_VERSION),$(H_TOP)/final.def $(H_PART)/str_partition.lef \
+		flow/handoff/settings.tcl flow/handoff/top_abstract.tcl)
+
+$(HANDOFF)/str_top.lef: $(H_WORK)/top_abstract.key
+	$(h_env) $(call run_layout,flow/handoff/top_abstract.tcl,$(H_WORK)/top_abstract.log)
+	@grep -E '^handoff:' $(H_WORK)/top_abstract.log
+
+$(foreach corner,$(H_CORNERS),$(H_WORK)/top_views_$(corner).key): $(H_WORK)/top_views_%.key: $(HANDOFF)/str_top_%.spef FORCE
+	@$(call stage_key,$@,$(PNR_VERSION),$(H_TOP)/final.def $(H_PART)/str_partition.lef $(H_PART)/str_partition_$*.lib \
+		$(HANDOFF)/str_top_$*.spef constraints/str_top.func.sdc /opt/signoff/sdc.tcl \
+		flow/handoff/settings.tcl flow/handoff/top_views.tcl)
+
+$(foreach corner,$(H_CORNERS),$(HANDOFF)/str_top_$(corner).lib): $(HANDOFF)/str_top_%.lib: $(H_WORK)/top_views_%.key
+	HANDOFF_CORNER=$* $(h_env) $(call run_layout,flow/handoff/top_views.tcl,$(H_WORK)/top_views_$*.log)
+	@grep -E '^handoff:' $(H_WORK)/top_views_$*.log
+
+# The top's abstract and Liberty must hold every port of its netlist, the
+# abstract a supply pin of each kind on TopMetal2 and the die's size, and
+# each Liberty file the corner of the partition's view that it was made with.
+H_TOP_VIEW_FILES := $(addprefix $(HANDOFF)/,str_top.v str_top.lef \
+	$(foreach corner,$(H_CORNERS),str_top_$(corner).lib str_partition_$(corner).lib))
+
+# $(call check_top_views,LEF,LIBERTY FILES)
+check_top_views = python3 scripts/check_block_views.py --cell str_top --netlist $(HANDOFF)/str_top.v \
+	--lef $(1) --supply-layer TopMetal2 --def $(H_TOP)/final.def --liberty $(2)
+
+.PHONY: handoff-top-views handoff-top-views-faults
+handoff: handoff-top-views
+handoff-top-views: $(H_TOP_VIEW_FILES)
+	$(call check_top_views,$(HANDOFF)/str_top.lef,$(foreach corner,$(H_CORNERS),$(HANDOFF)/str_top_$(corner).lib=$(HANDOFF)/str_partition_$(corner).lib))
 
 # Stand-alone SDC
 # The project's constraints are read on the routed design at the slow corner
@@ -162,6 +195,30 @@ handoff-faults: $(HANDOFF)/str_partition.func.sdc
 			echo "handoff-faults: $$name failed without '$$expected'"; cat $(H_FAULTS)/$$name.out; status=1; \
 		else \
 			echo "handoff-faults: $$name fails the SDC check, as it must"; \
+		fi; \
+	done; \
+	exit $$status
+
+# The view check must fail on an abstract whose supply pins are on
+# TopMetal1, on a Liberty cell that lacks a port, and on a fast view
+# that is taken for the slow one.
+handoff-faults: handoff-top-views-faults
+handoff-top-views-faults: $(H_TOP_VIEW_FILES)
+	@mkdir -p $(H_FAULTS)
+	@sed -e 's/LAYER TopMetal2 ;/LAYER TopMetal1 ;/' $(HANDOFF)/str_top.lef > $(H_FAULTS)/supply_layer.lef
+	@sed -e 's/pin("sym_first")/pin("sym_firsz")/' $(HANDOFF)/str_top_slow.lib > $(H_FAULTS)/missing_port.lib
+	@status=0; \
+	for case in \
+		"supply_layer|no power pin on TopMetal2|$(H_FAULTS)/supply_layer.lef|$(HANDOFF)/str_top_slow.lib" \
+		"missing_port|lacks 1 ports: sym_first|$(HANDOFF)/str_top.lef|$(H_FAULTS)/missing_port.lib" \
+		"corner|nom_voltage 1.32 differs|$(HANDOFF)/str_top.lef|$(HANDOFF)/str_top_fast.lib=$(HANDOFF)/str_partition_slow.lib"; do \
+		IFS='|' read -r name expected lef liberty <<< "$$case"; \
+		if $(call check_top_views,$$lef,$$liberty) > $(H_FAULTS)/$$name.out 2>&1; then \
+			echo "handoff-faults: $$name passed the view check"; status=1; \
+		elif ! grep -q "$$expected" $(H_FAULTS)/$$name.out; then \
+			echo "handoff-faults: $$name failed without '$$expected'"; cat $(H_FAULTS)/$$name.out; status=1; \
+		else \
+			echo "handoff-faults: $$name fails the view check, as it must"; \
 		fi; \
 	done; \
 	exit $$status

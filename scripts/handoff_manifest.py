@@ -19,6 +19,9 @@ def view_table():
         "str_top.gds": ("assembled top layout with the partitions' layout (GDS)", "top", "final.gds", None),
         "str_partition.v": ("partition final netlist", "partition", "final.v", None),
         "str_top.v": ("top final netlist, the partitions as cells", "top", "final.v", None),
+        "str_top.lef": (
+            "top abstract (LEF), supply pins on TopMetal2", "top", None,
+            "flow/handoff/top_abstract.tcl on final.def"),
         "str_partition.budgets.sdc": (
             "partition port budgets by port group, both modes", "partition", None,
             "scripts/partition_budgets.py on constraints/str_partition.func.sdc and .shift.sdc"),
@@ -28,6 +31,9 @@ def view_table():
             f"partition timing view, {corner} corner", "partition", f"str_partition_{corner}.lib", None)
         views[f"str_partition_{corner}.spef"] = (
             f"partition parasitics, {corner} corner", "partition", f"final_{corner}.spef", None)
+        views[f"str_top_{corner}.lib"] = (
+            f"top timing view, {corner} corner, partitions by their {corner} views, an estimate", "top", None,
+            f"flow/handoff/top_views.tcl on final.def and str_top_{corner}.spef")
         views[f"str_top_{corner}.spef"] = (
             f"top parasitics, {corner} corner, top nets only", "top", None,
             "flow/handoff/top_spef.tcl on final.def")

@@ -74,3 +74,18 @@ def test_scales_of_the_levels_must_agree(tmp_path):
     result = check(path)
     assert result.returncode != 0
     assert "differ in capacitance scale" in result.stdout
+
+
+def test_top_views_are_described(tmp_path):
+    views = ["str_top.lef", "str_top_slow.lib", "str_top_fast.lib"]
+    for name in views:
+        (tmp_path / name).write_text("library (str_top) {\n}\n")
+    result = subprocess.run([sys.executable, SCRIPT, "write", "--folder", str(tmp_path), "--commit", "abc1234",
+                             "--partition", "build/p/layout", "route-p", "abc1234",
+                             "--top", "build/t/layout", "route-t", "abc1234", *views],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    manifest = (tmp_path / "MANIFEST").read_text()
+    assert "written by flow/handoff/top_abstract.tcl on final.def\troute-t" in manifest
+    assert "top timing view, fast corner, partitions by their fast views" in manifest
+    assert check(tmp_path, views).returncode == 0
