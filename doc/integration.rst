@@ -15,9 +15,10 @@ no parameters to set at the chip level. ``CARRIERS`` in ``str_pkg`` is 6
 and is fixed by the layout. The four partitions are instances
 ``u_part0`` to ``u_part3`` of the hardened block ``str_partition``, one
 layout used four times (R0, MY, R180 and MX). A chip that takes the block
-as a hard macro needs the assembled GDS, the top's netlist with the
-partition as a black box, and the partition's LEF, Liberty, netlist and
-SPEF listed under Hand-off views. The eight banks
+as a hard macro needs the assembled GDS and the top's abstract and
+Liberty files. To time it flat, the chip also needs the top's netlist with
+the partition as a black box, and the partition's LEF, Liberty, netlist
+and SPEF, all listed under Hand-off views. The eight banks
 (``RM_IHPSG13_2P_512x32_c2_bm_bist``) and the response tables and skirt
 buffers inside the partitions (``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
 ``RM_IHPSG13_2P_512x32_c2_bm_bist``) are the kit's SRAMs and need its views.
@@ -166,9 +167,9 @@ Hand-off views
 
 The hand-off holds, for both levels, the GDS (the top's assembled with the
 partitions), the final netlist, SPEF at the slow, typical and fast
-corners and the SDC of each mode, and for the partition the abstract LEF
-and Liberty at the three corners, each written in a session with only its
-own corner loaded. ``make handoff`` collects them into ``build/handoff``
+corners, the SDC of each mode, and the abstract LEF and Liberty at the
+three corners, each Liberty file written in a session with only its own
+corner loaded. ``make handoff`` collects them into ``build/handoff``
 with a ``MANIFEST`` that gives each file's size, checksum and contents and
 the run and commit that it comes from, and it fails when a view is missing
 or empty. It takes the layouts from ``build/str_partition_eco/layout`` and
@@ -176,7 +177,86 @@ or empty. It takes the layouts from ``build/str_partition_eco/layout`` and
 ``HANDOFF_TOP_LAYOUT`` name others. A layout folder does not record its
 run or commit, so ``HANDOFF_PARTITION_RUN``, ``HANDOFF_TOP_RUN``,
 ``HANDOFF_PARTITION_COMMIT`` and ``HANDOFF_TOP_COMMIT`` give them for the
-``MANIFEST``. The top's own abstract and Liberty views are not built yet.
+``MANIFEST``.
+
+A chip that places the block as a hard macro takes the top's own views:
+the abstract ``str_top.lef`` and the Liberty files ``str_top_slow.lib``,
+``str_top_typ.lib`` and ``str_top_fast.lib``. The abstract is the macro
+``str_top`` at the die's size (3,401.52 x 2,676.24 um) with its 184 signal
+pins on Metal3 at the west edge. ``VDD`` and ``VSS`` are the TopMetal2
+straps, which run across the whole die, and every layer from Metal1 to
+TopMetal2 is blocked over the die, so the chip joins the block only at
+these pins. Note that each supply pin also holds the short Metal1 ends of
+the spine's rails at the west edge, which the top's layout writes as pin
+shapes. The chip's grid must connect on TopMetal2 alone.
+
+Each Liberty file is written by the layout tool in a session of its own,
+with only that corner's cells, SRAMs and partition view loaded (the SRAMs
+at ``fast_1p32V_m55C`` for the fast corner). The session reads the routed
+top with its own SPEF at that corner and the functional constraints with
+the clock tree built, and each partition instance is timed by the
+partition's Liberty file of the same corner. The ports get no driving
+cell, so each arc starts at the pin. The top's constraints set one
+unconditionally, so the session reads a copy without that line. Adding
+the partition's ``no_port_drivers`` switch to that file would redo the top
+from synthesis, because every stage key of the top holds it. ``test_mode`` and ``scan_en`` are held at 0 and
+have no arcs. The files are written again whenever the layouts in
+``HANDOFF_TOP_LAYOUT`` and ``HANDOFF_PARTITION_LAYOUT`` change.
+
+These views are estimates where they rest on the partition's abstract.
+The arcs of scan chains 0 to 15, which run through the partitions, and
+every path between the top and a partition are timed through the
+partition's Liberty file. Paths inside a partition appear only as that
+file gives them. ``make flat-timing-eco`` times both levels together, and
+the hand-off holds the netlists and SPEF that a chip needs to do the same.
+
+The sessions of ``make handoff`` on the released layouts
+(``build/str_partition_eco`` and ``build/str_top_eco``) printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - worst setup slack (ns)
+     - worst hold slack (ns)
+     - bytes
+     - session (s)
+   * - ``str_top_slow.lib``
+     - 0.224
+     - 0.171
+     - 580,441
+     - 2.4
+   * - ``str_top_typ.lib``
+     - 1.873
+     - 0.103
+     - 588,487
+     - 2.2
+   * - ``str_top_fast.lib``
+     - 2.757
+     - 0.041
+     - 596,328
+     - 2.3
+   * - ``str_top.lef``
+     -
+     -
+     - 83,860
+     - 0.3
+
+The slacks cover every path of the top in the session, register to
+register included, not only those in the arcs. The worst setup path at the
+slow corner runs from ``sym_ready`` to the register that drives
+``sym_first``, so it is also the setup arc of ``sym_ready``. The hand-off
+SDC check, which keeps the driving cell on the inputs, reads the worst
+setup as 0.184 ns. The worst hold path at the fast corner ends at the
+write data of bank 7, inside the top.
+
+``make handoff`` fails unless the abstract and every Liberty file hold
+every port of ``str_top.v``, the abstract has a power and a ground pin on
+TopMetal2 and the die's size, and each Liberty file has the nominal
+voltage and temperature of the partition's view of its corner.
+``make handoff-faults`` shows this check failing on an abstract with its
+supply pins moved to TopMetal1, on a Liberty cell without ``sym_first``,
+and on the fast view taken for the slow one.
 
 The top's SPEF is extracted with the kit's rules and scaled like the
 partition's (capacitance x1.12 at slow, x0.88 at fast). It holds the top's
