@@ -211,7 +211,9 @@ file gives them. ``make flat-timing-eco`` times both levels together, and
 the hand-off holds the netlists and SPEF that a chip needs to do the same.
 
 The sessions of ``make handoff`` on the released layouts
-(``build/str_partition_eco`` and ``build/str_top_eco``) printed:
+(``build/str_partition_eco`` and ``build/str_top_eco``), run into an empty
+``build/handoff``, printed the figures below. That whole run took 2 min
+23 s, most of it in the SPEF and SDC steps.
 
 .. list-table::
    :header-rows: 1
@@ -225,22 +227,22 @@ The sessions of ``make handoff`` on the released layouts
      - 0.224
      - 0.171
      - 580,441
-     - 2.4
+     - 3.9
    * - ``str_top_typ.lib``
      - 1.873
      - 0.103
      - 588,487
-     - 2.2
+     - 4.6
    * - ``str_top_fast.lib``
      - 2.757
      - 0.041
      - 596,328
-     - 2.3
+     - 5.1
    * - ``str_top.lef``
      -
      -
      - 83,860
-     - 0.3
+     - 0.4
 
 The slacks cover every path of the top in the session, register to
 register included, not only those in the arcs. The worst setup path at the
