@@ -27,7 +27,7 @@ Sizes and names
    * - item
      - value
    * - carriers per partition, ``C`` (``CARRIERS`` in ``str_pkg``)
-     - 8 (6 to 8 allowed)
+     - 6 (6 to 8 allowed)
    * - carriers in total
      - 4C, numbered 0 to 4C-1 in frequency order
    * - sample clock ``clk``
@@ -37,7 +37,7 @@ Sizes and names
    * - samples per symbol
      - 2
    * - symbol rate per carrier
-     - 115.2 / (4C x 2) MHz, 1.8 Msym/s at C = 8
+     - 115.2 / (4C x 2) MHz, 2.4 Msym/s at C = 6 (1.8 Msym/s at C = 8)
    * - aggregate symbol rate
      - one symbol every two cycles on average
 
@@ -708,7 +708,9 @@ loads, about ``W`` samples behind the writer. It gets a slot every 16
 cycles and needs one job per sample, while a sample arrives every 4C
 cycles, so at C = 8 it catches up at twice the nominal rate, less the slots
 lost to the on-time spacing rule. A 64-sample window leaves it about 65
-samples behind, which clears in about 70 samples. The bank holds 128
+samples behind, which clears in about 70 samples. At the design's C = 6
+a sample arrives every 24 cycles, the ratio is about 1.6, and the lag
+clears in about 120 samples. The bank holds 128
 samples, and the overrun rule drops a burst whose oldest needed sample is
 more than 120 samples behind the newest, which keeps reads clear of the
 writer. Dropped bursts are counted in ``COUNTERS``.
