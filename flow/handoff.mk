@@ -66,20 +66,23 @@ $(HANDOFF)/str_top_%.spef: $(H_WORK)/top_spef.key
 	@grep -E '^handoff:' $(H_WORK)/top_spef_$*.log
 
 # Stand-alone SDC
-# The project's constraints are read on the routed design at the slow corner
-# and written back as the timer holds them. Their reference-pin delays are
-# then made plain, and the result must read cleanly in a plain timer session
-# on the final netlist and time every port as the held constraints do.
+# The project's constraints are read on the routed design at the slow and
+# at the fast corner, one corner a session, and written back as the timer
+# holds them. Their reference-pin delays are then made plain, the -max ones
+# with the slow corner's clock arrival and the -min ones with the fast
+# corner's. The result must read cleanly in a plain timer session on the
+# final netlist, and time port setup at the slow corner and port hold at the
+# fast corner as the held constraints do.
 H_SDC_SCRIPTS := flow/handoff/settings.tcl flow/handoff/resolve_sdc.tcl flow/handoff/check_sdc.tcl \
 	scripts/standalone_sdc.py
 
-# $(call check_sdc,LEVEL,SDC,NETLIST,SPEF,BLOCK LIBERTY,SLACKS,REFERENCE SLACKS,LOG[,SDC VARIABLES])
+# $(call check_sdc,LEVEL,SDC,NETLIST,SPEF,BLOCK LIBERTY,SLACKS,REFERENCE SLACKS,LOG[,SDC VARIABLES[,CORNER,COMPARED SIDES]])
 check_sdc = \
 	count=$$(grep -c /opt/signoff $(2)); \
 	if [ "$$count" != 0 ]; then echo "check_sdc: FAIL, $(2) names /opt/signoff $$count times"; exit 1; fi; \
 	HANDOFF_LEVEL=$(1) HANDOFF_SDC=$(2) HANDOFF_NETLIST=$(3) $(if $(4),HANDOFF_SPEF=$(4)) \
 		$(if $(5),HANDOFF_BLOCK_LIB=$(5)) $(if $(6),HANDOFF_SLACKS=$(6)) $(if $(7),HANDOFF_REFERENCE=$(7)) \
-		$(if $(9),HANDOFF_SDC_VARIABLES="$(9)") \
+		$(if $(9),HANDOFF_SDC_VARIABLES="$(9)") $(if $(10),HANDOFF_CORNER=$(10)) $(if $(11),HANDOFF_COMPARE="$(11)") \
 		$(STA) -threads $(TOOL_THREADS) -no_splash -exit flow/handoff/check_sdc.tcl > $(8) 2>&1; \
 	status=$$?; grep -E '^check_sdc:' $(8); \
 	if grep -qE '^(Warning|Error)|\[(WARNING|ERROR)' $(8); then \
@@ -87,40 +90,57 @@ check_sdc = \
 	fi; \
 	[ $$status -eq 0 ] || { tail -n 5 $(8); exit 1; }
 
-# $(call handoff_sdc,LEVEL,MODE,SPEF,NETLIST,BLOCK LIBERTY,RUN,LAYOUT)
+# Setup at the slow corner, then hold at the fast corner, against the held
+# constraints' slacks REFERENCE.CORNER.held.slacks. SPEF and BLOCK LIBERTY
+# name the corner as $$corner.
+# $(call check_sdc_corners,LEVEL,SDC,NETLIST,SPEF,BLOCK LIBERTY,REFERENCE,OUTPUT)
+check_sdc_corners = \
+	for corner in slow fast; do \
+		side=$$([ $$corner = slow ] && echo setup || echo hold); \
+		$(call check_sdc,$(1),$(2),$(3),$(4),$(5),$(7).$$corner.slacks,$(6).$$corner.held.slacks,$(7).$$corner.log,,$$corner,$$side); \
+	done
+
+# $(call handoff_sdc,LEVEL,MODE,SPEF,NETLIST,BLOCK LIBERTY,RUN,LAYOUT), with SPEF and BLOCK LIBERTY as above
 handoff_sdc = \
 	prefix=$(H_WORK)/$(1).$(2); \
-	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_SPEF=$(3) $(h_env) \
-		$(call run_layout,flow/handoff/resolve_sdc.tcl,$$prefix.resolve.log); \
-	grep -E '^handoff:' $$prefix.resolve.log || exit 1; \
-	python3 scripts/standalone_sdc.py $$prefix.held.sdc $$prefix.arrivals.tsv --output $$prefix.sdc \
+	for corner in slow fast; do \
+		HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(3) $(h_env) \
+			$(call run_layout,flow/handoff/resolve_sdc.tcl,$$prefix.$$corner.resolve.log); \
+		grep -E '^handoff:' $$prefix.$$corner.resolve.log || exit 1; \
+	done; \
+	python3 scripts/standalone_sdc.py --max $$prefix.slow.held.sdc $$prefix.slow.arrivals.tsv \
+		--min $$prefix.fast.held.sdc $$prefix.fast.arrivals.tsv --output $$prefix.sdc \
 		--level $(1) --mode $(2) --run $(6) --layout $(7) || exit 1; \
-	$(call check_sdc,$(1),$$prefix.held.sdc,$(4),$(3),$(5),$$prefix.held.slacks,,$$prefix.held_check.log); \
-	$(call check_sdc,$(1),$$prefix.sdc,$(4),$(3),$(5),$$prefix.slacks,$$prefix.held.slacks,$$prefix.check.log); \
+	for corner in slow fast; do \
+		$(call check_sdc,$(1),$$prefix.$$corner.held.sdc,$(4),$(3),$(5),$$prefix.$$corner.held.slacks,,$$prefix.$$corner.held_check.log,,$$corner); \
+	done; \
+	$(call check_sdc_corners,$(1),$$prefix.sdc,$(4),$(3),$(5),$$prefix,$$prefix.check); \
 	mv $$prefix.sdc $(HANDOFF)/$(1).$(2).sdc
 
 $(H_WORK)/str_partition_sdc.key: FORCE
 	@$(call stage_key,$@,$(PNR_VERSION) $(HANDOFF_PARTITION_RUN) $(H_PART),$(H_PART)/final.odb $(H_PART)/final.v \
-		$(H_PART)/final_slow.spef constraints/str_partition.func.sdc constraints/str_partition.shift.sdc $(H_SDC_SCRIPTS))
+		$(H_PART)/final_slow.spef $(H_PART)/final_fast.spef \
+		constraints/str_partition.func.sdc constraints/str_partition.shift.sdc $(H_SDC_SCRIPTS))
 
 $(foreach mode,$(H_MODES),$(HANDOFF)/str_partition.$(mode).sdc): $(HANDOFF)/str_partition.%.sdc: $(H_WORK)/str_partition_sdc.key
 	@mkdir -p $(HANDOFF)
-	@$(call handoff_sdc,str_partition,$*,$(H_PART)/final_slow.spef,$(H_PART)/final.v,,$(HANDOFF_PARTITION_RUN),$(H_PART))
+	@$(call handoff_sdc,str_partition,$*,$(H_PART)/final_$$corner.spef,$(H_PART)/final.v,,$(HANDOFF_PARTITION_RUN),$(H_PART))
 
-$(H_WORK)/str_top_sdc.key: $(HANDOFF)/str_top_slow.spef FORCE
+$(H_WORK)/str_top_sdc.key: $(HANDOFF)/str_top_slow.spef $(HANDOFF)/str_top_fast.spef FORCE
 	@$(call stage_key,$@,$(PNR_VERSION) $(HANDOFF_TOP_RUN) $(H_TOP),$(H_TOP)/final.def $(H_TOP)/final.v \
-		$(H_PART)/str_partition.lef $(H_PART)/str_partition_slow.lib $(HANDOFF)/str_top_slow.spef \
+		$(H_PART)/str_partition.lef $(H_PART)/str_partition_slow.lib $(H_PART)/str_partition_fast.lib \
+		$(HANDOFF)/str_top_slow.spef $(HANDOFF)/str_top_fast.spef \
 		constraints/str_top.func.sdc constraints/str_top.shift.sdc $(H_SDC_SCRIPTS))
 
 $(foreach mode,$(H_MODES),$(HANDOFF)/str_top.$(mode).sdc): $(HANDOFF)/str_top.%.sdc: $(H_WORK)/str_top_sdc.key
 	@mkdir -p $(HANDOFF)
-	@$(call handoff_sdc,str_top,$*,$(HANDOFF)/str_top_slow.spef,$(H_TOP)/final.v,$(H_PART)/str_partition_slow.lib,$(HANDOFF_TOP_RUN),$(H_TOP))
+	@$(call handoff_sdc,str_top,$*,$(HANDOFF)/str_top_$$corner.spef,$(H_TOP)/final.v,$(H_PART)/str_partition_$$corner.lib,$(HANDOFF_TOP_RUN),$(H_TOP))
 
 # Partition budgets by port group, from the held constraints of both modes.
 # The table in the integration notes must match them, and the budget file
 # must read cleanly in either mode.
-H_HELD := $(foreach mode,$(H_MODES),$(H_WORK)/str_partition.$(mode).held.sdc)
-H_ARRIVALS := $(foreach mode,$(H_MODES),$(H_WORK)/str_partition.$(mode).arrivals.tsv)
+H_HELD := $(foreach mode,$(H_MODES),$(H_WORK)/str_partition.$(mode).slow.held.sdc)
+H_ARRIVALS := $(foreach mode,$(H_MODES),$(H_WORK)/str_partition.$(mode).slow.arrivals.tsv)
 
 $(H_WORK)/budgets.key: $(HANDOFF)/str_partition.func.sdc $(HANDOFF)/str_partition.shift.sdc FORCE
 	@$(call stage_key,$@,$(HANDOFF_PARTITION_RUN),$(H_HELD) $(H_ARRIVALS) scripts/partition_budgets.py \
@@ -155,7 +175,7 @@ handoff-faults: $(HANDOFF)/str_partition.func.sdc
 	@status=0; \
 	for case in unmatched:'match nothing' moved:'differ from the reference' project:'names /opt/signoff'; do \
 		name=$${case%%:*}; expected=$${case#*:}; \
-		if ( $(call check_sdc,str_partition,$(H_FAULTS)/$$name.sdc,$(H_PART)/final.v,$(H_PART)/final_slow.spef,,$(H_FAULTS)/$$name.slacks,$(H_WORK)/str_partition.func.held.slacks,$(H_FAULTS)/$$name.log) ) \
+		if ( $(call check_sdc,str_partition,$(H_FAULTS)/$$name.sdc,$(H_PART)/final.v,$(H_PART)/final_slow.spef,,$(H_FAULTS)/$$name.slacks,$(H_WORK)/str_partition.func.slow.held.slacks,$(H_FAULTS)/$$name.log,,slow,setup) ) \
 			> $(H_FAULTS)/$$name.out 2>&1; then \
 			echo "handoff-faults: $$name passed the SDC check"; status=1; \
 		elif ! grep -q "$$expected" $(H_FAULTS)/$$name.out; then \

@@ -1,15 +1,26 @@
-# A hand-off SDC in a plain timer session on the final netlist at the slow
-# corner: it must read without an error, every name in it must match, and
-# with HANDOFF_REFERENCE every port must time as in that file
+# A hand-off SDC in a plain timer session on the final netlist at one corner
+# (HANDOFF_CORNER, slow unless given): it must read without an error, every
+# name in it must match, and with HANDOFF_REFERENCE every port must time as
+# in that file on the sides that HANDOFF_COMPARE names
 
 set level $::env(HANDOFF_LEVEL)
 set sdc $::env(HANDOFF_SDC)
+set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : "slow"}]
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# slow corner views and the final netlist
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# views of the corner and the final netlist
+set libraries {
+  slow {cells slow_1p08V_125C srams slow_1p08V_125C}
+  fast {cells fast_1p32V_m40C srams fast_1p32V_m55C}
+}
+if {![dict exists $libraries $corner]} {
+  puts "check_sdc: FAIL, no views for the $corner corner"
+  exit 1
+}
+set view [dict get $libraries $corner]
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $view cells].lib
 foreach cell {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-  read_liberty $kit_dir/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
+  read_liberty $kit_dir/sg13g2_sram/lib/${cell}_[dict get $view srams].lib
 }
 if {[info exists ::env(HANDOFF_BLOCK_LIB)]} {
   read_liberty $::env(HANDOFF_BLOCK_LIB)
@@ -72,36 +83,64 @@ dict for {name pair} $slacks {
   puts $output "$name\t[join $pair \t]"
 }
 close $output
-puts [format "check_sdc: worst setup %.3f ns, hold %.3f ns" {*}[dict get $slacks ""]]
+puts [format "check_sdc: at the %s corner worst setup %.3f ns, hold %.3f ns" $corner {*}[dict get $slacks ""]]
 if {![info exists ::env(HANDOFF_REFERENCE)]} {
   exit 0
 }
 
-# against the reference, within a picosecond
+# Against the reference on the compared sides. The arrivals folded into the
+# delays come from the layout tool's session, whose clock arrival can differ
+# from this timer's by a fraction of a picosecond, so 2 ps are allowed.
+set tolerance 0.002
+set compare [expr {[info exists ::env(HANDOFF_COMPARE)] ? $::env(HANDOFF_COMPARE) : "setup hold"}]
+foreach side $compare {
+  if {$side ni {setup hold}} {
+    puts "check_sdc: FAIL, cannot compare $side"
+    exit 1
+  }
+}
 set input [open $::env(HANDOFF_REFERENCE)]
 set differ {}
 set compared 0
+set worst [dict create setup {0 ""} hold {0 ""}]
 foreach line [split [string trimright [read $input] \n] \n] {
   set reference [lassign [split $line \t] name]
   if {![dict exists $slacks $name]} {
     lappend differ "$name missing"
     continue
   }
+  set label [expr {$name eq "" ? "worst" : $name}]
   foreach side {setup hold} expected $reference found [dict get $slacks $name] {
+    set numbers [expr {[string is double -strict $expected] && [string is double -strict $found]
+                       && abs($expected) < 1e6 && abs($found) < 1e6}]
+    if {$numbers && abs($found - $expected) > [lindex [dict get $worst $side] 0]} {
+      dict set worst $side [list [expr {abs($found - $expected)}] $label]
+    }
+    if {$side ni $compare} {
+      continue
+    }
     incr compared
-    if {$expected eq $found} {
+    if {$expected eq $found || ($numbers && abs($expected - $found) <= $tolerance)} {
       continue
     }
-    if {[string is double -strict $expected] && [string is double -strict $found]
-        && abs($expected) < 1e6 && abs($found) < 1e6 && abs($expected - $found) <= 0.001} {
-      continue
-    }
-    lappend differ [format "%s %s %s against %s" [expr {$name eq "" ? "worst" : $name}] $side $found $expected]
+    lappend differ [format "%s %s %s against %s" $label $side $found $expected]
   }
 }
 close $input
-if {[llength $differ] > 0} {
-  puts "check_sdc: FAIL, [llength $differ] of $compared slacks differ from the reference: [lrange $differ 0 9]"
+dict for {side pair} $worst {
+  lassign $pair difference label
+  puts [format "check_sdc: %s at the %s corner, %s, differs by at most %.6f ns%s" \
+    $side $corner [expr {$side in $compare ? "compared" : "not compared"}] $difference \
+    [expr {$label eq "" ? "" : " ($label)"}]]
+}
+if {$compared == 0} {
+  puts "check_sdc: FAIL, nothing compared at the $corner corner (sides: $compare)"
   exit 1
 }
-puts "check_sdc: all $compared port and worst slacks as in the reference"
+if {[llength $differ] > 0} {
+  puts "check_sdc: FAIL, [llength $differ] of $compared slacks differ from the reference at the $corner corner\
+    by more than [expr {$tolerance * 1000}] ps: [lrange $differ 0 9]"
+  exit 1
+}
+puts "check_sdc: all $compared port and worst slacks ([join $compare {, }]) as in the reference at the $corner corner,\
+  within [expr {$tolerance * 1000}] ps"

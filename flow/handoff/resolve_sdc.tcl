@@ -1,15 +1,15 @@
 # The project's constraints of one level and mode as the timer holds them on
-# the routed design at the slow corner, with the clock arrival at every
-# register that they name
+# the routed design at one corner (HANDOFF_CORNER), with the clock arrival at
+# every register that they name
 
 source flow/handoff/settings.tcl
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set spef $::env(HANDOFF_SPEF)
-set corner slow
+set corner $::env(HANDOFF_CORNER)
 set view [dict get $corners $corner]
 
-# slow corner views and the routed design
+# views of the corner and the routed design
 read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $view cells].lib
 foreach cell $sram_cells {
   read_liberty $kit_dir/sg13g2_sram/lib/${cell}_[dict get $view srams].lib
@@ -30,12 +30,12 @@ read_sdc constraints/$level.$mode.sdc
 # place, which the later set_load does not reach. Reading the parasitics
 # again rebuilds them.
 read_spef $spef
-set held $work_dir/$level.$mode.held.sdc
+set held $work_dir/$level.$mode.$corner.held.sdc
 write_sdc -no_timestamp -digits 6 $held
 
 # clock arrivals: the mean over each clock's registers, and each reference
 # register's early and late arrival
-set arrivals [open $work_dir/$level.$mode.arrivals.tsv w]
+set arrivals [open $work_dir/$level.$mode.$corner.arrivals.tsv w]
 puts $arrivals "corner\t$corner\t[dict get $view cells]\t[file tail $spef]"
 foreach clock [all_clocks] {
   set name [get_name $clock]
