@@ -163,8 +163,13 @@ handoff: $(addprefix $(HANDOFF)/,$(H_VIEWS))
 
 # The SDC check must fail on a name that matches nothing, on a delay that
 # times a port differently, and on the project's own constraints, which
-# source the sign-off helper.
+# source the sign-off helper. Two cases change only -min delays, so setup at
+# the slow corner passes and only hold at the fast corner can catch them:
+# the -min delays of release 1.0, which took the slow corner's arrival, and
+# one -min delay moved by 5 ps. Each case is checked at the slow corner
+# first, so its message from the fast corner shows that the slow one passed.
 H_FAULTS := $(H_WORK)/faults
+H_FAULT_BASE := $(H_WORK)/str_partition.func
 
 handoff-faults: $(HANDOFF)/str_partition.func.sdc
 	@mkdir -p $(H_FAULTS)
@@ -172,10 +177,16 @@ handoff-faults: $(HANDOFF)/str_partition.func.sdc
 	@awk '!done && /^set_input_delay .* -max .*sym_ready/ { $$2 = sprintf("%.6f", $$2 + 0.5); done = 1 } { print }' \
 		$(HANDOFF)/str_partition.func.sdc > $(H_FAULTS)/moved.sdc
 	@cp constraints/str_partition.func.sdc $(H_FAULTS)/project.sdc
+	@python3 scripts/standalone_sdc.py --max $(H_FAULT_BASE).slow.held.sdc $(H_FAULT_BASE).slow.arrivals.tsv \
+		--min $(H_FAULT_BASE).slow.held.sdc $(H_FAULT_BASE).slow.arrivals.tsv --output $(H_FAULTS)/slow_min.sdc \
+		--level str_partition --mode func --run $(HANDOFF_PARTITION_RUN) --layout $(H_PART) > /dev/null
+	@awk '!done && /^set_input_delay .* -min .*sym_ready/ { $$2 = sprintf("%.6f", $$2 + 0.005); done = 1 } { print }' \
+		$(HANDOFF)/str_partition.func.sdc > $(H_FAULTS)/min_moved.sdc
 	@status=0; \
-	for case in unmatched:'match nothing' moved:'differ from the reference' project:'names /opt/signoff'; do \
+	for case in unmatched:'match nothing' moved:'differ from the reference at the slow corner' project:'names /opt/signoff' \
+		slow_min:'differ from the reference at the fast corner' min_moved:'differ from the reference at the fast corner'; do \
 		name=$${case%%:*}; expected=$${case#*:}; \
-		if ( $(call check_sdc,str_partition,$(H_FAULTS)/$$name.sdc,$(H_PART)/final.v,$(H_PART)/final_slow.spef,,$(H_FAULTS)/$$name.slacks,$(H_WORK)/str_partition.func.slow.held.slacks,$(H_FAULTS)/$$name.log,,slow,setup) ) \
+		if ( $(call check_sdc_corners,str_partition,$(H_FAULTS)/$$name.sdc,$(H_PART)/final.v,$(H_PART)/final_$$corner.spef,,$(H_FAULT_BASE),$(H_FAULTS)/$$name) ) \
 			> $(H_FAULTS)/$$name.out 2>&1; then \
 			echo "handoff-faults: $$name passed the SDC check"; status=1; \
 		elif ! grep -q "$$expected" $(H_FAULTS)/$$name.out; then \
