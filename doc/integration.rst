@@ -186,13 +186,41 @@ instance path.
 The SDC files stand alone. The project's constraints count port delays
 from the mean clock arrival at the registers, through a helper of the
 sign-off tool that a chip team does not have. For the hand-off the
-constraints are read on the routed design with its parasitics at the slow
-corner, and the clock arrival of the reference register is folded into
-every port delay, so that each port times as with the project's
-constraints at that corner. Each file's head gives the arrival values and
-the run. Note that the clock arrives earlier at the fast corner, where
-these delays make input hold look better than it is. Hold at the fast
-corner is signed off in the block's own runs.
+constraints are read on the routed design with its parasitics twice, at
+the slow and at the fast corner, and the clock arrival of the reference
+register is folded into every port delay. Each ``-max`` delay takes the
+late arrival at the slow corner and each ``-min`` delay the early arrival
+at the fast corner. Port setup at the slow corner and port hold at the
+fast corner then time as with the project's constraints. Each file's head
+gives the arrival values of both corners and the run.
+
+Time setup with these files at the slow corner and hold at the fast
+corner. The clock arrives earlier at the fast corner, by up to 0.77 ns in
+the partition and 1.42 ns at the top, so at the slow corner the ``-min``
+delays make input hold look worse and output hold look better than it is
+by about that much, and at the fast corner the ``-max`` delays do the same
+to setup. On the released layouts the slow corner shows input hold down to
+-0.375 ns in the partition and -0.565 ns at the top, where the block's own
+constraints give at least +0.322 ns and +0.171 ns. Hold at the slow corner
+and setup at the fast corner are signed off in the block's own runs.
+
+``make handoff`` checks every file in a plain timer session on the final
+netlist with its parasitics, one corner loaded in each session. It
+compares the setup slack of each port at the slow corner and its hold
+slack at the fast corner, and the worst slack of each, with those that
+the timer gives for the project's own constraints, and fails on a
+difference above 2 ps. The arrivals are taken in the layout tool, whose
+clock arrivals can differ from the timer's by a fraction of a picosecond.
+On the layouts of release 1.0 (runs ``squelch-p1`` and ``squelch-t1``) the
+largest differences were 0.05 ps in setup and 0.07 ps in hold for the
+partition and 0.63 ps and 0.06 ps for the top, alike in both modes.
+``make handoff-faults`` shows the check failing on a name that matches
+nothing, on a ``-max`` delay moved by 0.5 ns, on the project's own
+constraints, and on two cases that pass at the slow corner and fail only
+at the fast one: a ``-min`` delay moved by 5 ps, and the ``-min`` delays of
+release 1.0, which took the slow corner's arrival. Those gave the
+partition's inputs 0.70 ns more hold slack at the fast corner than they
+have, and its outputs 0.70 ns less.
 
 Models behind the views
 =======================
