@@ -213,12 +213,14 @@ ci: lint test
 # Sign-off from a clean checkout: every level to GDS, the squelch ECO on the
 # frozen partition and the top re-assembled with it, then the sign-off
 # command on all four configurations, each partition beside its ECO and then
-# each top beside its re-assembly, and the project's own checks on the ECO'd
-# design. Every step runs, and any failure fails the target at the end. Each
-# run's output is in build/signoff/NAME.log.
+# each top beside its re-assembly, the project's own checks on the ECO'd
+# design and the hand-off views with their checks. Every step runs, and any
+# failure fails the target at the end. Each run's output is in
+# build/signoff/NAME.log.
 SIGNOFF_STAGES ?= synth-partition route-partition gds-partition views-partition synth-top route-top gds-top \
 	eco-src synth-partition-eco synth-squelch-eco eco-partition gds-partition-eco views-partition-eco reassemble-top
-SIGNOFF_OWN_CHECKS ?= own-checks-eco own-checks-faults-eco flat-timing-eco flat-timing-fault-eco strict-antenna-top-eco
+SIGNOFF_OWN_CHECKS ?= own-checks-eco own-checks-faults-eco flat-timing-eco flat-timing-fault-eco strict-antenna-top-eco \
+	handoff handoff-faults
 SIGNOFF_FAILED := build/signoff.failed
 
 # $(call signoff_pair,NAME NAME): two whole sign-off runs side by side
