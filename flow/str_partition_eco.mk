@@ -11,14 +11,32 @@ SQUELCH_NETLIST := $(ECO_SQUELCH_SYNTH)/str_squelch.v
 .PHONY: eco-partition gds-partition-eco views-partition-eco picture-partition-eco
 
 # ECO on the frozen routed database
+# The edit and placement, the route of the touched and new nets with every
+# other frozen wire held, the splice of their wires into the placed DEF,
+# fill and report. The stage fails if an untouched frozen net's wire
+# changed; 6_eco_wires.rpt lists every frozen net whose wire did.
+E_SCRIPTS := flow/str_partition/eco.tcl flow/str_partition/eco_edit.tcl flow/str_partition/scan.tcl \
+	flow/str_partition/eco_route.tcl flow/str_partition/eco_finish.tcl scripts/eco_wiring.py tools/hooks/eco_route.tcl
+
 $(E_LAYOUT)/eco.key: $(P_LAYOUT)/final.def $(SQUELCH_NETLIST) FORCE
 	@mkdir -p $(E_LAYOUT)
 	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(P_LAYOUT)/final.def $(SQUELCH_NETLIST) $(P_SDC) \
-		$(P_COMMON) $(E_SETTINGS) flow/str_partition/eco.tcl flow/str_partition/eco_edit.tcl flow/str_partition/scan.tcl)
+		$(P_COMMON) $(E_SETTINGS) $(E_SCRIPTS))
+
+# $(call eco_wires,ECO DEF,REPORT,LOG)
+eco_wires = python3 scripts/eco_wiring.py compare --frozen $(P_LAYOUT)/final.def --eco $(1) \
+	--touched $(E_LAYOUT)/6_eco_touched.txt --report $(2) > $(3) 2>&1
 
 $(E_LAYOUT)/final.def: $(E_LAYOUT)/eco.key
 	$(call run_layout,flow/str_partition/eco.tcl,$(E_LAYOUT)/6_eco.log)
-	@grep -E '^(eco|scan):' $(E_LAYOUT)/6_eco.log
+	$(call run_layout,flow/str_partition/eco_route.tcl,$(E_LAYOUT)/6_eco_route.log)
+	python3 scripts/eco_wiring.py splice --placed $(E_LAYOUT)/6_eco_placed.def --routed $(E_LAYOUT)/6_eco_route.def \
+		--output $(E_LAYOUT)/6_eco_routed.def > $(E_LAYOUT)/6_eco_splice.log 2>&1 || { cat $(E_LAYOUT)/6_eco_splice.log; exit 1; }
+	$(call run_layout,flow/str_partition/eco_finish.tcl,$(E_LAYOUT)/6_eco_finish.log)
+	@grep -hE '^(eco|scan):' $(E_LAYOUT)/6_eco.log $(E_LAYOUT)/6_eco_route.log $(E_LAYOUT)/6_eco_splice.log \
+		$(E_LAYOUT)/6_eco_finish.log
+	@$(call eco_wires,$@,$(E_LAYOUT)/6_eco_wires.rpt,$(E_LAYOUT)/6_eco_wires.log); status=$$?; \
+		cat $(E_LAYOUT)/6_eco_wires.log; exit $$status
 
 eco-partition: $(E_LAYOUT)/final.def
 

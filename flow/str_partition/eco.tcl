@@ -33,20 +33,12 @@ foreach object [concat $frozen_insts $frozen_nets] {
     dict set frozen_dont_touch $object 1
   }
 }
-set wires_before {}
-foreach net $frozen_nets {
-  dict set wires_before $net [wire_shape $net]
-}
 set chain_lengths_before {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chain_lengths_before [scan_chain_length $chain]
 }
 puts "eco: frozen layout read, [llength $frozen_insts] cells, [llength $frozen_nets] nets, $fill_count fill cells removed, chains of $chain_lengths_before flops ([step_seconds])"
 
-foreach {layer adjustment} $routing_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 set touched_nets {}
 
 # ECO region
@@ -525,6 +517,40 @@ repair_timing -setup -skip_pin_swap -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
 legalize
 unlock_frozen
+
+# pin clearance
+# The router keeps the wires of every frozen net that the ECO does not
+# touch, so a new cell whose pin lies under one of their Metal2 wires or
+# low vias cannot be reached. Each such cell takes the nearest free sites,
+# or its mirror image, where all its pins are clear.
+set held_shapes [held_pin_shapes]
+set cell_tiles {}
+foreach inst [$block getInsts] {
+  index_cell $inst
+}
+set core_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend core_rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+}
+set cleared {}
+set stuck {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_set $inst] || ![pins_blocked $inst]} continue
+  lassign [$inst getLocation] x y
+  if {[clear_pins $inst]} {
+    lassign [$inst getLocation] new_x new_y
+    lappend cleared [expr {abs($new_x - $x) + abs($new_y - $y)}]
+  } else {
+    lappend stuck [$inst getName]
+  }
+}
+if {[llength $stuck]} {
+  error "eco: no clear place for the pins of [join $stuck {, }]"
+}
+check_placement
+puts [format "eco: %d new cells moved or mirrored clear of frozen wires, by %.2f um at most" \
+  [llength $cleared] [um [tcl::mathfunc::max 0 {*}$cleared]]]
 estimate_parasitics -placement
 puts [format "eco: worst setup slack %.3f ns at the slow corner, worst hold slack %.3f ns at the fast corner, repaired ([step_seconds])" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
@@ -553,7 +579,9 @@ foreach {label insts} [list new $register_insts frozen [dict keys $partners]] {
 puts "eco: clock latency of the new registers [dict get $latency new slow] ns, of their [dict size $partners] frozen partners [dict get $latency frozen slow] ns, slow corner late"
 puts "eco: clock latency of the new registers [dict get $latency new fast] ns, of their frozen partners [dict get $latency frozen fast] ns, fast corner early"
 
-# routing
+# hand-over to the router
+# Touched nets lose their frozen wires, and every other frozen wire stays.
+# The router works on the DEF in a session of its own (eco_route.tcl).
 foreach object [concat $frozen_insts $frozen_nets] {
   $object setDoNotTouch [dict exists $frozen_dont_touch $object]
 }
@@ -563,48 +591,12 @@ foreach name [dict keys $touched_nets] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -output_drc $eco_dir/6_eco_drc.rpt -verbose 1
-set antenna_rounds 0
-set antennas [check_antennas -report_file $eco_dir/6_eco_antenna.rpt]
-while {$antennas > 0 && $antenna_rounds < 3} {
-  incr antenna_rounds
-  lock_frozen
-  repair_antennas $diode_cell -ratio_margin 10
-  legalize
-  unlock_frozen
-  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -output_drc $eco_dir/6_eco_drc.rpt -verbose 1
-  set antennas [check_antennas -report_file $eco_dir/6_eco_antenna.rpt]
-}
-set violations 0
-set report [open $eco_dir/6_eco_drc.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[string match "violation type*" $line]} {
-    incr violations
-  }
-}
-close $report
-set rerouted 0
-foreach net $frozen_nets {
-  if {[wire_shape $net] ne [dict get $wires_before $net]} {
-    incr rerouted
-  }
-}
-set new_nets 0
-set new_routed 0
-foreach net [$block getNets] {
-  if {[dict exists $wires_before $net] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  incr new_nets
-  if {[$net getWire] ne "NULL"} {
-    incr new_routed
-  }
-}
-puts "eco: [dict size $touched_nets] frozen nets touched, $rerouted frozen nets rerouted, $new_routed of $new_nets new nets routed, $violations router violations, $antennas antenna violations after $antenna_rounds repair rounds ([step_seconds])"
+set touched_file [open $eco_dir/6_eco_touched.txt w]
+puts $touched_file [join [lsort [dict keys $touched_nets]] "\n"]
+close $touched_file
 
 # Every cell of the group lies in the region; the group and its fence go
-# before the fill.
+# before routing.
 set outside 0
 set grouped [llength [$eco_group getInsts]]
 foreach inst [$eco_group getInsts] {
@@ -619,16 +611,7 @@ if {$outside > 0} {
 odb::dbGroup_destroy $eco_group
 odb::dbRegion_destroy $eco_fence
 
-# fill
-filler_placement $filler_cells
-global_connect
-check_placement
-
-write_db $eco_dir/final.odb
-write_def $eco_dir/final.def
-write_verilog $eco_dir/final.v
-
-# report
+# added cells
 set kinds {
   "module registers" {u_squelch.* 1}
   "module logic" {u_squelch.* 0}
@@ -636,53 +619,33 @@ set kinds {
   "gates in front of frozen registers" {squelch_*_gate* 0}
   "clock buffers" {squelch_clock_* 0}
   "reset and scan enable buffers" {squelch_*_buffer 0}
-  "diodes" {* 0}
-  "repair buffers and cells" {* 0}
 }
 set added {}
 set added_cells {}
-set fill_after 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} {
-    incr fill_after
-    continue
-  }
   if {[dict exists $frozen_set $inst]} continue
+  set master [$inst getMaster]
   set name [string map {\\ ""} [$inst getName]]
   set register [expr {[$inst findITerm SCD] ne "NULL"}]
-  if {[$master getName] eq $diode_cell} {
-    set kind diodes
-  } else {
-    set kind "repair buffers and cells"
-    dict for {label rule} $kinds {
-      lassign $rule pattern flop
-      if {$pattern ne "*" && [string match $pattern $name] && (!$flop || $register)} {
-        set kind $label
-        break
-      }
+  set kind "repair buffers and cells"
+  dict for {label rule} $kinds {
+    lassign $rule pattern flop
+    if {[string match $pattern $name] && (!$flop || $register)} {
+      set kind $label
+      break
     }
   }
   dict incr added $kind
   dict incr added_cells [$master getName]
 }
 set total [tcl::mathop::+ {*}[dict values $added]]
-puts "eco: added $total cells: [join [lmap label [dict keys $kinds] {
+puts "eco: added $total cells: [join [lmap label [concat [dict keys $kinds] {{repair buffers and cells}}] {
   if {![dict exists $added $label]} continue
   format "%d %s" [dict get $added $label] $label
 }] {, }]"
 puts "eco: added by cell: [join [lmap {cell count} [lsort -stride 2 $added_cells] {list $count $cell}] {, }]"
-puts "eco: $grouped cells in the region, $fill_after fill cells placed, $fill_count before"
-set extraction_spef $eco_dir/6_eco.spef
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $extraction_spef
-read_spef $extraction_spef
-report_design_area
-puts [format "eco: worst setup slack %.3f ns slow, %.3f ns fast; worst hold slack %.3f ns slow, %.3f ns fast; extracted at nominal capacitance" \
-  [sta::worst_slack -max -corner slow] [sta::worst_slack -max -corner fast] \
-  [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 3 > $eco_dir/6_eco_timing.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 >> $eco_dir/6_eco_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $eco_dir/6_eco_timing.rpt
-puts "eco: done ([step_seconds])"
+puts "eco: $grouped cells in the region, [dict size $touched_nets] frozen nets touched"
+
+write_db $eco_dir/6_eco_placed.odb
+write_def $eco_dir/6_eco_placed.def
+puts "eco: placed ([step_seconds])"

@@ -474,12 +474,134 @@ proc legalize {} {
   check_placement
 }
 
-# what a net's wire is, to tell a rerouted net
-proc wire_shape {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
+# Keys of the tiles that a box covers, for the searches of the pin
+# clearance.
+proc tile_keys {x0 y0 x1 y1} {
+  set size [expr {int($::clearance_tile * $::dbu)}]
+  set keys {}
+  for {set tx [expr {$x0 / $size}]} {$tx <= $x1 / $size} {incr tx} {
+    for {set ty [expr {$y0 / $size}]} {$ty <= $y1 / $size} {incr ty} {
+      lappend keys "$tx,$ty"
+    }
   }
-  set box [$wire getBBox]
-  return [list [$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  return $keys
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  lassign $box bx0 by0 bx1 by1
+  return [expr {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0}]
+}
+
+# Metal1 and Metal2 shapes of the untouched frozen wires, vias whose
+# lower layer is one of them included, by tile.
+proc held_pin_shapes {} {
+  set tiles {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net $::frozen_nets {
+    if {[dict exists $::touched_nets [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getName] ni {Metal1 Metal2}} continue
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      foreach key [tile_keys {*}$box] {
+        dict lappend tiles $key $box
+      }
+    }
+  }
+  return $tiles
+}
+
+# whether a held shape comes within the clearance of a signal pin of INST
+proc pins_blocked {inst} {
+  set margin [expr {int($::pin_clearance * $::dbu)}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    foreach key [tile_keys $x0 $y0 $x1 $y1] {
+      if {![dict exists $::held_shapes $key]} continue
+      foreach shape [dict get $::held_shapes $key] {
+        if {[overlaps $shape $x0 $y0 $x1 $y1]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc index_cell {inst} {
+  set box [$inst getBBox]
+  foreach key [tile_keys [$box xMin] [$box yMin] [expr {[$box xMax] - 1}] [expr {[$box yMax] - 1}]] {
+    dict lappend ::cell_tiles $key $inst
+  }
+}
+
+proc sites_taken {inst x0 y0 x1 y1} {
+  foreach key [tile_keys $x0 $y0 [expr {$x1 - 1}] [expr {$y1 - 1}]] {
+    if {![dict exists $::cell_tiles $key]} continue
+    foreach other [dict get $::cell_tiles $key] {
+      if {$other eq $inst} continue
+      set box [$other getBBox]
+      if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $x0 $y0 $x1 $y1]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Moves INST to the nearest free sites, within the rows and sites of the
+# search, where its pins are clear, upright or mirrored; a cell of the
+# ECO's group stays in the region. Returns 0 where there is none.
+proc clear_pins {inst} {
+  global region_x0 region_y0 region_x1 region_y1
+  set box [$inst getBBox]
+  set width [$box getDX]
+  set height [$box getDY]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set grouped [expr {[$inst getGroup] ne "NULL"}]
+  set candidates {}
+  foreach row $::core_rows {
+    lassign $row row_y row_x0 row_x1 site row_orient
+    set dy [expr {abs($row_y - $y)}]
+    if {$dy > $::clearance_rows * $height} continue
+    set first [expr {$row_x0 + $site * max(0, ($x - $row_x0) / $site - $::clearance_sites)}]
+    set last [expr {min($row_x1 - $width, $row_x0 + $site * (($x - $row_x0) / $site + $::clearance_sites))}]
+    for {set cx $first} {$cx <= $last} {incr cx $site} {
+      lappend candidates [list [expr {abs($cx - $x) + $dy}] $cx $row_y $row_orient]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate cost cx cy row_orient
+    if {$grouped && ($cx < $region_x0 || $cx + $width > $region_x1 || $cy < $region_y0 || $cy + $height > $region_y1)} continue
+    if {[sites_taken $inst $cx $cy [expr {$cx + $width}] [expr {$cy + $height}]]} continue
+    foreach try [list $row_orient [dict get {R0 MY MX R180} $row_orient]] {
+      $inst setOrient $try
+      $inst setLocation $cx $cy
+      if {![pins_blocked $inst]} {
+        index_cell $inst
+        return 1
+      }
+    }
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  return 0
 }

@@ -49,6 +49,15 @@ set read_gate_cell sg13g2_or2_1
 set eco_place_density 0.5
 set tap_buffer_cell sg13g2_buf_2
 
+# pin clearance
+# A new cell moves if a kept frozen wire on Metal1 or Metal2, or a via on
+# them, overlaps one of its pins; no margin beyond that was needed. It may
+# go up to 4 rows and 80 sites away.
+set pin_clearance 0.0
+set clearance_rows 4
+set clearance_sites 80
+set clearance_tile 5.0
+
 # clock, reset and scan enable
 set clock_leaf_cell sg13g2_buf_4
 set clock_branch_cell sg13g2_buf_8
@@ -60,6 +69,8 @@ set tree_buffer_cell sg13g2_buf_8
 # slow corner, repeated wire on Metal2 to Metal5 (ns a millimetre)
 set buffered_wire_delay 1.2
 
+# routing of the touched and new nets, with the trunk nets first
+set eco_route_hook tools/hooks/eco_route.tcl
 
 # report
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
