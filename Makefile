@@ -218,7 +218,8 @@ ci: lint test
 # run's output is in build/signoff/NAME.log.
 SIGNOFF_STAGES ?= synth-partition route-partition gds-partition views-partition synth-top route-top gds-top \
 	eco-src synth-partition-eco synth-squelch-eco eco-partition gds-partition-eco views-partition-eco reassemble-top
-SIGNOFF_OWN_CHECKS ?= own-checks-eco own-checks-faults-eco flat-timing-eco flat-timing-fault-eco strict-antenna-top-eco
+SIGNOFF_OWN_CHECKS ?= own-checks-eco own-checks-faults-eco eco-wires-fault flat-timing-eco flat-timing-fault-eco \
+	strict-antenna-top-eco
 SIGNOFF_FAILED := build/signoff.failed
 
 # $(call signoff_pair,NAME NAME): two whole sign-off runs side by side

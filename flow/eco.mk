@@ -68,8 +68,8 @@ equiv-partition-eco: $(ECO_P_EQUIV)/synth/proved
 # Own checks of the ECO'd design: scan shift and four-state reset on the
 # final netlists of both levels, with the chain lengths that the ECO stage
 # wrote, the pin table, both floorplans (the ECO's cells inside their
-# region), flat timing on the ECO's sign-off runs and the strict antenna
-# deck on the re-assembled GDS. The same checks must still fail on their
+# region), the frozen wires of the untouched nets, flat timing on the ECO's
+# sign-off runs and the strict antenna deck on the re-assembled GDS. The same checks must still fail on their
 # faults.
 ECO_CHECK_VARS := PARTITION_SIM_NETLIST=build/str_partition_eco/layout/final.v \
 	PARTITION_SCAN_LOG=build/str_partition_eco/layout/6_eco.log \
@@ -84,7 +84,7 @@ check-floorplan-partition-eco: build/str_partition_eco/layout/final.def
 		--placed build/str_partition_eco/layout/final.def --eco-cells u_squelch.
 
 ECO_OWN_CHECKS := scan-shift-partition scan-shift-top reset-x-partition reset-x-top pin-table \
-	check-floorplan-partition-eco check-floorplan-top check-top-reassembly
+	check-floorplan-partition-eco check-floorplan-top check-top-reassembly check-eco-wires
 
 own-checks-eco:
 	$(MAKE) --no-print-directory $(ECO_OWN_CHECKS) $(ECO_CHECK_VARS)

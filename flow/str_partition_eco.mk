@@ -8,7 +8,7 @@ E_SETTINGS := $(P_FINISH_SETTINGS) flow/str_partition/eco_settings.tcl
 # sources (flow/eco.mk).
 SQUELCH_NETLIST := $(ECO_SQUELCH_SYNTH)/str_squelch.v
 
-.PHONY: eco-partition gds-partition-eco views-partition-eco picture-partition-eco
+.PHONY: eco-partition check-eco-wires eco-wires-fault gds-partition-eco views-partition-eco picture-partition-eco
 
 # ECO on the frozen routed database
 # The edit and placement, the route of the touched and new nets with every
@@ -39,6 +39,27 @@ $(E_LAYOUT)/final.def: $(E_LAYOUT)/eco.key
 		cat $(E_LAYOUT)/6_eco_wires.log; exit $$status
 
 eco-partition: $(E_LAYOUT)/final.def
+
+# The wire check alone, on the ECO's DEF as built
+check-eco-wires: $(E_LAYOUT)/final.def
+	@$(call eco_wires,$(E_LAYOUT)/final.def,$(E_LAYOUT)/6_eco_wires.rpt,$(E_LAYOUT)/6_eco_wires.log); status=$$?; \
+		cat $(E_LAYOUT)/6_eco_wires.log; exit $$status
+
+# The wire check must fail on a copy of the ECO's DEF in which one untouched
+# frozen net starts one Metal2 pitch further east, and name exactly that
+# net. net2687 is a reset net beside the read data gates that the router
+# used to detour.
+WIRE_FAULT_NET := net2687
+WIRE_FAULTS := build/str_partition_eco/faults
+
+eco-wires-fault: $(E_LAYOUT)/final.def
+	@mkdir -p $(WIRE_FAULTS)
+	@python3 tests/def_wire_fault.py --def $(E_LAYOUT)/final.def --net $(WIRE_FAULT_NET) --output $(WIRE_FAULTS)/final_moved.def
+	@if $(call eco_wires,$(WIRE_FAULTS)/final_moved.def,$(WIRE_FAULTS)/wires.rpt,$(WIRE_FAULTS)/wires.log); then \
+		echo "eco wires: $(WIRE_FAULT_NET) moved passed"; exit 1; fi
+	@grep -qx 'eco: FAIL, untouched frozen nets with changed wires: $(WIRE_FAULT_NET)' $(WIRE_FAULTS)/wires.log || \
+		{ cat $(WIRE_FAULTS)/wires.log; echo "eco wires: the failure does not name exactly $(WIRE_FAULT_NET)"; exit 1; }
+	@echo "eco wires: $(WIRE_FAULT_NET) moved failed as it must"
 
 # GDS, by the partition's merge
 $(E_LAYOUT)/gds.key: $(E_LAYOUT)/final.def FORCE
