@@ -9,16 +9,29 @@ read_sdc $func_sdc
 source flow/common/parasitics.tcl
 
 # fill
+# The DEF does not carry the grid's connection rules, which the fill needs
+# to join VDD and VSS.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 filler_placement $filler_cells
 global_connect
 check_placement
 set fill_count 0
+set open_supplies 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
     incr fill_count
   }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
 }
-puts "eco: $fill_count fill cells placed"
+if {$open_supplies > 0} {
+  error "eco: $open_supplies supply pins on no net"
+}
+puts "eco: $fill_count fill cells placed, every supply pin connected"
 
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def
