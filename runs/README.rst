@@ -209,3 +209,13 @@ global routing; area is standard-cell area in um2.
      - 0
      - as above
      - 09_squelch_eco
+   * - squelch-p2
+     - partition with the squelch ECO, untouched wires kept
+     - whole sign-off PASS
+     - +0.758
+     - 0
+     - +0.066
+     - ECO, routed clean
+     - 0
+     - 524,000
+     - 10_eco_wires
