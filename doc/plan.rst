@@ -700,6 +700,13 @@ partition chains, 43, 43, 44 and 44 of them, which keeps the chains within
 one flop of each other, and the scan-shift check reads the new lengths from
 the ECO stage's log.
 
+The ECO routes only what it changes. The 107 frozen nets whose pins it
+changes lose their wires and are routed again with the new nets, and
+every other frozen net keeps its wire exactly, the clock tree's trunk
+with its non-default spacing. A new cell whose pin would lie under a kept
+wire is moved a few sites or rows until its pins are clear (27 cells, at
+most 15 um). Verification, Frozen wires, gives the check.
+
 Catch-up and overrun
 ====================
 

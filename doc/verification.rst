@@ -306,6 +306,33 @@ side and ``value`` itself on the other. No input can show it, and it stays
 listed; the sign-off analysis did not prove it within its time. With two
 other seeds every mutant drawn in ``str_squelch`` was caught.
 
+Frozen wires
+------------
+
+The ECO may change the wires of the frozen nets whose pins it changes, and
+no others. The stage writes the names of the nets it touched
+(``6_eco_touched.txt``), and ``scripts/eco_wiring.py compare`` then
+compares the wire of every net of the frozen DEF with the ECO's DEF, path
+by path. It lists each net whose wire changed, touched or not, in
+``6_eco_wires.rpt``, puts a summary line in the stage's output and fails
+the stage when an untouched net is among them. A net whose paths are only
+written in another order counts as unchanged. ``make check-eco-wires``
+runs the same comparison on the DEF as built, as part of
+``make own-checks-eco``.
+
+``make eco-wires-fault`` shows the check failing: it moves the first point
+of ``net2687``, an untouched reset net, by one Metal2 pitch in a copy of
+the ECO's DEF, and the comparison must fail naming exactly that net. Run
+on the layout of ``squelch-p1``, whose router had detoured untouched
+nets, the comparison fails on 23 of them. ``tests/test_eco_wiring.py``
+checks the comparison and the splice on small DEF files.
+
+In ``squelch-p2`` (``runs/10_eco_wires.rst``) the ECO touched 107 frozen
+nets, exactly those 107 have new wires, and no untouched frozen net moved.
+The comparison does not judge the new nets' wires, which sign-off's
+``routing`` and ``drc`` checks cover, nor coupling onto kept wires from new
+ones beside them, which the extracted timing includes.
+
 Netlist runs
 ============
 
