@@ -240,6 +240,11 @@ Sign-off runs
    * - ``clean-3``
      - all four, by ``make signoff`` from a clean checkout
      - see ``runs/09_squelch_eco.rst``
+   * - ``squelch-p2``
+     - ``signoff/str_partition_eco.toml``
+     - the partition with the squelch ECO and every untouched frozen wire
+       kept, SIGNOFF PASS; the re-assembled top was not run whole with it
+       (``runs/10_eco_wires.rst``)
 
 The figures of each run are in ``runs/signoff.csv``.
 
