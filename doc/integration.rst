@@ -210,10 +210,10 @@ partition's Liberty file. Paths inside a partition appear only as that
 file gives them. ``make flat-timing-eco`` times both levels together, and
 the hand-off holds the netlists and SPEF that a chip needs to do the same.
 
-The sessions of ``make handoff`` on the released layouts
-(``build/str_partition_eco`` and ``build/str_top_eco``), run into an empty
-``build/handoff``, printed the figures below. That whole run took 2 min
-23 s, most of it in the SPEF and SDC steps.
+The sessions of ``make handoff`` on the layouts of release 1.1 (runs
+``squelch-p3`` and ``squelch-t2``), run into an empty ``build/handoff``,
+printed the figures below. That whole run took 3 min 20 s, most of it in
+the SPEF and SDC steps.
 
 .. list-table::
    :header-rows: 1
@@ -224,33 +224,29 @@ The sessions of ``make handoff`` on the released layouts
      - bytes
      - session (s)
    * - ``str_top_slow.lib``
-     - 0.224
-     - 0.171
-     - 580,441
-     - 3.9
+     - 0.772
+     - 0.330
+     - 581,176
+     - 2.1
    * - ``str_top_typ.lib``
-     - 1.873
-     - 0.103
-     - 588,487
-     - 4.6
+     - 2.416
+     - 0.209
+     - 589,799
+     - 2.3
    * - ``str_top_fast.lib``
-     - 2.757
-     - 0.041
-     - 596,328
-     - 5.1
+     - 3.164
+     - 0.107
+     - 595,957
+     - 2.2
    * - ``str_top.lef``
      -
      -
-     - 83,860
-     - 0.4
+     - 83,793
+     -
 
 The slacks cover every path of the top in the session, register to
-register included, not only those in the arcs. The worst setup path at the
-slow corner runs from ``sym_ready`` to the register that drives
-``sym_first``, so it is also the setup arc of ``sym_ready``. The hand-off
-SDC check, which keeps the driving cell on the inputs, reads the worst
-setup as 0.184 ns. The worst hold path at the fast corner ends at the
-write data of bank 7, inside the top.
+register included, not only those in the arcs, and they agree with the
+top's own sign-off run within a few picoseconds.
 
 ``make handoff`` fails unless the abstract and every Liberty file hold
 every port of ``str_top.v``, the abstract has a power and a ground pin on
@@ -281,10 +277,12 @@ corner. The clock arrives earlier at the fast corner, by up to 0.77 ns in
 the partition and 1.42 ns at the top, so at the slow corner the ``-min``
 delays make input hold look worse and output hold look better than it is
 by about that much, and at the fast corner the ``-max`` delays do the same
-to setup. On the released layouts the slow corner shows input hold down to
--0.375 ns in the partition and -0.565 ns at the top, where the block's own
-constraints give at least +0.322 ns and +0.171 ns. Hold at the slow corner
-and setup at the fast corner are signed off in the block's own runs.
+to setup. On the layouts of release 1.1 the slow corner shows hold down
+to -0.388 ns in the partition and -0.682 ns at the top, where the block's
+own constraints give at least +0.248 ns and +0.329 ns. Hold at the slow
+corner and setup at the fast corner are signed off in the block's own
+runs. A chip that times every corner with one SDC needs a file for each
+corner, which the hand-off does not hold yet.
 
 ``make handoff`` checks every file in a plain timer session on the final
 netlist with its parasitics, one corner loaded in each session. It
@@ -293,9 +291,9 @@ slack at the fast corner, and the worst slack of each, with those that
 the timer gives for the project's own constraints, and fails on a
 difference above 2 ps. The arrivals are taken in the layout tool, whose
 clock arrivals can differ from the timer's by a fraction of a picosecond.
-On the layouts of release 1.0 (runs ``squelch-p1`` and ``squelch-t1``) the
-largest differences were 0.05 ps in setup and 0.07 ps in hold for the
-partition and 0.63 ps and 0.06 ps for the top, alike in both modes.
+On the layouts of release 1.1 (runs ``squelch-p3`` and ``squelch-t2``)
+the largest differences were 0.17 ps in setup and 0.01 ps in hold for the
+partition and 0.76 ps and 0.07 ps for the top, alike in both modes.
 ``make handoff-faults`` shows the check failing on a name that matches
 nothing, on a ``-max`` delay moved by 0.5 ns, on the project's own
 constraints, and on two cases that pass at the slow corner and fail only
@@ -317,14 +315,13 @@ Liberty at all three corners, so no figure rests on a typical-only model.
 The power of each partition instance at the top is taken from the
 partition's own run, on its own workload activity.
 
-The standard cells are timed with two revisions of the kit's Liberty.
-Layout, flat timing, the partition's Liberty files and the stand-alone SDC
-use the kit's own files (revision 0.1.4). The sign-off command reads the
-copy that comes with the flow scripts (0.1.3). On the top of the released
-design the kit's own files give 0.16 ns less setup slack at the slow
-corner and 0.025 ns less hold slack at the fast corner, and the hand-off
-SDC shows the worst setup of the top at +0.18 ns where sign-off reports
-+0.41 ns.
+Every step times the standard cells with the kit's own Liberty (revision
+0.1.4): layout, the views, flat timing, the stand-alone SDC and, since
+release 1.1, sign-off, whose configuration names the kit's file at each of
+its three corners. Release 1.0 was signed off with the copy that comes
+with the flow scripts (0.1.3), which gave its top 0.16 ns more setup
+slack and 0.025 ns more hold slack than the kit's files
+(``runs/11_kit_liberty_and_top_hold.rst``).
 
 Sign-off runs
 =============
@@ -335,26 +332,29 @@ Sign-off runs
    * - run
      - configuration
      - what it signed off
-   * - ``record-p3``
+   * - ``record-p4``
      - ``signoff/str_partition.toml``
-     - the frozen partition, SIGNOFF PASS
-   * - ``record-t3``
+     - the frozen partition, SIGNOFF PASS (release 1.1)
+   * - ``record-t4``
      - ``signoff/str_top.toml``
-     - the frozen top, SIGNOFF PASS
-   * - ``squelch-p1``
+     - the top, routed again with hold repaired on extracted wires,
+       SIGNOFF PASS (release 1.1)
+   * - ``squelch-p3``
      - ``signoff/str_partition_eco.toml``
-     - the partition with the squelch ECO, SIGNOFF PASS
-   * - ``squelch-t1``
+     - the partition with the squelch ECO, every untouched frozen wire
+       kept, SIGNOFF PASS (release 1.1)
+   * - ``squelch-t2``
      - ``signoff/str_top_eco.toml``
-     - the top re-assembled with it, the released design
-   * - ``clean-3``
-     - all four, by ``make signoff`` from a clean checkout
-     - see ``runs/09_squelch_eco.rst``
+     - ``record-t4`` re-assembled with it, the released design (release
+       1.1)
+   * - ``record-p3``, ``record-t3``, ``squelch-p1``, ``squelch-t1``
+     - the same four
+     - release 1.0, timed with the flow scripts' Liberty
+       (``runs/09_squelch_eco.rst``)
    * - ``squelch-p2``
      - ``signoff/str_partition_eco.toml``
-     - the partition with the squelch ECO and every untouched frozen wire
-       kept, SIGNOFF PASS; the re-assembled top was not run whole with it
-       (``runs/10_eco_wires.rst``)
+     - the ECO with untouched wires kept, timed with the flow scripts'
+       Liberty (``runs/10_eco_wires.rst``)
 
 The figures of each run are in ``runs/signoff.csv``.
 

@@ -759,8 +759,11 @@ fill, the frozen partition has 32,174 cells and the top's own layout 39,930
 block has 4 x 32,174 + 39,930 = 168,626 cells, against 4 x 27,507 + 28,123
 = 138,151 after synthesis. Clock trees, port buffers, hold and antenna
 repair make up the difference. The squelch ECO adds 1,360 cells to each
-partition, which gives 4 x 33,534 + 39,930 = 174,066. The planned size is
-therefore corrected from about 78,000 to about 174,000 cells as placed,
+partition, which gives 4 x 33,534 + 39,930 = 174,066. In release 1.1 the
+top's layout has 39,181 cells (run ``record-t4``), since hold is repaired
+on the extracted wires alone, and the block 4 x 33,534 + 39,181 = 173,317.
+The planned size is therefore corrected from about 78,000 to about 173,000
+cells as placed,
 with the same 16 SRAMs. The locked limits keep their own planned sizes for
 synthesis (``cells`` = 32,000 in the partition, 28,000 at the top), which
 the synthesized netlists meet.
@@ -1053,13 +1056,12 @@ The top's own registers spread from 2.196 to 2.580 ns at the slow corner
 and from 0.965 to 1.160 ns at the fast one, which matches sign-off's clock
 skew of 0.384 ns. The tree was built to 0.06 ns at the slow corner on the
 placement's wire estimates, and the spread came with routing. The global
-routes show it larger still, 0.51 ns (slow) and 0.37 ns (fast). The
-released top repairs hold on the global routes and again on the extracted
-wires, and the first repair pads paths against skew that the routed tree
-does not have. A trial that repairs hold only on the extracted wires (run
-``route-t3``) left the tree as it was and raised setup from +0.41 to
-+0.81 ns. It came after the top had been frozen for the squelch ECO, so it
-waits for the next layout of the top. Every
+routes show it larger still, 0.51 ns (slow) and 0.37 ns (fast). Up to
+release 1.0 the top repaired hold on the global routes as well as on the
+extracted wires, and the first repair padded paths against skew that the
+routed tree does not have. Since release 1.1 it repairs hold on the
+extracted wires alone (run ``record-t4``), which left the tree as it was
+and raised setup from +0.24 to +0.77 ns with the kit's Liberty. Every
 register is 13 cells deep, and most of the spread lies between the five
 trunk branches that carry the top's registers, whose means differ by
 0.30 ns at the slow corner against at most 0.16 ns within one branch.

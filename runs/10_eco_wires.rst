@@ -4,7 +4,11 @@ The ECO keeps untouched wires
 Run ``squelch-p2``: the squelch ECO on the frozen partition of
 ``route-p2``, with every frozen wire that the ECO does not touch kept as
 it was, and its whole sign-off (``signoff/str_partition_eco.toml``, into
-``build/signoff/eco_check``) on commit ``68fc0bb``. The frozen start of
+``build/signoff/eco_check``) on commit ``68fc0bb``. That commit's
+sign-off still timed the standard cells with the flow scripts' copy of the
+kit's Liberty. The same layout, timed with the kit's own files, is run
+``squelch-p3`` of release 1.1 (``runs/11_kit_liberty_and_top_hold.rst``).
+The frozen start of
 that configuration is the frozen partition's routed DEF,
 ``build/str_partition/layout/final.def``. The netlist, the squelch's
 placement and its repair are those of ``squelch-p1``.
@@ -185,5 +189,5 @@ the new partition views (setup +0.407 ns, hold +0.050 ns, as in
 ``squelch-t1``); flat timing read ``build/signoff/eco_check`` through a
 link named ``build/signoff/str_partition_eco``. The strict antenna deck on
 the re-assembled GDS, the ``--release`` runs and a clean-checkout
-``make signoff`` were not run. The README's picture of the ECO'd partition
-is still the one of ``squelch-p1``.
+``make signoff`` were not run here. Release 1.1 ran them on this layout
+(``runs/11_kit_liberty_and_top_hold.rst``).
