@@ -4,7 +4,10 @@ Runs
 One row per run that decided something; each has a record beside this
 file. Slack is worst setup slack at the slow corner (5% derate, 0.26 ns
 uncertainty) in ns, TNS in ns, hold at the fast corner; overflow is from
-global routing; area is standard-cell area in um2.
+global routing; area is standard-cell area in um2. Sign-off runs up to
+``squelch-p2`` time the standard cells with the flow scripts' copy of the
+kit's Liberty (revision 0.1.3), later ones and every flat run with the
+kit's own files (0.1.4).
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +222,63 @@ global routing; area is standard-cell area in um2.
      - 0
      - 524,000
      - 10_eco_wires
+   * - flat-1
+     - both levels flat, on ``squelch-p1`` and ``squelch-t1``
+     - flat timing PASS, both modes, both corners
+     - +0.270
+     - 0
+     - +0.025
+     - not applicable
+     - not applicable
+     - as above
+     - 09_squelch_eco
+   * - record-p4
+     - partition, sign-off on the kit's Liberty
+     - whole sign-off PASS, recorded
+     - +0.741
+     - 0
+     - +0.054
+     - unchanged
+     - 0
+     - 502,155
+     - 11_kit_liberty_and_top_hold
+   * - record-t4
+     - top, hold repaired on extracted wires only
+     - whole sign-off PASS, recorded
+     - +0.770
+     - 0
+     - +0.104
+     - 10 edges over adjusted capacity, routed clean
+     - 0
+     - 659,005
+     - 11_kit_liberty_and_top_hold
+   * - squelch-p3
+     - partition with the squelch ECO, ``squelch-p2`` layout on the kit's Liberty
+     - whole sign-off PASS, recorded
+     - +0.737
+     - 0
+     - +0.051
+     - ECO, routed clean
+     - 0
+     - 523,995
+     - 11_kit_liberty_and_top_hold
+   * - squelch-t2
+     - ``record-t4`` re-assembled with it
+     - whole sign-off PASS, recorded
+     - +0.770
+     - 0
+     - +0.104
+     - unchanged
+     - 0
+     - 659,005
+     - 11_kit_liberty_and_top_hold
+   * - flat-2
+     - both levels flat, on ``squelch-p3`` and ``squelch-t2``
+     - flat timing PASS, both modes, both corners
+     - +0.737
+     - 0
+     - +0.051
+     - not applicable
+     - not applicable
+     - as above
+     - 11_kit_liberty_and_top_hold

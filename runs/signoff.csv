@@ -5,11 +5,11 @@ str_partition,core_area_um2,1.36386e+06
 str_partition,die_area_um2,1.42099e+06
 str_partition,excepted_endpoints,7454
 str_partition,exceptions,6
-str_partition,hold_slack_ns,0.069298
+str_partition,hold_slack_ns,0.054304
 str_partition,max_delays_ns,16
 str_partition,period_ns,8.68
-str_partition,power_mw,21.4047
-str_partition,setup_slack_ns,0.761851
+str_partition,power_mw,21.6768
+str_partition,setup_slack_ns,0.741443
 str_partition,synth_cells,27507
 str_partition,timed_endpoints,23237
 str_partition,wire_length_um,1.58306e+06
@@ -19,39 +19,39 @@ str_partition_eco,core_area_um2,1.36386e+06
 str_partition_eco,die_area_um2,1.42099e+06
 str_partition_eco,excepted_endpoints,7802
 str_partition_eco,exceptions,6
-str_partition_eco,hold_slack_ns,0.092081
+str_partition_eco,hold_slack_ns,0.050831
 str_partition_eco,max_delays_ns,16
 str_partition_eco,period_ns,8.68
-str_partition_eco,power_mw,22.6894
-str_partition_eco,setup_slack_ns,0.68344
+str_partition_eco,power_mw,22.9973
+str_partition_eco,setup_slack_ns,0.736801
 str_partition_eco,synth_cells,28419
 str_partition_eco,timed_endpoints,24281
-str_partition_eco,wire_length_um,1.84259e+06
+str_partition_eco,wire_length_um,1.84213e+06
 str_top,bench_cycles_per_symbol,2.0003
-str_top,cell_area_um2,665988
+str_top,cell_area_um2,659005
 str_top,core_area_um2,3.34278e+06
 str_top,die_area_um2,9.10328e+06
 str_top,excepted_endpoints,11774
 str_top,exceptions,16
-str_top,hold_slack_ns,0.049839
+str_top,hold_slack_ns,0.10399
 str_top,max_delays_ns,64.68
 str_top,period_ns,8.68
-str_top,power_mw,129.324
-str_top,setup_slack_ns,0.406605
+str_top,power_mw,130.675
+str_top,setup_slack_ns,0.76996
 str_top,synth_cells,28123
 str_top,timed_endpoints,37549
-str_top,wire_length_um,3.67762e+06
+str_top,wire_length_um,3.67499e+06
 str_top_eco,bench_cycles_per_symbol,2.0003
-str_top_eco,cell_area_um2,665988
+str_top_eco,cell_area_um2,659005
 str_top_eco,core_area_um2,3.34278e+06
 str_top_eco,die_area_um2,9.10328e+06
 str_top_eco,excepted_endpoints,11774
 str_top_eco,exceptions,16
-str_top_eco,hold_slack_ns,0.049839
+str_top_eco,hold_slack_ns,0.10399
 str_top_eco,max_delays_ns,64.68
 str_top_eco,period_ns,8.68
-str_top_eco,power_mw,134.463
-str_top_eco,setup_slack_ns,0.406605
+str_top_eco,power_mw,135.958
+str_top_eco,setup_slack_ns,0.76996
 str_top_eco,synth_cells,28123
 str_top_eco,timed_endpoints,37549
-str_top_eco,wire_length_um,3.67762e+06
+str_top_eco,wire_length_um,3.67499e+06
