@@ -198,9 +198,10 @@ the clock tree built, and each partition instance is timed by the
 partition's Liberty file of the same corner. The ports get no driving
 cell, so each arc starts at the pin. The top's constraints set one
 unconditionally, so the session reads a copy without that line. Adding
-the partition's ``no_port_drivers`` switch to that file would redo the top
-from synthesis, because every stage key of the top holds it. ``test_mode`` and ``scan_en`` are held at 0 and
-have no arcs. The files are written again whenever the layouts in
+the partition's ``no_port_drivers`` switch to that file would redo the
+top from synthesis, because every stage key of the top holds it.
+``test_mode`` and ``scan_en`` are held at 0 and have no arcs. The files
+are written again whenever the layouts in
 ``HANDOFF_TOP_LAYOUT`` and ``HANDOFF_PARTITION_LAYOUT`` change.
 
 These views are estimates where they rest on the partition's abstract.
@@ -347,6 +348,10 @@ Sign-off runs
      - ``signoff/str_top_eco.toml``
      - ``record-t4`` re-assembled with it, the released design (release
        1.1)
+   * - ``clean-4``
+     - all four, by ``make signoff`` from a clean checkout
+     - release 1.1 rebuilt, all four SIGNOFF PASS
+       (``runs/11_kit_liberty_and_top_hold.rst``)
    * - ``record-p3``, ``record-t3``, ``squelch-p1``, ``squelch-t1``
      - the same four
      - release 1.0, timed with the flow scripts' Liberty

@@ -291,7 +291,52 @@ eco-wires-fault``, ``make flat-timing-fault-eco``, ``make
 strict-antenna-top-eco`` (0 markers over 31 rules), ``make handoff`` and
 ``make handoff-faults``.
 
-The ``--release`` runs of release 1.0 were not repeated for release 1.1.
 The timing of release 1.0's top on the kit's Liberty comes from ``--only
 timing`` runs, so its power, drop and the other checks with that Liberty
 were not run.
+
+Release runs
+------------
+
+On the release commit ``29e26cd``, both ECO configurations were run again
+with ``--release``, each into a folder of its own::
+
+   SIGNOFF PASS str_partition_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS str_top_eco: 32 passed; not applicable: rebuilt, faults
+
+Both printed that the kit's extra DRC rules are left out, as they are for
+a release of over 10,000 cells.
+
+Clean checkout (``clean-4``)
+----------------------------
+
+``make signoff`` from a fresh clone of the release commit ``29e26cd``,
+beside the working checkout so that the locked limits were compared, in
+an empty build folder of its own. It exited 0 after 98 minutes, while the two ``--release`` runs shared the
+machine for most of it::
+
+   SIGNOFF PASS str_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS str_partition_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS str_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS str_top_eco: 32 passed; not applicable: rebuilt, faults
+   faults: partition chain 2 open failed as it must
+   faults: top chain 17 short failed as it must
+   faults: partition rr_rvalid at x failed as it must
+   faults: top reg_ack at x failed as it must
+   eco wires: net2687 moved failed as it must
+   flat_timing: PASS in func at slow_1p08V_125C (and the three other cases)
+   flat_timing: flat_half_period fails on setup, as it must
+   flat_timing: flat_partition_slow fails on clock offset, as it must
+   strict_antenna: 0 markers over 31 rules
+   handoff_check: PASS, 23 views in build/handoff, 519.9 MB
+   handoff-faults: min_moved fails the SDC check, as it must (and the seven other cases)
+
+The own checks of the ECO'd design (scan shift, reset, pin table,
+floorplans, frozen wires, re-assembly) passed as in the working checkout.
+
+Every run passed ``lock`` and ``record``, so its figures lie within 2% of
+``runs/signoff.csv``. They are in fact the same: the final DEF and GDS of
+both partitions and of both tops, and the ECO'd partition's Liberty files,
+are byte for byte those of the working checkout, and the frozen
+partition's DEF and GDS and the top's placement and clock tree are byte
+for byte those of release 1.0.

@@ -282,3 +282,13 @@ kit's own files (0.1.4).
      - not applicable
      - as above
      - 11_kit_liberty_and_top_hold
+   * - clean-4
+     - all four, clean checkout of release 1.1
+     - all four PASS with the lock, own checks and hand-off pass
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
+     - 11_kit_liberty_and_top_hold
