@@ -25,11 +25,10 @@ P_SDC := constraints/str_partition.func.sdc
 T_SDC := constraints/str_top.func.sdc
 
 # The top is synthesized with the partition as a black box, timed by the
-# partition's slow view, so the partition is routed first. The view is a
-# prerequisite rather than a file found when make starts: from a clean
-# checkout the top would otherwise be synthesized without it and again,
-# differently, by the next make call.
-PARTITION_VIEW := build/str_partition/layout/str_partition_slow.lib
+# partition's slow view of release 1.1, which is kept with the constraints.
+# The synthesis is timing-driven, so a view from a later layout of the
+# partition would give the top another netlist.
+PARTITION_VIEW := constraints/str_partition_frozen_slow.lib
 
 help:
 	@echo "lint test ci signoff"
