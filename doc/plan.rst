@@ -864,6 +864,107 @@ SRAMs' Metal4 supply pins, and TopMetal1 straps, which are its supply pins.
 The top adds TopMetal2 over the whole die, joining the partitions' pins,
 TopMetal1 straps in the spine's logic bands, and Metal5 over the banks.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare gates, so that a later logic change can be
+made on the metal layers alone. A group holds the gates that small ECO logic
+needs: inverters and a buffer for polarity and repeating, NAND2 and NOR2 for
+gating, an AOI21 and an OAI21 for a select or a carry, XOR2 and XNOR2 for a
+comparison or an adder bit, and MUX2 for a select or a ripple compare. A
+datapath bit of a compare or an add takes one XOR and one MUX2, so a group
+has three of each kind. Every cell is the kit's smallest drive except the
+buffer, which may have to drive a long wire. No spare flop is provided,
+because a new register would also need a clock pin on the tree, and a
+state change of this size is an all-layer ECO like the squelch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a group
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 1
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+   * - XOR2, XNOR2
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 2 and 1
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 3
+   * - tie-low
+     - ``sg13g2_tielo``
+     - 4
+
+The 15 gates have 32 inputs. They are held low by four tie cells, because
+the kit's Liberty allows a fanout of 8, and their outputs are left open.
+
+The grid pitch follows from the reach that a typical path can afford. At
+the slow corner the median slack of the partition's register data pins was
+2.71 ns on release 1.1's routed partition (a quarter of them had less than
+2.01 ns). A patch on such a path may spend half of it, 1.35 ns. Two gate
+levels in one group take about 0.6 ns at the slow corner, which leaves
+0.75 ns for the wire into the group and the wire out of it. An X1 gate of
+the kit drives 4.3 ps/fF at the slow corner (``sg13g2_xor2_1`` about
+9 ps/fF), and a Metal2 or Metal3 wire is about 0.175 fF/um, so a wire costs
+up to 1.6 ps/um. The reach is then 0.75 ns / (2 x 1.6 ps/um), about 230 um.
+On a square grid no point is further than one pitch from a group (half a
+pitch in each direction), so the pitch is at most 230 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - pitch (um)
+     - furthest point (um)
+     - cells
+   * - partition
+     - 8 columns x 4 rows over the core
+     - 207.8 x 205.1
+     - 206
+     - 608, 1.9% of release 1.1's 32,174
+   * - top
+     - 20 columns along the middle of each logic band
+     - 170.1
+     - 222
+     - 760, 1.9% of release 1.1's 39,181
+
+The top's logic bands are 273 um tall, so one row of groups along the middle
+of each band is within 137 um of both edges, and the columns are 170 um
+apart to stay within the reach.
+
+The groups are placed after global placement (``flow/common/spares.tcl``),
+each packed into two rows around its grid point. A point whose group would
+touch a macro's halo (12 um in the partition, 20 um at the top, which keeps
+the groups off the bank pins) or leave the rows is moved to the nearest
+place where the group fits. At the top the 40 um crossing gap with 20 um
+either side is kept free as well, and no group lies in a partition channel,
+since the spine's rows do not reach them. The detailed placer then
+legalizes the groups with the other cells, and they are fixed from then on.
+Spare cells and their tie nets are marked dont_touch, so timing repair
+neither resizes nor buffers them, and fill goes round them.
+
+A spare instance is named ``spare_r<row>c<column>_<kind><n>``, for example
+``spare_r3c5_mux21``, and a tie cell ``spare_r<row>c<column>_tie<n>``, which
+also names its net. A spare is free while every input is on a tie net of
+its group and its output has no net. An ECO takes, for each new gate, the
+free spare of the same cell that is nearest to the pins the gate connects
+(Manhattan distance from the pins' centre to the spare's origin), the lower
+name first on a tie, and maps the gates in a fixed order so that a run
+repeats. A gate without a free spare within the reach is not placed: the
+ECO then stops and names it, and the change needs an all-layer ECO.
+
 Timing budgets
 ==============
 

@@ -28,7 +28,7 @@ floorplan-partition: $(P_LAYOUT)/2_floorplan.def
 # global placement, scan chains, placement report and abstract
 $(P_LAYOUT)/place.key: $(P_LAYOUT)/2_floorplan.def FORCE
 	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(P_LAYOUT)/2_floorplan.def $(P_SDC) $(P_COMMON) \
-		$(P_SETTINGS) flow/str_partition/place.tcl flow/str_partition/scan.tcl)
+		$(P_SETTINGS) flow/str_partition/place.tcl flow/str_partition/scan.tcl flow/common/spares.tcl)
 
 $(P_LAYOUT)/3_place.def: $(P_LAYOUT)/place.key
 	$(call run_layout,flow/str_partition/place.tcl,$(P_LAYOUT)/3_place.log)
@@ -71,7 +71,7 @@ cts-partition: $(P_LAYOUT)/4_cts.def
 # global and detailed routing, fill
 $(P_LAYOUT)/route.key: $(P_LAYOUT)/4_cts.def FORCE
 	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(P_LAYOUT)/4_cts.def $(P_SDC) $(P_COMMON) \
-		$(P_FINISH_SETTINGS) flow/str_partition/route.tcl)
+		$(P_FINISH_SETTINGS) flow/str_partition/route.tcl tools/hooks/routed_repair.tcl)
 
 $(P_LAYOUT)/final.def: $(P_LAYOUT)/route.key
 	$(call run_layout,flow/str_partition/route.tcl,$(P_LAYOUT)/5_route.log)

@@ -29,7 +29,8 @@ $(T_LAYOUT)/2_floorplan.def: $(T_LAYOUT)/floorplan.key
 # global placement, scan chains and the placement report
 $(T_LAYOUT)/place.key: $(T_LAYOUT)/2_floorplan.def $(T_PARTITION_LIBS) FORCE
 	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(T_LAYOUT)/2_floorplan.def $(T_SDC) $(T_COMMON) \
-		$(T_SETTINGS) flow/str_top/place.tcl flow/str_top/scan.tcl flow/str_top/crossing.tcl $(T_PARTITION_LIBS))
+		$(T_SETTINGS) flow/str_top/place.tcl flow/str_top/scan.tcl flow/str_top/crossing.tcl flow/common/spares.tcl \
+		$(T_PARTITION_LIBS))
 
 $(T_LAYOUT)/3_place.def: $(T_LAYOUT)/place.key
 	$(call run_layout,flow/str_top/place.tcl,$(T_LAYOUT)/3_place.log)

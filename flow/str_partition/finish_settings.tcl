@@ -16,5 +16,11 @@ set route_bottom_layer Metal2
 set route_top_layer Metal5
 set route_slack_limit -0.8
 set diode_cell sg13g2_antennanp
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Hold is repaired once more on extracted wires, with the top's margin:
+# on the global routes the response table's address kept only +0.051 ns
+# at sign-off (run record-p4).
+set routed_hold_margin 0.1
+set routed_repair_hook tools/hooks/routed_repair.tcl
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

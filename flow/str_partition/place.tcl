@@ -17,6 +17,20 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains $scan_chains clk scan_in scan_out $scan_band_height
 global_placement -incremental -density $place_density
 
+# spare groups on a grid over the core
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set spare_points {}
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    lappend spare_points [list $row $column \
+      [expr {([$core xMin] + ($column + 0.5) * [$core dx] / $spare_columns) / $dbu}] \
+      [expr {([$core yMin] + ($row + 0.5) * [$core dy] / $spare_rows) / $dbu}]]
+  }
+}
+source flow/common/spares.tcl
+
 # constraints reach every port and endpoint, scan ports included
 check_setup -verbose > $layout_dir/3_place_setup.rpt
 if {[file size $layout_dir/3_place_setup.rpt] > 0} {
@@ -27,6 +41,11 @@ if {[file size $layout_dir/3_place_setup.rpt] > 0} {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 check_placement
 check_power_grid -net VDD
 check_power_grid -net VSS

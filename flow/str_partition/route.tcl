@@ -66,6 +66,10 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
   -output_drc $layout_dir/5_route_drc.rpt -verbose 1
 check_antennas -report_file $layout_dir/5_route_antenna.rpt
 
+# hold on extracted wires
+source $routed_repair_hook
+check_antennas -report_file $layout_dir/5_route_antenna.rpt
+
 # fill
 filler_placement $filler_cells
 global_connect

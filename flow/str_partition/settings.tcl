@@ -53,4 +53,13 @@ set scan_cells {
 # placement
 set signal_layers Metal2-Metal5
 set place_density 0.62
+
+# spare cells
+# An 8 x 4 grid puts a group within about 206 um of any point of the core,
+# the reach that the plan derives (Floorplan, Spare cells).
+set spare_columns 8
+set spare_rows 4
+set spare_macro_clearance 12.0
+set spare_keepouts {}
+set spare_search_rings 40
 set worst_slack_limit -0.43

@@ -37,6 +37,44 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains
 global_placement -incremental -timing_driven -density $place_density
 
+# spare groups along the spine
+# One row of groups runs along the middle of each logic band, away from the
+# bank pins on the band's inner edge and the partition pins on its outer one.
+# The crossing gap on the centre line is kept free for the skirt links.
+set die [$block getDieArea]
+set spine_low [$die yMin]
+set spine_high [$die yMax]
+set banks_low [$die yMax]
+set banks_high [$die yMin]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch -- [[$inst getMaster] getName] \
+    $partition_cell {
+      if {[$box yMin] == [$die yMin]} {
+        set spine_low [expr {max($spine_low, [$box yMax])}]
+      } else {
+        set spine_high [expr {min($spine_high, [$box yMin])}]
+      }
+    } \
+    $bank_cell {
+      set banks_low [expr {min($banks_low, [$box yMin])}]
+      set banks_high [expr {max($banks_high, [$box yMax])}]
+    }
+}
+set band_middles [list [expr {($spine_low + $banks_low) / 2.0 / $dbu}] [expr {($banks_high + $spine_high) / 2.0 / $dbu}]]
+set spare_pitch [expr {double([$die dx]) / $dbu / $spare_columns}]
+set spare_points {}
+foreach row {0 1} y $band_middles {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    lappend spare_points [list $row $column [expr {($column + 0.5) * $spare_pitch}] $y]
+  }
+}
+set centre_x [expr {double([$die dx]) / $dbu / 2}]
+set gap_half [expr {$crossing_gap / 2 + $spare_macro_clearance}]
+set spare_keepouts [list [list [expr {$centre_x - $gap_half}] [expr {double($spine_low) / $dbu}] \
+  [expr {$centre_x + $gap_half}] [expr {double($spine_high) / $dbu}]]]
+source flow/common/spares.tcl
+
 # electrical repair and legal sites
 # test_mode runs to the four partitions and the reset bypasses, but under
 # case analysis buffer_ports and repair_design pass its net by. It is freed
@@ -47,6 +85,11 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 global_connect
 check_placement
 check_power_grid -net VDD

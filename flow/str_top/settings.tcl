@@ -58,6 +58,13 @@ set scan_strip_width 20.16
 # placement
 set signal_layers Metal2-TopMetal1
 set place_density 0.5
+
+# spare cells
+# Twenty groups along each logic band, 170 um apart, put a group within
+# about 220 um of any point of the bands (plan, Floorplan, Spare cells).
+set spare_columns 20
+set spare_macro_clearance 20.0
+set spare_search_rings 40
 set ocv_derate 0.05
 set setup_uncertainty 0.26
 set worst_slack_limit -0.43
