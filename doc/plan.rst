@@ -956,8 +956,8 @@ Spare cells and their tie nets are marked dont_touch, so timing repair
 neither resizes nor buffers them, and fill goes round them.
 
 A spare instance is named ``spare_r<row>c<column>_<kind><n>``, for example
-``spare_r3c5_mux21``, and a tie cell ``spare_r<row>c<column>_tie<n>``, which
-also names its net. A spare is free while every input is on a tie net of
+``spare_r3c5_mux21``, a tie cell ``spare_r<row>c<column>_tie<n>`` and its
+net ``spare_r<row>c<column>_low<n>``. A spare is free while every input is on a tie net of
 its group and its output has no net. An ECO takes, for each new gate, the
 free spare of the same cell that is nearest to the pins the gate connects
 (Manhattan distance from the pins' centre to the spare's origin), the lower

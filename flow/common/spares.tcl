@@ -169,9 +169,8 @@ foreach point $spare_points {
   # inputs low, a tie cell for each few
   set tie_nets {}
   for {set n 0} {$n < $ties} {incr n} {
-    set name spare_r${row}c${column}_tie$n
-    set net [odb::dbNet_create $block $name]
-    [[$block findInst $name] findITerm L_LO] connect $net
+    set net [odb::dbNet_create $block spare_r${row}c${column}_low$n]
+    [[$block findInst spare_r${row}c${column}_tie$n] findITerm L_LO] connect $net
     lappend tie_nets $net
   }
   set loads 0
