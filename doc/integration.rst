@@ -162,6 +162,61 @@ inside each partition from its TopMetal1 pins and 1.5% at the top from its
 TopMetal2 grid. The chip's grid must deliver the supply to the TopMetal2
 straps within the chip's own share.
 
+Spare cells
+===========
+
+Both levels carry spare gates for a later metal-only change, in groups of
+15 gates and 4 tie cells (*Whitethroat-STR design specification*,
+Floorplan, Spare cells). The partition has 32 groups on an 8 x 4 grid over
+its core, the top 40, twenty along the middle of each logic band of the
+spine. No point of the partition's core or of the spine's logic bands is
+more than about 220 um from a group. ``make spare-maps`` draws both maps
+from the routed DEF files (``doc/images/str_partition_spares.svg`` and
+``doc/images/str_top_spares.svg``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a group
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 1
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+   * - XOR2, XNOR2
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 2 and 1
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 3
+
+A spare is named ``spare_r<row>c<column>_<kind><n>`` (for example
+``spare_r3c5_mux21``), and its inputs are held low by the group's tie
+cells ``spare_r<row>c<column>_tie<n>`` on the nets
+``spare_r<row>c<column>_low<n>``. Its output is open. A spare is free while
+every input is on one of those nets and its output has no net. The cells
+and tie nets are dont_touch in the layout database, and the groups are
+fixed in place.
+
+To use spares, synthesize the change onto these cells only, and give each
+new gate the free spare of its cell nearest to the pins that it connects,
+by Manhattan distance, the lower name first on a tie. Then move the
+spare's inputs from the tie net to the logic nets, drive the new or cut
+nets from its output, and route only those nets with every other wire kept.
+No cell is added, moved or resized, so the base layers and the fill stay
+as they were, and the change costs a new set of metal and via masks only.
+A gate without a free spare within the reach is a sign that the change
+needs an all-layer ECO instead.
+
 Hand-off views
 ==============
 

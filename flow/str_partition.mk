@@ -116,3 +116,16 @@ $(P_LAYOUT)/final.gds: $(P_LAYOUT)/gds.key
 	@grep -E '^gds:' $(P_LAYOUT)/6_gds.log
 
 gds-partition: $(P_LAYOUT)/final.gds
+
+# Maps of the spare groups of both levels, committed with this rule
+SPARE_BLOCKS := --block RM_IHPSG13_1P_256x64_c2_bm_bist=784.48x118.78 --block RM_IHPSG13_2P_512x32_c2_bm_bist=685.49x219.77 \
+	--block str_partition=1685.76x842.94
+
+doc/images/str_partition_spares.svg: $(P_LAYOUT)/final.def scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(P_LAYOUT)/final.def $(SPARE_BLOCKS) --title str_partition --output $@
+
+doc/images/str_top_spares.svg: build/str_top/layout/final.def scripts/spare_map.py
+	python3 scripts/spare_map.py --def build/str_top/layout/final.def $(SPARE_BLOCKS) --title str_top --output $@
+
+spare-maps: doc/images/str_partition_spares.svg doc/images/str_top_spares.svg
+.PHONY: spare-maps

@@ -292,3 +292,43 @@ kit's own files (0.1.4).
      - 0
      - as above
      - 11_kit_liberty_and_top_hold
+   * - spare-p1
+     - partition with 32 spare groups, hold repaired on extracted wires
+     - whole sign-off PASS, recorded
+     - +0.734
+     - 0
+     - +0.114
+     - routed clean
+     - 0
+     - 510,275
+     - 12_spare_cells
+   * - spare-e1
+     - the squelch ECO on ``spare-p1``
+     - whole sign-off PASS, recorded
+     - +0.404
+     - 0
+     - +0.115
+     - ECO, routed clean
+     - 0
+     - 532,080
+     - 12_spare_cells
+   * - spare-t1
+     - top with 40 spare groups, release 1.1 netlist
+     - whole sign-off PASS, recorded
+     - +0.956
+     - 0
+     - +0.103
+     - routed clean
+     - 0
+     - 660,420
+     - 12_spare_cells
+   * - spare-te1
+     - ``spare-t1`` re-assembled with ``spare-e1``
+     - whole sign-off PASS, recorded
+     - +0.956
+     - 0
+     - +0.103
+     - unchanged
+     - 0
+     - 660,420
+     - 12_spare_cells

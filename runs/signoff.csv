@@ -1,57 +1,57 @@
 name,figure,value
 str_partition,bench_cycles_per_symbol,2.0003
-str_partition,cell_area_um2,502155
+str_partition,cell_area_um2,510275
 str_partition,core_area_um2,1.36386e+06
 str_partition,die_area_um2,1.42099e+06
 str_partition,excepted_endpoints,7454
 str_partition,exceptions,6
-str_partition,hold_slack_ns,0.054304
+str_partition,hold_slack_ns,0.114211
 str_partition,max_delays_ns,16
 str_partition,period_ns,8.68
-str_partition,power_mw,21.6768
-str_partition,setup_slack_ns,0.741443
+str_partition,power_mw,21.6118
+str_partition,setup_slack_ns,0.734076
 str_partition,synth_cells,27507
 str_partition,timed_endpoints,23237
-str_partition,wire_length_um,1.58306e+06
+str_partition,wire_length_um,1.5982e+06
 str_partition_eco,bench_cycles_per_symbol,2.0003
-str_partition_eco,cell_area_um2,523995
+str_partition_eco,cell_area_um2,532080
 str_partition_eco,core_area_um2,1.36386e+06
 str_partition_eco,die_area_um2,1.42099e+06
 str_partition_eco,excepted_endpoints,7802
 str_partition_eco,exceptions,6
-str_partition_eco,hold_slack_ns,0.050831
+str_partition_eco,hold_slack_ns,0.114622
 str_partition_eco,max_delays_ns,16
 str_partition_eco,period_ns,8.68
-str_partition_eco,power_mw,22.9973
-str_partition_eco,setup_slack_ns,0.736801
+str_partition_eco,power_mw,22.9222
+str_partition_eco,setup_slack_ns,0.404341
 str_partition_eco,synth_cells,28419
 str_partition_eco,timed_endpoints,24281
-str_partition_eco,wire_length_um,1.84213e+06
+str_partition_eco,wire_length_um,1.85416e+06
 str_top,bench_cycles_per_symbol,2.0003
-str_top,cell_area_um2,659005
+str_top,cell_area_um2,660420
 str_top,core_area_um2,3.34278e+06
 str_top,die_area_um2,9.10328e+06
 str_top,excepted_endpoints,11774
 str_top,exceptions,16
-str_top,hold_slack_ns,0.10399
+str_top,hold_slack_ns,0.103356
 str_top,max_delays_ns,64.68
 str_top,period_ns,8.68
-str_top,power_mw,130.675
-str_top,setup_slack_ns,0.76996
+str_top,power_mw,128.958
+str_top,setup_slack_ns,0.956401
 str_top,synth_cells,28123
 str_top,timed_endpoints,37549
-str_top,wire_length_um,3.67499e+06
+str_top,wire_length_um,3.68106e+06
 str_top_eco,bench_cycles_per_symbol,2.0003
-str_top_eco,cell_area_um2,659005
+str_top_eco,cell_area_um2,660420
 str_top_eco,core_area_um2,3.34278e+06
 str_top_eco,die_area_um2,9.10328e+06
 str_top_eco,excepted_endpoints,11774
 str_top_eco,exceptions,16
-str_top_eco,hold_slack_ns,0.10399
+str_top_eco,hold_slack_ns,0.103356
 str_top_eco,max_delays_ns,64.68
 str_top_eco,period_ns,8.68
-str_top_eco,power_mw,135.958
-str_top_eco,setup_slack_ns,0.76996
+str_top_eco,power_mw,134.2
+str_top_eco,setup_slack_ns,0.956401
 str_top_eco,synth_cells,28123
 str_top_eco,timed_endpoints,37549
-str_top_eco,wire_length_um,3.67499e+06
+str_top_eco,wire_length_um,3.68106e+06
