@@ -1,27 +1,41 @@
-# Squelch ECO sources: the frozen RTL and bench, copied under build/ with the
-# patches in eco/ applied in name order. The frozen files stay untouched, so
-# the frozen database still rebuilds from them.
-
-ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# ECO sources: the frozen RTL and bench, copied under build/ with patches
+# from eco/ applied in the order listed. The frozen files stay untouched, so
+# the frozen database still rebuilds from them. The squelch ECO takes the
+# squelch and its bench; the metal-only ECO adds the release at half the
+# threshold and its bench cases on top of them.
 ECO_BASE := $(sort $(wildcard rtl/*.sv tb/*.sv))
+ECO_SRC := build/eco/src
+ECO_PATCHES := eco/01_squelch_rtl.patch eco/02_squelch_bench.patch
+METAL_SRC := build/eco/metal/src
+METAL_PATCHES := $(ECO_PATCHES) eco/02_squelch_release.patch $(sort $(wildcard eco/03_*.patch))
 
-.PHONY: eco-src
+.PHONY: eco-src eco-metal-src
+
+# $(call eco_sources,FOLDER,PATCHES)
+eco_sources = \
+	rm -rf $(1) && mkdir -p $(1) && cp -a rtl tb $(1)/ && \
+	for patch in $(2); do \
+		echo "eco: applying $$patch"; \
+		patch -p1 -s -d $(1) --no-backup-if-mismatch < $$patch || exit 1; \
+	done && touch $(1)/applied
 
 $(ECO_SRC).key: FORCE
 	@mkdir -p $(dir $@)
 	@$(call stage_key,$@,patch,$(ECO_BASE) $(ECO_PATCHES))
 
 $(ECO_SRC)/applied: $(ECO_SRC).key
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -a rtl tb $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-		echo "eco: applying $$patch"; \
-		patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@touch $@
+	@$(call eco_sources,$(ECO_SRC),$(ECO_PATCHES))
 
 eco-src: $(ECO_SRC)/applied
+
+$(METAL_SRC).key: FORCE
+	@mkdir -p $(dir $@)
+	@$(call stage_key,$@,patch,$(ECO_BASE) $(METAL_PATCHES))
+
+$(METAL_SRC)/applied: $(METAL_SRC).key
+	@$(call eco_sources,$(METAL_SRC),$(METAL_PATCHES))
+
+eco-metal-src: $(METAL_SRC)/applied
 
 # synthesis of the patched partition, as the frozen one
 ECO_PARTITION_RTL := $(shell python3 scripts/design_files.py designs/str_partition_eco.json)
