@@ -23,8 +23,10 @@ H_MODES := func shift
 H_PARTITION_COPIES := str_partition.lef str_partition.gds str_partition.v \
 	$(foreach corner,$(H_CORNERS),str_partition_$(corner).lib str_partition_$(corner).spef)
 H_TOP_COPIES := str_top.gds str_top.v
+H_SDC_VIEWS := $(foreach level,str_partition str_top,$(foreach corner,$(H_CORNERS), \
+	$(foreach mode,$(H_MODES),$(level)_$(corner).$(mode).sdc)))
 H_VIEWS := $(H_PARTITION_COPIES) $(H_TOP_COPIES) $(foreach corner,$(H_CORNERS),str_top_$(corner).spef) \
-	$(foreach level,str_partition str_top,$(foreach mode,$(H_MODES),$(level).$(mode).sdc)) \
+	$(H_SDC_VIEWS) \
 	str_partition.budgets.sdc str_top.lef $(foreach corner,$(H_CORNERS),str_top_$(corner).lib)
 
 h_env = HANDOFF_PARTITION_LAYOUT=$(H_PART) HANDOFF_TOP_LAYOUT=$(H_TOP) HANDOFF_WORK=$(H_WORK) HANDOFF_DIR=$(HANDOFF)
@@ -98,24 +100,23 @@ handoff: handoff-top-views
 handoff-top-views: $(H_TOP_VIEW_FILES)
 	$(call check_top_views,$(HANDOFF)/str_top.lef,$(foreach corner,$(H_CORNERS),$(HANDOFF)/str_top_$(corner).lib=$(HANDOFF)/str_partition_$(corner).lib))
 
-# Stand-alone SDC
-# The project's constraints are read on the routed design at the slow and
-# at the fast corner, one corner a session, and written back as the timer
-# holds them. Their reference-pin delays are then made plain, the -max ones
-# with the slow corner's clock arrival and the -min ones with the fast
-# corner's. The result must read cleanly in a plain timer session on the
-# final netlist, and time port setup at the slow corner and port hold at the
-# fast corner as the held constraints do.
+# Stand-alone SDC, one file a corner
+# The project's constraints are read on the routed design at one corner a
+# session and written back as the timer holds them. Their reference-pin
+# delays are then made plain with that session's clock arrival, the late one
+# in -max delays and the early one in -min delays. Each file must read
+# cleanly in a plain timer session on the final netlist at its own corner,
+# and time port setup and port hold there as the held constraints do.
 H_SDC_SCRIPTS := flow/handoff/settings.tcl flow/handoff/resolve_sdc.tcl flow/handoff/check_sdc.tcl \
 	scripts/standalone_sdc.py
 
-# $(call check_sdc,LEVEL,SDC,NETLIST,SPEF,BLOCK LIBERTY,SLACKS,REFERENCE SLACKS,LOG[,SDC VARIABLES[,CORNER,COMPARED SIDES]])
+# $(call check_sdc,LEVEL,SDC,NETLIST,SPEF,BLOCK LIBERTY,SLACKS,REFERENCE SLACKS,LOG[,SDC VARIABLES[,CORNER]])
 check_sdc = \
 	count=$$(grep -c /opt/signoff $(2)); \
 	if [ "$$count" != 0 ]; then echo "check_sdc: FAIL, $(2) names /opt/signoff $$count times"; exit 1; fi; \
 	HANDOFF_LEVEL=$(1) HANDOFF_SDC=$(2) HANDOFF_NETLIST=$(3) $(if $(4),HANDOFF_SPEF=$(4)) \
 		$(if $(5),HANDOFF_BLOCK_LIB=$(5)) $(if $(6),HANDOFF_SLACKS=$(6)) $(if $(7),HANDOFF_REFERENCE=$(7)) \
-		$(if $(9),HANDOFF_SDC_VARIABLES="$(9)") $(if $(10),HANDOFF_CORNER=$(10)) $(if $(11),HANDOFF_COMPARE="$(11)") \
+		$(if $(9),HANDOFF_SDC_VARIABLES="$(9)") $(if $(10),HANDOFF_CORNER=$(10)) \
 		$(STA) -threads $(TOOL_THREADS) -no_splash -exit flow/handoff/check_sdc.tcl > $(8) 2>&1; \
 	status=$$?; grep -E '^check_sdc:' $(8); \
 	if grep -qE '^(Warning|Error)|\[(WARNING|ERROR)' $(8); then \
@@ -123,51 +124,39 @@ check_sdc = \
 	fi; \
 	[ $$status -eq 0 ] || { tail -n 5 $(8); exit 1; }
 
-# Setup at the slow corner, then hold at the fast corner, against the held
-# constraints' slacks REFERENCE.CORNER.held.slacks. SPEF and BLOCK LIBERTY
-# name the corner as $$corner.
-# $(call check_sdc_corners,LEVEL,SDC,NETLIST,SPEF,BLOCK LIBERTY,REFERENCE,OUTPUT)
-check_sdc_corners = \
-	for corner in slow fast; do \
-		side=$$([ $$corner = slow ] && echo setup || echo hold); \
-		$(call check_sdc,$(1),$(2),$(3),$(4),$(5),$(7).$$corner.slacks,$(6).$$corner.held.slacks,$(7).$$corner.log,,$$corner,$$side); \
-	done
-
-# $(call handoff_sdc,LEVEL,MODE,SPEF,NETLIST,BLOCK LIBERTY,RUN,LAYOUT), with SPEF and BLOCK LIBERTY as above
+# The held constraints are timed first, and their slacks are the reference
+# for the stand-alone file at the same corner.
+# $(call handoff_sdc,LEVEL,MODE,CORNER,SPEF,NETLIST,BLOCK LIBERTY,RUN,LAYOUT)
 handoff_sdc = \
-	prefix=$(H_WORK)/$(1).$(2); \
-	for corner in slow fast; do \
-		HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(3) $(h_env) \
-			$(call run_layout,flow/handoff/resolve_sdc.tcl,$$prefix.$$corner.resolve.log); \
-		grep -E '^handoff:' $$prefix.$$corner.resolve.log || exit 1; \
-	done; \
-	python3 scripts/standalone_sdc.py --max $$prefix.slow.held.sdc $$prefix.slow.arrivals.tsv \
-		--min $$prefix.fast.held.sdc $$prefix.fast.arrivals.tsv --output $$prefix.sdc \
-		--level $(1) --mode $(2) --run $(6) --layout $(7) || exit 1; \
-	for corner in slow fast; do \
-		$(call check_sdc,$(1),$$prefix.$$corner.held.sdc,$(4),$(3),$(5),$$prefix.$$corner.held.slacks,,$$prefix.$$corner.held_check.log,,$$corner); \
-	done; \
-	$(call check_sdc_corners,$(1),$$prefix.sdc,$(4),$(3),$(5),$$prefix,$$prefix.check); \
-	mv $$prefix.sdc $(HANDOFF)/$(1).$(2).sdc
+	prefix=$(H_WORK)/$(1).$(2).$(3); \
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SPEF=$(4) $(h_env) \
+		$(call run_layout,flow/handoff/resolve_sdc.tcl,$$prefix.resolve.log); \
+	grep -E '^handoff:' $$prefix.resolve.log || exit 1; \
+	python3 scripts/standalone_sdc.py --held $$prefix.held.sdc --arrivals $$prefix.arrivals.tsv --corner $(3) \
+		--output $$prefix.sdc --level $(1) --mode $(2) --run $(7) --layout $(8) || exit 1; \
+	$(call check_sdc,$(1),$$prefix.held.sdc,$(5),$(4),$(6),$$prefix.held.slacks,,$$prefix.held_check.log,,$(3)); \
+	$(call check_sdc,$(1),$$prefix.sdc,$(5),$(4),$(6),$$prefix.check.slacks,$$prefix.held.slacks,$$prefix.check.log,,$(3)); \
+	mv $$prefix.sdc $(HANDOFF)/$(1)_$(3).$(2).sdc
 
-$(H_WORK)/str_partition_sdc.key: FORCE
-	@$(call stage_key,$@,$(PNR_VERSION) $(HANDOFF_PARTITION_RUN) $(H_PART),$(H_PART)/final.odb $(H_PART)/final.v \
-		$(H_PART)/final_slow.spef $(H_PART)/final_fast.spef \
-		constraints/str_partition.func.sdc constraints/str_partition.shift.sdc $(H_SDC_SCRIPTS))
-
-$(foreach mode,$(H_MODES),$(HANDOFF)/str_partition.$(mode).sdc): $(HANDOFF)/str_partition.%.sdc: $(H_WORK)/str_partition_sdc.key
+# $(call handoff_sdc_rule,LEVEL,CORNER,MODE,SPEF,NETLIST,BLOCK LIBERTY,RUN,LAYOUT)
+define handoff_sdc_rule
+$(HANDOFF)/$(1)_$(2).$(3).sdc: $(H_WORK)/$(1)_sdc_$(2).key
 	@mkdir -p $(HANDOFF)
-	@$(call handoff_sdc,str_partition,$*,$(H_PART)/final_$$corner.spef,$(H_PART)/final.v,,$(HANDOFF_PARTITION_RUN),$(H_PART))
+	@$$(call handoff_sdc,$(1),$(3),$(2),$(4),$(5),$(6),$(7),$(8))
+endef
 
-$(H_WORK)/str_top_sdc.key: $(HANDOFF)/str_top_slow.spef $(HANDOFF)/str_top_fast.spef FORCE
+$(foreach corner,$(H_CORNERS),$(H_WORK)/str_partition_sdc_$(corner).key): $(H_WORK)/str_partition_sdc_%.key: FORCE
+	@$(call stage_key,$@,$(PNR_VERSION) $(HANDOFF_PARTITION_RUN) $(H_PART),$(H_PART)/final.odb $(H_PART)/final.v \
+		$(H_PART)/final_$*.spef constraints/str_partition.func.sdc constraints/str_partition.shift.sdc $(H_SDC_SCRIPTS))
+
+$(foreach corner,$(H_CORNERS),$(H_WORK)/str_top_sdc_$(corner).key): $(H_WORK)/str_top_sdc_%.key: $(HANDOFF)/str_top_%.spef FORCE
 	@$(call stage_key,$@,$(PNR_VERSION) $(HANDOFF_TOP_RUN) $(H_TOP),$(H_TOP)/final.def $(H_TOP)/final.v \
-		$(H_PART)/str_partition.lef $(H_PART)/str_partition_slow.lib $(H_PART)/str_partition_fast.lib \
-		$(HANDOFF)/str_top_slow.spef $(HANDOFF)/str_top_fast.spef \
+		$(H_PART)/str_partition.lef $(H_PART)/str_partition_$*.lib $(HANDOFF)/str_top_$*.spef \
 		constraints/str_top.func.sdc constraints/str_top.shift.sdc $(H_SDC_SCRIPTS))
 
-$(foreach mode,$(H_MODES),$(HANDOFF)/str_top.$(mode).sdc): $(HANDOFF)/str_top.%.sdc: $(H_WORK)/str_top_sdc.key
-	@mkdir -p $(HANDOFF)
-	@$(call handoff_sdc,str_top,$*,$(HANDOFF)/str_top_$$corner.spef,$(H_TOP)/final.v,$(H_PART)/str_partition_$$corner.lib,$(HANDOFF_TOP_RUN),$(H_TOP))
+$(foreach corner,$(H_CORNERS),$(foreach mode,$(H_MODES), \
+	$(eval $(call handoff_sdc_rule,str_partition,$(corner),$(mode),$(H_PART)/final_$(corner).spef,$(H_PART)/final.v,,$(HANDOFF_PARTITION_RUN),$(H_PART))) \
+	$(eval $(call handoff_sdc_rule,str_top,$(corner),$(mode),$(HANDOFF)/str_top_$(corner).spef,$(H_TOP)/final.v,$(H_PART)/str_partition_$(corner).lib,$(HANDOFF_TOP_RUN),$(H_TOP)))))
 
 # Partition budgets by port group, from the held constraints of both modes.
 # The table in the integration notes must match them, and the budget file
@@ -175,7 +164,7 @@ $(foreach mode,$(H_MODES),$(HANDOFF)/str_top.$(mode).sdc): $(HANDOFF)/str_top.%.
 H_HELD := $(foreach mode,$(H_MODES),$(H_WORK)/str_partition.$(mode).slow.held.sdc)
 H_ARRIVALS := $(foreach mode,$(H_MODES),$(H_WORK)/str_partition.$(mode).slow.arrivals.tsv)
 
-$(H_WORK)/budgets.key: $(HANDOFF)/str_partition.func.sdc $(HANDOFF)/str_partition.shift.sdc FORCE
+$(H_WORK)/budgets.key: $(HANDOFF)/str_partition_slow.func.sdc $(HANDOFF)/str_partition_slow.shift.sdc FORCE
 	@$(call stage_key,$@,$(HANDOFF_PARTITION_RUN),$(H_HELD) $(H_ARRIVALS) scripts/partition_budgets.py \
 		flow/handoff/check_sdc.tcl doc/integration.rst)
 
@@ -195,37 +184,38 @@ handoff: $(addprefix $(HANDOFF)/,$(H_VIEWS))
 	python3 scripts/handoff_manifest.py check --folder $(HANDOFF) $(H_VIEWS)
 
 # The SDC check must fail on a name that matches nothing, on a delay that
-# times a port differently, and on the project's own constraints, which
-# source the sign-off helper. Two cases change only -min delays, so setup at
-# the slow corner passes and only hold at the fast corner can catch them:
-# the -min delays of release 1.0, which took the slow corner's arrival, and
-# one -min delay moved by 5 ps. Each case is checked at the slow corner
-# first, so its message from the fast corner shows that the slow one passed.
+# times a port differently, on the project's own constraints, which source
+# the sign-off helper, and on a file timed away from its own corner. Each
+# case is timed at one corner, setup and hold, against the held constraints
+# there. One -min delay of the fast file moved by 5 ps changes only hold.
+# The slow file timed at the fast corner is release 1.0's single file.
 H_FAULTS := $(H_WORK)/faults
 H_FAULT_BASE := $(H_WORK)/str_partition.func
+h_fault_sdc = $(HANDOFF)/str_partition_$(1).func.sdc
 
-handoff-faults: $(HANDOFF)/str_partition.func.sdc
+handoff-faults: $(foreach corner,$(H_CORNERS),$(call h_fault_sdc,$(corner)))
 	@mkdir -p $(H_FAULTS)
-	@sed -e '0,/\[get_ports {sym_ready}\]/s//[get_ports {sym_readz}]/' $(HANDOFF)/str_partition.func.sdc > $(H_FAULTS)/unmatched.sdc
+	@sed -e '0,/\[get_ports {sym_ready}\]/s//[get_ports {sym_readz}]/' $(call h_fault_sdc,slow) > $(H_FAULTS)/unmatched.sdc
 	@awk '!done && /^set_input_delay .* -max .*sym_ready/ { $$2 = sprintf("%.6f", $$2 + 0.5); done = 1 } { print }' \
-		$(HANDOFF)/str_partition.func.sdc > $(H_FAULTS)/moved.sdc
+		$(call h_fault_sdc,slow) > $(H_FAULTS)/moved.sdc
 	@cp constraints/str_partition.func.sdc $(H_FAULTS)/project.sdc
-	@python3 scripts/standalone_sdc.py --max $(H_FAULT_BASE).slow.held.sdc $(H_FAULT_BASE).slow.arrivals.tsv \
-		--min $(H_FAULT_BASE).slow.held.sdc $(H_FAULT_BASE).slow.arrivals.tsv --output $(H_FAULTS)/slow_min.sdc \
-		--level str_partition --mode func --run $(HANDOFF_PARTITION_RUN) --layout $(H_PART) > /dev/null
 	@awk '!done && /^set_input_delay .* -min .*sym_ready/ { $$2 = sprintf("%.6f", $$2 + 0.005); done = 1 } { print }' \
-		$(HANDOFF)/str_partition.func.sdc > $(H_FAULTS)/min_moved.sdc
+		$(call h_fault_sdc,fast) > $(H_FAULTS)/min_moved.sdc
 	@status=0; \
-	for case in unmatched:'match nothing' moved:'differ from the reference at the slow corner' project:'names /opt/signoff' \
-		slow_min:'differ from the reference at the fast corner' min_moved:'differ from the reference at the fast corner'; do \
-		name=$${case%%:*}; expected=$${case#*:}; \
-		if ( $(call check_sdc_corners,str_partition,$(H_FAULTS)/$$name.sdc,$(H_PART)/final.v,$(H_PART)/final_$$corner.spef,,$(H_FAULT_BASE),$(H_FAULTS)/$$name) ) \
+	for case in \
+		"unmatched|$(H_FAULTS)/unmatched.sdc|slow|match nothing" \
+		"moved|$(H_FAULTS)/moved.sdc|slow|differ from the reference at the slow corner" \
+		"project|$(H_FAULTS)/project.sdc|slow|names /opt/signoff" \
+		"min_moved|$(H_FAULTS)/min_moved.sdc|fast|(setup 0, hold [1-9][0-9]*) differ from the reference at the fast corner" \
+		"slow_at_fast|$(call h_fault_sdc,slow)|fast|differ from the reference at the fast corner"; do \
+		IFS='|' read -r name sdc corner expected <<< "$$case"; \
+		if ( $(call check_sdc,str_partition,$$sdc,$(H_PART)/final.v,$(H_PART)/final_$$corner.spef,,$(H_FAULTS)/$$name.slacks,$(H_FAULT_BASE).$$corner.held.slacks,$(H_FAULTS)/$$name.log,,$$corner) ) \
 			> $(H_FAULTS)/$$name.out 2>&1; then \
-			echo "handoff-faults: $$name passed the SDC check"; status=1; \
+			echo "handoff-faults: $$name passed the SDC check at the $$corner corner"; status=1; \
 		elif ! grep -q "$$expected" $(H_FAULTS)/$$name.out; then \
 			echo "handoff-faults: $$name failed without '$$expected'"; cat $(H_FAULTS)/$$name.out; status=1; \
 		else \
-			echo "handoff-faults: $$name fails the SDC check, as it must"; \
+			echo "handoff-faults: $$name fails the SDC check at the $$corner corner, as it must"; \
 		fi; \
 	done; \
 	exit $$status

@@ -38,10 +38,13 @@ def view_table():
             f"top parasitics, {corner} corner, top nets only", "top", None,
             "flow/handoff/top_spef.tcl on final.def")
     for level, label in (("str_partition", "partition"), ("str_top", "top")):
-        for mode, name in MODES.items():
-            views[f"{level}.{mode}.sdc"] = (
-                f"{label} constraints, {name}, stand-alone, clock arrival of the slow corner", label, None,
-                f"flow/handoff/resolve_sdc.tcl and scripts/standalone_sdc.py on constraints/{level}.{mode}.sdc")
+        for corner in CORNERS:
+            for mode, name in MODES.items():
+                views[f"{level}_{corner}.{mode}.sdc"] = (
+                    f"{label} constraints, {name}, stand-alone, clock arrival and port delays of the {corner} "
+                    f"corner, for setup and hold at the {corner} corner only", label, None,
+                    f"flow/handoff/resolve_sdc.tcl and scripts/standalone_sdc.py on constraints/{level}.{mode}.sdc "
+                    f"at the {corner} corner")
     return views
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stand-alone SDC from the constraints that the timer held at two corners, with reference-pin delays made plain."""
+"""Stand-alone SDC of one corner from the constraints that the timer held there, with reference-pin delays made plain."""
 
 import argparse
 import re
@@ -47,20 +47,6 @@ def read_arrivals(path):
     return corner, means, references
 
 
-def unreferenced(line):
-    return re.sub(r" -reference_pin \[get_pins \{[^}]*\}\]", "", line)
-
-
-def pair_commands(late, early):
-    """The two corners' commands side by side; they may differ only in their reference pins."""
-    if len(late) != len(early):
-        fail(f"the two corners' constraints hold {len(late)} and {len(early)} commands")
-    for late_line, early_line in zip(late, early):
-        if unreferenced(late_line) != unreferenced(early_line):
-            fail(f"the two corners' constraints differ: {late_line} against {early_line}")
-    return list(zip(late, early))
-
-
 def referenced_delay(line, references):
     """The line's parts and its reference pin's clock, early and late arrival."""
     match = REFERENCED.match(line)
@@ -74,39 +60,34 @@ def referenced_delay(line, references):
     return match, early, late
 
 
-def plain_delays(late_line, early_line, late_references, early_references):
+def plain_delays(line, references):
     """The line's delay, or its min and max delays, against the clock edge."""
-    if not REFERENCED.match(late_line):
-        if "-reference_pin" in late_line:
-            fail(f"cannot read the reference pin of: {late_line}")
-        return [late_line]
-    late_match, _, late_arrival = referenced_delay(late_line, late_references)
-    early_match, early_arrival, _ = referenced_delay(early_line, early_references)
+    if not REFERENCED.match(line):
+        if "-reference_pin" in line:
+            fail(f"cannot read the reference pin of: {line}")
+        return [line]
+    match, early, late = referenced_delay(line, references)
 
     # The timer takes the reference pin's late arrival with a -max delay and
     # its early arrival with a -min delay, for outputs as for inputs. An input
     # delay counts from that arrival, and an output delay back from it.
-    words = late_match["before"].split()
+    words = match["before"].split()
     sides = [side for side in ("-max", "-min") if side in words] or ["-max", "-min"]
     words = [word for word in words if word not in ("-max", "-min")]
-    sign = 1 if late_match["command"] == "set_input_delay" else -1
+    sign = 1 if match["command"] == "set_input_delay" else -1
     lines = []
     for side in sides:
-        if side == "-max":
-            value = float(late_match["value"]) + sign * late_arrival
-        else:
-            value = float(early_match["value"]) + sign * early_arrival
-        lines.append(" ".join([late_match["command"], f"{value:.6f}", *words, side, late_match["after"]]))
+        arrival = late if side == "-max" else early
+        value = float(match["value"]) + sign * arrival
+        lines.append(" ".join([match["command"], f"{value:.6f}", *words, side, match["after"]]))
     return lines
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--max", nargs=2, required=True, metavar=("HELD", "ARRIVALS"),
-                        help="write_sdc of the project's constraints and the clock arrivals of the same session, "
-                             "at the corner that gives the -max delays")
-    parser.add_argument("--min", nargs=2, required=True, metavar=("HELD", "ARRIVALS"),
-                        help="the same at the corner that gives the -min delays")
+    parser.add_argument("--held", required=True, help="write_sdc of the project's constraints at the corner")
+    parser.add_argument("--arrivals", required=True, help="the clock arrivals of the same session")
+    parser.add_argument("--corner", required=True, help="the corner of the output, which the arrivals must name")
     parser.add_argument("--output", required=True)
     parser.add_argument("--level", required=True)
     parser.add_argument("--mode", required=True)
@@ -114,51 +95,45 @@ def main():
     parser.add_argument("--layout", required=True, help="the routed design's folder")
     arguments = parser.parse_args()
 
-    late_corner, late_means, late_references = read_arrivals(arguments.max[1])
-    early_corner, early_means, early_references = read_arrivals(arguments.min[1])
-    late_commands = commands(arguments.max[0])
-    early_commands = commands(arguments.min[0])
+    (corner, library_corner, spef), means, references = read_arrivals(arguments.arrivals)
+    if corner != arguments.corner:
+        fail(f"{arguments.arrivals} holds the {corner} corner's arrivals, not the {arguments.corner} corner's")
+    held = commands(arguments.held)
     body = []
-    for late_line, early_line in pair_commands(late_commands, early_commands):
-        if re.match(r"^\s*source\b", late_line):
-            fail(f"the held constraints source a file: {late_line}")
-        body.extend(plain_delays(late_line, early_line, late_references, early_references))
+    for line in held:
+        if re.match(r"^\s*source\b", line):
+            fail(f"the held constraints source a file: {line}")
+        body.extend(plain_delays(line, references))
     for line in body:
         if "-reference_pin" in line or "/opt/signoff" in line:
             fail(f"left in the output: {line}")
 
     mode_names = {"func": "functional mode", "shift": "scan shift mode"}
     head = [
-        f"# {arguments.level}, {mode_names.get(arguments.mode, arguments.mode)}: stand-alone constraints of the routed design",
+        f"# {arguments.level}, {mode_names.get(arguments.mode, arguments.mode)}, {corner} corner:"
+        " stand-alone constraints of the routed design",
         "# This file stands alone. It sources no other file and needs no helper procedure.",
-        f"# Clock arrivals resolved from the routed design, run {arguments.run} ({arguments.layout}).",
+        f"# Clock arrivals resolved from the routed design, run {arguments.run} ({arguments.layout}),",
+        f"# at the {corner} corner ({library_corner}, parasitics {spef}):",
     ]
-    for side, (corner, library_corner, spef), means, references in (
-            ("-max", late_corner, late_means, late_references),
-            ("-min", early_corner, early_means, early_references)):
-        head.append(f"# For the {side} delays, at the {corner} corner ({library_corner}, parasitics {spef}):")
-        used = {}
-        for pin, (clock, early, late) in sorted(references.items()):
-            used.setdefault(clock, []).append((pin, early, late))
-        for clock, mean in sorted(means.items()):
-            head.append(f"#   {clock}: mean {mean:.3f} ns at its registers")
-            for pin, early, late in used.get(clock, []):
-                head.append(f"#   {clock}: reference register {pin}, {early:.3f} ns early, {late:.3f} ns late")
-    late_name, early_name = late_corner[0], early_corner[0]
+    used = {}
+    for pin, (clock, early, late) in sorted(references.items()):
+        used.setdefault(clock, []).append((pin, early, late))
+    for clock, mean in sorted(means.items()):
+        head.append(f"#   {clock}: mean {mean:.3f} ns at its registers")
+        for pin, early, late in used.get(clock, []):
+            head.append(f"#   {clock}: reference register {pin}, {early:.3f} ns early, {late:.3f} ns late")
     head += [
         "#",
         "# Port delays",
         "# The project's constraints count port delays from the clock arrival at the",
         "# register nearest the mean (-reference_pin). That pin lies inside the block",
         "# and is lost where the block is timed as a cell, so every such delay here is",
-        "# a plain -clock delay with the register's arrival folded in. A -max delay",
-        f"# takes the late arrival at the {late_name} corner and a -min delay the early",
-        f"# arrival at the {early_name} corner, added on inputs and subtracted on outputs.",
-        f"# Port setup then times as in the project's constraints at the {late_name} corner",
-        f"# and port hold as at the {early_name} corner. At the {late_name} corner the -min",
-        "# delays make input hold look worse and output hold look better than in the",
-        f"# project's constraints, and at the {early_name} corner the -max delays do the",
-        "# same to setup.",
+        "# a plain -clock delay with the register's arrival folded in, the late arrival",
+        "# into -max delays and the early one into -min delays, added on inputs and",
+        "# subtracted on outputs. Port setup and hold then time as in the project's",
+        f"# constraints at the {corner} corner. The arrival differs from corner to",
+        "# corner, so this file serves its own corner only.",
         "# The commands below are the project's constraints as the timer held them.",
         "",
     ]
@@ -167,9 +142,9 @@ def main():
             handle.write("\n".join(head + body) + "\n")
     except OSError as error:
         fail(f"cannot write {arguments.output}: {error}")
-    changed = sum(1 for line in late_commands if "-reference_pin" in line)
-    print(f"standalone_sdc: {arguments.output}, {len(body)} commands, {changed} reference-pin delays made plain, "
-          f"-max at the {late_name} corner, -min at the {early_name} corner")
+    changed = sum(1 for line in held if "-reference_pin" in line)
+    print(f"standalone_sdc: {arguments.output}, {len(body)} commands, {changed} reference-pin delays made plain "
+          f"with the {corner} corner's arrivals")
 
 
 if __name__ == "__main__":

@@ -89,3 +89,38 @@ def test_top_views_are_described(tmp_path):
     assert "written by flow/handoff/top_abstract.tcl on final.def\troute-t" in manifest
     assert "top timing view, fast corner, partitions by their fast views" in manifest
     assert check(tmp_path, views).returncode == 0
+
+
+def sdc(corner):
+    return (f"# str_partition, functional mode, {corner} corner: stand-alone constraints of the routed design\n"
+            "# Clock arrivals resolved from the routed design, run route-p (build/p/layout),\n"
+            f"# at the {corner} corner ({corner}_lib, parasitics final_{corner}.spef):\n"
+            "current_design str_partition\n")
+
+
+def write_views(path, views):
+    return subprocess.run([sys.executable, SCRIPT, "write", "--folder", str(path), "--commit", "abc1234",
+                           "--partition", "build/p/layout", "route-p", "abc1234",
+                           "--top", "build/t/layout", "route-t", "abc1234", *views],
+                          capture_output=True, text=True)
+
+
+def test_corner_sdc_files_are_described(tmp_path):
+    views = [f"str_partition_{corner}.func.sdc" for corner in ("slow", "typ", "fast")]
+    for name, corner in zip(views, ("slow", "typ", "fast")):
+        (tmp_path / name).write_text(sdc(corner))
+    result = write_views(tmp_path, views)
+    assert result.returncode == 0, result.stderr
+    manifest = (tmp_path / "MANIFEST").read_text()
+    assert "partition constraints, functional mode, stand-alone, clock arrival and port delays of the typ corner, " \
+           "for setup and hold at the typ corner only" in manifest
+    assert "on constraints/str_partition.func.sdc at the fast corner\troute-p" in manifest
+    result = check(tmp_path, views)
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_sdc_of_one_file_for_all_corners_is_not_described(tmp_path):
+    (tmp_path / "str_top.func.sdc").write_text(sdc("slow"))
+    result = write_views(tmp_path, ["str_top.func.sdc"])
+    assert result.returncode != 0
+    assert "no description of the view str_top.func.sdc" in result.stderr

@@ -1,4 +1,4 @@
-"""Reference-pin delays become plain clock delays, -max with the slow corner's arrival and -min with the fast one's."""
+"""Reference-pin delays become plain clock delays with one corner's arrivals, -max late and -min early."""
 
 import os
 import subprocess
@@ -9,6 +9,8 @@ SCRIPT = os.path.join(ROOT, "scripts", "standalone_sdc.py")
 CASES = os.path.join(ROOT, "tests", "cases", "standalone_sdc")
 SLOW_PIN = "u_core.count[3]$_DFF_PP0_/CLK"
 FAST_PIN = "u_core.state[1]$_DFF_PP0_/CLK"
+DATA_IN = "-clock [get_clocks {{clk}}] -add_delay {side} [get_ports {{data_in}}]"
+DATA_OUT = "-clock [get_clocks {{clk}}] -add_delay {side} [get_ports {{data_out}}]"
 
 
 def case(name):
@@ -16,82 +18,80 @@ def case(name):
         return handle.read()
 
 
-def run(tmp_path, slow_held=None, slow_arrivals=None, fast_held=None, fast_arrivals=None):
-    inputs = {
-        "held_slow.sdc": slow_held, "arrivals_slow.tsv": slow_arrivals,
-        "held_fast.sdc": fast_held, "arrivals_fast.tsv": fast_arrivals,
-    }
-    for name, text in inputs.items():
-        (tmp_path / name).write_text(case(name) if text is None else text)
-    output = tmp_path / "out.sdc"
-    result = subprocess.run([sys.executable, SCRIPT,
-                             "--max", str(tmp_path / "held_slow.sdc"), str(tmp_path / "arrivals_slow.tsv"),
-                             "--min", str(tmp_path / "held_fast.sdc"), str(tmp_path / "arrivals_fast.tsv"),
-                             "--output", str(output), "--level", "block", "--mode", "func",
+def run(tmp_path, corner="slow", held=None, arrivals=None):
+    held_path = tmp_path / f"held_{corner}.sdc"
+    arrivals_path = tmp_path / f"arrivals_{corner}.tsv"
+    held_path.write_text(case(f"held_{corner}.sdc") if held is None else held)
+    arrivals_path.write_text(case(f"arrivals_{corner}.tsv") if arrivals is None else arrivals)
+    output = tmp_path / f"out_{corner}.sdc"
+    result = subprocess.run([sys.executable, SCRIPT, "--held", str(held_path), "--arrivals", str(arrivals_path),
+                             "--corner", corner, "--output", str(output), "--level", "block", "--mode", "func",
                              "--run", "route-x", "--layout", "build/block/layout"],
                             capture_output=True, text=True)
     return result, output.read_text() if output.exists() else ""
 
 
-def test_max_takes_slow_late_and_min_fast_early(tmp_path):
-    result, text = run(tmp_path)
+def delay(command, value, side, port=DATA_IN):
+    return f"{command} {value} {port.format(side=side)}"
+
+
+def test_slow_takes_slow_late_and_early(tmp_path):
+    result, text = run(tmp_path, "slow")
     assert result.returncode == 0, result.stderr
-    assert "set_input_delay 6.508000 -clock [get_clocks {clk}] -add_delay -max [get_ports {data_in}]" in text
-    assert "set_input_delay 0.450000 -clock [get_clocks {clk}] -add_delay -min [get_ports {data_in}]" in text
-    assert "set_output_delay 3.908000 -clock [get_clocks {clk}] -add_delay -max [get_ports {data_out}]" in text
-    assert "set_output_delay -0.450000 -clock [get_clocks {clk}] -add_delay -min [get_ports {data_out}]" in text
+    assert delay("set_input_delay", "6.508000", "-max") in text
+    assert delay("set_input_delay", "1.100000", "-min") in text
+    assert delay("set_output_delay", "3.908000", "-max", DATA_OUT) in text
+    assert delay("set_output_delay", "-1.100000", "-min", DATA_OUT) in text
+
+
+def test_fast_takes_fast_late_and_early(tmp_path):
+    result, text = run(tmp_path, "fast")
+    assert result.returncode == 0, result.stderr
+    assert delay("set_input_delay", "5.758000", "-max") in text
+    assert delay("set_input_delay", "0.450000", "-min") in text
+    assert delay("set_output_delay", "4.658000", "-max", DATA_OUT) in text
+    assert delay("set_output_delay", "-0.450000", "-min", DATA_OUT) in text
 
 
 def test_delay_without_side_gets_both(tmp_path):
-    result, text = run(tmp_path)
+    result, text = run(tmp_path, "slow")
     assert "set_input_delay 2.300000 -clock [get_clocks {clk}] -add_delay -max [get_ports {both}]" in text
-    assert "set_input_delay 1.450000 -clock [get_clocks {clk}] -add_delay -min [get_ports {both}]" in text
-
-
-def test_one_corner_for_both_sides(tmp_path):
-    # the slow corner's files on both sides give the delays of release 1.0
-    result, text = run(tmp_path, fast_held=case("held_slow.sdc"), fast_arrivals=case("arrivals_slow.tsv"))
-    assert result.returncode == 0, result.stderr
-    assert "set_input_delay 1.100000 -clock [get_clocks {clk}] -add_delay -min [get_ports {data_in}]" in text
-    assert "set_output_delay -1.100000 -clock [get_clocks {clk}] -add_delay -min [get_ports {data_out}]" in text
+    assert "set_input_delay 2.100000 -clock [get_clocks {clk}] -add_delay -min [get_ports {both}]" in text
 
 
 def test_head_and_body(tmp_path):
-    result, text = run(tmp_path)
+    result, text = run(tmp_path, "fast")
     lines = text.splitlines()
+    assert lines[0].startswith("# block, functional mode, fast corner:")
     assert "stands alone" in lines[1]
     assert "route-x" in lines[2]
-    assert "-max delays, at the slow corner" in text and "-min delays, at the fast corner" in text
-    assert f"reference register {SLOW_PIN}, 1.100 ns early, 1.300 ns late" in text
+    assert "# at the fast corner (fast_1p32V_m40C, parasitics final_fast.spef):" in lines
     assert f"reference register {FAST_PIN}, 0.450 ns early, 0.550 ns late" in text
+    assert SLOW_PIN not in text and "slow" not in text
     assert "set_max_delay -ignore_clock_latency -from [get_ports {rst_n}] 8.680000" in lines
     body = "\n".join(line for line in lines if not line.startswith("#"))
     assert "-reference_pin" not in body and "as held at" not in text
 
 
-def test_corners_that_differ_fail(tmp_path):
-    result, text = run(tmp_path, fast_held=case("held_fast.sdc").replace("0.000000 -clock", "0.100000 -clock", 1))
+def test_arrivals_of_another_corner_fail(tmp_path):
+    result, text = run(tmp_path, "slow", arrivals=case("arrivals_fast.tsv"))
     assert result.returncode != 0
-    assert "the two corners' constraints differ" in result.stderr
-    result, text = run(tmp_path, fast_held=case("held_fast.sdc") + "set_load 0.010 [get_ports {data_out}]\n")
-    assert result.returncode != 0
-    assert "hold 8 and 9 commands" in result.stderr
+    assert "holds the fast corner's arrivals, not the slow corner's" in result.stderr
 
 
 def test_pin_without_arrival_fails(tmp_path):
-    result, text = run(tmp_path, fast_arrivals=case("arrivals_fast.tsv").replace(FAST_PIN, "u_core.other/CLK"))
+    result, text = run(tmp_path, "fast", arrivals=case("arrivals_fast.tsv").replace(FAST_PIN, "u_core.other/CLK"))
     assert result.returncode != 0
     assert f"no clock arrival for the reference pin {FAST_PIN}" in result.stderr
 
 
 def test_other_clock_fails(tmp_path):
-    result, text = run(tmp_path, slow_arrivals=case("arrivals_slow.tsv").replace(f"{SLOW_PIN}\tclk", f"{SLOW_PIN}\tclk_reg"))
+    result, text = run(tmp_path, "slow", arrivals=case("arrivals_slow.tsv").replace(f"{SLOW_PIN}\tclk", f"{SLOW_PIN}\tclk_reg"))
     assert result.returncode != 0
     assert "not clk_reg" in result.stderr
 
 
 def test_sourced_file_fails(tmp_path):
-    source = "source /opt/signoff/sdc.tcl\n"
-    result, text = run(tmp_path, slow_held=case("held_slow.sdc") + source, fast_held=case("held_fast.sdc") + source)
+    result, text = run(tmp_path, "slow", held=case("held_slow.sdc") + "source /opt/signoff/sdc.tcl\n")
     assert result.returncode != 0
     assert "source a file" in result.stderr

@@ -1,7 +1,7 @@
 # A hand-off SDC in a plain timer session on the final netlist at one corner
 # (HANDOFF_CORNER, slow unless given): it must read without an error, every
 # name in it must match, and with HANDOFF_REFERENCE every port must time as
-# in that file on the sides that HANDOFF_COMPARE names
+# in that file, in setup and in hold
 
 set level $::env(HANDOFF_LEVEL)
 set sdc $::env(HANDOFF_SDC)
@@ -11,6 +11,7 @@ set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # views of the corner and the final netlist
 set libraries {
   slow {cells slow_1p08V_125C srams slow_1p08V_125C}
+  typ  {cells typ_1p20V_25C   srams typ_1p20V_25C}
   fast {cells fast_1p32V_m40C srams fast_1p32V_m55C}
 }
 if {![dict exists $libraries $corner]} {
@@ -88,19 +89,13 @@ if {![info exists ::env(HANDOFF_REFERENCE)]} {
   exit 0
 }
 
-# Against the reference on the compared sides. The arrivals folded into the
-# delays come from the layout tool's session, whose clock arrival can differ
-# from this timer's by a fraction of a picosecond, so 2 ps are allowed.
+# Against the reference. The arrivals folded into the delays come from the
+# layout tool's session, whose clock arrival can differ from this timer's by
+# a fraction of a picosecond, so 2 ps are allowed.
 set tolerance 0.002
-set compare [expr {[info exists ::env(HANDOFF_COMPARE)] ? $::env(HANDOFF_COMPARE) : "setup hold"}]
-foreach side $compare {
-  if {$side ni {setup hold}} {
-    puts "check_sdc: FAIL, cannot compare $side"
-    exit 1
-  }
-}
 set input [open $::env(HANDOFF_REFERENCE)]
 set differ {}
+set differ_sides [dict create setup 0 hold 0]
 set compared 0
 set worst [dict create setup {0 ""} hold {0 ""}]
 foreach line [split [string trimright [read $input] \n] \n] {
@@ -116,31 +111,29 @@ foreach line [split [string trimright [read $input] \n] \n] {
     if {$numbers && abs($found - $expected) > [lindex [dict get $worst $side] 0]} {
       dict set worst $side [list [expr {abs($found - $expected)}] $label]
     }
-    if {$side ni $compare} {
-      continue
-    }
     incr compared
     if {$expected eq $found || ($numbers && abs($expected - $found) <= $tolerance)} {
       continue
     }
     lappend differ [format "%s %s %s against %s" $label $side $found $expected]
+    dict incr differ_sides $side
   }
 }
 close $input
 dict for {side pair} $worst {
   lassign $pair difference label
-  puts [format "check_sdc: %s at the %s corner, %s, differs by at most %.6f ns%s" \
-    $side $corner [expr {$side in $compare ? "compared" : "not compared"}] $difference \
-    [expr {$label eq "" ? "" : " ($label)"}]]
+  puts [format "check_sdc: %s at the %s corner differs by at most %.6f ns%s" \
+    $side $corner $difference [expr {$label eq "" ? "" : " ($label)"}]]
 }
 if {$compared == 0} {
-  puts "check_sdc: FAIL, nothing compared at the $corner corner (sides: $compare)"
+  puts "check_sdc: FAIL, nothing compared at the $corner corner"
   exit 1
 }
 if {[llength $differ] > 0} {
-  puts "check_sdc: FAIL, [llength $differ] of $compared slacks differ from the reference at the $corner corner\
+  puts "check_sdc: FAIL, [llength $differ] of $compared slacks (setup [dict get $differ_sides setup],\
+    hold [dict get $differ_sides hold]) differ from the reference at the $corner corner\
     by more than [expr {$tolerance * 1000}] ps: [lrange $differ 0 9]"
   exit 1
 }
-puts "check_sdc: all $compared port and worst slacks ([join $compare {, }]) as in the reference at the $corner corner,\
+puts "check_sdc: all $compared port and worst slacks (setup, hold) as in the reference at the $corner corner,\
   within [expr {$tolerance * 1000}] ps"
