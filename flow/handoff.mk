@@ -187,10 +187,13 @@ handoff: $(addprefix $(HANDOFF)/,$(H_VIEWS))
 # times a port differently, on the project's own constraints, which source
 # the sign-off helper, and on a file timed away from its own corner. Each
 # case is timed at one corner, setup and hold, against the held constraints
-# there. One -min delay of the fast file moved by 5 ps changes only hold.
+# there. Two cases change only -min delays, so only hold can catch them: a
+# -min delay of the fast file moved by 5 ps, and release 1.1's single file,
+# whose -min delays took the fast corner's arrival, timed at the slow corner.
 # The slow file timed at the fast corner is release 1.0's single file.
 H_FAULTS := $(H_WORK)/faults
 H_FAULT_BASE := $(H_WORK)/str_partition.func
+H_FAULT_CASES := tests/cases/standalone_sdc
 h_fault_sdc = $(HANDOFF)/str_partition_$(1).func.sdc
 
 handoff-faults: $(foreach corner,$(H_CORNERS),$(call h_fault_sdc,$(corner)))
@@ -201,13 +204,22 @@ handoff-faults: $(foreach corner,$(H_CORNERS),$(call h_fault_sdc,$(corner)))
 	@cp constraints/str_partition.func.sdc $(H_FAULTS)/project.sdc
 	@awk '!done && /^set_input_delay .* -min .*sym_ready/ { $$2 = sprintf("%.6f", $$2 + 0.005); done = 1 } { print }' \
 		$(call h_fault_sdc,fast) > $(H_FAULTS)/min_moved.sdc
+	@awk -f $(H_FAULT_CASES)/fast_arrival.awk $(H_FAULT_BASE).fast.arrivals.tsv $(H_FAULT_BASE).slow.arrivals.tsv \
+		> $(H_FAULTS)/fast_arrival.tsv
+	@python3 scripts/standalone_sdc.py --held $(H_FAULT_BASE).slow.held.sdc --arrivals $(H_FAULTS)/fast_arrival.tsv \
+		--corner slow --output $(H_FAULTS)/fast_arrival.sdc --level str_partition --mode func \
+		--run $(HANDOFF_PARTITION_RUN) --layout $(H_PART) > /dev/null
+	@awk -f $(H_FAULT_CASES)/release_1_1.awk $(call h_fault_sdc,fast) $(call h_fault_sdc,slow) > $(H_FAULTS)/release_1_1.sdc
 	@status=0; \
 	for case in \
 		"unmatched|$(H_FAULTS)/unmatched.sdc|slow|match nothing" \
 		"moved|$(H_FAULTS)/moved.sdc|slow|differ from the reference at the slow corner" \
 		"project|$(H_FAULTS)/project.sdc|slow|names /opt/signoff" \
 		"min_moved|$(H_FAULTS)/min_moved.sdc|fast|(setup 0, hold [1-9][0-9]*) differ from the reference at the fast corner" \
-		"slow_at_fast|$(call h_fault_sdc,slow)|fast|differ from the reference at the fast corner"; do \
+		"slow_at_fast|$(call h_fault_sdc,slow)|fast|differ from the reference at the fast corner" \
+		"typ_at_fast|$(call h_fault_sdc,typ)|fast|differ from the reference at the fast corner" \
+		"fast_arrival|$(H_FAULTS)/fast_arrival.sdc|slow|differ from the reference at the slow corner" \
+		"release_1_1|$(H_FAULTS)/release_1_1.sdc|slow|(setup 0, hold [1-9][0-9]*) differ from the reference at the slow corner"; do \
 		IFS='|' read -r name sdc corner expected <<< "$$case"; \
 		if ( $(call check_sdc,str_partition,$$sdc,$(H_PART)/final.v,$(H_PART)/final_$$corner.spef,,$(H_FAULTS)/$$name.slacks,$(H_FAULT_BASE).$$corner.held.slacks,$(H_FAULTS)/$$name.log,,$$corner) ) \
 			> $(H_FAULTS)/$$name.out 2>&1; then \

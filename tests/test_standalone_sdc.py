@@ -35,6 +35,12 @@ def delay(command, value, side, port=DATA_IN):
     return f"{command} {value} {port.format(side=side)}"
 
 
+def awk(script, *inputs):
+    result = subprocess.run(["awk", "-f", os.path.join(CASES, script), *map(str, inputs)],
+                            capture_output=True, text=True)
+    return result
+
+
 def test_slow_takes_slow_late_and_early(tmp_path):
     result, text = run(tmp_path, "slow")
     assert result.returncode == 0, result.stderr
@@ -95,3 +101,33 @@ def test_sourced_file_fails(tmp_path):
     result, text = run(tmp_path, "slow", held=case("held_slow.sdc") + "source /opt/signoff/sdc.tcl\n")
     assert result.returncode != 0
     assert "source a file" in result.stderr
+
+
+def test_fast_arrival_fault(tmp_path):
+    # the slow file with the fast corner's arrival: the script cannot tell, the timing check must
+    made = awk("fast_arrival.awk", os.path.join(CASES, "arrivals_fast.tsv"), os.path.join(CASES, "arrivals_slow.tsv"))
+    assert made.returncode == 0, made.stderr
+    assert f"reference\t{SLOW_PIN}\tclk\t0.450000\t0.550000" in made.stdout
+    assert made.stdout.startswith("corner\tslow\t")
+    result, text = run(tmp_path, "slow", arrivals=made.stdout)
+    assert result.returncode == 0, result.stderr
+    assert delay("set_input_delay", "5.758000", "-max") in text
+    assert delay("set_input_delay", "0.450000", "-min") in text
+    made = awk("fast_arrival.awk", os.path.join(CASES, "arrivals_fast.tsv"), os.path.join(CASES, "held_slow.sdc"))
+    assert made.returncode != 0 and "no reference arrival replaced" in made.stderr
+
+
+def test_release_1_1_fault(tmp_path):
+    # release 1.1's single file: -max delays of the slow file, -min delays of the fast one
+    result, slow = run(tmp_path, "slow")
+    result, fast = run(tmp_path, "fast")
+    made = awk("release_1_1.awk", tmp_path / "out_fast.sdc", tmp_path / "out_slow.sdc")
+    assert made.returncode == 0, made.stderr
+    assert delay("set_input_delay", "6.508000", "-max") in made.stdout
+    assert delay("set_input_delay", "0.450000", "-min") in made.stdout
+    assert delay("set_output_delay", "3.908000", "-max", DATA_OUT) in made.stdout
+    assert delay("set_output_delay", "-0.450000", "-min", DATA_OUT) in made.stdout
+    assert "set_input_delay 1.450000 -clock [get_clocks {clk}] -add_delay -min [get_ports {both}]" in made.stdout
+    assert len(made.stdout.splitlines()) == len(slow.splitlines())
+    made = awk("release_1_1.awk", tmp_path / "held_fast.sdc", tmp_path / "out_slow.sdc")
+    assert made.returncode != 0 and "no -min delay taken" in made.stderr
