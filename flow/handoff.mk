@@ -176,8 +176,13 @@ $(HANDOFF)/str_partition.budgets.sdc: $(H_WORK)/budgets.key
 	done
 	mv $(H_WORK)/str_partition.budgets.sdc $@
 
+# Release 1.1 handed off one SDC a mode for every corner. Those files are
+# removed, so that none stays beside the corner files.
+H_RETIRED := $(foreach level,str_partition str_top,$(foreach mode,$(H_MODES),$(level).$(mode).sdc))
+
 # MANIFEST, then the check of every view
 handoff: $(addprefix $(HANDOFF)/,$(H_VIEWS))
+	rm -f $(addprefix $(HANDOFF)/,$(H_RETIRED))
 	python3 scripts/handoff_manifest.py write --folder $(HANDOFF) --commit $(HANDOFF_COMMIT) \
 		--partition $(H_PART) $(HANDOFF_PARTITION_RUN) $(HANDOFF_PARTITION_COMMIT) \
 		--top $(H_TOP) $(HANDOFF_TOP_RUN) $(HANDOFF_TOP_COMMIT) $(H_VIEWS)

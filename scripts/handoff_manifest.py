@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""MANIFEST of the hand-off folder, and its check: every view listed, present and not empty."""
+"""MANIFEST of the hand-off folder, and its check: every view listed, present and not empty, and nothing else."""
 
 import argparse
 import hashlib
@@ -46,6 +46,13 @@ def view_table():
                     f"flow/handoff/resolve_sdc.tcl and scripts/standalone_sdc.py on constraints/{level}.{mode}.sdc "
                     f"at the {corner} corner")
     return views
+
+
+def sdc_corners(path):
+    """The corners that a stand-alone SDC's head names for its clock arrivals."""
+    with open(path, errors="replace") as handle:
+        head = [line for _, line in zip(range(20), handle) if line.startswith("#")]
+    return set(re.findall(r"at the (\w+) corner \(", "".join(head)))
 
 
 def digest(path):
@@ -128,6 +135,17 @@ def check(arguments):
             faults.append(f"{name} is empty")
         elif str(os.path.getsize(path)) != row[1] or digest(path) != row[2]:
             faults.append(f"{name} is not the file that MANIFEST lists")
+    for name in sorted(listed):
+        match = re.fullmatch(r"str_(?:partition|top)_(\w+)\.\w+\.sdc", name)
+        path = os.path.join(arguments.folder, name)
+        if match and os.path.isfile(path):
+            corners = sdc_corners(path)
+            if corners != {match.group(1)}:
+                named = {0: "no corner", 1: "the {} corner"}.get(len(corners), "the {} corners").format(
+                    " and ".join(sorted(corners)))
+                faults.append(f"{name} holds the clock arrivals of {named}, not of the {match.group(1)} corner")
+    for name in sorted(set(os.listdir(arguments.folder)) - set(listed) - {"MANIFEST"}):
+        faults.append(f"{name} is in the folder but not in MANIFEST")
     for corner in CORNERS:
         files = [os.path.join(arguments.folder, f"{level}_{corner}.spef") for level in ("str_partition", "str_top")]
         if all(os.path.isfile(path) and os.path.getsize(path) for path in files):

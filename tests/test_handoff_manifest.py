@@ -124,3 +124,23 @@ def test_sdc_of_one_file_for_all_corners_is_not_described(tmp_path):
     result = write_views(tmp_path, ["str_top.func.sdc"])
     assert result.returncode != 0
     assert "no description of the view str_top.func.sdc" in result.stderr
+
+
+def test_sdc_of_another_corner_fails(tmp_path):
+    views = ["str_partition_slow.func.sdc", "str_top_typ.shift.sdc"]
+    (tmp_path / views[0]).write_text(sdc("fast"))
+    (tmp_path / views[1]).write_text("current_design str_top\n")
+    assert write_views(tmp_path, views).returncode == 0
+    result = check(tmp_path, views)
+    assert result.returncode != 0
+    assert "str_partition_slow.func.sdc holds the clock arrivals of the fast corner, not of the slow corner" \
+           in result.stdout
+    assert "str_top_typ.shift.sdc holds the clock arrivals of no corner, not of the typ corner" in result.stdout
+
+
+def test_file_left_in_the_folder_fails(tmp_path):
+    path = folder(tmp_path)
+    (path / "str_partition.func.sdc").write_text(sdc("slow"))
+    result = check(path)
+    assert result.returncode != 0
+    assert "str_partition.func.sdc is in the folder but not in MANIFEST" in result.stdout
