@@ -1,5 +1,10 @@
 # Hand-off views for chip integration, and the partition's port budgets
 
+# Layouts that every view is taken from. To hand off other layouts, change
+# these two folders, or give both on make's command line. The partition's
+# folder must hold final.odb, final.v, final.gds, str_partition.lef and, at
+# each corner, final_CORNER.spef and str_partition_CORNER.lib. The top's
+# must hold final.def, final.v and final.gds.
 HANDOFF_PARTITION_LAYOUT ?= build/str_partition_eco/layout
 HANDOFF_TOP_LAYOUT ?= build/str_top_eco/layout
 HANDOFF_PARTITION_RUN ?= $(notdir $(patsubst %/layout,%,$(HANDOFF_PARTITION_LAYOUT)))
