@@ -252,8 +252,9 @@ def main():
         "# Every delay counts from the mean clock arrival at the partition's registers,",
         "# so it applies as written with an ideal clock. On the routed partition at the",
         "# slow corner that mean is " + ", ".join(f"{clock} {float(value):.3f} ns" for clock, value in sorted(means.items()))
-        + ", which str_partition.func.sdc",
-        "# and str_partition.shift.sdc fold into their delays.",
+        + ".",
+        "# The stand-alone files fold the arrival of their own corner into their",
+        "# delays, for example str_partition_slow.func.sdc that of the slow corner.",
         "# Set budget_mode to shift before reading for the shift budgets.",
         "",
         "if {![info exists budget_mode]} {",
