@@ -167,17 +167,72 @@ Hand-off views
 
 The hand-off holds, for both levels, the GDS (the top's assembled with the
 partitions), the final netlist, SPEF at the slow, typical and fast
-corners, the SDC of each mode, and the abstract LEF and Liberty at the
-three corners, each Liberty file written in a session with only its own
-corner loaded. ``make handoff`` collects them into ``build/handoff``
-with a ``MANIFEST`` that gives each file's size, checksum and contents and
-the run and commit that it comes from, and it fails when a view is missing
-or empty. It takes the layouts from ``build/str_partition_eco/layout`` and
-``build/str_top_eco/layout`` unless ``HANDOFF_PARTITION_LAYOUT`` and
-``HANDOFF_TOP_LAYOUT`` name others. A layout folder does not record its
-run or commit, so ``HANDOFF_PARTITION_RUN``, ``HANDOFF_TOP_RUN``,
+corners, the SDC of each mode at each of the three corners, and the
+abstract LEF and Liberty at the three corners, each Liberty file written
+in a session with only its own corner loaded. ``make handoff`` collects
+them into ``build/handoff`` with a ``MANIFEST`` that gives each file's
+size, checksum and contents and the run and commit that it comes from. It
+fails when a view is missing or empty, when a file in the folder is not in
+the ``MANIFEST``, and when an SDC file's head gives the clock arrivals of
+another corner than its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - corner
+     - what it is for
+   * - ``str_top.gds``
+     - all
+     - the assembled layout, partitions included
+   * - ``str_top.lef``
+     - all
+     - the top as a hard macro in the chip's floorplan and routing
+   * - ``str_top_CORNER.lib``
+     - its own
+     - the top as a timed cell at the chip level, an estimate (below)
+   * - ``str_top.v``
+     - all
+     - the top's final netlist with the partitions as cells, for flat
+       timing
+   * - ``str_top_CORNER.spef``
+     - its own
+     - parasitics of the top's own nets, for flat timing
+   * - ``str_top_CORNER.MODE.sdc``
+     - its own
+     - the top's constraints, stand-alone, for timing the top at that
+       corner
+   * - ``str_partition.lef``, ``str_partition.gds``, ``str_partition.v``
+     - all
+     - the partition's abstract, layout and final netlist
+   * - ``str_partition_CORNER.lib``
+     - its own
+     - the partition as a timed cell at the top
+   * - ``str_partition_CORNER.spef``
+     - its own
+     - the partition's parasitics, for flat timing under each instance
+   * - ``str_partition_CORNER.MODE.sdc``
+     - its own
+     - the partition's constraints, stand-alone, for timing it at that
+       corner
+   * - ``str_partition.budgets.sdc``
+     - none
+     - the partition's port budgets by group, both modes (see Partition
+       budgets below)
+
+``CORNER`` is ``slow``, ``typ`` or ``fast`` and ``MODE`` is ``func`` or
+``shift``. The hand-off takes the layouts from
+``build/str_partition_eco/layout`` and ``build/str_top_eco/layout``, which
+``HANDOFF_PARTITION_LAYOUT`` and ``HANDOFF_TOP_LAYOUT`` name at the top of
+``flow/handoff.mk``. To hand off other layouts, such as those of a later
+ECO in ``build/str_partition_metal/layout`` and
+``build/str_top_metal/layout``, change those two lines or give both on
+make's command line. Every view, the SDC files and budgets included, is
+then made again from them. A layout folder does not record its run or
+commit, so ``HANDOFF_PARTITION_RUN``, ``HANDOFF_TOP_RUN``,
 ``HANDOFF_PARTITION_COMMIT`` and ``HANDOFF_TOP_COMMIT`` give them for the
-``MANIFEST``.
+``MANIFEST``. The run names default to the layout folders' parents
+(``str_partition_eco``) and the commits to the checkout's.
 
 A chip that places the block as a hard macro takes the top's own views:
 the abstract ``str_top.lef`` and the Liberty files ``str_top_slow.lib``,
@@ -211,10 +266,10 @@ partition's Liberty file. Paths inside a partition appear only as that
 file gives them. ``make flat-timing-eco`` times both levels together, and
 the hand-off holds the netlists and SPEF that a chip needs to do the same.
 
-The sessions of ``make handoff`` on the layouts of release 1.1 (runs
-``squelch-p3`` and ``squelch-t2``), run into an empty ``build/handoff``,
-printed the figures below. That whole run took 3 min 20 s, most of it in
-the SPEF and SDC steps.
+``make handoff`` on release 1.1's layouts (runs ``squelch-p3`` and
+``squelch-t2``), run at commit ``f46c23d`` into an empty
+``build/handoff``, printed the figures below. That whole run took 4 min
+5 s, of which 3 min 45 s went to the twelve SDC files.
 
 .. list-table::
    :header-rows: 1
@@ -228,17 +283,17 @@ the SPEF and SDC steps.
      - 0.772
      - 0.330
      - 581,176
-     - 2.1
+     - 2.2
    * - ``str_top_typ.lib``
      - 2.416
      - 0.209
      - 589,799
-     - 2.3
+     - 2.0
    * - ``str_top_fast.lib``
      - 3.164
      - 0.107
      - 595,957
-     - 2.2
+     - 2.1
    * - ``str_top.lef``
      -
      -
@@ -262,46 +317,165 @@ partition's (capacitance x1.12 at slow, x0.88 at fast). It holds the top's
 own nets, and each partition instance takes the partition's SPEF under its
 instance path.
 
+Stand-alone SDC
+---------------
+
 The SDC files stand alone. The project's constraints count port delays
 from the mean clock arrival at the registers, through a helper of the
-sign-off tool that a chip team does not have. For the hand-off the
-constraints are read on the routed design with its parasitics twice, at
-the slow and at the fast corner, and the clock arrival of the reference
-register is folded into every port delay. Each ``-max`` delay takes the
-late arrival at the slow corner and each ``-min`` delay the early arrival
-at the fast corner. Port setup at the slow corner and port hold at the
-fast corner then time as with the project's constraints. Each file's head
-gives the arrival values of both corners and the run.
+sign-off tool that a chip team does not have. That arrival moves with the
+corner, so the hand-off holds one file for each level, mode and corner.
+For each corner the constraints are read on the routed design with that
+corner's cells, SRAMs and parasitics, in a layout-tool session with no
+other corner loaded, and the clock arrival of the reference register in
+that session is folded into every port delay. Each ``-max`` delay takes
+the late arrival and each ``-min`` delay the early one. Port setup and
+port hold at that corner then time as with the project's constraints.
+Each file's head gives its corner, the libraries and SPEF of the session,
+the arrival values and the run.
 
-Time setup with these files at the slow corner and hold at the fast
-corner. The clock arrives earlier at the fast corner, by up to 0.77 ns in
-the partition and 1.42 ns at the top, so at the slow corner the ``-min``
-delays make input hold look worse and output hold look better than it is
-by about that much, and at the fast corner the ``-max`` delays do the same
-to setup. On the layouts of release 1.1 the slow corner shows hold down
-to -0.388 ns in the partition and -0.682 ns at the top, where the block's
-own constraints give at least +0.248 ns and +0.329 ns. Hold at the slow
-corner and setup at the fast corner are signed off in the block's own
-runs. A chip that times every corner with one SDC needs a file for each
-corner, which the hand-off does not hold yet.
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - corner
+     - what it is for
+   * - ``str_top_slow.MODE.sdc``, ``str_partition_slow.MODE.sdc``
+     - slow: cells and SRAMs at ``slow_1p08V_125C``, parasitics x1.12
+     - setup and hold at the slow corner, where the clock is set
+   * - ``str_top_typ.MODE.sdc``, ``str_partition_typ.MODE.sdc``
+     - typical: cells and SRAMs at ``typ_1p20V_25C``, parasitics x1.0
+     - setup and hold at the typical corner
+   * - ``str_top_fast.MODE.sdc``, ``str_partition_fast.MODE.sdc``
+     - fast: cells at ``fast_1p32V_m40C``, SRAMs at ``fast_1p32V_m55C``,
+       parasitics x0.88
+     - setup and hold at the fast corner, where hold is signed off
+
+Use each file at its own corner only. The clock arrives earlier at faster
+corners. The late arrival at the reference register is 1.315 ns at the
+slow corner and 0.537 ns at the fast one in the partition, and 2.535 ns
+and 1.113 ns at the top, so a file timed at another corner is wrong by up
+to 0.78 ns and 1.42 ns, in setup and in hold. The slow file timed at the
+fast corner, for example, shows the partition's hold at -0.554 ns, where
+its own constraints give +0.047 ns. Release 1.1 handed off one file a
+mode, with ``-max`` delays from the slow corner and ``-min`` delays from
+the fast one. At the slow corner that file showed hold down to -0.388 ns
+in the partition and -0.682 ns at the top, where the block's own
+constraints give +0.248 ns and +0.329 ns. ``make handoff`` removes those
+files from ``build/handoff``.
 
 ``make handoff`` checks every file in a plain timer session on the final
-netlist with its parasitics, one corner loaded in each session. It
-compares the setup slack of each port at the slow corner and its hold
-slack at the fast corner, and the worst slack of each, with those that
-the timer gives for the project's own constraints, and fails on a
+netlist with its parasitics at the file's own corner, with no other
+corner loaded. It compares the setup and the hold slack of every port, and
+the worst setup and hold slack, with those that the timer gives for the
+project's constraints as held at the same corner, and fails on a
 difference above 2 ps. The arrivals are taken in the layout tool, whose
 clock arrivals can differ from the timer's by a fraction of a picosecond.
-On the layouts of release 1.1 (runs ``squelch-p3`` and ``squelch-t2``)
-the largest differences were 0.17 ps in setup and 0.01 ps in hold for the
-partition and 0.76 ps and 0.07 ps for the top, alike in both modes.
-``make handoff-faults`` shows the check failing on a name that matches
-nothing, on a ``-max`` delay moved by 0.5 ns, on the project's own
-constraints, and on two cases that pass at the slow corner and fail only
-at the fast one: a ``-min`` delay moved by 5 ps, and the ``-min`` delays of
-release 1.0, which took the slow corner's arrival. Those gave the
-partition's inputs 0.70 ns more hold slack at the fast corner than they
-have, and its outputs 0.70 ns less.
+The largest difference seen was 0.76 ps, so the tolerance stays at 2 ps.
+``make handoff`` on release 1.1's layouts (runs ``squelch-p3`` and
+``squelch-t2``, commit ``f46c23d``) gave the figures below. The slacks are
+the worst of the whole level in the timer session with the stand-alone
+file, register paths included. Hold was the same in both modes, and so
+were the differences within 0.01 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - reference register's clock arrival, early / late (ns)
+     - worst setup, func / shift (ns)
+     - worst hold (ns)
+     - largest difference, setup / hold (ps)
+   * - partition
+     - slow
+     - 1.164 / 1.315
+     - 0.685 / 13.827
+     - 0.248
+     - 0.17 / 0.12
+   * - partition
+     - typical
+     - 0.722 / 0.820
+     - 1.765 / 14.659
+     - 0.123
+     - 0.22 / 0.21
+   * - partition
+     - fast
+     - 0.469 / 0.537
+     - 2.272 / 15.136
+     - 0.047
+     - 0.08 / 0.01
+   * - top
+     - slow
+     - ``clk`` 2.224 / 2.535, ``clk_reg`` 0.564 / 0.640
+     - 0.774 / 8.660
+     - 0.329
+     - 0.76 / 0.68
+   * - top
+     - typical
+     - ``clk`` 1.419 / 1.629, ``clk_reg`` 0.349 / 0.399
+     - 2.440 / 11.460
+     - 0.209
+     - 0.58 / 0.48
+   * - top
+     - fast
+     - ``clk`` 0.956 / 1.113, ``clk_reg`` 0.227 / 0.261
+     - 3.144 / 13.007
+     - 0.107
+     - 0.11 / 0.07
+
+Each file took about 16 s for the partition and 20 s for the top, in one
+layout-tool session and two timer sessions. ``make handoff-faults`` shows
+the check failing on the bad inputs below, each made from the partition's
+functional files of the same run and timed at one corner. It took 57 s,
+the view check's three cases included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - timed at
+     - what the check printed
+   * - ``unmatched``
+     - slow file with ``sym_ready`` renamed
+     - slow
+     - 1 of 2,917 names matches nothing
+   * - ``moved``
+     - slow file with one ``-max`` delay moved by 0.5 ns
+     - slow
+     - the setup slack of ``sym_ready`` differs by 0.500 ns
+   * - ``project``
+     - the project's own constraints
+     - slow
+     - the file names the sign-off helper
+   * - ``min_moved``
+     - fast file with one ``-min`` delay moved by 5 ps
+     - fast
+     - the hold slack of ``sym_ready`` differs by 5.0 ps, setup within
+       0.08 ps
+   * - ``slow_at_fast``
+     - slow file, which is also release 1.0's single file
+     - fast
+     - 584 setup and 584 hold slacks differ, by up to 0.78 ns and 0.70 ns
+   * - ``typ_at_fast``
+     - typical file
+     - fast
+     - 584 setup and 584 hold slacks differ, by up to 0.28 ns and 0.25 ns
+   * - ``fast_arrival``
+     - slow file written with the fast corner's arrival
+     - slow
+     - 582 setup and 583 hold slacks differ, by up to 0.78 ns and 0.70 ns
+   * - ``release_1_1``
+     - release 1.1's single file
+     - slow
+     - 583 hold slacks differ, by up to 0.70 ns, and no setup slack
+
+The last two inputs are made by ``fast_arrival.awk`` and
+``release_1_1.awk`` in ``tests/cases/standalone_sdc``. The files are
+timed only with the flow's timer, and no chip-level tool has read them.
+Sign-off times the slow and fast corners only, so no sign-off figure
+stands beside the typical files. Like the others, they are held to the
+project's constraints at their own corner in the flow's timer.
 
 Models behind the views
 =======================
