@@ -158,6 +158,29 @@ def test_squelch_off_and_settings_change():
     assert str_model.squelch_update(2, 1, 2047, 0, 200) == (3, 1)
 
 
+@pytest.mark.parametrize("rate, threshold, state", [
+    (50, 100, (0, 0)), (-50, 100, (0, 0)), (51, 100, (0, 1)), (-51, 100, (0, 1)),
+    (100, 100, (0, 1)), (-100, 100, (0, 1)), (101, 100, (4, 1)), (30, 61, (0, 0)),
+    (-31, 61, (0, 1)), (0, 1, (0, 0)), (1, 1, (0, 1)), (-1, 1, (0, 1)), (0, 0, (0, 0)),
+    (1, 0, (4, 1)), (2047, 4095, (0, 0)), (-2048, 4095, (0, 1)), (-2048, 2048, (0, 1)),
+])
+def test_squelch_releases_at_half_the_threshold(rate, threshold, state):
+    half = str_model.squelch_update(3, 1, rate, threshold, 2, str_model.RELEASE_AT_HALF)
+    assert half == state
+    # release 1.1 releases wherever the symbol is not above the threshold
+    assert str_model.squelch_update(3, 1, rate, threshold, 2) == (state if state[0] else (0, 0))
+
+
+def test_squelch_half_rule_engages_and_turns_off_as_before():
+    half = str_model.RELEASE_AT_HALF
+    # a carrier that is not squelched stays so between the two levels
+    assert str_model.squelch_update(2, 0, 80, 100, 3, half) == (0, 0)
+    assert str_model.squelch_update(2, 0, 101, 100, 3, half) == (3, 1)
+    assert str_model.squelch_update(1, 0, 101, 100, 3, half) == (2, 0)
+    assert str_model.squelch_update(0, 1, 80, 100, 0, half) == (0, 0)
+    assert str_model.squelch_update(255, 1, 2047, 0, 3, half) == (255, 1)
+
+
 def test_squelch_registers():
     settings = str_model.Settings(6)
     base = str_model.CARRIER_BASE + 8 * 23
