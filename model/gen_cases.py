@@ -2,6 +2,7 @@
 
 import argparse
 import copy
+import functools
 import math
 import os
 import re
@@ -102,14 +103,14 @@ class Burst:
 class Scenario:
     """Bursts, gaps, sym_ready pattern and register settings of one case."""
 
-    def __init__(self, name, rounds, seed, carriers=8):
+    def __init__(self, name, rounds, seed, carriers=8, release=str_model.RELEASE_AT_THRESHOLD):
         self.name = name
         self.rounds = rounds
         self.carriers = carriers
         self.total = 4 * carriers
         self.rng = np.random.default_rng(seed)
         self.bursts = []
-        self.settings = str_model.Settings(carriers)
+        self.settings = str_model.Settings(carriers, release)
         self.table = response_table()
         self.register_writes = []
         self.gaps = {}
@@ -165,11 +166,11 @@ class Scenario:
         self.accesses.append((line, kind, False, str_model.CARRIER_BASE + 8 * carrier + word, None))
 
     def burst(self, carrier, start, symbols, tau=None, ppm=None, last=None, marked=True,
-              gain=1.0):
+              gain=1.0, rng=None):
         tau = self.timing[carrier] if tau is None else tau
         ppm = self.ppm[carrier] if ppm is None else ppm
-        burst = Burst(carrier, start, symbols, tau, ppm, self.settings.psk8(carrier), self.rng,
-                      last, marked, gain)
+        burst = Burst(carrier, start, symbols, tau, ppm, self.settings.psk8(carrier),
+                      self.rng if rng is None else rng, last, marked, gain)
         self.bursts.append(burst)
         return burst
 
@@ -436,6 +437,9 @@ def emit(scenario, directory, trace_directory=None):
 ACCESS_WINDOW = 36
 RESET_WINDOW = 64
 
+# release at half the threshold, as from release 1.2
+HALF = str_model.RELEASE_AT_HALF
+
 
 def squelch_address(carrier):
     return str_model.CARRIER_BASE + 8 * carrier + str_model.WORD_SQUELCH
@@ -602,8 +606,10 @@ class UpdateOverLoadModel(str_model.Model):
 
 
 def variant(scenario, stimulus, writes=(), accesses=True, model_class=str_model.Model,
-            dropped=None):
+            dropped=None, release=None):
     settings = copy.deepcopy(scenario.settings)
+    if release is not None:
+        settings.release = release
     for address, data in writes:
         settings.write(address, data)
     schedule = access_schedule(scenario) if accesses else None
@@ -646,6 +652,8 @@ def difference_text(result):
 def squelch_report(scenario, stimulus, model):
     settings = scenario.settings
     lines = [""]
+    if settings.release == str_model.RELEASE_AT_HALF:
+        lines.append("squelch release: at or below threshold >> 1, as from release 1.2")
     jobs = [job for _, job in model.finished_jobs]
     held = [w for job in jobs for w in job.held]
     lines.append("on-time jobs squelched: %d, skirt words held back: %d"
@@ -801,9 +809,9 @@ class Timeline:
         self.scenario.read_in_traffic(line, carrier, word)
         return line
 
-    def reset(self, kind, carrier, earliest):
+    def reset(self, kind, carrier, earliest, test=None):
         window = RESET_WINDOW if kind == "rst_reg_n" else ACCESS_WINDOW
-        line = self.line(carrier, earliest, squelched, window)
+        line = self.line(carrier, earliest, squelched if test is None else test, window)
         self.scenario.read_in_traffic(line, carrier, kind=kind)
         return line
 
@@ -814,6 +822,14 @@ class Timeline:
 
 
 # Cases
+
+def release_note(scenario, original):
+    """A closing sentence for a squelch case regenerated with the release at half the threshold."""
+    if scenario.settings.release == str_model.RELEASE_AT_THRESHOLD:
+        return ""
+    return (" The release is at half the threshold, as from release 1.2; %s has the same "
+            "traffic with the release at the threshold." % original)
+
 
 def listing(numbers):
     numbers = [str(n) for n in numbers]
@@ -1098,8 +1114,8 @@ def case_clamp(carriers):
     return scenario
 
 
-def case_squelch_levels(carriers):
-    scenario = Scenario("squelch_levels", 640, 201, carriers)
+def case_squelch_levels(carriers, name="squelch_levels", release=str_model.RELEASE_AT_THRESHOLD):
+    scenario = Scenario(name, 640, 201, carriers, release)
     c = carriers
     scenario.program(KP, KI, psk8_carriers=(2, c + 2))
     total = scenario.total
@@ -1147,15 +1163,15 @@ def case_squelch_levels(carriers):
         "engage, and length 0 with threshold 0 on %d, which stays off. Carrier %d keeps its rate "
         "far from 0, engages at its 255th symbol above threshold 0, and its run saturates at "
         "255. Carrier %d has threshold 0 at length 1. The other carriers are ordinary "
-        "neighbors, whose soft values the squelch changes."
+        "neighbors, whose soft values the squelch changes.%s"
         % (listing(sorted(wild)), listing(sorted(k for k, v in wild.items() if v < 0)),
            listing(sorted(k for k, v in wild.items() if v > 0)), c + 1, c + 3, 2 * c + 1,
-           2 * c + 3, 3 * c + 3, steady, 3 * c + 5))
+           2 * c + 3, 3 * c + 3, steady, 3 * c + 5, release_note(scenario, "squelch_levels")))
     return scenario
 
 
-def case_squelch_edges(carriers):
-    scenario = Scenario("squelch_edges", 420, 202, carriers)
+def case_squelch_edges(carriers, name="squelch_edges", release=str_model.RELEASE_AT_THRESHOLD):
+    scenario = Scenario(name, 420, 202, carriers, release)
     c = carriers
     total = scenario.total
     scenario.program(KP, KI, psk8_carriers=range(1, total, 3))
@@ -1183,13 +1199,15 @@ def case_squelch_edges(carriers):
         "threshold 60 at length 2, so each engages and releases many times. Their words to "
         "the next partition leave on skirt_lo_out_ or skirt_hi_out_ and are held back while "
         "squelched, which changes the soft values on the far side of the edge. Every carrier "
-        "is active, a third of them 8PSK."
-        % (listing(sorted(edges)), "; ".join(edges[carrier] for carrier in sorted(edges))))
+        "is active, a third of them 8PSK.%s"
+        % (listing(sorted(edges)), "; ".join(edges[carrier] for carrier in sorted(edges)),
+           release_note(scenario, "squelch_edges")))
     return scenario
 
 
-def reprogram_traffic(carriers, cut, cut_timing, meet=None, meet_timing=(0, 0, 0)):
-    scenario = Scenario("squelch_reprogram", 400, 203, carriers)
+def reprogram_traffic(carriers, cut, cut_timing, meet=None, meet_timing=(0, 0, 0),
+                      name="squelch_reprogram", release=str_model.RELEASE_AT_THRESHOLD):
+    scenario = Scenario(name, 400, 203, carriers, release)
     c = carriers
     total = scenario.total
     scenario.program(KP, KI, psk8_carriers=(3, c + 1, 2 * c + 3))
@@ -1226,7 +1244,12 @@ def meeting_edge(model, carrier):
     return next((edge for edge in sorted(set(edges)) if edges.count(edge) > 1), None)
 
 
-def case_squelch_reprogram(carriers):
+@functools.lru_cache(maxsize=None)
+def reprogram_layout(carriers):
+    """The carriers and burst timings of the reprogram case whose loads cut a
+    burst with an on-time job in flight and meet an update. Job timing does not
+    depend on the squelch, so they are found once, on the traffic with the
+    release at the threshold, for both release rules."""
     c = carriers
     engage, shorten, reload = 2, c + 3, 2 * c + 2
 
@@ -1252,13 +1275,22 @@ def case_squelch_reprogram(carriers):
     slotted = [carrier for carrier in range(total)
                if carrier not in used and slot_before_load(carrier, 13, 13)]
     for meet, meet_timing in ((carrier, timing) for carrier in slotted for timing in timings):
-        scenario = reprogram_traffic(carriers, cut, cut_timing, meet, meet_timing)
-        model = preview(scenario)
-        met = meeting_edge(model, meet)
-        if met is not None and killed_ontime(model, cut):
-            break
-    else:
-        raise str_model.ModelError("squelch_reprogram: no load meets an update")
+        model = preview(reprogram_traffic(carriers, cut, cut_timing, meet, meet_timing))
+        if meeting_edge(model, meet) is not None and killed_ontime(model, cut):
+            return cut, cut_timing, meet, meet_timing
+    raise str_model.ModelError("squelch_reprogram: no load meets an update")
+
+
+def case_squelch_reprogram(carriers, name="squelch_reprogram", release=str_model.RELEASE_AT_THRESHOLD):
+    c = carriers
+    total = 4 * c
+    engage, shorten, reload = 2, c + 3, 2 * c + 2
+    cut, cut_timing, meet, meet_timing = reprogram_layout(carriers)
+    scenario = reprogram_traffic(carriers, cut, cut_timing, meet, meet_timing, name, release)
+    model = preview(scenario)
+    met = meeting_edge(model, meet)
+    if met is None or not killed_ontime(model, cut):
+        raise str_model.ModelError("%s: the layout no longer cuts a burst and meets an update" % name)
     partition, local = divmod(cut, c)
     lost = min(job.start for p, job in model.finished_jobs
                if p == partition and job.carrier == local and job.ontime and job.killed)
@@ -1314,13 +1346,14 @@ def case_squelch_reprogram(carriers):
         "where the load wins. "
         "Each write lies where no update of its carrier can fall between the request and the "
         "acknowledge, so the crossing cannot change the outcome; the reads check the state at "
-        "such quiet points."
-        % (engage, shorten, counted, reload, cut, meet, cut, meet, met))
+        "such quiet points.%s"
+        % (engage, shorten, counted, reload, cut, meet, cut, meet, met,
+           release_note(scenario, "squelch_reprogram")))
     return scenario
 
 
-def case_squelch_reset(carriers):
-    scenario = Scenario("squelch_reset", 400, 204, carriers)
+def case_squelch_reset(carriers, name="squelch_reset", release=str_model.RELEASE_AT_THRESHOLD):
+    scenario = Scenario(name, 400, 204, carriers, release)
     c = carriers
     total = scenario.total
     scenario.program(KP, KI, psk8_carriers=(2, c + 5))
@@ -1346,9 +1379,637 @@ def case_squelch_reset(carriers):
         "carrier %d is squelched, and reads its state in the first cycle after the reset; "
         "traffic and every symbol go on unchanged. The rst_n run asserts rst_n alone at line "
         "%d while carrier %d is squelched, reads its state in the first cycle after the reset, "
-        "which must be 0, and then finds every SQUELCH and SQUELCH_STATE at 0."
-        % (listing(held), 2 * c, reg_reset, held[1], sample_reset, held[0]))
+        "which must be 0, and then finds every SQUELCH and SQUELCH_STATE at 0.%s"
+        % (listing(held), 2 * c, reg_reset, held[1], sample_reset, held[0],
+           release_note(scenario, "squelch_reset")))
     return scenario
+
+# Release at half the threshold
+
+def squelch_updates(model, carrier):
+    """The carrier's squelch updates in order, each as (edge, rate, state
+    before, state after); a load at the same edge comes after the update."""
+    final = dict(model.squelch_history.get(carrier, []))
+    updates = []
+    for job in ontime_jobs(model, carrier):
+        edge = job.start + str_model.WRITEBACK_DELAY
+        updates.append((edge, job.rate, state_at(model, carrier, edge), final[edge]))
+    return updates
+
+
+def predicted_updates(updates, loads, threshold, length):
+    """Updates with other settings, on the rates of a run without them, as if
+    the squelch did not act back on the rates."""
+    state = 0
+    predicted = []
+    for edge, rate, _, _ in updates:
+        if any(load < edge for load in loads):
+            loads = [load for load in loads if load >= edge]
+            state = 0
+        run, squelched = str_model.squelch_update(state >> 8, state & 1, rate, threshold, length, HALF)
+        predicted.append((edge, rate, state, (run << 8) | squelched))
+        state = (run << 8) | squelched
+    return predicted
+
+
+# SQUELCH_STATE after a symbol between half the threshold and the threshold
+HELD = 1
+
+
+def is_hold(update):
+    """A hold after a symbol above the threshold, so that run goes to 0."""
+    return update[2] & 1 and update[2] >> 8 and update[3] == HELD
+
+
+def spaced(updates, index, lines=ACCESS_WINDOW + 1):
+    """The update leaves room for an access right after it."""
+    return index + 1 == len(updates) or updates[index + 1][0] - updates[index][0] > lines + 1
+
+
+def at_level(rate, sign, level):
+    return abs(rate) == level if sign is None else rate == sign * level
+
+
+def hold_at(sign, level):
+    """A hold at |rate| = level(threshold), of the given sign or either."""
+    def wanted(updates, threshold, length):
+        for i, update in enumerate(updates):
+            if is_hold(update) and at_level(update[1], sign, level(threshold)) and spaced(updates, i):
+                return (update[0],)
+        return None
+    return wanted
+
+
+def release_at(sign, level):
+    """A release at |rate| = level(threshold), of the given sign or either,
+    with a hold before it since the carrier was last released."""
+    def wanted(updates, threshold, length):
+        hold = None
+        for i, (edge, rate, before, after) in enumerate(updates):
+            if not before & 1:
+                hold = None
+            if is_hold(updates[i]) and spaced(updates, i):
+                hold = edge
+            if hold is not None and before & 1 and after == 0 and at_level(rate, sign, level(threshold)) \
+                    and spaced(updates, i):
+                return (hold, edge)
+        return None
+    return wanted
+
+
+def not_squelched_between(updates, threshold, length):
+    """A symbol between the two levels while the carrier is not squelched."""
+    for i, (edge, rate, before, after) in enumerate(updates):
+        if not before & 1 and threshold >> 1 < abs(rate) <= threshold and spaced(updates, i):
+            return (edge,)
+    return None
+
+
+def both(first, second):
+    def wanted(updates, threshold, length):
+        one = first(updates, threshold, length)
+        other = second(updates, threshold, length)
+        return one + other if one and other else None
+    return wanted
+
+
+def squelch_rule(half=lambda threshold: threshold >> 1, below=False, keep_run=False, sets=False,
+                 magnitude=abs):
+    """A squelch update rule that departs from release 1.2's in one way: the
+    level of the release, a release below it rather than at it, the run kept or
+    a carrier squelched between the two levels, or the magnitude compared."""
+    def rule(run, squelched, rate, threshold, length):
+        if length == 0:
+            return 0, 0
+        if abs(rate) > threshold:
+            run = min(run + 1, str_model.RUN_LIMIT)
+            return run, 1 if squelched or run >= length else 0
+        level = magnitude(rate)
+        between = level >= half(threshold) if below else level > half(threshold)
+        if between and (squelched or sets):
+            return (run if keep_run else 0), 1
+        return 0, 0
+    return rule
+
+
+class RuleModel(str_model.Model):
+    """The model with another squelch update rule in place of the design's."""
+
+    rule = None
+
+    def update_squelch(self, n, partition, job):
+        local = job.carrier
+        carrier = partition.carrier_number(local)
+        partition.run[local], partition.squelched[local] = self.rule(
+            partition.run[local], partition.squelched[local], job.rate,
+            self.settings.threshold(carrier), self.settings.length(carrier))
+        self.squelch_event(n, partition, local)
+
+
+def rule_model(rule):
+    return type("RuleModel", (RuleModel,), {"rule": staticmethod(rule)})
+
+
+class LoadKeepsModel(str_model.Model):
+    """Keeps the squelch state across a coarse-timing load."""
+
+    def update_squelch(self, n, partition, job):
+        super().update_squelch(n, partition, job)
+        self.kept[(partition.index, job.carrier)] = (partition.run[job.carrier], partition.squelched[job.carrier])
+
+    def apply(self, n, updates, move, pop):
+        loads = [(event[1], event[2]) for event in self.events.get(n, []) if event[0] == "load"]
+        self.kept = {(p, local): (self.partitions[p].run[local], self.partitions[p].squelched[local])
+                     for p, local in loads}
+        super().apply(n, updates, move, pop)
+        for p, local in loads:
+            self.partitions[p].run[local], self.partitions[p].squelched[local] = self.kept[(p, local)]
+
+
+# Checks of the release cases, one for each way to get the release wrong
+AT_THRESHOLD = ("when the squelch releases at the threshold",
+                {"release": str_model.RELEASE_AT_THRESHOLD}, True)
+SHIFT_TWO = ("when the release is at threshold >> 2",
+             {"model_class": rule_model(squelch_rule(half=lambda threshold: threshold >> 2))}, True)
+ROUNDED_UP = ("when half the threshold is rounded up",
+              {"model_class": rule_model(squelch_rule(half=lambda threshold: (threshold + 1) >> 1))}, True)
+BELOW_HALF = ("when the release needs |rate| below half the threshold",
+              {"model_class": rule_model(squelch_rule(below=True))}, True)
+RUN_KEPT = ("when run is kept between the two levels",
+            {"model_class": rule_model(squelch_rule(keep_run=True))}, True)
+BETWEEN_SETS = ("when a symbol between the two levels squelches a carrier that is not",
+                {"model_class": rule_model(squelch_rule(sets=True))}, True)
+TOP_BIT = ("when the threshold's top bit is left out of its half",
+           {"model_class": rule_model(squelch_rule(half=lambda threshold: (threshold & 0x7FF) >> 1))}, True)
+ONES_COMPLEMENT = ("when a negative rate is compared as its ones' complement",
+                   {"model_class": rule_model(squelch_rule(magnitude=lambda rate: rate if rate >= 0 else -rate - 1))},
+                   True)
+LOAD_KEEPS = ("when a load keeps the squelch state", {"model_class": LoadKeepsModel}, True)
+
+
+class ReleaseCase:
+    """Traffic on a few carriers, each with both neighbors active, whose squelch
+    settings are chosen so that the updates of each show one event, with
+    accesses right after those updates. The carriers sit in different
+    partitions with idle carriers between them, so the settings of one never
+    change the traffic of another."""
+
+    def __init__(self, name, rounds, seed, carriers):
+        self.name = name
+        self.rounds = rounds
+        self.seed = seed
+        self.carriers = carriers
+        self.total = 4 * carriers
+        self.subjects = {}
+        self.bursts = {}
+        self.small = set()
+        self.gaps = {}
+        self.events = {}
+        self.busy = []
+        # An estimator window of 8 samples leaves the carriers little to catch
+        # up after their loads, so that most of each burst is tracked.
+        self.control = str_model.CONTROL_RESET & ~0x7F | 8
+        self.taus = {}
+
+    def subject(self, partition, small=False):
+        """Carrier 2 of a partition, in one burst; its neighbors span the case."""
+        carrier = partition * self.carriers + 2
+        self.bursts[carrier] = [(6, self.rounds - 12)]
+        if small:
+            self.small.add(carrier)
+        self.subjects[carrier] = None
+        return carrier
+
+    def pick(self, partitions, search, *arguments, small=False):
+        """The carrier of the first partition given for which `search` (choose
+        or settle) finds settings; the others are left out of the case."""
+        for partition in partitions:
+            carrier = self.subject(partition, small)
+            try:
+                search(carrier, *arguments)
+                return carrier
+            except str_model.ModelError:
+                del self.subjects[carrier]
+        raise str_model.ModelError("%s: no carrier in partitions %s shows the wanted updates"
+                                   % (self.name, listing(partitions)))
+
+    def build(self, changed=None):
+        settings = dict(self.subjects)
+        settings.update(changed or {})
+        scenario = Scenario(self.name, self.rounds, self.seed, self.carriers, HALF)
+        scenario.program(KP, KI, control=self.control)
+        for carrier in self.subjects:
+            options = {"tau": self.taus.get(carrier)}
+            if carrier in self.small:
+                # At kp 4 and no symbol clock offset the rate stays within a few
+                # tens and often passes through 0 and 1.
+                scenario.write(str_model.CARRIER_BASE + 8 * carrier, (KI << 8) | (4 << 4))
+                options["ppm"] = 0.0
+            # Each burst draws its symbols from a generator of its own, so that
+            # moving a burst or leaving a carrier out changes no other sample.
+            for neighbor in (carrier - 1, carrier + 1):
+                scenario.span(neighbor, 3 + neighbor % 3, self.rounds - 6,
+                              rng=np.random.default_rng((self.seed, neighbor)))
+            for order, (first, last) in enumerate(self.bursts[carrier]):
+                scenario.span(carrier, first, last, rng=np.random.default_rng((self.seed, carrier, order)),
+                              **options)
+        for carrier, value in settings.items():
+            if value is not None:
+                scenario.squelch(carrier, *value)
+        scenario.gaps.update(self.gaps)
+        return scenario
+
+    def steady(self, levels):
+        """Carriers for the rate levels given, from the carriers at kp 4, each
+        with the timing phase of its burst at which its rate, once caught up,
+        is most often at its level. The other carriers are taken out."""
+        counts = {}
+        for tau in np.arange(0.0, 2.0, 0.25):
+            self.taus = {carrier: tau for carrier in self.small}
+            model = preview(self.build())
+            for carrier in self.small:
+                updates = squelch_updates(model, carrier)
+                for level in levels:
+                    count = sum(1 for index, update in enumerate(updates)
+                                if abs(update[1]) == level and spaced(updates, index))
+                    counts.setdefault(level, []).append((count, tau, carrier))
+        chosen = []
+        for level in levels:
+            _, tau, carrier = max(found for found in counts[level] if found[2] not in chosen)
+            chosen.append(carrier)
+            self.taus[carrier] = tau
+        for carrier in list(self.subjects):
+            if carrier not in chosen:
+                del self.subjects[carrier]
+                self.small.discard(carrier)
+        return chosen
+
+    def usable(self, found):
+        """Every access right after an event keeps clear of those of the other carriers."""
+        return bool(found) and all(abs(edge - other) > ACCESS_WINDOW + 1
+                                   for edge in found for other in self.busy)
+
+    def take(self, carrier, settings, found):
+        self.subjects[carrier] = settings
+        self.events[carrier] = found
+        self.busy += list(found)
+
+    def choose(self, carrier, candidates, wanted, tries=60):
+        """Settings (threshold, length) at which the carrier's updates show the
+        event that `wanted` looks for. Candidates whose predicted updates show
+        it are tried first, in the order of the event's cycle."""
+        base = preview(self.build({carrier: None}))
+        updates = squelch_updates(base, carrier)
+        loads = sorted(set(base.squelch_events.get(carrier, [])) - {update[0] for update in updates})
+
+        def rank(settings):
+            found = wanted(predicted_updates(updates, loads, *settings), *settings)
+            return (0, found[-1]) if self.usable(found) else (1, 0)
+
+        for settings in sorted(candidates, key=rank)[:tries]:
+            model = preview(self.build({carrier: settings}))
+            found = wanted(squelch_updates(model, carrier), *settings)
+            if self.usable(found):
+                self.take(carrier, settings, found)
+                return model
+        raise str_model.ModelError("%s: no settings of carrier %d show the wanted updates"
+                                   % (self.name, carrier))
+
+    def settle(self, carrier, layouts, candidates, tries=20):
+        """Settings as choose() gives them, for the first of several layouts of
+        the carrier's traffic that has them. Each layout changes the case for
+        the carrier and returns the `wanted` test that goes with it."""
+        for change in layouts:
+            wanted = change(carrier)
+            try:
+                return self.choose(carrier, candidates, wanted, tries)
+            except str_model.ModelError:
+                continue
+        raise str_model.ModelError("%s: no layout of carrier %d shows the wanted updates" % (self.name, carrier))
+
+    def load_edges(self, carrier):
+        """The carrier's coarse-timing loads in the case as it stands, with its squelch off."""
+        model = preview(self.build({carrier: None}))
+        updates = {update[0] for update in squelch_updates(model, carrier)}
+        return [edge for edge in model.squelch_events.get(carrier, []) if edge not in updates]
+
+
+class Plan:
+    """Accesses right after updates, placed in cycle order."""
+
+    def __init__(self, scenario):
+        self.timeline = Timeline(scenario)
+        self.steps = []
+
+    def read(self, carrier, edge, state):
+        self.steps.append((edge, "read", carrier, state))
+
+    def write(self, carrier, edge, threshold, length):
+        self.steps.append((edge, "write", carrier, (threshold, length)))
+
+    def place(self):
+        """Places every access in the first line after its update and returns the lines."""
+        lines = {}
+        for edge, kind, carrier, value in sorted(self.steps, key=lambda step: step[0]):
+            if kind == "read":
+                line = self.timeline.read(carrier, edge + 1, lambda state: state == value)
+            else:
+                line = self.timeline.write(carrier, edge + 1, any_state, *value)
+            if line != edge + 1:
+                raise str_model.ModelError("%s: carrier %d: no %s right after the update of cycle %d"
+                                           % (self.timeline.scenario.name, carrier, kind, edge))
+            lines[(kind, carrier, edge)] = line
+        return lines
+
+
+def candidates(thresholds, lengths=(1, 2)):
+    return [(threshold, length) for threshold in thresholds for length in lengths]
+
+
+EVEN = range(24, 400, 2)
+ODD = range(25, 400, 2)
+
+
+def case_release_exact(carriers):
+    release = ReleaseCase("squelch_release_exact", 200, 301, carriers)
+    up = release.pick((0, 1), release.choose, candidates(EVEN), release_at(1, lambda threshold: threshold >> 1))
+    down = release.pick((2, 3), release.choose, candidates(EVEN), release_at(-1, lambda threshold: threshold >> 1))
+    scenario = release.build()
+    plan = Plan(scenario)
+    for carrier in (up, down):
+        hold, free = release.events[carrier]
+        plan.read(carrier, hold, HELD)
+        plan.read(carrier, free, 0)
+    plan.place()
+    scenario.checks = [AT_THRESHOLD, SHIFT_TWO, BELOW_HALF]
+    (up_threshold, up_length), (down_threshold, down_length) = release.subjects[up], release.subjects[down]
+    scenario.describe(
+        "Release at exactly half the threshold. Carrier %d (threshold %d, length %d) and carrier "
+        "%d (threshold %d, length %d) are squelched, stay squelched at a symbol between half the "
+        "threshold and the threshold, and are released by a symbol whose rate is %d and -%d, half "
+        "of each threshold. SQUELCH_STATE is read right after the hold and the release."
+        % (up, up_threshold, up_length, down, down_threshold, down_length, up_threshold >> 1,
+           down_threshold >> 1))
+    return scenario
+
+
+def case_release_hold(carriers):
+    release = ReleaseCase("squelch_release_hold", 200, 302, carriers)
+    above_half = lambda threshold: (threshold >> 1) + 1
+    up = release.pick((0, 1), release.choose, candidates(EVEN), both(hold_at(1, above_half), not_squelched_between))
+    down = release.pick((2, 3), release.choose, candidates(EVEN), hold_at(-1, above_half))
+    scenario = release.build()
+    plan = Plan(scenario)
+    hold, between = release.events[up]
+    plan.read(up, hold, HELD)
+    plan.read(up, between, 0)
+    plan.read(down, release.events[down][0], HELD)
+    plan.place()
+    scenario.checks = [AT_THRESHOLD, RUN_KEPT, BETWEEN_SETS, ONES_COMPLEMENT]
+    (up_threshold, up_length), (down_threshold, down_length) = release.subjects[up], release.subjects[down]
+    scenario.describe(
+        "Held at one above half the threshold. Carrier %d (threshold %d, length %d) and carrier "
+        "%d (threshold %d, length %d) are squelched and counting above the threshold when a "
+        "symbol whose rate is %d and -%d, one more than half of each threshold, clears run and "
+        "keeps them squelched. SQUELCH_STATE is read right after both updates, and after a "
+        "symbol of carrier %d between the two levels while it is not squelched, which leaves it "
+        "so." % (up, up_threshold, up_length, down, down_threshold, down_length,
+                 above_half(up_threshold), above_half(down_threshold), up))
+    return scenario
+
+
+def case_release_odd(carriers):
+    release = ReleaseCase("squelch_release_odd", 200, 303, carriers)
+    held = release.pick((0, 1), release.choose, candidates(ODD), hold_at(None, lambda threshold: (threshold + 1) >> 1))
+    freed = release.pick((2, 3), release.choose, candidates(ODD), release_at(None, lambda threshold: threshold >> 1))
+    scenario = release.build()
+    plan = Plan(scenario)
+    plan.read(held, release.events[held][0], HELD)
+    hold, free = release.events[freed]
+    plan.read(freed, hold, HELD)
+    plan.read(freed, free, 0)
+    plan.place()
+    scenario.checks = [AT_THRESHOLD, ROUNDED_UP]
+    (held_threshold, held_length), (freed_threshold, freed_length) = release.subjects[held], release.subjects[freed]
+    scenario.describe(
+        "Odd thresholds, whose half is rounded down. Carrier %d (threshold %d, length %d) stays "
+        "squelched at |rate| %d, and carrier %d (threshold %d, length %d) is released at |rate| "
+        "%d after staying squelched at a symbol between the two levels. SQUELCH_STATE is read "
+        "right after those updates."
+        % (held, held_threshold, held_length, (held_threshold + 1) >> 1, freed, freed_threshold,
+           freed_length, freed_threshold >> 1))
+    return scenario
+
+
+def released_at_zero(updates, threshold, length):
+    """A release at rate 0 right after a symbol above the threshold."""
+    for i, (edge, rate, before, after) in enumerate(updates):
+        if before & 1 and before >> 8 and after == 0 and rate == 0 and spaced(updates, i):
+            return (edge,)
+    return None
+
+
+def case_release_small(carriers):
+    release = ReleaseCase("squelch_release_small", 240, 304, carriers)
+    for partition in range(4):
+        release.subject(partition, small=True)
+    one, zero = release.steady((1, 0))
+    release.choose(one, [(1, length) for length in range(1, 7)], hold_at(None, lambda threshold: 1))
+    release.choose(zero, [(0, length) for length in range(1, 7)], released_at_zero)
+    scenario = release.build()
+    plan = Plan(scenario)
+    plan.read(one, release.events[one][0], HELD)
+    plan.read(zero, release.events[zero][0], 0)
+    plan.place()
+    scenario.checks = [AT_THRESHOLD, BELOW_HALF]
+    scenario.describe(
+        "Thresholds 1 and 0, whose half is 0. Both carriers run at kp 4 with no symbol clock "
+        "offset, so their rates stay within a few tens. Carrier %d (threshold 1, length %d) "
+        "stays squelched at |rate| 1, and carrier %d (threshold 0, length %d) is released at "
+        "rate 0, as in release 1.1. SQUELCH_STATE is read right after those updates."
+        % (one, release.subjects[one][1], zero, release.subjects[zero][1]))
+    return scenario
+
+
+def last_before(updates, cycle):
+    return max((i for i, update in enumerate(updates) if update[0] < cycle), default=None)
+
+
+def case_release_length(carriers):
+    release = ReleaseCase("squelch_release_length", 220, 305, carriers)
+
+    def gap(rounds):
+        # a 300-cycle input gap before the round, and a hold as the carrier's last update before it ends
+        def change(carrier):
+            release.gaps = {(rounds, 0): 300}
+            end = rounds * release.total + 300
+
+            def wanted(updates, threshold, length):
+                index = last_before(updates, end)
+                if index is None or index + 1 == len(updates) or not is_hold(updates[index]):
+                    return None
+                return (updates[index][0], updates[index + 1][0])
+            return wanted
+        return change
+
+    carrier = release.pick((1, 3, 0, 2), release.settle, [gap(rounds) for rounds in range(120, 200, 8)],
+                           candidates(EVEN))
+    threshold, length = release.subjects[carrier]
+    hold, after = release.events[carrier]
+    scenario = release.build()
+    timeline = Timeline(scenario)
+    read = timeline.read(carrier, hold + 1, lambda state: state == HELD)
+    off = timeline.write(carrier, read, lambda state: state == HELD, threshold, 0)
+    timeline.read(carrier, off, lambda state: state == HELD)
+    if timeline.read(carrier, after + 1, lambda state: state == 0) != after + 1:
+        raise str_model.ModelError("squelch_release_length: no read right after the first update after the gap")
+    scenario.checks = [AT_THRESHOLD, ("without the length 0 write", {"dropped": off}, True)]
+    scenario.describe(
+        "Length written to 0 while held. Carrier %d (threshold %d, length %d) is squelched and "
+        "stays squelched at its last symbol before a 300-cycle gap of the sample input, whose "
+        "rate lies between half the threshold and the threshold. In the gap its length is "
+        "written to 0, which leaves it squelched, and its first symbol after the gap clears "
+        "run and squelched. SQUELCH_STATE is read after the hold, after the write and after "
+        "that symbol." % (carrier, threshold, length))
+    return scenario
+
+
+def case_release_load(carriers):
+    release = ReleaseCase("squelch_release_load", 240, 306, carriers)
+    # A window of 2 samples brings the load some 60 cycles before the new
+    # burst's first update, which leaves room for a read in between.
+    release.control = str_model.CONTROL_RESET & ~0x7F | 2
+
+    def ending(last):
+        # the first burst ends at the round, and its last update before the next burst's load holds
+        def change(carrier):
+            release.bursts[carrier] = [(6, last), (last + 12, release.rounds - 12)]
+            load = release.load_edges(carrier)[-1]
+
+            def wanted(updates, threshold, length):
+                index = last_before(updates, load)
+                if index is None or not is_hold(updates[index]) or index + 1 == len(updates) \
+                        or updates[index + 1][0] <= load + ACCESS_WINDOW + 2:
+                    return None
+                return (updates[index][0], load)
+            return wanted
+        return change
+
+    carrier = release.pick((1, 3, 0, 2), release.settle, [ending(last) for last in range(120, 200, 8)],
+                           candidates(EVEN))
+    threshold, length = release.subjects[carrier]
+    hold, load = release.events[carrier]
+    scenario = release.build()
+    plan = Plan(scenario)
+    plan.read(carrier, hold, HELD)
+    plan.read(carrier, load, 0)
+    plan.place()
+    scenario.checks = [AT_THRESHOLD, LOAD_KEEPS]
+    scenario.describe(
+        "A coarse-timing load while held. Carrier %d (threshold %d, length %d) ends its first "
+        "burst squelched after a symbol between half the threshold and the threshold, keeps "
+        "that state while idle, and the load of its next burst (cycle %d) clears it. CONTROL "
+        "sets a window of 2 samples, so that the load comes well before the new burst's first "
+        "symbol. SQUELCH_STATE is read after the hold and right after the load."
+        % (carrier, threshold, length, load))
+    return scenario
+
+
+def case_release_reset(carriers):
+    release = ReleaseCase("squelch_release_reset", 240, 307, carriers)
+    total = release.total
+
+    def ending(last):
+        # the burst ends at the round, with a hold as its last update
+        def change(carrier):
+            release.bursts[carrier] = [(6, last)]
+            return lambda updates, threshold, length: \
+                (updates[-1][0],) if updates and is_hold(updates[-1]) else None
+        return change
+
+    ended = release.pick((0, 1), release.settle, [ending(last) for last in range(110, 160, 6)], candidates(EVEN))
+    late = release.bursts[ended][0][1] * total + 1000
+
+    def two_holds(updates, threshold, length):
+        # a hold, and one late in the burst for the rst_n
+        holds = [update[0] for i, update in enumerate(updates) if is_hold(update) and spaced(updates, i)]
+        later = [edge for edge in holds if edge > late]
+        earlier = [edge for edge in holds if later and edge < later[0] - 200]
+        return (earlier[0], later[0]) if earlier and later else None
+
+    running = release.pick((2, 3), release.choose, candidates(EVEN), two_holds)
+    scenario = release.build()
+    timeline = Timeline(scenario)
+    held = lambda state: state == HELD
+    hold = release.events[ended][0]
+    before, last = release.events[running]
+    for carrier, edge in sorted(((ended, hold), (running, before)), key=lambda item: item[1]):
+        if timeline.read(carrier, edge + 1, held) != edge + 1:
+            raise str_model.ModelError("squelch_release_reset: no read right after a hold")
+    register_reset = timeline.reset("rst_reg_n", ended, max(hold, before) + 300, held)
+    sample_reset = timeline.reset("rst_n", running, last + 1, held)
+    if sample_reset != last + 1:
+        raise str_model.ModelError("squelch_release_reset: no rst_n right after the hold")
+    scenario.checks = [AT_THRESHOLD]
+    (ended_threshold, ended_length), (running_threshold, running_length) = \
+        release.subjects[ended], release.subjects[running]
+    scenario.describe(
+        "Resets while held. Carrier %d (threshold %d, length %d) ends its burst squelched after "
+        "a symbol between half the threshold and the threshold, and carrier %d (threshold %d, "
+        "length %d) stays squelched at such symbols in mid-burst. SQUELCH_STATE is read after "
+        "a hold of each. The rst_reg run pulses rst_reg_n alone at line %d while carrier %d is "
+        "held and reads its state in the first cycle after the reset. The rst_n run asserts "
+        "rst_n alone from line %d, the cycle after a hold of carrier %d, with rst_reg_n not "
+        "asserted; the read in the first cycle after it and every SQUELCH and SQUELCH_STATE "
+        "must then be 0."
+        % (ended, ended_threshold, ended_length, running, running_threshold, running_length,
+           register_reset, ended, sample_reset, running))
+    return scenario
+
+
+def case_release_write(carriers):
+    release = ReleaseCase("squelch_release_write", 200, 308, carriers)
+
+    def next_rate(limit):
+        # a hold, then a symbol whose rate the written threshold decides on
+        def wanted(updates, threshold, length):
+            for i in range(len(updates) - 1):
+                if is_hold(updates[i]) and spaced(updates, i) and spaced(updates, i + 1) \
+                        and limit(abs(updates[i + 1][1]), threshold):
+                    return (updates[i][0], updates[i + 1][0])
+            return None
+        return wanted
+
+    # 2048 releases at up to 1024; a threshold one below the next rate counts it above
+    top = release.pick((0, 1), release.choose, candidates(EVEN), next_rate(lambda rate, threshold: 0 < rate <= 1024))
+    lower = release.pick((2, 3), release.choose, candidates(EVEN),
+                         next_rate(lambda rate, threshold: 1 < rate <= threshold))
+    model = preview(release.build())
+    rates = {edge: rate for edge, rate, _, _ in squelch_updates(model, lower)}
+    lowered = abs(rates[release.events[lower][1]]) - 1
+
+    scenario = release.build()
+    plan = Plan(scenario)
+    for carrier, threshold, state in ((top, 2048, 0), (lower, lowered, 0x101)):
+        hold, update = release.events[carrier]
+        plan.write(carrier, hold, threshold, release.subjects[carrier][1])
+        plan.read(carrier, update, state)
+    lines = plan.place()
+    writes = [(carrier, line) for (kind, carrier, _), line in lines.items() if kind == "write"]
+    scenario.checks = [AT_THRESHOLD, TOP_BIT] + [
+        ("without the write to carrier %d" % carrier, {"dropped": line}, True) for carrier, line in writes]
+    (top_threshold, top_length), (lower_threshold, lower_length) = release.subjects[top], release.subjects[lower]
+    scenario.describe(
+        "SQUELCH written in the first cycle after an update. Carriers %d (threshold %d, length "
+        "%d) and %d (threshold %d, length %d) stay squelched at a symbol between half the "
+        "threshold and the threshold, and the testbench requests a write of SQUELCH in the "
+        "first cycle after that update. The write leaves the state alone, and the next symbol "
+        "uses the new threshold: 2048 releases carrier %d, whose rate is then within 1024, and "
+        "%d, one below the next rate of carrier %d, counts that symbol above the threshold, so "
+        "the carrier reads run 1 and squelched."
+        % (top, top_threshold, top_length, lower, lower_threshold, lower_length, top, lowered, lower))
+    return scenario
+
 
 CASES = {
     "workload": case_workload,
@@ -1367,6 +2028,18 @@ CASES = {
     "squelch_edges": case_squelch_edges,
     "squelch_reprogram": case_squelch_reprogram,
     "squelch_reset": case_squelch_reset,
+    "squelch_half_levels": lambda carriers: case_squelch_levels(carriers, "squelch_half_levels", HALF),
+    "squelch_half_edges": lambda carriers: case_squelch_edges(carriers, "squelch_half_edges", HALF),
+    "squelch_half_reprogram": lambda carriers: case_squelch_reprogram(carriers, "squelch_half_reprogram", HALF),
+    "squelch_half_reset": lambda carriers: case_squelch_reset(carriers, "squelch_half_reset", HALF),
+    "squelch_release_exact": case_release_exact,
+    "squelch_release_hold": case_release_hold,
+    "squelch_release_odd": case_release_odd,
+    "squelch_release_small": case_release_small,
+    "squelch_release_length": case_release_length,
+    "squelch_release_load": case_release_load,
+    "squelch_release_reset": case_release_reset,
+    "squelch_release_write": case_release_write,
 }
 
 

@@ -1,5 +1,6 @@
 """Unit tests of the reference model's arithmetic and a short end-to-end run."""
 
+import copy
 import math
 import os
 import sys
@@ -179,6 +180,26 @@ def test_squelch_half_rule_engages_and_turns_off_as_before():
     assert str_model.squelch_update(1, 0, 101, 100, 3, half) == (2, 0)
     assert str_model.squelch_update(0, 1, 80, 100, 0, half) == (0, 0)
     assert str_model.squelch_update(255, 1, 2047, 0, 3, half) == (255, 1)
+
+
+def test_squelch_release_rule_is_a_setting():
+    assert str_model.Settings(6).release == str_model.RELEASE_AT_THRESHOLD
+    with pytest.raises(ValueError):
+        str_model.Settings(6, "quarter")
+    scenario = small_scenario()
+    scenario.squelch(2, 60, 1)
+    stimulus = scenario.stimulus()
+    for release in str_model.RELEASE_RULES:
+        settings = copy.deepcopy(scenario.settings)
+        settings.release = release
+        model = str_model.run_case(settings, stimulus)
+        updates = gen_cases.squelch_updates(model, 2)
+        assert len(updates) > 50
+        for edge, rate, before, after in updates:
+            run, squelched = str_model.squelch_update(before >> 8, before & 1, rate, 60, 1, release)
+            assert after == (run << 8) | squelched
+        held = [update for update in updates if update[2] & 1 and update[3] == 1]
+        assert bool(held) == (release == str_model.RELEASE_AT_HALF)
 
 
 def test_squelch_registers():
