@@ -66,10 +66,10 @@
       "+test=slip",
       "+test=misorder",
       "+test=overrun",
-      "+test=rst_n +squelch_case=squelch_reset",
-      "+test=rst_reg +case=clamp +squelch_case=squelch_reset",
+      "+test=rst_n +squelch_case=squelch_half_reset,squelch_release_reset",
+      "+test=rst_reg +case=clamp +squelch_case=squelch_half_reset,squelch_release_reset",
       "+test=short",
-      "+test=squelch"
+      "+test=release"
     ]
   },
   "spec": "doc/plan.rst",
