@@ -34,7 +34,7 @@ PARTITION_VIEW := build/str_partition/layout/str_partition_slow.lib
 help:
 	@echo "lint test ci signoff"
 	@echo "synth-partition synth-top equiv-partition equiv-placed early-partition early-top"
-	@echo "own-checks own-checks-faults"
+	@echo "own-checks own-checks-faults release-mutants"
 	@echo "handoff handoff-faults"
 
 # Stage keys
@@ -117,14 +117,20 @@ lint:
 	@$(call lint_log,str_tb,$(BENCH_LINT_WAIVERS) $(TOP_RTL) $(BENCH))
 	@echo "lint: clean"
 
-# model tests and the testbench on the RTL, at both levels, and the bench on
-# the squelch ECO's patched sources
+# model tests and the testbench on the RTL, at both levels, the bench on
+# the squelch ECO's patched sources, and the bench with coverage and
+# mutants on the metal-only ECO's sources at both levels, with the
+# hand-written mutants of its release rule
 test:
 	python3 -m pytest -q tests
 	signoff run -j $(TOOL_THREADS) signoff/str_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/str_partition.test
 	signoff run -j $(TOOL_THREADS) signoff/str_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/str_top.test
 	$(MAKE) --no-print-directory eco-src
 	signoff run -j $(TOOL_THREADS) signoff/str_partition_eco.toml --only lock,design,bench --out build/signoff/str_partition_eco.test
+	$(MAKE) --no-print-directory eco-metal-src
+	signoff run -j $(TOOL_THREADS) signoff/str_partition_metal.toml --only lock,design,bench,coverage,mutants --out build/signoff/str_partition_metal.test
+	signoff run -j $(TOOL_THREADS) signoff/str_top_metal.toml --only lock,design,bench,coverage,mutants --out build/signoff/str_top_metal.test
+	$(MAKE) --no-print-directory release-mutants
 
 # Constraints before routing, on the partition's placed layout and on the
 # top's synthesized netlist. The top's check reads the partition's views at

@@ -117,3 +117,50 @@ strict-antenna-top-eco:
 
 .PHONY: check-floorplan-partition-eco own-checks-eco own-checks-faults-eco flat-timing-eco \
 	flat-timing-fault-eco strict-antenna-top-eco
+
+# Hand-written mutants of the release at half the threshold. Each patch in
+# tests/cases/release_mutants/ is applied to a copy of the metal-only ECO's
+# sources, and the simulator runs the release cases on it. The sources as
+# they stand must pass first, and every mutant must then end in BENCH FAIL;
+# the target fails on a survivor and on a run that ends in neither line.
+RELEASE_MUTANTS := $(sort $(wildcard tests/cases/release_mutants/*.patch))
+RELEASE_MUTANT_DIR := build/eco/release_mutants
+RELEASE_CASES := squelch_release_exact squelch_release_hold squelch_release_odd squelch_release_small \
+	squelch_release_length squelch_release_load squelch_release_write squelch_release_reset
+comma := ,
+empty :=
+space := $(empty) $(empty)
+RELEASE_RUN := +test=release +case=$(subst $(space),$(comma),$(strip $(RELEASE_CASES)))
+METAL_TOP_FILES = $(shell python3 scripts/design_files.py designs/str_top_metal.json) \
+	$(shell python3 scripts/design_files.py designs/str_top_metal.json bench)
+
+# $(call release_mutant_run,NAME): the release cases on the sources in folder NAME
+release_mutant_run = \
+	$(call simulate,str_tb,$(RELEASE_MUTANT_DIR)/$(1),$(LINT_MODELS) \
+		$(subst $(METAL_SRC)/,$(RELEASE_MUTANT_DIR)/$(1)/,$(METAL_TOP_FILES)),$(RELEASE_RUN),BENCH PASS)
+
+# $(call release_mutant,NAME)
+release_mutant = \
+	rm -rf $(RELEASE_MUTANT_DIR)/$(1) && mkdir -p $(RELEASE_MUTANT_DIR)/$(1) && \
+	cp -a $(METAL_SRC)/rtl $(METAL_SRC)/tb $(RELEASE_MUTANT_DIR)/$(1)/ && \
+	patch -p1 -s -d $(RELEASE_MUTANT_DIR)/$(1) --no-backup-if-mismatch < tests/cases/release_mutants/$(1).patch && \
+	if $(call release_mutant_run,$(1)); then \
+		echo "release mutant $(1): survived"; echo $(1) >> $(RELEASE_MUTANT_DIR)/survivors; \
+	elif grep -q '^BENCH FAIL' $(RELEASE_MUTANT_DIR)/$(1)/sim.log; then \
+		echo "release mutant $(1): caught"; \
+	else \
+		echo "release mutant $(1): the run ended in neither BENCH PASS nor BENCH FAIL"; exit 1; \
+	fi
+
+.PHONY: release-mutants
+
+release-mutants: $(METAL_SRC)/applied
+	@rm -rf $(RELEASE_MUTANT_DIR) && mkdir -p $(RELEASE_MUTANT_DIR)/original
+	@cp -a $(METAL_SRC)/rtl $(METAL_SRC)/tb $(RELEASE_MUTANT_DIR)/original/
+	@$(call release_mutant_run,original) || { echo "release mutants: the sources as they stand fail"; exit 1; }
+	@$(foreach mutant,$(RELEASE_MUTANTS),$(call release_mutant,$(basename $(notdir $(mutant)))) && ) true
+	@if [ -s $(RELEASE_MUTANT_DIR)/survivors ]; then \
+		echo "release mutants: $$(wc -l < $(RELEASE_MUTANT_DIR)/survivors) of $(words $(RELEASE_MUTANTS)) survived:" \
+			$$(cat $(RELEASE_MUTANT_DIR)/survivors); exit 1; \
+	fi
+	@echo "release mutants: all $(words $(RELEASE_MUTANTS)) caught"
