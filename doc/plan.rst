@@ -588,7 +588,8 @@ The squelch is the one change made after sign-off, as an ECO on the frozen
 partition (Squelch ECO below). It stops a carrier's skirts while its loop is
 far from lock, so that decisions which are likely wrong are not subtracted
 from its neighbors. The frozen design behaves as the squelched design with
-every ``SQUELCH.length`` at 0.
+every ``SQUELCH.length`` at 0. Release 1.2 changes one rule, where the
+squelch releases, as a metal-only ECO on the squelched partition.
 
 The filtered timing error is the loop filter's output, the carrier's
 ``rate`` after the update of an on-time job, which is the value written back
@@ -596,6 +597,8 @@ to the context and read in ``RATE``. Its magnitude ``|rate|`` runs from 0 to
 2,048 and is compared with the carrier's 12-bit unsigned
 ``SQUELCH.threshold``, strictly: the symbol is *above* when
 ``|rate| > threshold``. A threshold of 2,048 or more is never exceeded.
+The release level is half the threshold, ``threshold >> 1``, rounded down
+(30 for a threshold of 61, 0 for 1 and 0).
 
 Each local carrier has two settings, ``threshold`` (12 bits) and ``length``
 (8 bits), and two state fields, ``run`` (8 bits) and ``squelched``
@@ -611,14 +614,28 @@ settings as visible in J+13:
 
 .. code-block:: text
 
-   if length == 0:           run = 0; squelched = 0
-   elif |rate| > threshold:  run = min(run + 1, 255)
-                             squelched = squelched or (run >= length)   (the new run)
-   else:                     run = 0; squelched = 0
+   if length == 0:                 run = 0; squelched = 0
+   elif |rate| > threshold:        run = min(run + 1, 255)
+                                   squelched = squelched or (run >= length)   (the new run)
+   elif |rate| > threshold >> 1:   run = 0; squelched unchanged
+   else:                           run = 0; squelched = 0
 
 So the squelch engages at the ``length``-th consecutive on-time symbol
 above the threshold, and releases at the first on-time symbol at or below
-it. Mid interpolants and jobs that lose their write-back change nothing. A
+half of it. A symbol between the two levels clears ``run`` and leaves
+``squelched`` as it is: a squelched carrier stays squelched and counts
+again from 0, and one that is not squelched stays so. With a threshold of
+100, for example, a squelched carrier holds at ``|rate|`` 51 to 100 and is
+released at 50. A squelched carrier given a threshold of 2,048 or more is
+released at ``|rate|`` up to ``threshold >> 1``, which is 2,047 for 4,095,
+so a rate of -2,048 still holds it.
+
+The squelch ECO of release 1.1 released at the threshold itself, with
+``else`` in place of the last two branches above. Release 1.2 releases at
+half the threshold. The two rules differ only for a squelched carrier at a
+symbol between the two levels, so with a threshold of 0 they agree.
+
+Mid interpolants and jobs that lose their write-back change nothing. A
 coarse-timing load of the carrier clears ``run`` and ``squelched`` at the
 end of ``x+1``, the edge at which it rewrites the context, and wins over an
 update at the same edge. The state otherwise holds, also after the burst
