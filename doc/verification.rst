@@ -333,6 +333,176 @@ The comparison does not judge the new nets' wires, which sign-off's
 ``routing`` and ``drc`` checks cover, nor coupling onto kept wires from new
 ones beside them, which the extracted timing includes.
 
+Release at half the threshold
+=============================
+
+Release 1.2 releases the squelch at half the threshold (design
+specification, Squelch). It is verified on the sources that ``make
+eco-metal-src`` writes: the squelch patches, the RTL patch
+``eco/02_squelch_release.patch`` and the bench patch
+``eco/03_release_bench.patch``, written from the specification. The model
+takes the release rule as a setting. The squelch ECO's cases are made with
+release 1.1's rule and regenerate unchanged, so the squelch ECO's bench
+still runs them. Those whose expectations change under the new rule, all
+four, are generated again with it as ``squelch_half_levels``,
+``squelch_half_edges``, ``squelch_half_reprogram`` and
+``squelch_half_reset``, and eight ``squelch_release`` cases test the new
+rule itself (``tests/cases/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it shows
+   * - ``squelch_release_exact``
+     - release at a rate of exactly ``threshold >> 1``, +60 at threshold
+       120 and -179 at threshold 358, each after a hold
+   * - ``squelch_release_hold``
+     - held at one above half the threshold, +91 at 180 and -39 at 76, with
+       ``run`` cleared after a symbol above the threshold; a symbol between
+       the levels leaves a carrier that is not squelched alone
+   * - ``squelch_release_odd``
+     - held at 40 with threshold 79, released at 138 with threshold 277
+   * - ``squelch_release_small``
+     - threshold 1 held at ``|rate|`` 1, threshold 0 released at rate 0
+   * - ``squelch_release_length``
+     - ``length`` written to 0 while held keeps the carrier squelched until
+       its next symbol, which clears it
+   * - ``squelch_release_load``
+     - a coarse-timing load clears a held carrier
+   * - ``squelch_release_reset``
+     - ``rst_reg_n`` alone while held leaves the state, ``rst_n`` alone
+       while held (``rst_reg_n`` not asserted) clears it
+   * - ``squelch_release_write``
+     - ``SQUELCH`` requested in the first cycle after a hold: the state
+       stays, and the next symbol uses the new threshold (2048 releases,
+       one below the next rate counts it above)
+
+The figures are those of the cases at C = 6. Every read in these cases
+sits in the first line after the update it checks.
+
+The metal-only ECO's bench keeps twelve runs. The ``release`` run takes
+the place of ``squelch`` and runs ``squelch_half_levels``,
+``squelch_half_edges``, ``squelch_half_reprogram`` and every
+``squelch_release`` case in sequence, then the bit masks and read-only
+behavior of both words. The ``rst_n`` and ``rst_reg`` runs take
+``+squelch_case=squelch_half_reset,squelch_release_reset``; in the
+``rst_n`` run ``squelch_release_reset`` asserts ``rst_n`` alone while a
+carrier is held. All twelve runs together take 8 s in the simulator of
+sign-off's bench check.
+
+Each new case was also run on the squelch ECO's sources, release 1.1's
+rule, with the metal-only ECO's bench (``+test=release +case=NAME`` and
+the two reset runs, in the simulator outside sign-off). Every one fails
+there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - first failure on release 1.1's rule
+   * - ``squelch_release_exact``
+     - ``SQUELCH_STATE`` of carrier 2 reads 0 after the hold, 1 expected
+   * - ``squelch_release_hold``
+     - ``SQUELCH_STATE`` of carrier 14 reads 0 after the hold, 1 expected
+   * - ``squelch_release_odd``
+     - ``SQUELCH_STATE`` of carrier 2 reads 0 after the hold, 1 expected
+   * - ``squelch_release_small``
+     - ``SQUELCH_STATE`` of carrier 20 reads 0 after the hold at
+       ``|rate|`` 1, 1 expected
+   * - ``squelch_release_length``
+     - soft value of carrier 7, symbol 35
+   * - ``squelch_release_load``
+     - soft value of carrier 7, symbol 85
+   * - ``squelch_release_reset``
+     - ``SQUELCH_STATE`` of carrier 14 reads 0 after the hold, 1 expected,
+       in the ``release``, ``rst_n`` and ``rst_reg`` runs alike
+   * - ``squelch_release_write``
+     - soft value of carrier 15, symbol 52
+   * - ``squelch_half_levels``, ``squelch_half_edges``,
+       ``squelch_half_reprogram``, ``squelch_half_reset``
+     - soft values of carriers 2, 10, 8 and 13
+
+The ``rst_n`` step of ``squelch_release_reset`` cannot tell the rules
+apart by itself, because after the reset both read 0; the case fails on
+release 1.1 at its read of the held carrier before the reset.
+
+Release mutants
+---------------
+
+``make release-mutants`` applies each patch in
+``tests/cases/release_mutants/`` to a copy of the metal-only ECO's
+sources and runs the eight ``squelch_release`` cases in the simulator
+(``+test=release`` with those cases). The unchanged sources must pass
+first. Each mutant must end in ``BENCH FAIL``; a survivor, or a run that
+ends in neither verdict, fails the target. All eight are caught, in 30 s
+for the whole target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+   * - release at the threshold again
+     - ``exact``, read after the hold
+   * - ``squelched`` cleared between the levels
+     - ``exact``, read after the hold
+   * - threshold shifted right by two
+     - ``exact``, read after the release
+   * - ``>=`` in place of ``>``
+     - ``exact``, read after the release at +60
+   * - ``run`` kept between the levels
+     - ``exact``, read after the hold (``run`` 2)
+   * - threshold bit 11 left out of the half
+     - ``write``, read after the symbol that follows the write of 2048
+   * - sign bit left out of the release compare
+     - ``hold``, read after the hold at -39
+   * - a symbol between the levels squelches a carrier
+     - ``exact``, soft value of carrier 3
+
+The generator runs the same models of these faults (and a load that keeps
+the state, a write left out) against each case and refuses a case that
+they do not change, so the cases were built to catch them. Sign-off's own
+draws placed no mutant on the new compare. The top's draw placed one in the
+new branch (mutant 18, a bit of ``run`` after a symbol at or below the
+threshold), which the ``release`` run catches.
+
+Results of ``signoff run signoff/str_partition_metal.toml --only
+lock,design,bench,coverage,mutants`` and the same for
+``str_top_metal.toml``, on the commit that adds these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - metal-only ECO, partition
+     - metal-only ECO, top
+   * - bench
+     - all 12 runs pass, 2.0003 cycles per symbol
+     - all 12 runs pass, 2.0003 cycles per symbol
+   * - lines covered
+     - 99.7% (781 of 783)
+     - 99.6% (1,315 of 1,320)
+   * - branches covered
+     - 99.0% (296 of 299)
+     - 99.0% (481 of 486)
+   * - mutants caught, all modules (bar 26 of 30)
+     - 28 of 30
+     - 30 of 30
+   * - mutants caught, control logic (bar 14 of 20)
+     - 20 of 20
+     - 20 of 20
+   * - time at 4 threads
+     - 357 s
+     - 512 s
+
+The partition's two survivors are those of the squelch ECO (above): the
+skirt queue's unused entry and the clamp constant that no input can show.
+Both ran on the squelch ECO's partition too, so they are not results of
+the change. The squelch ECO's own bench, ``signoff/str_partition_eco.toml``
+with ``--only lock,design,bench``, still passes all twelve runs on its
+unchanged sources (35 s for the bench check).
+
 Netlist runs
 ============
 
