@@ -1,5 +1,6 @@
 """Unit tests of the reference model's arithmetic and a short end-to-end run."""
 
+import copy
 import math
 import os
 import sys
@@ -156,6 +157,49 @@ def test_squelch_off_and_settings_change():
     assert str_model.squelch_update(7, 1, 2047, 0, 0) == (0, 0)
     # a longer length does not release a squelched carrier that stays above
     assert str_model.squelch_update(2, 1, 2047, 0, 200) == (3, 1)
+
+
+@pytest.mark.parametrize("rate, threshold, state", [
+    (50, 100, (0, 0)), (-50, 100, (0, 0)), (51, 100, (0, 1)), (-51, 100, (0, 1)),
+    (100, 100, (0, 1)), (-100, 100, (0, 1)), (101, 100, (4, 1)), (30, 61, (0, 0)),
+    (-31, 61, (0, 1)), (0, 1, (0, 0)), (1, 1, (0, 1)), (-1, 1, (0, 1)), (0, 0, (0, 0)),
+    (1, 0, (4, 1)), (2047, 4095, (0, 0)), (-2048, 4095, (0, 1)), (-2048, 2048, (0, 1)),
+])
+def test_squelch_releases_at_half_the_threshold(rate, threshold, state):
+    half = str_model.squelch_update(3, 1, rate, threshold, 2, str_model.RELEASE_AT_HALF)
+    assert half == state
+    # release 1.1 releases wherever the symbol is not above the threshold
+    assert str_model.squelch_update(3, 1, rate, threshold, 2) == (state if state[0] else (0, 0))
+
+
+def test_squelch_half_rule_engages_and_turns_off_as_before():
+    half = str_model.RELEASE_AT_HALF
+    # a carrier that is not squelched stays so between the two levels
+    assert str_model.squelch_update(2, 0, 80, 100, 3, half) == (0, 0)
+    assert str_model.squelch_update(2, 0, 101, 100, 3, half) == (3, 1)
+    assert str_model.squelch_update(1, 0, 101, 100, 3, half) == (2, 0)
+    assert str_model.squelch_update(0, 1, 80, 100, 0, half) == (0, 0)
+    assert str_model.squelch_update(255, 1, 2047, 0, 3, half) == (255, 1)
+
+
+def test_squelch_release_rule_is_a_setting():
+    assert str_model.Settings(6).release == str_model.RELEASE_AT_THRESHOLD
+    with pytest.raises(ValueError):
+        str_model.Settings(6, "quarter")
+    scenario = small_scenario()
+    scenario.squelch(2, 60, 1)
+    stimulus = scenario.stimulus()
+    for release in str_model.RELEASE_RULES:
+        settings = copy.deepcopy(scenario.settings)
+        settings.release = release
+        model = str_model.run_case(settings, stimulus)
+        updates = gen_cases.squelch_updates(model, 2)
+        assert len(updates) > 50
+        for edge, rate, before, after in updates:
+            run, squelched = str_model.squelch_update(before >> 8, before & 1, rate, 60, 1, release)
+            assert after == (run << 8) | squelched
+        held = [update for update in updates if update[2] & 1 and update[3] == 1]
+        assert bool(held) == (release == str_model.RELEASE_AT_HALF)
 
 
 def test_squelch_registers():
