@@ -3,7 +3,12 @@
 source flow/str_partition/finish_settings.tcl
 
 # The frozen layout is read from layout_dir; the ECO writes its own folder.
+# The metal-only ECO routes and splices with the same scripts in the folder
+# that ECO_DIR names.
 set eco_dir build/str_partition_eco/layout
+if {[info exists ::env(ECO_DIR)]} {
+  set eco_dir $::env(ECO_DIR)
+}
 set squelch_netlist build/str_partition_eco/squelch/str_squelch.v
 file mkdir $eco_dir
 

@@ -1,0 +1,72 @@
+# str_partition metal-only ECO finish: the final database and its report,
+# with the fill of the start layout as it was
+
+source flow/str_partition/metal_settings.tcl
+source flow/common/libraries.tcl
+read_def $eco_dir/6_eco_routed.def
+set test_inputs_free 1
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source flow/common/parasitics.tcl
+set block [ord::get_db_block]
+
+# supplies
+# The DEF does not carry the grid's connection rules; every supply pin must
+# be on its net.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "eco: $open_supplies supply pins on no net"
+}
+check_placement
+puts "eco: [llength [$block getInsts]] cells, every supply pin connected"
+
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
+write_verilog $eco_dir/final.v
+
+# report
+set extraction_spef $eco_dir/6_eco.spef
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $extraction_spef
+read_spef $extraction_spef
+puts [format "eco: worst setup slack %.3f ns slow, %.3f ns fast; worst hold slack %.3f ns slow, %.3f ns fast; extracted at nominal capacitance" \
+  [sta::worst_slack -max -corner slow] [sta::worst_slack -max -corner fast] \
+  [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+
+# the paths through the patch, by its output and each spare it took
+set spare_outputs {}
+foreach inst [$block getInsts] {
+  if {![string match "$spare_prefix*" [$inst getName]] || [[$inst getMaster] getName] ni $spare_cells} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend spare_outputs "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set through [get_pins $spare_outputs]
+set paths_report $eco_dir/6_metal_paths.rpt
+file delete $paths_report
+foreach corner {slow fast} {
+  foreach {delay label} {max setup min hold} {
+    set ends [find_timing_paths -path_delay $delay -corner $corner -through $through]
+    dict set patch_slack $corner $label [expr {[llength $ends] ? [format %.3f [sta::time_sta_ui [[lindex $ends 0] slack]]] : "none"}]
+    report_checks -path_delay $delay -corner $corner -through $through -fields {fanout cap slew} \
+      -digits 3 >> $paths_report
+  }
+  puts "eco: paths through the [llength $spare_outputs] spares at the $corner corner: setup slack\
+    [dict get $patch_slack $corner setup] ns, hold slack [dict get $patch_slack $corner hold] ns"
+}
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 3 > $eco_dir/6_eco_timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 >> $eco_dir/6_eco_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $eco_dir/6_eco_timing.rpt
