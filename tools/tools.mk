@@ -32,6 +32,14 @@ synthesize = \
 		$(if $(5),box=$(5)) $(if $(6),box_lib=$(6)) $(if $(7),names=$(7)) $(4) > $(2)/synth.log 2>&1 || \
 	{ tail -n 30 $(2)/synth.log; exit 1; }
 
+# Synthesis of a small combinational module onto the cells named, for an
+# ECO on spare cells, in folder OUT; modules named in KEEP are built alone:
+#   $(call synthesize_cells,TOP,OUT,CELLS,KEEP,RTL)
+synthesize_cells = \
+	mkdir -p $(2) && \
+	$(SYNTH) tools/synth_cells.tcl top=$(1) out=$(2) cells="$(3)" $(if $(4),keep="$(4)") threads=$(TOOL_THREADS) \
+		$(5) > $(2)/synth.log 2>&1 || { tail -n 30 $(2)/synth.log; exit 1; }
+
 # Equivalence of NETLIST with the RTL, in folder WORK:
 #   $(call equivalence,TOP,WORK,NETLIST,RTL,STAGES,CLOCKS,RESETS,CONSTANTS,REMOVED PORTS)
 # The reference is written afresh from the RTL, without the removed outputs.
