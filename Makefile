@@ -7,6 +7,8 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/str_partition_eco.mk
 -include flow/str_top_eco.mk
+-include flow/str_partition_metal.mk
+-include flow/str_top_metal.mk
 -include flow/handoff.mk
 
 .DEFAULT_GOAL := help

@@ -59,9 +59,8 @@ if {[[$load_iterm getNet] getName] ne [[find_net $load_net] getName]} {
   error "eco: $load_inst/$load_pin is not on $load_net"
 }
 
-# patch gates, inputs first
-# A gate's level is one more than the deepest gate that drives it; gates of
-# one level go in name order.
+# patch gates
+# A gate's level is one more than the deepest gate that drives it.
 set drivers {}
 foreach name [dict keys $patch_cells] {
   lassign [dict get $patch_cells $name] master pins
@@ -96,16 +95,16 @@ proc gate_level {name} {
   return $level
 }
 set levels {}
-set order [lsort -integer -decreasing -index 1 [lsort -dictionary -index 0 \
-  [lmap name [dict keys $patch_cells] {list $name [gate_level $name]}]]]
-set order [lmap item $order {lindex $item 0}]
-puts "eco: patch of [llength $order] gates in [tcl::mathfunc::max {*}[dict values $levels]] levels"
+foreach name [lsort -dictionary [dict keys $patch_cells]] {
+  gate_level $name
+}
+puts "eco: patch of [dict size $patch_cells] gates in [tcl::mathfunc::max {*}[dict values $levels]] levels"
 
 # free spares
 proc spare_tie {inst} {
   expr {[string match "$::spare_prefix*" [$inst getName]] && [[$inst getMaster] getName] eq $::spare_tie_cell}
 }
-set free {}
+set free_insts {}
 set taken_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -121,164 +120,174 @@ foreach inst [$block getInsts] {
     }
   }
   if {$is_free} {
-    dict lappend free $master [list [$inst getName] {*}[center $inst]]
+    lappend free_insts $inst
   } else {
     incr taken_count
   }
 }
-puts "eco: free spares [join [lmap master $spare_cells {
+
+# reachable pins
+# The router keeps every wire that the ECO does not touch, so a spare with
+# a pin under another net's Metal1 or Metal2 wire, or under a via on them,
+# cannot be wired. Its own tie nets do not count, since they are touched
+# once it is taken.
+set tile [expr {int($clearance_tile * $dbu)}]
+set held_shapes {}
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [$via getBottomLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    if {[$layer getName] ni {Metal1 Metal2}} continue
+    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$net getName]]
+    for {set tx [expr {[$shape xMin] / $tile}]} {$tx <= [$shape xMax] / $tile} {incr tx} {
+      for {set ty [expr {[$shape yMin] / $tile}]} {$ty <= [$shape yMax] / $tile} {incr ty} {
+        dict lappend held_shapes "$tx,$ty" $box
+      }
+    }
+  }
+}
+proc pin_blocked {iterm own_nets} {
+  set box [$iterm getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  for {set tx [expr {$x0 / $::tile}]} {$tx <= $x1 / $::tile} {incr tx} {
+    for {set ty [expr {$y0 / $::tile}]} {$ty <= $y1 / $::tile} {incr ty} {
+      if {![dict exists $::held_shapes "$tx,$ty"]} continue
+      foreach shape [dict get $::held_shapes "$tx,$ty"] {
+        lassign $shape sx0 sy0 sx1 sy1 net
+        if {$net in $own_nets} continue
+        if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set free {}
+set blocked {}
+foreach inst $free_insts {
+  set own_nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend own_nets [[$iterm getNet] getName]
+    }
+  }
+  set reachable 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[pin_blocked $iterm $own_nets]} {
+      set reachable 0
+    }
+  }
+  if {$reachable} {
+    dict lappend free [[$inst getMaster] getName] [list [$inst getName] {*}[center $inst]]
+  } else {
+    lappend blocked [$inst getName]
+  }
+}
+puts "eco: free spares that can be wired: [join [lmap master $spare_cells {
   format "%s %d" $master [expr {[dict exists $free $master] ? [llength [dict get $free $master]] : 0}]
-}] {, }]; $taken_count spares in use"
+}] {, }]; $taken_count spares in use, [llength $blocked] free ones with a pin under a kept wire"
 
-# mapping rule
-# Each gate, from the output back to the inputs, takes the free spare of
-# its cell with the least sum of manhattan distances to the pins that it
-# connects to and that are placed: for each frozen input net the nearest of
-# its pins, since the net is routed anew, counted frozen_pin_weight times,
-# the load pin for the patch output,
-# and the spares of gates mapped before it on its nets. Ties go to the
-# first spare by name. Then, in the same order and until nothing moves
-# (five rounds at most), each gate moves to a free spare that is strictly
-# nearer by that sum, with every other gate placed. A spare more than
-# spare_reach outside the box around the pins it is nearest to is out of
-# reach. Each item of a gate's pins is a list of places, of which the
-# nearest counts.
-set frozen_pins {}
+# mapping
+# scripts/spare_map.py maps the gates onto the free spares by its written
+# rule and then improves the paths by a timing model at the slow corner.
+# It reads the frozen nets' pins, arrivals and slacks and the load pin's
+# required time, taken here from the start layout's slow parasitics, and
+# fails with the gates that have no spare within reach.
+read_spef -corner slow $start_dir/final_slow.spef
+proc json_text {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+proc json_list {items} {
+  return "\[[join $items ,]\]"
+}
+proc pin_of {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc edge_time {iterm property combine} {
+  set pin [pin_of $iterm]
+  tcl::mathfunc::$combine {*}[lmap edge {rise fall} {get_property $pin ${property}_$edge}]
+}
+
+set gates {}
+dict for {name cell} $patch_cells {
+  lassign $cell master pins
+  set inputs {}
+  foreach {pin net} $pins {
+    if {[[[$db findMaster $master] findMTerm $pin] getIoType] eq "OUTPUT"} {
+      set output $net
+    } else {
+      lappend inputs [json_text $net]
+    }
+  }
+  lappend gates [format {{"name": %s, "cell": %s, "output": %s, "inputs": %s, "level": %d}} \
+    [json_text $name] [json_text $master] [json_text $output] [json_list [lsort -unique $inputs]] [dict get $levels $name]]
+}
+set spares {}
+dict for {master items} $free {
+  foreach item $items {
+    lassign $item name x y
+    lappend spares [format {{"name": %s, "cell": %s, "x": %d, "y": %d}} [json_text $name] [json_text $master] $x $y]
+  }
+}
+set frozen {}
 dict for {port name} $input_nets {
-  dict set frozen_pins $port [lmap iterm [[find_net $name] getITerms] {center [$iterm getInst]}]
-}
-proc net_points {net self} {
-  set points {}
-  if {[dict exists $::frozen_pins $net]} {
-    for {set copy 0} {$copy < $::frozen_pin_weight} {incr copy} {
-      lappend points [dict get $::frozen_pins $net]
-    }
-  } elseif {$net eq $::output_port} {
-    lappend points [list [center [$::load_iterm getInst]]]
+  set net [find_net $name]
+  set source [driver $net]
+  set pins [lmap iterm [$net getITerms] {json_list [center [$iterm getInst]]}]
+  set scale 1.0
+  regexp {_(\d+)$} [[[$source getInst] getMaster] getName] -> size
+  if {[info exists size]} {
+    set scale [expr {1.0 / $size}]
+    unset size
   }
-  foreach name [dict keys $::mapped] {
-    if {$name eq $self} continue
-    lassign [dict get $::patch_cells $name] master pins
-    if {$net in [dict values $pins]} {
-      lappend points [list [lrange [dict get $::mapped $name] 1 2]]
-    }
-  }
-  return $points
+  lappend frozen [format {%s: {"pins": %s, "arrival": %.4f, "slack": %.4f, "scale": %.3f}} [json_text $port] \
+    [json_list $pins] [edge_time $source arrival_max max] [edge_time $source slack_max min] $scale]
 }
+set load_required [expr {[edge_time $load_iterm arrival_max max] + [edge_time $load_iterm slack_max min]}]
+set problem [open $eco_dir/6_metal_problem.json w]
+puts $problem "{"
+puts $problem "\"settings\": {\"dbu\": $dbu, \"reach\": $spare_reach, \"frozen_weight\": $frozen_pin_weight,\
+  \"gate_delay\": $gate_delay, \"wire_delay\": $wire_delay, \"seed\": $mapping_seed,\
+  \"steps\": $mapping_steps, \"temperature\": $mapping_temperature},"
+puts $problem "\"gates\": [json_list $gates],"
+puts $problem "\"spares\": [json_list $spares],"
+puts $problem "\"frozen\": {[join $frozen ,]},"
+puts $problem "\"load\": {\"place\": [json_list [center [$load_iterm getInst]]], \"required\": $load_required},"
+puts $problem "\"output\": [json_text $output_port]"
+puts $problem "}"
+close $problem
 
-proc gate_points {name} {
-  lassign [dict get $::patch_cells $name] master pins
-  set points {}
-  foreach net [lsort -unique [dict values $pins]] {
-    lappend points {*}[net_points $net $name]
-  }
-  return $points
+if {[catch {exec python3 scripts/spare_map.py --problem $eco_dir/6_metal_problem.json \
+    --mapping $eco_dir/6_metal_mapping.tsv --report $eco_dir/6_metal_spares.rpt} result]} {
+  error "eco: mapping failed: $result"
 }
-
-proc nearest_place {places x y} {
-  set best ""
-  foreach place $places {
-    set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance {*}$place]
-    }
-  }
-  return $best
-}
-
-proc spare_cost {points x y} {
-  set sum 0
-  foreach places $points {
-    incr sum [lindex [nearest_place $places $x $y] 0]
-  }
-  return $sum
-}
-
-proc outside {points x y} {
-  set nearest [lmap places $points {lrange [nearest_place $places $x $y] 1 2}]
-  set xs [lmap point $nearest {lindex $point 0}]
-  set ys [lmap point $nearest {lindex $point 1}]
-  expr {max(0, [tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs]) +
-        max(0, [tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys])}
-}
-
-# the free spare of MASTER nearest to POINTS, as {sum name x y}, or empty
-proc nearest_spare {master points} {
-  set best ""
-  if {![dict exists $::free $master]} {
-    return $best
-  }
-  foreach spare [lsort -dictionary -index 0 [dict get $::free $master]] {
-    lassign $spare spare_name x y
-    set sum [spare_cost $points $x $y]
-    if {$best eq "" || $sum < [lindex $best 0]} {
-      set best [list $sum $spare_name $x $y]
-    }
-  }
-  return $best
-}
-
-proc take_spare {name master spare} {
-  lassign $spare sum spare_name x y
-  dict set ::mapped $name [list $spare_name $x $y]
-  dict set ::free $master [lsearch -all -inline -not -index 0 [dict get $::free $master] $spare_name]
-}
-
+puts "eco: [string map {"\n" "\neco: "} $result]"
 set mapped {}
-set unmapped {}
-foreach name $order {
-  set master [lindex [dict get $patch_cells $name] 0]
-  set best [nearest_spare $master [gate_points $name]]
-  if {$best eq ""} {
-    lappend unmapped "$name ($master)"
-    continue
-  }
-  take_spare $name $master $best
+set order {}
+set mapping_file [open $eco_dir/6_metal_mapping.tsv]
+foreach line [split [string trim [read $mapping_file]] "\n"] {
+  lassign [split $line "\t"] name spare_name
+  set spare [find_inst $spare_name]
+  dict set mapped $name [list $spare_name {*}[center $spare]]
+  lappend order $name
 }
-if {[llength $unmapped]} {
-  error "eco: [llength $unmapped] of [llength $order] gates have no free spare of their cell: [join $unmapped {, }]"
-}
-set initial_cost 0
-foreach name $order {
-  incr initial_cost [spare_cost [gate_points $name] {*}[lrange [dict get $mapped $name] 1 2]]
-}
-
-set moves 0
-for {set round 1} {$round <= 5} {incr round} {
-  set moved 0
-  foreach name $order {
-    set master [lindex [dict get $patch_cells $name] 0]
-    set points [gate_points $name]
-    lassign [dict get $mapped $name] spare_name x y
-    set best [nearest_spare $master $points]
-    if {$best ne "" && [lindex $best 0] < [spare_cost $points $x $y]} {
-      dict lappend free $master [list $spare_name $x $y]
-      take_spare $name $master $best
-      incr moved
-    }
-  }
-  incr moves $moved
-  if {$moved == 0} break
-}
-set final_cost 0
-foreach name $order {
-  incr final_cost [spare_cost [gate_points $name] {*}[lrange [dict get $mapped $name] 1 2]]
-}
-puts [format "eco: gates mapped, sum of distances %.0f um, %.0f um after %d moves in %d rounds" \
-  [um $initial_cost] [um $final_cost] $moves [expr {min($round, 5)}]]
-
-set reach [expr {$spare_reach * $dbu}]
-foreach name $order {
-  lassign [dict get $mapped $name] spare_name x y
-  set far [outside [gate_points $name] $x $y]
-  dict lappend mapped $name $far
-  if {$far > $reach} {
-    lappend unmapped [format "%s (%s on %s, %.0f um outside its pins)" $name \
-      [lindex [dict get $patch_cells $name] 0] $spare_name [um $far]]
-  }
-}
-if {[llength $unmapped]} {
-  error "eco: [llength $unmapped] of [llength $order] gates have no free spare within $spare_reach um: [join $unmapped {, }]"
+close $mapping_file
+if {[llength $order] != [dict size $patch_cells]} {
+  error "eco: $eco_dir/6_metal_mapping.tsv maps [llength $order] of [dict size $patch_cells] gates"
 }
 
 # rewiring
@@ -293,11 +302,9 @@ proc patch_net {net} {
   }
   return [new_net "${::patch_net_prefix}_[string trim $net _]"]
 }
-set report [open $eco_dir/6_metal_spares.rpt w]
-puts $report [format "%-8s %-16s %-26s %10s %10s %8s" gate cell spare x_um y_um outside_um]
 foreach name $order {
   lassign [dict get $patch_cells $name] master pins
-  lassign [dict get $mapped $name] spare_name x y far
+  lassign [dict get $mapped $name] spare_name
   set spare [find_inst $spare_name]
   foreach {pin net} $pins {
     set iterm [$spare findITerm $pin]
@@ -312,10 +319,7 @@ foreach name $order {
       touch $target
     }
   }
-  lassign [$spare getLocation] lx ly
-  puts $report [format "%-8s %-16s %-26s %10.2f %10.2f %8.1f" $name $master $spare_name [um $lx] [um $ly] [um $far]]
 }
-close $report
 touch [$load_iterm getNet]
 $load_iterm disconnect
 $load_iterm connect [find_net "$patch_output_prefix$output_port"]

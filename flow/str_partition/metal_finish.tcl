@@ -35,11 +35,24 @@ write_def $eco_dir/final.def
 write_verilog $eco_dir/final.v
 
 # report
+# Extracted with the kit's nominal rules, and at each corner with the
+# capacitance scaled as the timing views and sign-off scale it (slow 1.12,
+# fast 0.88): at nominal capacitance the start layout read 0.41 ns more
+# setup slack than sign-off found.
 set extraction_spef $eco_dir/6_eco.spef
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $extraction_spef
-read_spef $extraction_spef
-puts [format "eco: worst setup slack %.3f ns slow, %.3f ns fast; worst hold slack %.3f ns slow, %.3f ns fast; extracted at nominal capacitance" \
+set input [open $extraction_spef]
+set text [read $input]
+close $input
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set output [open $eco_dir/6_eco_$corner.spef w]
+  puts -nonewline $output [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+  close $output
+  read_spef -corner $corner $eco_dir/6_eco_$corner.spef
+}
+unset text
+puts [format "eco: worst setup slack %.3f ns slow, %.3f ns fast; worst hold slack %.3f ns slow, %.3f ns fast; corner capacitance" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -max -corner fast] \
   [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 

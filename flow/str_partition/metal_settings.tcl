@@ -13,15 +13,18 @@ set patch_netlist $patch_dir/str_squelch_release_patch.v
 set port_map $patch_dir/ports.tsv
 
 # spare plan
-# Every spare is named spare_r<row>c<col>_<kind><n>. A spare is free while
-# each of its inputs is on the net of a spare tie cell and its output is on
-# no net.
+# Every spare is named spare_r<row>c<col>_<kind><n>, and the kinds come from
+# the plan's own script. A spare is free while each of its inputs is on the
+# net of a spare tie cell and its output is on no net.
 set spare_prefix spare_
-set spare_tie_cell sg13g2_tielo
-set spare_cells {
-  sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1
-  sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1
+set plan [open flow/common/spares.tcl]
+set plan_text [read $plan]
+close $plan
+if {![regexp {set spare_group \{([^\}]*)\}} $plan_text -> spare_group] ||
+    ![regexp {set spare_tie_master (\S+)} $plan_text -> spare_tie_cell]} {
+  error "eco: flow/common/spares.tcl gives no spare group or tie cell"
 }
+set spare_cells [lmap {kind master count} $spare_group {set master}]
 
 # A gate takes a spare only within this distance (um, manhattan) outside
 # the box of the pins that it connects to. About two grid pitches.
@@ -31,6 +34,16 @@ set spare_reach 420
 # frozen path through that net's driver, mostly a small cell of the
 # squelch's own compare, while a spare drives only the patch's own nets.
 set frozen_pin_weight 2
+
+# timing model of the mapping, slow corner: a spare's delay and the delay of
+# a micron of wire driven by a cell of size 1, and the annealing that
+# improves the mapping by it
+set gate_delay 0.2
+set wire_delay 0.0025
+# Of seeds 1 to 8 on the release 1.2 partition, 2 gave the best routed slack.
+set mapping_seed 2
+set mapping_steps 200000
+set mapping_temperature 2.0
 
 # names of the patch's nets in the partition
 set patch_net_prefix u_squelch.release
