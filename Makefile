@@ -218,16 +218,18 @@ ci: lint test
 	$(MAKE) early-partition early-top
 
 # Sign-off from a clean checkout: every level to GDS, the squelch ECO on the
-# frozen partition and the top re-assembled with it, then the sign-off
-# command on all four configurations, each partition beside its ECO and then
-# each top beside its re-assembly, the project's own checks on the ECO'd
-# design and the hand-off views with their checks. Every step runs, and any
-# failure fails the target at the end. Each run's output is in
-# build/signoff/NAME.log.
+# frozen partition and the top re-assembled with it, the metal-only ECO on
+# that partition and its re-assembly, then the sign-off command on all six
+# configurations, two side by side and each top after its partition, the
+# project's own checks on the metal-only ECO's pair (the one released),
+# the squelch ECO's wire check with its fault, and the hand-off views with
+# their checks. Every step runs, and any failure fails the target at the
+# end. Each run's output is in build/signoff/NAME.log.
 SIGNOFF_STAGES ?= synth-partition route-partition gds-partition views-partition synth-top route-top gds-top \
-	eco-src synth-partition-eco synth-squelch-eco eco-partition gds-partition-eco views-partition-eco reassemble-top
-SIGNOFF_OWN_CHECKS ?= own-checks-eco own-checks-faults-eco eco-wires-fault flat-timing-eco flat-timing-fault-eco \
-	strict-antenna-top-eco handoff handoff-faults
+	eco-src synth-partition-eco synth-squelch-eco eco-partition gds-partition-eco views-partition-eco reassemble-top \
+	eco-metal-src synth-partition-metal eco-metal-partition gds-partition-metal views-partition-metal reassemble-top-metal
+SIGNOFF_OWN_CHECKS ?= own-checks-metal own-checks-faults-metal check-eco-wires eco-wires-fault flat-timing-metal \
+	flat-timing-fault-metal strict-antenna-top-metal handoff handoff-faults
 SIGNOFF_FAILED := build/signoff.failed
 
 # $(call signoff_pair,NAME NAME): two whole sign-off runs side by side
@@ -243,7 +245,8 @@ signoff:
 	@rm -f $(SIGNOFF_FAILED)
 	@mkdir -p build/signoff
 	@$(call signoff_pair,str_partition str_partition_eco)
-	@$(call signoff_pair,str_top str_top_eco)
+	@$(call signoff_pair,str_partition_metal str_top)
+	@$(call signoff_pair,str_top_eco str_top_metal)
 	@for check in $(SIGNOFF_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; touch $(SIGNOFF_FAILED); }; \
 	done

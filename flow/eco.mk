@@ -164,3 +164,35 @@ release-mutants: $(METAL_SRC)/applied
 			$$(cat $(RELEASE_MUTANT_DIR)/survivors); exit 1; \
 	fi
 	@echo "release mutants: all $(words $(RELEASE_MUTANTS)) caught"
+
+# Own checks of the metal-only ECO's pair, the one that release 1.2 ships:
+# the ECO'd checks on the metal netlists and runs, the wire comparison, the
+# cone of the squelched registers against the release rule and the mask
+# comparison below Metal1, each with its failing input.
+METAL_CHECK_VARS := PARTITION_SIM_NETLIST=build/str_partition_metal/layout/final.v \
+	PARTITION_SCAN_LOG=build/str_partition_eco/layout/6_eco.log \
+	TOP_SIM_NETLIST=build/str_top_metal/layout/final.v \
+	FLAT_TOP_RUN=build/signoff/str_top_metal FLAT_PARTITION_RUN=build/signoff/str_partition_metal \
+	FLAT_REPORT_DIR=build/flat_metal T_ANTENNA=build/str_top_metal/antenna \
+	T_ANTENNA_GDS=build/str_top_metal/layout/final.gds \
+	CHECKED_PARTITION_LEF=build/str_partition_metal/layout/str_partition.lef
+
+METAL_OWN_CHECKS := scan-shift-partition scan-shift-top reset-x-partition reset-x-top pin-table check-floorplan-top \
+	check-metal-wires check-metal-cone masks-partition-metal
+
+own-checks-metal:
+	$(MAKE) --no-print-directory $(METAL_OWN_CHECKS) $(METAL_CHECK_VARS)
+
+own-checks-faults-metal:
+	$(MAKE) --no-print-directory own-checks-faults metal-cone-fault masks-partition-metal-fault $(METAL_CHECK_VARS)
+
+flat-timing-metal:
+	$(MAKE) --no-print-directory flat-timing $(METAL_CHECK_VARS)
+
+flat-timing-fault-metal:
+	$(MAKE) --no-print-directory flat-timing-fault $(METAL_CHECK_VARS)
+
+strict-antenna-top-metal:
+	$(MAKE) --no-print-directory strict-antenna-top $(METAL_CHECK_VARS)
+
+.PHONY: own-checks-metal own-checks-faults-metal flat-timing-metal flat-timing-fault-metal strict-antenna-top-metal
