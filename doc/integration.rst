@@ -116,6 +116,11 @@ settings, ``SQUELCH`` may be written during a burst. The rate is in units of
 2^-16 sample per interpolant, so a threshold of 655 lets the loop correct
 the symbol period by about 1% before the count starts.
 
+From release 1.2 on, a squelched carrier is released only by an on-time
+symbol whose rate is at or below half the threshold, so the squelch
+does not toggle on a rate that hovers at the threshold. Release 1.1's
+squelch released at the threshold itself.
+
 Test
 ====
 
@@ -230,6 +235,12 @@ size, checksum and contents and the run and commit that it comes from. It
 fails when a view is missing or empty, when a file in the folder is not in
 the ``MANIFEST``, and when an SDC file's head gives the clock arrivals of
 another corner than its name.
+
+``make handoff`` takes the layouts of the metal-only ECO
+(``build/str_partition_metal`` and ``build/str_top_metal``), which are not
+signed off yet (``runs/13_metal_eco.rst``). To hand off the latest
+signed-off design, give ``HANDOFF_PARTITION_LAYOUT=build/str_partition_eco/layout``
+and ``HANDOFF_TOP_LAYOUT=build/str_top_eco/layout`` on make's command line.
 
 .. list-table::
    :header-rows: 1
@@ -562,6 +573,18 @@ Sign-off runs
    * - run
      - configuration
      - what it signed off
+   * - ``spare-p1``, ``spare-t1``
+     - ``signoff/str_partition.toml``, ``signoff/str_top.toml``
+     - both levels laid out again with spare cells, SIGNOFF PASS
+       (``runs/12_spare_cells.rst``)
+   * - ``spare-e1``, ``spare-te1``
+     - ``signoff/str_partition_eco.toml``, ``signoff/str_top_eco.toml``
+     - the squelch ECO on the new partition and its re-assembly, SIGNOFF
+       PASS; the latest signed-off design
+   * - ``metal-p1``, ``metal-t1``
+     - ``signoff/str_partition_metal.toml``, ``signoff/str_top_metal.toml``
+     - the release at half the threshold as a metal-only ECO, SIGNOFF FAIL
+       on setup and one fanout (``runs/13_metal_eco.rst``)
    * - ``record-p4``
      - ``signoff/str_partition.toml``
      - the frozen partition, SIGNOFF PASS (release 1.1)
