@@ -236,3 +236,143 @@ registers, distances and slack.
        the reset and scan-enable trees (Squelch ECO).
      - sign-off ``electrical`` and ``clocks`` of the ECO'd partition (run
        ``squelch-p1``)
+
+Spare cells and release review
+==============================
+
+Release 1.2 was reviewed from the plan's Spare cells and Squelch sections,
+the interface's squelch rows, the spare scripts and settings, the release
+patch, model setting, cases and mutants, and the metal-only ECO's mapping.
+We checked the release compare of the patched RTL, the model and the
+difference module against each other for every rate from -2,048 to 2,047
+and every threshold from 0 to 4,095 (no mismatch), and read the metal-only
+ECO's mapping reports and the sign-off runs of
+``signoff/str_partition_metal.toml`` and ``signoff/str_top_metal.toml``
+made after commit ``05ea08e``, which are not yet recorded in ``runs/``.
+No bench, layout or sign-off run was made for this review, so the release
+cases and ``make release-mutants`` are taken as recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - The metal-only ECO that release 1.2 ships does not sign off. The
+       partition misses setup by 0.393 ns at the slow corner (48 of 7,993
+       endpoints, 8.724 ns in all, worst ``job_pipe[13][13]`` to
+       ``u_squelch.run[3][2]``) and fails fanout in every mode and corner
+       (``u_squelch._1555_/Y`` drives 9, at most 8). The top misses its
+       minimum period on ``u_part0/clk`` by 0.391 ns. ``signoff/pending``
+       is empty and the README's status does not list these misses.
+     - high
+     - Open. The misses must be listed in ``signoff/pending`` and the
+       README with their figures, and the release cannot be called signed
+       off until SR-2 and SR-5 are resolved or the change is made as an
+       all-layer ECO.
+     - sign-off ``slack`` and ``electrical`` of both metal-only
+       configurations
+   * - SR-2
+     - The reach derivation does not hold for the paths that a patch joins.
+       It spends half of the median slack (2.71 ns) and assumes two gate
+       levels in one group. The release patch reads nets with 0.42 ns
+       (``frozen_release``, ``threshold_net[3]``) to 1.13 ns of slack, so
+       half leaves no wire at all. Its 42 gates span six groups
+       (``r3c3`` to ``r3c7`` and ``r2c4``, 820 um wide), single connections
+       reach 423 um, and it adds 13.9 mm of wire. The derivation also
+       leaves out the load that a branch puts on a frozen X1 driver, which
+       a metal-only change cannot resize: on the worst routed path
+       ``u_squelch._1453_`` (``sg13g2_inv_1``) drives 0.134 pF in 0.79 ns,
+       and ``u_squelch._1465_`` (``sg13g2_xor2_1``) then drives 0.122 pF
+       in 1.60 ns with a 1.59 ns slew, well above the plan's 9 ps/fF.
+     - high
+     - Open. Derive the reach from the slack of the cone that a likely
+       change reads (the squelch's update cone), count the load on frozen
+       drivers, and place more groups near the squelch region. A change
+       whose patch sits on paths with less than about 1 ns of slack should
+       be made as an all-layer ECO.
+     - ``6_metal_paths.rpt`` of the metal-only stage and sign-off
+       ``slack``. No check compares the plan's reach with a mapped patch.
+   * - SR-3
+     - Spares are placed with no pin access kept. In the squelch ECO's
+       routed partition 134 of the 480 spare gates (28%) have a pin under
+       a kept wire, so a metal-only ECO cannot wire them. XOR2 loses 39 of
+       64, MUX2 26 of 96, NOR2 17 of 64 and the inverters 14 of 64. The
+       plan's mix and counts therefore overstate what a change can use,
+       and the release patch had to take an XOR2 from ``r2c4``, 176 um
+       outside the box of its pins.
+     - medium
+     - Open. Keep the lower routing layers clear over each group's pins
+       (a routing blockage on the pin rows), and report the spares that
+       can be wired, by kind, for every routed layout.
+     - the metal-only stage's log (its line of free spares that can be
+       wired). Not covered by a check.
+   * - SR-4
+     - The mix argument of one XOR and one MUX2 per datapath bit does not
+       hold for the compare that it was meant for. The 11-bit release
+       compare needed 7 inverters, 7 NAND2, 4 NOR2, 4 OAI21, 2 AOI21,
+       10 MUX2, 5 XOR2 and 3 XNOR2, about 3.8 gates per bit. With one
+       OAI21 and two inverters and NAND2 per group, OAI21 alone spread the
+       patch over four groups, and the patch source had to be written
+       around the mix (picks in place of AND and OR gates, XOR and XNOR
+       chosen to match the groups' 2 to 1 ratio).
+     - low
+     - Open. Set the mix from a trial mapping of a magnitude compare and an
+       add, with more inverters, NAND2 and OAI21 per group.
+     - not covered
+   * - SR-5
+     - The mapping in ``scripts/spare_assign.py`` is not the plan's rule.
+       The plan and the integration notes give the nearest free spare to
+       the centre of the gate's pins, the lower name on a tie, and a stop
+       for any gate beyond the 230 um reach. The script sums distances to
+       the nearest pin of each net with frozen nets counted six times,
+       then moves gates by annealing on a timing model with seed 2, chosen
+       from seeds 1 to 8 by routed slack, and allows 420 um outside the
+       box of the pins. By its first, rule-like mapping the model slack is
+       -2.50 ns (18.7 mm of wire) against -0.40 ns after annealing.
+       ``_042_`` on ``spare_r3c7_inv0`` lies 271 um from the centre of its
+       pins, where the plan's rule would have stopped the ECO.
+     - medium
+     - Open. Either the plan and the integration notes state the rule,
+       weights and reach that the script uses, or the script follows the
+       plan and stops at its reach.
+     - ``6_metal_spares.rpt`` and ``6_metal_mapping.tsv``. Not covered by
+       a check.
+   * - SR-6
+     - The mapping does not check the fanout of the frozen nets that it
+       branches. ``spare_r3c5_o21ai0`` was hung on ``u_squelch._1555_/Y``,
+       which already drove 8 pins, giving 9 against the limit of 8. A
+       metal-only change can only relieve that with a spare ``buf_2``.
+     - medium
+     - Open. A frozen net at the fanout limit must be taken through a
+       spare buffer or from another driver of the same signal, or the
+       mapping must fail.
+     - sign-off ``electrical`` of ``signoff/str_partition_metal.toml``
+   * - SR-7
+     - The specification's corner in which a squelched carrier with a
+       threshold of 4,094 or 4,095 is held only by a rate of -2,048 (release
+       level 2,047) is shown by no case. In ``squelch_half_levels`` the
+       carriers at 2,048 and 4,095 never engage, and
+       ``squelch_half_reprogram`` releases at 4,095 with a rate other than
+       -2,048. A release compare that folded -2,048 to 2,047 would pass
+       every case. The RTL, the model and the difference module agree on
+       this corner.
+     - low
+     - Open. Add a release case with a squelched carrier at threshold
+       4,095 and a rate saturated at -2,048.
+     - not covered
+
+Checked and found sound: the update rule of the RTL patch against the
+Squelch section, including length 0, odd thresholds, thresholds 0, 1 and
+4,095 and the fold of negative rates (exhaustive compare above); the load
+winning over an update at one edge, and a ``SQUELCH`` write acting from the
+next update; the interface's squelch rows and meeting requests against
+the rule; the group of 15 gates with 32 inputs on 4 tie cells at a fanout
+of 8; the furthest point from a group (206 um in the partition, 222 um at
+the top); the top's groups clear of the crossing gap and the bank halos.
+The top's spares have not been used by any change, so nothing about them
+was measured.
