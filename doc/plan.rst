@@ -974,13 +974,28 @@ neither resizes nor buffers them, and fill goes round them.
 
 A spare instance is named ``spare_r<row>c<column>_<kind><n>``, for example
 ``spare_r3c5_mux21``, a tie cell ``spare_r<row>c<column>_tie<n>`` and its
-net ``spare_r<row>c<column>_low<n>``. A spare is free while every input is on a tie net of
-its group and its output has no net. An ECO takes, for each new gate, the
-free spare of the same cell that is nearest to the pins the gate connects
-(Manhattan distance from the pins' centre to the spare's origin), the lower
-name first on a tie, and maps the gates in a fixed order so that a run
-repeats. A gate without a free spare within the reach is not placed: the
-ECO then stops and names it, and the change needs an all-layer ECO.
+net ``spare_r<row>c<column>_low<n>``. A spare is free while every input is
+on a tie net of its group, its output has no net, and no kept wire on
+Metal1 or Metal2 covers one of its pins. The last condition matters: after
+routing, 134 of the partition's 480 spare gates, 39 of its 64 XOR2 among
+them, lay under kept wires and could not be wired without moving those.
+
+An ECO first gives each new gate the free spare of the same cell nearest
+to the pins the gate connects (the sum of Manhattan distances, a frozen
+net's pin counted six times because a long branch slows that net's own
+paths), mapping from the patch output back to its inputs, the lower name
+first on a tie. The mapping is then improved by swapping gates between
+free spares of their cell, by annealing with a fixed seed on a slow-corner
+delay model, so that a run repeats (``scripts/spare_assign.py``). A gate
+may lie at most 420 um, about two pitches, outside the box of its pins.
+A gate without a free spare within that reach is not placed: the ECO then
+stops and names it, and the change needs an all-layer ECO.
+
+The reach above holds for a patch on a path of typical slack. The first
+change made on the spares, the squelch's release at half the threshold,
+read nets of the squelch's compare with 0.42 to 1.1 ns of slack and took
+42 gates, 3.8 a compare bit, over six groups; it missed setup by 0.39 ns
+(*Design review*, Spare cells and release review).
 
 Timing budgets
 ==============
