@@ -131,13 +131,19 @@ That tapped ``u_squelch._0629_`` (the output of the compare's last gate)
 and left the threshold bits as before, since they have no buffered copy,
 and setup fell to -0.856 ns.
 
-Two metal-only fixes are left to try, and neither was run. Each tapped
-operand can go through a free spare inverter of the nearest group (50 are
-free, and the patch takes any input inverted), so that a frozen net carries
-one short branch in place of branches to several groups; and the hold term
-can be taken from the repair buffer's net ``net7835``, which loses its one
-load to the patch output, to clear the fanout miss. If they do not close
-setup, the change needs an all-layer ECO like the squelch.
+A second variant read each of the 22 compare operands through a spare
+inverter of its own (kept as one cell in the patch's synthesis), so that a
+frozen net would carry one short branch, and read the hold term from the
+net whose load the patch output takes over, to clear the fanout miss. The
+patch grew to 63 gates, and the mapping stopped before any routing: the
+groups near the squelch hold two inverters each, so most taps landed two
+or more groups away, and the model gave -1.68 ns. It was dropped.
+
+What is left on the metal layers is to take the hold term from the net
+that the patch output takes over (the fanout miss alone) and to tap fewer
+operands through spare buffers at the worst nets only. Neither was run.
+With 0.42 ns on the run registers' paths, the setup miss may need an
+all-layer ECO like the squelch.
 
 Not run
 -------
