@@ -332,3 +332,25 @@ kit's own files (0.1.4).
      - 0
      - 660,420
      - 12_spare_cells
+   * - metal-p1
+     - the release at half the threshold, metal-only on ``spare-e1``'s spares
+     - whole sign-off FAIL (slack, fanout), recorded
+     - -0.393
+     - missed at 48 endpoints
+     - +0.109
+     - ECO, routed clean
+     - 0
+     - 532,080
+     - 13_metal_eco
+   * - metal-t1
+     - the top re-assembled with ``metal-p1``
+     - whole sign-off FAIL (slack through the partition's view, lvs as the
+       partition is not signed off); not recorded, its DRC had not ended
+       when this was written
+     - -0.391
+     - not read
+     - not read
+     - unchanged
+     - not read
+     - 660,420
+     - 13_metal_eco
