@@ -589,7 +589,7 @@ partition (Squelch ECO below). It stops a carrier's skirts while its loop is
 far from lock, so that decisions which are likely wrong are not subtracted
 from its neighbors. The frozen design behaves as the squelched design with
 every ``SQUELCH.length`` at 0. Release 1.2 changes one rule, where the
-squelch releases, as a metal-only ECO on the squelched partition.
+squelch releases, as a metal-only ECO on the squelch ECO's partition.
 
 The filtered timing error is the loop filter's output, the carrier's
 ``rate`` after the update of an on-time job, which is the value written back

@@ -503,6 +503,16 @@ the change. The squelch ECO's own bench, ``signoff/str_partition_eco.toml``
 with ``--only lock,design,bench``, still passes all twelve runs on its
 unchanged sources (35 s for the bench check).
 
+``make test`` runs both metal-only ECO configurations with coverage and
+mutants and then ``make release-mutants``. One whole ``make test`` at 4
+threads took 1,645 s: the model tests 194 s, the frozen partition 218 s
+and top 389 s, the squelch ECO's bench 31 s, the metal-only ECO's
+partition 315 s and top 473 s, and the release mutants about 25 s. The
+additions of release 1.2 come to about 900 s of that (the model tests had
+taken about 110 s before the new cases), so CI, which also places the
+partition and runs equivalence and the early checks, now runs well past
+its aim of 20 minutes.
+
 Netlist runs
 ============
 
