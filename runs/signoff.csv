@@ -69,3 +69,17 @@ str_top_eco,setup_slack_ns,0.956401
 str_top_eco,synth_cells,28123
 str_top_eco,timed_endpoints,37549
 str_top_eco,wire_length_um,3.68106e+06
+str_top_metal,bench_cycles_per_symbol,2.0003
+str_top_metal,cell_area_um2,660420
+str_top_metal,core_area_um2,3.34278e+06
+str_top_metal,die_area_um2,9.10328e+06
+str_top_metal,excepted_endpoints,11774
+str_top_metal,exceptions,16
+str_top_metal,hold_slack_ns,0.103356
+str_top_metal,max_delays_ns,64.68
+str_top_metal,period_ns,8.68
+str_top_metal,power_mw,42.5115
+str_top_metal,setup_slack_ns,0.956401
+str_top_metal,synth_cells,28123
+str_top_metal,timed_endpoints,37549
+str_top_metal,wire_length_um,3.68106e+06
