@@ -3,13 +3,12 @@
 // (length_nonzero && above) && (update_squelched || run_count >= length).
 // The first term becomes squelch_hold, which also holds a squelched carrier
 // whose rate is above half its threshold, and that keeps it squelched where
-// the frozen gates would release it. The frozen term comes in inverted, as
-// frozen_release, which saves a gate on its late path. The inputs are nets of the squelch's
+// the frozen gates would release it. The inputs are nets of the squelch's
 // gates as they stand, some in parts and some inverted, so they are named by
 // what they carry; the metal-only ECO finds each one in the routed netlist.
 module str_squelch_release_patch (
-  // update_length == 0 || !above, the inverse of the frozen hold term
-  input  logic        frozen_release,
+  // length_nonzero && above, the frozen hold term
+  input  logic        length_and_above,
 
   // update_length == 0, as bits {3,4,5,6} and bits {0,1,2,7} all zero
   input  logic [1:0]  length_zero_part,
@@ -131,6 +130,6 @@ module str_squelch_release_patch (
     .picked (above_half)
   );
 
-  assign squelch_hold = !frozen_release || (length_nonzero && update_squelched && above_half);
+  assign squelch_hold = length_and_above || (length_nonzero && update_squelched && above_half);
 
 endmodule

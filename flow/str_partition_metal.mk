@@ -38,13 +38,17 @@ synth-patch-metal: $(M_PATCH)/str_squelch_release_patch.v
 
 # The patch's inputs and the pin its output takes over, found in the start
 # netlist by random simulation of the squelch's cone against the rule.
-$(M_PATCH)/ports.key: FORCE
+# Each chosen net must have room for the patch's pins on it within the
+# kit's fanout limit of 8.
+$(M_PATCH)/ports.key: $(M_PATCH)/str_squelch_release_patch.v FORCE
 	@mkdir -p $(M_PATCH)
-	@$(call stage_key,$@,,$(M_START)/final.v eco/str_squelch_release_patch.sv scripts/eco_cone.py $(M_CELL_LIB))
+	@$(call stage_key,$@,fanout=8,$(M_START)/final.v eco/str_squelch_release_patch.sv \
+		$(M_PATCH)/str_squelch_release_patch.v scripts/eco_cone.py $(M_CELL_LIB))
 
 $(M_PATCH)/ports.tsv: $(M_PATCH)/ports.key
 	python3 scripts/eco_cone.py ports --netlist $(M_START)/final.v --liberty $(M_CELL_LIB) \
-		--patch eco/str_squelch_release_patch.sv --output $@ > $(M_PATCH)/ports.log 2>&1 || { cat $(M_PATCH)/ports.log; exit 1; }
+		--patch eco/str_squelch_release_patch.sv --patch-netlist $(M_PATCH)/str_squelch_release_patch.v \
+		--fanout-limit 8 --output $@ > $(M_PATCH)/ports.log 2>&1 || { cat $(M_PATCH)/ports.log; exit 1; }
 	@grep -E '^cone: (frozen|[0-9]+ inputs)' $(M_PATCH)/ports.log
 	python3 scripts/eco_cone.py signals --netlist $(M_START)/final.v --liberty $(M_CELL_LIB) --rule squelch \
 		--report $(M_PATCH)/signals.rpt > $(M_PATCH)/signals.log 2>&1 || { cat $(M_PATCH)/signals.log; exit 1; }

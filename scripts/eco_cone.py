@@ -428,8 +428,24 @@ def ports(args):
     for net, value in values.items():
         by_value.setdefault(value, []).append(net)
 
-    def preferred(nets):
-        return sorted(nets, key=lambda net: (not net.startswith(cone.prefix), net))
+    # Each new pin must leave the net within the fanout limit: the patch
+    # netlist tells how many pins each input takes.
+    loads = {}
+    for name, (master, pins) in cone.instances.items():
+        cell_inputs = cone.cells[master][next(iter(cone.cells[master]))][0] if master in cone.cells else None
+        for pin, net in pins.items():
+            if (cell_inputs is not None and pin in cell_inputs) or (master in cone.sequential and pin not in ("Q", "Q_N")):
+                loads[net] = loads.get(net, 0) + 1
+    reads = {}
+    patch_instances, _ = read_netlist(args.patch_netlist)
+    for master, pins in patch_instances.values():
+        for pin, net in pins.items():
+            if master in cone.cells and pin not in cone.cells[master]:
+                reads[net] = reads.get(net, 0) + 1
+
+    def preferred(nets, port):
+        room = [net for net in nets if loads.get(net, 0) + reads.get(port, 0) <= args.fanout_limit]
+        return sorted(room, key=lambda net: (not net.startswith(cone.prefix), net))
 
     # The patch output takes over the frozen next state's hold term: the pin
     # of the cell that drives squelched_next whose net is length_and_above.
@@ -442,7 +458,10 @@ def ports(args):
                  if values.get(pins[pin]) == wanted["length_and_above"]]
     if len(hold_pins) != 1:
         raise ConeError(f"{name} ({master}) has {len(hold_pins)} pins on length_and_above, one expected")
-    chosen = {}
+    # The input that carries the load pin's own signal takes the load pin's
+    # net, which loses that pin as it gains the patch's, so its driver keeps
+    # its load.
+    chosen = {port: pins[hold_pins[0]] for port in inputs if port == "length_and_above"}
 
     missing = []
     for port in inputs:
@@ -450,13 +469,14 @@ def ports(args):
             continue
         if port not in wanted:
             raise ConeError(f"{args.patch}: input {port} is no signal that this script defines")
-        nets = preferred(by_value.get(wanted[port], []))
+        nets = preferred(by_value.get(wanted[port], []), port)
         if not nets:
-            missing.append(port)
+            missing.append(f"{port} ({len(by_value.get(wanted[port], []))} nets carry it, none with room "
+                           f"for {reads.get(port, 0)} more pins)")
             continue
         chosen[port] = nets[0]
     if missing:
-        raise ConeError(f"no net carries {' '.join(missing)}")
+        raise ConeError(f"no net carries {', '.join(missing)}")
 
     with open(args.output, "w") as handle:
         handle.write(f"load\t{name}\t{hold_pins[0]}\t{pins[hold_pins[0]]}\n")
@@ -500,6 +520,8 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--patch", help="the patch module (ports)")
     parser.add_argument("--output", help="the port map to write (ports)")
+    parser.add_argument("--patch-netlist", help="the synthesized patch, for its pins on each input (ports)")
+    parser.add_argument("--fanout-limit", type=int, default=8, help="the library's fanout limit (ports)")
     args = parser.parse_args()
     try:
         return {"signals": signals, "ports": ports, "check": check}[args.command](args)

@@ -18,11 +18,15 @@ free ones or by swapping two gates, by annealing with a fixed seed, so the
 result repeats. It maximizes the worst slack of a model at the slow corner
 and, at equal slack, shortens the new wire: a gate adds gate_delay and
 wire_delay for each micron of its output net's box; a frozen net arrives
-later by wire_delay, scaled by its driver's strength, for each micron from
-each new pin to the nearest old pin of the net, and every frozen path
-through it loses as much. The mapping is written only if every gate lies
-within reach, that is at most reach microns outside the box of the pins it
-is nearest to.
+later by its cost (ns a micron, measured by the timer) for each micron of
+new wire, from its nearest old pin to the box of its new pins and across
+that box, and every frozen path through it loses as much. A frozen net may
+take new wire up to its room, the wire that brings its driver's slew to
+the target, since the frozen drivers are small and the kit limits their
+slew; the annealing pays for each micron over it, and a mapping with any
+is not written. The
+mapping is written only if every gate lies within reach, that is at most
+reach microns outside the box of the pins it is nearest to.
 """
 
 import argparse
@@ -106,6 +110,19 @@ class Problem:
 
     # the timing model
 
+    def extension(self, frozen, net, mapping):
+        """New wire on a frozen net: from its nearest pin to the box of the
+        patch pins that read it, and across that box."""
+        places = [self.place[mapping[reader]] for reader in self.readers.get(net, [])]
+        if not places:
+            return 0
+        x0 = min(x for x, _ in places)
+        x1 = max(x for x, _ in places)
+        y0 = min(y for _, y in places)
+        y1 = max(y for _, y in places)
+        reach = min(max(0, x0 - px, px - x1) + max(0, y0 - py, py - y1) for px, py in frozen["pins"])
+        return reach + (x1 - x0) + (y1 - y0)
+
     def model(self, mapping):
         unit = self.settings["dbu"]
         gate_delay = self.settings["gate_delay"]
@@ -113,13 +130,14 @@ class Problem:
         arrival = {}
         worst = math.inf
         wire = 0.0
+        over = 0.0
         for net, frozen in self.frozen.items():
-            extension = sum(self.nearest(frozen["pins"], *self.place[mapping[reader]])
-                            for reader in self.readers.get(net, []))
-            late = wire_delay * frozen["scale"] * extension / unit
+            extension = self.extension(frozen, net, mapping)
+            late = frozen["cost"] * extension / unit
             arrival[net] = frozen["arrival"] + late
             worst = min(worst, frozen["slack"] - late)
             wire += extension / unit
+            over += max(0.0, extension / unit - frozen["room"])
         for name in self.timing_order:
             gate = self.gates[name]
             x, y = self.place[mapping[name]]
@@ -137,7 +155,7 @@ class Problem:
             latest = max([arrival[net] for net in gate["inputs"] if net in arrival] + [0.0])
             arrival[gate["output"]] = latest + gate_delay + wire_delay * length
         worst = min(worst, self.load["required"] - arrival[self.output])
-        return worst, wire
+        return worst, wire, over
 
     def improve(self, mapping):
         draw = random.Random(self.settings["seed"])
@@ -147,7 +165,7 @@ class Problem:
         best = (current, dict(mapping))
 
         def score(result):
-            return result[0] - 1e-5 * result[1]
+            return result[0] - 1e-5 * result[1] - 0.05 * result[2]
 
         temperature = self.settings["temperature"]
         steps = self.settings["steps"]
@@ -195,8 +213,9 @@ def main():
     by_rule = problem.model(mapping)
     mapping = problem.improve(mapping)
     improved = problem.model(mapping)
-    print(f"spares: by the rule, model slack {by_rule[0]:.3f} ns and {by_rule[1]:.0f} um of new wire; "
-          f"after the timing improvement {improved[0]:.3f} ns and {improved[1]:.0f} um")
+    print(f"spares: by the rule, model slack {by_rule[0]:.3f} ns, {by_rule[1]:.0f} um of new wire and "
+          f"{by_rule[2]:.0f} um over the frozen drivers' limit; after the timing improvement "
+          f"{improved[0]:.3f} ns, {improved[1]:.0f} um and {improved[2]:.0f} um")
 
     unit = problem.settings["dbu"]
     reach = problem.settings["reach"] * unit
@@ -212,6 +231,16 @@ def main():
             far.append(f"{name} ({problem.gates[name]['cell']} on {spare}, {outside / unit:.0f} um outside its pins)")
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    if improved[2] > 0:
+        long_nets = []
+        for net, frozen in problem.frozen.items():
+            extension = problem.extension(frozen, net, mapping) / unit
+            limit = frozen["room"]
+            if extension > limit:
+                long_nets.append(f"{net} ({extension:.0f} um, at most {limit:.0f})")
+        print(f"spares: FAIL, {len(long_nets)} frozen nets get more new wire than their drivers allow: "
+              f"{', '.join(long_nets)}")
+        return 1
     if far:
         print(f"spares: FAIL, {len(far)} gates have no free spare within {problem.settings['reach']} um: "
               f"{', '.join(far)}")

@@ -201,6 +201,31 @@ puts "eco: free spares that can be wired: [join [lmap master $spare_cells {
   format "%s %d" $master [expr {[dict exists $free $master] ? [llength [dict get $free $master]] : 0}]
 }] {, }]; $taken_count spares in use, [llength $blocked] free ones with a pin under a kept wire"
 
+# The spares of the squelch's clock delays (metal_settings.tcl) must be free
+# and wirable, and the mapping does not see them.
+set clock_delay_insts {}
+foreach {load_pins spare_names} $clock_delays {
+  foreach spare_name $spare_names {
+    set found 0
+    dict for {master items} $free {
+      set kept {}
+      foreach item $items {
+        if {[lindex $item 0] eq $spare_name} {
+          set found 1
+        } else {
+          lappend kept $item
+        }
+      }
+      dict set free $master $kept
+    }
+    if {!$found} {
+      set master [[[find_inst $spare_name] getMaster] getName]
+      error "eco: clock delay spare $spare_name is not a free spare that can be wired;\
+        free ones of $master: [lmap item [dict get $free $master] {format "%s (%.0f, %.0f)" {*}[lreplace $item 1 2 [expr {[lindex $item 1] / double($dbu)}] [expr {[lindex $item 2] / double($dbu)}]]}]"
+    }
+  }
+}
+
 # mapping
 # scripts/spare_assign.py maps the gates onto the free spares by its written
 # rule and then improves the paths by a timing model at the slow corner.
@@ -244,20 +269,40 @@ dict for {master items} $free {
   }
 }
 set frozen {}
+set frozen_nets {}
 dict for {port name} $input_nets {
   set net [find_net $name]
   set source [driver $net]
   set pins [lmap iterm [$net getITerms] {json_list [center [$iterm getInst]]}]
-  set scale 1.0
-  regexp {_(\d+)$} [[[$source getInst] getMaster] getName] -> size
-  if {[info exists size]} {
-    set scale [expr {1.0 / $size}]
-    unset size
-  }
-  lappend frozen [format {%s: {"pins": %s, "arrival": %.4f, "slack": %.4f, "scale": %.3f}} [json_text $port] \
-    [json_list $pins] [edge_time $source arrival_max max] [edge_time $source slack_max min] $scale]
+  dict set frozen_nets $port [list $net $source $pins [edge_time $source arrival_max max] \
+    [edge_time $source slack_max min] [edge_time $source slew_max max]]
 }
 set load_required [expr {[edge_time $load_iterm arrival_max max] + [edge_time $load_iterm slack_max min]}]
+
+# What new wire costs each frozen net, measured by the timer: the worst
+# slack through its driver and the driver's slew, with its extracted wire
+# replaced by the same capacitance lumped, and by probe_load pF more. The
+# cost per micron takes wire_capacitance per micron; the room is the wire
+# that brings the driver's slew to slew_target. The net is left with its
+# lumped wire, and nothing below reads the timer again.
+set corner [sta::cmd_corner]
+dict for {port items} $frozen_nets {
+  lassign $items net source pins arrival slack slew
+  set sta_net [get_nets [$net getName]]
+  set lumped [expr {[$sta_net wire_capacitance $corner max] * 1e12}]
+  set_load $lumped $sta_net
+  set slack_a [edge_time $source slack_max min]
+  set slew_a [edge_time $source slew_max max]
+  set_load [expr {$lumped + $probe_load}] $sta_net
+  set slack_b [edge_time $source slack_max min]
+  set slew_b [edge_time $source slew_max max]
+  set_load $lumped $sta_net
+  set cost [expr {max(0.0, $slack_a - $slack_b) / $probe_load * $wire_capacitance}]
+  set slew_cost [expr {max(1e-9, $slew_b - $slew_a) / $probe_load * $wire_capacitance}]
+  set room [expr {max(0.0, $slew_target - $slew) / $slew_cost}]
+  lappend frozen [format {%s: {"pins": %s, "arrival": %.4f, "slack": %.4f, "cost": %.6f, "slew": %.4f, "room": %.1f}} \
+    [json_text $port] [json_list $pins] $arrival $slack $cost $slew $room]
+}
 set problem [open $eco_dir/6_metal_problem.json w]
 puts $problem "{"
 puts $problem "\"settings\": {\"dbu\": $dbu, \"reach\": $spare_reach, \"frozen_weight\": $frozen_pin_weight,\
@@ -324,6 +369,60 @@ touch [$load_iterm getNet]
 $load_iterm disconnect
 $load_iterm connect [find_net "$patch_output_prefix$output_port"]
 puts "eco: [llength $order] gates on spares, $load_inst/$load_pin moved from $load_net to $patch_output_prefix$output_port ([step_seconds])"
+
+# clock delays
+# Each entry of clock_delays (metal_settings.tcl) puts its spares in series
+# in front of its load pins, which must share one clock net: the first
+# spare takes that net, each spare drives the next, and the load pins move
+# to the last one's output. The new nets are clock nets with the rule of the
+# net they split.
+set delay_index 0
+foreach {load_pins spare_names} $clock_delays {
+  set load_iterms [lmap load $load_pins {
+    lassign [split $load /] inst_name pin_name
+    [find_inst $inst_name] findITerm $pin_name
+  }]
+  set clock_net [[lindex $load_iterms 0] getNet]
+  if {$clock_net eq "NULL" || [$clock_net getSigType] ne "CLOCK"} {
+    error "eco: [lindex $load_pins 0] is on no clock net"
+  }
+  foreach iterm $load_iterms load $load_pins {
+    if {[$iterm getNet] ne $clock_net} {
+      error "eco: clock delay loads $load_pins are not on one net"
+    }
+  }
+  set clock_rule [$clock_net getNonDefaultRule]
+  set source $clock_net
+  foreach spare_name $spare_names {
+    set spare [find_inst $spare_name]
+    set input {}
+    set output ""
+    foreach iterm [$spare getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal]} { set output $iterm } else { lappend input $iterm }
+    }
+    if {[llength $input] != 1 || $output eq ""} {
+      error "eco: clock delay spare $spare_name is no buffer"
+    }
+    touch [$input getNet]
+    $input disconnect
+    $input connect $source
+    set net [new_net "squelch_clock_delay_$delay_index"]
+    incr delay_index
+    $net setSigType CLOCK
+    if {$clock_rule ne "NULL"} {
+      $net setNonDefaultRule $clock_rule
+    }
+    $output connect $net
+    set source $net
+  }
+  touch $clock_net
+  foreach iterm $load_iterms {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  puts "eco: clock delay: [join $spare_names { then }] in front of [join $load_pins {, }]"
+}
 
 # nothing placed may have changed
 set changed {}

@@ -55,6 +55,8 @@ unset text
 puts [format "eco: worst setup slack %.3f ns slow, %.3f ns fast; worst hold slack %.3f ns slow, %.3f ns fast; corner capacitance" \
   [sta::worst_slack -max -corner slow] [sta::worst_slack -max -corner fast] \
   [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+puts "eco: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and\
+  [sta::max_fanout_violation_count] fanout violations"
 
 # the paths through the patch, by its output and each spare it took
 set spare_outputs {}
@@ -83,3 +85,35 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
   -fields {fanout cap slew} -digits 3 > $eco_dir/6_eco_timing.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 >> $eco_dir/6_eco_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $eco_dir/6_eco_timing.rpt
+
+# spares taken and the routed length of every net on them
+set nets_report [open $eco_dir/6_metal_nets.rpt w]
+puts $nets_report [format "%-26s %-16s %10s %10s" spare cell x_um y_um]
+set spare_nets {}
+foreach name [lsort -dictionary [lmap pin $spare_outputs {lindex [split $pin /] 0}]] {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  puts $nets_report [format "%-26s %-16s %10.2f %10.2f" $name [[$inst getMaster] getName] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set spare_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+puts $nets_report ""
+puts $nets_report [format "%-28s %-6s %5s %10s" net kind pins length_um]
+set lengths {new 0.0 frozen 0.0}
+set counts {new 0 frozen 0}
+foreach name [lsort -dictionary [dict keys $spare_nets]] {
+  set net [$block findNet $name]
+  set kind [expr {[string match "${patch_net_prefix}*" $name] || $name eq "${patch_output_prefix}squelch_hold" ? "new" : "frozen"}]
+  set length [expr {[$net getWire] eq "NULL" ? 0.0 : [[$net getWire] getLength] / 1000.0}]
+  dict set lengths $kind [expr {[dict get $lengths $kind] + $length}]
+  dict incr counts $kind
+  puts $nets_report [format "%-28s %-6s %5d %10.1f" $name $kind [llength [$net getITerms]] $length]
+}
+close $nets_report
+puts [format "eco: %d new nets of %.0f um and %d frozen nets of %.0f um on the spares (see %s)" \
+  [dict get $counts new] [dict get $lengths new] [dict get $counts frozen] [dict get $lengths frozen] \
+  $eco_dir/6_metal_nets.rpt]
