@@ -118,10 +118,12 @@ lint:
 	@$(call lint_log,str_tb,$(BENCH_LINT_WAIVERS) $(TOP_RTL) $(BENCH))
 	@echo "lint: clean"
 
-# model tests and the testbench on the RTL, at both levels, the bench on
-# the squelch ECO's patched sources, and the bench with coverage and
-# mutants on the metal-only ECO's sources at both levels, with the
-# hand-written mutants of its release rule
+# model tests and the testbench with coverage and mutants on the RTL, at
+# both levels, the bench on the squelch ECO's patched sources and on the
+# metal-only ECO's at both levels, and the hand-written mutants of the
+# release rule. The metal-only configurations' coverage and sign-off
+# mutants run in make signoff's whole runs, not here: with them CI ran past
+# its 20-minute aim.
 test:
 	python3 -m pytest -q tests
 	signoff run -j $(TOOL_THREADS) signoff/str_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/str_partition.test
@@ -129,8 +131,8 @@ test:
 	$(MAKE) --no-print-directory eco-src
 	signoff run -j $(TOOL_THREADS) signoff/str_partition_eco.toml --only lock,design,bench --out build/signoff/str_partition_eco.test
 	$(MAKE) --no-print-directory eco-metal-src
-	signoff run -j $(TOOL_THREADS) signoff/str_partition_metal.toml --only lock,design,bench,coverage,mutants --out build/signoff/str_partition_metal.test
-	signoff run -j $(TOOL_THREADS) signoff/str_top_metal.toml --only lock,design,bench,coverage,mutants --out build/signoff/str_top_metal.test
+	signoff run -j $(TOOL_THREADS) signoff/str_partition_metal.toml --only lock,design,bench --out build/signoff/str_partition_metal.test
+	signoff run -j $(TOOL_THREADS) signoff/str_top_metal.toml --only lock,design,bench --out build/signoff/str_top_metal.test
 	$(MAKE) --no-print-directory release-mutants
 
 # Constraints before routing, on the partition's placed layout and on the

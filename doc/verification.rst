@@ -513,6 +513,13 @@ taken about 110 s before the new cases), so CI, which also places the
 partition and runs equivalence and the early checks, now runs well past
 its aim of 20 minutes.
 
+CI has therefore run the metal-only configurations with ``--only
+lock,design,bench`` since: their coverage and sign-off mutants run in
+``make signoff``'s whole runs of ``str_partition_metal`` and
+``str_top_metal``, and the hand-written mutants of the release rule stay
+in ``make test``. On those timings this takes about 550 s off ``make
+test``; a CI run with the change has not been timed here.
+
 Netlist runs
 ============
 
