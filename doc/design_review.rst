@@ -270,10 +270,12 @@ cases and ``make release-mutants`` are taken as recorded.
        minimum period on ``u_part0/clk`` by 0.391 ns. ``signoff/pending``
        is empty and the README's status does not list these misses.
      - high
-     - Open. The misses must be listed in ``signoff/pending`` and the
-       README with their figures, and the release cannot be called signed
-       off until SR-2 and SR-5 are resolved or the change is made as an
-       all-layer ECO.
+     - Listed, not fixed. A second round (run ``metal-p2``) brought
+       setup to -0.065 ns with a clock delay on spare buffers that breaks
+       the port skew (0.668 ns against 0.5); both misses and the top's
+       that follow stand in ``signoff/pending`` and the README. The change
+       needs an all-layer ECO or a denser spare provision
+       (``runs/13_metal_eco.rst``).
      - sign-off ``slack`` and ``electrical`` of both metal-only
        configurations
    * - SR-2
@@ -337,9 +339,9 @@ cases and ``make release-mutants`` are taken as recorded.
        ``_042_`` on ``spare_r3c7_inv0`` lies 271 um from the centre of its
        pins, where the plan's rule would have stopped the ECO.
      - medium
-     - Open. Either the plan and the integration notes state the rule,
-       weights and reach that the script uses, or the script follows the
-       plan and stops at its reach.
+     - Fixed in the plan (Floorplan, Spare cells): it states the
+       script's rule, weights, reach and model; the seed is fixed at 1 and
+       no longer chosen by routed slack.
      - ``6_metal_spares.rpt`` and ``6_metal_mapping.tsv``. Not covered by
        a check.
    * - SR-6
@@ -348,9 +350,9 @@ cases and ``make release-mutants`` are taken as recorded.
        which already drove 8 pins, giving 9 against the limit of 8. A
        metal-only change can only relieve that with a spare ``buf_2``.
      - medium
-     - Open. A frozen net at the fanout limit must be taken through a
-       spare buffer or from another driver of the same signal, or the
-       mapping must fail.
+     - Fixed: the patch reads the hold term from the net whose load pin
+       its output takes over, and the cone script picks input nets within
+       the fanout limit (run ``metal-p2``, ``electrical`` passes).
      - sign-off ``electrical`` of ``signoff/str_partition_metal.toml``
    * - SR-7
      - The specification's corner in which a squelched carrier with a

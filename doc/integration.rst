@@ -220,7 +220,16 @@ nets from its output, and route only those nets with every other wire kept.
 No cell is added, moved or resized, so the base layers and the fill stay
 as they were, and the change costs a new set of metal and via masks only.
 A gate without a free spare within the reach is a sign that the change
-needs an all-layer ECO instead.
+needs an all-layer ECO instead. A spare on a frozen net driven by an X1
+cell loads that net with its branch: the first change on the spares
+(``runs/13_metal_eco.rst``) found no spare near enough to the squelch's
+compare, whose operand drivers allowed under 250 um of new wire each.
+
+The metal-only partition (``build/str_partition_metal``) delays the
+squelch's clock subtree by 0.67 ns at the slow corner and 0.25 ns at the
+fast one on two spare buffers, so its views give the squelch's registers,
+and the ``scan_out`` ports that some of them end, that much more
+clock-to-output than the squelch ECO's partition.
 
 Hand-off views
 ==============
@@ -581,10 +590,16 @@ Sign-off runs
      - ``signoff/str_partition_eco.toml``, ``signoff/str_top_eco.toml``
      - the squelch ECO on the new partition and its re-assembly, SIGNOFF
        PASS; the latest signed-off design
+   * - ``metal-p2``
+     - ``signoff/str_partition_metal.toml``
+     - the release at half the threshold as a metal-only ECO with a clock
+       delay for the squelch, SIGNOFF FAIL on setup (-0.065 ns) and port
+       skew (0.668 ns); OPEN with ``signoff/pending``
+       (``runs/13_metal_eco.rst``)
    * - ``metal-p1``, ``metal-t1``
      - ``signoff/str_partition_metal.toml``, ``signoff/str_top_metal.toml``
-     - the release at half the threshold as a metal-only ECO, SIGNOFF FAIL
-       on setup and one fanout (``runs/13_metal_eco.rst``)
+     - the first round, SIGNOFF FAIL on setup and one fanout
+       (``runs/13_metal_eco.rst``)
    * - ``record-p4``
      - ``signoff/str_partition.toml``
      - the frozen partition, SIGNOFF PASS (release 1.1)

@@ -986,16 +986,34 @@ net's pin counted six times because a long branch slows that net's own
 paths), mapping from the patch output back to its inputs, the lower name
 first on a tie. The mapping is then improved by swapping gates between
 free spares of their cell, by annealing with a fixed seed on a slow-corner
-delay model, so that a run repeats (``scripts/spare_assign.py``). A gate
-may lie at most 420 um, about two pitches, outside the box of its pins.
-A gate without a free spare within that reach is not placed: the ECO then
-stops and names it, and the change needs an all-layer ECO.
+delay model, so that a run repeats (``scripts/spare_assign.py``). In that
+model a frozen net's new wire runs from its nearest pin to the box of its
+new pins and across it, and costs what the timer gives for that net (its
+slack with 0.05 pF more), and a frozen net may take new wire only until its
+driver's slew reaches 2.0 ns. A gate may lie at most 420 um, about two
+pitches, outside the box of its pins. A gate without a free spare within
+that reach is not placed: the ECO then stops and names it, and the change
+needs an all-layer ECO. A spare buffer may also delay a clock subtree, for
+useful skew, within the hold of the paths into it and sign-off's port skew
+of 0.5 ns.
 
 The reach above holds for a patch on a path of typical slack. The first
 change made on the spares, the squelch's release at half the threshold,
-read nets of the squelch's compare with 0.42 to 1.1 ns of slack and took
-42 gates, 3.8 a compare bit, over six groups; it missed setup by 0.39 ns
-(*Design review*, Spare cells and release review).
+read the operand nets of the squelch's compare, driven by X1 cells, with
+0.42 to 2.5 ns of slack, and took 40 gates, 3.6 a compare bit, over five
+to six groups. It missed setup by 0.39 ns; with 0.67 ns of clock delay on
+two spare buffers it missed by 0.065 ns and broke the port skew. The
+compare's first-level gates had no spare within the room that their X1
+drivers allow (``runs/13_metal_eco.rst``; *Design review*, Spare cells and
+release review). A later provision would differ in three ways:
+
+* near logic whose paths have under 1 ns of slack and which an ECO is
+  likely to read (a compare, a state decode), a group within about 50 um
+  of its operand drivers, with an XOR2 and a MUX2 for each bit it may read;
+* a routing blockage on Metal1 and Metal2 over each group until detailed
+  routing is done, so that no kept wire lies over a spare's pins;
+* two buffers a group, so that a tapped X1 net can be isolated next to
+  its driver.
 
 Timing budgets
 ==============

@@ -139,15 +139,186 @@ patch grew to 63 gates, and the mapping stopped before any routing: the
 groups near the squelch hold two inverters each, so most taps landed two
 or more groups away, and the model gave -1.68 ns. It was dropped.
 
-What is left on the metal layers is to take the hold term from the net
-that the patch output takes over (the fanout miss alone) and to tap fewer
-operands through spare buffers at the worst nets only. Neither was run.
-With 0.42 ns on the run registers' paths, the setup miss may need an
-all-layer ECO like the squelch.
+The two metal-only levers left after ``metal-p1`` were to take the hold
+term from the net that the patch output takes over, and to relieve the
+frozen operand nets. Both were tried in a second round.
 
-Not run
+Second round: clock delay and a measured model (``metal-p2``)
+=============================================================
+
+Commit ``6443db2`` changes three things, each from what ``metal-p1``'s
+paths showed:
+
+* The patch reads the frozen hold term true, from ``net7835``, the net
+  whose load pin (``u_squelch._1812_/A``) its output takes over, so that
+  driver keeps its load, and the cone script chooses input nets within
+  the kit's fanout limit of 8. The fanout miss is gone (40 gates in 9
+  levels).
+* Two free spare buffers delay the squelch's own clock subtree:
+  ``spare_r2c5_buf0`` in front of ``squelch_clock_root`` and
+  ``spare_r3c4_buf0`` in front of its three second-level buffers. Every
+  register that the compare feeds hangs on that subtree, and the subtree
+  reached its registers 0.16 ns before the launching registers at the
+  slow corner. Hold from outside the squelch into it had at least
+  +0.31 ns at the fast corner (the reset's removal check; data +0.37 ns,
+  func and shift), and setup from it to the rest at least +1.52 ns.
+* The mapping model takes each frozen operand net's cost of new wire from
+  the timer (the slack through its driver with its wire lumped, and with
+  0.05 pF more), and limits its new wire to what brings the driver's slew
+  to 2.0 ns; new wire on a net is counted as a tree from its nearest pin
+  to the box of its new pins. The seed is fixed at 1, not tuned.
+
+Sign-off of that commit, with ``--record``:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.065294 ns (at least 0), job_pipe[13][13]$_DFF_PN0_/Q to u_squelch.run[3][7]$_DFFE_PN0P_/D; 3 of 7993 endpoints miss, by 0.1089 ns in all
+   FAIL  clocks       9 of 10 items passed
+         fail port_skew/func/slow_1p08V_125C/clk: 0.66758 ns (at most 0.5), u_squelch.threshold[5][3]$_DFFE_PN0P_/CLK at 1.891, mean 1.223; 174 of 3898 port registers over
+   PASS  electrical   19 of 19 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL str_partition_metal (not signed off): 28 passed; failed: slack, clocks
+
+The clock delay came to 0.67 ns at the slow corner and 0.25 ns at the
+fast one, more than the 0.5 ns that was meant, and the squelch's 174
+registers count as port registers, so sign-off's port skew (0.5 ns from
+the mean) fails. A delay within the port skew (about 0.45 ns) gives back
+about 0.2 ns of setup, so the setup miss would be about -0.25 ns. Hold
+passes: +0.074 ns at sign-off, on the reset's removal into the squelch's
+registers at the fast corner (+0.059 ns in the flow's timer). The top
+re-assembled with this partition (``str_top_metal``) was not run again:
+it reads the partition's views and GDS and cannot pass while the partition
+is not signed off.
+
+The three endpoints still missing are ``run`` registers behind
+``threshold_net[4]``, whose ``sg13g2_a221oi_1`` drives 522 um of routed
+wire (0.118 pF, a slew of 2.32 ns) to the patch's gate on
+``spare_r3c6_xnor20``, 397 um away.
+
+Trials of the model
+-------------------
+
+Each trial below was judged on the routed partition by the flow's timer
+(setup at the slow corner, hold at the fast one); only the committed one
+went to sign-off, where setup read 0.036 ns better than the flow's timer.
+All have the clock delay and the hold term fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mapping model
+     - setup
+     - hold
+     - slew misses
+   * - nearest-pin distances, 0.0025 ns a micron per unit of drive
+     - +0.123
+     - +0.061
+     - 5 pins, all on ``folded_net[7]`` (700 um routed, 2.78 ns)
+   * - the same, new wire on a frozen net at most 600 um
+     - -0.045
+     - +0.058
+     - none
+   * - the same at most 300 um
+     - no mapping: 7 nets over
+     -
+     -
+   * - tree to the box of new pins, 0.003 ns a micron, at most 450 um
+     - -0.066
+     - +0.061
+     - none
+   * - cost and slew room measured by the timer, slew 2.0 ns (committed)
+     - -0.101 (sign-off -0.065)
+     - +0.059
+     - none
+   * - the same, cost taken 1.8 times
+     - -0.160
+     - +0.063
+     - 5 pins
+   * - the same as committed, slew 1.6 or 1.2 ns
+     - no mapping: 4 or 10 nets over their room
+     -
+     -
+   * - committed, ``_060_`` moved to the free ``spare_r3c4_xnor20``
+     - -0.074
+     - +0.059
+     - none
+   * - committed, a pin blocked only where no Via1 lands clear of kept
+       wires (free spares 474 to 546), slew 2.0 ns
+     - -0.134
+     - +0.059
+     - 5 pins on ``folded_net[10]`` (2.72 ns)
+   * - the same, slew 1.5 ns
+     - no mapping: 4 nets over their room
+     -
+     -
+
+Setup moves by 0.1 to 0.2 ns between mappings that the model ranks
+alike: the lumped probe leaves out the wire's resistance and the slow
+slew's cost in the next gate (``threshold_net[4]`` lost about 1.85 ns
+where the probe gave about 1.0). None of the trials passes setup and the
+kit's slew limit together, and none would pass the port skew with the
+clock delay it relies on. The last two trials and the move were not
+committed.
+
+Gates that had no spare within reach
+------------------------------------
+
+The change cannot be mapped onto the spares within the reach that its
+paths allow, and no cell was added. The gates without a spare in reach
+are the first level of the patch's compare: for each bit, the XOR or XNOR
+that reads ``folded_net[i]`` and ``threshold_net[i+1]`` and the
+multiplexer that reads ``folded_net[i]``. Their frozen drivers are X1
+cells (``sg13g2_a221oi_1`` for the folded bits 6, 7, 9 and 10 and for
+``threshold_net[3]`` and ``[4]``, ``sg13g2_nand3_1`` for others) at 919 to
+1,017 um east and 733 to 820 um north, with slews of 0.2 to 1.2 ns
+before the change. Held to a slew of 1.5 ns in the model (so that the
+routed slew stays under the kit's 2.51 ns), the folded bits 6, 7, 9 and
+10 have 155 to 248 um of room, and ``threshold_net[3]`` 17 um at 1.2 ns.
+The one group within that reach, r3c4 (70 to 100 um south), holds two
+XOR, one XNOR and three multiplexers for eleven bits, and both its XOR
+gates have a pin under a kept wire; the next groups, r3c3 and r3c5, lie 200 to
+260 um away, beyond the room. Why:
+
+* The plan derived the grid pitch (207 um) from the reach of a
+  register-to-register path with the median slack, 2.71 ns. The
+  squelch's compare had +0.42 ns into the ``run`` registers and is
+  driven by X1 cells, which the plan did not allow for.
+* A compare of eleven bits needs about twenty first-level gates in one
+  place, and a group holds 15 logic cells.
+* Spares were placed before routing with nothing kept over their pins:
+  134 of the 608 were unusable under the plan's rule (a kept wire over a
+  pin), and 62 under a rule that asks only for a clear Via1 landing.
+
+An all-layer ECO of the release change, like the squelch's, was not
+made: the task was the metal-only one. What a later spare plan would
+change is in the plan (Floorplan, Spare cells).
+
+Flat timing
+-----------
+
+``make flat-timing-metal`` on ``metal-p2``'s partition and the
+re-assembled top (run ``flat-metal-1``, from the partition's and the
+top's sign-off parasitics), against the squelch ECO's pair in
+``runs/12_spare_cells.rst``:
+
+.. code-block:: text
+
+   flat_timing func slow_1p08V_125C setup -0.066 ns tns -0.439 ns hold 0.283 ns
+   flat_timing: FAIL in func at slow_1p08V_125C: setup
+   flat_timing func fast_1p32V_m40C setup 3.145 ns tns 0.000 ns hold 0.071 ns
+   flat_timing shift slow_1p08V_125C setup 7.767 ns tns 0.000 ns hold 0.283 ns
+   flat_timing shift fast_1p32V_m40C setup 12.786 ns tns 0.000 ns hold 0.071 ns
+
+The same three ``run`` registers miss in each of the four partitions;
+every other mode and corner passes.
+
+Pending
 -------
 
-Flat timing and the strict antenna deck on the metal-only pair are in the
-README's status with their outcome. ``make signoff`` from a clean
-checkout of this release was not run.
+The misses stand in ``signoff/pending`` with their figures, so both
+metal-only configurations end SIGNOFF OPEN rather than FAIL: setup and
+port skew of the partition, and the top's minimum period, lvs, levels and
+the DRC inside the partition's memory, which follow from it. OPEN is not
+signed off.

@@ -344,13 +344,26 @@ kit's own files (0.1.4).
      - 13_metal_eco
    * - metal-t1
      - the top re-assembled with ``metal-p1``
-     - whole sign-off FAIL (slack through the partition's view, lvs as the
-       partition is not signed off); not recorded, its DRC had not ended
-       when this was written
+     - whole sign-off FAIL, recorded (slack through the partition's view;
+       lvs, levels and drc as the partition is not signed off, the last
+       inside its memory's own layout)
      - -0.391
      - not read
      - not read
      - unchanged
-     - not read
+     - 4,096+ off-grid markers inside ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - 660,420
+     - 13_metal_eco
+   * - metal-p2
+     - the release with the hold term from the load pin's net, 0.67 ns of
+       clock delay for the squelch on two spare buffers, the mapping model
+       measured by the timer (commit ``6443db2``)
+     - whole sign-off FAIL (slack, port skew 0.668 ns against 0.5),
+       recorded
+     - -0.065
+     - -0.109 at 3 endpoints
+     - +0.074
+     - ECO, routed clean
+     - 0
+     - 532,080
      - 13_metal_eco

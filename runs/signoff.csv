@@ -33,14 +33,14 @@ str_partition_metal,core_area_um2,1.36386e+06
 str_partition_metal,die_area_um2,1.42099e+06
 str_partition_metal,excepted_endpoints,7802
 str_partition_metal,exceptions,6
-str_partition_metal,hold_slack_ns,0.109273
+str_partition_metal,hold_slack_ns,0.07381
 str_partition_metal,max_delays_ns,16
 str_partition_metal,period_ns,8.68
-str_partition_metal,power_mw,22.9297
-str_partition_metal,setup_slack_ns,-0.392765
+str_partition_metal,power_mw,22.9507
+str_partition_metal,setup_slack_ns,-0.065294
 str_partition_metal,synth_cells,28434
 str_partition_metal,timed_endpoints,24281
-str_partition_metal,wire_length_um,1.8653e+06
+str_partition_metal,wire_length_um,1.86932e+06
 str_top,bench_cycles_per_symbol,2.0003
 str_top,cell_area_um2,660420
 str_top,core_area_um2,3.34278e+06

@@ -75,10 +75,10 @@ set patch_output_prefix u_squelch.
 # hold from outside the squelch into it (at least +0.31 ns at the fast
 # corner, func and shift, removal included), by setup from it to the rest
 # (at least +1.52 ns, scan_out), and by sign-off's port skew (0.5 ns from
-# the mean, the squelch's registers now 0.09 ns before it). Two buffers, the
-# free buf_2 of the groups north and south of the subtree's root, with the
-# wire between them, are meant to give about 0.5 ns at the slow corner and
-# under 0.25 ns at the fast one.
+# the mean). The two buffers, the free buf_2 nearest to the subtree's root
+# and to its second level, gave 0.67 ns at the slow corner and 0.25 ns at
+# the fast one in run metal-p2: hold kept, but the squelch's registers are
+# port registers, and the port skew failed at 0.668 ns.
 set clock_delays {
   {squelch_clock_root/A} {spare_r2c5_buf0}
   {squelch_clock_l2_0/A squelch_clock_l2_1/A squelch_clock_l2_2/A} {spare_r3c4_buf0}
