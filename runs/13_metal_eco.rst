@@ -314,6 +314,42 @@ top's sign-off parasitics), against the squelch ECO's pair in
 The same three ``run`` registers miss in each of the four partitions;
 every other mode and corner passes.
 
+Before and after
+----------------
+
+The squelch ECO's partition of release 1.2 (run ``spare-e1``) against the
+metal-only ECO on it (run ``metal-p2``), and release 1.1's flat timing
+(run ``flat-2``) against the metal-only pair's (run ``flat-metal-1``), all
+from sign-off or the project's flat timing as named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - setup at the slow corner (ns)
+     - +0.404 (``spare-e1``)
+     - -0.065 (``metal-p2``)
+   * - hold at the fast corner (ns)
+     - +0.115
+     - +0.074
+   * - cells placed, cell area (um2)
+     - 34,635, 532,080
+     - the same: no cell added, moved, removed or resized
+   * - wire length (um)
+     - 1,854,160
+     - 1,869,320
+   * - power (mW)
+     - 22.92
+     - 22.95
+   * - flat setup, func, slow corner (ns)
+     - +0.737 (``flat-2``, release 1.1)
+     - -0.066 (``flat-metal-1``)
+   * - flat hold, fast corner (ns)
+     - +0.051
+     - +0.071
+
 Pending
 -------
 

@@ -367,3 +367,13 @@ kit's own files (0.1.4).
      - 0
      - 532,080
      - 13_metal_eco
+   * - flat-metal-1
+     - both levels flat, on ``metal-p2`` and the re-assembled top
+     - flat timing FAIL in func at the slow corner (setup), PASS elsewhere
+     - -0.066
+     - -0.439
+     - +0.071
+     - not applicable
+     - not applicable
+     - as ``metal-p2``
+     - 13_metal_eco
