@@ -518,7 +518,9 @@ lock,design,bench`` since: their coverage and sign-off mutants run in
 ``make signoff``'s whole runs of ``str_partition_metal`` and
 ``str_top_metal``, and the hand-written mutants of the release rule stay
 in ``make test``. On those timings this takes about 550 s off ``make
-test``; a CI run with the change has not been timed here.
+test``. ``.ci/run`` on a fresh clone of commit ``ee965de``, with an empty
+``HOME``, then passed in 1,039 s, while two sign-off runs shared the
+machine.
 
 Netlist runs
 ============
