@@ -350,11 +350,43 @@ from sign-off or the project's flat timing as named:
      - +0.051
      - +0.071
 
+Clean checkout
+--------------
+
+``make signoff`` from a fresh clone of commit ``6443db2`` beside the lock,
+in an empty build folder (run ``clean-5``), exited 2 after 2 hours
+27 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS str_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS str_partition_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL str_partition_metal (not signed off): 28 passed; failed: slack, clocks, record; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS str_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS str_top_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF FAIL str_top_metal (not signed off): 29 passed; failed: slack, levels, record; not applicable: rebuilt, faults
+   signoff: flat-timing-metal failed
+
+The four configurations that do not carry the release change pass with
+their recorded figures. The metal-only ones fail as ``metal-p2`` does; the
+top on its minimum period through the partition's Liberty view
+(-0.101 ns on ``u_part0/clk``) and on levels, with DRC and LVS passing
+now that the partition's own run is complete. Their ``record`` items
+fail because that commit's ``runs/signoff.csv`` still held the first
+round's figures. Flat timing on the metal pair fails at the slow corner
+as in ``flat-metal-1``. Every other own check passed with its failing
+input (scan shift, four-state reset, the masks, the cone, both ECO wire
+checks, the strict antenna deck with 0 markers, the hand-off of 31 views
+and its eleven faults). The routed DEFs of all three partitions and the
+top, and the metal-only GDS, are byte for byte those of the working
+build.
+
 Pending
 -------
 
 The misses stand in ``signoff/pending`` with their figures, so both
 metal-only configurations end SIGNOFF OPEN rather than FAIL: setup and
-port skew of the partition, and the top's minimum period, lvs, levels and
-the DRC inside the partition's memory, which follow from it. OPEN is not
-signed off.
+port skew of the partition, and the top's minimum period and levels,
+which follow from it. (``metal-t1``'s lvs and the DRC inside the
+partition's memory came from a partition run that had not ended, and do
+not recur.) OPEN is not signed off.

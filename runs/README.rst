@@ -377,3 +377,20 @@ kit's own files (0.1.4).
      - not applicable
      - as ``metal-p2``
      - 13_metal_eco
+   * - clean-5
+     - all six, ``make signoff`` from a fresh clone of commit ``6443db2``
+       beside the lock, empty build folder
+     - exit 2 after 2 h 27 min: the four spare and squelch ECO
+       configurations SIGNOFF PASS with their recorded figures; both
+       metal-only ones SIGNOFF FAIL as ``metal-p2`` (the top on its
+       minimum period through the partition's view, -0.101 ns, and
+       levels); flat timing on the metal pair fails as ``flat-metal-1``;
+       every other own check, fault case and the hand-off pass; layouts
+       equal to the working build's
+     - as above
+     - as above
+     - as above
+     - as above
+     - as above
+     - as above
+     - 13_metal_eco
