@@ -596,6 +596,10 @@ Sign-off runs
        delay for the squelch, SIGNOFF FAIL on setup (-0.065 ns) and port
        skew (0.668 ns); OPEN with ``signoff/pending``
        (``runs/13_metal_eco.rst``)
+   * - ``metal-t2``
+     - ``signoff/str_top_metal.toml``
+     - the top re-assembled with ``metal-p2``, SIGNOFF OPEN on the
+       partition view's minimum period (-0.101 ns) and levels
    * - ``metal-p1``, ``metal-t1``
      - ``signoff/str_partition_metal.toml``, ``signoff/str_top_metal.toml``
      - the first round, SIGNOFF FAIL on setup and one fanout

@@ -350,6 +350,26 @@ from sign-off or the project's flat timing as named:
      - +0.051
      - +0.071
 
+The re-assembled top
+--------------------
+
+``str_top_metal`` with ``metal-p2``'s partition and the rows of
+``signoff/pending``, with ``--record`` (run ``metal-t2``):
+
+.. code-block:: text
+
+   OPEN  slack        44 of 45 items passed
+         fail min_period/func/slow_1p08V_125C: -0.10115 ns (at least 0), u_part0/clk; 4 of 4 endpoints miss, by 0.4046 ns in all
+   OPEN  levels       0 of 1 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   SIGNOFF OPEN str_top_metal (not signed off): 29 passed; open: slack, levels
+
+The top's own setup slack is +0.503 ns (+0.956 ns on the squelch ECO's
+partition), since the partition's view gives the squelch's outputs the
+clock delay as clock-to-output; power reads 134.3 mW with the partition's
+view.
+
 Clean checkout
 --------------
 

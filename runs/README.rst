@@ -367,6 +367,20 @@ kit's own files (0.1.4).
      - 0
      - 532,080
      - 13_metal_eco
+   * - metal-t2
+     - the top re-assembled with ``metal-p2``, misses listed in
+       ``signoff/pending``
+     - whole sign-off OPEN, recorded (the partition view's minimum period
+       -0.101 ns, levels); DRC and LVS pass with the partition's own run
+       complete
+     - +0.503 (the top's own paths; the partition's view gives its
+       squelch outputs 0.67 ns more clock-to-output)
+     - 0
+     - +0.103
+     - unchanged
+     - 0
+     - 660,420
+     - 13_metal_eco
    * - flat-metal-1
      - both levels flat, on ``metal-p2`` and the re-assembled top
      - flat timing FAIL in func at the slow corner (setup), PASS elsewhere

@@ -78,8 +78,8 @@ str_top_metal,exceptions,16
 str_top_metal,hold_slack_ns,0.103356
 str_top_metal,max_delays_ns,64.68
 str_top_metal,period_ns,8.68
-str_top_metal,power_mw,42.5115
-str_top_metal,setup_slack_ns,0.956401
+str_top_metal,power_mw,134.314
+str_top_metal,setup_slack_ns,0.502844
 str_top_metal,synth_cells,28123
 str_top_metal,timed_endpoints,37549
 str_top_metal,wire_length_um,3.68106e+06
