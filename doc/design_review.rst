@@ -364,9 +364,13 @@ cases and ``make release-mutants`` are taken as recorded.
        every case. The RTL, the model and the difference module agree on
        this corner.
      - low
-     - Open. Add a release case with a squelched carrier at threshold
-       4,095 and a rate saturated at -2,048.
-     - not covered
+     - Fixed in the bench. ``squelch_release_extreme`` writes threshold
+       4,095 to a squelched carrier whose next rate is -2,048, reads it
+       held, and reads it released after the next other rate. The release
+       mutant ``minimum_folded`` compares -2,048 as 2,047 and is caught by
+       that case alone.
+     - ``squelch_release_extreme`` in the ``release`` run, ``make
+       release-mutants``
 
 Checked and found sound: the update rule of the RTL patch against the
 Squelch section, including length 0, odd thresholds, thresholds 0, 1 and

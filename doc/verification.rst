@@ -346,7 +346,7 @@ release 1.1's rule and regenerate unchanged, so the squelch ECO's bench
 still runs them. Those whose expectations change under the new rule, all
 four, are generated again with it as ``squelch_half_levels``,
 ``squelch_half_edges``, ``squelch_half_reprogram`` and
-``squelch_half_reset``, and eight ``squelch_release`` cases test the new
+``squelch_half_reset``, and nine ``squelch_release`` cases test the new
 rule itself (``tests/cases/README.rst``).
 
 .. list-table::
@@ -377,6 +377,10 @@ rule itself (``tests/cases/README.rst``).
      - ``SQUELCH`` requested in the first cycle after a hold: the state
        stays, and the next symbol uses the new threshold (2048 releases,
        one below the next rate counts it above)
+   * - ``squelch_release_extreme``
+     - threshold 4095 written to a squelched carrier, whose next symbol at
+       rate -2048 holds it (``|rate|`` 2048 against a release level of
+       2047) and whose next symbol at another rate (-1160) releases it
 
 The figures are those of the cases at C = 6. Every read in these cases
 sits in the first line after the update it checks.
@@ -419,6 +423,9 @@ there:
        in the ``release``, ``rst_n`` and ``rst_reg`` runs alike
    * - ``squelch_release_write``
      - soft value of carrier 15, symbol 52
+   * - ``squelch_release_extreme``
+     - ``SQUELCH_STATE`` of carrier 2 reads 0 after the hold at -2048, 1
+       expected
    * - ``squelch_half_levels``, ``squelch_half_edges``,
        ``squelch_half_reprogram``, ``squelch_half_reset``
      - soft values of carriers 2, 10, 8 and 13
@@ -432,10 +439,10 @@ Release mutants
 
 ``make release-mutants`` applies each patch in
 ``tests/cases/release_mutants/`` to a copy of the metal-only ECO's
-sources and runs the eight ``squelch_release`` cases in the simulator
+sources and runs the nine ``squelch_release`` cases in the simulator
 (``+test=release`` with those cases). The unchanged sources must pass
 first. Each mutant must end in ``BENCH FAIL``; a survivor, or a run that
-ends in neither verdict, fails the target. All eight are caught, in 30 s
+ends in neither verdict, fails the target. All nine are caught, in 33 s
 for the whole target:
 
 .. list-table::
@@ -459,6 +466,9 @@ for the whole target:
      - ``hold``, read after the hold at -39
    * - a symbol between the levels squelches a carrier
      - ``exact``, soft value of carrier 3
+   * - a rate of -2048 compared as 2047
+     - ``extreme``, read after the hold at -2048; with the other eight
+       cases alone it survives
 
 The generator runs the same models of these faults (and a load that keeps
 the state, a write left out) against each case and refuses a case that

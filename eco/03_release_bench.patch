@@ -25,7 +25,7 @@ diff -ruN a/tb/str_tb.sv b/tb/str_tb.sv
    task automatic run_squelch(string only);
      string names [3] = '{"squelch_levels", "squelch_edges", "squelch_reprogram"};
      bit found;
-@@ -1279,10 +1296,26 @@
+@@ -1279,10 +1296,27 @@
      squelch_registers();
    endtask
  
@@ -36,7 +36,8 @@ diff -ruN a/tb/str_tb.sv b/tb/str_tb.sv
 +    if (only == "")
 +      names = '{"squelch_half_levels", "squelch_half_edges", "squelch_half_reprogram", "squelch_release_exact",
 +                "squelch_release_hold", "squelch_release_odd", "squelch_release_small", "squelch_release_length",
-+                "squelch_release_load", "squelch_release_write", "squelch_release_reset"};
++                "squelch_release_load", "squelch_release_write", "squelch_release_reset",
++                "squelch_release_extreme"};
 +    else
 +      names = split_names(only);
 +    foreach (names[i])
@@ -52,7 +53,7 @@ diff -ruN a/tb/str_tb.sv b/tb/str_tb.sv
      for (int w = 0; w < 512; w++)
        table_known[w] = 1'b0;
      shadow_reset();
-@@ -1291,9 +1324,10 @@
+@@ -1291,9 +1325,10 @@
      name = test_name;
      void'($value$plusargs("case=%s", name));
  
@@ -64,7 +65,7 @@ diff -ruN a/tb/str_tb.sv b/tb/str_tb.sv
      $display("test %s, clk %0.3f ns, clk_reg %0.3f ns", test_name, clk_period, reg_period);
  
      // power-on reset of both domains
-@@ -1311,18 +1345,20 @@
+@@ -1311,18 +1346,20 @@
      case (test_name)
        "rst_n": begin
          run_rst_n();

@@ -126,7 +126,7 @@ strict-antenna-top-eco:
 RELEASE_MUTANTS := $(sort $(wildcard tests/cases/release_mutants/*.patch))
 RELEASE_MUTANT_DIR := build/eco/release_mutants
 RELEASE_CASES := squelch_release_exact squelch_release_hold squelch_release_odd squelch_release_small \
-	squelch_release_length squelch_release_load squelch_release_write squelch_release_reset
+	squelch_release_length squelch_release_load squelch_release_write squelch_release_reset squelch_release_extreme
 comma := ,
 empty :=
 space := $(empty) $(empty)

@@ -1545,6 +1545,10 @@ ONES_COMPLEMENT = ("when a negative rate is compared as its ones' complement",
                    {"model_class": rule_model(squelch_rule(magnitude=lambda rate: rate if rate >= 0 else -rate - 1))},
                    True)
 LOAD_KEEPS = ("when a load keeps the squelch state", {"model_class": LoadKeepsModel}, True)
+# the loop filter's lowest rate, whose magnitude 2048 is one above any other
+RATE_MIN = -2048
+FOLDED_MINIMUM = ("when a rate of -2048 is compared as 2047",
+                  {"model_class": rule_model(squelch_rule(magnitude=lambda rate: min(abs(rate), 2047)))}, True)
 
 
 class ReleaseCase:
@@ -2011,6 +2015,57 @@ def case_release_write(carriers):
     return scenario
 
 
+def case_release_extreme(carriers):
+    """A squelched carrier at threshold 4095, held by a rate of -2048 alone."""
+    name = "squelch_release_extreme"
+    scenario = Scenario(name, 200, 305, carriers, HALF)
+    scenario.program(KP, KI)
+    subject = 2
+    for neighbor in (subject - 1, subject + 1):
+        scenario.span(neighbor, 3 + neighbor % 3, 194)
+    scenario.span(subject, 6, 188, **wild_loop(scenario, subject, -20000))
+    scenario.squelch(subject, 0, 1)
+
+    # The first update at -2048 of the squelched carrier with room before it
+    # for the write of threshold 4095 and after it for a read, and a later
+    # update at another rate with room after it.
+    updates = squelch_updates(preview(scenario), subject)
+    for i in range(1, len(updates) - 1):
+        edge, rate, before, _ = updates[i]
+        if rate != RATE_MIN or not before & 1 or not spaced(updates, i - 1) or not spaced(updates, i):
+            continue
+        later = [k for k in range(i + 1, len(updates)) if updates[k][1] != RATE_MIN and spaced(updates, k)]
+        if not later:
+            continue
+        timeline = Timeline(scenario)
+        try:
+            written = timeline.write(subject, updates[i - 1][0] + 1, squelched, 4095, 1)
+        except str_model.ModelError:
+            continue
+        if written >= edge:
+            continue
+        release = updates[later[0]]
+        held = timeline.read(subject, edge + 1, lambda state: state == HELD)
+        if held >= release[0]:
+            raise str_model.ModelError("%s: the read after the hold falls after the release" % name)
+        freed = timeline.read(subject, release[0] + 1, lambda state: state == 0)
+        break
+    else:
+        raise str_model.ModelError("%s: no squelched update at -2048 with room for the write" % name)
+
+    scenario.checks = [AT_THRESHOLD, ONES_COMPLEMENT, FOLDED_MINIMUM]
+    scenario.describe(
+        "The release at the top of the threshold's range: a squelched carrier held by a rate of "
+        "-2048 alone. Carrier %d runs at 2.4 times the usual level with a symbol clock 2%% slow "
+        "and both loop gains at 0, so its rate often saturates at -2048. It engages at threshold "
+        "0, length 1, and threshold 4095 is written at line %d, between two of its updates, so "
+        "that no rate can engage it and half the threshold is 2047. Its next update, at rate "
+        "-2048 (|rate| 2048, one above 2047), keeps it squelched, which SQUELCH_STATE shows at "
+        "line %d; the first later update at another rate (%d) releases it, read at line %d."
+        % (subject, written, held, release[1], freed))
+    return scenario
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -2040,6 +2095,7 @@ CASES = {
     "squelch_release_load": case_release_load,
     "squelch_release_reset": case_release_reset,
     "squelch_release_write": case_release_write,
+    "squelch_release_extreme": case_release_extreme,
 }
 
 
