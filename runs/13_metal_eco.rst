@@ -262,6 +262,47 @@ kit's slew limit together, and none would pass the port skew with the
 clock delay it relies on. The last two trials and the move were not
 committed.
 
+Operand taps
+------------
+
+A third round of trials, on a scratch copy of commit ``f14eefa`` whose
+layouts were rebuilt from the committed files (the committed mapping gave
+the recorded -0.101 ns there again), read chosen operand nets
+through an inverting tap of their own, so that the frozen driver sees one
+short branch. A tap could take a free spare of any kind whose function is
+an inversion with its other inputs held low (``inv_1``, ``nor2_1``,
+``xnor2_1``, ``a21oi_1`` on ``B1``) or joined (``nand2_1``, ``o21ai_1``),
+nine of the fifteen cells of a group. Each trial kept the two clock-delay
+buffers, and each was judged by the flow's timer on the routed partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - operands tapped
+     - patch
+     - result
+   * - ``folded_net`` 6, 7, 9, 10 and ``threshold_net`` 3, 4
+     - 47 gates, 9 levels
+     - not routed: 57 shorts and spacing faults against the Metal4
+       supply straps, on nets that the mapping sent to groups ``r2c5`` and
+       ``r2c6``
+   * - all 22
+     - 60 gates, 10 levels
+     - routed clean, setup -2.012 ns: X1 spares drive 0.14 to 0.18 pF
+       between the ``r2`` and ``r3`` rows
+   * - ``threshold_net[4]`` alone
+     - 44 gates, 11 levels
+     - routed clean, setup -0.036 ns, 3 slew misses; the tap went to
+       ``r3c5``, 250 um from its driver
+
+None was better than the committed mapping by more than the 0.1 to 0.2 ns
+by which mappings that the model ranks alike differ, and none touches the
+port skew. The groups bound it: within 300 um of the compare's operand
+drivers lie ``r3c4`` (11 free spares that can be wired, 76 um away),
+``r3c5`` (12), ``r2c4`` (6) and ``r3c3`` (13), 42 spares of fixed kinds
+for a patch of 40 to 47 gates. Every tap takes a spare that the compare
+then looks for further away. The taps were not committed.
+
 Gates that had no spare within reach
 ------------------------------------
 
