@@ -272,8 +272,9 @@ through an inverting tap of their own, so that the frozen driver sees one
 short branch. A tap could take a free spare of any kind whose function is
 an inversion with its other inputs held low (``inv_1``, ``nor2_1``,
 ``xnor2_1``, ``a21oi_1`` on ``B1``) or joined (``nand2_1``, ``o21ai_1``),
-nine of the fifteen cells of a group. Each trial kept the two clock-delay
-buffers, and each was judged by the flow's timer on the routed partition:
+nine of the fifteen cells of a group. The first three trials kept the two
+clock-delay buffers. Each was judged by the flow's timer on the routed
+partition:
 
 .. list-table::
    :header-rows: 1
@@ -294,14 +295,34 @@ buffers, and each was judged by the flow's timer on the routed partition:
      - 44 gates, 11 levels
      - routed clean, setup -0.036 ns, 3 slew misses; the tap went to
        ``r3c5``, 250 um from its driver
+   * - ``threshold_net`` 1 to 4 and ``folded_net`` 1 and 4, each held
+       within 150 um of its net (all six went to ``r3c4``), with the clock
+       changes below
+     - 50 gates, 10 levels
+     - routed clean, setup -2.657 ns, 8 slew misses: the compare's gates
+       left for groups 200 to 400 um away
+
+A clock trial went with the last one, and was also run on the committed
+mapping alone. It kept only one delay buffer on the squelch's subtree, to
+stay within the port skew, and clocked the three carrier bits of
+``job_pipe[13]``, which launch every path that still missed, from two
+spare buffers hung on earlier nets of the tree: ``clknet_1_1_0_clk`` for
+bits 13 and 14 and ``clknet_4_7_0_clk`` for bit 12 on the committed
+mapping, ``clknet_3_6_0_clk`` for bits 13 and 14 in the tap trial. On the
+committed mapping, with ``spare_r2c5_buf0`` as the delay (0.30 ns), bit 12
+came 0.18 ns earlier and setup read -0.281 ns: the rate's own registers (``u_loop_filter.rate_next``)
+then missed by 0.25 ns, hold from the carrier bits fell to +0.044 ns at
+the fast corner, and the reroute of the touched clock nets gave two
+operand nets a slew of 2.9 ns (10 slew misses).
 
 None was better than the committed mapping by more than the 0.1 to 0.2 ns
-by which mappings that the model ranks alike differ, and none touches the
-port skew. The groups bound it: within 300 um of the compare's operand
+by which mappings that the model ranks alike differ, and the two that
+kept within the port skew missed by more. The groups bound it: within 300 um of the compare's operand
 drivers lie ``r3c4`` (11 free spares that can be wired, 76 um away),
 ``r3c5`` (12), ``r2c4`` (6) and ``r3c3`` (13), 42 spares of fixed kinds
-for a patch of 40 to 47 gates. Every tap takes a spare that the compare
-then looks for further away. The taps were not committed.
+for a patch of 40 to 50 gates. Every tap takes a spare that the compare
+then looks for further away. The taps and the clock advance were not
+committed.
 
 Gates that had no spare within reach
 ------------------------------------
