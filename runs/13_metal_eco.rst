@@ -317,8 +317,8 @@ operand nets a slew of 2.9 ns (10 slew misses).
 
 None was better than the committed mapping by more than the 0.1 to 0.2 ns
 by which mappings that the model ranks alike differ, and the two meant to
-kept within the port skew missed by more. The groups bound it: within 300 um of the compare's operand
-drivers lie ``r3c4`` (11 free spares that can be wired, 76 um away),
+keep within the port skew missed by more. The groups bound it: within
+300 um of the compare's operand drivers lie ``r3c4`` (11 free spares that can be wired, 76 um away),
 ``r3c5`` (12), ``r2c4`` (6) and ``r3c3`` (13), 42 spares of fixed kinds
 for a patch of 40 to 50 gates. Every tap takes a spare that the compare
 then looks for further away. The taps and the clock advance were not
