@@ -324,6 +324,26 @@ for a patch of 40 to 50 gates. Every tap takes a spare that the compare
 then looks for further away. The taps and the clock advance were not
 committed.
 
+Sign-off with the ninth release case
+------------------------------------
+
+Run ``metal-p3`` signed off the same layouts again, rebuilt from the
+committed files, with the bench's ``squelch_release_extreme`` case and the
+mutant ``minimum_folded`` added (commit ``a6ad89d``). It ends SIGNOFF OPEN
+on the two rows of ``signoff/pending`` with every recorded figure as in
+``metal-p2``:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.065294 ns (at least 0), job_pipe[13][13]$_DFF_PN0_/Q to u_squelch.run[3][7]$_DFFE_PN0P_/D; 3 of 7993 endpoints miss, by 0.1089 ns in all
+   OPEN  clocks       9 of 10 items passed
+         fail port_skew/func/slow_1p08V_125C/clk: 0.66758 ns (at most 0.5), u_squelch.threshold[5][3]$_DFFE_PN0P_/CLK at 1.891, mean 1.223; 174 of 3898 port registers over
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF OPEN str_partition_metal (not signed off): 28 passed; open: slack, clocks; not applicable: rebuilt, levels, faults, record
+
 Gates that had no spare within reach
 ------------------------------------
 

@@ -408,3 +408,18 @@ kit's own files (0.1.4).
      - as above
      - as above
      - 13_metal_eco
+   * - metal-p3
+     - ``str_partition_metal`` again, on the layouts of ``6443db2`` rebuilt
+       from the committed files, with the bench's ninth release case
+       (commit ``a6ad89d``)
+     - whole sign-off OPEN, recorded (slack and port skew as listed in
+       ``signoff/pending``); every figure equal to ``metal-p2``'s, lines
+       and branches covered as before (781 of 783, 296 of 299), the same
+       two mutants surviving
+     - -0.065
+     - -0.109 at 3 endpoints
+     - +0.074
+     - ECO, routed clean
+     - 0
+     - 532,080
+     - 13_metal_eco
