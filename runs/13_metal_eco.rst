@@ -344,6 +344,11 @@ on the two rows of ``signoff/pending`` with every recorded figure as in
    PASS  mutants      2 of 2 items passed
    SIGNOFF OPEN str_partition_metal (not signed off): 28 passed; open: slack, clocks; not applicable: rebuilt, levels, faults, record
 
+The top re-assembled with it (run ``metal-t3``) ends SIGNOFF OPEN as
+``metal-t2`` did, on the partition view's minimum period (-0.101 ns) and
+levels, with bench, DRC and LVS passing and every recorded figure
+unchanged (top setup +0.503 ns, hold +0.103 ns, 134.31 mW).
+
 Gates that had no spare within reach
 ------------------------------------
 

@@ -423,3 +423,16 @@ kit's own files (0.1.4).
      - 0
      - 532,080
      - 13_metal_eco
+   * - metal-t3
+     - ``str_top_metal`` again, re-assembled with ``metal-p3``'s partition,
+       with the bench's ninth release case (commit ``e8245e1``)
+     - whole sign-off OPEN, recorded (the partition view's minimum period
+       -0.101 ns, levels); DRC and LVS pass; every figure equal to
+       ``metal-t2``'s
+     - +0.503
+     - 0
+     - +0.103
+     - unchanged
+     - 0
+     - 660,420
+     - 13_metal_eco
