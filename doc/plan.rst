@@ -589,7 +589,9 @@ partition (Squelch ECO below). It stops a carrier's skirts while its loop is
 far from lock, so that decisions which are likely wrong are not subtracted
 from its neighbors. The frozen design behaves as the squelched design with
 every ``SQUELCH.length`` at 0. Release 1.2 changes one rule, where the
-squelch releases, as a metal-only ECO on the squelch ECO's partition.
+squelch releases, as a second all-layer ECO on the squelch ECO's partition
+(Release ECO below). A metal-only version of it on the spare cells missed
+timing and is kept only as a record.
 
 The filtered timing error is the loop filter's output, the carrier's
 ``rate`` after the update of an on-time job, which is the value written back
@@ -723,6 +725,88 @@ every other frozen net keeps its wire exactly, the clock tree's trunk
 with its non-default spacing. A new cell whose pin would lie under a kept
 wire is moved a few sites or rows until its pins are clear (27 cells, at
 most 15 um). Verification, Frozen wires, gives the check.
+
+Release ECO
+-----------
+
+The release at half the threshold changes only the next state of the six
+``squelched`` registers. The squelch ECO's gates form it as ``(length != 0
+&& above) && (squelched || run >= length)``, and the change replaces the
+first term by ``squelch_hold``, which also holds a squelched carrier whose
+``|rate|`` lies above ``threshold >> 1``. The difference is written as a
+small module (``eco/str_squelch_release_patch.sv``) whose inputs are nets of
+the routed squelch as they stand: the hold term itself, parts of the length
+and squelched selects, the clamped rate's low bit and sign, and bits 10:1 of
+the folded rate and of the selected threshold. Its output takes over the
+one pin that read the hold term (``u_squelch._1812_/A``). The nets are found
+in the routed netlist by random simulation of the squelch's cone against
+the rule (``scripts/eco_cone.py``), as for the metal-only attempt.
+
+The ECO starts from the squelch ECO's routed partition (run ``spare-e1``)
+and adds cells only. No existing cell moves, is removed or is resized, and
+no spare cell is used, moved or covered.
+
+*Cause and isolation.* The operand nets of the squelch's own compare are
+driven by X1 cells (``sg13g2_a221oi_1`` for folded bits 6 to 10 and
+threshold bits 3 and 4, ``sg13g2_nand3_1`` for most other threshold bits,
+``sg13g2_xor2_1`` and ``sg13g2_xnor2_1`` for the low folded bits). Their
+paths into the ``run`` registers had +0.42 ns at the slow corner, and in
+the metal-only attempt 100 to 500 um of new wire on them cost over 1 ns.
+The kit has no larger drive of ``a221oi`` or ``nand3``, so upsizing is not
+possible. Every input net of the patch is instead read through a buffer of
+its own (``sg13g2_buf_1``, about 2 fF of input) placed on the free sites
+nearest its driver. The frozen net then gains one pin a few microns away,
+and the patch's branches hang on the buffer's new net.
+
+*Region.* The patch's drivers lie between 919 and 1,220 um east and 714
+and 820 um north, in the squelch's region east of the response table,
+which the squelch ECO filled to about half. New cells are placed by
+pulling each to the mean of its nets' pins, with the buffers and the load
+pin as fixed points, and then legalized with every existing cell locked,
+so that they take free sites only. Every new cell must end within the box
+of the patch's drivers and load grown by 30 um, or the stage stops. Fill is
+removed first and put back after routing, as in the squelch ECO.
+
+*Drive.* The patch is synthesized for delay from the module alone, onto the
+kit's combinational cells (41 cells, 0.87 ns from input to output in the
+synthesis estimate at the slow corner). After placement the new nets get
+the timer's repair with every existing cell and net held: buffering and
+sizing of new cells where the paths through them need it, and hold repair
+with the 0.1 ns margin of both levels. The final hold check is made on
+extracted wires at the fast corner. The squelch's clock is not touched.
+
+*Wires and spares.* Nets whose pins change lose their wires and are routed
+again with the new nets, and every other wire of the start layout is kept
+exactly, with the same wire check and failing input as the squelch ECO. A
+new cell whose pin would lie under a kept wire moves to the nearest clear
+sites. During routing the signal pins of every free spare are blocked on
+Metal1 and Metal2, so that no new wire covers one. Before and after the
+ECO the free spares are listed by the rule of Spare cells, and the stage
+fails on any difference.
+
+*Goals.* Sign-off compares the result with the squelch ECO's final layout
+and holds it to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - derivation
+   * - ``cells_moved``, ``cells_removed``
+     - 0
+     - the ECO adds cells only
+   * - ``cells_resized``
+     - 0
+     - isolation by buffers, since the X1 drivers have no larger size
+   * - ``cells_added``
+     - 100
+     - 41 patch cells, 31 input buffers (one for each input bit, at most),
+       and 28 for repair, about one for every third new net
+
+Equivalence is proved against the partition synthesized again from the RTL
+with both patches, and the top is re-assembled with the new partition
+unchanged, as for the squelch ECO.
 
 Catch-up and overrun
 ====================
