@@ -1,6 +1,6 @@
 # Synthesis of a small combinational module onto a given set of cells, for
 # an ECO on spare cells
-#   gatesyn tools/synth_cells.tcl top=NAME out=DIR cells="CELL ..." [keep="MODULE ..."] [period=NS] [threads=N] RTL...
+#   gatesyn tools/synth_cells.tcl top=NAME out=DIR cells="CELL ..." [keep="MODULE ..."] [period=NS | sdc=FILE] [threads=N] RTL...
 
 set options [dict create threads 4 period "" keep ""]
 set sources {}
@@ -39,8 +39,12 @@ read_rtl -top $top {*}$sources
 link_design
 
 # Without a period the module is built for area. A period builds it for
-# delay, at some more cells.
-if {[dict get $options period] eq ""} {
+# delay, at some more cells, and an SDC for the arrivals and required
+# times that it gives each port.
+if {[dict exists $options sdc]} {
+    read_sdc [dict get $options sdc]
+    synthesize
+} elseif {[dict get $options period] eq ""} {
     synthesize
 } else {
     synthesize -period [dict get $options period]
