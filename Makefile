@@ -9,6 +9,8 @@ include tools/tools.mk
 -include flow/str_top_eco.mk
 -include flow/str_partition_metal.mk
 -include flow/str_top_metal.mk
+-include flow/str_partition_release.mk
+-include flow/str_top_release.mk
 -include flow/handoff.mk
 
 .DEFAULT_GOAL := help
@@ -120,10 +122,12 @@ lint:
 
 # model tests and the testbench with coverage and mutants on the RTL, at
 # both levels, the bench on the squelch ECO's patched sources and on the
-# metal-only ECO's at both levels, and the hand-written mutants of the
-# release rule. The metal-only configurations' coverage and sign-off
-# mutants run in make signoff's whole runs, not here: with them CI ran past
-# its 20-minute aim.
+# release ECO's at both levels, and the hand-written mutants of the
+# release rule. The metal-only and release variants share the RTL with
+# both patches, so the bench runs on it once; the metal-only pair gets its
+# lock and design checks. Coverage and sign-off mutants of the patched
+# configurations run in make signoff's whole runs, not here: with them CI
+# ran past its 20-minute aim.
 test:
 	python3 -m pytest -q tests
 	signoff run -j $(TOOL_THREADS) signoff/str_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/str_partition.test
@@ -131,8 +135,10 @@ test:
 	$(MAKE) --no-print-directory eco-src
 	signoff run -j $(TOOL_THREADS) signoff/str_partition_eco.toml --only lock,design,bench --out build/signoff/str_partition_eco.test
 	$(MAKE) --no-print-directory eco-metal-src
-	signoff run -j $(TOOL_THREADS) signoff/str_partition_metal.toml --only lock,design,bench --out build/signoff/str_partition_metal.test
-	signoff run -j $(TOOL_THREADS) signoff/str_top_metal.toml --only lock,design,bench --out build/signoff/str_top_metal.test
+	signoff run -j $(TOOL_THREADS) signoff/str_partition_release.toml --only lock,design,bench --out build/signoff/str_partition_release.test
+	signoff run -j $(TOOL_THREADS) signoff/str_top_release.toml --only lock,design,bench --out build/signoff/str_top_release.test
+	signoff run -j $(TOOL_THREADS) signoff/str_partition_metal.toml --only lock,design --out build/signoff/str_partition_metal.test
+	signoff run -j $(TOOL_THREADS) signoff/str_top_metal.toml --only lock,design --out build/signoff/str_top_metal.test
 	$(MAKE) --no-print-directory release-mutants
 
 # Constraints before routing, on the partition's placed layout and on the
@@ -220,24 +226,42 @@ ci: lint test
 	$(MAKE) early-partition early-top
 
 # Sign-off from a clean checkout: every level to GDS, the squelch ECO on the
-# frozen partition and the top re-assembled with it, the metal-only ECO on
-# that partition and its re-assembly, then the sign-off command on all six
-# configurations, two side by side and each top after its partition, the
-# project's own checks on the metal-only ECO's pair (the one released),
-# the squelch ECO's wire check with its fault, and the hand-off views with
-# their checks. Every step runs, and any failure fails the target at the
-# end. Each run's output is in build/signoff/NAME.log.
+# frozen partition and the top re-assembled with it, the metal-only and the
+# release ECO on that partition and their re-assemblies, then the sign-off
+# command on all eight configurations, the four partitions side by side and
+# then the four tops, the project's own checks on the release ECO's pair
+# (the one released) with their failing inputs, flat timing on it, the
+# checks that the metal-only pair keeps, the squelch ECO's wire check, and
+# the hand-off views with their checks. Every step runs, and any failure
+# fails the target at the end. Each run's output is in
+# build/signoff/NAME.log.
 SIGNOFF_STAGES ?= synth-partition route-partition gds-partition views-partition synth-top route-top gds-top \
 	eco-src synth-partition-eco synth-squelch-eco eco-partition gds-partition-eco views-partition-eco reassemble-top \
-	eco-metal-src synth-partition-metal eco-metal-partition gds-partition-metal views-partition-metal reassemble-top-metal
-SIGNOFF_OWN_CHECKS ?= own-checks-metal own-checks-faults-metal check-eco-wires eco-wires-fault flat-timing-metal \
-	flat-timing-fault-metal strict-antenna-top-metal handoff handoff-faults
+	eco-metal-src synth-partition-metal eco-metal-partition gds-partition-metal views-partition-metal reassemble-top-metal \
+	eco-release-partition gds-partition-release views-partition-release reassemble-top-release
+SIGNOFF_OWN_CHECKS ?= own-checks-release own-checks-faults-release flat-timing-release flat-timing-fault-release \
+	strict-antenna-top-release check-metal-wires check-metal-cone masks-partition-metal masks-partition-metal-fault \
+	check-eco-wires eco-wires-fault handoff handoff-faults
 SIGNOFF_FAILED := build/signoff.failed
 
-# $(call signoff_pair,NAME NAME): two whole sign-off runs side by side
-signoff_pair = \
+# Four runs side by side take the cores of one run alone.
+SIGNOFF_THREADS ?= 4
+
+# The metal-only pair is not signed off: its runs may end SIGNOFF OPEN on
+# the rows of signoff/pending, which the target reports and does not count
+# as a failure. Any other verdict than SIGNOFF PASS fails it.
+SIGNOFF_OPEN_ALLOWED := str_partition_metal str_top_metal
+
+# $(call signoff_group,NAME ...): whole sign-off runs side by side
+signoff_group = \
 	for name in $(1); do \
-		( signoff run -j $(TOOL_THREADS) signoff/$$name.toml > build/signoff/$$name.log 2>&1 || touch $(SIGNOFF_FAILED) ) & \
+		( signoff run -j $(SIGNOFF_THREADS) signoff/$$name.toml > build/signoff/$$name.log 2>&1; \
+		  verdict=$$(tail -n 1 build/signoff/$$name.log); \
+		  case "$$verdict" in \
+		    "SIGNOFF PASS "*) ;; \
+		    "SIGNOFF OPEN "*) case " $(SIGNOFF_OPEN_ALLOWED) " in *" $$name "*) ;; *) touch $(SIGNOFF_FAILED) ;; esac ;; \
+		    *) touch $(SIGNOFF_FAILED) ;; \
+		  esac ) & \
 	done; \
 	wait; \
 	for name in $(1); do tail -n 1 build/signoff/$$name.log; done
@@ -246,9 +270,8 @@ signoff:
 	$(MAKE) $(SIGNOFF_STAGES)
 	@rm -f $(SIGNOFF_FAILED)
 	@mkdir -p build/signoff
-	@$(call signoff_pair,str_partition str_partition_eco)
-	@$(call signoff_pair,str_partition_metal str_top)
-	@$(call signoff_pair,str_top_eco str_top_metal)
+	@$(call signoff_group,str_partition str_partition_eco str_partition_metal str_partition_release)
+	@$(call signoff_group,str_top str_top_eco str_top_metal str_top_release)
 	@for check in $(SIGNOFF_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; touch $(SIGNOFF_FAILED); }; \
 	done

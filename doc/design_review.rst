@@ -382,3 +382,141 @@ of 8; the furthest point from a group (206 um in the partition, 222 um at
 the top); the top's groups clear of the crossing gap and the bank halos.
 The top's spares have not been used by any change, so nothing about them
 was measured.
+
+Release ECO review
+==================
+
+The all-layer release ECO was reviewed from the plan's Release ECO and
+Spare cells sections, the ECO's settings, scripts, make rules and sign-off
+configurations, and the outputs of its first complete build, which
+signed off as run ``release-p1`` (setup +0.205 ns). The reviewer timed
+that layout again with placement parasitics, measured the routed arrivals
+at the input buffers, wrote faults for the spare list, and ran the cone
+check's random simulation against an exhaustive model of the patch (all
+2^26 inputs) with 301 hand-made netlist mutations, every one of which the
+check caught. The rows were then fixed in the ECO that run ``release-p2``
+signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - The setup margin of the new cells' repair was derived from the
+       worst path of the whole partition in the placement estimate
+       (0.649 ns, a frozen reset path), not from the paths through the
+       patch (0.974 ns). Repair therefore found nothing to do, and the
+       stage had no setup limit of its own: a patch that missed setup
+       would have reached sign-off.
+     - medium
+     - Fixed. The margin is gone, since the placement estimate read about
+       0.9 ns more slack through the patch than the extracted route. The
+       placement is made a second time with the nets near the worst path
+       through the patch pulling up to eight times harder, which took
+       the routed slack through the new cells from +0.140 to +0.717 ns.
+       The stage now fails when setup through the new cells is negative
+       or hold is under 0.1 ns on the extracted wires.
+     - ``make check-release``, ``make release-check-fault`` (setup and
+       hold); sign-off ``slack`` of ``str_partition_release``
+   * - RR-2
+     - The synthesis budget gave each input buffer 0.2 ns, while the
+       routed buffer outputs came 0.22 to 0.58 ns after their drivers (27
+       of 30 later than the budget), since each buffer drives the branch
+       into the patch. The SDC had no driving cell and no load.
+     - medium
+     - Fixed. Each buffered input is given 0.5 ns, its drive is a
+       ``sg13g2_buf_1`` and the output drives 0.01 pF. The routed result
+       is held by the stage's check (RR-1).
+     - ``build/str_partition_release/patch/budget.sdc``, ``make
+       check-release``
+   * - RR-3
+     - The plan said each frozen operand net gains one pin a few microns
+       away. The buffers lay 1.9 to 46.4 um from their drivers, the
+       touched nets were routed again 159 um shorter to 109 um longer,
+       and some X1 drivers slowed by up to 0.41 ns.
+     - medium
+     - Fixed in part. A buffer searches for clear sites close to its
+       driver first, and the stage fails on a buffer over 30 um from its
+       driver (2.2 to 26.7 um in ``release-p2``). The plan now states the
+       branch and its cost. A touched net is routed again as a whole, so
+       its driver's delay still changes: on ``release-p2`` the worst into
+       the ``run`` registers is +0.537 ns, against +0.419 ns before the
+       ECO, with ``_1543_`` 0.24 ns slower and ``_1487_`` 0.17 ns faster.
+     - ``make check-release``, ``make release-check-fault`` (reach)
+   * - RR-4
+     - The stage's make comment said the free spares' pins are blocked
+       during routing, which the flow does not do (the blockage was
+       dropped).
+     - low
+     - Fixed.
+     - reading
+   * - RR-5
+     - Only one of the spare rule's conditions (an output on a net) was
+       ever seen to fail; a wire over a free spare's pin, the one that an
+       ECO's routing can break, had no failing input. The region and hold
+       checks had none either.
+     - low
+     - Fixed. ``make release-spares-fault`` also lays a Metal2 wire of a
+       new net across the second free spare, and ``make
+       release-check-fault`` sets each limit of the stage's check past
+       the layout.
+     - ``make release-spares-fault``, ``make release-check-fault``
+   * - RR-6
+     - The free rule counts a spare whose pin has another net's wire
+       0.1 um away, where the release ECO's own new cells needed 0.3 um
+       to be reached: 217 of the 346 free spares have that clearance. It
+       also took a tie cell of any group.
+     - low
+     - Fixed in part. A tie must now be of the spare's own group, and the
+       list reports the spares with 0.3 um of clearance. The comparison
+       stays on the plan's rule, and the integration notes give both
+       counts.
+     - ``make check-release-spares``
+   * - RR-7
+     - Stage keys missed inputs: the budget's key left out the edit
+       procedures that the budget script sources, and the ECO's key the
+       Liberty that the cone check reads. The budget read the start's
+       slow parasitics without making them.
+     - low
+     - Fixed. Both files are keyed, and the budget waits for the start's
+       slow view, which writes those parasitics.
+     - reading, ``make eco-release-partition``
+   * - RR-8
+     - The floorplan check names the ECO's cells by ``u_squelch.``, so
+       the 30 input buffers, then named ``release_input*``, were never
+       checked against the ECO region.
+     - low
+     - Fixed. The buffers are now ``u_squelch.release_buffer*``.
+     - ``make check-floorplan-partition-release``
+   * - RR-9
+     - The goals bound loosely: ``cells_added`` at 85 left 21 cells of
+       repair that no run had needed, rerouted nets were not held, and
+       the plan's unchanged clock had no sign-off item.
+     - low
+     - Fixed. ``cells_added`` is held to 70 (64 and a tenth),
+       ``nets_rerouted`` to 95 (31 touched and 64 new), and ``keep``
+       holds the clock tree.
+     - sign-off ``frozen`` and ``goals`` of ``str_partition_release``
+   * - RR-10
+     - The cone check ran on the same seed and runs as the port search,
+       so a net that carried its signal only on those runs would pass
+       both.
+     - low
+     - Fixed. The check runs on seed 2 and 32,768 runs.
+     - ``make check-release-cone``
+
+Checked and found sound: equivalence against the partition synthesized
+again from both patches (sign-off ``equiv``), the synthesized patch
+against the rule for all inputs, the port map on a rerun, the 31 touched
+nets as exactly the frozen nets whose pins changed, the fanout of every
+tapped net (at most 7 loads), hold through the new cells and through the
+touched nets' frozen loads, no start cell moved, fill not counted in the
+goals, the budget's arithmetic against the plan, and the re-assembled top
+and the hand-off reading the release layouts. The review did not see the
+top's sign-off, flat timing, the strict antenna deck or the hand-off on
+the release pair.

@@ -225,11 +225,80 @@ cell loads that net with its branch: the first change on the spares
 (``runs/13_metal_eco.rst``) found no spare near enough to the squelch's
 compare, whose operand drivers allowed under 250 um of new wire each.
 
-The metal-only partition (``build/str_partition_metal``) delays the
-squelch's clock subtree by 0.67 ns at the slow corner and 0.25 ns at the
-fast one on two spare buffers, so its views give the squelch's registers,
-and the ``scan_out`` ports that some of them end, that much more
-clock-to-output than the squelch ECO's partition.
+Release 1.2 therefore makes its change as an all-layer ECO on new cells
+(*Whitethroat-STR design specification*, Release ECO) and uses no spare.
+The partition's 346 spare gates that were free before it are free after
+it, by the plan's rule, and the other 134 lie under wires as before. The
+top's layout is the one laid out with its spares and is unchanged. The
+free spares of the released partition by group, with row 0 at the south
+edge and column 0 at the west (from the list that ``make
+check-release-spares`` writes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - c0
+     - c1
+     - c2
+     - c3
+     - c4
+     - c5
+     - c6
+     - c7
+   * - r3
+     - 11
+     - 13
+     - 12
+     - 13
+     - 12
+     - 12
+     - 15
+     - 15
+   * - r2
+     - 14
+     - 12
+     - 9
+     - 13
+     - 6
+     - 11
+     - 11
+     - 13
+   * - r1
+     - 4
+     - 12
+     - 14
+     - 14
+     - 9
+     - 6
+     - 8
+     - 7
+   * - r0
+     - 11
+     - 9
+     - 10
+     - 11
+     - 9
+     - 10
+     - 11
+     - 9
+
+By cell they are 50 ``inv_1``, 22 ``buf_2``, 55 ``nand2_1``, 47
+``nor2_1``, 26 ``a21oi_1``, 27 ``o21ai_1``, 25 ``xor2_1``, 24 ``xnor2_1``
+and 70 ``mux2_1``.
+
+Of the 346, 217 have every pin 0.3 um clear of other nets' wires on Metal1
+and Metal2. The others are free by the rule but have a kept wire close
+beside a pin, and a change that needs one of them should expect the
+router to find no access point there, as the release ECO did for one of
+its own new cells.
+
+The metal-only version of the change (``build/str_partition_metal`` and
+``build/str_top_metal``) is not signed off and is not released. It delays
+the squelch's clock subtree by 0.67 ns at the slow corner and 0.25 ns at
+the fast one on two spare buffers, so its views give the squelch's
+registers, and the ``scan_out`` ports that some of them end, that much
+more clock-to-output than the squelch ECO's partition.
 
 Hand-off views
 ==============
@@ -245,11 +314,10 @@ fails when a view is missing or empty, when a file in the folder is not in
 the ``MANIFEST``, and when an SDC file's head gives the clock arrivals of
 another corner than its name.
 
-``make handoff`` takes the layouts of the metal-only ECO
-(``build/str_partition_metal`` and ``build/str_top_metal``), which are not
-signed off yet (``runs/13_metal_eco.rst``). To hand off the latest
-signed-off design, give ``HANDOFF_PARTITION_LAYOUT=build/str_partition_eco/layout``
-and ``HANDOFF_TOP_LAYOUT=build/str_top_eco/layout`` on make's command line.
+``make handoff`` takes the layouts of release 1.2, the release ECO's
+partition and the top re-assembled with it (``build/str_partition_release``
+and ``build/str_top_release``). The metal-only layouts are not signed off
+and are not handed off.
 
 .. list-table::
    :header-rows: 1
@@ -297,17 +365,17 @@ and ``HANDOFF_TOP_LAYOUT=build/str_top_eco/layout`` on make's command line.
 
 ``CORNER`` is ``slow``, ``typ`` or ``fast`` and ``MODE`` is ``func`` or
 ``shift``. The hand-off takes the layouts from
-``build/str_partition_eco/layout`` and ``build/str_top_eco/layout``, which
-``HANDOFF_PARTITION_LAYOUT`` and ``HANDOFF_TOP_LAYOUT`` name at the top of
-``flow/handoff.mk``. To hand off other layouts, such as those of a later
-ECO in ``build/str_partition_metal/layout`` and
-``build/str_top_metal/layout``, change those two lines or give both on
+``build/str_partition_release/layout`` and ``build/str_top_release/layout``,
+which ``HANDOFF_PARTITION_LAYOUT`` and ``HANDOFF_TOP_LAYOUT`` name at the
+top of ``flow/handoff.mk``. To hand off other layouts, such as those of the
+squelch ECO in ``build/str_partition_eco/layout`` and
+``build/str_top_eco/layout``, change those two lines or give both on
 make's command line. Every view, the SDC files and budgets included, is
 then made again from them. A layout folder does not record its run or
 commit, so ``HANDOFF_PARTITION_RUN``, ``HANDOFF_TOP_RUN``,
 ``HANDOFF_PARTITION_COMMIT`` and ``HANDOFF_TOP_COMMIT`` give them for the
 ``MANIFEST``. The run names default to the layout folders' parents
-(``str_partition_eco``) and the commits to the checkout's.
+(``str_partition_release``) and the commits to the checkout's.
 
 A chip that places the block as a hard macro takes the top's own views:
 the abstract ``str_top.lef`` and the Liberty files ``str_top_slow.lib``,

@@ -754,35 +754,64 @@ paths into the ``run`` registers had +0.42 ns at the slow corner, and in
 the metal-only attempt 100 to 500 um of new wire on them cost over 1 ns.
 The kit has no larger drive of ``a221oi`` or ``nand3``, so upsizing is not
 possible. Every input net of the patch is instead read through a buffer of
-its own (``sg13g2_buf_1``, about 2 fF of input) placed on the free sites
-nearest its driver. The frozen net then gains one pin a few microns away,
-and the patch's branches hang on the buffer's new net.
+its own (``sg13g2_buf_1``, about 2 fF of input) on free sites within
+30 um of its driver. The frozen net gains that pin and a short branch, and
+the patch's branches hang on the buffer's new net, which the buffer drives
+into the patch. The hold term is the one input read without a buffer: its
+net gives up the pin that the patch output takes over, so its driver keeps
+its load, and it arrives late.
 
-*Region.* The patch's drivers lie between 919 and 1,220 um east and 714
-and 820 um north, in the squelch's region east of the response table,
-which the squelch ECO filled to about half. New cells are placed by
-pulling each to the mean of its nets' pins, with the buffers and the load
-pin as fixed points, and then legalized with every existing cell locked,
-so that they take free sites only. Every new cell must end within the box
-of the patch's drivers and load grown by 30 um, or the stage stops. Fill is
+*Synthesis budget.* The inputs arrive at very different times. On the
+start layout at the slow corner the operands reach their drivers' outputs
+by 3.1 to 4.9 ns, the length terms by 6.5 ns and the hold term by 7.8 ns,
+and the load pin must be reached by 8.6 ns. These times are written as an
+SDC for the patch's synthesis onto the kit's combinational cells
+(``flow/str_partition/release_budget.tcl``), with 0.5 ns for each input
+buffer and its branch (0.22 to 0.58 ns in the first routed trial), a
+buffer's drive at every input, and 0.2 ns kept for the new wires to the
+load. The hold term then passes a single gate, and the patch has 34 cells
+(41 when built for delay with every input at the same time, with the hold
+term four gates deep).
+
+*Region and placement.* The patch's drivers lie between 919 and 1,220 um
+east and 714 and 820 um north, in the squelch's region east of the
+response table, which the squelch ECO filled to about half. New cells are
+placed by pulling each to the mean of its nets' pins, with the buffers and
+the load pin as fixed points, and legalized with every existing cell
+locked, so that they take free sites only. Placed by wire alone, the
+compare's critical chain ran back and forth over about 600 um, so the
+placement is done a second time with each net weighted by how near its
+path lies to the worst one through the patch in the placement estimate (up
+to eight times within 1 ns of it). A new cell whose pin comes within
+0.3 um of a kept Metal1 or Metal2 wire moves to the nearest clear sites
+within 4 rows and 80 sites, or within 0.2 um over 8 rows and 160 sites (an
+input buffer: 2 rows and 24 sites, then 3 and 40). With the bare rule of
+the squelch ECO (no overlap) one buffer's pin had no access point, and a
+short between two new nets could not be cleared. Every new cell must end
+within the box of the patch's drivers and load grown by 30 um. Fill is
 removed first and put back after routing, as in the squelch ECO.
 
-*Drive.* The patch is synthesized for delay from the module alone, onto the
-kit's combinational cells (41 cells, 0.87 ns from input to output in the
-synthesis estimate at the slow corner). After placement the new nets get
-the timer's repair with every existing cell and net held: buffering and
-sizing of new cells where the paths through them need it, and hold repair
-with the 0.1 ns margin of both levels. The final hold check is made on
-extracted wires at the fast corner. The squelch's clock is not touched.
+*Drive.* After placement the new nets get the timer's repair with every
+existing cell and net held, and hold repair with the 0.1 ns margin of both
+levels. The placement estimate is no guide to the patch's setup: it read
+about 0.9 ns more slack through the patch than the extracted route, so the
+drive comes from the budget and the placement, and the routed result is
+checked. On the extracted wires setup through the new cells must not be
+negative at the slow corner, and hold must keep the 0.1 ns margin at the
+fast corner; the stage fails otherwise
+(``flow/str_partition/release_check.tcl``). The squelch's clock is not
+touched.
 
 *Wires and spares.* Nets whose pins change lose their wires and are routed
 again with the new nets, and every other wire of the start layout is kept
-exactly, with the same wire check and failing input as the squelch ECO. A
-new cell whose pin would lie under a kept wire moves to the nearest clear
-sites. During routing the signal pins of every free spare are blocked on
-Metal1 and Metal2, so that no new wire covers one. Before and after the
-ECO the free spares are listed by the rule of Spare cells, and the stage
-fails on any difference.
+exactly, with the same wire check and failing input as the squelch ECO.
+Before and after the ECO the free spares are listed by the rule of Spare
+cells, and the stage fails on any difference. A routing blockage over the
+free spares' pins was tried and dropped: on Metal2 it clashed with their
+own tie nets' wires and other kept wires beside them (3,228 router
+violations). The list also counts the free spares whose pins are 0.3 um
+clear of other wires, which is the clearance the new cells needed: 217 of
+the 346.
 
 *Goals.* Sign-off compares the result with the squelch ECO's final layout
 and holds it to:
@@ -800,9 +829,13 @@ and holds it to:
      - 0
      - isolation by buffers, since the X1 drivers have no larger size
    * - ``cells_added``
-     - 100
-     - 41 patch cells, 31 input buffers (one for each input bit, at most),
-       and 28 for repair, about one for every third new net
+     - 70
+     - 34 patch cells and 30 input buffers, and a tenth more for repair
+   * - ``nets_rerouted``
+     - 95
+     - the 30 buffered nets and the hold term's net, and 64 new nets
+
+The start's clock tree is kept as well.
 
 Equivalence is proved against the partition synthesized again from the RTL
 with both patches, and the top is re-assembled with the new partition

@@ -196,3 +196,43 @@ strict-antenna-top-metal:
 	$(MAKE) --no-print-directory strict-antenna-top $(METAL_CHECK_VARS)
 
 .PHONY: own-checks-metal own-checks-faults-metal flat-timing-metal flat-timing-fault-metal strict-antenna-top-metal
+
+# Own checks of the release ECO's pair, the one that release 1.2 ships: the
+# ECO'd checks on its netlists and runs (it adds no register, so the scan
+# chains are the squelch ECO's), the new cells within the ECO region, the
+# re-assembled top, the kept wires, the cone of the squelched registers and
+# the free spares, each with its failing input.
+RELEASE_CHECK_VARS := PARTITION_SIM_NETLIST=build/str_partition_release/layout/final.v \
+	PARTITION_SCAN_LOG=build/str_partition_eco/layout/6_eco.log \
+	TOP_SIM_NETLIST=build/str_top_release/layout/final.v \
+	FLAT_TOP_RUN=build/signoff/str_top_release FLAT_PARTITION_RUN=build/signoff/str_partition_release \
+	FLAT_REPORT_DIR=build/flat_release T_ANTENNA=build/str_top_release/antenna \
+	T_ANTENNA_GDS=build/str_top_release/layout/final.gds \
+	CHECKED_PARTITION_LEF=build/str_partition_release/layout/str_partition.lef
+
+check-floorplan-partition-release: build/str_partition_release/layout/final.def
+	python3 scripts/check_floorplan.py --floorplan $(P_LAYOUT)/2_floorplan.def \
+		--placed build/str_partition_release/layout/final.def --eco-cells u_squelch.
+
+RELEASE_OWN_CHECKS := scan-shift-partition scan-shift-top reset-x-partition reset-x-top pin-table \
+	check-floorplan-partition-release check-floorplan-top check-top-reassembly-release check-release \
+	check-release-wires check-release-cone check-release-spares
+
+own-checks-release:
+	$(MAKE) --no-print-directory $(RELEASE_OWN_CHECKS) $(RELEASE_CHECK_VARS)
+
+own-checks-faults-release:
+	$(MAKE) --no-print-directory own-checks-faults release-check-fault release-wires-fault metal-cone-fault \
+		release-spares-fault $(RELEASE_CHECK_VARS)
+
+flat-timing-release:
+	$(MAKE) --no-print-directory flat-timing $(RELEASE_CHECK_VARS)
+
+flat-timing-fault-release:
+	$(MAKE) --no-print-directory flat-timing-fault $(RELEASE_CHECK_VARS)
+
+strict-antenna-top-release:
+	$(MAKE) --no-print-directory strict-antenna-top $(RELEASE_CHECK_VARS)
+
+.PHONY: check-floorplan-partition-release own-checks-release own-checks-faults-release flat-timing-release \
+	flat-timing-fault-release strict-antenna-top-release

@@ -5,8 +5,8 @@
 # folder must hold final.odb, final.v, final.gds, str_partition.lef and, at
 # each corner, final_CORNER.spef and str_partition_CORNER.lib. The top's
 # must hold final.def, final.v and final.gds.
-HANDOFF_PARTITION_LAYOUT ?= build/str_partition_metal/layout
-HANDOFF_TOP_LAYOUT ?= build/str_top_metal/layout
+HANDOFF_PARTITION_LAYOUT ?= build/str_partition_release/layout
+HANDOFF_TOP_LAYOUT ?= build/str_top_release/layout
 HANDOFF_PARTITION_RUN ?= $(notdir $(patsubst %/layout,%,$(HANDOFF_PARTITION_LAYOUT)))
 HANDOFF_TOP_RUN ?= $(notdir $(patsubst %/layout,%,$(HANDOFF_TOP_LAYOUT)))
 

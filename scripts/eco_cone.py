@@ -429,19 +429,23 @@ def ports(args):
         by_value.setdefault(value, []).append(net)
 
     # Each new pin must leave the net within the fanout limit: the patch
-    # netlist tells how many pins each input takes.
+    # netlist tells how many pins each input takes. Without one, each input
+    # takes one pin, the buffer that an all-layer ECO reads it through.
     loads = {}
     for name, (master, pins) in cone.instances.items():
         cell_inputs = cone.cells[master][next(iter(cone.cells[master]))][0] if master in cone.cells else None
         for pin, net in pins.items():
             if (cell_inputs is not None and pin in cell_inputs) or (master in cone.sequential and pin not in ("Q", "Q_N")):
                 loads[net] = loads.get(net, 0) + 1
-    reads = {}
-    patch_instances, _ = read_netlist(args.patch_netlist)
-    for master, pins in patch_instances.values():
-        for pin, net in pins.items():
-            if master in cone.cells and pin not in cone.cells[master]:
-                reads[net] = reads.get(net, 0) + 1
+    if args.patch_netlist:
+        reads = {}
+        patch_instances, _ = read_netlist(args.patch_netlist)
+        for master, pins in patch_instances.values():
+            for pin, net in pins.items():
+                if master in cone.cells and pin not in cone.cells[master]:
+                    reads[net] = reads.get(net, 0) + 1
+    else:
+        reads = {port: 1 for port in inputs}
 
     def preferred(nets, port):
         room = [net for net in nets if loads.get(net, 0) + reads.get(port, 0) <= args.fanout_limit]
@@ -520,7 +524,7 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--patch", help="the patch module (ports)")
     parser.add_argument("--output", help="the port map to write (ports)")
-    parser.add_argument("--patch-netlist", help="the synthesized patch, for its pins on each input (ports)")
+    parser.add_argument("--patch-netlist", help="the synthesized patch, for its pins on each input (ports); one pin each without it")
     parser.add_argument("--fanout-limit", type=int, default=8, help="the library's fanout limit (ports)")
     args = parser.parse_args()
     try:

@@ -23,6 +23,11 @@ set width 1000
 if {[info exists ::env(WIDTH)]} {
   set width $::env(WIDTH)
 }
+# AREA, in um as x0 y0 x1 y1, shows only that part of the die.
+set area ""
+if {[info exists ::env(AREA)]} {
+  set area "-area {$::env(AREA)}"
+}
 set layers {Metal1 TopMetal1}
 if {$stage eq "final"} {
   set layers {Metal2 Metal3 Metal4 Metal5 TopMetal1}
@@ -32,7 +37,15 @@ set controls [list {gui::set_display_controls "*" visible false} \
 foreach layer $layers {
   lappend controls "gui::set_display_controls \"Layers/$layer\" visible true"
 }
-if {$stage eq "final"} {
+# HIGHLIGHT names cells, by patterns, to show alone over the cell rows,
+# without the routing.
+if {[info exists ::env(HIGHLIGHT)]} {
+  set controls [list {gui::set_display_controls "*" visible false} \
+    {gui::set_display_controls "Instances/*" visible true} {gui::set_display_controls "Layers/Metal1" visible true}]
+  foreach pattern $::env(HIGHLIGHT) {
+    lappend controls "select -type Inst -name {$pattern} -highlight 0"
+  }
+} elseif {$stage eq "final"} {
   lappend controls {gui::set_display_controls "Nets/Signal" visible true} \
     {gui::set_display_controls "Nets/Clock" visible true} \
     {gui::set_display_controls "Shape Types/Routing/*" visible true}
@@ -41,5 +54,5 @@ lappend controls \
   {gui::set_display_controls "Shape Types/Pins" visible true} \
   {gui::set_display_controls "Misc/Instances/Blockages" visible true} \
   {gui::set_display_controls "Misc/Scale bar" visible true} \
-  "save_image -width $width $image"
+  "save_image -width $width $area $image"
 gui::show [join $controls "; "] false
