@@ -406,7 +406,7 @@ These views are estimates where they rest on the partition's abstract.
 The arcs of scan chains 0 to 15, which run through the partitions, and
 every path between the top and a partition are timed through the
 partition's Liberty file. Paths inside a partition appear only as that
-file gives them. ``make flat-timing-eco`` times both levels together, and
+file gives them. ``make flat-timing-release`` times both levels together, and
 the hand-off holds the netlists and SPEF that a chip needs to do the same.
 
 ``make handoff`` on release 1.1's layouts (runs ``squelch-p3`` and
@@ -627,7 +627,7 @@ The partition's Liberty files are abstracts of its routed layout, written
 by the layout tool one corner at a time from extracted parasitics. The
 top's timing at its own level, and everything the chip derives from those
 files, rests on them, so such figures are estimates until the chip is
-timed flat. Flat timing across both levels (``make flat-timing-eco``) is
+timed flat. Flat timing across both levels (``make flat-timing-release``) is
 the project's own check of the levels together. The kit's SRAMs have
 Liberty at all three corners, so no figure rests on a typical-only model.
 The power of each partition instance at the top is taken from the
@@ -654,15 +654,24 @@ Sign-off runs
      - ``signoff/str_partition.toml``, ``signoff/str_top.toml``
      - both levels laid out again with spare cells, SIGNOFF PASS
        (``runs/12_spare_cells.rst``)
+   * - ``release-p2``, ``release-t1``
+     - ``signoff/str_partition_release.toml``,
+       ``signoff/str_top_release.toml``
+     - the release at half the threshold as an all-layer ECO on
+       ``spare-e1``'s partition, and the top re-assembled with it, SIGNOFF
+       PASS; the released design (release 1.2, ``runs/14_release_eco.rst``)
+   * - ``release-p1``
+     - ``signoff/str_partition_release.toml``
+     - the release ECO's first build, before its review, SIGNOFF PASS
    * - ``spare-e1``, ``spare-te1``
      - ``signoff/str_partition_eco.toml``, ``signoff/str_top_eco.toml``
      - the squelch ECO on the new partition and its re-assembly, SIGNOFF
-       PASS; the latest signed-off design
+       PASS; the start of the release ECO
    * - ``metal-p2``
      - ``signoff/str_partition_metal.toml``
      - the release at half the threshold as a metal-only ECO with a clock
        delay for the squelch, SIGNOFF FAIL on setup (-0.065 ns) and port
-       skew (0.668 ns); OPEN with ``signoff/pending``
+       skew (0.668 ns); OPEN with ``signoff/pending``; not released
        (``runs/13_metal_eco.rst``)
    * - ``metal-t2``
      - ``signoff/str_top_metal.toml``

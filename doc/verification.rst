@@ -532,6 +532,53 @@ test``. ``.ci/run`` on a fresh clone of commit ``ee965de``, with an empty
 ``HOME``, then passed in 1,039 s, while two sign-off runs shared the
 machine.
 
+The metal-only and the all-layer release ECO share the RTL with both
+patches, so CI now runs the bench once on it, through the release pair's
+configurations (``--only lock,design,bench``), and gives the metal-only
+pair its lock and design checks alone.
+
+Release ECO checks
+------------------
+
+The all-layer release ECO (design specification, Release ECO) is checked
+in its own stage, and each check has a failing input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - failing input
+   * - ``make check-release``
+     - setup through the new cells not negative at the slow corner, hold
+       at least 0.1 ns at the fast corner, on the ECO's extracted wires;
+       every new cell in the ECO region; every input buffer within 30 um
+       of its driver
+     - ``make release-check-fault``: each limit set past the layout
+       (setup floor 5 ns, hold margin 2 ns, a region of 10 um, a reach of
+       1 um) must fail, naming it
+   * - ``make check-release-wires``
+     - no wire of the start layout changed but those of the 31 nets whose
+       pins the ECO changed
+     - ``make release-wires-fault``: ``net2687`` moved one Metal2 pitch
+   * - ``make check-release-cone``
+     - the six ``squelched`` registers of the final netlist follow the
+       release rule on 32,768 random runs with seed 2 (the port search
+       uses seed 1 and 8,192)
+     - ``make metal-cone-fault``: the start netlist, on the release 1.1
+       rule, fails naming all six
+   * - ``make check-release-spares``
+     - the spares free by the plan's rule are the same before and after
+     - ``make release-spares-fault``: one free spare wired, and another
+       crossed by a Metal2 wire of a new net, each named alone
+
+In the review the cone check, then on seed 1 and 8,192 runs, was probed
+with 301 hand-made mutations of the first build's netlist (run
+``release-p1``: 51 cells swapped, 250 pins stuck or bits rewired), judged
+against an exhaustive model of the patch, and caught every one. Sign-off's
+``equiv`` proves the layout against the partition synthesized from both
+patches.
+
 Netlist runs
 ============
 

@@ -436,3 +436,47 @@ kit's own files (0.1.4).
      - 0
      - 660,420
      - 13_metal_eco
+   * - release-p1
+     - the release change as an all-layer ECO, first complete build
+       (before the review's fixes)
+     - whole sign-off PASS (its figures since replaced in
+       ``signoff.csv`` by ``release-p2``'s)
+     - +0.205
+     - 0
+     - +0.115
+     - ECO, routed clean
+     - 0
+     - 532,620 (5.3262e5 as printed)
+     - 14_release_eco
+   * - release-p2
+     - the release ECO with the review's fixes and a timing-driven second
+       placement (commit ``9b9d8b2``)
+     - whole sign-off PASS, recorded; 64 cells added, none moved, removed
+       or resized, 95 nets rerouted, every free spare still free
+     - +0.404 (+0.717 through the new cells in the flow's timer)
+     - 0
+     - +0.115
+     - ECO, routed clean
+     - 0
+     - 532,608
+     - 14_release_eco
+   * - release-t1
+     - the frozen top re-assembled with ``release-p2``
+     - whole sign-off PASS, recorded
+     - +0.956
+     - 0
+     - +0.103
+     - unchanged
+     - 0
+     - 660,420
+     - 14_release_eco
+   * - flat-release-1
+     - both levels flat, on ``release-p2`` and ``release-t1``
+     - flat timing PASS in both modes at both corners
+     - +0.403
+     - 0
+     - +0.079
+     - not applicable
+     - not applicable
+     - as ``release-p2``
+     - 14_release_eco

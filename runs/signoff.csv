@@ -41,6 +41,20 @@ str_partition_metal,setup_slack_ns,-0.065294
 str_partition_metal,synth_cells,28434
 str_partition_metal,timed_endpoints,24281
 str_partition_metal,wire_length_um,1.86932e+06
+str_partition_release,bench_cycles_per_symbol,2.0003
+str_partition_release,cell_area_um2,532608
+str_partition_release,core_area_um2,1.36386e+06
+str_partition_release,die_area_um2,1.42099e+06
+str_partition_release,excepted_endpoints,7802
+str_partition_release,exceptions,6
+str_partition_release,hold_slack_ns,0.114622
+str_partition_release,max_delays_ns,16
+str_partition_release,period_ns,8.68
+str_partition_release,power_mw,22.9294
+str_partition_release,setup_slack_ns,0.404341
+str_partition_release,synth_cells,28434
+str_partition_release,timed_endpoints,24281
+str_partition_release,wire_length_um,1.85874e+06
 str_top,bench_cycles_per_symbol,2.0003
 str_top,cell_area_um2,660420
 str_top,core_area_um2,3.34278e+06
@@ -83,3 +97,17 @@ str_top_metal,setup_slack_ns,0.502844
 str_top_metal,synth_cells,28123
 str_top_metal,timed_endpoints,37549
 str_top_metal,wire_length_um,3.68106e+06
+str_top_release,bench_cycles_per_symbol,2.0003
+str_top_release,cell_area_um2,660420
+str_top_release,core_area_um2,3.34278e+06
+str_top_release,die_area_um2,9.10328e+06
+str_top_release,excepted_endpoints,11774
+str_top_release,exceptions,16
+str_top_release,hold_slack_ns,0.103356
+str_top_release,max_delays_ns,64.68
+str_top_release,period_ns,8.68
+str_top_release,power_mw,134.229
+str_top_release,setup_slack_ns,0.956401
+str_top_release,synth_cells,28123
+str_top_release,timed_endpoints,37549
+str_top_release,wire_length_um,3.68106e+06
