@@ -220,6 +220,31 @@ squelch ECO's top, the partition's own run passing (levels), DRC and LVS
 passing. The strict antenna deck finds 0 markers on its GDS (``make
 strict-antenna-top-release``).
 
+Clean sign-off
+--------------
+
+Run ``clean-6`` is ``make signoff`` from a fresh clone of commit
+``0eb3b96``, beside the lock, in an empty build folder. It exited 0 after
+6,429 s, with the four partitions and then the four tops signed off side
+by side at four threads each:
+
+.. code-block:: text
+
+   SIGNOFF PASS str_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS str_partition_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF OPEN str_partition_metal (not signed off): 29 passed; open: slack, clocks; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS str_partition_release: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS str_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS str_top_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF OPEN str_top_metal (not signed off): 30 passed; open: slack, levels; not applicable: rebuilt, faults
+   SIGNOFF PASS str_top_release: 32 passed; not applicable: rebuilt, faults
+   strict_antenna: 0 markers over 31 rules
+   handoff_check: PASS, 31 views in build/handoff, 526.0 MB
+
+Every final DEF and GDS equals the working build's, the release pair's
+setup, hold and power equal ``release-p2`` and ``release-t1``, and every
+own check, failing input and flat timing case passed as above.
+
 What was not checked
 --------------------
 

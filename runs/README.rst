@@ -480,3 +480,19 @@ kit's own files (0.1.4).
      - not applicable
      - as ``release-p2``
      - 14_release_eco
+   * - clean-6
+     - all eight, ``make signoff`` from a fresh clone of commit ``0eb3b96``
+       (release 1.2) beside the lock, empty build folder
+     - exit 0 after 1 h 47 min: the six configurations without the
+       metal-only ECO SIGNOFF PASS with their recorded figures, both
+       metal-only ones SIGNOFF OPEN on ``signoff/pending`` alone; own
+       checks, their failing inputs, flat timing on the release pair, the
+       strict antenna deck and the hand-off pass; layouts equal to the
+       working build's
+     - as ``release-p2`` and ``release-t1``
+     - as above
+     - as above
+     - as above
+     - as above
+     - as above
+     - 14_release_eco
