@@ -11,6 +11,8 @@ include tools/tools.mk
 -include flow/str_top_metal.mk
 -include flow/str_partition_release.mk
 -include flow/str_top_release.mk
+-include flow/str_partition_g128.mk
+-include flow/str_top_g128.mk
 -include flow/handoff.mk
 
 .DEFAULT_GOAL := help

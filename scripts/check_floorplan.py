@@ -204,6 +204,7 @@ class Checker:
         self.failures = []
         self.notes = []
         self.eco_prefix = None
+        self.utilization_max = UTILIZATION
 
     def fail(self, message):
         self.failures.append(message)
@@ -256,9 +257,9 @@ class Checker:
             area += width * height
         utilization = area / core_area
         self.notes.append("starting utilization %.1f%% (%s)" % (100 * utilization, os.path.basename(design.path)))
-        if not UTILIZATION_FLOOR <= utilization <= UTILIZATION + 1e-6:
-            self.fail("utilization: %.2f%% at the floorplan, target %.0f%% (not under %.0f%%)"
-                      % (100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_FLOOR))
+        if not UTILIZATION_FLOOR <= utilization <= self.utilization_max + 1e-6:
+            self.fail("utilization: %.2f%% at the floorplan, target %.0f%% (not under %.0f%% nor over %.1f%%)"
+                      % (100 * utilization, 100 * UTILIZATION, 100 * UTILIZATION_FLOOR, 100 * self.utilization_max))
 
     # macros: count, orientation, places, halos, channel, ECO region
     def check_macros(self, design):
@@ -553,6 +554,9 @@ def main():
     ])
     parser.add_argument("--eco-cells", metavar="PREFIX",
                         help="the layout is after the ECO: cells named PREFIX* must lie in the ECO region")
+    parser.add_argument("--utilization-max", type=float, default=UTILIZATION,
+                        help="highest starting utilization, for a grade that keeps the released outline "
+                             "with more cells (default: the target)")
     parser.add_argument("--only", action="append",
                         choices=["settings", "outline", "macros", "pins", "scan", "layers"],
                         help="run only these checks")
@@ -570,6 +574,7 @@ def main():
         return 1
     checker = Checker(lef, settings, limits, plan)
     checker.eco_prefix = args.eco_cells
+    checker.utilization_max = args.utilization_max
     if "settings" in only:
         checker.check_settings()
     if "outline" in only:

@@ -24,3 +24,8 @@ set routed_hold_margin 0.1
 set routed_repair_hook tools/hooks/routed_repair.tcl
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+
+# A grade of this level (GRADE_SETTINGS) overlays these settings with its own.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
+}

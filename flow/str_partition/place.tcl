@@ -17,6 +17,11 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains $scan_chains clk scan_in scan_out $scan_band_height
 global_placement -incremental -density $place_density
 
+# a grade's own step after global placement (place_hook in its settings)
+if {[info exists place_hook]} {
+  source $place_hook
+}
+
 # spare groups on a grid over the core
 set block [ord::get_db_block]
 set core [$block getCoreArea]

@@ -63,3 +63,8 @@ set spare_macro_clearance 12.0
 set spare_keepouts {}
 set spare_search_rings 40
 set worst_slack_limit -0.43
+
+# A grade of this level (GRADE_SETTINGS) overlays these settings with its own.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -17,6 +17,11 @@ set_routing_layers -signal $signal_layers
 # top's registers are balanced against the partitions' flops.
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 
+# a grade's own step on the built tree (clock_tree_hook in its settings)
+if {[info exists clock_tree_hook]} {
+  source $clock_tree_hook
+}
+
 # Port budgets count from the mean clock arrival, which exists only now,
 # so the constraints are read again with the tree in place.
 set ::clock_tree_built 1

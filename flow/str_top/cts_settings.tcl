@@ -6,3 +6,8 @@ source flow/str_top/settings.tcl
 set clock_cluster_size 8
 set clock_max_skew 0.15
 set hold_margin 0.1
+
+# A grade of this level (GRADE_SETTINGS) overlays these settings with its own.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -15,3 +15,8 @@ set port_hold_rounds 3
 set bank_pattern *u_memory
 set bank_hold_margin 0.15
 set corner_capacitance {slow 1.12 fast 0.88}
+
+# A grade of this level (GRADE_SETTINGS) overlays these settings with its own.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -51,6 +51,11 @@ set partition_height [expr {double([$partition getHeight]) / $dbu}]
 set die_width [expr {2 * $partition_width + $partition_channel}]
 set spine_target [expr {($cell_area + $bank_area) / $utilization}]
 set spine_rows [expr {2 * int(ceil($spine_target / $die_width / $row_height / 2))}]
+# A grade keeps the released spine (fixed_spine_rows in its settings),
+# whatever the area of its own cells.
+if {[info exists fixed_spine_rows]} {
+  set spine_rows $fixed_spine_rows
+}
 set spine_height [expr {$spine_rows * $row_height}]
 set die_height [expr {2 * $partition_height + $spine_height}]
 set spine_y0 $partition_height

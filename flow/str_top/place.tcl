@@ -37,6 +37,11 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains
 global_placement -incremental -timing_driven -density $place_density
 
+# a grade's own step after global placement (place_hook in its settings)
+if {[info exists place_hook]} {
+  source $place_hook
+}
+
 # spare groups along the spine
 # One row of groups runs along the middle of each logic band, away from the
 # bank pins on the band's inner edge and the partition pins on its outer one.

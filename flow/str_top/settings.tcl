@@ -68,3 +68,8 @@ set spare_search_rings 40
 set ocv_derate 0.05
 set setup_uncertainty 0.26
 set worst_slack_limit -0.43
+
+# A grade of this level (GRADE_SETTINGS) overlays these settings with its own.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
+}

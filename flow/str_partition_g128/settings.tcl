@@ -1,0 +1,22 @@
+# str_partition 128 MHz grade: settings over those of the released partition
+#
+# Read after each of the released partition's settings files (GRADE_SETTINGS),
+# so everything not named here is as released: floorplan rules, pin groups,
+# grid, scan, spares, repair margins and routing.
+
+set netlist build/str_partition_g128/synth/str_partition.v
+set func_sdc constraints/str_partition_g128.func.sdc
+if {![info exists ::env(LAYOUT_DIR)]} {
+  set layout_dir build/str_partition_g128/layout
+}
+file mkdir $layout_dir
+
+# The released outline: 3,512 sites by 217 rows and the margins, the same
+# pins, macros and grid (plan, 128 MHz grade).
+set fixed_die {1685.76 842.94}
+
+# Memory reads: capture flops at the data pins, and each memory clocked a
+# leaf buffer ahead of them (plan, 128 MHz grade).
+set read_memory_cells [list $response_table_cell $skirt_buffer_cell]
+set place_hook flow/str_partition_g128/place_hook.tcl
+set clock_tree_hook flow/str_partition_g128/clock_tree_hook.tcl
