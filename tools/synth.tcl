@@ -1,7 +1,7 @@
 # Synthesis of one level with gatesyn
-#   gatesyn tools/synth.tcl top=NAME out=DIR sdc=FILE [box=MODULE] [box_lib=LIB] [names=words|flat] [threads=N] RTL...
+#   gatesyn tools/synth.tcl top=NAME out=DIR sdc=FILE [box=MODULE] [box_lib=LIB] [names=words|flat] [effort=LEVEL] [threads=N] RTL...
 
-set options [dict create threads 8 box "" box_lib "" names words]
+set options [dict create threads 8 box "" box_lib "" names words effort medium]
 set sources {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -84,7 +84,7 @@ puts "synth.tcl: [llength $gates] clock gates held"
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
 # build
-synthesize -stages $out/stages -removed $out/removed.txt
+synthesize -effort [dict get $options effort] -stages $out/stages -removed $out/removed.txt
 
 # reports
 report_results > $out/results.txt

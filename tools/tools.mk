@@ -24,12 +24,13 @@ SYNTH_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(SYNTH_CORNER).lib \
 SYNTH_FILES := tools/synth.tcl tools/tools.mk
 
 # Synthesis of one level into folder OUT:
-#   $(call synthesize,TOP,OUT,SDC,RTL[,BLACK BOX[,ITS LIBERTY[,ARRAY NAMES]]])
-# ARRAY NAMES is words (the default) or flat; see synth.tcl.
+#   $(call synthesize,TOP,OUT,SDC,RTL[,BLACK BOX[,ITS LIBERTY[,ARRAY NAMES[,EFFORT]]]])
+# ARRAY NAMES is words (the default) or flat, EFFORT the tool's effort
+# (medium unless given); see synth.tcl.
 synthesize = \
 	mkdir -p $(2) && \
 	$(SYNTH) tools/synth.tcl top=$(1) out=$(2) sdc=$(3) threads=$(TOOL_THREADS) \
-		$(if $(5),box=$(5)) $(if $(6),box_lib=$(6)) $(if $(7),names=$(7)) $(4) > $(2)/synth.log 2>&1 || \
+		$(if $(5),box=$(5)) $(if $(6),box_lib=$(6)) $(if $(7),names=$(7)) $(if $(8),effort=$(8)) $(4) > $(2)/synth.log 2>&1 || \
 	{ tail -n 30 $(2)/synth.log; exit 1; }
 
 # Synthesis of a small combinational module onto the cells named, for an
