@@ -20,13 +20,15 @@ run_grade_partition = GRADE_SETTINGS=$(G_P_GRADE) $(PNR_RUN) $(1) > $(2) 2>&1 ||
 	route-partition-g128 gds-partition-g128 views-partition-g128 equiv-partition-g128
 
 # synthesis of the RTL with both patches, as the metal-only and release
-# ECOs' reference netlist, at the grade's period
+# ECOs' reference netlist, at the grade's period and the tool's high effort
+# (plan, 128 MHz grade)
+G_SYNTH_EFFORT := high
 $(G_P_SYNTH).key: $(METAL_SRC)/applied FORCE
 	@mkdir -p $(G_P)
-	@$(call stage_key,$@,$(SYNTH_VERSION),$(METAL_PARTITION_RTL) $(G_P_SDC) $(SYNTH_FILES))
+	@$(call stage_key,$@,$(SYNTH_VERSION) effort=$(G_SYNTH_EFFORT),$(METAL_PARTITION_RTL) $(G_P_SDC) $(SYNTH_FILES))
 
 $(G_P_NETLIST): $(G_P_SYNTH).key
-	$(call synthesize,str_partition,$(G_P_SYNTH),$(G_P_SDC),$(METAL_PARTITION_RTL))
+	$(call synthesize,str_partition,$(G_P_SYNTH),$(G_P_SDC),$(METAL_PARTITION_RTL),,,,$(G_SYNTH_EFFORT))
 	@python3 scripts/cell_summary.py $(G_P_SYNTH)/cells.txt $(G_P_SYNTH)/slack.txt | tee $(G_P_SYNTH)/summary.txt
 
 synth-partition-g128: $(G_P_NETLIST)

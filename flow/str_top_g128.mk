@@ -1,0 +1,123 @@
+# str_top 128 MHz grade: synthesis at the grade's period against the
+# grade's partition, then the released top's stages with the grade's
+# settings over them, to GDS
+
+G_T := build/str_top_g128
+G_T_SYNTH := $(G_T)/synth
+G_T_LAYOUT := $(G_T)/layout
+G_T_SDC := constraints/str_top_g128.func.sdc
+G_T_NETLIST := $(G_T_SYNTH)/str_top.v
+G_T_RTL := $(shell python3 scripts/design_files.py designs/str_top_g128.json)
+G_T_GRADE := flow/str_top_g128/settings.tcl
+G_T_GRADE_FILES := $(G_T_GRADE) flow/str_top_g128/place_hook.tcl flow/str_top_g128/clock_tree_hook.tcl \
+	flow/common/macro_reads.tcl
+G_T_PARTITION_LEF := $(G_P_LAYOUT)/str_partition.lef
+G_T_PARTITION_LIBS := $(sort $(G_P_VIEWS))
+
+# $(call run_grade_top,SCRIPT,LOG)
+run_grade_top = GRADE_SETTINGS=$(G_T_GRADE) $(PNR_RUN) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+
+.PHONY: synth-top-g128 floorplan-top-g128 place-top-g128 cts-top-g128 route-top-g128 gds-top-g128 \
+	check-floorplan-top-g128 pin-table-g128
+
+# synthesis, with the grade's partition as a black box timed by its slow view
+$(G_T_SYNTH).key: $(METAL_SRC)/applied $(G_P_LAYOUT)/str_partition_slow.lib FORCE
+	@mkdir -p $(G_T)
+	@$(call stage_key,$@,$(SYNTH_VERSION) names=$(T_ARRAY_NAMES),$(G_T_RTL) $(G_T_SDC) $(SYNTH_FILES) \
+		$(G_P_LAYOUT)/str_partition_slow.lib)
+
+$(G_T_NETLIST): $(G_T_SYNTH).key
+	$(call synthesize,str_top,$(G_T_SYNTH),$(G_T_SDC),$(G_T_RTL),str_partition,$(G_P_LAYOUT)/str_partition_slow.lib,$(T_ARRAY_NAMES))
+	@python3 scripts/cell_summary.py $(G_T_SYNTH)/cells.txt $(G_T_SYNTH)/slack.txt | tee $(G_T_SYNTH)/summary.txt
+
+synth-top-g128: $(G_T_NETLIST)
+
+# floorplan: the released die, partition places, banks, pins and grid
+$(G_T_LAYOUT)/floorplan.key: $(G_T_NETLIST) $(G_T_PARTITION_LEF) FORCE
+	@mkdir -p $(G_T_LAYOUT)
+	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(G_T_NETLIST) $(G_T_PARTITION_LEF) $(G_T_SDC) $(T_COMMON) \
+		$(T_SETTINGS) $(G_T_GRADE_FILES) flow/str_top/floorplan.tcl flow/str_top/scan.tcl flow/str_top/pdn.tcl)
+
+$(G_T_LAYOUT)/2_floorplan.def: $(G_T_LAYOUT)/floorplan.key
+	$(call run_grade_top,flow/str_top/floorplan.tcl,$(G_T_LAYOUT)/2_floorplan.log)
+	@grep -E '^(floorplan|pins|scan):' $(G_T_LAYOUT)/2_floorplan.log
+
+floorplan-top-g128: $(G_T_LAYOUT)/2_floorplan.def
+
+# placement, with the banks' capture flops at their data pins
+$(G_T_LAYOUT)/place.key: $(G_T_LAYOUT)/2_floorplan.def $(G_T_PARTITION_LIBS) FORCE
+	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(G_T_LAYOUT)/2_floorplan.def $(G_T_SDC) $(T_COMMON) \
+		$(T_SETTINGS) $(G_T_GRADE_FILES) flow/str_top/place.tcl flow/str_top/scan.tcl flow/str_top/crossing.tcl \
+		flow/common/spares.tcl $(G_T_PARTITION_LIBS))
+
+$(G_T_LAYOUT)/3_place.def: $(G_T_LAYOUT)/place.key
+	$(call run_grade_top,flow/str_top/place.tcl,$(G_T_LAYOUT)/3_place.log)
+	@grep -E '^(scan|place|macro_reads):|Total  ' $(G_T_LAYOUT)/3_place.log
+
+place-top-g128: $(G_T_LAYOUT)/3_place.def
+
+# clock tree, with each bank clocked ahead of its capture flops, and repair
+$(G_T_LAYOUT)/cts.key: $(G_T_LAYOUT)/3_place.def $(G_T_PARTITION_LIBS) FORCE
+	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(G_T_LAYOUT)/3_place.def $(G_T_SDC) $(T_COMMON) \
+		$(T_CTS_SETTINGS) $(G_T_GRADE_FILES) flow/str_top/cts.tcl $(G_T_PARTITION_LIBS))
+
+$(G_T_LAYOUT)/4_cts.def: $(G_T_LAYOUT)/cts.key
+	$(call run_grade_top,flow/str_top/cts.tcl,$(G_T_LAYOUT)/4_cts.log)
+	@grep -E '^(cts|macro_reads):|^Design area' $(G_T_LAYOUT)/4_cts.log
+
+cts-top-g128: $(G_T_LAYOUT)/4_cts.def
+
+# antenna diodes, global and detailed routing, fill
+$(G_T_LAYOUT)/route.key: $(G_T_LAYOUT)/4_cts.def $(G_T_PARTITION_LIBS) FORCE
+	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(G_T_LAYOUT)/4_cts.def $(G_T_SDC) $(T_COMMON) \
+		$(T_ROUTE_SETTINGS) $(G_T_GRADE_FILES) flow/str_top/route.tcl flow/str_top/crossing.tcl $(G_T_PARTITION_LIBS))
+
+$(G_T_LAYOUT)/5_route.def: $(G_T_LAYOUT)/route.key
+	$(call run_grade_top,flow/str_top/route.tcl,$(G_T_LAYOUT)/5_route.log)
+	@grep -E '^(route):|^Design area' $(G_T_LAYOUT)/5_route.log
+
+# ECO on the routed database: port and bank pin hold
+$(G_T_LAYOUT)/eco.key: $(G_T_LAYOUT)/5_route.def $(G_T_PARTITION_LIBS) FORCE
+	@$(call stage_key,$@,$(PNR_VERSION) $(TOOL_THREADS),$(G_T_LAYOUT)/5_route.def $(G_T_SDC) $(T_COMMON) \
+		$(T_ECO_SETTINGS) $(G_T_GRADE_FILES) flow/str_top/eco.tcl $(G_T_PARTITION_LIBS))
+
+$(G_T_LAYOUT)/final.def: $(G_T_LAYOUT)/eco.key
+	$(call run_grade_top,flow/str_top/eco.tcl,$(G_T_LAYOUT)/6_eco.log)
+	@grep -E '^eco:' $(G_T_LAYOUT)/6_eco.log
+
+route-top-g128: $(G_T_LAYOUT)/final.def
+
+# GDS, with the grade partition's own GDS
+G_T_PARTITION_GDS := $(G_P_LAYOUT)/final.gds
+G_T_LEFS := $(filter-out $(T_PARTITION_LEF),$(T_LEFS)) $(G_T_PARTITION_LEF)
+G_T_CELL_GDS := $(G_T_PARTITION_GDS) $(filter-out $(T_PARTITION_GDS),$(T_CELL_GDS))
+
+$(G_T_LAYOUT)/gds.key: $(G_T_LAYOUT)/final.def $(G_T_PARTITION_GDS) FORCE
+	@$(call stage_key,$@,$(KLAYOUT_VERSION),$(G_T_LAYOUT)/final.def scripts/merge_gds.py $(G_T_LEFS) $(G_T_CELL_GDS) $(T_LAYER_MAP))
+
+$(G_T_LAYOUT)/final.gds: $(G_T_LAYOUT)/gds.key
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def=$(G_T_LAYOUT)/final.def -rd out=$@ -rd top=str_top \
+		-rd lefs="$(G_T_LEFS)" -rd gds="$(G_T_CELL_GDS)" -rd map=$(T_LAYER_MAP) \
+		> $(G_T_LAYOUT)/7_gds.log 2>&1 || { tail -n 30 $(G_T_LAYOUT)/7_gds.log; exit 1; }
+	@grep -E '^gds:' $(G_T_LAYOUT)/7_gds.log
+
+gds-top-g128: $(G_T_LAYOUT)/final.gds
+
+# The floorplan against the plan and against the released top's: die,
+# rows, pins, partitions, banks and grid as released. The west-edge pins
+# keep the order frozen at RTL freeze.
+check-floorplan-top-g128: $(G_T_LAYOUT)/2_floorplan.def $(G_T_LAYOUT)/final.def $(T_LAYOUT)/2_floorplan.def
+	python3 scripts/check_top_floorplan.py --partition-lef $(G_T_PARTITION_LEF) \
+		--floorplan $(G_T_LAYOUT)/2_floorplan.def --placed $(G_T_LAYOUT)/final.def
+	python3 scripts/same_floorplan.py --released $(T_LAYOUT)/2_floorplan.def --grade $(G_T_LAYOUT)/2_floorplan.def
+
+pin-table-g128: $(G_T_LAYOUT)/final.def
+	python3 scripts/pin_table.py $(G_T_LAYOUT)/final.def --csv $(G_T)/pins.csv --frozen $(T_FROZEN_PINS)
+
+# The README's picture of the grade's routed top, committed with this rule
+doc/images/str_top_g128_final.png: $(G_T_LAYOUT)/final.def flow/str_top/picture.tcl
+	mkdir -p doc/images
+	GRADE_SETTINGS=$(G_T_GRADE) STAGE=final WIDTH=640 IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit flow/str_top/picture.tcl \
+		> $(G_T_LAYOUT)/readme_final_picture.log 2>&1 || { tail -n 30 $(G_T_LAYOUT)/readme_final_picture.log; exit 1; }
+	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
