@@ -1375,3 +1375,190 @@ that its local queue never holds more than two words (commit ``c97f5c3``,
 synthesized partition netlist is byte for byte the one of ``92e4d5f``. The
 squelch is added as a patch in ``eco/`` (Squelch), so ``rtl/`` still
 rebuilds the frozen layouts.
+
+128 MHz grade
+=============
+
+The grade is the released function laid out again for a sample clock of
+128 MHz (7.8125 ns), 10/9 of 115.2 MHz, which carries 2.667 Msym/s per
+carrier at six carriers a partition. The function is release 1.2's: the RTL
+frozen at ``92e4d5f`` with ``eco/01_squelch_rtl.patch`` and
+``eco/02_squelch_release.patch``, as ``make eco-metal-src`` writes it,
+synthesized whole at the grade's period, so the squelch and its release are
+ordinary logic here. No RTL change is planned, and none was needed (see
+Paths below). Every latency that the specification states, the 8-cycle
+skirt budget among them, counts in cycles and is unchanged. The levels are
+``str_partition_g128`` and ``str_top_g128``, with the clocks, modes and
+port prefixes of the released block. ``rtl/``, both patches and every 1.x
+configuration and layout stay as they are.
+
+Budgets and margins
+-------------------
+
+The grade's functional constraints (``constraints/str_partition_g128.func.sdc``,
+``constraints/str_top_g128.func.sdc``) set the period once each; every
+budget below is computed from it. Shift mode is the released one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``clk`` in ``func``
+     - 7.8125 ns; ``clk_reg`` 20 ns; every clock 40 ns in ``shift``
+   * - uncertainty, derates
+     - 0.26 ns setup, 0.05 ns hold; 0.95 early and 1.05 late on cells and
+       wires, as released
+   * - partition port, max
+     - 0.6 x 7.8125 = 4.688 ns on the top's side, min 0
+   * - left inside the partition
+     - 7.8125 - 4.688 - 0.26 = 2.87 ns from flop to pin or pin to flop
+       (3.21 ns at 115.2 MHz)
+   * - top's scan ports in ``func``
+     - 0.4 x 7.8125 = 3.125 ns outside
+   * - sample, symbol and register ports
+     - 3.5, 3.9 and 9.0 ns, the specification's, as released
+   * - resets and ``clk``/``clk_reg`` crossings
+     - bounded to one sample period, 7.8125 ns
+   * - hold
+     - repaired with 0.1 ns on extracted wires at both levels, and the
+       top's ECO stage gives input ports and bank pins 0.15 ns at the fast
+       corner's wires, as released
+
+Sign-off judges the port budgets as percentages of the period
+(``input_pct``, ``output_pct``), so they follow it.
+
+Paths
+-----
+
+Each path class, what it had at 115.2 MHz, what the released layout gives
+at 7.8125 ns, and the slack at the slow corner that the grade aims for at
+sign-off. "Released at 7.8125 ns" is flat timing of the released pair
+(runs ``release-p2`` and ``release-t1``) with only the clock's period cut,
+a reading and not a layout; the global-route figure is the released
+partition's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - released
+     - released at 7.8125 ns
+     - aim
+     - how
+   * - two-port reads, skirt buffer (partition)
+     - flop behind a buffer, macro clocked 0.12 ns after it
+     - -0.03 ns at sign-off's derates, 0.00 ns flat
+     - +0.10 ns
+     - capture flops at the data pins, macro clocked ahead (below)
+   * - two-port reads, eight banks (top)
+     - read into the top's ``u_bankN.read_data`` flops
+     - +0.089 ns (bank 6)
+     - +0.10 ns
+     - the same at the top
+   * - response table reads
+     - 5.0 to 5.5 ns access
+     - +1.32 ns
+     - +1.0 ns
+     - the same rules; it has margin
+   * - memories' own inputs (address, data, enables)
+     - met with margin
+     - +2.79 ns (banks), +1.83 ns (skirt buffer), +3.65 ns (table)
+     - +1.0 ns
+     - checked as every endpoint; the earlier clock costs 0.1 to 0.2 ns
+   * - Farrow to Gardner datapath
+     - +0.845 ns at global route (8.68 ns)
+     - -0.02 ns
+     - +0.15 ns
+     - synthesis at the tool's high effort
+   * - spine's bank and skirt links (partition ports)
+     - +0.92 ns into a partition input, +1.41 ns out of one (flat, ``route-t2``)
+     - each side's budget 0.35 to 0.52 ns shorter
+     - +0.10 ns at each level and flat
+     - budgets of 60/40 from the period; resynthesis of both sides
+   * - register relay (``rr_rdata``)
+     - met
+     - -0.46 ns
+     - +0.10 ns
+     - resynthesis at the period
+   * - scan shift
+     - 40 ns
+     - unchanged
+     - hold +0.10 ns in the flow
+     - the released chains and constraints
+   * - hold, fast corner
+     - +0.115 ns (partition), +0.103 ns (top), +0.079 ns flat
+     - unchanged by the period
+     - +0.05 ns at sign-off and flat
+     - repair on extracted wires with 0.1 ns, as released
+
+The two-port macro bounds the grade. Its read access at the slow corner is
+6.45 to 6.86 ns over its Liberty table, 6.96 ns with the 5% late derate at
+the load of one flop. With 0.26 ns of uncertainty and 0.34 ns of scan-flop
+setup, a flop at the read-data pins keeps 7.8125 - 6.96 - 0.26 - 0.34 =
+0.25 ns when the macro and the flop are clocked together. In the released
+partition a buffer (``rebuffer149``, 0.25 ns) sat on that wire and the
+macro's clock came from a leaf of its own, 0.12 ns after its flops'; the
+same layout at 7.8125 ns misses by about 0.03 ns.
+
+Every memory therefore keeps three rules, at both levels
+(``flow/common/macro_reads.tcl``, through the grade's settings):
+
+* *Capture flops at the data pins.* A memory's capture flop is a flop whose
+  D pin is the only load of one of its ``DOUT`` pins. After global
+  placement each is put beside its pin, just outside the memory's halo on
+  the side that the pin faces, and legalization moves it onto sites. A
+  buffer that synthesis or placement left alone on that wire is taken out
+  (56 in the grade partition's placement), and the net is kept from repair
+  (``setDoNotTouch``), so no cell stands between pin and flop.
+* *The memory's clock no later than its flops'.* After the clock tree each
+  clock pin of the memory (``A_CLK``, ``B_CLK``) is moved from its own leaf
+  to the net above the leaf buffers of its capture flops, the level that
+  most of them share, so the memory is clocked one leaf buffer, 0.15 to
+  0.2 ns, ahead of them. A leaf left without a load is removed. Only a
+  non-inverting leaf is climbed.
+* *The memory's own input setup is checked.* Address, data and enable pins
+  are ordinary endpoints of the layout's repair and of sign-off, and the
+  earlier clock shortens their paths by the same 0.15 to 0.2 ns, against
+  the 1.8 ns and more that they have.
+
+Hold into a memory gains from the earlier clock, and hold from its data
+pins to the capture flops has the memory's fast-corner access of about
+2 ns.
+
+Synthesis
+---------
+
+Synthesis reads the grade's functional constraints, so it builds for the
+period and the port budgets that layout and sign-off use; its own estimate
+of the layout (``FLOW-040``) is its guide. The partition is built at the
+tool's high effort (``tools/`` names the option), which also builds at the
+default and keeps the better: at the default the Gardner's product path
+(``u_gardner.left_q`` to ``error_shifted`` and ``addend``, some 30 gates)
+ended at -0.005 ns on extracted wires in the flow and +0.089 ns at
+sign-off (trial ``g128-x1``); at high effort it is +0.234 and +0.249 ns
+(trial ``g128-x2``), with 4% fewer cells. The top is built at the default
+effort against the grade partition's slow view.
+
+Floorplan, spares and layout
+----------------------------
+
+The layout runs the released stage scripts with the grade's settings read
+after the released ones (``flow/str_partition_g128/``,
+``flow/str_top_g128/``). The outline is given rather than derived from the
+cell area: 1,685.76 x 842.94 um for the partition, and the released
+262-row spine for the top. Pins, pin order, macro places, rows, the
+partial blockage and the grid then come from the same rules, and
+``make check-floorplan-partition-g128`` and ``check-floorplan-top-g128``
+compare them with the released floorplans element by element
+(``scripts/same_floorplan.py``). The grade's cells start at 52.8% of the
+partition's core, above the released 52%; the floorplan check allows up
+to 55%. Spares follow the released rule (8 x 4 groups in the partition,
+20 along each logic band at the top). The hooks change nothing for the
+released levels: with them in place, ``make`` rebuilt all 63 of 1.x's
+netlists, layouts, views and GDS byte for byte.
+
+Sign-off keeps the released layouts' ports, pins, pin order and outline
+through ``[frozen]``. Flat timing on the grade pair, its failing inputs at
+the grade's period, the hand-off views and the strict antenna deck are run
+as for release 1.2.
