@@ -11,7 +11,7 @@ flat-timing:
 	@status=0; \
 	for case in $(FLAT_CASES); do \
 	  mode=$${case%%/*}; corner=$${case##*/}; log=$(FLAT_REPORT_DIR)/$${mode}_$$corner.log; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_RUN=$(FLAT_TOP_RUN) \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_RUN=$(FLAT_TOP_RUN) $(if $(FLAT_FUNC_SDC),FLAT_FUNC_SDC=$(FLAT_FUNC_SDC)) \
 	    FLAT_PARTITION_RUN=$(FLAT_PARTITION_RUN) FLAT_REPORT_DIR=$(FLAT_REPORT_DIR) \
 	    $(PNR_RUN) flow/flat/timing.tcl > $$log 2>&1 || status=1; \
 	  grep -h "^flat_timing" $$log || { echo "flat_timing: no result for $$case, see $$log"; status=1; }; \

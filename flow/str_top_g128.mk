@@ -121,3 +121,65 @@ doc/images/str_top_g128_final.png: $(G_T_LAYOUT)/final.def flow/str_top/picture.
 		$(OPENROAD) -no_splash -exit flow/str_top/picture.tcl \
 		> $(G_T_LAYOUT)/readme_final_picture.log 2>&1 || { tail -n 30 $(G_T_LAYOUT)/readme_final_picture.log; exit 1; }
 	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
+
+# Memory reads of the grade pair, on the sign-off runs' layouts and
+# parasitics: each read data pin drives one flop within 100 um, and each
+# memory is clocked no later than its earliest capture flop at both corners.
+# The released pair, whose partition reads its memories through buffers and
+# from flops up to 166 um away, must fail it.
+MACRO_READ_REACH := 100
+G_P_MEMORIES := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+G_T_MEMORIES := RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# $(call macro_reads,RUN,SDC,MEMORIES,LOG[,PARTITION RUN])
+macro_reads = READS_DEF=$(1)/layout/final.def READS_SPEF_slow=$(1)/parasitics/slow_1p08V_125C.spef \
+	READS_SPEF_fast=$(1)/parasitics/fast_1p32V_m40C.spef READS_SDC=$(2) READS_MEMORIES="$(3)" \
+	READS_REACH_UM=$(MACRO_READ_REACH) \
+	$(if $(5),READS_BLOCK_LEF=$(5)/str_partition.lef READS_BLOCK_LIB_slow=$(5)/str_partition_slow.lib \
+		READS_BLOCK_LIB_fast=$(5)/str_partition_fast.lib) \
+	$(PNR_RUN) flow/common/check_macro_reads.tcl > $(4) 2>&1; status=$$?; grep -E '^check_macro_reads: (FAIL|PASS|.*worst read)' $(4); \
+	grep -q '^check_macro_reads: PASS' $(4) && [ $$status -eq 0 ]
+
+check-macro-reads-g128:
+	@mkdir -p $(G_P) $(G_T)
+	@$(call macro_reads,build/signoff/str_partition_g128,$(G_P_SDC),$(G_P_MEMORIES),$(G_P)/macro_reads.log)
+	@$(call macro_reads,build/signoff/str_top_g128,$(G_T_SDC),$(G_T_MEMORIES),$(G_T)/macro_reads.log,$(G_P_LAYOUT))
+
+macro-reads-fault:
+	@mkdir -p $(G_P)
+	@if $(call macro_reads,build/signoff/str_partition_release,$(P_SDC),$(G_P_MEMORIES),$(G_P)/macro_reads_fault.log); then \
+		echo "check_macro_reads: the released partition passed, the check is broken"; exit 1; fi
+	@grep -q "not a flop's D pin" $(G_P)/macro_reads_fault.log && grep -q "um away" $(G_P)/macro_reads_fault.log || \
+		{ echo "check_macro_reads: the released partition failed for another reason, see $(G_P)/macro_reads_fault.log"; exit 1; }
+	@echo "check_macro_reads: the released partition fails on its buffered and distant reads, as it must"
+
+# Own checks of the grade pair, as for the released pair: scan shift and
+# reset on the grade's netlists, the pins and floorplans against the
+# released ones, the memory reads, flat timing and the strict antenna deck,
+# each with its failing input.
+G128_CHECK_VARS := PARTITION_SIM_NETLIST=$(G_P_LAYOUT)/final.v PARTITION_SCAN_LOG=$(G_P_LAYOUT)/3_place.log \
+	TOP_SIM_NETLIST=$(G_T_LAYOUT)/final.v TOP_SCAN_LOG=$(G_T_LAYOUT)/3_place.log \
+	FLAT_TOP_RUN=build/signoff/str_top_g128 FLAT_PARTITION_RUN=build/signoff/str_partition_g128 \
+	FLAT_REPORT_DIR=build/flat_g128 FLAT_FUNC_SDC=$(G_T_SDC) \
+	T_ANTENNA=$(G_T)/antenna T_ANTENNA_GDS=$(G_T_LAYOUT)/final.gds
+G128_OWN_CHECKS := scan-shift-partition scan-shift-top reset-x-partition reset-x-top pin-table-g128 \
+	check-floorplan-partition-g128 check-floorplan-top-g128 check-macro-reads-g128
+
+own-checks-g128:
+	$(MAKE) --no-print-directory $(G128_OWN_CHECKS) $(G128_CHECK_VARS)
+
+own-checks-faults-g128:
+	$(MAKE) --no-print-directory own-checks-faults macro-reads-fault $(G128_CHECK_VARS)
+
+flat-timing-g128:
+	$(MAKE) --no-print-directory flat-timing $(G128_CHECK_VARS)
+
+flat-timing-fault-g128:
+	$(MAKE) --no-print-directory flat-timing-fault $(G128_CHECK_VARS) \
+		FLAT_FAULTS="flat_half_period_g128:setup flat_partition_slow:clock_offset"
+
+strict-antenna-top-g128:
+	$(MAKE) --no-print-directory strict-antenna-top $(G128_CHECK_VARS)
+
+.PHONY: check-macro-reads-g128 macro-reads-fault own-checks-g128 own-checks-faults-g128 flat-timing-g128 \
+	flat-timing-fault-g128 strict-antenna-top-g128

@@ -60,12 +60,13 @@ name = "shift"
 sdc = ["constraints/str_top.shift.sdc"]
 
 # Scan ports carry no functional data, but keep 40% of the sample period
-# outside in functional mode as in shift, 3.125 ns at the grade's period.
+# outside in functional mode as in shift, 0.4 x 7.8125 = 3.125 ns, also on
+# chain 19, whose flops are on clk_reg.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_ns = [0.0, 3.125]
+output_ns = [0.0, 3.125]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -17,36 +17,60 @@ proc read_memories {masters} {
   return $memories
 }
 
-# Takes out a buffer that stands alone between a DOUT pin of MEMORY and a
-# flop's D pin, as synthesis may leave one there, so that the flop reads the
-# pin directly. Returns the number taken out.
+# Takes out the buffers and inverter pairs that synthesis or placement left
+# alone between a DOUT pin of MEMORY and a flop's D pin, so that the flop
+# reads the pin directly. Only a chain of single-load cells with an even
+# number of inverters is taken out. Returns the number of cells removed.
 proc remove_read_buffers {memory} {
   set removed 0
   foreach iterm [$memory getITerms] {
     if {![string match *DOUT* [[$iterm getMTerm] getName]]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    set loads [lmap load [$net getITerms] {expr {$load eq $iterm ? [continue] : $load}}]
-    if {[llength $loads] != 1} continue
-    set buffer [[lindex $loads 0] getInst]
-    if {![string match *_buf_* [[$buffer getMaster] getName]]} continue
-    set output [lindex [lmap term [$buffer getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-    set far [$output getNet]
-    if {$far eq "NULL"} continue
-    set far_loads [lmap load [$far getITerms] {expr {$load eq $output ? [continue] : $load}}]
-    if {[llength $far_loads] != 1 || [llength [$far getBTerms]] != 0} continue
-    set d [lindex $far_loads 0]
-    if {[[$d getMTerm] getName] ne "D" || ![[[$d getInst] getMaster] isSequential]} continue
-    $d disconnect
-    foreach term [$buffer getITerms] {
-      if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
-        $term disconnect
+    set chain {}
+    set inversions 0
+    set current $net
+    set d ""
+    while {1} {
+      set loads [lmap load [$current getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      if {[llength $loads] != 1 || [llength [$current getBTerms]] != 0} break
+      set load [lindex $loads 0]
+      set cell [$load getInst]
+      set master [[$cell getMaster] getName]
+      if {[[$load getMTerm] getName] eq "D" && [[$cell getMaster] isSequential]} {
+        set d $load
+        break
       }
+      if {[string match *_buf_* $master]} {
+      } elseif {[string match *_inv_* $master]} {
+        incr inversions
+      } else {
+        break
+      }
+      set output [lindex [lmap term [$cell getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+      if {$output eq "" || [$output getNet] eq "NULL"} break
+      lappend chain $cell
+      set current [$output getNet]
     }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $far
+    if {$d eq "" || [llength $chain] == 0 || $inversions % 2 != 0} continue
+    $d disconnect
+    foreach cell $chain {
+      set nets {}
+      foreach term [$cell getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+          if {[$term isOutputSignal]} {
+            lappend nets [$term getNet]
+          }
+          $term disconnect
+        }
+      }
+      odb::dbInst_destroy $cell
+      foreach output_net $nets {
+        odb::dbNet_destroy $output_net
+      }
+      incr removed
+    }
     $d connect $net
-    incr removed
   }
   return $removed
 }
@@ -101,59 +125,95 @@ proc place_capture_flops {masters halo} {
       incr placed
     }
   }
-  puts "macro_reads: $removed buffers taken out between memory data pins and their flops"
+  puts "macro_reads: $removed buffers and inverters taken out between memory data pins and their flops"
   return $placed
 }
 
-# Hangs every clock pin of MEMORIES on the net one level above the leaves
-# that clock its capture flops, the level that most of them share, so that
-# the memory is clocked one leaf buffer ahead of them. A leaf buffer left
-# without a load is removed.
-proc clock_memories_early {masters} {
+# the input net of the cell that drives clock NET, and whether that cell
+# inverts; empty where the driver is no buffer or inverter
+proc clock_driver_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set cell [$driver getInst]
+  set master [[$cell getMaster] getName]
+  if {[string match *_buf_* $master]} {
+    set inverts 0
+  } elseif {[string match *_inv_* $master]} {
+    set inverts 1
+  } else {
+    return {}
+  }
+  foreach term [$cell getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      return [list [$term getNet] $inverts]
+    }
+  }
+  return {}
+}
+
+proc input_loads {net} {
+  return [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
+}
+
+# Hangs every clock pin of MEMORIES on the net above the leaves that clock
+# its capture flops, at the level that most of them share, so that the
+# memory is clocked at least one leaf buffer ahead of them. Where that net
+# would drive more than MAX_FANOUT pins, the pins go one level higher, and
+# only to a net of the clock's own polarity. A leaf buffer left without a
+# load is removed.
+proc clock_memories_early {masters max_fanout} {
   set block [ord::get_db_block]
   set moved 0
   foreach memory [read_memories $masters] {
     set parents [dict create]
     foreach pair [capture_pairs $memory] {
-      set flop [[lindex $pair 1] getInst]
-      set clock_pin [$flop findITerm CLK]
-      set leaf [$clock_pin getNet]
+      set leaf [[[[lindex $pair 1] getInst] findITerm CLK] getNet]
       if {$leaf eq "NULL"} continue
-      set driver [$leaf getFirstOutput]
-      if {$driver eq "NULL"} continue
-      # only through a buffer, which keeps the clock's polarity
-      set buffer [$driver getInst]
-      if {![string match *_buf_* [[$buffer getMaster] getName]]} continue
-      set input ""
-      foreach term [$buffer getITerms] {
-        if {[$term isInputSignal]} {
-          set input $term
-          break
-        }
-      }
-      if {$input eq "" || [$input getNet] eq "NULL"} continue
-      dict incr parents [[$input getNet] getName]
+      set above [clock_driver_input $leaf]
+      if {$above eq "" || [lindex $above 1]} continue
+      dict incr parents [[lindex $above 0] getName]
     }
     if {[dict size $parents] == 0} {
-      error "macro_reads: no clock tree above the capture flops of [$memory getName]"
+      error "macro_reads: no clock buffer above the capture flops of [$memory getName]"
     }
-    set parent_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $parents] 0]
-    set parent [$block findNet $parent_name]
-    foreach iterm [$memory getITerms] {
-      if {![regexp {^[A-Z]_CLK$} [[$iterm getMTerm] getName]]} continue
+    set target [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $parents] 0]]
+    set clock_pins [lmap iterm [$memory getITerms] {
+      expr {[regexp {^[A-Z]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+    }]
+
+    # climb while the net is full or of the other polarity
+    set inversions 0
+    set levels 1
+    while {$inversions % 2 != 0 || [input_loads $target] + [llength $clock_pins] > $max_fanout} {
+      set above [clock_driver_input $target]
+      if {$above eq "" || $levels >= 8} {
+        error "macro_reads: no clock net with room above the capture flops of [$memory getName]"
+      }
+      lassign $above target inverts
+      incr inversions $inverts
+      incr levels
+    }
+
+    foreach iterm $clock_pins {
       set old [$iterm getNet]
-      if {$old eq "NULL" || $old eq $parent} continue
+      if {$old eq $target} continue
       $iterm disconnect
-      $iterm connect $parent
+      $iterm connect $target
       incr moved
-      puts [format "macro_reads: %s/%s from %s to %s" [$memory getName] [[$iterm getMTerm] getName] \
-        [$old getName] $parent_name]
+      puts [format "macro_reads: %s/%s from %s to %s, %d levels above its flops' leaves" [$memory getName] \
+        [[$iterm getMTerm] getName] [$old getName] [$target getName] $levels]
       # the old leaf, if nothing else hangs on it
-      set driver [$old getFirstOutput]
-      if {$driver ne "NULL" && [llength [$old getITerms]] == 1} {
-        set buffer [$driver getInst]
-        foreach term [$buffer getITerms] { $term disconnect }
-        odb::dbInst_destroy $buffer
+      if {[input_loads $old] == 0} {
+        set driver [$old getFirstOutput]
+        if {$driver ne "NULL"} {
+          set buffer [$driver getInst]
+          foreach term [$buffer getITerms] {
+            $term disconnect
+          }
+          odb::dbInst_destroy $buffer
+        }
         odb::dbNet_destroy $old
       }
     }

@@ -31,9 +31,14 @@ foreach instance [get_cells -filter "ref_name == str_partition" *] {
 }
 read_spef $top_run/parasitics/$corner.spef
 
-# the sign-off constraints of the mode, with the tree built
+# the sign-off constraints of the mode, with the tree built; a grade names
+# its own functional constraints (FLAT_FUNC_SDC)
 set ::clock_tree_built 1
-read_sdc constraints/str_top.$mode.sdc
+set sdc constraints/str_top.$mode.sdc
+if {$mode eq "func" && [info exists ::env(FLAT_FUNC_SDC)]} {
+  set sdc $::env(FLAT_FUNC_SDC)
+}
+read_sdc $sdc
 
 # a deliberate change for the check's own test, such as a cut period
 if {[info exists ::env(FLAT_EXTRA)]} {

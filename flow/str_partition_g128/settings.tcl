@@ -20,3 +20,10 @@ set fixed_die {1685.76 842.94}
 set read_memory_cells [list $response_table_cell $skirt_buffer_cell]
 set place_hook flow/str_partition_g128/place_hook.tcl
 set clock_tree_hook flow/str_partition_g128/clock_tree_hook.tcl
+
+# Sign-off times the slow corner at 1.12 times the extracted capacitance,
+# and the routed repair reads it at the nominal. The repair is given 12% on
+# the wires' capacitance (a fill share of 0.012), so that it mends the
+# long, weakly driven nets that the slow corner finds, such as the register
+# relay's read multiplexer.
+set routed_fill_share 0.012

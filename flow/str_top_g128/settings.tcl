@@ -25,3 +25,7 @@ set fixed_spine_rows 262
 set read_memory_cells [list $bank_cell]
 set place_hook flow/str_top_g128/place_hook.tcl
 set clock_tree_hook flow/str_top_g128/clock_tree_hook.tcl
+
+# The routed repair is given the slow corner's 12% on the wires'
+# capacitance, as in the grade's partition.
+set routed_fill_share 0.012
