@@ -125,22 +125,39 @@ lint:
 # model tests and the testbench with coverage and mutants on the RTL, at
 # both levels, the bench on the squelch ECO's patched sources and on the
 # release ECO's at both levels, and the hand-written mutants of the
-# release rule. The metal-only and release variants share the RTL with
-# both patches, so the bench runs on it once; the metal-only pair gets its
-# lock and design checks. Coverage and sign-off mutants of the patched
-# configurations run in make signoff's whole runs, not here: with them CI
-# ran past its 20-minute aim.
+# release rule. The metal-only and release variants and the 128 MHz grade
+# share the RTL with both patches, so the bench runs on it once, through
+# the release pair; the metal-only pair and the grade pair get their lock
+# and design checks. Coverage and sign-off mutants of the patched
+# configurations run in make signoff's whole runs, not here. The runs are
+# independent, so they go side by side, the two with mutants at four
+# threads each and the rest at two.
+TEST_RUNS := str_partition:lock,design,bench,coverage,mutants:4 str_top:lock,design,bench,coverage,mutants:4 \
+	str_partition_eco:lock,design,bench:2 str_partition_release:lock,design,bench:2 \
+	str_top_release:lock,design,bench:2 str_partition_metal:lock,design:1 str_top_metal:lock,design:1 \
+	str_partition_g128:lock,design:1 str_top_g128:lock,design:1
+
+# $(call test_runs,NAME:CHECKS:THREADS ...): sign-off runs side by side,
+# each logged in build/signoff/NAME.test.log; any that fails fails the call
+test_runs = \
+	mkdir -p build/signoff; pids=""; \
+	for run in $(1); do \
+		IFS=: read -r name checks threads <<< "$$run"; \
+		signoff run -j $$threads signoff/$$name.toml --only $$checks --out build/signoff/$$name.test \
+			> build/signoff/$$name.test.log 2>&1 & pids="$$pids $$!:$$name"; \
+	done; \
+	status=0; \
+	for entry in $$pids; do \
+		pid=$${entry%%:*}; name=$${entry#*:}; \
+		if wait $$pid; then result=passed; else result=FAILED; status=1; fi; \
+		echo "== $$name ($$result)"; grep -E '^(PASS|FAIL|SIGNOFF)|^ +fail' build/signoff/$$name.test.log; \
+	done; \
+	exit $$status
+
 test:
 	python3 -m pytest -q tests
-	signoff run -j $(TOOL_THREADS) signoff/str_partition.toml --only lock,design,bench,coverage,mutants --out build/signoff/str_partition.test
-	signoff run -j $(TOOL_THREADS) signoff/str_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/str_top.test
-	$(MAKE) --no-print-directory eco-src
-	signoff run -j $(TOOL_THREADS) signoff/str_partition_eco.toml --only lock,design,bench --out build/signoff/str_partition_eco.test
-	$(MAKE) --no-print-directory eco-metal-src
-	signoff run -j $(TOOL_THREADS) signoff/str_partition_release.toml --only lock,design,bench --out build/signoff/str_partition_release.test
-	signoff run -j $(TOOL_THREADS) signoff/str_top_release.toml --only lock,design,bench --out build/signoff/str_top_release.test
-	signoff run -j $(TOOL_THREADS) signoff/str_partition_metal.toml --only lock,design --out build/signoff/str_partition_metal.test
-	signoff run -j $(TOOL_THREADS) signoff/str_top_metal.toml --only lock,design --out build/signoff/str_top_metal.test
+	$(MAKE) --no-print-directory eco-src eco-metal-src
+	@$(call test_runs,$(TEST_RUNS))
 	$(MAKE) --no-print-directory release-mutants
 
 # Constraints before routing, on the partition's placed layout and on the
@@ -229,25 +246,29 @@ ci: lint test
 
 # Sign-off from a clean checkout: every level to GDS, the squelch ECO on the
 # frozen partition and the top re-assembled with it, the metal-only and the
-# release ECO on that partition and their re-assemblies, then the sign-off
-# command on all eight configurations, the four partitions side by side and
-# then the four tops, the project's own checks on the release ECO's pair
-# (the one released) with their failing inputs, flat timing on it, the
-# checks that the metal-only pair keeps, the squelch ECO's wire check, and
-# the hand-off views with their checks. Every step runs, and any failure
+# release ECO on that partition and their re-assemblies, the 128 MHz grade
+# at both levels, then the sign-off command on all ten configurations, the
+# five partitions side by side and then the five tops, the project's own
+# checks on the release ECO's pair (release 1.2) and on the grade pair
+# (release 1.3) with their failing inputs, flat timing on both, the checks
+# that the metal-only pair keeps, the squelch ECO's wire check, and the
+# hand-off views with their checks. Every step runs, and any failure
 # fails the target at the end. Each run's output is in
 # build/signoff/NAME.log.
 SIGNOFF_STAGES ?= synth-partition route-partition gds-partition views-partition synth-top route-top gds-top \
 	eco-src synth-partition-eco synth-squelch-eco eco-partition gds-partition-eco views-partition-eco reassemble-top \
 	eco-metal-src synth-partition-metal eco-metal-partition gds-partition-metal views-partition-metal reassemble-top-metal \
-	eco-release-partition gds-partition-release views-partition-release reassemble-top-release
+	eco-release-partition gds-partition-release views-partition-release reassemble-top-release \
+	synth-partition-g128 place-partition-g128 route-partition-g128 gds-partition-g128 views-partition-g128 \
+	synth-top-g128 route-top-g128 gds-top-g128
 SIGNOFF_OWN_CHECKS ?= own-checks-release own-checks-faults-release flat-timing-release flat-timing-fault-release \
 	strict-antenna-top-release check-metal-wires check-metal-cone masks-partition-metal masks-partition-metal-fault \
-	check-eco-wires eco-wires-fault handoff handoff-faults
+	check-eco-wires eco-wires-fault own-checks-g128 own-checks-faults-g128 flat-timing-g128 flat-timing-fault-g128 \
+	strict-antenna-top-g128 handoff handoff-faults
 SIGNOFF_FAILED := build/signoff.failed
 
-# Four runs side by side take the cores of one run alone.
-SIGNOFF_THREADS ?= 4
+# Five runs side by side take about the cores of one run alone.
+SIGNOFF_THREADS ?= 3
 
 # The metal-only pair is not signed off: its runs may end SIGNOFF OPEN on
 # the rows of signoff/pending, which the target reports and does not count
@@ -272,8 +293,8 @@ signoff:
 	$(MAKE) $(SIGNOFF_STAGES)
 	@rm -f $(SIGNOFF_FAILED)
 	@mkdir -p build/signoff
-	@$(call signoff_group,str_partition str_partition_eco str_partition_metal str_partition_release)
-	@$(call signoff_group,str_top str_top_eco str_top_metal str_top_release)
+	@$(call signoff_group,str_partition str_partition_eco str_partition_metal str_partition_release str_partition_g128)
+	@$(call signoff_group,str_top str_top_eco str_top_metal str_top_release str_top_g128)
 	@for check in $(SIGNOFF_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; touch $(SIGNOFF_FAILED); }; \
 	done

@@ -183,3 +183,25 @@ strict-antenna-top-g128:
 
 .PHONY: check-macro-reads-g128 macro-reads-fault own-checks-g128 own-checks-faults-g128 flat-timing-g128 \
 	flat-timing-fault-g128 strict-antenna-top-g128
+
+# Worst path of each class with its clock arrivals, for the run records,
+# from the sign-off runs of the grade pair and of the released pair
+PATH_CLASSES := build/path_classes
+
+# $(call path_classes,RUN,SDC,LEVEL,NAME[,PARTITION LAYOUT])
+path_classes = CLASSES_DEF=$(1)/layout/final.def CLASSES_SPEF_slow=$(1)/parasitics/slow_1p08V_125C.spef \
+	CLASSES_SPEF_fast=$(1)/parasitics/fast_1p32V_m40C.spef CLASSES_SDC=$(2) CLASSES_LEVEL=$(3) \
+	CLASSES_OUTPUT=$(PATH_CLASSES)/$(4).csv \
+	$(if $(5),CLASSES_BLOCK_LEF=$(5)/str_partition.lef CLASSES_BLOCK_LIB_slow=$(5)/str_partition_slow.lib \
+		CLASSES_BLOCK_LIB_fast=$(5)/str_partition_fast.lib) \
+	$(PNR_RUN) flow/common/path_classes.tcl > $(PATH_CLASSES)/$(4).log 2>&1 || { tail -n 20 $(PATH_CLASSES)/$(4).log; exit 1; }; \
+	grep '^path_classes:' $(PATH_CLASSES)/$(4).log
+
+path-classes:
+	@mkdir -p $(PATH_CLASSES)
+	@$(call path_classes,build/signoff/str_partition_g128,$(G_P_SDC),partition,str_partition_g128)
+	@$(call path_classes,build/signoff/str_top_g128,$(G_T_SDC),top,str_top_g128,$(G_P_LAYOUT))
+	@$(call path_classes,build/signoff/str_partition_release,$(P_SDC),partition,str_partition_release)
+	@$(call path_classes,build/signoff/str_top_release,$(T_SDC),top,str_top_release,build/str_partition_release/layout)
+
+.PHONY: path-classes
