@@ -16,6 +16,9 @@ include tools/tools.mk
 -include flow/handoff.mk
 
 .DEFAULT_GOAL := help
+# A grade's settings reach a layout stage only from its own recipes, never
+# from the caller's environment.
+unexport GRADE_SETTINGS
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: help lint test ci signoff synth-partition synth-top equiv-partition equiv-placed early-partition early-top FORCE \

@@ -123,18 +123,22 @@ doc/images/str_top_g128_final.png: $(G_T_LAYOUT)/final.def flow/str_top/picture.
 	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
 
 # Memory reads of the grade pair, on the sign-off runs' layouts and
-# parasitics: each read data pin drives one flop within 100 um, and each
-# memory is clocked no later than its earliest capture flop at both corners.
-# The released pair, whose partition reads its memories through buffers and
-# from flops up to 166 um away, must fail it.
-MACRO_READ_REACH := 100
-G_P_MEMORIES := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-G_T_MEMORIES := RM_IHPSG13_2P_512x32_c2_bm_bist
+# parasitics: each read data pin drives one flop within 50 um, each
+# two-port memory is clocked no later than its earliest capture flop at both
+# corners, and every memory's inputs keep 1 ns of setup slack. 50 um of
+# wire is under 10 fF, about 0.01 ns on a memory's output. The released
+# pair, whose partition reads its memories through buffers and from flops
+# up to 166 um away, must fail it.
+MACRO_READ_REACH := 50
+MACRO_INPUT_MIN := 1.0
+TWO_PORT := RM_IHPSG13_2P_512x32_c2_bm_bist
+G_P_MEMORIES := $(TWO_PORT) RM_IHPSG13_1P_256x64_c2_bm_bist
+G_T_MEMORIES := $(TWO_PORT)
 
 # $(call macro_reads,RUN,SDC,MEMORIES,LOG[,PARTITION RUN])
 macro_reads = READS_DEF=$(1)/layout/final.def READS_SPEF_slow=$(1)/parasitics/slow_1p08V_125C.spef \
 	READS_SPEF_fast=$(1)/parasitics/fast_1p32V_m40C.spef READS_SDC=$(2) READS_MEMORIES="$(3)" \
-	READS_REACH_UM=$(MACRO_READ_REACH) \
+	READS_EARLY_MEMORIES="$(TWO_PORT)" READS_REACH_UM=$(MACRO_READ_REACH) READS_INPUT_MIN_NS=$(MACRO_INPUT_MIN) \
 	$(if $(5),READS_BLOCK_LEF=$(5)/str_partition.lef READS_BLOCK_LIB_slow=$(5)/str_partition_slow.lib \
 		READS_BLOCK_LIB_fast=$(5)/str_partition_fast.lib) \
 	$(PNR_RUN) flow/common/check_macro_reads.tcl > $(4) 2>&1; status=$$?; grep -E '^check_macro_reads: (FAIL|PASS|.*worst read)' $(4); \

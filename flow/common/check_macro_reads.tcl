@@ -1,14 +1,17 @@
 # Memory reads of one level, from a routed DEF and its parasitics:
 # every DOUT pin that is read drives exactly one flop's D pin, the flop
-# lies within reach of the pin, and the memory is clocked no later than any
-# of its capture flops at both corners. Prints each memory's worst read
+# lies within reach of the pin, each memory of READS_EARLY_MEMORIES is
+# clocked no later than any of its capture flops at both corners, and the
+# memory's own inputs keep READS_INPUT_MIN_NS of setup slack, which bounds
+# what the earlier clock may cost them. Prints each memory's worst read
 # path with its clock arrivals, and exits 1 on any miss.
 
 set def $::env(READS_DEF)
-set design $::env(READS_DESIGN)
 set sdc $::env(READS_SDC)
 set masters $::env(READS_MEMORIES)
 set reach $::env(READS_REACH_UM)
+set early_masters $::env(READS_EARLY_MEMORIES)
+set input_min $::env(READS_INPUT_MIN_NS)
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 set corner_libraries {
@@ -96,6 +99,7 @@ foreach inst [$block getInsts] {
   }
 
   # clock arrivals, midway between early and late as sign-off takes them
+  set early [expr {[[$inst getMaster] getName] in $early_masters}]
   set clock_pins [get_pins -of_objects [get_cells $name] -filter "name =~ *_CLK && name !~ *BIST*"]
   foreach corner {slow fast} {
     set memory_latest -1e9
@@ -112,9 +116,9 @@ foreach inst [$block getInsts] {
       set flop_earliest [expr {min($flop_earliest, $middle)}]
       set flop_latest [expr {max($flop_latest, $middle)}]
     }
-    puts [format "check_macro_reads: %s %s corner, memory clocked at %.3f ns, its %d capture flops at %.3f to %.3f ns" \
-      $name $corner $memory_latest [llength $flops] $flop_earliest $flop_latest]
-    if {$memory_latest > $flop_earliest + 1e-4} {
+    puts [format "check_macro_reads: %s %s corner, memory clocked at %.3f ns, its %d capture flops at %.3f to %.3f ns, %.3f ns ahead" \
+      $name $corner $memory_latest [llength $flops] $flop_earliest $flop_latest [expr {$flop_earliest - $memory_latest}]]
+    if {$early && $memory_latest > $flop_earliest + 1e-4} {
       lappend misses [format "%s: clocked %.3f ns after its earliest capture flop at the %s corner" \
         $name [expr {$memory_latest - $flop_earliest}] $corner]
     }
@@ -128,6 +132,18 @@ foreach inst [$block getInsts] {
   }
   puts [format "check_macro_reads: %s worst read %.3f ns to %s, flops at most %.1f um from their pins" \
     $name [get_property $path slack] [get_full_name [get_property $path endpoint]] $longest]
+
+  # the memory's own inputs
+  set path [lindex [find_timing_paths -to [get_cells $name] -path_delay max -corner slow -sort_by_slack] 0]
+  if {$path eq ""} {
+    lappend misses "$name: no path into its inputs is timed"
+    continue
+  }
+  set input_slack [get_property $path slack]
+  puts [format "check_macro_reads: %s inputs %.3f ns at %s" $name $input_slack [get_full_name [get_property $path endpoint]]]
+  if {$input_slack < $input_min} {
+    lappend misses [format "%s: its inputs keep %.3f ns of setup slack, under %.3f ns" $name $input_slack $input_min]
+  }
 }
 
 if {$memories == 0} {

@@ -126,6 +126,21 @@ proc place_capture_flops {masters halo} {
     }
   }
   puts "macro_reads: $removed buffers and inverters taken out between memory data pins and their flops"
+
+  # every read data pin must now drive its flop alone
+  foreach memory [read_memories $masters] {
+    set read 0
+    foreach iterm [$memory getITerms] {
+      if {[string match *DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"
+          && [input_loads [$iterm getNet]] > 0} {
+        incr read
+      }
+    }
+    set pairs [llength [capture_pairs $memory]]
+    if {$pairs != $read} {
+      error "macro_reads: [expr {$read - $pairs}] of the $read read data pins of [$memory getName] do not drive a flop alone"
+    }
+  }
   return $placed
 }
 
@@ -216,6 +231,9 @@ proc clock_memories_early {masters max_fanout} {
         }
         odb::dbNet_destroy $old
       }
+    }
+    if {[input_loads $target] > $max_fanout} {
+      error "macro_reads: [$target getName] drives [input_loads $target] pins after the move, over $max_fanout"
     }
   }
   return $moved

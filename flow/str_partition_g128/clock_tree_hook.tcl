@@ -1,5 +1,5 @@
-# str_partition 128 MHz grade, on the built tree: each memory clocked a leaf
-# buffer or more ahead of its capture flops
+# str_partition 128 MHz grade, on the built tree: the skirt buffer clocked a
+# leaf buffer or more ahead of its capture flops
 
 source flow/common/macro_reads.tcl
-puts "cts: [clock_memories_early $read_memory_cells $clock_cluster_size] memory clock pins moved ahead of their capture flops"
+puts "cts: [clock_memories_early $early_clock_memory_cells $clock_cluster_size] memory clock pins moved ahead of their capture flops"

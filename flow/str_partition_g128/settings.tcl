@@ -15,9 +15,13 @@ file mkdir $layout_dir
 # pins, macros and grid (plan, 128 MHz grade).
 set fixed_die {1685.76 842.94}
 
-# Memory reads: capture flops at the data pins, and each memory clocked a
-# leaf buffer ahead of them (plan, 128 MHz grade).
+# Memory reads: capture flops at the data pins of both memories, and the
+# two-port skirt buffer clocked a leaf buffer or more ahead of them. The
+# response table keeps its own leaf: it has over 1.5 ns to spare, and moved
+# up its clock pin's slew came to 0.145 ns at the typical corner, near the
+# 0.15 ns that sign-off allows.
 set read_memory_cells [list $response_table_cell $skirt_buffer_cell]
+set early_clock_memory_cells [list $skirt_buffer_cell]
 set place_hook flow/str_partition_g128/place_hook.tcl
 set clock_tree_hook flow/str_partition_g128/clock_tree_hook.tcl
 

@@ -23,6 +23,7 @@ set fixed_spine_rows 262
 # Bank reads: capture flops at the banks' data pins, and each bank clocked
 # a leaf buffer ahead of them (plan, 128 MHz grade).
 set read_memory_cells [list $bank_cell]
+set early_clock_memory_cells [list $bank_cell]
 set place_hook flow/str_top_g128/place_hook.tcl
 set clock_tree_hook flow/str_top_g128/clock_tree_hook.tcl
 
