@@ -520,3 +520,118 @@ goals, the budget's arithmetic against the plan, and the re-assembled top
 and the hand-off reading the release layouts. The review did not see the
 top's sign-off, flat timing, the strict antenna deck or the hand-off on
 the release pair.
+
+128 MHz grade review
+====================
+
+The grade was reviewed from the plan's 128 MHz grade section and the
+sections it leans on, the grade's settings, hooks, make rules, constraints
+and sign-off configurations, the kit's two-port Liberty, and the grade's
+first builds with their first sign-off runs (``g128-x2``, ``g128-x3``).
+The reviewer timed those layouts again at both corners, counted the loads
+of every memory read data net, measured pin-to-flop distances, compared
+each memory's clock arrival with every capture flop's, counted clock
+fanout and read clock-pin slew. The two-port arithmetic held against the
+Liberty (access 6.446 to 6.864 ns, 6.961 ns at the load of one flop,
+0.32 ns of scan-flop setup), and no leaf was left without a load, no read
+net broke an antenna rule, read hold kept at least 1.97 ns and the
+floorplans matched the released ones. The rows were fixed in the layouts
+that runs ``g128-p1`` and ``g128-t1`` signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - GR-1
+     - Moving a memory's clock pins one level up broke the kit's fanout
+       limit of 8: the first top run (``g128-x2``) failed sign-off
+       ``electrical`` on three clock buffers driving 9, the nets that
+       banks 1 to 3 had been moved to, and an early partition build had
+       the same fault on the skirt buffer's net.
+     - high
+     - Fixed. The move climbs the tree until a net of the clock's own
+       polarity has room for the memory's pins, and the stage fails if a
+       net ends over the limit.
+     - sign-off ``electrical`` of ``str_partition_g128`` and
+       ``str_top_g128``
+   * - GR-2
+     - The top's scan ports were budgeted as 40% of their clock, and
+       chain 19 is on ``clk_reg`` (20 ns), so sign-off ``sdc`` failed on
+       ``scan_in[19]`` and ``scan_out[19]`` (at least 8 ns wanted). The
+       plan said every budget was a percentage of the period.
+     - medium
+     - Fixed. The scan ports' budget is 3.125 ns (40% of the sample
+       period) on every chain, given in ns, and the plan says which
+       budgets are percentages.
+     - sign-off ``sdc`` of ``str_top_g128``
+   * - GR-3
+     - "The memory clocked no later than every capture flop" held by the
+       luck of the tree: the net picked by plurality carried only 8 or 9
+       of a memory's 32 flops, bank 0 came 0.004 ns after four of its
+       flops at the fast corner, and the lead ran from 0.03 ns to 0.61 ns
+       with nothing bounding what it cost the memory's inputs.
+     - medium
+     - Fixed in part. ``make check-macro-reads-g128`` measures every
+       memory's clock against each of its capture flops at both corners
+       on the sign-off parasitics and fails a memory that is later than
+       any of them, and it fails a memory whose own inputs keep less than
+       1 ns of setup slack, which bounds the lead. The net is still
+       chosen by the tree's structure, not by measured arrival.
+     - ``make check-macro-reads-g128`` on ``g128-p1`` and ``g128-t1``;
+       ``make macro-reads-fault``
+   * - GR-4
+     - In the partition of ``g128-x2``, 10 of the skirt buffer's 32 read
+       bits reached their flop through inverter pairs or a buffer that
+       the placement hook did not recognize, one flop lay 90 um from its
+       pin, and nothing failed.
+     - medium
+     - Fixed. The hook takes out chains of buffers and inverter pairs,
+       then fails if any read data pin does not drive its flop alone.
+       The check holds every flop within 50 um of its pin (under 10 fF)
+       and fails the released partition, whose reads pass through
+       buffers and flops up to 166 um away.
+     - ``make check-macro-reads-g128``, ``make macro-reads-fault``
+   * - GR-5
+     - Moved up, the response table's clock pin shared a ``buf_4`` net
+       and its slew reached 0.145 ns at the typical corner, against the
+       0.15 ns that sign-off allows. The table has over 1.5 ns of read
+       slack and needs no earlier clock.
+     - medium
+     - Fixed. Only the two-port memories (skirt buffer, banks) are
+       clocked ahead; the response table keeps its leaf, and its capture
+       flops still sit at its pins.
+     - sign-off ``clocks`` of ``str_partition_g128`` and
+       ``str_top_g128``
+   * - GR-6
+     - The grade's partition starts at 52.8% utilization against the
+       specification's 52%, and the floorplan check was widened to 55%
+       for it without the miss being listed.
+     - medium
+     - Listed. The outline is the released one by definition of the
+       grade, and synthesis at the highest effort gives the same area,
+       so the 0.8 points stay. The README lists the miss, and the check
+       holds the grade to 55% and says so.
+     - ``make check-floorplan-partition-g128``; README, 128 MHz grade
+   * - GR-7
+     - The plan's figures named trials with no record in ``runs/``, the
+       layouts were rebuilt while a sign-off run was reading them, and
+       the plan's "one level" no longer described the flow.
+     - medium
+     - Fixed. ``runs/15_g128.rst`` records every trial and the readings
+       of the released pair, and the plan takes its figures from the
+       recorded runs. The recorded runs judge one build, made before
+       they started.
+     - ``runs/15_g128.rst``; runs ``g128-p1``, ``g128-t1``
+   * - GR-8
+     - With ``GRADE_SETTINGS`` exported in a shell, every released
+       settings file would read the grade's overlay, and a released
+       stage would write the grade's folder without its key showing it.
+     - low
+     - Fixed. make no longer passes the variable from its caller's
+       environment to any recipe; only the grade's own recipes set it.
+     - ``make`` with the variable exported (shown empty in a recipe)

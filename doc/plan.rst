@@ -1425,8 +1425,10 @@ budget below is computed from it. Shift mode is the released one.
        top's ECO stage gives input ports and bank pins 0.15 ns at the fast
        corner's wires, as released
 
-Sign-off judges the port budgets as percentages of the period
-(``input_pct``, ``output_pct``), so they follow it.
+Sign-off judges the partition's port budgets as percentages of the
+period (``input_pct``, ``output_pct``), so they follow it. The top's scan
+ports are given in ns, 3.125, because chain 19 is timed on ``clk_reg`` and
+a percentage would be taken of that clock.
 
 Paths
 -----
@@ -1507,24 +1509,35 @@ Every memory therefore keeps three rules, at both levels
 * *Capture flops at the data pins.* A memory's capture flop is a flop whose
   D pin is the only load of one of its ``DOUT`` pins. After global
   placement each is put beside its pin, just outside the memory's halo on
-  the side that the pin faces, and legalization moves it onto sites. A
-  buffer that synthesis or placement left alone on that wire is taken out
-  (56 in the grade partition's placement), and the net is kept from repair
-  (``setDoNotTouch``), so no cell stands between pin and flop.
-* *The memory's clock no later than its flops'.* After the clock tree each
-  clock pin of the memory (``A_CLK``, ``B_CLK``) is moved from its own leaf
-  to the net above the leaf buffers of its capture flops, the level that
-  most of them share, so the memory is clocked one leaf buffer, 0.15 to
-  0.2 ns, ahead of them. A leaf left without a load is removed. Only a
-  non-inverting leaf is climbed.
+  the side that the pin faces, and legalization moves it onto sites. The
+  buffers and inverter pairs that placement left alone on those wires are
+  taken out (84 in the grade partition, none at the top), the nets are
+  kept from repair (``setDoNotTouch``), and the stage fails if any read
+  data pin then drives more than its flop. The response table follows
+  this rule too.
+* *The two-port memory's clock no later than its flops'.* After the clock
+  tree each clock pin of a two-port memory (``A_CLK``, ``B_CLK``) is moved
+  from its own leaf to the net above the leaf buffers of its capture
+  flops, at the level that most of them share, and higher while that net
+  has no room for the pins within the fanout limit of 8 or has the other
+  polarity. The memory is then clocked one to three tree levels ahead of
+  its flops. A leaf left without a load is removed, and the stage fails if
+  a net ends over the limit. The response table keeps its own leaf, since
+  it has over 1.5 ns to spare and, moved, its pin's slew came near
+  sign-off's 0.15 ns.
 * *The memory's own input setup is checked.* Address, data and enable pins
   are ordinary endpoints of the layout's repair and of sign-off, and the
-  earlier clock shortens their paths by the same 0.15 to 0.2 ns, against
-  the 1.8 ns and more that they have.
+  earlier clock shortens their paths by as much as it leads.
 
 Hold into a memory gains from the earlier clock, and hold from its data
 pins to the capture flops has the memory's fast-corner access of about
-2 ns.
+2 ns. ``make check-macro-reads-g128`` holds both levels to these rules on
+the sign-off runs' layouts and parasitics: every read data pin drives one
+flop within 50 um (under 10 fF), every two-port memory is clocked no later
+than the earliest of its capture flops at the slow and the fast corner,
+and every memory's inputs keep 1 ns of setup slack, which bounds what the
+lead may cost them. The released partition fails it, on its buffered
+reads and on flops up to 166 um from their pins.
 
 Synthesis
 ---------
@@ -1552,8 +1565,11 @@ partial blockage and the grid then come from the same rules, and
 ``make check-floorplan-partition-g128`` and ``check-floorplan-top-g128``
 compare them with the released floorplans element by element
 (``scripts/same_floorplan.py``). The grade's cells start at 52.8% of the
-partition's core, above the released 52%; the floorplan check allows up
-to 55%. Spares follow the released rule (8 x 4 groups in the partition,
+partition's core, and so miss the specification's starting utilization of
+52% by 0.8 points: the outline is the released one by definition, and
+synthesis at the tool's highest effort gives the same area as at high.
+The floorplan check holds the grade to 55% and reports the figure. Spares
+follow the released rule (8 x 4 groups in the partition,
 20 along each logic band at the top). The hooks change nothing for the
 released levels: with them in place, ``make`` rebuilt all 63 of 1.x's
 netlists, layouts, views and GDS byte for byte.

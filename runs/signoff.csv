@@ -27,6 +27,20 @@ str_partition_eco,setup_slack_ns,0.404341
 str_partition_eco,synth_cells,28419
 str_partition_eco,timed_endpoints,24281
 str_partition_eco,wire_length_um,1.85416e+06
+str_partition_g128,bench_cycles_per_symbol,2.0003
+str_partition_g128,cell_area_um2,530293
+str_partition_g128,core_area_um2,1.36386e+06
+str_partition_g128,die_area_um2,1.42099e+06
+str_partition_g128,excepted_endpoints,7798
+str_partition_g128,exceptions,6
+str_partition_g128,hold_slack_ns,0.071558
+str_partition_g128,max_delays_ns,16
+str_partition_g128,period_ns,7.8125
+str_partition_g128,power_mw,25.2409
+str_partition_g128,setup_slack_ns,0.208702
+str_partition_g128,synth_cells,27787
+str_partition_g128,timed_endpoints,24279
+str_partition_g128,wire_length_um,1.69927e+06
 str_partition_metal,bench_cycles_per_symbol,2.0003
 str_partition_metal,cell_area_um2,532080
 str_partition_metal,core_area_um2,1.36386e+06
@@ -83,6 +97,20 @@ str_top_eco,setup_slack_ns,0.956401
 str_top_eco,synth_cells,28123
 str_top_eco,timed_endpoints,37549
 str_top_eco,wire_length_um,3.68106e+06
+str_top_g128,bench_cycles_per_symbol,2.0003
+str_top_g128,cell_area_um2,663526
+str_top_g128,core_area_um2,3.34278e+06
+str_top_g128,die_area_um2,9.10328e+06
+str_top_g128,excepted_endpoints,11774
+str_top_g128,exceptions,16
+str_top_g128,hold_slack_ns,0.112007
+str_top_g128,max_delays_ns,63.8125
+str_top_g128,period_ns,7.8125
+str_top_g128,power_mw,148.166
+str_top_g128,setup_slack_ns,0.263562
+str_top_g128,synth_cells,28468
+str_top_g128,timed_endpoints,37549
+str_top_g128,wire_length_um,3.59099e+06
 str_top_metal,bench_cycles_per_symbol,2.0003
 str_top_metal,cell_area_um2,660420
 str_top_metal,core_area_um2,3.34278e+06
