@@ -1,18 +1,31 @@
 #!/usr/bin/env python3
-"""MANIFEST of the hand-off folder, and its check: every view listed, present and not empty, and nothing else."""
+"""MANIFEST of the hand-off folder, for views timed with the constraints of sign-off, and its check: every view
+listed, present and not empty, and nothing else."""
 
 import argparse
 import hashlib
 import os
 import re
 import sys
+import tomllib
 
 CORNERS = ("slow", "typ", "fast")
 MODES = {"func": "functional mode", "shift": "scan shift mode"}
+RELEASED_SDC = {level: {mode: f"constraints/{level}.{mode}.sdc" for mode in MODES}
+                for level in ("str_partition", "str_top")}
 
 
-def view_table():
+def both_files(func, shift):
+    """The two constraint files in few words, their common stem named once."""
+    stem = func[:-len("func.sdc")]
+    if func.endswith(".func.sdc") and shift == stem + "shift.sdc":
+        return f"{func} and .shift.sdc"
+    return f"{func} and {shift}"
+
+
+def view_table(constraints=RELEASED_SDC):
     """Each view: what it is, its level, and the layout file it is copied from or what writes it."""
+    budget_files = both_files(constraints["str_partition"]["func"], constraints["str_partition"]["shift"])
     views = {
         "str_partition.lef": ("partition abstract (LEF)", "partition", "str_partition.lef", None),
         "str_partition.gds": ("partition layout (GDS)", "partition", "final.gds", None),
@@ -24,7 +37,7 @@ def view_table():
             "flow/handoff/top_abstract.tcl on final.def"),
         "str_partition.budgets.sdc": (
             "partition port budgets by port group, both modes", "partition", None,
-            "scripts/partition_budgets.py on constraints/str_partition.func.sdc and .shift.sdc"),
+            f"scripts/partition_budgets.py on {budget_files}"),
     }
     for corner in CORNERS:
         views[f"str_partition_{corner}.lib"] = (
@@ -43,7 +56,7 @@ def view_table():
                 views[f"{level}_{corner}.{mode}.sdc"] = (
                     f"{label} constraints, {name}, stand-alone, clock arrival and port delays of the {corner} "
                     f"corner, for setup and hold at the {corner} corner only", label, None,
-                    f"flow/handoff/resolve_sdc.tcl and scripts/standalone_sdc.py on constraints/{level}.{mode}.sdc "
+                    f"flow/handoff/resolve_sdc.tcl and scripts/standalone_sdc.py on {constraints[level][mode]} "
                     f"at the {corner} corner")
     return views
 
@@ -73,8 +86,51 @@ def capacitance(path):
     return None
 
 
+def signed_off_modes(path, seen=()):
+    """{mode: constraint files} of a sign-off configuration, its included files read too."""
+    if path in seen:
+        raise ValueError(f"{path} includes itself")
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    modes = {}
+    for name in config.get("include", []):
+        for mode, files in signed_off_modes(name, (*seen, path)).items():
+            if mode in modes:
+                raise ValueError(f"mode {mode} is given twice in {path} and its includes")
+            modes[mode] = files
+    for entry in config.get("mode", []):
+        if entry.get("name") in modes:
+            raise ValueError(f"mode {entry.get('name')} is given twice in {path} and its includes")
+        modes[entry.get("name")] = entry.get("sdc", [])
+    return modes
+
+
+def same_as_signoff(constraints, configs):
+    """The faults where the hand-off's constraints are not those of the level's sign-off configuration."""
+    faults = []
+    for level, config in configs.items():
+        try:
+            modes = signed_off_modes(config)
+        except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+            faults.append(f"cannot read the modes of {config}: {error}")
+            continue
+        for mode, path in constraints[level].items():
+            if modes.get(mode) != [path]:
+                faults.append(f"{level} {mode} is timed with {path}, but {config} signs off "
+                              f"{' '.join(modes.get(mode, [])) or 'no such mode'}")
+    return faults
+
+
 def write(arguments):
-    views = view_table()
+    constraints = {"str_partition": dict(zip(MODES, arguments.partition_sdc)),
+                   "str_top": dict(zip(MODES, arguments.top_sdc))}
+    if arguments.signoff:
+        faults = same_as_signoff(constraints, dict(zip(("str_partition", "str_top"), arguments.signoff)))
+        for fault in faults:
+            print(f"handoff_manifest: {fault}")
+        if faults:
+            sys.exit(f"handoff_manifest: FAIL, {len(faults)} faults against the levels' sign-off configurations")
+    views = view_table(constraints)
     levels = {
         "partition": dict(zip(("layout", "run", "commit"), arguments.partition)),
         "top": dict(zip(("layout", "run", "commit"), arguments.top)),
@@ -168,6 +224,12 @@ def main():
     writer.add_argument("--commit", required=True, help="commit of the hand-off scripts")
     writer.add_argument("--partition", nargs=3, required=True, metavar=("LAYOUT", "RUN", "COMMIT"))
     writer.add_argument("--top", nargs=3, required=True, metavar=("LAYOUT", "RUN", "COMMIT"))
+    for level, option in (("str_partition", "--partition-sdc"), ("str_top", "--top-sdc")):
+        writer.add_argument(option, nargs=2, metavar=("FUNC", "SHIFT"),
+                            default=[RELEASED_SDC[level][mode] for mode in MODES],
+                            help="the constraints that the views are timed with, the released ones by default")
+    writer.add_argument("--signoff", nargs=2, metavar=("PARTITION", "TOP"),
+                        help="the levels' sign-off configurations, whose modes must name the same constraints")
     writer.add_argument("views", nargs="+")
     checker = commands.add_parser("check")
     checker.add_argument("--folder", required=True)

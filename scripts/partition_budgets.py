@@ -27,8 +27,9 @@ def fail(message):
 
 
 def number(text):
+    """A delay or period as the held file gives it, six decimals, without trailing zeros."""
     value = float(text)
-    return f"{value:.3f}".rstrip("0").rstrip(".")
+    return f"{value:.6f}".rstrip("0").rstrip(".")
 
 
 def base(port):
@@ -181,18 +182,37 @@ def table(rows, directions):
     return lines
 
 
+def heading(lines, at):
+    """Whether lines[at] is a section title, underlined with one punctuation character."""
+    if at + 1 >= len(lines) or not lines[at].strip() or lines[at].startswith(" "):
+        return False
+    underline = lines[at + 1]
+    return len(set(underline)) == 1 and not underline[0].isalnum() and not underline[0].isspace() \
+        and len(underline) >= len(lines[at])
+
+
 def doc_table(path, title):
+    """The first table of the section, or of its subsections, up to the next section of its level or above."""
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
-    for at in range(len(lines) - 1):
-        if lines[at] == title and set(lines[at + 1]) == {"="}:
-            break
-    else:
+    found = [at for at in range(len(lines)) if lines[at] == title and heading(lines, at)]
+    if not found:
         fail(f"{path} has no section {title}")
-    start = next((index for index in range(at, len(lines)) if lines[index].startswith(".. list-table::")), None)
+    if len(found) > 1:
+        fail(f"{path} has {len(found)} sections {title}")
+    at = found[0]
+    levels = []
+    for index in range(at):
+        if heading(lines, index) and lines[index + 1][0] not in levels:
+            levels.append(lines[index + 1][0])
+    level = lines[at + 1][0]
+    above = set(levels[:levels.index(level) + 1]) if level in levels else {level}
+    stop = next((index for index in range(at + 2, len(lines))
+                 if heading(lines, index) and lines[index + 1][0] in above), len(lines))
+    start = next((index for index in range(at, stop) if lines[index].startswith(".. list-table::")), None)
     if start is None:
         fail(f"{path}: the section {title} holds no table")
     end = start + 1
@@ -212,7 +232,8 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--table", help="write the budget table here, in reStructuredText")
-    parser.add_argument("--doc", help="a document whose section 'Partition budgets' must hold the same table")
+    parser.add_argument("--doc", help="a document whose section SECTION must hold the same table")
+    parser.add_argument("--section", default="Partition budgets", help="the section's title in --doc")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.arrivals[0])
@@ -294,14 +315,14 @@ def main():
     for (group, direction, func, shift), members in ordered:
         print(f"partition_budgets: {group}, {direction}, {len(members)} ports: func {func}; shift {shift}")
     if arguments.doc:
-        written = doc_table(arguments.doc, "Partition budgets")
+        written = doc_table(arguments.doc, arguments.section)
         if written != rendered:
             for line in (line for line in rendered if line not in written):
                 print(f"partition_budgets: not in {arguments.doc}: {line}")
             for line in (line for line in written if line not in rendered):
                 print(f"partition_budgets: only in {arguments.doc}: {line}")
-            fail(f"the table in {arguments.doc} differs from the constraints")
-        print(f"partition_budgets: the table in {arguments.doc} matches the constraints")
+            fail(f"the table in {arguments.doc}, {arguments.section}, differs from the constraints")
+        print(f"partition_budgets: the table in {arguments.doc}, {arguments.section}, matches the constraints")
 
 
 if __name__ == "__main__":

@@ -1,4 +1,5 @@
-"""The hand-off check fails on a view that is missing, empty, changed or unlisted."""
+"""The hand-off check fails on a view that is missing, empty, changed or unlisted, or on other constraints than
+sign-off's."""
 
 import os
 import subprocess
@@ -144,3 +145,73 @@ def test_file_left_in_the_folder_fails(tmp_path):
     result = check(path)
     assert result.returncode != 0
     assert "str_partition.func.sdc is in the folder but not in MANIFEST" in result.stdout
+
+
+def test_sdc_descriptions_name_the_constraints_given(tmp_path):
+    views = ["str_partition_slow.func.sdc", "str_partition_slow.shift.sdc", "str_partition.budgets.sdc"]
+    for name in views[:2]:
+        (tmp_path / name).write_text(sdc("slow"))
+    (tmp_path / views[2]).write_text("set budget_mode func\n")
+    result = subprocess.run([sys.executable, SCRIPT, "write", "--folder", str(tmp_path), "--commit", "abc1234",
+                             "--partition", "build/p/layout", "route-p", "abc1234",
+                             "--top", "build/t/layout", "route-t", "abc1234",
+                             "--partition-sdc", "constraints/str_partition_g128.func.sdc",
+                             "constraints/str_partition.shift.sdc", *views],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    manifest = (tmp_path / "MANIFEST").read_text()
+    assert "on constraints/str_partition_g128.func.sdc at the slow corner" in manifest
+    assert "on constraints/str_partition.shift.sdc at the slow corner" in manifest
+    assert "scripts/partition_budgets.py on constraints/str_partition_g128.func.sdc and " \
+           "constraints/str_partition.shift.sdc" in manifest
+
+
+def test_released_budget_description_is_kept(tmp_path):
+    (tmp_path / "str_partition.budgets.sdc").write_text("set budget_mode func\n")
+    assert write_views(tmp_path, ["str_partition.budgets.sdc"]).returncode == 0
+    assert "scripts/partition_budgets.py on constraints/str_partition.func.sdc and .shift.sdc\t" \
+        in (tmp_path / "MANIFEST").read_text()
+
+
+def signoff_config(path, name, func, shift):
+    lines = ["[[mode]]", 'name = "func"', f'sdc = ["{func}"]', "", "[[mode]]", 'name = "shift"', f'sdc = ["{shift}"]']
+    (path / name).write_text("\n".join(lines) + "\n")
+    return str(path / name)
+
+
+def test_constraints_must_be_those_signed_off(tmp_path):
+    (tmp_path / "str_partition.lef").write_text("MACRO str_partition\nEND str_partition\n")
+    partition = signoff_config(tmp_path, "partition.toml", "constraints/str_partition_g128.func.sdc",
+                               "constraints/str_partition.shift.sdc")
+    common = signoff_config(tmp_path, "top_common.toml", "constraints/str_top_g128.func.sdc",
+                            "constraints/str_top.shift.sdc")
+    (tmp_path / "top.toml").write_text(f'include = ["{common}"]\n')
+    top = str(tmp_path / "top.toml")
+    command = [sys.executable, SCRIPT, "write", "--folder", str(tmp_path), "--commit", "abc1234",
+               "--partition", "build/p/layout", "route-p", "abc1234",
+               "--top", "build/t/layout", "route-t", "abc1234",
+               "--top-sdc", "constraints/str_top_g128.func.sdc", "constraints/str_top.shift.sdc",
+               "--signoff", partition, top]
+    grade = ["--partition-sdc", "constraints/str_partition_g128.func.sdc", "constraints/str_partition.shift.sdc"]
+    result = subprocess.run(command + grade + ["str_partition.lef"], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+
+    # the released functional constraints for the grade's partition
+    os.remove(tmp_path / "MANIFEST")
+    result = subprocess.run(command + ["str_partition.lef"], capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "str_partition func is timed with constraints/str_partition.func.sdc, but " \
+           f"{partition} signs off constraints/str_partition_g128.func.sdc" in result.stdout
+    assert "FAIL, 1 faults against" in result.stderr
+    assert not (tmp_path / "MANIFEST").exists()
+
+
+def test_missing_signoff_configuration_fails(tmp_path):
+    (tmp_path / "str_partition.lef").write_text("MACRO str_partition\nEND str_partition\n")
+    result = subprocess.run([sys.executable, SCRIPT, "write", "--folder", str(tmp_path), "--commit", "abc1234",
+                             "--partition", "build/p/layout", "route-p", "abc1234",
+                             "--top", "build/t/layout", "route-t", "abc1234",
+                             "--signoff", str(tmp_path / "none.toml"), str(tmp_path / "none.toml"),
+                             "str_partition.lef"], capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "cannot read the modes of" in result.stdout

@@ -40,7 +40,7 @@ def arrivals(ports):
         "".join(f"port\t{name}\t{direction}\n" for name, direction in ports.items())
 
 
-def run(tmp_path, func=FUNC, shift=SHIFT, ports=PORTS, doc=None):
+def run(tmp_path, func=FUNC, shift=SHIFT, ports=PORTS, doc=None, section=None):
     for name, text in (("func.sdc", func), ("shift.sdc", shift), ("ports.tsv", arrivals(ports))):
         (tmp_path / name).write_text(text)
     command = [sys.executable, SCRIPT, "--held", str(tmp_path / "func.sdc"), str(tmp_path / "shift.sdc"),
@@ -49,6 +49,8 @@ def run(tmp_path, func=FUNC, shift=SHIFT, ports=PORTS, doc=None):
     if doc is not None:
         (tmp_path / "doc.rst").write_text(doc)
         command += ["--doc", str(tmp_path / "doc.rst")]
+    if section is not None:
+        command += ["--section", section]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -84,3 +86,50 @@ def test_unknown_constraint_fails(tmp_path):
     result = run(tmp_path, func=FUNC + "set_multicycle_path 2 -from [get_ports {sym_ready}]\n")
     assert result.returncode != 0
     assert "no budget can be made" in result.stderr
+
+
+GRADE_FUNC = held("7.812500", "4.687500", [
+    f"set_input_delay 4.687500 -clock [get_clocks {{clk}}] -max -add_delay {REFERENCE} [get_ports {{rst_n}}]",
+    f"set_input_delay 0.000000 -clock [get_clocks {{clk}}] -min -add_delay {REFERENCE} [get_ports {{rst_n}}]"], 0)
+
+
+def test_budgets_keep_the_held_figures(tmp_path):
+    result = run(tmp_path, func=GRADE_FUNC)
+    assert result.returncode == 0, result.stderr
+    table = (tmp_path / "table.rst").read_text()
+    assert "``clk``\n     - input\n     - clock, 7.8125 ns\n     - clock, 40 ns" in table
+    assert "     - 4.6875 / 0\n     - 16 / 0" in table
+    assert "create_clock -name clk -period 7.8125 [get_ports {clk}]" in (tmp_path / "budgets.sdc").read_text()
+
+
+def test_each_release_is_held_to_its_own_section(tmp_path):
+    run(tmp_path)
+    released = (tmp_path / "table.rst").read_text()
+    run(tmp_path, func=GRADE_FUNC)
+    grade = (tmp_path / "table.rst").read_text()
+    doc = ("Partition budgets\n=================\n\nWords.\n\n" + released +
+           "\nPartition budgets, 128 MHz grade\n================================\n\nWords.\n\n" + grade)
+    assert run(tmp_path, doc=doc).returncode == 0
+    assert run(tmp_path, func=GRADE_FUNC, doc=doc, section="Partition budgets, 128 MHz grade").returncode == 0
+    result = run(tmp_path, func=GRADE_FUNC, doc=doc)
+    assert result.returncode != 0
+    assert "Partition budgets, differs from the constraints" in result.stderr
+    result = run(tmp_path, doc=doc, section="Partition budgets, 128 MHz grade")
+    assert result.returncode != 0
+
+
+def test_table_of_a_later_section_is_not_taken(tmp_path):
+    run(tmp_path)
+    table = (tmp_path / "table.rst").read_text()
+    doc = "Budgets\n=======\n\nTo come.\n\nDetails\n-------\n\nNone.\n\nOther\n=====\n\n" + table
+    result = run(tmp_path, doc=doc, section="Budgets")
+    assert result.returncode != 0
+    assert "the section Budgets holds no table" in result.stderr
+    doc = doc.replace("None.", table)
+    assert run(tmp_path, doc=doc, section="Budgets").returncode == 0
+
+
+def test_missing_section_fails(tmp_path):
+    result = run(tmp_path, doc="Partition budgets\n=================\n", section="Partition budgets, 128 MHz grade")
+    assert result.returncode != 0
+    assert "has no section Partition budgets, 128 MHz grade" in result.stderr
