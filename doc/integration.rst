@@ -319,6 +319,20 @@ partition and the top re-assembled with it (``build/str_partition_release``
 and ``build/str_top_release``). The metal-only layouts are not signed off
 and are not handed off.
 
+The 128 MHz grade is handed off beside it. ``make handoff`` also writes
+the grade's views into ``build/handoff_g128`` from its layouts
+(``build/str_partition_g128/layout`` and ``build/str_top_g128/layout``,
+runs ``str_partition_g128`` and ``str_top_g128``), and ``make
+handoff-g128`` writes that folder alone. It holds the same 31 files under
+the same names, with a ``MANIFEST`` of its own, and every file gets the
+same checks. The functional SDC files, the top's Liberty files and the
+budgets come from the grade's constraints
+(``constraints/str_partition_g128.func.sdc`` and
+``constraints/str_top_g128.func.sdc``), and the shift files from the
+released shift constraints, which the grade shares. Keep the two folders
+apart: a file of one release timed on the other's layout is wrong (see
+the failing inputs below), even though the names and ports are the same.
+
 .. list-table::
    :header-rows: 1
 
@@ -375,7 +389,15 @@ then made again from them. A layout folder does not record its run or
 commit, so ``HANDOFF_PARTITION_RUN``, ``HANDOFF_TOP_RUN``,
 ``HANDOFF_PARTITION_COMMIT`` and ``HANDOFF_TOP_COMMIT`` give them for the
 ``MANIFEST``. The run names default to the layout folders' parents
-(``str_partition_release``) and the commits to the checkout's.
+(``str_partition_release``) and the commits to the checkout's. The
+constraints of each level and mode are settings too
+(``HANDOFF_PARTITION_FUNC_SDC``, ``HANDOFF_PARTITION_SHIFT_SDC``,
+``HANDOFF_TOP_FUNC_SDC`` and ``HANDOFF_TOP_SHIFT_SDC``), the released files
+by default. ``make handoff`` fails unless they are the files that the
+levels' sign-off configurations name for each mode
+(``HANDOFF_PARTITION_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF``, by default
+``signoff/RUN.toml``). Settings given on make's command line apply to
+``build/handoff`` only. The grade's are fixed in ``flow/handoff.mk``.
 
 A chip that places the block as a hard macro takes the top's own views:
 the abstract ``str_top.lef`` and the Liberty files ``str_top_slow.lib``,
@@ -620,6 +642,20 @@ Sign-off times the slow and fast corners only, so no sign-off figure
 stands beside the typical files. Like the others, they are held to the
 project's constraints at their own corner in the flow's timer.
 
+For the grade, ``make handoff-faults`` makes the same eight inputs from the
+grade's own files and times them on the grade's layout, and adds release
+1.2's slow functional file (``build/handoff/str_partition_slow.func.sdc``,
+at 8.68 ns) timed on the grade's partition at the slow corner. On the
+grade's layouts (runs ``str_partition_g128`` and ``str_top_g128``), that
+file gave the partition +0.665 ns of worst setup slack where the grade's
+own constraints give +0.382 ns,
+and 584 setup and 582 hold slacks differed, by up to 0.867 ns and 0.064 ns.
+Its slow file timed at the fast corner differed in 584 setup and 584 hold
+slacks, by up to 0.69 ns and 0.62 ns. The view check's three cases also
+run on the grade's top views. For both releases, ``MANIFEST`` is not
+written when the levels' modes are swapped, since the constraints then
+differ from those of sign-off in all four modes.
+
 Models behind the views
 =======================
 
@@ -812,3 +848,101 @@ tester asserts it directly. It is bounded to 16 ns and has no hold check.
 ``make handoff`` writes these budgets into ``str_partition.budgets.sdc``,
 both modes in one file (``budget_mode`` selects one), and fails when this
 table no longer matches the partition's constraints.
+
+Partition budgets, 128 MHz grade
+================================
+
+The grade keeps the released split of the sample period, so in functional
+mode the top's side of every partition port gets 60% of 7.8125 ns, which is
+4.6875 ns. Shift mode is the released one. The delays count from the mean
+clock arrival at the partition's registers, which is 1.123 ns after the pin
+at the slow corner on the grade's routed partition (run
+``str_partition_g128``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - direction
+     - functional, max / min (ns)
+     - shift, max / min (ns)
+   * - bank reads
+     - ``bk0_rd_data[31:0]``, ``bk1_rd_data[31:0]``
+     - input
+     - 4.6875 / 0
+     - 16 / 0
+   * - bank reads
+     - ``bk0_rd_addr[8:0]``, ``bk0_rd_en``, ``bk1_rd_addr[8:0]``, ``bk1_rd_en``
+     - output
+     - 4.6875 / 0
+     - 16 / 0
+   * - sample notify
+     - ``sn_carrier[2:0]``, ``sn_index[15:0]``, ``sn_last``, ``sn_start``, ``sn_valid``
+     - input
+     - 4.6875 / 0
+     - 16 / 0
+   * - coarse-timing load
+     - ``ct_carrier[2:0]``, ``ct_index[15:0]``, ``ct_phase[15:0]``, ``ct_valid``
+     - input
+     - 4.6875 / 0
+     - 16 / 0
+   * - register relay
+     - ``rr_addr[9:0]``, ``rr_valid``, ``rr_wdata[31:0]``, ``rr_write``
+     - input
+     - 4.6875 / 0
+     - 16 / 0
+   * - register relay
+     - ``rr_rdata[31:0]``, ``rr_rvalid``
+     - output
+     - 4.6875 / 0
+     - 16 / 0
+   * - symbols
+     - ``sym_ready``
+     - input
+     - 4.6875 / 0
+     - 16 / 0
+   * - symbols
+     - ``sym_carrier[2:0]``, ``sym_first``, ``sym_soft[23:0]``, ``sym_valid``
+     - output
+     - 4.6875 / 0
+     - 16 / 0
+   * - skirts
+     - ``skirt_hi_in_data[31:0]``, ``skirt_hi_in_pos[4:0]``, ``skirt_hi_in_state[42:0]``, ``skirt_hi_in_valid``, ``skirt_lo_in_data[31:0]``, ``skirt_lo_in_pos[4:0]``, ``skirt_lo_in_state[42:0]``, ``skirt_lo_in_valid``
+     - input
+     - 4.6875 / 0
+     - 16 / 0
+   * - skirts
+     - ``skirt_hi_out_data[31:0]``, ``skirt_hi_out_pos[4:0]``, ``skirt_hi_out_state[42:0]``, ``skirt_hi_out_valid``, ``skirt_lo_out_data[31:0]``, ``skirt_lo_out_pos[4:0]``, ``skirt_lo_out_state[42:0]``, ``skirt_lo_out_valid``
+     - output
+     - 4.6875 / 0
+     - 16 / 0
+   * - clock, reset, test
+     - ``clk``
+     - input
+     - clock, 7.8125 ns
+     - clock, 40 ns
+   * - clock, reset, test
+     - ``rst_n``
+     - input
+     - 4.6875 / 0
+     - 16 at most, no hold check
+   * - clock, reset, test
+     - ``scan_en``, ``test_mode``
+     - input
+     - held at 0
+     - held at 1
+   * - clock, reset, test
+     - ``scan_in[3:0]``
+     - input
+     - 4.6875 / 0
+     - 16 / 0
+   * - clock, reset, test
+     - ``scan_out[3:0]``
+     - output
+     - 4.6875 / 0
+     - 16 / 0
+
+``make handoff`` writes these budgets into
+``build/handoff_g128/str_partition.budgets.sdc`` and fails when this table no
+longer matches the grade's constraints.

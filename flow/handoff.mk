@@ -10,14 +10,29 @@ HANDOFF_TOP_LAYOUT ?= build/str_top_release/layout
 HANDOFF_PARTITION_RUN ?= $(notdir $(patsubst %/layout,%,$(HANDOFF_PARTITION_LAYOUT)))
 HANDOFF_TOP_RUN ?= $(notdir $(patsubst %/layout,%,$(HANDOFF_TOP_LAYOUT)))
 
+# constraints that the views are timed with, by level and mode
+HANDOFF_PARTITION_FUNC_SDC ?= constraints/str_partition.func.sdc
+HANDOFF_PARTITION_SHIFT_SDC ?= constraints/str_partition.shift.sdc
+HANDOFF_TOP_FUNC_SDC ?= constraints/str_top.func.sdc
+HANDOFF_TOP_SHIFT_SDC ?= constraints/str_top.shift.sdc
+
+# The levels' sign-off configurations, whose modes must name the same
+# constraints
+HANDOFF_PARTITION_SIGNOFF ?= signoff/$(HANDOFF_PARTITION_RUN).toml
+HANDOFF_TOP_SIGNOFF ?= signoff/$(HANDOFF_TOP_RUN).toml
+
+# the section of the integration notes that holds the partition's budgets
+HANDOFF_BUDGET_SECTION ?= Partition budgets
+
 # A layout folder does not record the commit that built it, so each level
 # takes this checkout's unless told otherwise.
 HANDOFF_COMMIT := $(shell git describe --always --dirty --abbrev=7 2>/dev/null || echo unknown)
 HANDOFF_PARTITION_COMMIT ?= $(HANDOFF_COMMIT)
 HANDOFF_TOP_COMMIT ?= $(HANDOFF_COMMIT)
 
-HANDOFF := build/handoff
-H_WORK := build/handoff.work
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= $(HANDOFF).work
+H_WORK := $(HANDOFF_WORK)
 H_PART := $(HANDOFF_PARTITION_LAYOUT)
 H_TOP := $(HANDOFF_TOP_LAYOUT)
 STA ?= sta
@@ -35,8 +50,12 @@ H_VIEWS := $(H_PARTITION_COPIES) $(H_TOP_COPIES) $(foreach corner,$(H_CORNERS),s
 	str_partition.budgets.sdc str_top.lef $(foreach corner,$(H_CORNERS),str_top_$(corner).lib)
 
 h_env = HANDOFF_PARTITION_LAYOUT=$(H_PART) HANDOFF_TOP_LAYOUT=$(H_TOP) HANDOFF_WORK=$(H_WORK) HANDOFF_DIR=$(HANDOFF)
+H_CONSTRAINTS_str_partition_func := $(HANDOFF_PARTITION_FUNC_SDC)
+H_CONSTRAINTS_str_partition_shift := $(HANDOFF_PARTITION_SHIFT_SDC)
+H_CONSTRAINTS_str_top_func := $(HANDOFF_TOP_FUNC_SDC)
+H_CONSTRAINTS_str_top_shift := $(HANDOFF_TOP_SHIFT_SDC)
 
-.PHONY: handoff handoff-faults
+.PHONY: handoff handoff-faults handoff-views handoff-views-faults handoff-constraints-faults
 
 # copies of the partition's views and the assembled top
 H_PARTITION_SOURCES := $(addprefix $(H_PART)/,str_partition.lef final.gds final.v \
@@ -83,11 +102,12 @@ $(HANDOFF)/str_top.lef: $(H_WORK)/top_abstract.key
 
 $(foreach corner,$(H_CORNERS),$(H_WORK)/top_views_$(corner).key): $(H_WORK)/top_views_%.key: $(HANDOFF)/str_top_%.spef FORCE
 	@$(call stage_key,$@,$(PNR_VERSION),$(H_TOP)/final.def $(H_PART)/str_partition.lef $(H_PART)/str_partition_$*.lib \
-		$(HANDOFF)/str_top_$*.spef constraints/str_top.func.sdc /opt/signoff/sdc.tcl \
+		$(HANDOFF)/str_top_$*.spef $(HANDOFF_TOP_FUNC_SDC) /opt/signoff/sdc.tcl \
 		flow/handoff/settings.tcl flow/handoff/top_views.tcl)
 
 $(foreach corner,$(H_CORNERS),$(HANDOFF)/str_top_$(corner).lib): $(HANDOFF)/str_top_%.lib: $(H_WORK)/top_views_%.key
-	HANDOFF_CORNER=$* $(h_env) $(call run_layout,flow/handoff/top_views.tcl,$(H_WORK)/top_views_$*.log)
+	HANDOFF_CORNER=$* HANDOFF_CONSTRAINTS=$(HANDOFF_TOP_FUNC_SDC) $(h_env) \
+		$(call run_layout,flow/handoff/top_views.tcl,$(H_WORK)/top_views_$*.log)
 	@grep -E '^handoff:' $(H_WORK)/top_views_$*.log
 
 # The top's abstract and Liberty must hold every port of its netlist, the
@@ -101,7 +121,7 @@ check_top_views = python3 scripts/check_block_views.py --cell str_top --netlist 
 	--lef $(1) --supply-layer TopMetal2 --def $(H_TOP)/final.def --liberty $(2)
 
 .PHONY: handoff-top-views handoff-top-views-faults
-handoff: handoff-top-views
+handoff-views: handoff-top-views
 handoff-top-views: $(H_TOP_VIEW_FILES)
 	$(call check_top_views,$(HANDOFF)/str_top.lef,$(foreach corner,$(H_CORNERS),$(HANDOFF)/str_top_$(corner).lib=$(HANDOFF)/str_partition_$(corner).lib))
 
@@ -134,7 +154,8 @@ check_sdc = \
 # $(call handoff_sdc,LEVEL,MODE,CORNER,SPEF,NETLIST,BLOCK LIBERTY,RUN,LAYOUT)
 handoff_sdc = \
 	prefix=$(H_WORK)/$(1).$(2).$(3); \
-	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SPEF=$(4) $(h_env) \
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SPEF=$(4) \
+		HANDOFF_CONSTRAINTS=$(H_CONSTRAINTS_$(1)_$(2)) $(h_env) \
 		$(call run_layout,flow/handoff/resolve_sdc.tcl,$$prefix.resolve.log); \
 	grep -E '^handoff:' $$prefix.resolve.log || exit 1; \
 	python3 scripts/standalone_sdc.py --held $$prefix.held.sdc --arrivals $$prefix.arrivals.tsv --corner $(3) \
@@ -152,12 +173,12 @@ endef
 
 $(foreach corner,$(H_CORNERS),$(H_WORK)/str_partition_sdc_$(corner).key): $(H_WORK)/str_partition_sdc_%.key: FORCE
 	@$(call stage_key,$@,$(PNR_VERSION) $(HANDOFF_PARTITION_RUN) $(H_PART),$(H_PART)/final.odb $(H_PART)/final.v \
-		$(H_PART)/final_$*.spef constraints/str_partition.func.sdc constraints/str_partition.shift.sdc $(H_SDC_SCRIPTS))
+		$(H_PART)/final_$*.spef $(HANDOFF_PARTITION_FUNC_SDC) $(HANDOFF_PARTITION_SHIFT_SDC) $(H_SDC_SCRIPTS))
 
 $(foreach corner,$(H_CORNERS),$(H_WORK)/str_top_sdc_$(corner).key): $(H_WORK)/str_top_sdc_%.key: $(HANDOFF)/str_top_%.spef FORCE
 	@$(call stage_key,$@,$(PNR_VERSION) $(HANDOFF_TOP_RUN) $(H_TOP),$(H_TOP)/final.def $(H_TOP)/final.v \
 		$(H_PART)/str_partition.lef $(H_PART)/str_partition_$*.lib $(HANDOFF)/str_top_$*.spef \
-		constraints/str_top.func.sdc constraints/str_top.shift.sdc $(H_SDC_SCRIPTS))
+		$(HANDOFF_TOP_FUNC_SDC) $(HANDOFF_TOP_SHIFT_SDC) $(H_SDC_SCRIPTS))
 
 $(foreach corner,$(H_CORNERS),$(foreach mode,$(H_MODES), \
 	$(eval $(call handoff_sdc_rule,str_partition,$(corner),$(mode),$(H_PART)/final_$(corner).spef,$(H_PART)/final.v,,$(HANDOFF_PARTITION_RUN),$(H_PART))) \
@@ -170,12 +191,13 @@ H_HELD := $(foreach mode,$(H_MODES),$(H_WORK)/str_partition.$(mode).slow.held.sd
 H_ARRIVALS := $(foreach mode,$(H_MODES),$(H_WORK)/str_partition.$(mode).slow.arrivals.tsv)
 
 $(H_WORK)/budgets.key: $(HANDOFF)/str_partition_slow.func.sdc $(HANDOFF)/str_partition_slow.shift.sdc FORCE
-	@$(call stage_key,$@,$(HANDOFF_PARTITION_RUN),$(H_HELD) $(H_ARRIVALS) scripts/partition_budgets.py \
+	@$(call stage_key,$@,$(HANDOFF_PARTITION_RUN) $(HANDOFF_BUDGET_SECTION),$(H_HELD) $(H_ARRIVALS) scripts/partition_budgets.py \
 		flow/handoff/check_sdc.tcl doc/integration.rst)
 
 $(HANDOFF)/str_partition.budgets.sdc: $(H_WORK)/budgets.key
 	python3 scripts/partition_budgets.py --held $(H_HELD) --arrivals $(H_ARRIVALS) --run $(HANDOFF_PARTITION_RUN) \
-		--output $(H_WORK)/str_partition.budgets.sdc --table $(H_WORK)/budgets.rst --doc doc/integration.rst
+		--output $(H_WORK)/str_partition.budgets.sdc --table $(H_WORK)/budgets.rst --doc doc/integration.rst \
+		--section "$(HANDOFF_BUDGET_SECTION)"
 	@for mode in $(H_MODES); do \
 		$(call check_sdc,str_partition,$(H_WORK)/str_partition.budgets.sdc,$(H_PART)/final.v,,,,,$(H_WORK)/budgets_$$mode.log,budget_mode $$mode); \
 	done
@@ -186,11 +208,14 @@ $(HANDOFF)/str_partition.budgets.sdc: $(H_WORK)/budgets.key
 H_RETIRED := $(foreach level,str_partition str_top,$(foreach mode,$(H_MODES),$(level).$(mode).sdc))
 
 # MANIFEST, then the check of every view
-handoff: $(addprefix $(HANDOFF)/,$(H_VIEWS))
+handoff-views: $(addprefix $(HANDOFF)/,$(H_VIEWS))
 	rm -f $(addprefix $(HANDOFF)/,$(H_RETIRED))
 	python3 scripts/handoff_manifest.py write --folder $(HANDOFF) --commit $(HANDOFF_COMMIT) \
 		--partition $(H_PART) $(HANDOFF_PARTITION_RUN) $(HANDOFF_PARTITION_COMMIT) \
-		--top $(H_TOP) $(HANDOFF_TOP_RUN) $(HANDOFF_TOP_COMMIT) $(H_VIEWS)
+		--top $(H_TOP) $(HANDOFF_TOP_RUN) $(HANDOFF_TOP_COMMIT) \
+		--partition-sdc $(HANDOFF_PARTITION_FUNC_SDC) $(HANDOFF_PARTITION_SHIFT_SDC) \
+		--top-sdc $(HANDOFF_TOP_FUNC_SDC) $(HANDOFF_TOP_SHIFT_SDC) \
+		--signoff $(HANDOFF_PARTITION_SIGNOFF) $(HANDOFF_TOP_SIGNOFF) $(H_VIEWS)
 	python3 scripts/handoff_manifest.py check --folder $(HANDOFF) $(H_VIEWS)
 
 # The SDC check must fail on a name that matches nothing, on a delay that
@@ -201,17 +226,19 @@ handoff: $(addprefix $(HANDOFF)/,$(H_VIEWS))
 # -min delay of the fast file moved by 5 ps, and release 1.1's single file,
 # whose -min delays took the fast corner's arrival, timed at the slow corner.
 # The slow file timed at the fast corner is release 1.0's single file.
+# HANDOFF_OTHER_SDC, when given, is the slow functional file of another
+# release at another period, which must fail on this release's layout.
 H_FAULTS := $(H_WORK)/faults
 H_FAULT_BASE := $(H_WORK)/str_partition.func
 H_FAULT_CASES := tests/cases/standalone_sdc
 h_fault_sdc = $(HANDOFF)/str_partition_$(1).func.sdc
 
-handoff-faults: $(foreach corner,$(H_CORNERS),$(call h_fault_sdc,$(corner)))
+handoff-views-faults: $(foreach corner,$(H_CORNERS),$(call h_fault_sdc,$(corner))) $(HANDOFF_OTHER_SDC)
 	@mkdir -p $(H_FAULTS)
 	@sed -e '0,/\[get_ports {sym_ready}\]/s//[get_ports {sym_readz}]/' $(call h_fault_sdc,slow) > $(H_FAULTS)/unmatched.sdc
 	@awk '!done && /^set_input_delay .* -max .*sym_ready/ { $$2 = sprintf("%.6f", $$2 + 0.5); done = 1 } { print }' \
 		$(call h_fault_sdc,slow) > $(H_FAULTS)/moved.sdc
-	@cp constraints/str_partition.func.sdc $(H_FAULTS)/project.sdc
+	@cp $(HANDOFF_PARTITION_FUNC_SDC) $(H_FAULTS)/project.sdc
 	@awk '!done && /^set_input_delay .* -min .*sym_ready/ { $$2 = sprintf("%.6f", $$2 + 0.005); done = 1 } { print }' \
 		$(call h_fault_sdc,fast) > $(H_FAULTS)/min_moved.sdc
 	@awk -f $(H_FAULT_CASES)/fast_arrival.awk $(H_FAULT_BASE).fast.arrivals.tsv $(H_FAULT_BASE).slow.arrivals.tsv \
@@ -229,7 +256,8 @@ handoff-faults: $(foreach corner,$(H_CORNERS),$(call h_fault_sdc,$(corner)))
 		"slow_at_fast|$(call h_fault_sdc,slow)|fast|differ from the reference at the fast corner" \
 		"typ_at_fast|$(call h_fault_sdc,typ)|fast|differ from the reference at the fast corner" \
 		"fast_arrival|$(H_FAULTS)/fast_arrival.sdc|slow|differ from the reference at the slow corner" \
-		"release_1_1|$(H_FAULTS)/release_1_1.sdc|slow|(setup 0, hold [1-9][0-9]*) differ from the reference at the slow corner"; do \
+		"release_1_1|$(H_FAULTS)/release_1_1.sdc|slow|(setup 0, hold [1-9][0-9]*) differ from the reference at the slow corner" \
+		$(if $(HANDOFF_OTHER_SDC),"other_release|$(HANDOFF_OTHER_SDC)|slow|differ from the reference at the slow corner"); do \
 		IFS='|' read -r name sdc corner expected <<< "$$case"; \
 		if ( $(call check_sdc,str_partition,$$sdc,$(H_PART)/final.v,$(H_PART)/final_$$corner.spef,,$(H_FAULTS)/$$name.slacks,$(H_FAULT_BASE).$$corner.held.slacks,$(H_FAULTS)/$$name.log,,$$corner) ) \
 			> $(H_FAULTS)/$$name.out 2>&1; then \
@@ -242,10 +270,27 @@ handoff-faults: $(foreach corner,$(H_CORNERS),$(call h_fault_sdc,$(corner)))
 	done; \
 	exit $$status
 
+# MANIFEST must not be written for views timed with other constraints than
+# the levels' sign-off, here with the modes of both levels swapped.
+handoff-views-faults: handoff-constraints-faults
+handoff-constraints-faults:
+	@mkdir -p $(H_FAULTS)
+	@if python3 scripts/handoff_manifest.py write --folder $(H_FAULTS) --commit $(HANDOFF_COMMIT) \
+		--partition $(H_PART) $(HANDOFF_PARTITION_RUN) $(HANDOFF_PARTITION_COMMIT) \
+		--top $(H_TOP) $(HANDOFF_TOP_RUN) $(HANDOFF_TOP_COMMIT) \
+		--partition-sdc $(HANDOFF_PARTITION_SHIFT_SDC) $(HANDOFF_PARTITION_FUNC_SDC) \
+		--top-sdc $(HANDOFF_TOP_SHIFT_SDC) $(HANDOFF_TOP_FUNC_SDC) \
+		--signoff $(HANDOFF_PARTITION_SIGNOFF) $(HANDOFF_TOP_SIGNOFF) $(H_VIEWS) > $(H_FAULTS)/constraints.out 2>&1; then \
+		echo "handoff-faults: swapped modes passed the constraints check"; exit 1; \
+	elif ! grep -q "FAIL, 4 faults against" $(H_FAULTS)/constraints.out; then \
+		echo "handoff-faults: swapped modes failed for another reason"; cat $(H_FAULTS)/constraints.out; exit 1; \
+	fi
+	@echo "handoff-faults: swapped modes fail the constraints check, as they must"
+
 # The view check must fail on an abstract whose supply pins are on
 # TopMetal1, on a Liberty cell that lacks a port, and on a fast view
 # that is taken for the slow one.
-handoff-faults: handoff-top-views-faults
+handoff-views-faults: handoff-top-views-faults
 handoff-top-views-faults: $(H_TOP_VIEW_FILES)
 	@mkdir -p $(H_FAULTS)
 	@sed -e 's/LAYER TopMetal2 ;/LAYER TopMetal1 ;/' $(HANDOFF)/str_top.lef > $(H_FAULTS)/supply_layer.lef
@@ -265,3 +310,32 @@ handoff-top-views-faults: $(H_TOP_VIEW_FILES)
 		fi; \
 	done; \
 	exit $$status
+
+# Release 1.2 and the 128 MHz grade
+# The grade's views go to a folder of their own, made by the same rules
+# from the grade's layouts and its functional constraints. Its shift mode
+# is the released one. Every setting of the grade is given here, so that
+# one given on make's command line for release 1.2 does not reach it. The
+# grade's faults add release 1.2's slow functional file, at 115.2 MHz.
+HANDOFF_G128 := build/handoff_g128
+H_G128_SETTINGS := HANDOFF=$(HANDOFF_G128) HANDOFF_WORK=$(HANDOFF_G128).work \
+	HANDOFF_PARTITION_LAYOUT=$(G_P_LAYOUT) HANDOFF_TOP_LAYOUT=$(G_T_LAYOUT) \
+	HANDOFF_PARTITION_RUN=str_partition_g128 HANDOFF_TOP_RUN=str_top_g128 \
+	HANDOFF_PARTITION_COMMIT=$(HANDOFF_COMMIT) HANDOFF_TOP_COMMIT=$(HANDOFF_COMMIT) \
+	HANDOFF_PARTITION_FUNC_SDC=$(G_P_SDC) HANDOFF_PARTITION_SHIFT_SDC=constraints/str_partition.shift.sdc \
+	HANDOFF_TOP_FUNC_SDC=$(G_T_SDC) HANDOFF_TOP_SHIFT_SDC=constraints/str_top.shift.sdc \
+	HANDOFF_PARTITION_SIGNOFF=signoff/str_partition_g128.toml HANDOFF_TOP_SIGNOFF=signoff/str_top_g128.toml \
+	HANDOFF_BUDGET_SECTION="Partition budgets, 128 MHz grade" \
+	HANDOFF_OTHER_SDC=$(HANDOFF)/str_partition_slow.func.sdc
+
+.PHONY: handoff-g128 handoff-g128-faults
+handoff: handoff-views handoff-g128
+handoff-faults: handoff-views-faults handoff-g128-faults
+
+handoff-g128:
+	@echo "handoff: the 128 MHz grade's views into $(HANDOFF_G128)"
+	@$(MAKE) --no-print-directory handoff-views $(H_G128_SETTINGS)
+
+handoff-g128-faults: $(HANDOFF)/str_partition_slow.func.sdc
+	@echo "handoff-faults: the 128 MHz grade's views in $(HANDOFF_G128)"
+	@$(MAKE) --no-print-directory handoff-views-faults $(H_G128_SETTINGS)

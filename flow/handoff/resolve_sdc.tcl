@@ -24,8 +24,9 @@ if {$level eq "str_top"} {
 read_spef $spef
 
 # constraints with the clock tree built, as sign-off reads them
+set constraints $::env(HANDOFF_CONSTRAINTS)
 set ::clock_tree_built 1
-read_sdc constraints/$level.$mode.sdc
+read_sdc $constraints
 # The arrival query in the constraints leaves each net's reduced model in
 # place, which the later set_load does not reach. Reading the parasitics
 # again rebuilds them.
@@ -65,5 +66,5 @@ foreach port [get_ports *] {
   puts $arrivals "port\t[get_full_name $port]\t[get_property $port direction]"
 }
 close $arrivals
-puts [format "handoff: %s %s held at the %s corner, %d reference pins, worst setup %.3f ns, hold %.3f ns" \
-  $level $mode $corner [llength $references] [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "handoff: %s %s held at the %s corner from %s, %d reference pins, worst setup %.3f ns, hold %.3f ns" \
+  $level $mode $corner $constraints [llength $references] [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -23,12 +23,13 @@ read_spef $spef
 # no_port_drivers guard there would redo the top from synthesis, because
 # every stage key of the top holds that file. The session reads a copy
 # without those lines instead.
-set input [open constraints/str_top.func.sdc]
+set constraints $::env(HANDOFF_CONSTRAINTS)
+set input [open $constraints]
 set text [read $input]
 close $input
 set removed [regsub -all -line {^[ \t]*set_driving_cell\M.*$} $text "" text]
 if {$removed == 0 && [string first set_driving_cell $text] >= 0} {
-  error "handoff: set_driving_cell in constraints/str_top.func.sdc is not on a line of its own"
+  error "handoff: set_driving_cell in $constraints is not on a line of its own"
 }
 set sdc $work_dir/str_top.views_$corner.sdc
 set output [open $sdc w]
