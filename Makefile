@@ -151,16 +151,41 @@ test_runs = \
 	done; \
 	status=0; \
 	for entry in $$pids; do \
-		pid=$${entry%%:*}; name=$${entry#*:}; \
+		IFS=: read -r pid name <<< "$$entry"; \
 		if wait $$pid; then result=passed; else result=FAILED; status=1; fi; \
 		echo "== $$name ($$result)"; grep -E '^(PASS|FAIL|SIGNOFF)|^ +fail' build/signoff/$$name.test.log; \
 	done; \
 	exit $$status
 
+# Python tests in four processes side by side: the model's three
+# carrier-count tests, which take most of pytest's time, each alone, and
+# the rest together; each logged in build/test/pytest_NAME.log, and any
+# that fails fails the call.
+PYTEST_SLOW := test_cases_fit_every_carrier_count
+PYTEST_CARRIERS := 6 7 8
+pytest_groups = \
+	mkdir -p build/test; \
+	python3 -m pytest -q tests -k 'not $(PYTEST_SLOW)' > build/test/pytest_rest.log 2>&1 & pids="$$!:rest"; \
+	for carriers in $(PYTEST_CARRIERS); do \
+		python3 -m pytest -q "tests/test_model.py::$(PYTEST_SLOW)[$$carriers]" \
+			> build/test/pytest_$$carriers.log 2>&1 & pids="$$pids $$!:$$carriers"; \
+	done; \
+	status=0; \
+	for entry in $$pids; do \
+		IFS=: read -r pid name <<< "$$entry"; \
+		if wait $$pid; then result=passed; else result=FAILED; status=1; fi; \
+		echo "== pytest $$name ($$result)"; tail -n 3 build/test/pytest_$$name.log; \
+	done; \
+	exit $$status
+
+# The Python tests and the sign-off checks are independent, so they run
+# side by side too.
 test:
-	python3 -m pytest -q tests
 	$(MAKE) --no-print-directory eco-src eco-metal-src
-	@$(call test_runs,$(TEST_RUNS))
+	@( $(call pytest_groups) ) > build/test.pytest.log 2>&1 & pytest_pid=$$!; \
+	( $(call test_runs,$(TEST_RUNS)) ); runs=$$?; \
+	wait $$pytest_pid; tests=$$?; cat build/test.pytest.log; \
+	[ $$runs -eq 0 ] && [ $$tests -eq 0 ]
 	$(MAKE) --no-print-directory release-mutants
 
 # Constraints before routing, on the partition's placed layout and on the
