@@ -276,9 +276,9 @@ ci: lint test
 # frozen partition and the top re-assembled with it, the metal-only and the
 # release ECO on that partition and their re-assemblies, the 128 MHz grade
 # at both levels, then the sign-off command on all ten configurations, the
-# five partitions side by side and then the five tops, the project's own
-# checks on the release ECO's pair (release 1.2) and on the grade pair
-# (release 1.3) with their failing inputs, flat timing on both, the checks
+# five partitions side by side and then the five tops, at most three at
+# once, the project's own checks on the release ECO's pair (release 1.2)
+# and on the grade pair (release 1.3) with their failing inputs, flat timing on both, the checks
 # that the metal-only pair keeps, the squelch ECO's wire check, and the
 # hand-off views with their checks. Every step runs, and any failure
 # fails the target at the end. Each run's output is in
@@ -295,34 +295,31 @@ SIGNOFF_OWN_CHECKS ?= own-checks-release own-checks-faults-release flat-timing-r
 	strict-antenna-top-g128 handoff handoff-faults
 SIGNOFF_FAILED := build/signoff.failed
 
-# Five runs side by side take about the cores of one run alone.
+# Five partition runs side by side take about the cores of one run alone.
+# The tops run at most three at once: of five top runs side by side on a
+# machine of 47 GB, one was killed by the kernel's out-of-memory killer in
+# its DRC, while the others ran theirs, and left no verdict (run clean-7,
+# runs/15_g128.rst).
 SIGNOFF_THREADS ?= 3
+SIGNOFF_PARTITION_JOBS ?= 5
+SIGNOFF_TOP_JOBS ?= 3
 
 # The metal-only pair is not signed off: its runs may end SIGNOFF OPEN on
 # the rows of signoff/pending, which the target reports and does not count
-# as a failure. Any other verdict than SIGNOFF PASS fails it.
+# as a failure. Any other verdict than SIGNOFF PASS fails it, and so does a
+# run that ends without one.
 SIGNOFF_OPEN_ALLOWED := str_partition_metal str_top_metal
 
-# $(call signoff_group,NAME ...): whole sign-off runs side by side
-signoff_group = \
-	for name in $(1); do \
-		( signoff run -j $(SIGNOFF_THREADS) signoff/$$name.toml > build/signoff/$$name.log 2>&1; \
-		  verdict=$$(tail -n 1 build/signoff/$$name.log); \
-		  case "$$verdict" in \
-		    "SIGNOFF PASS "*) ;; \
-		    "SIGNOFF OPEN "*) case " $(SIGNOFF_OPEN_ALLOWED) " in *" $$name "*) ;; *) touch $(SIGNOFF_FAILED) ;; esac ;; \
-		    *) touch $(SIGNOFF_FAILED) ;; \
-		  esac ) & \
-	done; \
-	wait; \
-	for name in $(1); do tail -n 1 build/signoff/$$name.log; done
+# $(call signoff_group,JOBS,NAME ...): whole sign-off runs, JOBS at once
+signoff_group = python3 scripts/signoff_group.py --jobs $(1) --threads $(SIGNOFF_THREADS) \
+	--log-dir build/signoff --open-allowed "$(SIGNOFF_OPEN_ALLOWED)" $(2) || touch $(SIGNOFF_FAILED)
 
 signoff:
 	$(MAKE) $(SIGNOFF_STAGES)
 	@rm -f $(SIGNOFF_FAILED)
 	@mkdir -p build/signoff
-	@$(call signoff_group,str_partition str_partition_eco str_partition_metal str_partition_release str_partition_g128)
-	@$(call signoff_group,str_top str_top_eco str_top_metal str_top_release str_top_g128)
+	@$(call signoff_group,$(SIGNOFF_PARTITION_JOBS),str_partition str_partition_eco str_partition_metal str_partition_release str_partition_g128)
+	@$(call signoff_group,$(SIGNOFF_TOP_JOBS),str_top str_top_eco str_top_metal str_top_release str_top_g128)
 	@for check in $(SIGNOFF_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; touch $(SIGNOFF_FAILED); }; \
 	done
