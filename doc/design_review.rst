@@ -616,7 +616,7 @@ that runs ``g128-p1`` and ``g128-t1`` signed off.
        grade, and synthesis at the highest effort gives the same area,
        so the 0.8 points stay. The README lists the miss, and the check
        holds the grade to 55% and says so.
-     - ``make check-floorplan-partition-g128``; README, 128 MHz grade
+     - ``make check-floorplan-partition-g128``; README, Release 1.3
    * - GR-7
      - The plan's figures named trials with no record in ``runs/``, the
        layouts were rebuilt while a sign-off run was reading them, and

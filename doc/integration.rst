@@ -167,6 +167,51 @@ inside each partition from its TopMetal1 pins and 1.5% at the top from its
 TopMetal2 grid. The chip's grid must deliver the supply to the TopMetal2
 straps within the chip's own share.
 
+128 MHz grade
+=============
+
+Release 1.3 adds a grade of the same block for a sample clock of 128 MHz
+(7.8125 ns), 10/9 of 115.2 MHz, which carries 2.667 Msym/s per carrier at
+six carriers a partition (*Whitethroat-STR design specification*, 128 MHz
+grade). It does what release 1.2 does, squelch and release at half the
+threshold included, and drops into the same chip floorplan.
+
+What is the same as release 1.2:
+
+* the top's and the partition's outlines (3,401.52 x 2,676.24 um and
+  1,685.76 x 842.94 um), every pin, its layer, place and order, the
+  macros' places and the power grid; sign-off's ``[frozen]`` table holds
+  ports, pins, pin order and outline against the released layouts, and
+  the floorplan checks compare rows, macros, blockages and the grid
+  element by element;
+* the ports, their function, the registers and every latency in cycles,
+  the 8-cycle skirt budget among them;
+* ``clk_reg`` at 50 MHz, the register port's 9 ns, the sample link's
+  3.5 ns and the symbol link's 3.9 ns of external delay, and scan shift at
+  25 MHz (40 ns);
+* the supply, the IR budget (1.5% per level), the spare provision and the
+  test access.
+
+What differs:
+
+* ``clk`` runs at 7.8125 ns in functional mode. The channelizer's and the
+  decoder's links are timed against it with the same external delays, so
+  each keeps 0.87 ns less of the cycle than at 115.2 MHz.
+* Partition budgets are 60% of the period on the top's side, 4.6875 ns,
+  and 2.87 ns inside the partition after the uncertainty (3.21 ns in
+  release 1.2); the table is under *Partition budgets, 128 MHz grade*.
+  The top's scan ports get 3.125 ns outside in functional mode.
+* Power as sign-off reports it: 25.2 mW a
+  partition (22.9 mW in release 1.2) and 148.2 mW for the block
+  (134.2 mW), runs ``g128-p1`` and ``g128-t1``.
+* The netlists, layouts and views are the grade's own, built again from
+  the RTL: the grade's partition is not interchangeable with release
+  1.2's in either top. The two-port memories are clocked one to three
+  clock-tree levels ahead of their capture flops at both levels, so the
+  grade's clock arrivals at a memory's pins differ from release 1.2's.
+* The views are in ``build/handoff_g128``, beside release 1.2's in
+  ``build/handoff``, under the same names (*Hand-off views*).
+
 Spare cells
 ===========
 
@@ -651,7 +696,9 @@ file gave the partition +0.665 ns of worst setup slack where the grade's
 own constraints give +0.382 ns,
 and 584 setup and 582 hold slacks differed, by up to 0.867 ns and 0.064 ns.
 Its slow file timed at the fast corner differed in 584 setup and 584 hold
-slacks, by up to 0.69 ns and 0.62 ns. The view check's three cases also
+slacks, by up to 0.69 ns and 0.62 ns. These figures were read on the grade's build
+before its review fixes, and have not been read again on the recorded
+layouts (runs ``g128-p1``, ``g128-t1``). The view check's three cases also
 run on the grade's top views. For both releases, ``MANIFEST`` is not
 written when the levels' modes are swapped, since the constraints then
 differ from those of sign-off in all four modes.
@@ -855,9 +902,11 @@ Partition budgets, 128 MHz grade
 The grade keeps the released split of the sample period, so in functional
 mode the top's side of every partition port gets 60% of 7.8125 ns, which is
 4.6875 ns. Shift mode is the released one. The delays count from the mean
-clock arrival at the partition's registers, which is 1.123 ns after the pin
-at the slow corner on the grade's routed partition (run
-``str_partition_g128``).
+clock arrival at the partition's registers, which is 1.12 ns after the pin
+at the slow corner on the grade's routed partition: 1.120 ns in sign-off's
+report of run ``g128-p1``. The hand-off's own reading, 1.123 ns, was taken
+on a build before the grade's review fixes and has not been read again on
+the recorded layout.
 
 .. list-table::
    :header-rows: 1

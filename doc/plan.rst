@@ -1578,3 +1578,52 @@ Sign-off keeps the released layouts' ports, pins, pin order and outline
 through ``[frozen]``. Flat timing on the grade pair, its failing inputs at
 the grade's period, the hand-off views and the strict antenna deck are run
 as for release 1.2.
+
+As built
+--------
+
+This section was written after the exploratory builds ``g128-x1`` and
+``g128-x2`` (whose figures it quotes under Synthesis) and before the
+recorded layouts. The recorded runs give, against the aims under Paths
+(*Runs*, 128 MHz grade, for the paths and their clock arrivals):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - aim (ns)
+     - worst, grade (ns)
+   * - two-port reads, skirt buffer
+     - +0.10
+     - +0.604, the memory clocked 0.28 ns ahead of the capture flop
+   * - two-port reads, eight banks
+     - +0.10
+     - +0.264 (bank 6); the top's worst path, sign-off +0.264
+   * - response table reads
+     - +1.0
+     - +1.679
+   * - memories' own inputs
+     - +1.0
+     - +1.862 (skirt buffer), +3.730 (table), +2.422 (banks)
+   * - Farrow to Gardner datapath
+     - +0.15
+     - +0.430 (Gardner), +0.420 (Farrow, from the reset port)
+   * - spine's bank and skirt links
+     - +0.10
+     - +0.369 into a partition, +1.303 out of one; +0.621 and +1.018 at
+       the top
+   * - register relay
+     - +0.10
+     - +0.205, the partition's worst path (sign-off +0.209)
+   * - hold, fast corner
+     - +0.05
+     - +0.072 (partition), +0.112 (top); flat in run ``flat-g128-1``
+   * - scan shift
+     - hold +0.10 in the flow
+     - the flow's hold +0.114 ns on its routed estimate, with the scan
+       enable free; at sign-off shift setup +13.67 ns and hold +0.072 ns
+       (partition)
+
+Every class meets its aim; the figures are the flow's timer on the
+sign-off runs' parasitics (``make path-classes``) beside sign-off's own
+worst slacks. No RTL change and no third patch were needed.

@@ -496,3 +496,75 @@ kit's own files (0.1.4).
      - as above
      - as above
      - 14_release_eco
+   * - g128-x0
+     - both levels flat, on ``release-p2`` and ``release-t1`` with only the
+       period cut to 7.8125 ns (a reading for the 128 MHz grade's plan)
+     - flat timing at the slow corner, func
+     - -0.46
+     - not read
+     - not read
+     - not applicable
+     - not applicable
+     - as ``release-p2``
+     - 15_g128
+   * - g128-x1 to g128-x4
+     - partition and top, the 128 MHz grade's first builds, each replaced
+       by the next
+     - whole sign-off runs, not recorded (the record's Trials)
+     - +0.089 (x1), +0.249 (x2), -0.089 in the partition's slow view
+       (x3), +0.380 in that view (x4)
+     - not read
+     - +0.114 (x1), +0.112 (x2)
+     - not read
+     - not read
+     - not read
+     - 15_g128
+   * - g128-p1
+     - ``str_partition_g128``, the grade's partition with the review's
+       fixes (commit ``afea4c4``)
+     - whole sign-off PASS, recorded
+     - +0.209
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 530,293
+     - 15_g128
+   * - g128-t1
+     - ``str_top_g128``, the grade's top with ``g128-p1``'s partition
+       views (commit ``afea4c4``)
+     - whole sign-off PASS, recorded
+     - +0.264
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 663,526
+     - 15_g128
+   * - flat-g128-1
+     - both levels flat, on ``g128-p1`` and ``g128-t1``, at 7.8125 ns
+       (figures from its repeat in ``clean-7``)
+     - flat timing PASS in both modes at both corners
+     - +0.205
+     - 0
+     - +0.071
+     - not applicable
+     - not applicable
+     - as ``g128-p1``
+     - 15_g128
+   * - clean-7
+     - all ten, ``make signoff`` from a fresh clone of commit ``fbed981``
+       (release 1.3's layouts) beside the lock, empty build folder
+     - fails: ``str_top_release`` killed by the out-of-memory killer in
+       its DRC, no verdict (run again alone: SIGNOFF PASS); the other four
+       partitions' and four tops' verdicts as recorded (both metal-only
+       ones OPEN on ``signoff/pending``), every figure equal to
+       ``signoff.csv``; own checks, flat timing and the strict antenna deck
+       on both pairs pass (0 markers each); release 1.2's hand-off passes; the run was stopped, before its end, in the grade's hand-off, so those views and the hand-off's failing inputs were not reached
+     - as ``g128-p1``, ``g128-t1`` and the 1.x runs
+     - as above
+     - as above
+     - as above
+     - as above
+     - as above
+     - 15_g128

@@ -13,7 +13,7 @@ import sys
 FIGURES = [
     ("setup_slack_ns", "setup slack, slow corner (ns)", "{:+.3f}"),
     ("hold_slack_ns", "hold slack, fast corner (ns)", "{:+.3f}"),
-    ("period_ns", "sample clock period (ns)", "{:.4g}"),
+    ("period_ns", "sample clock period (ns)", "{:g}"),
     ("power_mw", "power (mW)", "{:.1f}"),
     ("placed_cells", "placed cells", "{:,.0f}"),
     ("cell_area_um2", "cell area (um2)", "{:,.0f}"),
