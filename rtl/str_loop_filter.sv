@@ -37,7 +37,8 @@ module str_loop_filter
   output logic [POSITION_WIDTH-1:0]     pos,
   output logic signed [RATE_WIDTH-1:0]  rate,
   output logic signed [RATE_WIDTH-1:0]  integ,
-  output logic [COUNT_WIDTH-1:0]        count
+  output logic [COUNT_WIDTH-1:0]        count,
+  output logic signed [14:0]            rate_next
 );
 
   localparam logic signed [14:0] RATE_HIGH = 15'sd2047;
@@ -57,7 +58,6 @@ module str_loop_filter
   logic signed [14:0]           rate_sum_low;
   logic signed [14:0]           rate_open;
   logic signed [RATE_WIDTH-1:0] integ_next;
-  logic signed [14:0]           rate_next;
 
   // loop state and gains of the job
   always_ff @(posedge clk or negedge rst_n) begin

@@ -365,6 +365,7 @@ module str_partition
 
   // timing loop
   logic signed [17:0] error_shifted;
+  logic signed [14:0] loop_rate_next;
 
   str_gardner u_gardner (
     .clk            (clk),
@@ -398,7 +399,40 @@ module str_partition
     .pos           (writeback_pos),
     .rate          (writeback_rate),
     .integ         (writeback_integ),
-    .count         (writeback_count)
+    .count         (writeback_count),
+    .rate_next     (loop_rate_next)
+  );
+
+  // squelch
+  logic                            relay_request;
+  logic                            relay_write;
+  logic [REG_ADDR_WIDTH-1:0]       relay_address;
+  logic [REG_DATA_WIDTH-1:0]       relay_data;
+  logic [CARRIERS*BURST_WIDTH-1:0] context_burst;
+  logic                            send_drop;
+  logic [REG_DATA_WIDTH-1:0]       squelch_data;
+
+  always_comb begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      context_burst[c*BURST_WIDTH +: BURST_WIDTH] = contexts[c].burst;
+    end
+  end
+
+  str_squelch u_squelch (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .request         (relay_request),
+    .request_write   (relay_write),
+    .request_address (relay_address),
+    .request_data    (relay_data),
+    .check_job       (job_pipe[11]),
+    .update_job      (job_pipe[13]),
+    .context_burst   (context_burst),
+    .rate_open       (loop_rate_next),
+    .load_valid      (load_valid),
+    .load_carrier    (load_carrier),
+    .send_drop       (send_drop),
+    .read_data       (squelch_data)
   );
 
   // z of the job for its write-back in J+13
@@ -450,6 +484,7 @@ module str_partition
     .slice_negative_i    (slice_negative_i),
     .slice_negative_q    (slice_negative_q),
     .slice_major_i       (slice_major_i),
+    .send_drop           (send_drop),
     .push_lower          (push_lower),
     .lower_carrier       (lower_carrier),
     .lower_pos           (lower_pos),
@@ -548,7 +583,12 @@ module str_partition
     .access_word    (access_word),
     .access_data    (access_data),
     .access_grant   (access_grant),
-    .table_data     (table_data)
+    .table_data     (table_data),
+    .request        (relay_request),
+    .request_write  (relay_write),
+    .request_address (relay_address),
+    .request_data   (relay_data),
+    .squelch_data   (squelch_data)
   );
 
   // edge carrier states, loaded every cycle

@@ -30,15 +30,18 @@ module str_partition_regs
   output logic [8:0]                    access_word,
   output logic [31:0]                   access_data,
   input  logic                          access_grant,
-  input  logic [63:0]                   table_data
+  input  logic [63:0]                   table_data,
+
+  // held request and the squelch words' read data
+  output logic                          request,
+  output logic                          request_write,
+  output logic [REG_ADDR_WIDTH-1:0]     request_address,
+  output logic [REG_DATA_WIDTH-1:0]     request_data,
+  input  logic [REG_DATA_WIDTH-1:0]     squelch_data
 );
 
   localparam logic [REG_ADDR_WIDTH-1:0] CONTROL_ADDRESS = 10'd769;
 
-  logic                      request;
-  logic                      request_write;
-  logic [REG_ADDR_WIDTH-1:0] request_address;
-  logic [REG_DATA_WIDTH-1:0] request_data;
   logic                      table_request;
   logic                      carrier_request;
   logic [LOCAL_WIDTH-1:0]    carrier;
@@ -189,7 +192,7 @@ module str_partition_regs
       rr_rdata <= '0;
       if (request && !table_request) begin
         rr_rvalid <= 1'b1;
-        rr_rdata <= (carrier_request && !request_write) ? carrier_data : '0;
+        rr_rdata <= ((carrier_request && !request_write) ? carrier_data : '0) | squelch_data;
       end else if (access_grant && access_write) begin
         rr_rvalid <= 1'b1;
       end else if (read_wait[1]) begin

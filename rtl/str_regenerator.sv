@@ -45,6 +45,9 @@ module str_regenerator
   input  logic                          slice_negative_q,
   input  logic                          slice_major_i,
 
+  // squelch of the J+11 sender
+  input  logic                          send_drop,
+
   // local words, registered into the queue at the end of J+13
   output logic                          push_lower,
   output logic [LOCAL_WIDTH-1:0]        lower_carrier,
@@ -256,7 +259,7 @@ module str_regenerator
           burst_8 <= burst_4;
         end
         if (sender(job_upper_taps)) begin
-          send_12 <= send_8;
+          send_12 <= send_8 && !send_drop;
           target_12 <= target_8;
           burst_12 <= burst_8;
         end
