@@ -52,6 +52,25 @@ help:
 stage_key = python3 scripts/stamp.py $(1) $(foreach setting,$(2),--setting "$(setting)") $(3)
 FORCE:
 
+# The bench of the released function: the locked bench with its squelch
+# and release patches applied, under build/bench
+BENCH_SRC := build/bench
+BENCH_PATCHES := eco/02_squelch_bench.patch eco/03_release_bench.patch
+
+$(BENCH_SRC).key: FORCE
+	@mkdir -p $(dir $@)
+	@$(call stage_key,$@,patch,tb/str_tb.sv $(BENCH_PATCHES))
+
+$(BENCH_SRC)/applied: $(BENCH_SRC).key
+	@rm -rf $(BENCH_SRC) && mkdir -p $(BENCH_SRC) && cp -a tb $(BENCH_SRC)/ && \
+	for patch in $(BENCH_PATCHES); do \
+		echo "bench: applying $$patch"; \
+		patch -p1 -s -d $(BENCH_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done && touch $@
+
+bench-src: $(BENCH_SRC)/applied
+.PHONY: bench-src
+
 # synthesis
 $(P_SYNTH).key: FORCE
 	@$(call stage_key,$@,$(SYNTH_VERSION),$(PARTITION_RTL) $(P_SDC) $(SYNTH_FILES))

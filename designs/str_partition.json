@@ -13,6 +13,7 @@
     "rtl/str_loop_filter.sv",
     "rtl/str_slicer.sv",
     "rtl/str_skirt_scale.sv",
+    "rtl/str_squelch.sv",
     "rtl/str_regenerator.sv",
     "rtl/str_skirt_writer.sv",
     "rtl/str_skirt_buffer.sv",
@@ -48,7 +49,7 @@
       "rtl/str_bank.sv",
       "rtl/str_skirt_relay.sv",
       "rtl/str_top.sv",
-      "tb/str_tb.sv"
+      "build/bench/tb/str_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -65,9 +66,10 @@
       "+test=slip",
       "+test=misorder",
       "+test=overrun",
-      "+test=rst_n",
-      "+test=rst_reg +case=clamp",
-      "+test=short"
+      "+test=rst_n +squelch_case=squelch_half_reset,squelch_release_reset",
+      "+test=rst_reg +case=clamp +squelch_case=squelch_half_reset,squelch_release_reset",
+      "+test=short",
+      "+test=release"
     ]
   },
   "spec": "doc/plan.rst",
