@@ -4,16 +4,9 @@ include tools/tools.mk
 -include flow/str_partition.mk
 -include flow/str_top.mk
 -include flow/flat.mk
--include flow/eco.mk
--include flow/str_partition_eco.mk
--include flow/str_top_eco.mk
--include flow/str_partition_metal.mk
--include flow/str_top_metal.mk
--include flow/str_partition_release.mk
--include flow/str_top_release.mk
--include flow/str_partition_g128.mk
--include flow/str_top_g128.mk
 -include flow/handoff.mk
+-include flow/mutants.mk
+-include flow/reset_race.mk
 
 .DEFAULT_GOAL := help
 # A grade's settings reach a layout stage only from its own recipes, never
@@ -139,25 +132,14 @@ lint_log = mkdir -p build/lint && $(VERILATOR_LINT) --top-module $(1) $(2) > bui
 # all of these.
 BENCH_LINT_WAIVERS := -Wno-ZERODLY -Wno-SYNCASYNCNET -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL
 
-lint:
+lint: $(BENCH_SRC)/applied
 	@$(call lint_log,str_top,$(TOP_RTL))
 	@$(call lint_log,str_tb,$(BENCH_LINT_WAIVERS) $(TOP_RTL) $(BENCH))
 	@echo "lint: clean"
 
 # model tests and the testbench with coverage and mutants on the RTL, at
-# both levels, the bench on the squelch ECO's patched sources and on the
-# release ECO's at both levels, and the hand-written mutants of the
-# release rule. The metal-only and release variants and the 128 MHz grade
-# share the RTL with both patches, so the bench runs on it once, through
-# the release pair; the metal-only pair and the grade pair get their lock
-# and design checks. Coverage and sign-off mutants of the patched
-# configurations run in make signoff's whole runs, not here. The runs are
-# independent, so they go side by side, the two with mutants at four
-# threads each and the rest at two.
-TEST_RUNS := str_partition:lock,design,bench,coverage,mutants:4 str_top:lock,design,bench,coverage,mutants:4 \
-	str_partition_eco:lock,design,bench:2 str_partition_release:lock,design,bench:2 \
-	str_top_release:lock,design,bench:2 str_partition_metal:lock,design:1 str_top_metal:lock,design:1 \
-	str_partition_g128:lock,design:1 str_top_g128:lock,design:1
+# both levels. The two runs are independent, so they go side by side.
+TEST_RUNS := str_partition:lock,design,bench,coverage,mutants:4 str_top:lock,design,bench,coverage,mutants:4
 
 # $(call test_runs,NAME:CHECKS:THREADS ...): sign-off runs side by side,
 # each logged in build/signoff/NAME.test.log; any that fails fails the call
@@ -200,12 +182,13 @@ pytest_groups = \
 # The Python tests and the sign-off checks are independent, so they run
 # side by side too.
 test:
-	$(MAKE) --no-print-directory eco-src eco-metal-src
+	$(MAKE) --no-print-directory bench-src
 	@( $(call pytest_groups) ) > build/test.pytest.log 2>&1 & pytest_pid=$$!; \
 	( $(call test_runs,$(TEST_RUNS)) ); runs=$$?; \
 	wait $$pytest_pid; tests=$$?; cat build/test.pytest.log; \
 	[ $$runs -eq 0 ] && [ $$tests -eq 0 ]
 	$(MAKE) --no-print-directory release-mutants
+	$(MAKE) --no-print-directory reset-race
 
 # Constraints before routing, on the partition's placed layout and on the
 # top's synthesized netlist. The top's check reads the partition's views at
@@ -291,55 +274,41 @@ ci: lint test
 	$(MAKE) equiv-placed
 	$(MAKE) early-partition early-top
 
-# Sign-off from a clean checkout: every level to GDS, the squelch ECO on the
-# frozen partition and the top re-assembled with it, the metal-only and the
-# release ECO on that partition and their re-assemblies, the 128 MHz grade
-# at both levels, then the sign-off command on all ten configurations, the
-# five partitions side by side and then the five tops, at most three at
-# once, the project's own checks on the release ECO's pair (release 1.2)
-# and on the grade pair (release 1.3) with their failing inputs, flat timing on both, the checks
-# that the metal-only pair keeps, the squelch ECO's wire check, and the
-# hand-off views with their checks. Every step runs, and any failure
-# fails the target at the end. Each run's output is in
+# Sign-off from a clean checkout: both levels to GDS, the sign-off command
+# on the partition and then on the top, whose levels check reads the
+# partition's run, the project's own checks with their failing inputs,
+# flat timing, the floorplans against the released ones, the strict
+# antenna deck and the hand-off views with their checks. Every step runs,
+# and any failure fails the target at the end. Each run's output is in
 # build/signoff/NAME.log.
-SIGNOFF_STAGES ?= synth-partition route-partition gds-partition views-partition synth-top route-top gds-top \
-	eco-src synth-partition-eco synth-squelch-eco eco-partition gds-partition-eco views-partition-eco reassemble-top \
-	eco-metal-src synth-partition-metal eco-metal-partition gds-partition-metal views-partition-metal reassemble-top-metal \
-	eco-release-partition gds-partition-release views-partition-release reassemble-top-release \
-	synth-partition-g128 place-partition-g128 route-partition-g128 gds-partition-g128 views-partition-g128 \
-	synth-top-g128 route-top-g128 gds-top-g128
-SIGNOFF_OWN_CHECKS ?= own-checks-release own-checks-faults-release flat-timing-release flat-timing-fault-release \
-	strict-antenna-top-release check-metal-wires check-metal-cone masks-partition-metal masks-partition-metal-fault \
-	check-eco-wires eco-wires-fault own-checks-g128 own-checks-faults-g128 flat-timing-g128 flat-timing-fault-g128 \
-	strict-antenna-top-g128 handoff handoff-faults
+SIGNOFF_STAGES ?= synth-partition route-partition gds-partition views-partition synth-top route-top gds-top
+SIGNOFF_OWN_CHECKS ?= own-checks own-checks-faults check-released-floorplan flat-timing flat-timing-fault \
+	strict-antenna-top handoff handoff-faults
 SIGNOFF_FAILED := build/signoff.failed
-
-# Five partition runs side by side take about the cores of one run alone.
-# The tops run at most three at once: of five top runs side by side on a
-# machine of 47 GB, one was killed by the kernel's out-of-memory killer in
-# its DRC, while the others ran theirs, and left no verdict (run clean-7,
-# runs/15_g128.rst).
-SIGNOFF_THREADS ?= 3
-SIGNOFF_PARTITION_JOBS ?= 5
-SIGNOFF_TOP_JOBS ?= 3
-
-# The metal-only pair is not signed off: its runs may end SIGNOFF OPEN on
-# the rows of signoff/pending, which the target reports and does not count
-# as a failure. Any other verdict than SIGNOFF PASS fails it, and so does a
-# run that ends without one.
-SIGNOFF_OPEN_ALLOWED := str_partition_metal str_top_metal
+SIGNOFF_THREADS ?= 8
 
 # $(call signoff_group,JOBS,NAME ...): whole sign-off runs, JOBS at once
 signoff_group = python3 scripts/signoff_group.py --jobs $(1) --threads $(SIGNOFF_THREADS) \
-	--log-dir build/signoff --open-allowed "$(SIGNOFF_OPEN_ALLOWED)" $(2) || touch $(SIGNOFF_FAILED)
+	--log-dir build/signoff $(2) || touch $(SIGNOFF_FAILED)
 
 signoff:
 	$(MAKE) $(SIGNOFF_STAGES)
 	@rm -f $(SIGNOFF_FAILED)
 	@mkdir -p build/signoff
-	@$(call signoff_group,$(SIGNOFF_PARTITION_JOBS),str_partition str_partition_eco str_partition_metal str_partition_release str_partition_g128)
-	@$(call signoff_group,$(SIGNOFF_TOP_JOBS),str_top str_top_eco str_top_metal str_top_release str_top_g128)
+	@$(call signoff_group,1,str_partition)
+	@$(call signoff_group,1,str_top)
 	@for check in $(SIGNOFF_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; touch $(SIGNOFF_FAILED); }; \
 	done
 	@if [ -e $(SIGNOFF_FAILED) ]; then echo "signoff: a step failed, see above"; exit 1; fi
+
+# The released layouts keep release 1.2's floorplans: die, rows, tracks,
+# pins, macros, blockages and grid, against the references that
+# tests/cases/released_floorplan holds.
+check-released-floorplan: build/str_partition/layout/2_floorplan.def build/str_top/layout/2_floorplan.def
+	python3 scripts/same_floorplan.py --released tests/cases/released_floorplan/str_partition.def \
+		--grade build/str_partition/layout/2_floorplan.def
+	python3 scripts/same_floorplan.py --released tests/cases/released_floorplan/str_top.def \
+		--grade build/str_top/layout/2_floorplan.def
+
+.PHONY: check-released-floorplan

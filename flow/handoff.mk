@@ -5,8 +5,8 @@
 # folder must hold final.odb, final.v, final.gds, str_partition.lef and, at
 # each corner, final_CORNER.spef and str_partition_CORNER.lib. The top's
 # must hold final.def, final.v and final.gds.
-HANDOFF_PARTITION_LAYOUT ?= build/str_partition_release/layout
-HANDOFF_TOP_LAYOUT ?= build/str_top_release/layout
+HANDOFF_PARTITION_LAYOUT ?= build/str_partition/layout
+HANDOFF_TOP_LAYOUT ?= build/str_top/layout
 HANDOFF_PARTITION_RUN ?= $(notdir $(patsubst %/layout,%,$(HANDOFF_PARTITION_LAYOUT)))
 HANDOFF_TOP_RUN ?= $(notdir $(patsubst %/layout,%,$(HANDOFF_TOP_LAYOUT)))
 
@@ -311,31 +311,5 @@ handoff-top-views-faults: $(H_TOP_VIEW_FILES)
 	done; \
 	exit $$status
 
-# Release 1.2 and the 128 MHz grade
-# The grade's views go to a folder of their own, made by the same rules
-# from the grade's layouts and its functional constraints. Its shift mode
-# is the released one. Every setting of the grade is given here, so that
-# one given on make's command line for release 1.2 does not reach it. The
-# grade's faults add release 1.2's slow functional file, at 115.2 MHz.
-HANDOFF_G128 := build/handoff_g128
-H_G128_SETTINGS := HANDOFF=$(HANDOFF_G128) HANDOFF_WORK=$(HANDOFF_G128).work \
-	HANDOFF_PARTITION_LAYOUT=$(G_P_LAYOUT) HANDOFF_TOP_LAYOUT=$(G_T_LAYOUT) \
-	HANDOFF_PARTITION_RUN=str_partition_g128 HANDOFF_TOP_RUN=str_top_g128 \
-	HANDOFF_PARTITION_COMMIT=$(HANDOFF_COMMIT) HANDOFF_TOP_COMMIT=$(HANDOFF_COMMIT) \
-	HANDOFF_PARTITION_FUNC_SDC=$(G_P_SDC) HANDOFF_PARTITION_SHIFT_SDC=constraints/str_partition.shift.sdc \
-	HANDOFF_TOP_FUNC_SDC=$(G_T_SDC) HANDOFF_TOP_SHIFT_SDC=constraints/str_top.shift.sdc \
-	HANDOFF_PARTITION_SIGNOFF=signoff/str_partition_g128.toml HANDOFF_TOP_SIGNOFF=signoff/str_top_g128.toml \
-	HANDOFF_BUDGET_SECTION="Partition budgets, 128 MHz grade" \
-	HANDOFF_OTHER_SDC=$(HANDOFF)/str_partition_slow.func.sdc
-
-.PHONY: handoff-g128 handoff-g128-faults
-handoff: handoff-views handoff-g128
-handoff-faults: handoff-views-faults handoff-g128-faults
-
-handoff-g128:
-	@echo "handoff: the 128 MHz grade's views into $(HANDOFF_G128)"
-	@$(MAKE) --no-print-directory handoff-views $(H_G128_SETTINGS)
-
-handoff-g128-faults: $(HANDOFF)/str_partition_slow.func.sdc
-	@echo "handoff-faults: the 128 MHz grade's views in $(HANDOFF_G128)"
-	@$(MAKE) --no-print-directory handoff-views-faults $(H_G128_SETTINGS)
+handoff: handoff-views
+handoff-faults: handoff-views-faults

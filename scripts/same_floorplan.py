@@ -9,6 +9,7 @@ later may differ. Prints what differs and exits 1 if anything does.
 """
 
 import argparse
+import hashlib
 import re
 import sys
 
@@ -76,10 +77,52 @@ def floorplan(path):
         words = statement.split()
         name = words[1]
         text = " ".join(words)
+        digest = re.search(r"\+ SHA256 ([0-9a-f]{64})", text)
+        if digest:
+            wires[name] = "sha256:" + digest.group(1)
+            continue
         start = text.find("+ ROUTED")
         wires[name] = re.sub(r"\s+", " ", text[start:]) if start >= 0 else ""
     plan["grid"] = wires
     return plan
+
+
+def wire_digest(text):
+    if text.startswith("sha256:"):
+        return text
+    return "sha256:" + hashlib.sha256(text.encode()).hexdigest()
+
+
+def same_wires(one, other):
+    """Wires compared as text, or by digest where a reference holds one."""
+    if one.startswith("sha256:") or other.startswith("sha256:"):
+        return wire_digest(one) == wire_digest(other)
+    return one == other
+
+
+def write_reference(path, source):
+    """The parts of a floorplan that compare() reads, as a short DEF."""
+    parts = sections(source)
+    header = [line for line in parts["header"]
+              if line.split()[0] in ("VERSION", "DESIGN", "UNITS", "DIEAREA", "ROW", "TRACKS")]
+    plan = floorplan(source)
+    with open(path, "w") as handle:
+        handle.write("# Written by scripts/same_floorplan.py --write-reference: the die, rows, tracks,\n"
+                     "# macros, pins, blockages and grid digests of a floorplan\n")
+        handle.write("\n".join(header) + "\n")
+        handle.write(f"COMPONENTS {len(plan['macros'])} ;\n")
+        handle.writelines(f"    {text}\n" for text in plan["macros"].values())
+        handle.write("END COMPONENTS\n")
+        handle.write(f"PINS {len(plan['pins'])} ;\n")
+        handle.writelines(f"    {text}\n" for text in plan["pins"].values())
+        handle.write("END PINS\n")
+        handle.write(f"BLOCKAGES {len(plan['blockages'])} ;\n")
+        handle.writelines(f"    {text}\n" for text in plan["blockages"])
+        handle.write("END BLOCKAGES\n")
+        handle.write(f"SPECIALNETS {len(plan['grid'])} ;\n")
+        # the grid's wires are long, so the reference keeps their digest
+        handle.writelines(f"    - {name} + SHA256 {wire_digest(text)[7:]} ;\n" for name, text in plan["grid"].items())
+        handle.write("END SPECIALNETS\n")
 
 
 def compare(released, grade):
@@ -93,7 +136,9 @@ def compare(released, grade):
                 faults.append(f"{what} {name}: missing from the grade")
             elif name not in released[key]:
                 faults.append(f"{what} {name}: not in the released floorplan")
-            elif released[key][name] != grade[key][name]:
+            elif key == "grid" and not same_wires(released[key][name], grade[key][name]):
+                faults.append(f"{what} {name}: differs")
+            elif key != "grid" and released[key][name] != grade[key][name]:
                 faults.append(f"{what} {name}: differs")
     return faults
 
@@ -101,8 +146,15 @@ def compare(released, grade):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--released", required=True, help="the released floorplan DEF")
-    parser.add_argument("--grade", required=True, help="the grade's floorplan DEF")
+    parser.add_argument("--grade", help="the grade's floorplan DEF")
+    parser.add_argument("--write-reference", metavar="OUT",
+                        help="write the released floorplan's compared parts to OUT and stop")
     args = parser.parse_args()
+    if args.write_reference:
+        write_reference(args.write_reference, args.released)
+        return 0
+    if not args.grade:
+        parser.error("--grade is needed unless --write-reference is given")
     try:
         released = floorplan(args.released)
         grade = floorplan(args.grade)

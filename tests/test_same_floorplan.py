@@ -83,3 +83,36 @@ def test_missing_file_fails(tmp_path):
     result = subprocess.run([sys.executable, str(SCRIPT), "--released", str(tmp_path / "released.def"),
                              "--grade", str(tmp_path / "absent.def")], capture_output=True, text=True)
     assert result.returncode == 1
+
+
+def write_reference(tmp_path):
+    (tmp_path / "released.def").write_text(RELEASED)
+    subprocess.run([sys.executable, str(SCRIPT), "--released", str(tmp_path / "released.def"),
+                    "--write-reference", str(tmp_path / "reference.def")], check=True)
+    return tmp_path / "reference.def"
+
+
+def run_reference(tmp_path, grade):
+    reference = write_reference(tmp_path)
+    (tmp_path / "grade.def").write_text(grade)
+    return subprocess.run([sys.executable, str(SCRIPT), "--released", str(reference),
+                           "--grade", str(tmp_path / "grade.def")], capture_output=True, text=True)
+
+
+def test_reference_keeps_no_cells_and_digests_the_grid(tmp_path):
+    text = write_reference(tmp_path).read_text()
+    assert "_100_" not in text and "SHAPE STRIPE" not in text
+    assert "+ SHA256 " in text
+
+
+def test_reference_passes_the_same_floorplan(tmp_path):
+    result = run_reference(tmp_path, GRADE)
+    assert result.returncode == 0, result.stdout
+
+
+@pytest.mark.parametrize("fault", sorted(FAULTS))
+def test_reference_fails_a_changed_floorplan(tmp_path, fault):
+    old, new = FAULTS[fault]
+    result = run_reference(tmp_path, GRADE.replace(old, new))
+    assert result.returncode == 1, fault
+    assert "same_floorplan: FAIL" in result.stdout

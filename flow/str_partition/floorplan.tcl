@@ -47,8 +47,7 @@ set die_height [expr {($b + sqrt($b * $b - 8.0 * (4.0 * $mx * $my - $core_target
 set core_rows [expr {int(ceil(($die_height - 2.0 * $my) / $row_height))}]
 set die_height [expr {$core_rows * $row_height + 2.0 * $my}]
 set die_width [expr {round($aspect_ratio * $die_height / $site_width) * $site_width}]
-# A grade keeps the released outline (fixed_die in its settings), whatever
-# the area of its own cells.
+# The released outline (fixed_die), whatever the area of the cells
 if {[info exists fixed_die]} {
   lassign $fixed_die die_width die_height
 }

@@ -16,6 +16,9 @@ set macro_channel 40.0
 set response_table_cell RM_IHPSG13_1P_256x64_c2_bm_bist
 set skirt_buffer_cell RM_IHPSG13_2P_512x32_c2_bm_bist
 set eco_max_density 35
+# The released outline, 3,512 sites by 217 rows and the margins, which the
+# chip floorplan holds, whatever the area of the cells.
+set fixed_die {1685.76 842.94}
 
 # partition pins, west to east along the south edge
 set pin_groups {

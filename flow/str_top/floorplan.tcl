@@ -51,8 +51,7 @@ set partition_height [expr {double([$partition getHeight]) / $dbu}]
 set die_width [expr {2 * $partition_width + $partition_channel}]
 set spine_target [expr {($cell_area + $bank_area) / $utilization}]
 set spine_rows [expr {2 * int(ceil($spine_target / $die_width / $row_height / 2))}]
-# A grade keeps the released spine (fixed_spine_rows in its settings),
-# whatever the area of its own cells.
+# The released spine (fixed_spine_rows), whatever the area of the cells
 if {[info exists fixed_spine_rows]} {
   set spine_rows $fixed_spine_rows
 }

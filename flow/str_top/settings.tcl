@@ -18,6 +18,8 @@ source flow/common/die_plan.tcl
 
 # floorplan
 set utilization 0.53
+# The released spine of 262 rows, which the chip floorplan holds
+set fixed_spine_rows 262
 set row_height 3.78
 # Rows stop 2.4 um short of a bank's side. A cell's NWell reaches 0.24 um
 # past its row, the bank's own NWell lies at its edge, and the kit's rule
