@@ -1,37 +1,37 @@
 {
   "top": "str_top",
   "files": [
-    "rtl/str_pkg.sv",
-    "rtl/str_saturate.sv",
-    "rtl/str_clock_gate.sv",
-    "rtl/str_scheduler.sv",
-    "rtl/str_context.sv",
-    "rtl/str_bank_reader.sv",
-    "rtl/str_farrow.sv",
-    "rtl/str_skirt_cancel.sv",
-    "rtl/str_gardner.sv",
-    "rtl/str_loop_filter.sv",
-    "rtl/str_slicer.sv",
-    "rtl/str_skirt_scale.sv",
-    "rtl/str_squelch.sv",
-    "rtl/str_regenerator.sv",
-    "rtl/str_skirt_writer.sv",
-    "rtl/str_skirt_buffer.sv",
-    "rtl/str_response_table.sv",
-    "rtl/str_symbol_queue.sv",
-    "rtl/str_partition_regs.sv",
-    "rtl/str_partition.sv",
-    "rtl/str_sync.sv",
-    "rtl/str_reset_sync.sv",
-    "rtl/str_sample_writer.sv",
-    "rtl/str_cordic.sv",
-    "rtl/str_timing_estimator.sv",
-    "rtl/str_reg_port.sv",
-    "rtl/str_reg_block.sv",
-    "rtl/str_symbol_merge.sv",
-    "rtl/str_bank.sv",
-    "rtl/str_skirt_relay.sv",
-    "rtl/str_top.sv"
+    "build/eco/metal/src/rtl/str_pkg.sv",
+    "build/eco/metal/src/rtl/str_saturate.sv",
+    "build/eco/metal/src/rtl/str_clock_gate.sv",
+    "build/eco/metal/src/rtl/str_scheduler.sv",
+    "build/eco/metal/src/rtl/str_context.sv",
+    "build/eco/metal/src/rtl/str_bank_reader.sv",
+    "build/eco/metal/src/rtl/str_farrow.sv",
+    "build/eco/metal/src/rtl/str_skirt_cancel.sv",
+    "build/eco/metal/src/rtl/str_gardner.sv",
+    "build/eco/metal/src/rtl/str_loop_filter.sv",
+    "build/eco/metal/src/rtl/str_slicer.sv",
+    "build/eco/metal/src/rtl/str_skirt_scale.sv",
+    "build/eco/metal/src/rtl/str_squelch.sv",
+    "build/eco/metal/src/rtl/str_regenerator.sv",
+    "build/eco/metal/src/rtl/str_skirt_writer.sv",
+    "build/eco/metal/src/rtl/str_skirt_buffer.sv",
+    "build/eco/metal/src/rtl/str_response_table.sv",
+    "build/eco/metal/src/rtl/str_symbol_queue.sv",
+    "build/eco/metal/src/rtl/str_partition_regs.sv",
+    "build/eco/metal/src/rtl/str_partition.sv",
+    "build/eco/metal/src/rtl/str_sync.sv",
+    "build/eco/metal/src/rtl/str_reset_sync.sv",
+    "build/eco/metal/src/rtl/str_sample_writer.sv",
+    "build/eco/metal/src/rtl/str_cordic.sv",
+    "build/eco/metal/src/rtl/str_timing_estimator.sv",
+    "build/eco/metal/src/rtl/str_reg_port.sv",
+    "build/eco/metal/src/rtl/str_reg_block.sv",
+    "build/eco/metal/src/rtl/str_symbol_merge.sv",
+    "build/eco/metal/src/rtl/str_bank.sv",
+    "build/eco/metal/src/rtl/str_skirt_relay.sv",
+    "build/eco/metal/src/rtl/str_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -61,7 +61,7 @@
   "bench": {
     "top": "str_tb",
     "files": [
-      "build/bench/tb/str_tb.sv"
+      "build/eco/metal/src/tb/str_tb.sv"
     ],
     "inc": [],
     "data": [
