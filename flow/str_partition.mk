@@ -35,8 +35,14 @@ $(P_LAYOUT)/3_place.def: $(P_LAYOUT)/place.key
 	@grep -E '^(scan|place):|^Design area|Total  ' $(P_LAYOUT)/3_place.log
 
 # floorplan and scan targets, held on every placement
+# The released outline holds the squelch's cells as well, which start it at
+# 53.0%, over the plan's 52%. The bound of 54% fails a netlist that grew by
+# a fiftieth.
+P_UTILIZATION_MAX := 0.54
+
 $(P_LAYOUT)/3_place.checked: $(P_LAYOUT)/3_place.def scripts/check_floorplan.py flow/common/die_plan.tcl
-	python3 scripts/check_floorplan.py --floorplan $(P_LAYOUT)/2_floorplan.def --placed $(P_LAYOUT)/3_place.def
+	python3 scripts/check_floorplan.py --floorplan $(P_LAYOUT)/2_floorplan.def --placed $(P_LAYOUT)/3_place.def \
+		--utilization-max $(P_UTILIZATION_MAX)
 	@touch $@
 
 check-floorplan-partition: $(P_LAYOUT)/3_place.checked
