@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/str_partition_g128.mk
 -include flow/str_top_g128.mk
 -include flow/handoff.mk
+-include flow/reset_race.mk
 
 .DEFAULT_GOAL := help
 # A grade's settings reach a layout stage only from its own recipes, never
