@@ -19,6 +19,7 @@
     "rtl/str_skirt_buffer.sv",
     "rtl/str_response_table.sv",
     "rtl/str_symbol_queue.sv",
+    "rtl/str_sync.sv",
     "rtl/str_partition_regs.sv",
     "rtl/str_partition.sv"
   ],
@@ -38,7 +39,6 @@
   "bench": {
     "top": "str_tb",
     "files": [
-      "rtl/str_sync.sv",
       "rtl/str_reset_sync.sv",
       "rtl/str_sample_writer.sv",
       "rtl/str_cordic.sv",

@@ -80,6 +80,18 @@ module str_partition
   // chains are stitched after synthesis
   assign scan_out = '0;
 
+  // Copy of rst_n asserted at a clock edge, for the flops that drive the
+  // response table's pins. rst_n itself is asserted asynchronously and would
+  // change them inside a cycle, which can write a word that nobody addressed.
+  logic table_rst_n;
+
+  str_sync u_table_reset (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (rst_n),
+    .data_out (table_rst_n)
+  );
+
   // port capture
   logic                   notify_valid;
   logic [LOCAL_WIDTH-1:0] notify_carrier;
@@ -460,6 +472,7 @@ module str_partition
   str_regenerator u_regenerator (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .table_rst_n         (table_rst_n),
     .skirts_enable       (skirts_enable),
     .job                 (job),
     .job_pos             (job_pos),
@@ -467,8 +480,6 @@ module str_partition
     .job_sample          (job_pipe[2]),
     .job_aim             (job_pipe[3]),
     .job_target          (job_pipe[7]),
-    .job_lower_read      (job_pipe[8]),
-    .job_upper_read      (job_pipe[9]),
     .job_level           (job_pipe[9]),
     .job_lower_taps      (job_pipe[10]),
     .job_upper_taps      (job_pipe[11]),
@@ -565,6 +576,7 @@ module str_partition
   str_partition_regs u_partition_regs (
     .clk            (clk),
     .rst_n          (rst_n),
+    .table_rst_n    (table_rst_n),
     .rr_valid       (rr_valid),
     .rr_write       (rr_write),
     .rr_addr        (rr_addr),

@@ -4,6 +4,7 @@ module str_partition_regs
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          table_rst_n,
 
   // relay ports
   input  logic                          rr_valid,
@@ -60,20 +61,22 @@ module str_partition_regs
 
   // Relay capture. A request is held until it is answered, because the top
   // sends the next one only after every addressed partition has answered;
-  // a table access therefore uses the held request.
+  // a table access therefore uses the held request. Its fields drive the
+  // response table's pins, so they have no reset: rst_n must not change them
+  // inside a cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
-      request_write <= 1'b0;
-      request_address <= '0;
-      request_data <= '0;
     end else begin
       request <= rr_valid;
-      if (rr_valid) begin
-        request_write <= rr_write;
-        request_address <= rr_addr;
-        request_data <= rr_wdata;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rr_valid) begin
+      request_write <= rr_write;
+      request_address <= rr_addr;
+      request_data <= rr_wdata;
     end
   end
 
@@ -161,13 +164,12 @@ module str_partition_regs
     end
   end
 
-  // table access, waits for a cycle without a regenerator read
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_request <= 1'b0;
-    end else if (table_request) begin
+  // Table access, waits for a cycle without a regenerator read. It is
+  // cleared at a clock edge in reset, and the top launches it again after.
+  always_ff @(posedge clk) begin
+    if (table_request) begin
       access_request <= 1'b1;
-    end else if (access_grant) begin
+    end else if (!table_rst_n || access_grant) begin
       access_request <= 1'b0;
     end
   end

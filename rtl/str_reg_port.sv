@@ -1,10 +1,9 @@
 // Register port: four-phase handshake on clk_reg and its crossing into clk.
-// The clk_reg side holds the access in flops and raises a request level that
-// is synchronized into clk; the sample side carries the access out, holds the
-// read data and raises an acknowledge level that is synchronized back. The
-// crossing on clk_reg is cleared by a clk_reg copy of rst_n, so an access
-// caught by a sample-domain reset is launched again after it, never
-// acknowledged with cleared data.
+// The clk_reg side holds the access and raises a request level that is
+// synchronized into clk; the sample side carries the access out, holds the
+// read data and raises an acknowledge level that is synchronized back. State
+// that feeds the other domain is cleared by resets asserted at clock edges,
+// so a reset never changes it inside a cycle.
 module str_reg_port
   import str_pkg::*;
 (
@@ -31,9 +30,12 @@ module str_reg_port
   input  logic [REG_DATA_WIDTH-1:0] access_rdata
 );
 
-  // clk_reg resets
+  // clk_reg resets, asserted asynchronously for the port outputs and the
+  // acknowledge, and at clock edges for the state that crosses
   logic reg_rst_n;
+  logic host_rst_n;
   logic sample_rst_n;
+  logic crossing_rst_n;
 
   str_reset_sync u_reg_reset (
     .clk        (clk_reg),
@@ -42,11 +44,25 @@ module str_reg_port
     .rst_sync_n (reg_rst_n)
   );
 
+  str_sync u_host_reset (
+    .clk      (clk_reg),
+    .rst_n    (1'b1),
+    .data_in  (rst_reg_n),
+    .data_out (host_rst_n)
+  );
+
   str_reset_sync u_sample_reset (
     .clk        (clk_reg),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (sample_rst_n)
+  );
+
+  str_sync u_crossing_reset (
+    .clk      (clk_reg),
+    .rst_n    (1'b1),
+    .data_in  (rst_n),
+    .data_out (crossing_rst_n)
   );
 
   // crossing levels and held data
@@ -64,43 +80,41 @@ module str_reg_port
   logic                      owned;
   logic                      launch;
   logic                      finish;
+  logic                      complete;
 
+  // The acknowledge synchronizer has no clear: cross_ack falls with rst_n,
+  // and the copy follows it two edges later.
   str_sync u_ack_sync (
     .clk      (clk_reg),
-    .rst_n    (sample_rst_n),
+    .rst_n    (1'b1),
     .data_in  (cross_ack),
     .data_out (ack_seen)
   );
 
   assign launch = pending && request_seen && !cross_request && !ack_seen;
   assign finish = owned && cross_request && ack_seen;
+  assign complete = !reg_ack && pending && request_seen && finish;
 
   // A register reset clears only the host side. An access already handed to
   // the crossing runs to the end of its handshake and its acknowledge is
   // dropped, so a request level never falls before its acknowledge and the
-  // held data never change under the sample side.
-  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
+  // held data never change under the sample side. The access is closed in
+  // the cycle after reg_ack rises, so one that a sample reset holds back
+  // stays pending and is launched again.
+  always_ff @(posedge clk_reg) begin
+    if (!host_rst_n) begin
       request_seen <= 1'b0;
       pending <= 1'b0;
       owned <= 1'b0;
-      reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else begin
       request_seen <= reg_req;
       if (reg_ack) begin
-        if (!request_seen) begin
-          reg_ack <= 1'b0;
-        end
+        pending <= 1'b0;
+        owned <= 1'b0;
       end else if (pending) begin
         if (!request_seen) begin
           pending <= 1'b0;
           owned <= 1'b0;
-        end else if (finish) begin
-          pending <= 1'b0;
-          owned <= 1'b0;
-          reg_ack <= 1'b1;
-          reg_rdata <= held_rdata;
         end else if (launch) begin
           owned <= 1'b1;
         end
@@ -110,20 +124,44 @@ module str_reg_port
     end
   end
 
-  // A sample reset clears the crossing with the sample side. The access that
+  // Port outputs. reg_ack is the one flop that samples the asynchronous
+  // sample reset: if that assertion meets the edge, the acknowledge rises or
+  // not, and reg_rdata takes the whole held word either way.
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      if (reg_ack) begin
+        if (!request_seen) begin
+          reg_ack <= 1'b0;
+        end
+      end else if (complete && sample_rst_n) begin
+        reg_ack <= 1'b1;
+      end
+      if (complete) begin
+        reg_rdata <= held_rdata;
+      end
+    end
+  end
+
+  // A sample reset drops the request level at a clk_reg edge. The access that
   // is still pending is then launched again with the host's held inputs.
-  always_ff @(posedge clk_reg or negedge sample_rst_n) begin
-    if (!sample_rst_n) begin
+  always_ff @(posedge clk_reg) begin
+    if (!crossing_rst_n) begin
       cross_request <= 1'b0;
-      held_write <= 1'b0;
-      held_addr <= '0;
-      held_wdata <= '0;
     end else if (cross_request) begin
       if (ack_seen) begin
         cross_request <= 1'b0;
       end
     end else if (launch) begin
       cross_request <= 1'b1;
+    end
+  end
+
+  // held access, no reset
+  always_ff @(posedge clk_reg) begin
+    if (launch) begin
       held_write <= reg_write;
       held_addr <= reg_addr;
       held_wdata <= reg_wdata;
@@ -145,7 +183,6 @@ module str_reg_port
     if (!clk_rst_n) begin
       busy <= 1'b0;
       cross_ack <= 1'b0;
-      held_rdata <= '0;
       access_valid <= 1'b0;
       access_write <= 1'b0;
       access_addr <= '0;
@@ -160,7 +197,6 @@ module str_reg_port
         if (access_done) begin
           busy <= 1'b0;
           cross_ack <= 1'b1;
-          held_rdata <= access_rdata;
         end
       end else if (request_sync) begin
         busy <= 1'b1;
@@ -169,6 +205,14 @@ module str_reg_port
         access_addr <= held_addr;
         access_wdata <= held_wdata;
       end
+    end
+  end
+
+  // Read data for the clk_reg side, no reset: a sample reset must not change
+  // it while reg_rdata may be taking it.
+  always_ff @(posedge clk) begin
+    if (busy && !cross_ack && access_done) begin
+      held_rdata <= access_rdata;
     end
   end
 

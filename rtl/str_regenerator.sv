@@ -10,6 +10,7 @@ module str_regenerator
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          table_rst_n,
   input  logic                          skirts_enable,
 
   // job in J and the pipeline stages it passes; fields are used in part
@@ -20,8 +21,6 @@ module str_regenerator
   input  job_t                          job_sample,
   input  job_t                          job_aim,
   input  job_t                          job_target,
-  input  job_t                          job_lower_read,
-  input  job_t                          job_upper_read,
   input  job_t                          job_level,
   input  job_t                          job_lower_taps,
   input  job_t                          job_upper_taps,
@@ -238,7 +237,6 @@ module str_regenerator
         count_4 <= '0;
         burst_4 <= '0;
         send_8 <= 1'b0;
-        phase_8 <= '0;
         target_8 <= '0;
         burst_8 <= '0;
         send_12 <= 1'b0;
@@ -254,7 +252,6 @@ module str_regenerator
         end
         if (sender(job_target)) begin
           send_8 <= send_4;
-          phase_8 <= phase_4;
           target_8 <= count_4 + {4'd0, steps_4} + 7'd1;
           burst_8 <= burst_4;
         end
@@ -266,23 +263,40 @@ module str_regenerator
       end
     end
 
+    // the table address, cleared only at clock edges
+    always_ff @(posedge clk) begin
+      if (!table_rst_n) begin
+        phase_8 <= '0;
+      end else if (sender(job_target)) begin
+        phase_8 <= phase_4;
+      end
+    end
+
     assign send[side] = send_12;
     assign phase[side] = phase_8;
     assign target[side] = target_12;
     assign burst[side] = burst_12;
   end
 
-  // table reads of every on-time job, lower neighbor in J+8 and upper in J+9
-  always_comb begin
-    table_read = 1'b0;
-    table_address = phase[0];
-    if (job_lower_read.valid && job_lower_read.ontime) begin
-      table_read = 1'b1;
-    end else if (job_upper_read.valid && job_upper_read.ontime) begin
-      table_read = 1'b1;
-      table_address = phase[1];
+  // Table reads of every on-time job, lower neighbor in J+8 and upper in
+  // J+9. The read enables are flops of their own, cleared at clock edges,
+  // because rst_n clears the job pipeline at once and the table's pins must
+  // not change inside a cycle.
+  logic read_lower;
+  logic read_upper;
+
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
+      read_lower <= 1'b0;
+      read_upper <= 1'b0;
+    end else begin
+      read_lower <= job_target.valid && job_target.ontime;
+      read_upper <= read_lower;
     end
   end
+
+  assign table_read = read_lower || read_upper;
+  assign table_address = (read_upper && !read_lower) ? phase[1] : phase[0];
 
   // Taps times the major and minor level: lower taps in J+10, upper taps in
   // J+11, through one set of multipliers

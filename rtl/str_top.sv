@@ -7,9 +7,13 @@ module str_top
   import str_pkg::*;
 (
   input  logic                               clk,
+  // the register port also samples both resets, in synchronizers that
+  // assert its copies at clock edges
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                               rst_n,
   input  logic                               clk_reg,
   input  logic                               rst_reg_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // sample input
   input  logic                               smp_valid,
