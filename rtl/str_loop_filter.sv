@@ -4,11 +4,11 @@
 // clamp; in J+13 the rate is
 // clamped, every job advances its position by one interpolant, and the new
 // values are written back at the end of the cycle. Both error terms are
-// clamped to 13 bits first, which changes no result because the integrator
-// and the rate clamp to 12 bits, and three rate candidates are added in
-// parallel, one for each way the integrator can clamp. A coarse-timing load
-// while the job was in flight changes the burst number, and the job then
-// writes nothing back.
+// shifted with rounding to nearest and clamped to 13 bits first, which
+// changes no result because the integrator and the rate clamp to 12 bits,
+// and three rate candidates are added in parallel, one for each way the
+// integrator can clamp. A coarse-timing load while the job was in flight
+// changes the burst number, and the job then writes nothing back.
 module str_loop_filter
   import str_pkg::*;
 (
@@ -74,37 +74,55 @@ module str_loop_filter
     end
   end
 
-  // Error terms clamp13(sat16(e >>> 12) >>> k). Whether and where a term
-  // clamps is seen from the error's top bits and the gain, beside the shift.
-  function automatic logic signed [12:0] error_term(logic signed [17:0] error, logic [3:0] gain);
-    logic signed [12:0] shifted;
-    logic               wide;
-    logic               clamped;
-    logic signed [12:0] limit;
-    shifted = 13'(error >>> gain);
-    wide = error[17:15] != {3{error[17]}};
+  // Error terms clamp13(sat16(e >>> 12) >>> k) plus a rounding bit, which
+  // the sums below take as a carry so that no adder sits in front of them.
+  // Whether and where a term clamps is seen from the error's top bits and
+  // the gain, beside the shift.
+  function automatic logic term_clamps(logic signed [17:0] error, logic [3:0] gain);
     case (gain)
-      4'd0: clamped = error[17:12] != {6{error[17]}};
-      4'd1: clamped = error[17:13] != {5{error[17]}};
-      4'd2: clamped = error[17:14] != {4{error[17]}};
-      default: clamped = wide;
+      4'd0: return error[17:12] != {6{error[17]}};
+      4'd1: return error[17:13] != {5{error[17]}};
+      4'd2: return error[17:14] != {4{error[17]}};
+      default: return error[17:15] != {3{error[17]}};
     endcase
+  endfunction
+
+  function automatic logic signed [12:0] error_term(logic signed [17:0] error, logic [3:0] gain);
+    logic signed [12:0] limit;
     if (gain <= 4'd2) begin
       limit = error[17] ? TERM_LOW : TERM_HIGH;
     end else begin
       limit = (error[17] ? TERM_LOW : TERM_HIGH) >>> (gain - 4'd3);
     end
-    return clamped ? limit : shifted;
+    return term_clamps(error, gain) ? limit : 13'(error >>> gain);
   endfunction
+
+  // The bit below the shift rounds half up. A saturated error is 32767 or
+  // -32768, whose bit below any shift is 1 or 0, which the sign gives.
+  function automatic logic error_round(logic signed [17:0] error, logic [3:0] gain);
+    if (gain == 4'd0) begin
+      return 1'b0;
+    end
+    if (term_clamps(error, gain)) begin
+      return !error[17];
+    end
+    return error[gain - 4'd1];
+  endfunction
+
+  logic round_integral;
+  logic round_proportional;
 
   assign term_integral = error_term(error_shifted, loop_ki);
   assign term_proportional = error_term(error_shifted, loop_kp);
+  assign round_integral = error_round(error_shifted, loop_ki);
+  assign round_proportional = error_round(error_shifted, loop_kp);
 
   // integrator and the rate candidates
-  assign integ_sum = 15'(loop_integ) + 15'(term_integral);
-  assign rate_sum = 15'(loop_integ) + 15'(term_integral) + 15'(term_proportional);
-  assign rate_sum_high = RATE_HIGH + 15'(term_proportional);
-  assign rate_sum_low = RATE_LOW + 15'(term_proportional);
+  assign integ_sum = 15'(loop_integ) + 15'(term_integral) + 15'(round_integral);
+  assign rate_sum = 15'(loop_integ) + 15'(term_integral) + 15'(term_proportional)
+                    + 15'(round_integral) + 15'(round_proportional);
+  assign rate_sum_high = RATE_HIGH + 15'(term_proportional) + 15'(round_proportional);
+  assign rate_sum_low = RATE_LOW + 15'(term_proportional) + 15'(round_proportional);
 
   str_saturate #(.IN_WIDTH(15), .OUT_WIDTH(RATE_WIDTH)) u_integ (
     .value  (integ_sum),
