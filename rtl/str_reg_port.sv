@@ -3,7 +3,8 @@
 // synchronized into clk; the sample side carries the access out, holds the
 // read data and raises an acknowledge level that is synchronized back. State
 // that feeds the other domain is cleared by resets asserted at clock edges,
-// so a reset never changes it inside a cycle.
+// so a reset never changes it inside a cycle; the request and acknowledge
+// flops alone sample the other domain's asynchronous reset.
 module str_reg_port
   import str_pkg::*;
 (
@@ -31,8 +32,11 @@ module str_reg_port
 );
 
   // clk_reg resets, asserted asynchronously for the port outputs and the
-  // acknowledge, and at clock edges for the state that crosses
+  // acknowledge, and at clock edges for the state that crosses. The
+  // asynchronous register reset is also sampled by cross_request.
+  /* verilator lint_off SYNCASYNCNET */
   logic reg_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic host_rst_n;
   logic sample_rst_n;
   logic crossing_rst_n;
@@ -147,6 +151,10 @@ module str_reg_port
 
   // A sample reset drops the request level at a clk_reg edge. The access that
   // is still pending is then launched again with the host's held inputs.
+  // cross_request is the one flop that samples the asynchronous register
+  // reset, so no access starts once the host is in reset, where its inputs
+  // can change. If that assertion meets the edge, the request rises or not,
+  // and the held fields are loaded whole either way.
   always_ff @(posedge clk_reg) begin
     if (!crossing_rst_n) begin
       cross_request <= 1'b0;
@@ -154,7 +162,7 @@ module str_reg_port
       if (ack_seen) begin
         cross_request <= 1'b0;
       end
-    end else if (launch) begin
+    end else if (launch && reg_rst_n) begin
       cross_request <= 1'b1;
     end
   end
