@@ -69,9 +69,10 @@ First review
      - A register read caught by a sample-domain reset was acknowledged
        with cleared data.
      - medium
-     - The ``clk_reg`` acknowledge state is cleared by a ``clk_reg`` copy of
-       ``rst_n`` that asserts at once; the access is carried out after the
-       reset (interface, Resets).
+     - ``reg_ack`` rises only while the ``clk_reg`` copy of ``rst_n`` that
+       asserts at once is released, and the request level is cleared by a
+       copy that asserts at a clock edge. The access is carried out after
+       the reset (interface, Resets).
      - ``rst_n``
    * - DR-8
      - The skirt buffer does not fit upright in the partition, and turned

@@ -213,16 +213,25 @@ Resets
        still 1 when the reset ends, the access is carried out then and
        acknowledged. A write that reached the sample domain before the
        reset is therefore carried out again, after the registers were reset.
+       If ``rst_n`` falls within the setup time of the ``clk_reg`` edge at
+       which ``reg_ack`` would rise, it may still rise there, with the
+       access's whole read data, and the access is not repeated.
    * - ``rst_n`` after ``reg_ack`` has risen
      - ``reg_ack`` and ``reg_rdata`` hold until ``reg_req`` falls, and the
        access is not repeated.
    * - ``rst_reg_n`` alone
      - ``reg_ack`` and ``reg_rdata`` go to 0. An access that had reached the
        sample domain is completed there but not acknowledged. Sample and
-       symbol traffic is not affected.
+       symbol traffic is not affected. No access starts during the reset,
+       and one that the reset meets at its launch edge is carried out whole
+       or not at all.
    * - request in the first cycle after a reset ends
      - After ``rst_reg_n``, a ``reg_req`` at 1 is taken as a new access.
        After ``rst_n``, a waiting request is carried out as above.
+
+Each reset must be held low for at least two ``clk_reg`` cycles, because
+the register port also takes copies of both resets that assert at its
+clock edges.
 
 Register map
 ============

@@ -581,6 +581,17 @@ register access to the table uses the port in a cycle without a regenerator
 read. A write sets the bit mask of the addressed 32-bit half only, so the
 other half keeps its value.
 
+Every pin of the table is formed from flops that change only at clock
+edges: the read enables ``read_lower`` and ``read_upper``, registered from
+J+7, the address ``phase_8`` of each side, the relay's held request
+(``request_write``, ``request_address``, ``request_data``) and
+``access_request``. The held request has no reset and the others are
+cleared by ``table_rst_n`` (Resets), so ``rst_n`` never changes a table pin
+inside a cycle and the table keeps every entry. A register access that waits when ``rst_n`` is
+asserted is either carried out whole in the first cycles of the reset or
+dropped. The register port carries it out again after the reset in both
+cases.
+
 Squelch
 =======
 
@@ -864,6 +875,53 @@ synchronizer in their own domain. In test mode the synchronizers pass the
 reset port straight through. The partitions use the sample domain's
 synchronized reset from the top. What each reset does at the ports, alone
 and in mid-traffic, is stated in *Whitethroat-STR interface*.
+
+An asynchronous assertion can fall just before a clock edge. A flop of
+another reset domain, a flop without a reset or a memory pin that it reaches
+through logic in the same cycle can then take a mix of old and new values.
+We avoid this by clearing the flops that drive such inputs with a copy of
+the reset that asserts at a clock edge: a two-flop synchronizer of the reset
+without a clear (``str_sync``), which asserts one or two edges after the
+reset and is released with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - clock and reset
+     - clears
+   * - ``host_rst_n``
+     - ``clk_reg``, ``rst_reg_n``
+     - the register port's host state (``request_seen``, ``pending``,
+       ``owned``)
+   * - ``crossing_rst_n``
+     - ``clk_reg``, ``rst_n``
+     - the request level ``cross_request``
+   * - ``table_rst_n``
+     - ``clk`` in each partition, ``rst_n``
+     - the response table's read enables and address and the waiting
+       register access (Response table port)
+
+The register port's held request (``held_write``, ``held_addr``,
+``held_wdata``) and read data (``held_rdata``) have no reset, and neither do
+the relay's held fields in the partition. Two flops sample the other
+domain's asynchronous reset on purpose, because the interface requires an
+answer in the same cycle. ``cross_request`` rises only while the
+asynchronous copy of ``rst_reg_n`` is released, so no access starts from
+inputs that a host in reset may be changing. ``reg_ack`` rises only while
+the asynchronous ``clk_reg`` copy of ``rst_n`` is released, and
+``reg_rdata`` takes ``held_rdata`` in that cycle whether or not it rises.
+The access stays pending until the cycle after ``reg_ack`` rises, so an
+acknowledge held back by ``rst_n`` leads to the access being launched again
+after the reset. When an assertion meets the edge, each of the two flops
+either changes or does not, and the fields that go with it are whole in
+both cases.
+
+The banks and the skirt buffer are written and read from flops that
+``rst_n`` clears at once, so a reset can corrupt a word in them. Neither
+holds anything that is used after a reset. A carrier reads only samples of
+a burst that started after the reset, from the burst's first sample on,
+and the reset clears every skirt valid bit. Their read ports cannot write.
 
 Scan and clock gating
 =====================
