@@ -93,7 +93,7 @@ reason = "a bank word is {8'b0, q, i}; its top byte is carried to keep the bank 
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "no synchronizer inside the partition has a test bypass (its one copy of rst_n asserts at clock edges and needs none), so test mode changes nothing inside it; the port stays for the planned test interface"
+reason = "the partition has no reset synchronizer of its own, so test mode changes nothing inside it; the port stays for the planned test interface"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

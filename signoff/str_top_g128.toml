@@ -92,7 +92,7 @@ reason = "loaded before the request or acknowledge level rises and held until it
 scheme = "reset"
 from = ["rst_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a two-flop synchronizer in each domain that it resets; elsewhere only the data input of a two-flop synchronizer samples it"
+reason = "asserted asynchronously and released through a two-flop synchronizer in each domain that it resets"
 
 [[crossing]]
 scheme = "other"
