@@ -155,7 +155,10 @@ Samples arrive in carrier order 0 to 4C-1, one round after another, with
 anywhere. Every carrier gets a sample in every round, whether a burst is on
 it or not. ``smp_start`` and ``smp_last`` mark the first and last sample of
 a burst on that carrier, and a sample can carry both. A following burst may
-start on the sample right after ``smp_last``.
+start on the sample right after ``smp_last``. A burst's symbols leave from
+the first symbol centre at least two samples after its ``smp_start`` sample
+to the last centre more than one sample before its ``smp_last`` sample, so
+the channelizer marks each burst that much wider than its symbols.
 
 A ``smp_first`` that does not match the expected carrier (carrier 0 after
 the last carrier of a round) is counted in ``ORDER_ERRORS``, and the sample

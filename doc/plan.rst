@@ -149,8 +149,9 @@ of that cycle.
 
 In each cycle the merge looks at the full input registers in round-robin
 order, starting at a pointer (0 after reset). It moves the first one into
-the output FIFO if the FIFO holds fewer than 16 entries in that cycle, then
-sets the pointer to the next partition after it. The FIFO's head is offered
+the output FIFO if the FIFO holds fewer than 16 entries in that cycle and,
+when it moves one, sets the pointer to the next partition after it;
+otherwise the pointer stays. The FIFO's head is offered
 on the output link (``sym_valid``, ``sym_carrier = pC + l``, ``sym_soft``,
 ``sym_first``) from the cycle after it enters an empty FIFO, and leaves at
 the end of a cycle with ``sym_valid`` and ``sym_ready`` both 1. So the link
@@ -545,8 +546,9 @@ The sender is tracking, so when its job starts in ``J`` the sample
 ``b+4`` is not yet written, where ``b`` is the integer part of the
 decision's position ``t``. The target lies at least four samples after
 ``t``, so the receiver's job for it needs sample ``b+6``. Samples of one
-carrier are written at least 32 cycles apart, so that job cannot read the
-buffer before ``J + 64 + 7``, well after the deadline at ``J+20``.
+carrier are written at least 4C cycles apart (24 at C = 6), so that job
+cannot read the buffer before ``J + 8C + 7`` (``J + 55`` at C = 6), well
+after the deadline at ``J+20``.
 
 Edge state
 ----------
