@@ -10,6 +10,14 @@ package reset_race_pkg;
   string kinds [string];
   string at_edge [string];
 
+  // response table writes from the edge on
+  typedef struct {
+    string path;
+    realtime moment;
+    string action;
+  } table_write_t;
+  table_write_t table_writes [$];
+
   // response table contents
   logic [31:0] overrides [int];
   string content_errors [$];
@@ -94,11 +102,15 @@ module reset_race_single_port (
   end
 
   always @(posedge A_CLK) begin
+    string action;
     if (A_MEN !== 1'b0) begin
       if (A_WEN !== 1'b0) begin
-        reset_race_pkg::record(path, $sformatf("write%s at 0x%h, mask 0x%h, data 0x%h", {A_MEN, A_WEN} === 2'b11
-                                               ? "" : $sformatf(" (men %b wen %b)", A_MEN, A_WEN), A_ADDR, A_BM,
-                                               A_DIN & A_BM));
+        action = $sformatf("write%s at 0x%h, mask 0x%h, data 0x%h", {A_MEN, A_WEN} === 2'b11 ? ""
+                           : $sformatf(" (men %b wen %b)", A_MEN, A_WEN), A_ADDR, A_BM, A_DIN & A_BM);
+        reset_race_pkg::record(path, action);
+        if (reset_race_pkg::edge_time >= 0.0 && $realtime > reset_race_pkg::edge_time - 0.0005) begin
+          reset_race_pkg::table_writes.push_back('{path, $realtime, action});
+        end
       end else if (A_REN !== 1'b0) begin
         reset_race_pkg::record(path, $sformatf("read%s at 0x%h", {A_MEN, A_REN} === 2'b11 ? ""
                                                : $sformatf(" (men %b ren %b)", A_MEN, A_REN), A_ADDR));

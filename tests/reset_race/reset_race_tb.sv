@@ -66,6 +66,8 @@ module reset_race_tb;
   // what each lane shows
   string lane_name [LANES];
   string captured [LANES];
+  logic decided [LANES];
+  int live [LANES];
   string host_log [LANES][$];
   string sample_log [LANES][$];
   string violations [LANES][$];
@@ -84,10 +86,12 @@ module reset_race_tb;
   //           30 ps after it
   //   lane 3  the same with another group
   // In silicon the reset reaches each flop and memory pin at any of these
-  // moments, so a value that differs between lanes at E can be captured as
-  // any mix of them. The flops that the asserted reset does not clear, and
-  // every response table's pins, must therefore take the same values at E
-  // in every lane.
+  // moments, so a group of flops whose inputs differ between lanes at E can
+  // be captured as any mix of them. The flops that the asserted reset does
+  // not clear, and every response table's pins, must therefore take the
+  // same values at E in every lane. The one exception in each case is a
+  // single decision flop (reset_race_probes), which may differ, and each
+  // lane's outcome must then be a legal one for the value it took.
   function automatic bit lane_active(int lane);
     return lane < 2 || test != "launch";
   endfunction
@@ -208,8 +212,9 @@ module reset_race_tb;
           after_edge = edge_found && ack_edge > reset_race_pkg::edge_time;
           acks_after[lane] += after_edge;
           host_log[lane].push_back($sformatf("word %0d 0x%h%s", reg_addr, reg_rdata, after_edge ? " after E" : ""));
-          if (!reset_is_register() && after_edge && rst_n !== 1'b1) begin
-            violations[lane].push_back($sformatf("reg_ack rises during rst_n at %0.3f ns", ack_edge));
+          if (after_edge && (reset_is_register() ? rst_reg_n : rst_n) !== 1'b1) begin
+            violations[lane].push_back($sformatf("reg_ack rises during %s at %0.3f ns",
+                                                 reset_is_register() ? "rst_reg_n" : "rst_n", ack_edge));
           end
           if (test == "finish" && edge_found && !after_edge && reg_rdata !== value_before) begin
             violations[lane].push_back($sformatf("reg_ack at %0.3f ns with ORDER_ERRORS 0x%h, which is 0x%h until the reset",
@@ -269,11 +274,11 @@ module reset_race_tb;
     endtask
 
     // rst_reg_n while a read of CONTROL is launched, after a write of
-    // SQUELCH of carrier 0 whose request the crossing still holds. The
-    // crossing's flops must take the same values at E in both lanes, the
-    // sample side must carry out the same accesses, and neither register
-    // nor CTRL of carrier 0 may change. The host drops its request in its
-    // own reset.
+    // SQUELCH of carrier 0. The held access and the sample side's access
+    // fields must take the same values at E in both lanes. The sample side
+    // carries out the host's accesses whole, the read of CONTROL once more
+    // if cross_request rose at E, and neither register nor CTRL of carrier 0
+    // may change. The host drops its request in its own reset.
     task automatic launch_case();
       logic [31:0] rdata;
       access(1'b1, ADDR_SQUELCH0, SQUELCH_DATA, rdata);
@@ -290,10 +295,12 @@ module reset_race_tb;
       access(1'b0, ADDR_CTRL0, '0, readback[lane][2]);
     endtask
 
-    // rst_n while a read of ORDER_ERRORS finishes. reg_ack and reg_rdata
-    // must take the same values at E in every lane, no acknowledge may rise
-    // during the reset, and an acknowledge carries the register's value
-    // before the reset if it rises at E, its value after it (0) otherwise.
+    // rst_n while a read of ORDER_ERRORS finishes. The held access, the
+    // request and reg_rdata must take the same values at E in every lane.
+    // The read is acknowledged exactly once: at E with the register's value
+    // before the reset, or after the reset with its value then (0), once the
+    // sample side has carried it out again. No acknowledge rises during the
+    // reset.
     task automatic finish_case();
       logic [31:0] rdata;
       wait_reg(41);
@@ -308,7 +315,9 @@ module reset_race_tb;
 
     // rst_n while a TABLE write waits for the regenerator's read. Every
     // response table must take the same access at E in every lane and keep
-    // every word, and the write must be acknowledged once, after the reset.
+    // every word. It may take the waiting write once in the reset and must
+    // take it once after, and the write is acknowledged once, after the
+    // reset.
     // Word 21 is written until one write meets such a read, each time with
     // other data, so that the table shows which write was carried out last.
     task automatic table_case();
@@ -373,6 +382,7 @@ module reset_race_tb;
           end
           if (lane >= 2) begin
             #(reset_race_pkg::edge_time - MARGIN - $realtime);
+            live[lane] = dut.u_race_probes.live_inputs(lane_group(lane));
             dut.u_race_probes.hold_group(lane_group(lane));
             #(2.0 * MARGIN + 1.0);
             dut.u_race_probes.release_group(lane_group(lane));
@@ -385,11 +395,8 @@ module reset_race_tb;
     initial begin
       wait (edge_found);
       #(reset_race_pkg::edge_time + SNAPSHOT - $realtime);
-      if (test == "launch") begin
-        captured[lane] = dut.u_race_probes.crossing();
-      end else if (test == "finish") begin
-        captured[lane] = $sformatf("reg_ack %b, reg_rdata 0x%h", reg_ack, reg_rdata);
-      end
+      captured[lane] = dut.u_race_probes.whole(test);
+      decided[lane] = dut.u_race_probes.decision(test);
     end
   end
 
@@ -401,6 +408,14 @@ module reset_race_tb;
       end
     end
     return path;
+  endfunction
+
+  function automatic string within_lane(string path);
+    return $sformatf("%s: %s", lane_name[lane_of(path)], within_top(path));
+  endfunction
+
+  function automatic string dut_decision_name();
+    return lanes[0].dut.u_race_probes.decision_name(test);
   endfunction
 
   function automatic int compare_edge(string kind, bit counted);
@@ -441,6 +456,10 @@ module reset_race_tb;
   initial begin
     string name;
     int differing;
+    string waiting_write;
+    string decisions;
+    string forced;
+    string summary;
     if (!$value$plusargs("case=%s", name) || !(name inside {"launch", "finish", "table_write"})) begin
       $display("reset race: FAIL. +case= must name launch, finish or table_write");
       $fatal(1, "reset race stopped");
@@ -484,7 +503,7 @@ module reset_race_tb;
       $fatal(1, "reset race stopped");
     end
 
-    // the same values at E in every lane
+    // the same values at E in every lane, but for the decision flop
     for (int lane = 1; lane < LANES; lane++) begin
       if (lane_active(lane) && test != "table_write") begin
         check(captured[lane] == captured[0],
@@ -495,26 +514,29 @@ module reset_race_tb;
       void'(compare_edge("single port", 1'b1));
     end
 
-    // and so the same accesses on both sides of the crossing
-    for (int lane = 1; lane < LANES; lane++) begin
-      if (lane_active(lane)) begin
-        check(host_log[lane] == host_log[0],
-              $sformatf("%s: acknowledges %s, against %s in lane 0", lane_name[lane], joined(host_log[lane]),
-                        joined(host_log[0])));
-        check(sample_log[lane] == sample_log[0],
-              $sformatf("%s: the sample side carries out %s, against %s in lane 0", lane_name[lane],
-                        joined(sample_log[lane]), joined(sample_log[0])));
-      end
-    end
-
-    // what the interface requires of each lane
+    // what the interface requires of each lane, for the decision it took
     for (int lane = 0; lane < LANES; lane++) begin
+      string expected [$];
+      int reads;
       if (!lane_active(lane)) begin
         continue;
       end
+      expected = {};
       check(violations[lane].size() == 0, $sformatf("%s: %s", lane_name[lane], joined(violations[lane])));
+      if (test != "table_write") begin
+        check(!$isunknown(decided[lane]), $sformatf("%s: %s is %b at E", lane_name[lane],
+                                                    dut_decision_name(), decided[lane]));
+      end
       case (test)
         "launch": begin
+          expected = '{$sformatf("write %0d 0x%h", ADDR_SQUELCH0, SQUELCH_DATA), $sformatf("read %0d", ADDR_CONTROL),
+                       $sformatf("read %0d", ADDR_SQUELCH0), $sformatf("read %0d", ADDR_CTRL0)};
+          if (decided[lane] === 1'b1) begin
+            expected.insert(1, $sformatf("read %0d", ADDR_CONTROL));
+          end
+          check(sample_log[lane] == expected,
+                $sformatf("%s: the sample side carries out %s, where cross_request %b at E allows only %s",
+                          lane_name[lane], joined(sample_log[lane]), decided[lane], joined(expected)));
           check(readback[lane][0] === CONTROL_RESET,
                 $sformatf("%s: CONTROL reads 0x%h after the reset, not 0x%h", lane_name[lane], readback[lane][0],
                           CONTROL_RESET));
@@ -524,6 +546,18 @@ module reset_race_tb;
           check(readback[lane][2] === CTRL_RESET,
                 $sformatf("%s: CTRL of carrier 0 reads 0x%h after the reset, not 0x%h", lane_name[lane],
                           readback[lane][2], CTRL_RESET));
+        end
+        "finish": begin
+          reads = decided[lane] === 1'b1 ? 2 : 3;
+          for (int index = 0; index < reads; index++) begin
+            expected.push_back($sformatf("read %0d", ADDR_ORDER_ERRORS));
+          end
+          check(sample_log[lane] == expected,
+                $sformatf("%s: the sample side carries out %s, where reg_ack %b at E allows only %s",
+                          lane_name[lane], joined(sample_log[lane]), decided[lane], joined(expected)));
+          check(acks_after[lane] == (decided[lane] === 1'b1 ? 0 : 1),
+                $sformatf("%s: %0d acknowledges after E with reg_ack %b at E, where the read must be acknowledged once, at E or after the reset",
+                          lane_name[lane], acks_after[lane], decided[lane]));
         end
         "table_write": begin
           check(acks_after[lane] == 1,
@@ -538,8 +572,43 @@ module reset_race_tb;
             "ORDER_ERRORS reads 0 before the reset, so cleared data would not show");
     end
 
-    // every table word kept, and the waiting write carried out
+    // Every table word kept, and the waiting write carried out whole: at
+    // most once in the reset and once after it, in every partition
     if (test == "table_write") begin
+      for (int lane = 1; lane < LANES; lane++) begin
+        if (lane_active(lane)) begin
+          check(host_log[lane] == host_log[0],
+                $sformatf("%s: acknowledges %s, against %s in lane 0", lane_name[lane], joined(host_log[lane]),
+                          joined(host_log[0])));
+          check(sample_log[lane] == sample_log[0],
+                $sformatf("%s: the sample side carries out %s, against %s in lane 0", lane_name[lane],
+                          joined(sample_log[lane]), joined(sample_log[0])));
+        end
+      end
+      waiting_write = $sformatf("write at 0x%h, mask 0x%h, data 0x%h", TABLE_ADDRESS[8:1],
+                                TABLE_ADDRESS[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}},
+                                TABLE_ADDRESS[0] ? {table_data, 32'd0} : {32'd0, table_data});
+      foreach (kinds[path]) begin
+        int during;
+        int after;
+        if (kinds[path] != "single port" || !lane_active(lane_of(path))) begin
+          continue;
+        end
+        during = 0;
+        after = 0;
+        foreach (table_writes[index]) begin
+          if (table_writes[index].path == path) begin
+            check(table_writes[index].action == waiting_write,
+                  $sformatf("%s takes %s at %0.3f ns, where only the waiting %s may come", within_lane(path),
+                            table_writes[index].action, table_writes[index].moment, waiting_write));
+            during += table_writes[index].moment < release_time;
+            after += table_writes[index].moment >= release_time;
+          end
+        end
+        check(during <= 1 && after == 1,
+              $sformatf("%s takes the waiting write %0d times in the reset and %0d times after it", within_lane(path),
+                        during, after));
+      end
       overrides[TABLE_ADDRESS] = table_data;
       -> check_contents;
       #0.001;
@@ -550,6 +619,22 @@ module reset_race_tb;
                test, differing);
     end
 
+    // what each lane decided and how much its forced group changed
+    decisions = "";
+    forced = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_active(lane)) begin
+        decisions = {decisions, $sformatf(" %b", decided[lane])};
+        forced = {forced, lane >= 2 ? $sformatf(" %0d", live[lane]) : ""};
+      end
+    end
+    if (test != "table_write") begin
+      summary = {summary, $sformatf(", %s at E by lane:%s", dut_decision_name(), decisions)};
+    end
+    if (forced != "") begin
+      summary = {summary, $sformatf(", inputs changed by the forced groups of lanes 2 and 3:%s", forced)};
+    end
+
     foreach (failures[index]) begin
       $display("reset race %s: FAIL. %s", test, failures[index]);
     end
@@ -557,7 +642,7 @@ module reset_race_tb;
       $display("reset race %s: FAIL. %0d of %0d checks", test, failures.size(), checks);
       $fatal(1, "reset race %s failed", test);
     end
-    $display("reset race %s: PASS. %0d checks", test, checks);
+    $display("reset race %s: PASS. %0d checks%s", test, checks, summary);
     $finish;
   end
 endmodule
