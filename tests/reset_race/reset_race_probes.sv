@@ -6,7 +6,8 @@ module reset_race_probes (
 
   // edges of the scenarios
   input logic        launch,
-  input logic        finish,
+  input logic        ack_first,
+  input logic        ack_seen,
 
   // accesses carried out on the sample side
   input logic        access_valid,
@@ -42,7 +43,9 @@ module reset_race_probes (
       if (reset_race_pkg::armed == "launch" && launch === 1'b1) begin
         reset_race_pkg::triggers.push_back($realtime);
       end
-      if (reset_race_pkg::armed == "finish" && finish === 1'b1) begin
+      // The acknowledge is one edge from finishing the request, so that a
+      // lane can assert its reset a cycle before the finish edge.
+      if (reset_race_pkg::armed == "finish" && cross_request === 1'b1 && ack_first === 1'b1 && ack_seen === 1'b0) begin
         reset_race_pkg::triggers.push_back($realtime);
       end
     end
@@ -209,7 +212,8 @@ bind str_top reset_race_probes u_race_probes (
   .clk           (clk),
   .clk_reg       (clk_reg),
   .launch        (u_reg_port.launch),
-  .finish        (u_reg_port.finish),
+  .ack_first     (u_reg_port.u_ack_sync.meta),
+  .ack_seen      (u_reg_port.ack_seen),
   .access_valid  (access_valid),
   .access_write  (access_write),
   .access_addr   (access_addr),

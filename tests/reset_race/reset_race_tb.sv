@@ -11,7 +11,7 @@ module reset_race_tb;
   localparam real SNAPSHOT = 0.010;
   localparam real RESET_LENGTH = 200.311;
   localparam real WATCHDOG = 200000.0;
-  localparam int LANES = 4;
+  localparam int LANES = 5;
   localparam int ACK_TIMEOUT = 1000;
   localparam int STIM_DEPTH = 1 << 16;
   localparam int TRAFFIC_CYCLES = 1500;
@@ -85,6 +85,8 @@ module reset_race_tb;
   //   lane 2  one reset group (reset_race_probes) 30 ps before E, the rest
   //           30 ps after it
   //   lane 3  the same with another group
+  //   lane 4  (finish only) the port's reset a clk_reg cycle and 30 ps
+  //           before E, so that the handshake completes in the reset
   // In silicon the reset reaches each flop and memory pin at any of these
   // moments, so a group of flops whose inputs differ between lanes at E can
   // be captured as any mix of them. The flops that the asserted reset does
@@ -93,14 +95,31 @@ module reset_race_tb;
   // single decision flop (reset_race_probes), which may differ, and each
   // lane's outcome must then be a legal one for the value it took.
   function automatic bit lane_active(int lane);
-    return lane < 2 || test != "launch";
+    return lane < 2 || (lane < 4 && test != "launch") || test == "finish";
   endfunction
 
   function automatic int lane_group(int lane);
-    if (lane < 2) begin
+    if (lane < 2 || lane > 3) begin
       return 0;
     end
     return test == "finish" ? lane - 1 : lane + 1;
+  endfunction
+
+  function automatic real reset_offset(int lane);
+    case (lane)
+      1: return -MARGIN;
+      4: return -REG_PERIOD - MARGIN;
+      default: return MARGIN;
+    endcase
+  endfunction
+
+  function automatic bit all_done();
+    foreach (done[lane]) begin
+      if (!done[lane]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   function automatic bit reset_is_register();
@@ -196,6 +215,7 @@ module reset_race_tb;
     // E itself counts as before the reset, because the reset lands inside
     // that edge's capture window.
     logic ack_before = 1'b0;
+    realtime reset_fall = WATCHDOG * 10.0;
     realtime ack_edge;
     bit after_edge;
     logic [31:0] value_before = 'x;
@@ -212,9 +232,9 @@ module reset_race_tb;
           after_edge = edge_found && ack_edge > reset_race_pkg::edge_time;
           acks_after[lane] += after_edge;
           host_log[lane].push_back($sformatf("word %0d 0x%h%s", reg_addr, reg_rdata, after_edge ? " after E" : ""));
-          if (after_edge && (reset_is_register() ? rst_reg_n : rst_n) !== 1'b1) begin
-            violations[lane].push_back($sformatf("reg_ack rises during %s at %0.3f ns",
-                                                 reset_is_register() ? "rst_reg_n" : "rst_n", ack_edge));
+          if ((reset_is_register() ? rst_reg_n : rst_n) !== 1'b1 && ack_edge - reset_fall > MARGIN + 0.001) begin
+            violations[lane].push_back($sformatf("reg_ack rises at %0.3f ns during %s, asserted at %0.3f ns",
+                                                 ack_edge, reset_is_register() ? "rst_reg_n" : "rst_n", reset_fall));
           end
           if (test == "finish" && edge_found && !after_edge && reg_rdata !== value_before) begin
             violations[lane].push_back($sformatf("reg_ack at %0.3f ns with ORDER_ERRORS 0x%h, which is 0x%h until the reset",
@@ -344,6 +364,7 @@ module reset_race_tb;
       case (lane)
         0: lane_name[lane] = "lane 0 (reset after E)";
         1: lane_name[lane] = "lane 1 (reset before E)";
+        4: lane_name[lane] = "lane 4 (reset a cycle before E)";
         default: lane_name[lane] = $sformatf("lane %0d (%s before E)", lane,
                                              dut.u_race_probes.group_name(lane_group(lane)));
       endcase
@@ -370,7 +391,8 @@ module reset_race_tb;
       if (active) begin
         fork
           begin
-            #(reset_race_pkg::edge_time + (lane == 1 ? -MARGIN : MARGIN) - $realtime);
+            #(reset_race_pkg::edge_time + reset_offset(lane) - $realtime);
+            reset_fall = $realtime;
             if (reset_is_register()) begin
               rst_reg_n = 1'b0;
             end else begin
@@ -380,7 +402,7 @@ module reset_race_tb;
             rst_reg_n = 1'b1;
             rst_n = 1'b1;
           end
-          if (lane >= 2) begin
+          if (lane_group(lane) != 0) begin
             #(reset_race_pkg::edge_time - MARGIN - $realtime);
             live[lane] = dut.u_race_probes.live_inputs(lane_group(lane));
             dut.u_race_probes.hold_group(lane_group(lane));
@@ -457,6 +479,7 @@ module reset_race_tb;
     string name;
     int differing;
     string waiting_write;
+    string changed [$];
     string decisions;
     string forced;
     string summary;
@@ -478,7 +501,7 @@ module reset_race_tb;
 
     fork
       wait (triggers.size() > 0);
-      wait (done[0] && done[1] && done[2] && done[3]);
+      wait (all_done());
       #(WATCHDOG);
     join_any
     disable fork;
@@ -486,7 +509,11 @@ module reset_race_tb;
       $display("reset race %s: FAIL. the scenario's edge did not come", test);
       $fatal(1, "reset race stopped");
     end
-    reset_race_pkg::edge_time = triggers[0] + (test == "table_write" ? CLK_PERIOD : REG_PERIOD) / 2.0;
+    case (test)
+      "table_write": reset_race_pkg::edge_time = triggers[0] + CLK_PERIOD / 2.0;
+      "finish": reset_race_pkg::edge_time = triggers[0] + 1.5 * REG_PERIOD;
+      default: reset_race_pkg::edge_time = triggers[0] + REG_PERIOD / 2.0;
+    endcase
     release_time = reset_race_pkg::edge_time + RESET_LENGTH;
     armed = "";
     edge_found = 1'b1;
@@ -494,11 +521,11 @@ module reset_race_tb;
              test, reset_race_pkg::edge_time, other_clock_distance(reset_race_pkg::edge_time), MARGIN, release_time);
 
     fork
-      wait (done[0] && done[1] && done[2] && done[3]);
+      wait (all_done());
       #(WATCHDOG);
     join_any
     disable fork;
-    if (!(done[0] && done[1] && done[2] && done[3])) begin
+    if (!all_done()) begin
       $display("reset race %s: FAIL. the lanes did not finish", test);
       $fatal(1, "reset race stopped");
     end
@@ -612,8 +639,8 @@ module reset_race_tb;
       overrides[TABLE_ADDRESS] = table_data;
       -> check_contents;
       #0.001;
-      check(content_errors.size() == 0, $sformatf("%0d table entries changed: %s", content_errors.size(),
-                                                  joined(content_errors)));
+      changed = content_errors.find(error) with (lane_active(lane_of(error)));
+      check(changed.size() == 0, $sformatf("%0d table entries changed: %s", changed.size(), joined(changed)));
       differing = compare_edge("two port", 1'b0);
       $display("reset race %s: %0d sample bank and skirt buffer ports act otherwise at E than in lane 0 (not checked, their contents are not used after a reset)",
                test, differing);
@@ -625,7 +652,7 @@ module reset_race_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_active(lane)) begin
         decisions = {decisions, $sformatf(" %b", decided[lane])};
-        forced = {forced, lane >= 2 ? $sformatf(" %0d", live[lane]) : ""};
+        forced = {forced, lane_group(lane) != 0 ? $sformatf(" %0d", live[lane]) : ""};
       end
     end
     if (test != "table_write") begin
