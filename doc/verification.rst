@@ -242,6 +242,112 @@ no logic, and the synthesized partition netlist is byte for byte the one of
 the frozen RTL. The unused entries are an area cost, given in the plan's
 Size section.
 
+Reset races
+===========
+
+RTL simulation orders an asynchronous reset against a clock edge exactly,
+so it cannot show what a flop does when an assertion lands inside its
+capture window. The reset race bench (``tests/reset_race/``, ``make
+reset-race``) therefore runs several copies of the top side by side, with
+the same inputs. We call each copy a lane. The lanes differ only in where
+the reset lands against one clock edge E: 30 ps after it (lane 0), 30 ps
+before it (lane 1), or with one group of flops reached 30 ps before it and
+the rest 30 ps after. In silicon each flop and memory pin can see any of
+these, so a group of flops whose inputs differ between the lanes at E could
+take a mix of them. Just after E the bench therefore requires every such
+group, and every pin of every response table, to be equal in all lanes.
+
+A forced group is a set of flops that one reset clears asynchronously, or
+the net of such a reset, because only those can change at any moment of
+the cycle. Flops without an asynchronous reset change at clock edges alone
+and are never forced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - reset and edge E
+     - equal in all lanes at E
+     - further lanes
+     - required of each lane
+   * - ``launch``
+     - ``rst_reg_n`` at the ``clk_reg`` edge that launches a read of
+       ``CONTROL``, after a write of ``SQUELCH`` of carrier 0
+     - ``held_write``, ``held_addr``, ``held_wdata`` and the sample side's
+       access fields
+     - none
+     - The sample side carries out the host's accesses whole, with the read
+       of ``CONTROL`` twice if ``cross_request`` rose at E. ``CONTROL``,
+       ``SQUELCH`` and ``CTRL`` of carrier 0 read back unchanged.
+   * - ``finish``
+     - ``rst_n`` at the ``clk_reg`` edge at which ``reg_ack`` rises for a
+       read of ``ORDER_ERRORS``
+     - ``cross_request``, the held access and ``reg_rdata``
+     - 2: the sample domain's reset. 3: ``sample_rst_n``. 4: ``rst_n`` a
+       ``clk_reg`` cycle before E, so that the handshake completes in the
+       reset.
+     - The read is acknowledged exactly once, at E with the value before
+       the reset or after the reset with 0, once the sample side has read
+       it again. No acknowledge rises during the reset except at the edge
+       that the assertion meets.
+   * - ``table_write``
+     - ``rst_n`` at a ``clk`` edge where a relayed write of ``TABLE`` word
+       21 waits for the regenerator's read, while an on-time job in J+7
+       sets the next read
+     - every response table's enables, address, mask and data
+     - 2: the top's relay and every partition's request flop. 3: the J+7
+       job stage and the J+3 phases of every partition.
+     - Every table word is kept. Each table takes only the waiting write,
+       whole, at most once in the reset and once after it, and the write is
+       acknowledged once, after the reset.
+
+Two flops may differ between the lanes at E. Each is a single flop that
+samples the other domain's asynchronous reset as data, and the interface
+accepts either of its values (*Whitethroat-STR interface*, Resets), so its
+outcome is checked lane by lane instead:
+
+- ``cross_request`` (``launch``) samples the asynchronous copy of
+  ``rst_reg_n``. Either the whole held access crosses or no access starts.
+- ``reg_ack`` (``finish``) samples ``sample_rst_n``. Either it rises with
+  the whole ``reg_rdata`` or the access stays pending and is carried out
+  after the reset.
+
+The pass line gives the decision of each lane and the number of reset
+nets, or enables of the table's flops, that each forced group changed.
+Synchronizer first stages, the banks and the skirt buffer are not compared.
+The bench reports how many bank and skirt buffer ports act otherwise at E,
+because their contents are not used after a reset (specification,
+Resets).
+
+``make reset-race-faults`` applies each patch in
+``tests/cases/reset_race_faults/`` to a copy of ``rtl/`` and requires the
+case named in its first line to end in ``FAIL``. On commit ``a38e69f``
+``make reset-race`` passes (13, 25 and 75 checks), and all five faults are
+caught, in 8 s for the whole target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - host state cleared by the asynchronous ``rst_reg_n``
+     - ``launch``, lane 1: the held access keeps the write of word 516
+       where lane 0 holds the read of word 769
+   * - ``held_rdata`` cleared by the sample domain's reset
+     - ``finish``, lanes 1, 2 and 4: ``reg_rdata`` is 0 at E, and lane 2
+       acknowledges with it
+   * - ``reg_ack`` without ``sample_rst_n``
+     - ``finish``, lane 4: ``reg_ack`` rises at E during the reset
+   * - ``access_request`` cleared by the asynchronous ``rst_n``
+     - ``table_write``, lane 1: two tables take no write at E where lane 0
+       writes entry 10
+   * - read enables cleared by the asynchronous ``rst_n``
+     - ``table_write``, lane 1: two tables write entry 10 at E where lane 0
+       reads
+
+In the ``table_write`` case the relay is idle at E, so lane 2 changes no
+input there. No lane asserts ``rst_reg_n`` a cycle before a launch edge.
+
 Squelch ECO
 ===========
 
