@@ -188,7 +188,7 @@ test:
 	wait $$pytest_pid; tests=$$?; cat build/test.pytest.log; \
 	[ $$runs -eq 0 ] && [ $$tests -eq 0 ]
 	$(MAKE) --no-print-directory release-mutants
-	$(MAKE) --no-print-directory reset-race
+	$(MAKE) --no-print-directory reset-race reset-race-faults
 
 # Constraints before routing, on the partition's placed layout and on the
 # top's synthesized netlist. The top's check reads the partition's views at
