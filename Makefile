@@ -7,6 +7,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/mutants.mk
 -include flow/reset_race.mk
+-include flow/reg_latency.mk
 
 .DEFAULT_GOAL := help
 # A grade's settings reach a layout stage only from its own recipes, never
@@ -37,6 +38,7 @@ help:
 	@echo "synth-partition synth-top equiv-partition equiv-placed early-partition early-top"
 	@echo "own-checks own-checks-faults release-mutants"
 	@echo "handoff handoff-faults"
+	@echo "reg-latency reg-latency-fault"
 
 # Stage keys
 # Each stage depends on a key file that scripts/stamp.py rewrites only when
@@ -189,6 +191,7 @@ test:
 	[ $$runs -eq 0 ] && [ $$tests -eq 0 ]
 	$(MAKE) --no-print-directory release-mutants
 	$(MAKE) --no-print-directory reset-race
+	$(MAKE) --no-print-directory reg-latency reg-latency-fault
 
 # Constraints before routing, on the partition's placed layout and on the
 # top's synthesized netlist. The top's check reads the partition's views at
