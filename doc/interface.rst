@@ -194,9 +194,39 @@ The register port is a four-phase handshake on ``clk_reg``:
    then, and ``reg_ack`` falls after it.
 #. The host may raise ``reg_req`` again once ``reg_ack`` is 0.
 
-All port inputs are sampled through synchronizers, so the latency is a few
-cycles of each clock and is not fixed. Accesses are carried out in the
-order they are made, one at a time.
+While both resets are released, ``reg_ack`` rises within the time below
+after ``reg_req`` rises, given as cycles of ``clk_reg`` plus cycles of
+``clk``. They include one late cycle at each of the two synchronizers
+that an access crosses and, for a ``TABLE`` access, the wait in each
+partition for a cycle without a regenerator read, which is at most 12
+cycles at C = 6. An access that is not acknowledged within its bound can
+be taken as hung. Accesses are carried out in the order they are made,
+one at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - ``clk_reg`` cycles
+     - ``clk`` cycles
+     - time
+   * - words 768 to 1023, except a ``CONTROL`` write, and the words of
+       carriers 4C and above
+     - 7
+     - 6
+     - 192.1 ns
+   * - words of carriers below 4C, and a ``CONTROL`` write
+     - 7
+     - 10
+     - 226.8 ns
+   * - ``TABLE`` write
+     - 7
+     - 23
+     - 339.6 ns
+   * - ``TABLE`` read
+     - 7
+     - 25
+     - 357.0 ns
 
 Resets
 ------
