@@ -76,14 +76,14 @@ module str_loop_filter
 
   // Error terms clamp13(sat16(e >>> 12) >>> k) plus a rounding bit, which
   // the sums below take as a carry so that no adder sits in front of them.
-  // Whether and where a term clamps is seen from the error's top bits and
-  // the gain, beside the shift.
-  function automatic logic term_clamps(logic signed [17:0] error, logic [3:0] gain);
+  // Whether and where a term clamps is seen from the error's top six bits
+  // and the gain, beside the shift.
+  function automatic logic term_clamps(logic [5:0] top, logic [3:0] gain);
     case (gain)
-      4'd0: return error[17:12] != {6{error[17]}};
-      4'd1: return error[17:13] != {5{error[17]}};
-      4'd2: return error[17:14] != {4{error[17]}};
-      default: return error[17:15] != {3{error[17]}};
+      4'd0: return top != {6{top[5]}};
+      4'd1: return top[5:1] != {5{top[5]}};
+      4'd2: return top[5:2] != {4{top[5]}};
+      default: return top[5:3] != {3{top[5]}};
     endcase
   endfunction
 
@@ -94,7 +94,7 @@ module str_loop_filter
     end else begin
       limit = (error[17] ? TERM_LOW : TERM_HIGH) >>> (gain - 4'd3);
     end
-    return term_clamps(error, gain) ? limit : 13'(error >>> gain);
+    return term_clamps(error[17:12], gain) ? limit : 13'(error >>> gain);
   endfunction
 
   // The bit below the shift rounds half up. A saturated error is 32767 or
@@ -103,10 +103,10 @@ module str_loop_filter
     if (gain == 4'd0) begin
       return 1'b0;
     end
-    if (term_clamps(error, gain)) begin
+    if (term_clamps(error[17:12], gain)) begin
       return !error[17];
     end
-    return error[gain - 4'd1];
+    return error[{1'b0, gain} - 5'd1];
   endfunction
 
   logic round_integral;
