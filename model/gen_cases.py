@@ -103,14 +103,14 @@ class Burst:
 class Scenario:
     """Bursts, gaps, sym_ready pattern and register settings of one case."""
 
-    def __init__(self, name, rounds, seed, carriers=8, release=str_model.RELEASE_AT_THRESHOLD):
+    def __init__(self, name, rounds, seed, carriers=8):
         self.name = name
         self.rounds = rounds
         self.carriers = carriers
         self.total = 4 * carriers
         self.rng = np.random.default_rng(seed)
         self.bursts = []
-        self.settings = str_model.Settings(carriers, release)
+        self.settings = str_model.Settings(carriers)
         self.table = response_table()
         self.register_writes = []
         self.gaps = {}
@@ -130,6 +130,8 @@ class Scenario:
         self.shared_target = False
         self.cut_in_flight = None
         self.stimulus_words = None
+        self.quiet = False
+        self.settled = None
 
     def scaled(self, cycles):
         """A time given in cycles of 32-cycle rounds, moved to this round length."""
@@ -195,19 +197,24 @@ class Scenario:
     # Samples
 
     def signal(self):
+        """Samples of every carrier and round. A quiet scenario has no noise and
+        no skirts, and a carrier's samples outside its bursts are 0."""
         total, rounds = self.total, self.rounds
         samples = np.zeros((total, rounds), dtype=complex)
         for burst in self.bursts:
             for m, instant in enumerate(burst.instants):
                 low = max(0, int(math.floor(instant)) - 2 * PULSE_SPAN)
                 high = min(rounds, int(math.ceil(instant)) + 2 * PULSE_SPAN + 1)
+                if self.quiet:
+                    low, high = max(low, burst.start), min(high, burst.last + 1)
                 k = np.arange(low, high)
                 delay = k - instant
                 samples[burst.carrier, low:high] += burst.values[m] * raised_cosine(delay / burst.period)
                 for side, neighbor in ((0, burst.carrier - 1), (1, burst.carrier + 1)):
-                    if 0 <= neighbor < total:
+                    if 0 <= neighbor < total and not self.quiet:
                         samples[neighbor, low:high] += burst.values[m] * leak_pulse(delay, side)
-        samples += self.rng.normal(0.0, NOISE, samples.shape) + 1j * self.rng.normal(0.0, NOISE, samples.shape)
+        if not self.quiet:
+            samples += self.rng.normal(0.0, NOISE, samples.shape) + 1j * self.rng.normal(0.0, NOISE, samples.shape)
         for (carrier, k), value in self.fixed_samples.items():
             samples[carrier, k] = value
         return samples
@@ -284,6 +291,33 @@ def lock_summary(scenario, model, settle=100):
     if not errors:
         return None
     return float(np.mean(errors)), float(np.percentile(errors, 95)), len(errors)
+
+
+def decisions(scenario, model, after=150):
+    """Decisions of the on-time jobs of every QPSK burst from its symbol
+    `after` on, as (wrong, total, mean timing error in samples). A job's symbol
+    is the one whose instant lies nearest its position."""
+    wrong, total, errors = 0, 0, []
+    for burst in scenario.bursts:
+        if scenario.settings.psk8(burst.carrier):
+            raise ValueError("decisions are counted for QPSK only")
+    for burst in scenario.bursts:
+        for p, job in model.finished_jobs:
+            if not job.ontime or job.killed or p * model.carriers + job.carrier != burst.carrier:
+                continue
+            position = job.context.pos / 65536.0
+            if not burst.start <= position <= burst.last:
+                continue
+            m = int(round((position - burst.instants[0]) / burst.period))
+            if not after <= m < burst.symbols_count:
+                continue
+            sent = burst.values[m]
+            d_i, d_q = job.decision
+            total += 1
+            errors.append(position - burst.instants[m])
+            if (d_i > 0) != (sent.real > 0) or (d_q > 0) != (sent.imag > 0):
+                wrong += 1
+    return wrong, total, float(np.mean(errors)) if errors else 0.0
 
 
 # Files
@@ -415,11 +449,18 @@ def emit(scenario, directory, trace_directory=None):
                if job.ontime and not job.killed]
     largest = max((abs(job.es) for _, job in updates), default=0)
     clamped = sum(1 for carrier, job in updates
-                  if not -4096 <= job.es >> scenario.settings.kp(carrier) <= 4095)
+                  if not -4096 <= str_model.shift_round(job.es, scenario.settings.kp(carrier)) <= 4095)
     lines.append("largest |es|: %d; loop updates whose proportional term clamps: %d" % (largest, clamped))
     if lock is not None:
         lines.append("timing error after 100 symbols: mean %.3f, 95th percentile %.3f samples (%d symbols)"
                      % lock)
+    if scenario.settled is not None:
+        wrong, total, offset = decisions(scenario, model, scenario.settled)
+        if wrong:
+            raise str_model.ModelError("%s: %d of %d decisions from symbol %d on differ from the symbols sent"
+                                       % (scenario.name, wrong, total, scenario.settled))
+        lines.append("decisions from symbol %d on that differ from the symbols sent: %d of %d; "
+                     "mean timing error there %+.4f samples" % (scenario.settled, wrong, total, offset))
     if scenario.measure is not None:
         first, last, ratio = measure_window(scenario, model)
         lines.append("measure cycles_per_symbol over symbols [%d, %d): %.3f" % (first, last, ratio))
@@ -436,10 +477,6 @@ def emit(scenario, directory, trace_directory=None):
 # the testbench fails when an access takes longer.
 ACCESS_WINDOW = 36
 RESET_WINDOW = 64
-
-# release at half the threshold, as from release 1.2
-HALF = str_model.RELEASE_AT_HALF
-
 
 def squelch_address(carrier):
     return str_model.CARRIER_BASE + 8 * carrier + str_model.WORD_SQUELCH
@@ -572,7 +609,7 @@ class UnclampedModel(str_model.Model):
     the squelch logic's own clamp prevents."""
 
     def update_squelch(self, n, partition, job):
-        raw = job.integ + (job.es >> self.settings.kp(partition.carrier_number(job.carrier)))
+        raw = job.integ + str_model.shift_round(job.es, self.settings.kp(partition.carrier_number(job.carrier)))
         saved, job.rate = job.rate, raw
         super().update_squelch(n, partition, job)
         job.rate = saved
@@ -606,10 +643,8 @@ class UpdateOverLoadModel(str_model.Model):
 
 
 def variant(scenario, stimulus, writes=(), accesses=True, model_class=str_model.Model,
-            dropped=None, release=None):
+            dropped=None):
     settings = copy.deepcopy(scenario.settings)
-    if release is not None:
-        settings.release = release
     for address, data in writes:
         settings.write(address, data)
     schedule = access_schedule(scenario) if accesses else None
@@ -652,8 +687,6 @@ def difference_text(result):
 def squelch_report(scenario, stimulus, model):
     settings = scenario.settings
     lines = [""]
-    if settings.release == str_model.RELEASE_AT_HALF:
-        lines.append("squelch release: at or below threshold >> 1, as from release 1.2")
     jobs = [job for _, job in model.finished_jobs]
     held = [w for job in jobs for w in job.held]
     lines.append("on-time jobs squelched: %d, skirt words held back: %d"
@@ -674,7 +707,7 @@ def squelch_report(scenario, stimulus, model):
             continue
         ontime = ontime_jobs(model, carrier)
         kp = settings.kp(carrier)
-        raw = [job.integ + (job.es >> kp) for job in ontime]
+        raw = [job.integ + str_model.shift_round(job.es, kp) for job in ontime]
         engaged = sum(1 for before, after in zip([0] + [v for _, v in model.squelch_history.get(carrier, [])],
                                                  [v for _, v in model.squelch_history.get(carrier, [])])
                       if not before & 1 and after & 1)
@@ -823,12 +856,13 @@ class Timeline:
 
 # Cases
 
-def release_note(scenario, original):
-    """A closing sentence for a squelch case regenerated with the release at half the threshold."""
-    if scenario.settings.release == str_model.RELEASE_AT_THRESHOLD:
+def copy_note(scenario, original):
+    """A closing sentence for a copy of a squelch case under the name that the
+    testbench's release run reads."""
+    if scenario.name == original:
         return ""
-    return (" The release is at half the threshold, as from release 1.2; %s has the same "
-            "traffic with the release at the threshold." % original)
+    return (" This is the traffic of %s again, under the name that the testbench's release "
+            "run reads." % original)
 
 
 def listing(numbers):
@@ -1114,8 +1148,31 @@ def case_clamp(carriers):
     return scenario
 
 
-def case_squelch_levels(carriers, name="squelch_levels", release=str_model.RELEASE_AT_THRESHOLD):
-    scenario = Scenario(name, 640, 201, carriers, release)
+# the weak carriers' level per axis, and the symbol from which their decisions must be right
+WEAK_LEVEL = 300
+WEAK_SETTLED = 150
+
+
+def case_weak_qpsk(carriers):
+    scenario = Scenario("weak_qpsk", 1010, 112, carriers)
+    scenario.table = [0] * 256
+    scenario.program(KP, KI)
+    scenario.quiet = True
+    scenario.settled = WEAK_SETTLED
+    active = range(0, scenario.total, 3)
+    for carrier in active:
+        scenario.span(carrier, 2, 1001, ppm=0.0, gain=WEAK_LEVEL / AMPLITUDE)
+    scenario.describe(
+        "Weak noiseless QPSK: carriers %s each carry one burst of 1,000 samples at +-%d per "
+        "axis, exactly two samples per symbol, each at its own timing phase, with no noise "
+        "and no skirts. The response table is written with zeros, and the other carriers are "
+        "idle at 0. Every decision from symbol %d on must equal the symbol sent."
+        % (listing(list(active)), WEAK_LEVEL, WEAK_SETTLED))
+    return scenario
+
+
+def case_squelch_levels(carriers, name="squelch_levels"):
+    scenario = Scenario(name, 640, 201, carriers)
     c = carriers
     scenario.program(KP, KI, psk8_carriers=(2, c + 2))
     total = scenario.total
@@ -1142,10 +1199,21 @@ def case_squelch_levels(carriers, name="squelch_levels", release=str_model.RELEA
         ("with carrier %d at threshold 2047" % (2 * c + 1), changed(2 * c + 1, 2047, 1), True),
         ("with carrier %d at threshold 2046" % (2 * c + 3), changed(2 * c + 3, 2046, 1), True),
         ("when the rate is compared before its final clamp", {"model_class": UnclampedModel}, True),
-        ("with carrier %d at length 254" % steady, changed(steady, 0, 254), True),
         ("with carrier %d at length 1" % (3 * c + 3), changed(3 * c + 3, 0, 1), True),
     ]
     scenario.shared_target = True
+
+    # The steady carrier's longest run. Where it stays short of 255, the
+    # carrier engaging at the end of that run at that length shows the compare.
+    longest = max(update[3] >> 8 for update in squelch_updates(preview(scenario), steady))
+    shorter = min(longest, str_model.RUN_LIMIT - 1)
+    scenario.checks.append(("with carrier %d at length %d" % (steady, shorter),
+                            changed(steady, 0, shorter), True))
+    if longest == str_model.RUN_LIMIT:
+        steady_text = "engages at its 255th symbol above threshold 0, and its run saturates at 255"
+    else:
+        steady_text = ("passes through rate 0 at times, so that its run reaches %d at most and it "
+                       "never engages at length 255" % longest)
 
     timeline = Timeline(scenario)
     timeline.read(1, 0, squelched)
@@ -1153,25 +1221,25 @@ def case_squelch_levels(carriers, name="squelch_levels", release=str_model.RELEA
     timeline.read(c + 3, 0, squelched)
     timeline.read(2 * c + 1, 250 * total, any_state)
     timeline.read(3 * c + 3, 270 * total, any_state)
-    timeline.read(steady, 0, run_is(254))
-    timeline.read(steady, 0, run_is(255))
+    timeline.read(steady, 0, run_is(longest - 1))
+    timeline.read(steady, 0, run_is(longest))
     scenario.describe(
         "Squelch thresholds and lengths. Carriers %s run at 2.4 times the usual level with a "
         "symbol clock 2%% fast or slow and both loop gains at 0, so their rate often saturates, "
         "mostly at -2048 on %s and at 2047 on %s. Thresholds 2047 and 2046 at length 1 on "
         "carriers 1, 3 and %d, 2046 at length 2 on %d, 2048 and 4095 on %d and %d, which never "
-        "engage, and length 0 with threshold 0 on %d, which stays off. Carrier %d keeps its rate "
-        "far from 0, engages at its 255th symbol above threshold 0, and its run saturates at "
-        "255. Carrier %d has threshold 0 at length 1. The other carriers are ordinary "
-        "neighbors, whose soft values the squelch changes.%s"
+        "engage, and length 0 with threshold 0 on %d, which stays off. Carrier %d, at threshold "
+        "0 and length 255 with a symbol clock 2.5%% slow, %s. Carrier %d has threshold 0 at "
+        "length 1. The other carriers are ordinary neighbors, whose soft values the squelch "
+        "changes.%s"
         % (listing(sorted(wild)), listing(sorted(k for k, v in wild.items() if v < 0)),
            listing(sorted(k for k, v in wild.items() if v > 0)), c + 1, c + 3, 2 * c + 1,
-           2 * c + 3, 3 * c + 3, steady, 3 * c + 5, release_note(scenario, "squelch_levels")))
+           2 * c + 3, 3 * c + 3, steady, steady_text, 3 * c + 5, copy_note(scenario, "squelch_levels")))
     return scenario
 
 
-def case_squelch_edges(carriers, name="squelch_edges", release=str_model.RELEASE_AT_THRESHOLD):
-    scenario = Scenario(name, 420, 202, carriers, release)
+def case_squelch_edges(carriers, name="squelch_edges"):
+    scenario = Scenario(name, 420, 202, carriers)
     c = carriers
     total = scenario.total
     scenario.program(KP, KI, psk8_carriers=range(1, total, 3))
@@ -1201,13 +1269,13 @@ def case_squelch_edges(carriers, name="squelch_edges", release=str_model.RELEASE
         "squelched, which changes the soft values on the far side of the edge. Every carrier "
         "is active, a third of them 8PSK.%s"
         % (listing(sorted(edges)), "; ".join(edges[carrier] for carrier in sorted(edges)),
-           release_note(scenario, "squelch_edges")))
+           copy_note(scenario, "squelch_edges")))
     return scenario
 
 
 def reprogram_traffic(carriers, cut, cut_timing, meet=None, meet_timing=(0, 0, 0),
-                      name="squelch_reprogram", release=str_model.RELEASE_AT_THRESHOLD):
-    scenario = Scenario(name, 400, 203, carriers, release)
+                      name="squelch_reprogram"):
+    scenario = Scenario(name, 400, 203, carriers)
     c = carriers
     total = scenario.total
     scenario.program(KP, KI, psk8_carriers=(3, c + 1, 2 * c + 3))
@@ -1281,12 +1349,12 @@ def reprogram_layout(carriers):
     raise str_model.ModelError("squelch_reprogram: no load meets an update")
 
 
-def case_squelch_reprogram(carriers, name="squelch_reprogram", release=str_model.RELEASE_AT_THRESHOLD):
+def case_squelch_reprogram(carriers, name="squelch_reprogram"):
     c = carriers
     total = 4 * c
     engage, shorten, reload = 2, c + 3, 2 * c + 2
     cut, cut_timing, meet, meet_timing = reprogram_layout(carriers)
-    scenario = reprogram_traffic(carriers, cut, cut_timing, meet, meet_timing, name, release)
+    scenario = reprogram_traffic(carriers, cut, cut_timing, meet, meet_timing, name)
     model = preview(scenario)
     met = meeting_edge(model, meet)
     if met is None or not killed_ontime(model, cut):
@@ -1348,12 +1416,12 @@ def case_squelch_reprogram(carriers, name="squelch_reprogram", release=str_model
         "acknowledge, so the crossing cannot change the outcome; the reads check the state at "
         "such quiet points.%s"
         % (engage, shorten, counted, reload, cut, meet, cut, meet, met,
-           release_note(scenario, "squelch_reprogram")))
+           copy_note(scenario, "squelch_reprogram")))
     return scenario
 
 
-def case_squelch_reset(carriers, name="squelch_reset", release=str_model.RELEASE_AT_THRESHOLD):
-    scenario = Scenario(name, 400, 204, carriers, release)
+def case_squelch_reset(carriers, name="squelch_reset"):
+    scenario = Scenario(name, 400, 204, carriers)
     c = carriers
     total = scenario.total
     scenario.program(KP, KI, psk8_carriers=(2, c + 5))
@@ -1381,10 +1449,10 @@ def case_squelch_reset(carriers, name="squelch_reset", release=str_model.RELEASE
         "%d while carrier %d is squelched, reads its state in the first cycle after the reset, "
         "which must be 0, and then finds every SQUELCH and SQUELCH_STATE at 0.%s"
         % (listing(held), 2 * c, reg_reset, held[1], sample_reset, held[0],
-           release_note(scenario, "squelch_reset")))
+           copy_note(scenario, "squelch_reset")))
     return scenario
 
-# Release at half the threshold
+# Squelch updates and events
 
 def squelch_updates(model, carrier):
     """The carrier's squelch updates in order, each as (edge, rate, state
@@ -1406,19 +1474,10 @@ def predicted_updates(updates, loads, threshold, length):
         if any(load < edge for load in loads):
             loads = [load for load in loads if load >= edge]
             state = 0
-        run, squelched = str_model.squelch_update(state >> 8, state & 1, rate, threshold, length, HALF)
+        run, squelched = str_model.squelch_update(state >> 8, state & 1, rate, threshold, length)
         predicted.append((edge, rate, state, (run << 8) | squelched))
         state = (run << 8) | squelched
     return predicted
-
-
-# SQUELCH_STATE after a symbol between half the threshold and the threshold
-HELD = 1
-
-
-def is_hold(update):
-    """A hold after a symbol above the threshold, so that run goes to 0."""
-    return update[2] & 1 and update[2] >> 8 and update[3] == HELD
 
 
 def spaced(updates, index, lines=ACCESS_WINDOW + 1):
@@ -1426,69 +1485,42 @@ def spaced(updates, index, lines=ACCESS_WINDOW + 1):
     return index + 1 == len(updates) or updates[index + 1][0] - updates[index][0] > lines + 1
 
 
-def at_level(rate, sign, level):
-    return abs(rate) == level if sign is None else rate == sign * level
+def engages(update):
+    return not update[2] & 1 and update[3] & 1
 
 
-def hold_at(sign, level):
-    """A hold at |rate| = level(threshold), of the given sign or either."""
-    def wanted(updates, threshold, length):
-        for i, update in enumerate(updates):
-            if is_hold(update) and at_level(update[1], sign, level(threshold)) and spaced(updates, i):
-                return (update[0],)
-        return None
-    return wanted
+def releases(update):
+    return update[2] & 1 and not update[3] & 1
 
 
-def release_at(sign, level):
-    """A release at |rate| = level(threshold), of the given sign or either,
-    with a hold before it since the carrier was last released."""
-    def wanted(updates, threshold, length):
-        hold = None
-        for i, (edge, rate, before, after) in enumerate(updates):
-            if not before & 1:
-                hold = None
-            if is_hold(updates[i]) and spaced(updates, i):
-                hold = edge
-            if hold is not None and before & 1 and after == 0 and at_level(rate, sign, level(threshold)) \
-                    and spaced(updates, i):
-                return (hold, edge)
-        return None
-    return wanted
+def counts(update):
+    """A symbol above the threshold that leaves the carrier counting, not squelched."""
+    return update[3] >> 8 and not update[3] & 1
 
 
-def not_squelched_between(updates, threshold, length):
-    """A symbol between the two levels while the carrier is not squelched."""
-    for i, (edge, rate, before, after) in enumerate(updates):
-        if not before & 1 and threshold >> 1 < abs(rate) <= threshold and spaced(updates, i):
-            return (edge,)
+def first_event(updates, test, after=0):
+    for i, update in enumerate(updates):
+        if update[0] >= after and test(update) and spaced(updates, i):
+            return update
     return None
 
 
-def both(first, second):
-    def wanted(updates, threshold, length):
-        one = first(updates, threshold, length)
-        other = second(updates, threshold, length)
-        return one + other if one and other else None
-    return wanted
-
-
-def squelch_rule(half=lambda threshold: threshold >> 1, below=False, keep_run=False, sets=False,
-                 magnitude=abs):
-    """A squelch update rule that departs from release 1.2's in one way: the
-    level of the release, a release below it rather than at it, the run kept or
-    a carrier squelched between the two levels, or the magnitude compared."""
+def squelch_rule(above=lambda level, threshold: level > threshold, magnitude=abs, hold=None,
+                 keep_run=False, late=0, wraps=False):
+    """The squelch update rule with one fault: the compare, the magnitude, a
+    squelched carrier held while |rate| is above hold(threshold), run kept at a
+    symbol not above the threshold, the engage `late` symbols late, or run
+    wrapping to 0 after 255."""
     def rule(run, squelched, rate, threshold, length):
         if length == 0:
             return 0, 0
-        if abs(rate) > threshold:
-            run = min(run + 1, str_model.RUN_LIMIT)
-            return run, 1 if squelched or run >= length else 0
         level = magnitude(rate)
-        between = level >= half(threshold) if below else level > half(threshold)
-        if between and (squelched or sets):
-            return (run if keep_run else 0), 1
-        return 0, 0
+        if above(level, threshold):
+            run = (run + 1) & 0xFF if wraps else min(run + 1, str_model.RUN_LIMIT)
+            return run, 1 if squelched or run >= length + late else 0
+        if squelched and hold is not None and level > hold(threshold):
+            return 0, 1
+        return (run if keep_run else 0), 0
     return rule
 
 
@@ -1526,37 +1558,35 @@ class LoadKeepsModel(str_model.Model):
             self.partitions[p].run[local], self.partitions[p].squelched[local] = self.kept[(p, local)]
 
 
-# Checks of the release cases, one for each way to get the release wrong
-AT_THRESHOLD = ("when the squelch releases at the threshold",
-                {"release": str_model.RELEASE_AT_THRESHOLD}, True)
-SHIFT_TWO = ("when the release is at threshold >> 2",
-             {"model_class": rule_model(squelch_rule(half=lambda threshold: threshold >> 2))}, True)
-ROUNDED_UP = ("when half the threshold is rounded up",
-              {"model_class": rule_model(squelch_rule(half=lambda threshold: (threshold + 1) >> 1))}, True)
-BELOW_HALF = ("when the release needs |rate| below half the threshold",
-              {"model_class": rule_model(squelch_rule(below=True))}, True)
-RUN_KEPT = ("when run is kept between the two levels",
-            {"model_class": rule_model(squelch_rule(keep_run=True))}, True)
-BETWEEN_SETS = ("when a symbol between the two levels squelches a carrier that is not",
-                {"model_class": rule_model(squelch_rule(sets=True))}, True)
-TOP_BIT = ("when the threshold's top bit is left out of its half",
-           {"model_class": rule_model(squelch_rule(half=lambda threshold: (threshold & 0x7FF) >> 1))}, True)
-ONES_COMPLEMENT = ("when a negative rate is compared as its ones' complement",
-                   {"model_class": rule_model(squelch_rule(magnitude=lambda rate: rate if rate >= 0 else -rate - 1))},
-                   True)
-LOAD_KEEPS = ("when a load keeps the squelch state", {"model_class": LoadKeepsModel}, True)
+def check(label, **rule):
+    return (label, {"model_class": rule_model(squelch_rule(**rule))}, True)
+
+
+# Checks of the squelch cases, one for each way to get the rule wrong
+HALF_RELEASE = check("when a squelched carrier is released only at or below half the threshold",
+                     hold=lambda threshold: threshold >> 1)
+NEVER_RELEASED = check("when a squelched carrier is not released by its rate", hold=lambda threshold: -1)
+AT_OR_ABOVE = check("when a rate equal to the threshold counts as above",
+                    above=lambda level, threshold: level >= threshold)
+RUN_KEPT = check("when run is kept at a symbol not above the threshold", keep_run=True)
+LATE_ENGAGE = check("when the squelch engages one symbol late", late=1)
+TOP_BIT = check("when the threshold's top bit is left out of the compare",
+                above=lambda level, threshold: level > threshold & 0x7FF)
+ONES_COMPLEMENT = check("when a negative rate is compared as its ones' complement",
+                        magnitude=lambda rate: rate if rate >= 0 else -rate - 1)
 # the loop filter's lowest rate, whose magnitude 2048 is one above any other
 RATE_MIN = -2048
-FOLDED_MINIMUM = ("when a rate of -2048 is compared as 2047",
-                  {"model_class": rule_model(squelch_rule(magnitude=lambda rate: min(abs(rate), 2047)))}, True)
+FOLDED_MINIMUM = check("when a rate of -2048 is compared as 2047",
+                       magnitude=lambda rate: min(abs(rate), 2047))
+LOAD_KEEPS = ("when a load keeps the squelch state", {"model_class": LoadKeepsModel}, True)
+RUN_WRAPS = check("when run wraps to 0 after 255", wraps=True)
 
 
 class ReleaseCase:
-    """Traffic on a few carriers, each with both neighbors active, whose squelch
-    settings are chosen so that the updates of each show one event, with
-    accesses right after those updates. The carriers sit in different
-    partitions with idle carriers between them, so the settings of one never
-    change the traffic of another."""
+    """Traffic on a few carriers, each with both neighbors active, and the
+    squelch settings of each. The carriers sit in different partitions with
+    idle carriers between them, so the settings of one never change the
+    traffic of another."""
 
     def __init__(self, name, rounds, seed, carriers):
         self.name = name
@@ -1575,20 +1605,22 @@ class ReleaseCase:
         self.control = str_model.CONTROL_RESET & ~0x7F | 8
         self.taus = {}
 
-    def subject(self, partition, small=False):
+    def subject(self, partition, settings=None, small=False, tau=None):
         """Carrier 2 of a partition, in one burst; its neighbors span the case."""
         carrier = partition * self.carriers + 2
         self.bursts[carrier] = [(6, self.rounds - 12)]
         if small:
             self.small.add(carrier)
-        self.subjects[carrier] = None
+        if tau is not None:
+            self.taus[carrier] = tau
+        self.subjects[carrier] = settings
         return carrier
 
-    def pick(self, partitions, search, *arguments, small=False):
-        """The carrier of the first partition given for which `search` (choose
-        or settle) finds settings; the others are left out of the case."""
+    def pick(self, partitions, search, *arguments):
+        """The carrier of the first partition given for which `search` finds
+        settings; the others are left out of the case."""
         for partition in partitions:
-            carrier = self.subject(partition, small)
+            carrier = self.subject(partition)
             try:
                 search(carrier, *arguments)
                 return carrier
@@ -1600,7 +1632,7 @@ class ReleaseCase:
     def build(self, changed=None):
         settings = dict(self.subjects)
         settings.update(changed or {})
-        scenario = Scenario(self.name, self.rounds, self.seed, self.carriers, HALF)
+        scenario = Scenario(self.name, self.rounds, self.seed, self.carriers)
         scenario.program(KP, KI, control=self.control)
         for carrier in self.subjects:
             options = {"tau": self.taus.get(carrier)}
@@ -1622,31 +1654,6 @@ class ReleaseCase:
                 scenario.squelch(carrier, *value)
         scenario.gaps.update(self.gaps)
         return scenario
-
-    def steady(self, levels):
-        """Carriers for the rate levels given, from the carriers at kp 4, each
-        with the timing phase of its burst at which its rate, once caught up,
-        is most often at its level. The other carriers are taken out."""
-        counts = {}
-        for tau in np.arange(0.0, 2.0, 0.25):
-            self.taus = {carrier: tau for carrier in self.small}
-            model = preview(self.build())
-            for carrier in self.small:
-                updates = squelch_updates(model, carrier)
-                for level in levels:
-                    count = sum(1 for index, update in enumerate(updates)
-                                if abs(update[1]) == level and spaced(updates, index))
-                    counts.setdefault(level, []).append((count, tau, carrier))
-        chosen = []
-        for level in levels:
-            _, tau, carrier = max(found for found in counts[level] if found[2] not in chosen)
-            chosen.append(carrier)
-            self.taus[carrier] = tau
-        for carrier in list(self.subjects):
-            if carrier not in chosen:
-                del self.subjects[carrier]
-                self.small.discard(carrier)
-        return chosen
 
     def usable(self, found):
         """Every access right after an event keeps clear of those of the other carriers."""
@@ -1679,24 +1686,6 @@ class ReleaseCase:
         raise str_model.ModelError("%s: no settings of carrier %d show the wanted updates"
                                    % (self.name, carrier))
 
-    def settle(self, carrier, layouts, candidates, tries=20):
-        """Settings as choose() gives them, for the first of several layouts of
-        the carrier's traffic that has them. Each layout changes the case for
-        the carrier and returns the `wanted` test that goes with it."""
-        for change in layouts:
-            wanted = change(carrier)
-            try:
-                return self.choose(carrier, candidates, wanted, tries)
-            except str_model.ModelError:
-                continue
-        raise str_model.ModelError("%s: no layout of carrier %d shows the wanted updates" % (self.name, carrier))
-
-    def load_edges(self, carrier):
-        """The carrier's coarse-timing loads in the case as it stands, with its squelch off."""
-        model = preview(self.build({carrier: None}))
-        updates = {update[0] for update in squelch_updates(model, carrier)}
-        return [edge for edge in model.squelch_events.get(carrier, []) if edge not in updates]
-
 
 class Plan:
     """Accesses right after updates, placed in cycle order."""
@@ -1705,8 +1694,9 @@ class Plan:
         self.timeline = Timeline(scenario)
         self.steps = []
 
-    def read(self, carrier, edge, state):
-        self.steps.append((edge, "read", carrier, state))
+    def read(self, carrier, update):
+        """A read of SQUELCH_STATE right after the update, which must show its state after it."""
+        self.steps.append((update[0], "read", carrier, update[3]))
 
     def write(self, carrier, edge, threshold, length):
         self.steps.append((edge, "write", carrier, (threshold, length)))
@@ -1726,112 +1716,130 @@ class Plan:
         return lines
 
 
-def candidates(thresholds, lengths=(1, 2)):
-    return [(threshold, length) for threshold in thresholds for length in lengths]
+def engage_and_release(release, carrier, model):
+    """The carrier's first engage clear of the reads placed so far and, after
+    it, its release nearest the threshold that is clear of them too."""
+    updates = squelch_updates(model, carrier)
+    clear = lambda update: release.usable((update[0],))
+    engage = first_event(updates, lambda update: engages(update) and clear(update))
+    if engage is None:
+        raise str_model.ModelError("%s: carrier %d never engages with room for a read" % (release.name, carrier))
+    found = [update for i, update in enumerate(updates)
+             if update[0] > engage[0] and releases(update) and spaced(updates, i) and clear(update)]
+    threshold = release.subjects[carrier][0]
+    free = min(found, key=lambda update: (threshold - abs(update[1]), update[0]), default=None)
+    if free is None:
+        raise str_model.ModelError("%s: carrier %d is never released with room for a read" % (release.name, carrier))
+    release.busy += [engage[0], free[0]]
+    return engage, free
 
 
-EVEN = range(24, 400, 2)
-ODD = range(25, 400, 2)
+def state_text(state):
+    return "run %d, squelched %d" % (state >> 8, state & 1)
+
+
+def event_reads(release, scenario, subjects, extra=()):
+    """Reads of SQUELCH_STATE right after each subject's first engage and its
+    release nearest the threshold, and a sentence on each; `extra` reads, as
+    (carrier, update), go first."""
+    model = preview(scenario)
+    plan = Plan(scenario)
+    for carrier, update in extra:
+        plan.read(carrier, update)
+        release.busy.append(update[0])
+    text = []
+    for carrier in subjects:
+        threshold, length = release.subjects[carrier]
+        engage, free = engage_and_release(release, carrier, model)
+        plan.read(carrier, engage)
+        plan.read(carrier, free)
+        text.append("Carrier %d (threshold %d, length %d) engages at rate %d and is released at "
+                    "rate %d." % (carrier, threshold, length, engage[1], free[1]))
+    plan.place()
+    return " ".join(text)
+
+
+# The squelch cases below have fixed subjects, given as (partition, threshold,
+# length), so that their stimulus and registers do not depend on the model.
+# Their reads are placed where the model's updates show each event.
+
+
+def kept_case(name, rounds, seed, carriers, subjects):
+    release = ReleaseCase(name, rounds, seed, carriers)
+    for partition, threshold, length in subjects:
+        release.subject(partition, (threshold, length))
+    return release
 
 
 def case_release_exact(carriers):
-    release = ReleaseCase("squelch_release_exact", 200, 301, carriers)
-    up = release.pick((0, 1), release.choose, candidates(EVEN), release_at(1, lambda threshold: threshold >> 1))
-    down = release.pick((2, 3), release.choose, candidates(EVEN), release_at(-1, lambda threshold: threshold >> 1))
+    release = kept_case("squelch_release_exact", 200, 301, carriers, [(0, 120, 1), (2, 358, 1)])
     scenario = release.build()
-    plan = Plan(scenario)
-    for carrier in (up, down):
-        hold, free = release.events[carrier]
-        plan.read(carrier, hold, HELD)
-        plan.read(carrier, free, 0)
-    plan.place()
-    scenario.checks = [AT_THRESHOLD, SHIFT_TWO, BELOW_HALF]
-    (up_threshold, up_length), (down_threshold, down_length) = release.subjects[up], release.subjects[down]
+    text = event_reads(release, scenario, list(release.subjects))
+    scenario.checks = [HALF_RELEASE]
     scenario.describe(
-        "Release at exactly half the threshold. Carrier %d (threshold %d, length %d) and carrier "
-        "%d (threshold %d, length %d) are squelched, stay squelched at a symbol between half the "
-        "threshold and the threshold, and are released by a symbol whose rate is %d and -%d, half "
-        "of each threshold. SQUELCH_STATE is read right after the hold and the release."
-        % (up, up_threshold, up_length, down, down_threshold, down_length, up_threshold >> 1,
-           down_threshold >> 1))
+        "Release at the threshold. %s SQUELCH_STATE is read right after each engage and each "
+        "release." % text)
     return scenario
 
 
 def case_release_hold(carriers):
-    release = ReleaseCase("squelch_release_hold", 200, 302, carriers)
-    above_half = lambda threshold: (threshold >> 1) + 1
-    up = release.pick((0, 1), release.choose, candidates(EVEN), both(hold_at(1, above_half), not_squelched_between))
-    down = release.pick((2, 3), release.choose, candidates(EVEN), hold_at(-1, above_half))
+    release = kept_case("squelch_release_hold", 200, 302, carriers, [(0, 180, 2), (2, 76, 1)])
     scenario = release.build()
-    plan = Plan(scenario)
-    hold, between = release.events[up]
-    plan.read(up, hold, HELD)
-    plan.read(up, between, 0)
-    plan.read(down, release.events[down][0], HELD)
-    plan.place()
-    scenario.checks = [AT_THRESHOLD, RUN_KEPT, BETWEEN_SETS, ONES_COMPLEMENT]
-    (up_threshold, up_length), (down_threshold, down_length) = release.subjects[up], release.subjects[down]
+    longer = min(release.subjects)
+    model = preview(scenario)
+    counting = first_event(squelch_updates(model, longer), counts)
+    if counting is None:
+        raise str_model.ModelError("squelch_release_hold: carrier %d never counts with room for a read" % longer)
+    text = event_reads(release, scenario, list(release.subjects), [(longer, counting)])
+    scenario.checks = [HALF_RELEASE, LATE_ENGAGE]
     scenario.describe(
-        "Held at one above half the threshold. Carrier %d (threshold %d, length %d) and carrier "
-        "%d (threshold %d, length %d) are squelched and counting above the threshold when a "
-        "symbol whose rate is %d and -%d, one more than half of each threshold, clears run and "
-        "keeps them squelched. SQUELCH_STATE is read right after both updates, and after a "
-        "symbol of carrier %d between the two levels while it is not squelched, which leaves it "
-        "so." % (up, up_threshold, up_length, down, down_threshold, down_length,
-                 above_half(up_threshold), above_half(down_threshold), up))
+        "Engage and release at lengths 2 and 1. %s SQUELCH_STATE is read right after each "
+        "engage and each release, and after the first symbol above the threshold of carrier %d "
+        "that leaves run at 1 and the carrier not squelched." % (text, longer))
     return scenario
 
 
 def case_release_odd(carriers):
-    release = ReleaseCase("squelch_release_odd", 200, 303, carriers)
-    held = release.pick((0, 1), release.choose, candidates(ODD), hold_at(None, lambda threshold: (threshold + 1) >> 1))
-    freed = release.pick((2, 3), release.choose, candidates(ODD), release_at(None, lambda threshold: threshold >> 1))
+    release = kept_case("squelch_release_odd", 200, 303, carriers, [(0, 79, 1), (2, 277, 1)])
     scenario = release.build()
-    plan = Plan(scenario)
-    plan.read(held, release.events[held][0], HELD)
-    hold, free = release.events[freed]
-    plan.read(freed, hold, HELD)
-    plan.read(freed, free, 0)
-    plan.place()
-    scenario.checks = [AT_THRESHOLD, ROUNDED_UP]
-    (held_threshold, held_length), (freed_threshold, freed_length) = release.subjects[held], release.subjects[freed]
+    text = event_reads(release, scenario, list(release.subjects))
+    scenario.checks = [HALF_RELEASE]
     scenario.describe(
-        "Odd thresholds, whose half is rounded down. Carrier %d (threshold %d, length %d) stays "
-        "squelched at |rate| %d, and carrier %d (threshold %d, length %d) is released at |rate| "
-        "%d after staying squelched at a symbol between the two levels. SQUELCH_STATE is read "
-        "right after those updates."
-        % (held, held_threshold, held_length, (held_threshold + 1) >> 1, freed, freed_threshold,
-           freed_length, freed_threshold >> 1))
+        "Odd thresholds. %s SQUELCH_STATE is read right after each engage and each release."
+        % text)
     return scenario
-
-
-def released_at_zero(updates, threshold, length):
-    """A release at rate 0 right after a symbol above the threshold."""
-    for i, (edge, rate, before, after) in enumerate(updates):
-        if before & 1 and before >> 8 and after == 0 and rate == 0 and spaced(updates, i):
-            return (edge,)
-    return None
 
 
 def case_release_small(carriers):
     release = ReleaseCase("squelch_release_small", 240, 304, carriers)
-    for partition in range(4):
-        release.subject(partition, small=True)
-    one, zero = release.steady((1, 0))
-    release.choose(one, [(1, length) for length in range(1, 7)], hold_at(None, lambda threshold: 1))
-    release.choose(zero, [(0, length) for length in range(1, 7)], released_at_zero)
+    zero = release.subject(2, (0, 1), small=True, tau=0.0)
+    one = release.subject(3, (1, 1), small=True, tau=0.25)
     scenario = release.build()
+    model = preview(scenario)
     plan = Plan(scenario)
-    plan.read(one, release.events[one][0], HELD)
-    plan.read(zero, release.events[zero][0], 0)
+    text = []
+    for carrier, level in ((zero, 0), (one, 1)):
+        updates = squelch_updates(model, carrier)
+        clear = lambda update: release.usable((update[0],))
+        update = first_event(updates, lambda update: releases(update) and abs(update[1]) == level and clear(update))
+        if update is not None:
+            text.append("Carrier %d (threshold %d, length 1) is released at rate %d." % (carrier, level, update[1]))
+        else:
+            update = first_event(updates, clear)
+            if update is None:
+                raise str_model.ModelError("squelch_release_small: carrier %d has no update with room for a read"
+                                           % carrier)
+            text.append("Carrier %d (threshold %d, length 1) is never released at |rate| %d with room for a "
+                        "read, and reads %s after its update at rate %d."
+                        % (carrier, level, level, state_text(update[3]), update[1]))
+        release.busy.append(update[0])
+        plan.read(carrier, update)
     plan.place()
-    scenario.checks = [AT_THRESHOLD, BELOW_HALF]
+    scenario.checks = [AT_OR_ABOVE]
     scenario.describe(
-        "Thresholds 1 and 0, whose half is 0. Both carriers run at kp 4 with no symbol clock "
-        "offset, so their rates stay within a few tens. Carrier %d (threshold 1, length %d) "
-        "stays squelched at |rate| 1, and carrier %d (threshold 0, length %d) is released at "
-        "rate 0, as in release 1.1. SQUELCH_STATE is read right after those updates."
-        % (one, release.subjects[one][1], zero, release.subjects[zero][1]))
+        "Thresholds 0 and 1. Both carriers run at kp 4 with no symbol clock offset, so their "
+        "rates stay within a few tens. %s SQUELCH_STATE is read right after those updates."
+        % " ".join(text))
     return scenario
 
 
@@ -1840,185 +1848,152 @@ def last_before(updates, cycle):
 
 
 def case_release_length(carriers):
-    release = ReleaseCase("squelch_release_length", 220, 305, carriers)
-
-    def gap(rounds):
-        # a 300-cycle input gap before the round, and a hold as the carrier's last update before it ends
-        def change(carrier):
-            release.gaps = {(rounds, 0): 300}
-            end = rounds * release.total + 300
-
-            def wanted(updates, threshold, length):
-                index = last_before(updates, end)
-                if index is None or index + 1 == len(updates) or not is_hold(updates[index]):
-                    return None
-                return (updates[index][0], updates[index + 1][0])
-            return wanted
-        return change
-
-    carrier = release.pick((1, 3, 0, 2), release.settle, [gap(rounds) for rounds in range(120, 200, 8)],
-                           candidates(EVEN))
-    threshold, length = release.subjects[carrier]
-    hold, after = release.events[carrier]
+    release = kept_case("squelch_release_length", 220, 305, carriers, [(1, 60, 1)])
+    release.gaps = {(120, 0): 300}
+    carrier = min(release.subjects)
+    threshold = release.subjects[carrier][0]
     scenario = release.build()
+    end = 120 * release.total + 300
+    updates = squelch_updates(preview(scenario), carrier)
+    index = last_before(updates, end)
+    if index is None or index + 1 == len(updates):
+        raise str_model.ModelError("squelch_release_length: no update on both sides of the gap")
+    last, after = updates[index], updates[index + 1]
     timeline = Timeline(scenario)
-    read = timeline.read(carrier, hold + 1, lambda state: state == HELD)
-    off = timeline.write(carrier, read, lambda state: state == HELD, threshold, 0)
-    timeline.read(carrier, off, lambda state: state == HELD)
-    if timeline.read(carrier, after + 1, lambda state: state == 0) != after + 1:
+    same = lambda state: state == last[3]
+    read = timeline.read(carrier, last[0] + 1, same)
+    off = timeline.write(carrier, read, same, threshold, 0)
+    timeline.read(carrier, off, same)
+    if timeline.read(carrier, after[0] + 1, lambda state: state == 0) != after[0] + 1:
         raise str_model.ModelError("squelch_release_length: no read right after the first update after the gap")
-    scenario.checks = [AT_THRESHOLD, ("without the length 0 write", {"dropped": off}, True)]
+    scenario.checks = [("without the length 0 write", {"dropped": off}, True)]
     scenario.describe(
-        "Length written to 0 while held. Carrier %d (threshold %d, length %d) is squelched and "
-        "stays squelched at its last symbol before a 300-cycle gap of the sample input, whose "
-        "rate lies between half the threshold and the threshold. In the gap its length is "
-        "written to 0, which leaves it squelched, and its first symbol after the gap clears "
-        "run and squelched. SQUELCH_STATE is read after the hold, after the write and after "
-        "that symbol." % (carrier, threshold, length))
+        "Length written to 0. Carrier %d (threshold %d, length 1) reads %s after its last symbol "
+        "before a 300-cycle gap of the sample input. In the gap its length is written to 0, "
+        "which leaves the state alone, and its first symbol after the gap (rate %d) clears run "
+        "and squelched. SQUELCH_STATE is read after that last symbol, after the write and after "
+        "the first symbol after the gap." % (carrier, threshold, state_text(last[3]), after[1]))
     return scenario
 
 
 def case_release_load(carriers):
-    release = ReleaseCase("squelch_release_load", 240, 306, carriers)
+    release = kept_case("squelch_release_load", 240, 306, carriers, [(1, 26, 2)])
     # A window of 2 samples brings the load some 60 cycles before the new
     # burst's first update, which leaves room for a read in between.
     release.control = str_model.CONTROL_RESET & ~0x7F | 2
-
-    def ending(last):
-        # the first burst ends at the round, and its last update before the next burst's load holds
-        def change(carrier):
-            release.bursts[carrier] = [(6, last), (last + 12, release.rounds - 12)]
-            load = release.load_edges(carrier)[-1]
-
-            def wanted(updates, threshold, length):
-                index = last_before(updates, load)
-                if index is None or not is_hold(updates[index]) or index + 1 == len(updates) \
-                        or updates[index + 1][0] <= load + ACCESS_WINDOW + 2:
-                    return None
-                return (updates[index][0], load)
-            return wanted
-        return change
-
-    carrier = release.pick((1, 3, 0, 2), release.settle, [ending(last) for last in range(120, 200, 8)],
-                           candidates(EVEN))
-    threshold, length = release.subjects[carrier]
-    hold, load = release.events[carrier]
+    carrier = min(release.subjects)
+    release.bursts[carrier] = [(6, 120), (132, 228)]
     scenario = release.build()
+    model = preview(scenario)
+    updates = squelch_updates(model, carrier)
+    load = [edge for edge in model.squelch_events.get(carrier, []) if edge not in {u[0] for u in updates}][-1]
+    index = last_before(updates, load)
+    if index is None or not updates[index][3] or index + 1 == len(updates) \
+            or updates[index + 1][0] <= load + ACCESS_WINDOW + 2:
+        raise str_model.ModelError("squelch_release_load: no state to clear at the load")
+    last = updates[index]
     plan = Plan(scenario)
-    plan.read(carrier, hold, HELD)
-    plan.read(carrier, load, 0)
+    plan.read(carrier, last)
+    plan.read(carrier, (load, None, None, 0))
     plan.place()
-    scenario.checks = [AT_THRESHOLD, LOAD_KEEPS]
+    scenario.checks = [LOAD_KEEPS]
     scenario.describe(
-        "A coarse-timing load while held. Carrier %d (threshold %d, length %d) ends its first "
-        "burst squelched after a symbol between half the threshold and the threshold, keeps "
-        "that state while idle, and the load of its next burst (cycle %d) clears it. CONTROL "
-        "sets a window of 2 samples, so that the load comes well before the new burst's first "
-        "symbol. SQUELCH_STATE is read after the hold and right after the load."
-        % (carrier, threshold, length, load))
+        "A coarse-timing load of a carrier that is not at rest. Carrier %d (threshold 26, "
+        "length 2) ends its first burst with %s, keeps that state while idle, and the load of "
+        "its next burst (cycle %d) clears it. CONTROL sets a window of 2 samples, so that the "
+        "load comes well before the new burst's first symbol. SQUELCH_STATE is read after the "
+        "last update and right after the load." % (carrier, state_text(last[3]), load))
     return scenario
 
 
 def case_release_reset(carriers):
-    release = ReleaseCase("squelch_release_reset", 240, 307, carriers)
-    total = release.total
-
-    def ending(last):
-        # the burst ends at the round, with a hold as its last update
-        def change(carrier):
-            release.bursts[carrier] = [(6, last)]
-            return lambda updates, threshold, length: \
-                (updates[-1][0],) if updates and is_hold(updates[-1]) else None
-        return change
-
-    ended = release.pick((0, 1), release.settle, [ending(last) for last in range(110, 160, 6)], candidates(EVEN))
-    late = release.bursts[ended][0][1] * total + 1000
-
-    def two_holds(updates, threshold, length):
-        # a hold, and one late in the burst for the rst_n
-        holds = [update[0] for i, update in enumerate(updates) if is_hold(update) and spaced(updates, i)]
-        later = [edge for edge in holds if edge > late]
-        earlier = [edge for edge in holds if later and edge < later[0] - 200]
-        return (earlier[0], later[0]) if earlier and later else None
-
-    running = release.pick((2, 3), release.choose, candidates(EVEN), two_holds)
+    release = kept_case("squelch_release_reset", 240, 307, carriers, [(0, 24, 1), (2, 288, 1)])
+    ended, running = sorted(release.subjects)
+    release.bursts[ended] = [(6, 110)]
     scenario = release.build()
+    model = preview(scenario)
+    late = 110 * release.total + 1000
+    squelched_after = lambda update: update[3] & 1
+    ended_updates = squelch_updates(model, ended)
+    running_updates = squelch_updates(model, running)
+    first = first_event(ended_updates, squelched_after)
+    before = first_event(running_updates, squelched_after)
+    last = first_event(running_updates, squelched_after, late)
+    if first is None or before is None or last is None:
+        raise str_model.ModelError("squelch_release_reset: no squelched update with room for a read")
     timeline = Timeline(scenario)
-    held = lambda state: state == HELD
-    hold = release.events[ended][0]
-    before, last = release.events[running]
-    for carrier, edge in sorted(((ended, hold), (running, before)), key=lambda item: item[1]):
+    held = lambda state: state & 1
+    for carrier, edge in sorted(((ended, first[0]), (running, before[0])), key=lambda item: item[1]):
         if timeline.read(carrier, edge + 1, held) != edge + 1:
-            raise str_model.ModelError("squelch_release_reset: no read right after a hold")
-    register_reset = timeline.reset("rst_reg_n", ended, max(hold, before) + 300, held)
-    sample_reset = timeline.reset("rst_n", running, last + 1, held)
-    if sample_reset != last + 1:
-        raise str_model.ModelError("squelch_release_reset: no rst_n right after the hold")
-    scenario.checks = [AT_THRESHOLD]
+            raise str_model.ModelError("squelch_release_reset: no read right after a squelched update")
+    register_reset = timeline.reset("rst_reg_n", ended, max(first[0], before[0]) + 300, held)
+    sample_reset = timeline.reset("rst_n", running, last[0] + 1, held)
+    if sample_reset != last[0] + 1:
+        raise str_model.ModelError("squelch_release_reset: no rst_n right after a squelched update")
     (ended_threshold, ended_length), (running_threshold, running_length) = \
         release.subjects[ended], release.subjects[running]
     scenario.describe(
-        "Resets while held. Carrier %d (threshold %d, length %d) ends its burst squelched after "
-        "a symbol between half the threshold and the threshold, and carrier %d (threshold %d, "
-        "length %d) stays squelched at such symbols in mid-burst. SQUELCH_STATE is read after "
-        "a hold of each. The rst_reg run pulses rst_reg_n alone at line %d while carrier %d is "
-        "held and reads its state in the first cycle after the reset. The rst_n run asserts "
-        "rst_n alone from line %d, the cycle after a hold of carrier %d, with rst_reg_n not "
-        "asserted; the read in the first cycle after it and every SQUELCH and SQUELCH_STATE "
-        "must then be 0."
+        "Resets while squelched. Carrier %d (threshold %d, length %d) ends its burst squelched, "
+        "and carrier %d (threshold %d, length %d) is squelched in mid-burst. SQUELCH_STATE is "
+        "read after a squelched update of each. The rst_reg run pulses rst_reg_n alone at line "
+        "%d while carrier %d is squelched and reads its state in the first cycle after the "
+        "reset. The rst_n run asserts rst_n alone from line %d, the cycle after a squelched "
+        "update of carrier %d, with rst_reg_n not asserted; the read in the first cycle after "
+        "it and every SQUELCH and SQUELCH_STATE must then be 0."
         % (ended, ended_threshold, ended_length, running, running_threshold, running_length,
            register_reset, ended, sample_reset, running))
     return scenario
 
 
 def case_release_write(carriers):
-    release = ReleaseCase("squelch_release_write", 200, 308, carriers)
-
-    def next_rate(limit):
-        # a hold, then a symbol whose rate the written threshold decides on
-        def wanted(updates, threshold, length):
-            for i in range(len(updates) - 1):
-                if is_hold(updates[i]) and spaced(updates, i) and spaced(updates, i + 1) \
-                        and limit(abs(updates[i + 1][1]), threshold):
-                    return (updates[i][0], updates[i + 1][0])
-            return None
-        return wanted
-
-    # 2048 releases at up to 1024; a threshold one below the next rate counts it above
-    top = release.pick((0, 1), release.choose, candidates(EVEN), next_rate(lambda rate, threshold: 0 < rate <= 1024))
-    lower = release.pick((2, 3), release.choose, candidates(EVEN),
-                         next_rate(lambda rate, threshold: 1 < rate <= threshold))
-    model = preview(release.build())
-    rates = {edge: rate for edge, rate, _, _ in squelch_updates(model, lower)}
-    lowered = abs(rates[release.events[lower][1]]) - 1
-
+    release = kept_case("squelch_release_write", 200, 308, carriers, [(0, 184, 1), (2, 142, 1)])
+    top, lower = sorted(release.subjects)
     scenario = release.build()
+    model = preview(scenario)
+
+    def next_rate(carrier, test):
+        # an update, then a symbol whose rate the written threshold decides on
+        updates = squelch_updates(model, carrier)
+        threshold = release.subjects[carrier][0]
+        for i in range(len(updates) - 1):
+            if spaced(updates, i) and spaced(updates, i + 1) and test(updates[i], abs(updates[i + 1][1]), threshold) \
+                    and release.usable((updates[i][0], updates[i + 1][0])):
+                release.busy += [updates[i][0], updates[i + 1][0]]
+                return updates[i], updates[i + 1]
+        raise str_model.ModelError("squelch_release_write: carrier %d has no update for the write" % carrier)
+
+    # 2048 releases a squelched carrier whose next rate would keep it so; a
+    # threshold one below the next rate counts a symbol that is not above
+    raised, raised_next = next_rate(top, lambda update, rate, threshold: update[3] & 1 and rate > threshold)
+    lowered_at, lowered_next = next_rate(
+        lower, lambda update, rate, threshold: not update[3] & 1 and 1 < rate <= threshold)
+    lowered = abs(lowered_next[1]) - 1
     plan = Plan(scenario)
-    for carrier, threshold, state in ((top, 2048, 0), (lower, lowered, 0x101)):
-        hold, update = release.events[carrier]
-        plan.write(carrier, hold, threshold, release.subjects[carrier][1])
-        plan.read(carrier, update, state)
+    plan.write(top, raised[0], 2048, 1)
+    plan.read(top, (raised_next[0], None, None, 0))
+    plan.write(lower, lowered_at[0], lowered, 1)
+    plan.read(lower, (lowered_next[0], None, None, 0x101))
     lines = plan.place()
     writes = [(carrier, line) for (kind, carrier, _), line in lines.items() if kind == "write"]
-    scenario.checks = [AT_THRESHOLD, TOP_BIT] + [
-        ("without the write to carrier %d" % carrier, {"dropped": line}, True) for carrier, line in writes]
-    (top_threshold, top_length), (lower_threshold, lower_length) = release.subjects[top], release.subjects[lower]
+    scenario.checks = [("without the write to carrier %d" % carrier, {"dropped": line}, True)
+                       for carrier, line in writes]
     scenario.describe(
-        "SQUELCH written in the first cycle after an update. Carriers %d (threshold %d, length "
-        "%d) and %d (threshold %d, length %d) stay squelched at a symbol between half the "
-        "threshold and the threshold, and the testbench requests a write of SQUELCH in the "
-        "first cycle after that update. The write leaves the state alone, and the next symbol "
-        "uses the new threshold: 2048 releases carrier %d, whose rate is then within 1024, and "
+        "SQUELCH written in the first cycle after an update. Carrier %d (threshold %d, length 1) "
+        "is squelched and its next rate (%d) is above the threshold, and carrier %d (threshold "
+        "%d, length 1) is not squelched and its next rate (%d) is not above it. The testbench "
+        "requests a write of SQUELCH in the first cycle after that update. The write leaves the "
+        "state alone, and the next symbol uses the new threshold: 2048 releases carrier %d, and "
         "%d, one below the next rate of carrier %d, counts that symbol above the threshold, so "
         "the carrier reads run 1 and squelched."
-        % (top, top_threshold, top_length, lower, lower_threshold, lower_length, top, lowered, lower))
+        % (top, release.subjects[top][0], raised_next[1], lower, release.subjects[lower][0],
+           lowered_next[1], top, lowered, lower))
     return scenario
 
 
 def case_release_extreme(carriers):
-    """A squelched carrier at threshold 4095, held by a rate of -2048 alone."""
+    """A squelched carrier at threshold 4095 that a rate of -2048 releases."""
     name = "squelch_release_extreme"
-    scenario = Scenario(name, 200, 305, carriers, HALF)
+    scenario = Scenario(name, 200, 305, carriers)
     scenario.program(KP, KI)
     subject = 2
     for neighbor in (subject - 1, subject + 1):
@@ -2027,15 +2002,11 @@ def case_release_extreme(carriers):
     scenario.squelch(subject, 0, 1)
 
     # The first update at -2048 of the squelched carrier with room before it
-    # for the write of threshold 4095 and after it for a read, and a later
-    # update at another rate with room after it.
+    # for the write of threshold 4095 and after it for a read.
     updates = squelch_updates(preview(scenario), subject)
     for i in range(1, len(updates) - 1):
         edge, rate, before, _ = updates[i]
         if rate != RATE_MIN or not before & 1 or not spaced(updates, i - 1) or not spaced(updates, i):
-            continue
-        later = [k for k in range(i + 1, len(updates)) if updates[k][1] != RATE_MIN and spaced(updates, k)]
-        if not later:
             continue
         timeline = Timeline(scenario)
         try:
@@ -2044,25 +2015,117 @@ def case_release_extreme(carriers):
             continue
         if written >= edge:
             continue
-        release = updates[later[0]]
-        held = timeline.read(subject, edge + 1, lambda state: state == HELD)
-        if held >= release[0]:
-            raise str_model.ModelError("%s: the read after the hold falls after the release" % name)
-        freed = timeline.read(subject, release[0] + 1, lambda state: state == 0)
+        freed = timeline.read(subject, edge + 1, lambda state: state == 0)
         break
     else:
         raise str_model.ModelError("%s: no squelched update at -2048 with room for the write" % name)
 
-    scenario.checks = [AT_THRESHOLD, ONES_COMPLEMENT, FOLDED_MINIMUM]
+    scenario.checks = [TOP_BIT, HALF_RELEASE]
     scenario.describe(
-        "The release at the top of the threshold's range: a squelched carrier held by a rate of "
-        "-2048 alone. Carrier %d runs at 2.4 times the usual level with a symbol clock 2%% slow "
-        "and both loop gains at 0, so its rate often saturates at -2048. It engages at threshold "
-        "0, length 1, and threshold 4095 is written at line %d, between two of its updates, so "
-        "that no rate can engage it and half the threshold is 2047. Its next update, at rate "
-        "-2048 (|rate| 2048, one above 2047), keeps it squelched, which SQUELCH_STATE shows at "
-        "line %d; the first later update at another rate (%d) releases it, read at line %d."
-        % (subject, written, held, release[1], freed))
+        "The top of the threshold's range. Carrier %d runs at 2.4 times the usual level with a "
+        "symbol clock 2%% slow and both loop gains at 0, so its rate often saturates at -2048. "
+        "It engages at threshold 0, length 1, and threshold 4095 is written at line %d, between "
+        "two of its updates, so that no rate can engage it. Its next update, at rate -2048 "
+        "(|rate| 2048, not above 4095), releases it, which SQUELCH_STATE shows at line %d."
+        % (subject, written, freed))
+    return scenario
+
+
+def run_limit_traffic(carriers, ppm):
+    scenario = Scenario("squelch_run_limit", 640, 205, carriers)
+    scenario.program(KP, KI)
+    subject = carriers + 2
+    for neighbor in (subject - 1, subject + 1):
+        scenario.span(neighbor, 3 + neighbor % 3, 630)
+    scenario.span(subject, 6, 620, ppm=ppm)
+    scenario.squelch(subject, 0, str_model.RUN_LIMIT)
+    return scenario, subject
+
+
+def case_squelch_run_limit(carriers):
+    # The first symbol clock offset, in this order, at which the carrier's
+    # rate never meets 0 after it has caught up: the engage at the 255th
+    # symbol above the threshold, and a later symbol with run held at 255.
+    for ppm in (-29000.0, -27000.0, 27000.0, 29000.0, -25000.0):
+        scenario, subject = run_limit_traffic(carriers, ppm)
+        updates = squelch_updates(preview(scenario), subject)
+        engage = first_event(updates, engages)
+        if engage is None or engage[3] >> 8 != str_model.RUN_LIMIT:
+            continue
+        held = first_event(updates, lambda update: update[2] >> 8 == str_model.RUN_LIMIT and update[3] & 1,
+                           engage[0] + 1)
+        if held is not None:
+            break
+    else:
+        raise str_model.ModelError("squelch_run_limit: carrier %d does not reach run 255 with room for reads"
+                                   % subject)
+    plan = Plan(scenario)
+    plan.read(subject, engage)
+    plan.read(subject, held)
+    plan.place()
+    later = sum(1 for update in updates if update[0] > engage[0])
+    scenario.checks = [LATE_ENGAGE, RUN_WRAPS]
+    scenario.describe(
+        "Run limit. Carrier %d runs with a symbol clock %.1f%% %s, so that its rate never meets "
+        "0 once it has caught up. At threshold 0 and length 255 it engages at its 255th "
+        "symbol above the threshold (rate %d), and its run stays at 255 over the %d symbols that "
+        "follow. SQUELCH_STATE is read right after the engage and after a later symbol (rate %d)."
+        % (subject, abs(ppm) / 1e4, "slow" if ppm < 0 else "fast", engage[1], later, held[1]))
+    return scenario
+
+
+def release_between(sign):
+    """A squelched carrier released by a symbol of the given sign whose |rate|
+    lies above half the threshold and not above the threshold, with an engage
+    before it, each with room for a read."""
+    def wanted(updates, threshold, length):
+        engage = None
+        for i, update in enumerate(updates):
+            if engages(update) and spaced(updates, i):
+                engage = update[0]
+            edge, rate, before, after = update
+            if engage is not None and releases(update) and threshold >> 1 < abs(rate) <= threshold \
+                    and rate * sign > 0 and spaced(updates, i):
+                return (engage, edge)
+        return None
+    return wanted
+
+
+def case_release_between(carriers):
+    release = ReleaseCase("squelch_release_between", 200, 309, carriers)
+    thresholds = [(100, 2)] + [(threshold, 2) for threshold in range(60, 400, 2) if threshold != 100]
+
+    def search(carrier, sign):
+        release.choose(carrier, thresholds, release_between(sign))
+
+    up = release.pick((0, 1), search, 1)
+    down = release.pick((2, 3), search, -1)
+    scenario = release.build()
+    model = preview(scenario)
+    plan = Plan(scenario)
+    text = []
+    for carrier in (up, down):
+        updates = {update[0]: update for update in squelch_updates(model, carrier)}
+        engage, free = (updates[edge] for edge in release.events[carrier])
+        plan.read(carrier, engage)
+        plan.read(carrier, free)
+
+        # the next on-time job after the release sends its words again
+        jobs = ontime_jobs(model, carrier)
+        index = next(i for i, job in enumerate(jobs) if job.start + str_model.WRITEBACK_DELAY == free[0])
+        following = jobs[index + 1] if index + 1 < len(jobs) else None
+        if following is None or following.squelched or not following.words:
+            raise str_model.ModelError("squelch_release_between: carrier %d sends no words after its release"
+                                       % carrier)
+        threshold, length = release.subjects[carrier]
+        text.append("Carrier %d (threshold %d, length %d) engages at rate %d and is released at rate "
+                    "%d, and its next on-time job (cycle %d) sends %d skirt words."
+                    % (carrier, threshold, length, engage[1], free[1], following.start, len(following.words)))
+    plan.place()
+    scenario.checks = [HALF_RELEASE, NEVER_RELEASED]
+    scenario.describe(
+        "Release between half the threshold and the threshold. %s SQUELCH_STATE is read right "
+        "after each engage and each release." % " ".join(text))
     return scenario
 
 
@@ -2079,14 +2142,15 @@ CASES = {
     "reset_b": lambda carriers: case_reset("reset_b", 119, carriers),
     "short": case_short,
     "clamp": case_clamp,
+    "weak_qpsk": case_weak_qpsk,
     "squelch_levels": case_squelch_levels,
     "squelch_edges": case_squelch_edges,
     "squelch_reprogram": case_squelch_reprogram,
     "squelch_reset": case_squelch_reset,
-    "squelch_half_levels": lambda carriers: case_squelch_levels(carriers, "squelch_half_levels", HALF),
-    "squelch_half_edges": lambda carriers: case_squelch_edges(carriers, "squelch_half_edges", HALF),
-    "squelch_half_reprogram": lambda carriers: case_squelch_reprogram(carriers, "squelch_half_reprogram", HALF),
-    "squelch_half_reset": lambda carriers: case_squelch_reset(carriers, "squelch_half_reset", HALF),
+    "squelch_half_levels": lambda carriers: case_squelch_levels(carriers, "squelch_half_levels"),
+    "squelch_half_edges": lambda carriers: case_squelch_edges(carriers, "squelch_half_edges"),
+    "squelch_half_reprogram": lambda carriers: case_squelch_reprogram(carriers, "squelch_half_reprogram"),
+    "squelch_half_reset": lambda carriers: case_squelch_reset(carriers, "squelch_half_reset"),
     "squelch_release_exact": case_release_exact,
     "squelch_release_hold": case_release_hold,
     "squelch_release_odd": case_release_odd,
@@ -2096,6 +2160,8 @@ CASES = {
     "squelch_release_reset": case_release_reset,
     "squelch_release_write": case_release_write,
     "squelch_release_extreme": case_release_extreme,
+    "squelch_release_between": case_release_between,
+    "squelch_run_limit": case_squelch_run_limit,
 }
 
 

@@ -45,12 +45,6 @@ WORD_SQUELCH = 4
 WORD_SQUELCH_STATE = 5
 SQUELCH_MASK = 0x00FF0FFF
 
-# Squelch release rules. The squelch ECO of release 1.1 releases at the
-# threshold, and release 1.2 at the threshold shifted right by one.
-RELEASE_AT_THRESHOLD = "threshold"
-RELEASE_AT_HALF = "half"
-RELEASE_RULES = (RELEASE_AT_THRESHOLD, RELEASE_AT_HALF)
-
 
 class ModelError(AssertionError):
     pass
@@ -130,20 +124,22 @@ def gardner_error(z, z_prev, y_mid):
     return e, sat(e >> 12, 16)
 
 
+def shift_round(value, shift):
+    """value / 2^shift rounded to nearest, halves up."""
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
 def loop_filter(es, integ, kp, ki):
-    integ = clamp(integ + (es >> ki), -2048, 2047)
-    rate = clamp(integ + (es >> kp), -2048, 2047)
+    integ = clamp(integ + shift_round(es, ki), -2048, 2047)
+    rate = clamp(integ + shift_round(es, kp), -2048, 2047)
     return integ, rate
 
 
-def squelch_update(run, squelched, rate, threshold, length, release=RELEASE_AT_THRESHOLD):
+def squelch_update(run, squelched, rate, threshold, length):
     """Squelch state after an on-time symbol with the written-back rate."""
-    if length == 0:
-        return 0, 0
-    if abs(rate) <= threshold:
-        # between half the threshold and the threshold a squelched carrier stays squelched
-        if release == RELEASE_AT_HALF and squelched and abs(rate) > threshold >> 1:
-            return 0, 1
+    if length == 0 or abs(rate) <= threshold:
         return 0, 0
     run = min(run + 1, RUN_LIMIT)
     return run, 1 if squelched or run >= length else 0
@@ -176,15 +172,12 @@ def unpack_word(word):
 
 class Settings:
     """Register contents that act on traffic, with the register map's reset
-    values, and the squelch's release rule, which is the design's own."""
+    values."""
 
-    def __init__(self, carriers=8, release=RELEASE_AT_THRESHOLD):
+    def __init__(self, carriers=8):
         if not 6 <= carriers <= 8:
             raise ValueError("CARRIERS must be 6 to 8")
-        if release not in RELEASE_RULES:
-            raise ValueError("unknown squelch release rule %r" % release)
         self.carriers = carriers
-        self.release = release
         self.control = CONTROL_RESET
         self.ctrl = [CTRL_RESET] * (4 * carriers)
         self.squelch = [0] * (4 * carriers)
@@ -914,7 +907,7 @@ class Model:
         settings = self.settings
         partition.run[local], partition.squelched[local] = squelch_update(
             partition.run[local], partition.squelched[local], job.rate,
-            settings.threshold(carrier), settings.length(carrier), settings.release)
+            settings.threshold(carrier), settings.length(carrier))
         self.squelch_event(n, partition, local)
 
     def squelch_event(self, n, partition, local):

@@ -90,7 +90,30 @@ def test_slicer_qpsk_and_8psk():
 def test_loop_filter_clamps():
     assert str_model.loop_filter(32767, 2040, 0, 0) == (2047, 2047)
     assert str_model.loop_filter(-32768, -2040, 0, 0) == (-2048, -2048)
-    assert str_model.loop_filter(-1, 0, 4, 9) == (-1, -2)
+    assert str_model.loop_filter(32767, 0, 15, 3) == (2047, 2047)
+    assert str_model.loop_filter(-32768, 0, 4, 15) == (-1, -2048)
+
+
+@pytest.mark.parametrize("es, shift, expected", [
+    (16, 5, 1), (15, 5, 0), (-16, 5, 0), (-17, 5, -1), (48, 5, 2), (-48, 5, -1),
+    (-1, 9, 0), (-1, 4, 0), (-8, 4, 0), (-9, 4, -1), (7, 0, 7), (-7, 0, -7),
+    (32767, 15, 1), (-32768, 15, -1), (32767, 3, 4096), (-32768, 3, -4096),
+])
+def test_loop_filter_rounds_to_nearest(es, shift, expected):
+    assert str_model.shift_round(es, shift) == expected
+    assert str_model.loop_filter(es, 0, 15, shift)[0] == min(max(expected, -2048), 2047)
+
+
+def test_loop_filter_terms_are_unbiased():
+    # The Gardner error's floor shift loses half a unit of es, which the
+    # rounding of halves up gives back, so each term averages e / 2^(12 + k).
+    errors = range(-(1 << 22), 1 << 22, 7)
+    mean_error = sum(errors) / len(errors)
+    for shift in (1, 3, 5, 8):
+        terms = [str_model.shift_round(str_model.sat(e >> 12, 16), shift) for e in errors]
+        assert abs(sum(terms) / len(terms) - mean_error / (1 << (12 + shift))) < 0.002 / (1 << shift)
+        floored = [str_model.sat(e >> 12, 16) >> shift for e in errors]
+        assert sum(floored) / len(floored) - mean_error / (1 << (12 + shift)) < -0.4
 
 
 def test_gardner_sign_for_late_sampling():
@@ -160,46 +183,45 @@ def test_squelch_off_and_settings_change():
 
 
 @pytest.mark.parametrize("rate, threshold, state", [
-    (50, 100, (0, 0)), (-50, 100, (0, 0)), (51, 100, (0, 1)), (-51, 100, (0, 1)),
-    (100, 100, (0, 1)), (-100, 100, (0, 1)), (101, 100, (4, 1)), (30, 61, (0, 0)),
-    (-31, 61, (0, 1)), (0, 1, (0, 0)), (1, 1, (0, 1)), (-1, 1, (0, 1)), (0, 0, (0, 0)),
-    (1, 0, (4, 1)), (2047, 4095, (0, 0)), (-2048, 4095, (0, 1)), (-2048, 2048, (0, 1)),
+    (50, 100, (0, 0)), (-51, 100, (0, 0)), (80, 100, (0, 0)), (-80, 100, (0, 0)),
+    (100, 100, (0, 0)), (-100, 100, (0, 0)), (101, 100, (4, 1)), (-101, 100, (4, 1)),
+    (0, 1, (0, 0)), (1, 1, (0, 0)), (-1, 1, (0, 0)), (0, 0, (0, 0)), (1, 0, (4, 1)),
+    (2047, 4095, (0, 0)), (-2048, 4095, (0, 0)), (-2048, 2048, (0, 0)), (-2048, 2047, (4, 1)),
 ])
-def test_squelch_releases_at_half_the_threshold(rate, threshold, state):
-    half = str_model.squelch_update(3, 1, rate, threshold, 2, str_model.RELEASE_AT_HALF)
-    assert half == state
-    # release 1.1 releases wherever the symbol is not above the threshold
-    assert str_model.squelch_update(3, 1, rate, threshold, 2) == (state if state[0] else (0, 0))
+def test_squelch_releases_at_the_threshold(rate, threshold, state):
+    assert str_model.squelch_update(3, 1, rate, threshold, 2) == state
 
 
-def test_squelch_half_rule_engages_and_turns_off_as_before():
-    half = str_model.RELEASE_AT_HALF
-    # a carrier that is not squelched stays so between the two levels
-    assert str_model.squelch_update(2, 0, 80, 100, 3, half) == (0, 0)
-    assert str_model.squelch_update(2, 0, 101, 100, 3, half) == (3, 1)
-    assert str_model.squelch_update(1, 0, 101, 100, 3, half) == (2, 0)
-    assert str_model.squelch_update(0, 1, 80, 100, 0, half) == (0, 0)
-    assert str_model.squelch_update(255, 1, 2047, 0, 3, half) == (255, 1)
+def test_squelch_between_half_and_threshold():
+    # a symbol at |rate| 80 with threshold 100 releases a squelched carrier
+    # and leaves one that is not squelched alone
+    assert str_model.squelch_update(2, 1, 80, 100, 2) == (0, 0)
+    assert str_model.squelch_update(1, 0, -80, 100, 2) == (0, 0)
+    assert str_model.squelch_update(1, 0, 101, 100, 2) == (2, 1)
+    assert str_model.squelch_update(255, 1, 2047, 0, 3) == (255, 1)
 
 
-def test_squelch_release_rule_is_a_setting():
-    assert str_model.Settings(6).release == str_model.RELEASE_AT_THRESHOLD
-    with pytest.raises(ValueError):
-        str_model.Settings(6, "quarter")
+def test_squelch_follows_the_rule_in_traffic():
     scenario = small_scenario()
     scenario.squelch(2, 60, 1)
-    stimulus = scenario.stimulus()
-    for release in str_model.RELEASE_RULES:
-        settings = copy.deepcopy(scenario.settings)
-        settings.release = release
-        model = str_model.run_case(settings, stimulus)
-        updates = gen_cases.squelch_updates(model, 2)
-        assert len(updates) > 50
-        for edge, rate, before, after in updates:
-            run, squelched = str_model.squelch_update(before >> 8, before & 1, rate, 60, 1, release)
-            assert after == (run << 8) | squelched
-        held = [update for update in updates if update[2] & 1 and update[3] == 1]
-        assert bool(held) == (release == str_model.RELEASE_AT_HALF)
+    model = str_model.run_case(scenario.settings, scenario.stimulus())
+    updates = gen_cases.squelch_updates(model, 2)
+    assert len(updates) > 50
+    for edge, rate, before, after in updates:
+        run, squelched = str_model.squelch_update(before >> 8, before & 1, rate, 60, 1)
+        assert after == (run << 8) | squelched
+    assert any(gen_cases.engages(update) for update in updates)
+    assert any(gen_cases.releases(update) and 30 < abs(update[1]) <= 60 for update in updates)
+    assert not any(update[2] & 1 and update[3] & 1 and abs(update[1]) <= 60 for update in updates)
+
+
+def test_weak_qpsk_decisions_equal_the_symbols_sent():
+    scenario = gen_cases.case_weak_qpsk(6)
+    model = str_model.run_case(scenario.settings, scenario.stimulus())
+    wrong, total, offset = gen_cases.decisions(scenario, model, gen_cases.WEAK_SETTLED)
+    assert total > 2500
+    assert wrong == 0
+    assert abs(offset) < 0.015
 
 
 def test_squelch_registers():
