@@ -116,10 +116,10 @@ settings, ``SQUELCH`` may be written during a burst. The rate is in units of
 2^-16 sample per interpolant, so a threshold of 655 lets the loop correct
 the symbol period by about 1% before the count starts.
 
-From release 1.2 on, a squelched carrier is released only by an on-time
-symbol whose rate is at or below half the threshold, so the squelch
-does not toggle on a rate that hovers at the threshold. Release 1.1's
-squelch released at the threshold itself.
+A squelched carrier is released by its first on-time symbol whose rate is
+not above the threshold, and its next on-time symbol sends skirts again, so
+a rate that hovers at the threshold can engage and release the squelch
+often. Release 1.2 released only at half the threshold.
 
 Test
 ====

@@ -267,9 +267,9 @@ writes. Writes to read-only words are ignored.
    * - 516 + 8c
      - ``SQUELCH``
      - RW
-     - bits 11:0 ``threshold`` (reset 0; a rate above it counts, and one
-       at or below ``threshold >> 1`` releases), bits 23:16 ``length``
-       (reset 0, which turns the squelch off)
+     - bits 11:0 ``threshold`` (reset 0; a rate above it counts, and any
+       other releases), bits 23:16 ``length`` (reset 0, which turns the
+       squelch off)
    * - 517 + 8c
      - ``SQUELCH_STATE``
      - RO
@@ -311,9 +311,9 @@ writes. Register contents on ``clk`` reset with ``rst_n``.
 
 ``SQUELCH`` and ``SQUELCH_STATE`` exist from the squelch ECO on (release
 1.0). In the frozen design before it they read as 0 and ignore writes, which
-is the behavior with every ``length`` at 0. The squelch ECO up to release
-1.1 released at the threshold itself, and release 1.2 releases at half of
-it (Squelch below).
+is the behavior with every ``length`` at 0. Release 1.2 released a squelched
+carrier only at half the threshold. The function described here releases
+it at the threshold (Squelch below).
 
 Squelch
 -------
@@ -323,11 +323,10 @@ symbols whose loop rate (as read in ``RATE``) has a magnitude strictly above
 ``SQUELCH.threshold``. When the count reaches ``length`` the carrier is
 squelched: its next on-time symbols send no skirt words to either neighbor,
 inside the partition or across a partition edge, until an on-time symbol
-at or below half the threshold (``threshold >> 1``, rounded down) ends the
-squelch. A symbol between half the threshold and the threshold clears the
-count and keeps a squelched carrier squelched, so at a threshold of 61 a
-squelched carrier is released at ``|rate|`` 30 and held at 31 to 61.
-Words already sent are still subtracted, and where no word was sent a
+whose ``|rate|`` is not above the threshold ends the squelch. That symbol
+clears the count, and the carrier's next on-time symbol sends its words
+again. At a threshold of 100 and a length of 2, for example, a squelched
+carrier is released by a symbol at ``|rate|`` 80. Words already sent are still subtracted, and where no word was sent a
 neighbor subtracts nothing on that side, so its soft values change, and
 through the skirts that it sends back, those of the squelched carrier can
 change too. A coarse-timing load
@@ -366,32 +365,28 @@ Meeting requests
    * - register access caught by either reset, and a request right after
      - See Resets above.
    * - write of ``SQUELCH`` and the on-time symbol that would engage,
-       hold or release the squelch
+       keep or release the squelch
      - The symbol's update uses the settings as they stand when it is made.
        Whether the write comes before or after it depends on the register
        port's crossing, so either outcome can occur. The write itself never
        changes ``run`` or ``squelched``, and the next symbol uses the new
-       settings, both levels included. A write that lands after the update
-       leaves the state that the update wrote, such as a carrier held
-       between the two levels, until the next symbol.
-   * - ``length`` written to 0 while squelched, held between the two levels
-       or not
+       settings. A write that lands after the update leaves the state that
+       the update wrote until the next symbol.
+   * - ``length`` written to 0 while squelched
      - The carrier stays squelched until its next on-time symbol, which
        clears ``run`` and ``squelched`` whatever its rate.
    * - coarse-timing load, or a burst cut short by one, while squelched
      - The load clears ``run`` and ``squelched`` with the rest of the
-       context, also for a carrier held between the two levels. On-time
+       context. On-time
        jobs of the old burst still in flight send their words only if the
        carrier was not squelched when they were checked, and change no
        state.
    * - ``rst_n`` alone while squelched
-     - Settings and state reset to 0, so the squelch is off, also for a
-       carrier held between the two levels. An access in the first cycle
-       after the reset sees the reset values.
+     - Settings and state reset to 0, so the squelch is off. An access in
+       the first cycle after the reset sees the reset values.
    * - ``rst_reg_n`` alone while squelched
      - No effect on the squelch, its settings or the skirts. An access made
-       right after it reads the state as it then stands, which for a carrier
-       held between the two levels is ``squelched`` 1 and ``run`` 0.
+       right after it reads the state as it then stands.
    * - table writes while squelched
      - As without the squelch. The table is still read for every on-time
        job, so accesses wait for the same free cycles.

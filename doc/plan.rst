@@ -49,7 +49,9 @@ Numbers
 -------
 
 All arithmetic is on two's complement integers. ``x >>> n`` is an arithmetic
-shift right, which rounds towards minus infinity. ``sat_n(x)`` clamps ``x``
+shift right, which rounds towards minus infinity. ``rnd(x, n)`` divides by
+2^n and rounds to nearest with halves up: it is ``(x + 2^(n-1)) >>> n`` for
+n > 0 and ``x`` for n = 0. ``sat_n(x)`` clamps ``x``
 to the range of an n-bit signed number. Positions are unsigned 32-bit
 numbers in units of 2^-16 sample (16 integer and 16 fraction bits) and wrap
 modulo 2^32. Sample indices are 16-bit and wrap modulo 2^16. A comparison
@@ -443,14 +445,25 @@ A mid job only stores ``y_mid = y``. An on-time job computes
 
    e     = (zI_prev - zI) * yI_mid + (zQ_prev - zQ) * yQ_mid
    es    = sat16(e >>> 12)
-   integ = clamp(integ + (es >>> ki), -2048, 2047)
-   rate  = clamp(integ + (es >>> kp), -2048, 2047)
+   integ = clamp(integ + rnd(es, ki), -2048, 2047)
+   rate  = clamp(integ + rnd(es, kp), -2048, 2047)
    z_prev = z; count = count + 1; first = 0
 
 with ``kp`` and ``ki`` from the carrier's ``CTRL`` word. Every job then
 advances ``pos = pos + 65536 + rate``, with the rate after the update, and
 toggles ``ontime``. A late sampling instant gives a negative error, so the
 rate shrinks the step and the next interpolants move earlier.
+
+Both gain terms are rounded to nearest. The Gardner error of random data
+spreads far wider than 2^ki, so a floor shift would take about half a unit
+from the integrator every symbol, and the loop could only hold that with a
+standing timing error, which grows as a carrier gets weaker (the detector's
+gain goes with the square of the amplitude). The shift of ``e`` by 12 stays
+a floor on purpose: its bias of half a unit in ``es`` cancels the half unit
+that the rounding of halves up adds, so the loop settles where the mean
+Gardner error is zero. Noiseless QPSK at +-300 per axis, at ``kp`` 0 and
+``ki`` 5, settles within 0.015 samples of the symbol centre and decides
+every symbol from its 150th on right (case ``weak_qpsk``).
 
 Slicer
 ------
@@ -588,10 +601,9 @@ The squelch is the one change made after sign-off, as an ECO on the frozen
 partition (Squelch ECO below). It stops a carrier's skirts while its loop is
 far from lock, so that decisions which are likely wrong are not subtracted
 from its neighbors. The frozen design behaves as the squelched design with
-every ``SQUELCH.length`` at 0. Release 1.2 changes one rule, where the
-squelch releases, as a second all-layer ECO on the squelch ECO's partition
-(Release ECO below). A metal-only version of it on the spare cells missed
-timing and is kept only as a record.
+every ``SQUELCH.length`` at 0. The Release ECO below is the second ECO of
+release 1.2, which released at half the threshold. The function specified
+here releases at the threshold, as the requirement defines the squelch.
 
 The filtered timing error is the loop filter's output, the carrier's
 ``rate`` after the update of an on-time job, which is the value written back
@@ -599,8 +611,6 @@ to the context and read in ``RATE``. Its magnitude ``|rate|`` runs from 0 to
 2,048 and is compared with the carrier's 12-bit unsigned
 ``SQUELCH.threshold``, strictly: the symbol is *above* when
 ``|rate| > threshold``. A threshold of 2,048 or more is never exceeded.
-The release level is half the threshold, ``threshold >> 1``, rounded down
-(30 for a threshold of 61, 0 for 1 and 0).
 
 Each local carrier has two settings, ``threshold`` (12 bits) and ``length``
 (8 bits), and two state fields, ``run`` (8 bits) and ``squelched``
@@ -616,26 +626,17 @@ settings as visible in J+13:
 
 .. code-block:: text
 
-   if length == 0:                 run = 0; squelched = 0
-   elif |rate| > threshold:        run = min(run + 1, 255)
-                                   squelched = squelched or (run >= length)   (the new run)
-   elif |rate| > threshold >> 1:   run = 0; squelched unchanged
-   else:                           run = 0; squelched = 0
+   if length == 0:              run = 0; squelched = 0
+   elif |rate| > threshold:     run = min(run + 1, 255)
+                                squelched = squelched or (run >= length)   (the new run)
+   else:                        run = 0; squelched = 0
 
 So the squelch engages at the ``length``-th consecutive on-time symbol
-above the threshold, and releases at the first on-time symbol at or below
-half of it. A symbol between the two levels clears ``run`` and leaves
-``squelched`` as it is: a squelched carrier stays squelched and counts
-again from 0, and one that is not squelched stays so. With a threshold of
-100, for example, a squelched carrier holds at ``|rate|`` 51 to 100 and is
-released at 50. A squelched carrier given a threshold of 2,048 or more is
-released at ``|rate|`` up to ``threshold >> 1``, which is 2,047 for 4,095,
-so a rate of -2,048 still holds it.
-
-The squelch ECO of release 1.1 released at the threshold itself, with
-``else`` in place of the last two branches above. Release 1.2 releases at
-half the threshold. The two rules differ only for a squelched carrier at a
-symbol between the two levels, so with a threshold of 0 they agree.
+above the threshold, and releases at the first on-time symbol that is not
+above it. With a threshold of 100 and a length of 2, for example, a
+squelched carrier whose next symbol has ``|rate|`` 80 is released, and its
+next on-time job sends its skirt words again. A squelched carrier given a
+threshold of 2,048 or more is released by its next symbol, at any rate.
 
 Mid interpolants and jobs that lose their write-back change nothing. A
 coarse-timing load of the carrier clears ``run`` and ``squelched`` at the

@@ -55,7 +55,7 @@ Runs
      - the register-domain reset in mid-access during traffic, and an
        acknowledge that must survive ``rst_n`` (R2-5). Its traffic is the
        ``clamp`` case (``+case=clamp``), in which the loop filter's
-       proportional term and integrator clamp
+       proportional term clamps
    * - ``short``
      - bursts shorter than the window, bursts cut by the next load, and
        bursts driven into clipping so soft values saturate
@@ -138,7 +138,8 @@ partition 0, comes out as ``008057`` instead of ``008056``.
 Loop filter clamp
 -----------------
 
-The proportional term is ``clamp13(es >>> kp)``. For ``kp`` 0 to 2 it clamps
+The RTL forms the proportional term as ``clamp13(es >>> kp)`` and adds the
+rounding bit of ``rnd(es, kp)`` as a carry. For ``kp`` 0 to 2 it clamps
 when ``es`` is at least 4,096, 8,192 or 16,384, or below the negative of
 that. The widths bound ``es``: ``z`` is held to 14 bits, so
 ``z_prev - z`` lies within 16,383, and the interpolant of 12-bit samples is
@@ -153,7 +154,8 @@ pattern and every ``mu`` the largest ``|es|`` is 4,150 (at ``mu`` = 71),
 only just past the clamp at ``kp`` 0. It needs the detector at its worst
 phase, with the interpolants within 0.16 of a sample, which a locked loop
 stays away from. Ordinary bursts stay far below: the largest ``|es|`` in the
-other cases is 1,957, in ``short``, whose bursts are clipped.
+other cases is 1,968 in ``short``, whose bursts are clipped, and 2,489 in
+``squelch_levels``, whose wild carriers run at 2.4 times the usual level.
 
 The ``clamp`` case reaches the clamp both ways (figures from the model, as
 in the case's ``info.txt``, at C = 6):
@@ -168,7 +170,7 @@ in the case's ``info.txt``, at C = 6):
    * - 1, 2, 17, 18
      - response table with every tap times 36, tracking neighbors at 1.5
        times the usual level
-     - 6,963
+     - 6,921
      - 14
    * - 9
      - full-scale samples at the detector's worst phase, neighbors idle
@@ -179,9 +181,12 @@ Carrier 9 first clamps at 4,098 with ``mu`` = 0, where the interpolator
 returns -2049 for a sample of -2048. The loop then swings its rate between
 its limits, the interpolants fall at different phases, and every second
 update clamps at -4,216 to -4,221. Carriers 3 and 4 run at ``kp`` 1 and 2
-and reach 4,710 and 3,903, so the clamps of those gains are used by no
-case. Carrier 2 runs at ``ki`` 2, and its integrator clamps three times at
-the top and four times at the bottom.
+and reach 6,317 and 3,980, so the clamps of those gains are used by no
+case. Carrier 2 runs at ``ki`` 2, and its integrator stays within -1,993 and
+1,274. The integrator's clamps are reached at ``ki`` 0 by the wild carriers
+of ``squelch_levels``, at the top 75 to 78 times on each of carriers 3, 7
+and 15 and at the bottom 61 to 85 times on each of carriers 1, 9, 13 and
+21.
 
 The mutant was first checked by hand on a copy of the RTL outside the
 repository, with the function's gain test stuck at 0 for the proportional
@@ -333,149 +338,140 @@ The comparison does not judge the new nets' wires, which sign-off's
 ``routing`` and ``drc`` checks cover, nor coupling onto kept wires from new
 ones beside them, which the extracted timing includes.
 
-Release at half the threshold
-=============================
+Squelch release and loop rounding
+=================================
 
-Release 1.2 releases the squelch at half the threshold (design
-specification, Squelch). It is verified on the sources that ``make
-eco-metal-src`` writes: the squelch patches, the RTL patch
-``eco/02_squelch_release.patch`` and the bench patch
-``eco/03_release_bench.patch``, written from the specification. The model
-takes the release rule as a setting. The squelch ECO's cases are made with
-release 1.1's rule and regenerate unchanged, so the squelch ECO's bench
-still runs them. Those whose expectations change under the new rule, all
-four, are generated again with it as ``squelch_half_levels``,
-``squelch_half_edges``, ``squelch_half_reprogram`` and
-``squelch_half_reset``, and nine ``squelch_release`` cases test the new
-rule itself (``tests/cases/README.rst``).
+The released function releases a squelched carrier at its first on-time
+symbol whose ``|rate|`` is not above the threshold, and its loop filter
+rounds both gain terms to nearest (design specification, Squelch and
+Gardner detector and loop filter). Both are verified on ``rtl/`` with the
+bench that ``make bench-src`` writes (the locked bench with the squelch and
+release bench patches). The model has the one rule, and every case's
+expected outputs are generated with it.
+
+Sign-off allows twelve runs, so the ``release`` run takes its cases as a
+list: ``squelch_half_levels``, ``squelch_half_edges`` and
+``squelch_half_reprogram`` (the squelch cases' traffic under the names that
+the run reads), every ``squelch_release`` case, ``squelch_run_limit`` and
+``weak_qpsk``, with a reset between them. The ``rst_n`` and ``rst_reg`` runs
+take ``+squelch_case=squelch_half_reset,squelch_release_reset``.
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - what it shows
-   * - ``squelch_release_exact``
-     - release at a rate of exactly ``threshold >> 1``, +60 at threshold
-       120 and -179 at threshold 358, each after a hold
-   * - ``squelch_release_hold``
-     - held at one above half the threshold, +91 at 180 and -39 at 76, with
-       ``run`` cleared after a symbol above the threshold; a symbol between
-       the levels leaves a carrier that is not squelched alone
-   * - ``squelch_release_odd``
-     - held at 40 with threshold 79, released at 138 with threshold 277
+   * - ``weak_qpsk``
+     - noiseless QPSK at +-300 per axis on eight carriers at ``kp`` 0 and
+       ``ki`` 5: all 2,779 decisions from symbol 150 on equal the symbols
+       sent, mean timing error +0.004 samples
+   * - ``squelch_release_between``
+     - carrier 14 (threshold 100, length 2) is released by a symbol at rate
+       -82, and carrier 2 (threshold 130) at rate 130; the next on-time job
+       of each sends its two skirt words
+   * - ``squelch_run_limit``
+     - ``run`` reaches 255 at length 255, engages there and stays at 255
+   * - ``squelch_release_exact``, ``hold``, ``odd``
+     - engage, and release at ``|rate|`` up to the threshold (120 at 120,
+       -356 at 358, 79 at 79)
    * - ``squelch_release_small``
-     - threshold 1 held at ``|rate|`` 1, threshold 0 released at rate 0
-   * - ``squelch_release_length``
-     - ``length`` written to 0 while held keeps the carrier squelched until
-       its next symbol, which clears it
-   * - ``squelch_release_load``
-     - a coarse-timing load clears a held carrier
-   * - ``squelch_release_reset``
-     - ``rst_reg_n`` alone while held leaves the state, ``rst_n`` alone
-       while held (``rst_reg_n`` not asserted) clears it
-   * - ``squelch_release_write``
-     - ``SQUELCH`` requested in the first cycle after a hold: the state
-       stays, and the next symbol uses the new threshold (2048 releases,
-       one below the next rate counts it above)
+     - release at rate 0 with threshold 0 and at rate 1 with threshold 1
+   * - ``squelch_release_length``, ``load``, ``reset``, ``write``
+     - ``length`` written to 0, a load, each reset alone, and ``SQUELCH``
+       written in the first cycle after an update
    * - ``squelch_release_extreme``
-     - threshold 4095 written to a squelched carrier, whose next symbol at
-       rate -2048 holds it (``|rate|`` 2048 against a release level of
-       2047) and whose next symbol at another rate (-1160) releases it
+     - threshold 4095 written to a squelched carrier, which its next rate of
+       -2048 releases
 
-The figures are those of the cases at C = 6. Every read in these cases
-sits in the first line after the update it checks.
+The figures are those of the cases at C = 6. Every read in these cases sits
+in the first line after the update it checks.
 
-The metal-only ECO's bench keeps twelve runs. The ``release`` run takes
-the place of ``squelch`` and runs ``squelch_half_levels``,
-``squelch_half_edges``, ``squelch_half_reprogram`` and every
-``squelch_release`` case in sequence, then the bit masks and read-only
-behavior of both words. The ``rst_n`` and ``rst_reg`` runs take
-``+squelch_case=squelch_half_reset,squelch_release_reset``; in the
-``rst_n`` run ``squelch_release_reset`` asserts ``rst_n`` alone while a
-carrier is held. All twelve runs together take 8 s in the simulator of
-sign-off's bench check.
+``tests/test_model.py`` checks the rounding of the gain terms, that the
+Gardner error's floor and the rounding together leave the terms unbiased,
+the update rule at and around the threshold, and the model's decisions of
+``weak_qpsk`` (no wrong decision from symbol 150 on, mean timing error
+within 0.015 samples).
 
-Each new case was also run on the squelch ECO's sources, release 1.1's
-rule, with the metal-only ECO's bench (``+test=release +case=NAME`` and
-the two reset runs, in the simulator outside sign-off). Every one fails
-there:
+Each new test was also run on the function before the change, in copies
+outside the repository. The RTL copies ran the bench alone
+(``--only bench``) with the two runs ``+test=weak_qpsk`` and ``+test=release
++case=squelch_release_between``:
 
 .. list-table::
    :header-rows: 1
 
-   * - case
-     - first failure on release 1.1's rule
-   * - ``squelch_release_exact``
-     - ``SQUELCH_STATE`` of carrier 2 reads 0 after the hold, 1 expected
-   * - ``squelch_release_hold``
-     - ``SQUELCH_STATE`` of carrier 14 reads 0 after the hold, 1 expected
-   * - ``squelch_release_odd``
-     - ``SQUELCH_STATE`` of carrier 2 reads 0 after the hold, 1 expected
-   * - ``squelch_release_small``
-     - ``SQUELCH_STATE`` of carrier 20 reads 0 after the hold at
-       ``|rate|`` 1, 1 expected
-   * - ``squelch_release_length``
-     - soft value of carrier 7, symbol 35
-   * - ``squelch_release_load``
-     - soft value of carrier 7, symbol 85
-   * - ``squelch_release_reset``
-     - ``SQUELCH_STATE`` of carrier 14 reads 0 after the hold, 1 expected,
-       in the ``release``, ``rst_n`` and ``rst_reg`` runs alike
-   * - ``squelch_release_write``
-     - soft value of carrier 15, symbol 52
-   * - ``squelch_release_extreme``
-     - ``SQUELCH_STATE`` of carrier 2 reads 0 after the hold at -2048, 1
-       expected
-   * - ``squelch_half_levels``, ``squelch_half_edges``,
-       ``squelch_half_reprogram``, ``squelch_half_reset``
-     - soft values of carriers 2, 10, 8 and 13
-
-The ``rst_n`` step of ``squelch_release_reset`` cannot tell the rules
-apart by itself, because after the reset both read 0; the case fails on
-release 1.1 at its read of the held carrier before the reset.
+   * - test
+     - function before the change
+     - first failure
+   * - ``weak_qpsk``
+     - RTL with the floor shifts
+     - symbol 95, carrier 3, soft value ``001514`` against ``001414``
+   * - ``squelch_release_between``
+     - RTL with the release at half the threshold, loop filter rounded
+     - ``SQUELCH_STATE`` of carrier 2 (word 533) reads ``00000001`` after
+       the release, ``00000000`` expected
+   * - ``test_weak_qpsk_decisions_equal_the_symbols_sent``
+     - model with the floor shifts
+     - 224 of 2,787 decisions wrong from symbol 150 on, mean timing error
+       -0.18 samples
 
 Release mutants
 ---------------
 
-``make release-mutants`` applies each patch in
-``tests/cases/release_mutants/`` to a copy of the metal-only ECO's
-sources and runs the nine ``squelch_release`` cases in the simulator
-(``+test=release`` with those cases). The unchanged sources must pass
-first. Each mutant must end in ``BENCH FAIL``; a survivor, or a run that
-ends in neither verdict, fails the target. All nine are caught, in 33 s
-for the whole target:
+``make release-mutants`` (``flow/mutants.mk``) applies each patch in
+``tests/cases/release_mutants/`` to a copy of ``rtl/`` and the bench in
+``build/bench`` and runs ``squelch_levels``, ``squelch_edges``,
+``squelch_reprogram``, every ``squelch_release`` case and
+``squelch_run_limit`` in the simulator (``+test=release`` with those
+cases). The unchanged sources must pass first. Each mutant must end in
+``BENCH FAIL``, and a survivor, or a run that ends in neither verdict,
+fails the target. All eleven are caught, in 54 s for the whole target at
+two simulator threads:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - caught by
-   * - release at the threshold again
-     - ``exact``, read after the hold
-   * - ``squelched`` cleared between the levels
-     - ``exact``, read after the hold
-   * - threshold shifted right by two
-     - ``exact``, read after the release
+     - first failure
+   * - release only at half the threshold
+     - ``squelch_levels``, soft value of carrier 2
+   * - ``squelched`` kept at a symbol not above the threshold
+     - ``squelch_levels``, soft value of carrier 2
+   * - ``run`` kept at a symbol not above the threshold
+     - ``squelch_levels``, read of carrier 1 (``00000e01`` for
+       ``00000101``)
    * - ``>=`` in place of ``>``
-     - ``exact``, read after the release at +60
-   * - ``run`` kept between the levels
-     - ``exact``, read after the hold (``run`` 2)
-   * - threshold bit 11 left out of the half
-     - ``write``, read after the symbol that follows the write of 2048
-   * - sign bit left out of the release compare
-     - ``hold``, read after the hold at -39
-   * - a symbol between the levels squelches a carrier
-     - ``exact``, soft value of carrier 3
+     - ``squelch_levels``, soft value of carrier 2
+   * - sign bit left out of the compare
+     - ``squelch_levels``, soft value of carrier 2
    * - a rate of -2048 compared as 2047
-     - ``extreme``, read after the hold at -2048; with the other eight
-       cases alone it survives
+     - ``squelch_levels``, soft value of carrier 2
+   * - threshold bit 11 left out of the compare
+     - ``squelch_levels``, soft value of carrier 14
+   * - engage one symbol late
+     - ``squelch_levels``, soft value of carrier 2
+   * - ``run`` wrapping after 255
+     - ``squelch_run_limit`` alone, read of carrier 8 (``00000001`` for
+       ``0000ff01``)
+   * - ``length`` 0 not turning the squelch off
+     - ``squelch_levels``, soft value of carrier 3
+   * - a load leaving the state
+     - ``squelch_reprogram``, read of carrier 20 (``00000e01`` for 0)
 
-The generator runs the same models of these faults (and a load that keeps
-the state, a write left out) against each case and refuses a case that
-they do not change, so the cases were built to catch them. Sign-off's own
-draws placed no mutant on the new compare. The top's draw placed one in the
-new branch (mutant 18, a bit of ``run`` after a symbol at or below the
-threshold), which the ``release`` run catches.
+The generator runs the same models of these faults against the cases meant
+for them and refuses a case that they do not change
+(``tests/cases/README.rst``, Release cases).
+
+Release 1.2's ECO configurations
+--------------------------------
+
+The metal-only and all-layer ECO configurations of release 1.2
+(``str_partition_metal``, ``str_partition_release`` and their tops) build
+the squelch patches' sources with the release at half the threshold and
+the floor shifts. Their bench reads the cases in ``tests/cases``, whose
+expected outputs are now those of the released function, so it cannot pass
+on them, and it has not been run since. The figures below were taken on
+those configurations before the change.
 
 Results of ``signoff run signoff/str_partition_metal.toml --only
 lock,design,bench,coverage,mutants`` and the same for
