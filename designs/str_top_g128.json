@@ -80,7 +80,7 @@
       "+test=rst_n +squelch_case=squelch_half_reset,squelch_release_reset",
       "+test=rst_reg +case=clamp +squelch_case=squelch_half_reset,squelch_release_reset",
       "+test=short",
-      "+test=release +case=squelch_half_levels,squelch_half_edges,squelch_half_reprogram,squelch_release_exact,squelch_release_hold,squelch_release_odd,squelch_release_small,squelch_release_length,squelch_release_load,squelch_release_write,squelch_release_reset,squelch_release_extreme,squelch_release_between,squelch_run_limit,weak_qpsk"
+      "+test=release"
     ]
   },
   "spec": "doc/plan.rst",
