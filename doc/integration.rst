@@ -10,7 +10,7 @@ Instantiation
 =============
 
 The block is the module ``str_top`` (``rtl/str_top.sv`` and the files that
-it instantiates, listed in order in ``designs/str_top_eco.json``). It has
+it instantiates, listed in order in ``designs/str_top.json``). It has
 no parameters to set at the chip level. ``CARRIERS`` in ``str_pkg`` is 6
 and is fixed by the layout. The four partitions are instances
 ``u_part0`` to ``u_part3`` of the hardened block ``str_partition``, one
@@ -23,9 +23,9 @@ and SPEF, all listed under Hand-off views. The eight banks
 buffers inside the partitions (``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
 ``RM_IHPSG13_2P_512x32_c2_bm_bist``) are the kit's SRAMs and need its views.
 
-The released design is the one with the squelch ECO: the frozen RTL with
-``eco/01_squelch_rtl.patch`` applied, which ``make eco-src`` writes into
-``build/eco/src``.
+The released design is the RTL in ``rtl/`` as it stands, with the squelch
+and its release at the threshold, laid out as ``str_partition`` and
+``str_top``.
 
 Placement and pins
 ==================
