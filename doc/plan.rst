@@ -610,13 +610,10 @@ cases.
 Squelch
 =======
 
-The squelch is the one change made after sign-off, as an ECO on the frozen
-partition (Squelch ECO below). It stops a carrier's skirts while its loop is
-far from lock, so that decisions which are likely wrong are not subtracted
-from its neighbors. The frozen design behaves as the squelched design with
-every ``SQUELCH.length`` at 0. The Release ECO below is the second ECO of
-release 1.2, which released at half the threshold. The function specified
-here releases at the threshold, as the requirement defines the squelch.
+The squelch stops a carrier's skirts while its loop is far from lock, so
+that decisions which are likely wrong are not subtracted from its
+neighbors. Each partition has one squelch for its local carriers
+(``str_squelch``). With every ``SQUELCH.length`` at 0 it stops nothing.
 
 The filtered timing error is the loop filter's output, the carrier's
 ``rate`` after the update of an on-time job, which is the value written back
@@ -698,162 +695,24 @@ Registers
 ---------
 
 The settings and state sit in the carrier's reserved words 516 + 8c and
-517 + 8c (*Whitethroat-STR interface*, Register map), which the top already
-relays to the carrier's partition. A write reaches the settings at the end
+517 + 8c (*Whitethroat-STR interface*, Register map), which the top relays
+to the carrier's partition. A write reaches the settings at the end
 of the cycle in which the partition holds the relayed request, and a read
 returns the state as it stands in that cycle.
 
-Squelch ECO
------------
+Logic
+-----
 
-The squelch logic is placed in the region kept free east of the response
-table (Floorplan), 868 x 119 um under a 35% partial blockage. About 174
-scan flops and their logic take some 21,000 um2, a fifth of the region. It
-reads only registers of the frozen partition: the loop filter's J+13 rate
-register, which holds the rate before its final clamp and is clamped to 12
-bits again in the squelch logic, so that the compared value is exactly the
-written-back ``rate``; the job pipeline's J+11 and J+13 stages; the
-contexts' burst numbers; the coarse-timing load register; and the relay's
-held request, whose squelch words it decodes itself. It drives two kinds
-of existing register inputs: the regenerator's two J+11 send registers,
-through an AND gate in front of each, and the relay's read data register,
-through an OR gate in front of each bit that a squelch word returns. Every
-new path starts and ends at a flop in one cycle of ``clk``, with no
-exception. The sources lie 0.4 to 2.1 mm from the region, about 1 ns of
-repeated wire at most, against more than 1.5 ns of slack on the paths
-that the gates join.
-
-Every leaf net of the partition's clock tree already drives up to 8 sinks,
-the kit's fanout limit, so the new registers get a small tree of their own
-(about 22 leaf buffers under 3 branch buffers) hung on an existing branch
-near the region and matched to the latency of the frozen registers (1.00
-to 1.16 ns). The reset and the scan enable get branches of their own in
-the same way. The new scan flops are added at the ends of the four
-partition chains, 43, 43, 44 and 44 of them, which keeps the chains within
-one flop of each other, and the scan-shift check reads the new lengths from
-the ECO stage's log.
-
-The ECO routes only what it changes. The 107 frozen nets whose pins it
-changes lose their wires and are routed again with the new nets, and
-every other frozen net keeps its wire exactly, the clock tree's trunk
-with its non-default spacing. A new cell whose pin would lie under a kept
-wire is moved a few sites or rows until its pins are clear (27 cells, at
-most 15 um). Verification, Frozen wires, gives the check.
-
-Release ECO
------------
-
-The release at half the threshold changes only the next state of the six
-``squelched`` registers. The squelch ECO's gates form it as ``(length != 0
-&& above) && (squelched || run >= length)``, and the change replaces the
-first term by ``squelch_hold``, which also holds a squelched carrier whose
-``|rate|`` lies above ``threshold >> 1``. The difference is written as a
-small module (``eco/str_squelch_release_patch.sv``) whose inputs are nets of
-the routed squelch as they stand: the hold term itself, parts of the length
-and squelched selects, the clamped rate's low bit and sign, and bits 10:1 of
-the folded rate and of the selected threshold. Its output takes over the
-one pin that read the hold term (``u_squelch._1812_/A``). The nets are found
-in the routed netlist by random simulation of the squelch's cone against
-the rule (``scripts/eco_cone.py``), as for the metal-only attempt.
-
-The ECO starts from the squelch ECO's routed partition (run ``spare-e1``)
-and adds cells only. No existing cell moves, is removed or is resized, and
-no spare cell is used, moved or covered.
-
-*Cause and isolation.* The operand nets of the squelch's own compare are
-driven by X1 cells (``sg13g2_a221oi_1`` for folded bits 6 to 10 and
-threshold bits 3 and 4, ``sg13g2_nand3_1`` for most other threshold bits,
-``sg13g2_xor2_1`` and ``sg13g2_xnor2_1`` for the low folded bits). Their
-paths into the ``run`` registers had +0.42 ns at the slow corner, and in
-the metal-only attempt 100 to 500 um of new wire on them cost over 1 ns.
-The kit has no larger drive of ``a221oi`` or ``nand3``, so upsizing is not
-possible. Every input net of the patch is instead read through a buffer of
-its own (``sg13g2_buf_1``, about 2 fF of input) on free sites within
-30 um of its driver. The frozen net gains that pin and a short branch, and
-the patch's branches hang on the buffer's new net, which the buffer drives
-into the patch. The hold term is the one input read without a buffer: its
-net gives up the pin that the patch output takes over, so its driver keeps
-its load, and it arrives late.
-
-*Synthesis budget.* The inputs arrive at very different times. On the
-start layout at the slow corner the operands reach their drivers' outputs
-by 3.1 to 4.9 ns, the length terms by 6.5 ns and the hold term by 7.8 ns,
-and the load pin must be reached by 8.6 ns. These times are written as an
-SDC for the patch's synthesis onto the kit's combinational cells
-(``flow/str_partition/release_budget.tcl``), with 0.5 ns for each input
-buffer and its branch (0.22 to 0.58 ns in the first routed trial), a
-buffer's drive at every input, and 0.2 ns kept for the new wires to the
-load. The hold term then passes a single gate, and the patch has 34 cells
-(41 when built for delay with every input at the same time, with the hold
-term four gates deep).
-
-*Region and placement.* The patch's drivers lie between 919 and 1,220 um
-east and 714 and 820 um north, in the squelch's region east of the
-response table, which the squelch ECO filled to about half. New cells are
-placed by pulling each to the mean of its nets' pins, with the buffers and
-the load pin as fixed points, and legalized with every existing cell
-locked, so that they take free sites only. Placed by wire alone, the
-compare's critical chain ran back and forth over about 600 um, so the
-placement is done a second time with each net weighted by how near its
-path lies to the worst one through the patch in the placement estimate (up
-to eight times within 1 ns of it). A new cell whose pin comes within
-0.3 um of a kept Metal1 or Metal2 wire moves to the nearest clear sites
-within 4 rows and 80 sites, or within 0.2 um over 8 rows and 160 sites (an
-input buffer: 2 rows and 24 sites, then 3 and 40). With the bare rule of
-the squelch ECO (no overlap) one buffer's pin had no access point, and a
-short between two new nets could not be cleared. Every new cell must end
-within the box of the patch's drivers and load grown by 30 um. Fill is
-removed first and put back after routing, as in the squelch ECO.
-
-*Drive.* After placement the new nets get the timer's repair with every
-existing cell and net held, and hold repair with the 0.1 ns margin of both
-levels. The placement estimate is no guide to the patch's setup: it read
-about 0.9 ns more slack through the patch than the extracted route, so the
-drive comes from the budget and the placement, and the routed result is
-checked. On the extracted wires setup through the new cells must not be
-negative at the slow corner, and hold must keep the 0.1 ns margin at the
-fast corner; the stage fails otherwise
-(``flow/str_partition/release_check.tcl``). The squelch's clock is not
-touched.
-
-*Wires and spares.* Nets whose pins change lose their wires and are routed
-again with the new nets, and every other wire of the start layout is kept
-exactly, with the same wire check and failing input as the squelch ECO.
-Before and after the ECO the free spares are listed by the rule of Spare
-cells, and the stage fails on any difference. A routing blockage over the
-free spares' pins was tried and dropped: on Metal2 it clashed with their
-own tie nets' wires and other kept wires beside them (3,228 router
-violations). The list also counts the free spares whose pins are 0.3 um
-clear of other wires, which is the clearance the new cells needed: 217 of
-the 346.
-
-*Goals.* Sign-off compares the result with the squelch ECO's final layout
-and holds it to:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - limit
-     - derivation
-   * - ``cells_moved``, ``cells_removed``
-     - 0
-     - the ECO adds cells only
-   * - ``cells_resized``
-     - 0
-     - isolation by buffers, since the X1 drivers have no larger size
-   * - ``cells_added``
-     - 70
-     - 34 patch cells and 30 input buffers, and a tenth more for repair
-   * - ``nets_rerouted``
-     - 95
-     - the 30 buffered nets and the hold term's net, and 64 new nets
-
-The start's clock tree is kept as well.
-
-Equivalence is proved against the partition synthesized again from the RTL
-with both patches, and the top is re-assembled with the new partition
-unchanged, as for the squelch ECO.
+The squelch reads registers that the partition has anyway: the loop
+filter's J+13 rate register, which holds the rate before its final clamp
+and is clamped to 12 bits again in the squelch, so that the compared value
+is exactly the written-back ``rate``; the job pipeline's J+11 and J+13
+stages; the contexts' burst numbers; the coarse-timing load register; and
+the relay's held request, whose squelch words it decodes itself. It drops
+the regenerator's two J+11 send decisions and adds its words to the relay's
+read data. Every path starts and ends at a flop in one cycle of ``clk``,
+with no exception, and its flops are stitched into the partition's chains
+and clocked by its tree like every other flop.
 
 Catch-up and overrun
 ====================
@@ -948,30 +807,24 @@ re-pipelining: the partition then has 26,438 logic cells (3,724 flops)
 against 28,738 at 8 (run ``synth-2``). The design therefore serves 24
 carriers at 2.4 Msym/s each, and the aggregate rate is unchanged.
 
-The requirements count the size as placed. Placed and routed, without
-fill, the frozen partition has 32,174 cells and the top's own layout 39,930
-(runs ``record-p3`` and ``record-t3``, sign-off's ``placed_cells``), so the
-block has 4 x 32,174 + 39,930 = 168,626 cells, against 4 x 27,507 + 28,123
-= 138,151 after synthesis. Clock trees, port buffers, hold and antenna
-repair make up the difference. The squelch ECO adds 1,360 cells to each
-partition, which gives 4 x 33,534 + 39,930 = 174,066. In release 1.1 the
-top's layout has 39,181 cells (run ``record-t4``), since hold is repaired
-on the extracted wires alone, and the block 4 x 33,534 + 39,181 = 173,317.
-The planned size is therefore corrected from about 78,000 to about 173,000
-cells as placed,
-with the same 16 SRAMs. The locked limits keep their own planned sizes for
-synthesis (``cells`` = 32,000 in the partition, 28,000 at the top), which
-the synthesized netlists meet.
+The requirements count the size as placed, which adds the clock trees,
+port buffers, hold and antenna repair to the synthesized count. The planned
+size is therefore corrected from about 78,000 cells to four times the
+partition's placed count plus the top's, without fill (sign-off's
+``placed_cells``), with the same 16 SRAMs. The locked limits keep their own
+planned sizes for synthesis (``cells`` = 32,000 in the partition, 28,000 at
+the top), which the synthesized netlists meet.
 
 The skirt writer's local queue is four entries deep, but legal traffic
 never puts more than two words in it (*Verification*, Skirt queue depth).
-Entries 2 and 3 are dead area. In the synthesized partition of the frozen
-RTL they hold 82 flops (41 bits each), and 284 more cells drive nothing
-else, so 366 cells and 6,618 um2 in all. A trial synthesis with a
+Entries 2 and 3 are dead area. In the synthesized partition of the RTL
+at its freeze they hold 82 flops (41 bits each), and 284 more cells drive
+nothing else, so 366 cells and 6,618 um2 in all. A trial synthesis with a
 two-entry queue, on a copy of the RTL and recorded in no run, gave 27,148
 cells against 27,509 and 398,046 um2 of cell area against 405,637, so 361
 cells and 1.9% of the cell area per partition, and about 1,450 cells over
-the four. The RTL is frozen, so the entries stay.
+the four. Dead area alone is no reason for an RTL change (RTL freeze), so
+the entries stay.
 
 Floorplan
 =========
@@ -1001,7 +854,12 @@ over the spine (runs ``place-p2`` and ``place-t2``).
      -
 
 The first routed pass (runs ``route-p2`` and ``route-t2``) kept these
-outlines, and they are the ones frozen with the RTL:
+outlines, and they were frozen with the RTL. The released layouts keep
+release 1.2's floorplans, which have these outlines, and ``make
+check-released-floorplan`` holds both levels to them (die, rows, tracks,
+pins, macros, blockages and grid). With the squelch the partition's cells
+start at 53.0% of its core, over the planned 52%, and its placement check
+bounds the figure at 54%. The spine starts at 52.6%.
 
 .. list-table::
    :header-rows: 1
@@ -1039,8 +897,8 @@ an even number of 3.78 um rows.
 In the partition (R0, spine to the south) the response table lies along the
 north edge in the west, and the skirt buffer in the east one step lower,
 both R0 with their pins facing south. The region east of the table along
-the north edge, 868 x 119 um, carries a partial blockage at 35% and is kept
-free for a later change to the skirt path. Pins run along the south edge
+the north edge, 868 x 119 um, carries a partial blockage at 35%, which keeps
+room there for a later change to the skirt path. Pins run along the south edge
 west to east: symbols, register relay, coarse-timing load, sample notify,
 bank 0 reads, clock, reset and test, bank 1 reads, skirts. The two bank
 groups are centred over the banks that serve them at the top, so the read
@@ -1071,7 +929,7 @@ datapath bit of a compare or an add takes one XOR and one MUX2, so a group
 has three of each kind. Every cell is the kit's smallest drive except the
 buffer, which may have to drive a long wire. No spare flop is provided,
 because a new register would also need a clock pin on the tree, and a
-state change of this size is an all-layer ECO like the squelch.
+state change needs an all-layer change.
 
 .. list-table::
    :header-rows: 1
@@ -1154,38 +1012,17 @@ A spare instance is named ``spare_r<row>c<column>_<kind><n>``, for example
 ``spare_r3c5_mux21``, a tie cell ``spare_r<row>c<column>_tie<n>`` and its
 net ``spare_r<row>c<column>_low<n>``. A spare is free while every input is
 on a tie net of its group, its output has no net, and no kept wire on
-Metal1 or Metal2 covers one of its pins. The last condition matters: after
-routing, 134 of the partition's 480 spare gates, 39 of its 64 XOR2 among
-them, lay under kept wires and could not be wired without moving those.
+Metal1 or Metal2 covers one of its pins. The last condition matters,
+because the router is free to run wires over the groups, and a spare under
+a kept wire cannot be wired without moving that wire.
 
-An ECO first gives each new gate the free spare of the same cell nearest
-to the pins the gate connects (the sum of Manhattan distances, a frozen
-net's pin counted six times because a long branch slows that net's own
-paths), mapping from the patch output back to its inputs, the lower name
-first on a tie. The mapping is then improved by swapping gates between
-free spares of their cell, by annealing with a fixed seed on a slow-corner
-delay model, so that a run repeats (``scripts/spare_assign.py``). In that
-model a frozen net's new wire runs from its nearest pin to the box of its
-new pins and across it, and costs what the timer gives for that net (its
-slack with 0.05 pF more), and a frozen net may take new wire only until its
-driver's slew reaches 2.0 ns. A gate may lie at most 420 um, about two
-pitches, outside the box of its pins. A gate without a free spare within
-that reach is not placed: the ECO then stops and names it, and the change
-needs an all-layer ECO. A spare buffer may also delay a clock subtree, for
-useful skew, within the hold of the paths into it and sign-off's port skew
-of 0.5 ns.
+The reach above holds for a patch on a path of typical slack. Logic whose
+paths have much less can find no spare within the room that its drivers
+allow, as a change on the squelch's compare, with its X1 operand drivers,
+did (``runs/13_metal_eco.rst``; *Design review*, Spare cells and release
+review). A later provision would differ in three ways:
 
-The reach above holds for a patch on a path of typical slack. The first
-change made on the spares, the squelch's release at half the threshold,
-read the operand nets of the squelch's compare, driven by X1 cells, with
-0.42 to 2.5 ns of slack, and took 40 gates, 3.6 a compare bit, over five
-to six groups. It missed setup by 0.39 ns; with 0.67 ns of clock delay on
-two spare buffers it missed by 0.065 ns and broke the port skew. The
-compare's first-level gates had no spare within the room that their X1
-drivers allow (``runs/13_metal_eco.rst``; *Design review*, Spare cells and
-release review). A later provision would differ in three ways:
-
-* near logic whose paths have under 1 ns of slack and which an ECO is
+* near logic whose paths have under 1 ns of slack and which a change is
   likely to read (a compare, a state decode), a group within about 50 um
   of its operand drivers, with an XOR2 and a MUX2 for each bit it may read;
 * a routing blockage on Metal1 and Metal2 over each group until detailed
@@ -1385,13 +1222,10 @@ The top's own registers spread from 2.196 to 2.580 ns at the slow corner
 and from 0.965 to 1.160 ns at the fast one, which matches sign-off's clock
 skew of 0.384 ns. The tree was built to 0.06 ns at the slow corner on the
 placement's wire estimates, and the spread came with routing. The global
-routes show it larger still, 0.51 ns (slow) and 0.37 ns (fast). Up to
-release 1.0 the top repaired hold on the global routes as well as on the
-extracted wires, and the first repair padded paths against skew that the
-routed tree does not have. Since release 1.1 it repairs hold on the
-extracted wires alone (run ``record-t4``), which left the tree as it was
-and raised setup from +0.24 to +0.77 ns with the kit's Liberty. Every
-register is 13 cells deep, and most of the spread lies between the five
+routes show it larger still, 0.51 ns (slow) and 0.37 ns (fast), so the
+top repairs hold on the extracted wires alone, where a repair on the global
+routes would pad paths against skew that the routed tree does not have.
+Every register is 13 cells deep, and most of the spread lies between the five
 trunk branches that carry the top's registers, whose means differ by
 0.30 ns at the slow corner against at most 0.16 ns within one branch.
 The banks hang on the same trunk, from 0.144 ns before to 0.187 ns
@@ -1400,16 +1234,8 @@ bank clock costs hold into the bank's write pins, where the SRAM's own
 hold time is 0.35 ns at the fast corner, and setup of the read data,
 which leaves the bank 6.6 to 6.9 ns after its clock at the slow corner.
 
-In the ECO'd partition the squelch's 174 registers hang on a subtree of
-their own (26 buffers) on an existing branch. The ECO stage measures them
-at 1.339 ns from the partition's clock pin at the slow corner (1.317 to
-1.354), against 1.327 ns for the 104 frozen registers that they exchange
-data with, and at 0.568 against 0.527 ns at the fast corner.
-
-The table is timed with the kit's Liberty files, as the layout and flat
-timing are. Sign-off reads an earlier revision of the standard cells,
-which on the same parasitics of ``route-t2`` gives the top 0.16 ns more
-setup slack and 0.025 ns more hold slack.
+The table is timed with the kit's Liberty files, as the layout, flat
+timing and sign-off are.
 
 Static IR drop
 ==============
@@ -1421,37 +1247,36 @@ TopMetal2 grid to the partitions' pins and the spine's cells.
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit ``92e4d5f``, the last change to
-``rtl/``, which the first routed pass of both levels, the sign-off runs and
-flat timing were built from. None of those runs called for an RTL change.
-From here an RTL change needs a reason from a report, a review or a failing
-test, written in its commit. The outlines above and the west-edge pin order
-(Integration notes, Placement and pins) were fixed at the
-same time, and ``make pin-table`` checks the pins of every new layout
-against the frozen list.
+The RTL of both levels was frozen at commit ``92e4d5f``, and the outlines
+above and the west-edge pin order (Integration notes, Placement and pins)
+were fixed at the same time. An RTL change needs a reason from a report, a
+review or a failing test, written in its commit. ``make pin-table`` checks
+the pins of every new layout against the frozen list, and ``make
+check-released-floorplan`` the floorplans against release 1.2's.
 
-One change has been made to ``rtl/`` since: the skirt writer's assertion
-that its local queue never holds more than two words (commit ``c97f5c3``,
-*Verification*, Skirt queue depth). It changes no logic, and the
-synthesized partition netlist is byte for byte the one of ``92e4d5f``. The
-squelch is added as a patch in ``eco/`` (Squelch), so ``rtl/`` still
-rebuilds the frozen layouts.
+``rtl/`` holds the released function, the squelch included, and the
+released layouts are built from it. The layouts of earlier releases were
+made by ECO flows on the frozen partition: the squelch ECO
+(``runs/09_squelch_eco.rst``), the metal-only attempt
+(``runs/13_metal_eco.rst``) and the all-layer release ECO
+(``runs/14_release_eco.rst``). Their scripts, patches and sign-off
+configurations stay in the tree and build at commit ``41eb8ac``.
 
 128 MHz grade
 =============
 
-The grade is the released function laid out again for a sample clock of
-128 MHz (7.8125 ns), 10/9 of 115.2 MHz, which carries 2.667 Msym/s per
-carrier at six carriers a partition. The function is release 1.2's: the RTL
-frozen at ``92e4d5f`` with ``eco/01_squelch_rtl.patch`` and
-``eco/02_squelch_release.patch``, as ``make eco-metal-src`` writes it,
-synthesized whole at the grade's period, so the squelch and its release are
-ordinary logic here. No RTL change is planned, and none was needed (see
-Paths below). Every latency that the specification states, the 8-cycle
-skirt budget among them, counts in cycles and is unchanged. The levels are
-``str_partition_g128`` and ``str_top_g128``, with the clocks, modes and
-port prefixes of the released block. ``rtl/``, both patches and every 1.x
-configuration and layout stay as they are.
+The grade is release 1.2 laid out again for a sample clock of 128 MHz
+(7.8125 ns), 10/9 of 115.2 MHz, which carries 2.667 Msym/s per carrier at
+six carriers a partition. It carries release 1.2's function, not the one
+this specification describes: the RTL frozen at ``92e4d5f`` with
+``eco/01_squelch_rtl.patch`` and ``eco/02_squelch_release.patch``,
+synthesized whole at the grade's period. It is built and signed off at
+commit ``41eb8ac``, where the make targets and configurations named in
+this section run, and in this section the released block is release
+1.2. Every latency in cycles, the 8-cycle skirt budget among them, is that
+of release 1.2. The levels are ``str_partition_g128`` and
+``str_top_g128``, with the clocks, modes and port prefixes of the released
+block.
 
 Budgets and margins
 -------------------
@@ -1631,9 +1456,7 @@ partition's core, and so miss the specification's starting utilization of
 synthesis at the tool's highest effort gives the same area as at high.
 The floorplan check holds the grade to 55% and reports the figure. Spares
 follow the released rule (8 x 4 groups in the partition,
-20 along each logic band at the top). The hooks change nothing for the
-released levels: with them in place, ``make`` rebuilt all 63 of 1.x's
-netlists, layouts, views and GDS byte for byte.
+20 along each logic band at the top).
 
 Sign-off keeps the released layouts' ports, pins, pin order and outline
 through ``[frozen]``. Flat timing on the grade pair, its failing inputs at
