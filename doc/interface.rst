@@ -351,12 +351,6 @@ writes. Writes to read-only words are ignored.
 Carriers numbered 4C and above, when C is below 8, read as 0 and ignore
 writes. Register contents on ``clk`` reset with ``rst_n``.
 
-``SQUELCH`` and ``SQUELCH_STATE`` exist from the squelch ECO on (release
-1.0). In the frozen design before it they read as 0 and ignore writes, which
-is the behavior with every ``length`` at 0. Release 1.2 released a squelched
-carrier only at half the threshold. The function described here releases
-it at the threshold (Squelch below).
-
 Squelch
 -------
 
@@ -368,11 +362,11 @@ inside the partition or across a partition edge, until an on-time symbol
 whose ``|rate|`` is not above the threshold ends the squelch. That symbol
 clears the count, and the carrier's next on-time symbol sends its words
 again. At a threshold of 100 and a length of 2, for example, a squelched
-carrier is released by a symbol at ``|rate|`` 80. Words already sent are still subtracted, and where no word was sent a
-neighbor subtracts nothing on that side, so its soft values change, and
-through the skirts that it sends back, those of the squelched carrier can
-change too. A coarse-timing load
-of the carrier clears the count and the squelch. The exact rules, with the
+carrier is released by a symbol at ``|rate|`` 80. Words already sent are
+still subtracted, and where no word was sent a neighbor subtracts nothing
+on that side, so its soft values change, and through the skirts that it
+sends back, those of the squelched carrier can change too. A coarse-timing
+load of the carrier clears the count and the squelch. The exact rules, with the
 cycles at which each event acts, are in *Whitethroat-STR design
 specification*, Squelch.
 
