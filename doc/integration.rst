@@ -119,7 +119,7 @@ the symbol period by about 1% before the count starts.
 A squelched carrier is released by its first on-time symbol whose rate is
 not above the threshold, and its next on-time symbol sends skirts again, so
 a rate that hovers at the threshold can engage and release the squelch
-often. Release 1.2 released only at half the threshold.
+often.
 
 Test
 ====
@@ -137,11 +137,11 @@ the shift period at each port for the tester.
    * - chains
      - flops each
      - clock
-   * - 0, 1 of each partition (0, 1, 4, 5, 8, 9, 12, 13)
-     - 974
-     - ``clk``
-   * - 2, 3 of each partition (2, 3, 6, 7, 10, 11, 14, 15)
+   * - 0, 2 of each partition (0, 2, 4, 6, 8, 10, 12, 14)
      - 975
+     - ``clk``
+   * - 1, 3 of each partition (1, 3, 5, 7, 9, 11, 13, 15)
+     - 976
      - ``clk``
    * - 16, 17
      - 1,877
@@ -150,14 +150,12 @@ the shift period at each port for the tester.
      - 1,876
      - ``clk``
    * - 19
-     - 86
+     - 90
      - ``clk_reg``
 
-The partition chains were 931 flops long before the squelch ECO, which
-added 43, 43, 44 and 44 flops at their ends. The lengths come from the
-layout logs of the ECO stage and the top's placement, and ``make
-own-checks-eco`` shifts a pattern through every chain of the final
-netlists.
+The lengths are those that the stitching reports in the placement logs of
+the partition and the top. ``make own-checks`` reads them there and shifts
+a pattern through every chain of the placed netlists of both levels.
 
 Power
 =====
@@ -170,18 +168,27 @@ straps within the chip's own share.
 128 MHz grade
 =============
 
-Release 1.3 adds a grade of the same block for a sample clock of 128 MHz
-(7.8125 ns), 10/9 of 115.2 MHz, which carries 2.667 Msym/s per carrier at
-six carriers a partition (*Whitethroat-STR design specification*, 128 MHz
-grade). It does what release 1.2 does, squelch and release at half the
-threshold included, and drops into the same chip floorplan.
+The 128 MHz grade is release 1.2 laid out again for a sample clock of
+128 MHz (7.8125 ns), 10/9 of 115.2 MHz, which carries 2.667 Msym/s per
+carrier at six carriers a partition (*Whitethroat-STR design
+specification*, 128 MHz grade). It carries release 1.2's function, and its
+layouts, views and sign-off are built at commit ``41eb8ac``. It drops into
+the same chip floorplan as the released block. Software sees two
+differences from the released block: the loop filter's gain terms are
+floor shifts, so a weak carrier settles off the symbol centre, and a
+squelched carrier is released only by a symbol whose ``|rate|`` is at most
+``threshold >> 1``. Nor are the register port's and the response table's
+reset races mended in the grade: a reset asserted while a register access
+is in flight, or ``rst_n`` while a table write waits, can corrupt the
+access or a table word. A chip that uses the grade should therefore assert
+a reset only while no register access is in flight.
 
 What is the same as release 1.2:
 
 * the top's and the partition's outlines (3,401.52 x 2,676.24 um and
   1,685.76 x 842.94 um), every pin, its layer, place and order, the
   macros' places and the power grid; sign-off's ``[frozen]`` table holds
-  ports, pins, pin order and outline against the released layouts, and
+  ports, pins, pin order and outline against release 1.2's layouts, and
   the floorplan checks compare rows, macros, blockages and the grid
   element by element;
 * the ports, their function, the registers and every latency in cycles,
@@ -209,8 +216,9 @@ What differs:
   1.2's in either top. The two-port memories are clocked one to three
   clock-tree levels ahead of their capture flops at both levels, so the
   grade's clock arrivals at a memory's pins differ from release 1.2's.
-* The views are in ``build/handoff_g128``, beside release 1.2's in
-  ``build/handoff``, under the same names (*Hand-off views*).
+* The views are written into ``build/handoff_g128`` at commit
+  ``41eb8ac``, under the same names as the released block's
+  (*Hand-off views*).
 
 Spare cells
 ===========
@@ -257,93 +265,16 @@ every input is on one of those nets and its output has no net. The cells
 and tie nets are dont_touch in the layout database, and the groups are
 fixed in place.
 
-To use spares, synthesize the change onto these cells only, and give each
-new gate the free spare of its cell nearest to the pins that it connects,
-by Manhattan distance, the lower name first on a tie. Then move the
-spare's inputs from the tie net to the logic nets, drive the new or cut
-nets from its output, and route only those nets with every other wire kept.
-No cell is added, moved or resized, so the base layers and the fill stay
-as they were, and the change costs a new set of metal and via masks only.
-A gate without a free spare within the reach is a sign that the change
-needs an all-layer ECO instead. A spare on a frozen net driven by an X1
-cell loads that net with its branch: the first change on the spares
-(``runs/13_metal_eco.rst``) found no spare near enough to the squelch's
-compare, whose operand drivers allowed under 250 um of new wire each.
-
-Release 1.2 therefore makes its change as an all-layer ECO on new cells
-(*Whitethroat-STR design specification*, Release ECO) and uses no spare.
-The partition's 346 spare gates that were free before it are free after
-it, by the plan's rule, and the other 134 lie under wires as before. The
-top's layout is the one laid out with its spares and is unchanged. The
-free spares of the released partition by group, with row 0 at the south
-edge and column 0 at the west (from the list that ``make
-check-release-spares`` writes):
-
-.. list-table::
-   :header-rows: 1
-
-   * - row
-     - c0
-     - c1
-     - c2
-     - c3
-     - c4
-     - c5
-     - c6
-     - c7
-   * - r3
-     - 11
-     - 13
-     - 12
-     - 13
-     - 12
-     - 12
-     - 15
-     - 15
-   * - r2
-     - 14
-     - 12
-     - 9
-     - 13
-     - 6
-     - 11
-     - 11
-     - 13
-   * - r1
-     - 4
-     - 12
-     - 14
-     - 14
-     - 9
-     - 6
-     - 8
-     - 7
-   * - r0
-     - 11
-     - 9
-     - 10
-     - 11
-     - 9
-     - 10
-     - 11
-     - 9
-
-By cell they are 50 ``inv_1``, 22 ``buf_2``, 55 ``nand2_1``, 47
-``nor2_1``, 26 ``a21oi_1``, 27 ``o21ai_1``, 25 ``xor2_1``, 24 ``xnor2_1``
-and 70 ``mux2_1``.
-
-Of the 346, 217 have every pin 0.3 um clear of other nets' wires on Metal1
-and Metal2. The others are free by the rule but have a kept wire close
-beside a pin, and a change that needs one of them should expect the
-router to find no access point there, as the release ECO did for one of
-its own new cells.
-
-The metal-only version of the change (``build/str_partition_metal`` and
-``build/str_top_metal``) is not signed off and is not released. It delays
-the squelch's clock subtree by 0.67 ns at the slow corner and 0.25 ns at
-the fast one on two spare buffers, so its views give the squelch's
-registers, and the ``scan_out`` ports that some of them end, that much
-more clock-to-output than the squelch ECO's partition.
+A change on the spares is synthesized onto these cells only, each new gate
+takes a free spare of its cell near the pins that it connects, and only
+the changed nets are routed again with every other wire kept, so the
+change costs a new set of metal and via masks only. The reach of a group
+holds for paths of typical slack. A change on logic with little slack,
+whose X1 drivers cannot take a long branch, should be planned as an
+all-layer change: the one change tried on the spares, on the squelch's
+compare, found no spare near enough and did not sign off
+(``runs/13_metal_eco.rst``). No change has used the released layouts'
+spares, and their free spares have not been counted.
 
 Hand-off views
 ==============
@@ -359,24 +290,20 @@ fails when a view is missing or empty, when a file in the folder is not in
 the ``MANIFEST``, and when an SDC file's head gives the clock arrivals of
 another corner than its name.
 
-``make handoff`` takes the layouts of release 1.2, the release ECO's
-partition and the top re-assembled with it (``build/str_partition_release``
-and ``build/str_top_release``). The metal-only layouts are not signed off
-and are not handed off.
+``make handoff`` takes the released layouts, ``build/str_partition/layout``
+and ``build/str_top/layout``.
 
-The 128 MHz grade is handed off beside it. ``make handoff`` also writes
-the grade's views into ``build/handoff_g128`` from its layouts
-(``build/str_partition_g128/layout`` and ``build/str_top_g128/layout``,
-runs ``str_partition_g128`` and ``str_top_g128``), and ``make
-handoff-g128`` writes that folder alone. It holds the same 31 files under
-the same names, with a ``MANIFEST`` of its own, and every file gets the
-same checks. The functional SDC files, the top's Liberty files and the
-budgets come from the grade's constraints
-(``constraints/str_partition_g128.func.sdc`` and
-``constraints/str_top_g128.func.sdc``), and the shift files from the
-released shift constraints, which the grade shares. Keep the two folders
-apart: a file of one release timed on the other's layout is wrong (see
-the failing inputs below), even though the names and ports are the same.
+The 128 MHz grade's hand-off runs at commit ``41eb8ac``: there ``make
+handoff`` also writes the grade's views into ``build/handoff_g128`` from
+its layouts (runs ``str_partition_g128`` and ``str_top_g128``), and
+``make handoff-g128`` writes that folder alone. It holds the same 31 files
+under the same names, with a ``MANIFEST`` of its own, and every file gets
+the same checks. Its functional SDC files, the top's Liberty files and the
+budgets come from the grade's constraints, and its shift files from the
+shift constraints that it shares with release 1.2. Keep the grade's views
+apart from the released block's: a file of one timed on the other's layout
+is wrong (see the failing inputs below), even though the names and ports
+are the same.
 
 .. list-table::
    :header-rows: 1
@@ -423,26 +350,21 @@ the failing inputs below), even though the names and ports are the same.
        budgets below)
 
 ``CORNER`` is ``slow``, ``typ`` or ``fast`` and ``MODE`` is ``func`` or
-``shift``. The hand-off takes the layouts from
-``build/str_partition_release/layout`` and ``build/str_top_release/layout``,
-which ``HANDOFF_PARTITION_LAYOUT`` and ``HANDOFF_TOP_LAYOUT`` name at the
-top of ``flow/handoff.mk``. To hand off other layouts, such as those of the
-squelch ECO in ``build/str_partition_eco/layout`` and
-``build/str_top_eco/layout``, change those two lines or give both on
-make's command line. Every view, the SDC files and budgets included, is
-then made again from them. A layout folder does not record its run or
+``shift``. ``HANDOFF_PARTITION_LAYOUT`` and ``HANDOFF_TOP_LAYOUT`` at the
+top of ``flow/handoff.mk`` name the layout folders. To hand off other
+layouts, change those two lines or give both on make's command line. Every
+view, the SDC files and budgets included, is then made again from them. A layout folder does not record its run or
 commit, so ``HANDOFF_PARTITION_RUN``, ``HANDOFF_TOP_RUN``,
 ``HANDOFF_PARTITION_COMMIT`` and ``HANDOFF_TOP_COMMIT`` give them for the
 ``MANIFEST``. The run names default to the layout folders' parents
-(``str_partition_release``) and the commits to the checkout's. The
+(``str_partition``) and the commits to the checkout's. The
 constraints of each level and mode are settings too
 (``HANDOFF_PARTITION_FUNC_SDC``, ``HANDOFF_PARTITION_SHIFT_SDC``,
 ``HANDOFF_TOP_FUNC_SDC`` and ``HANDOFF_TOP_SHIFT_SDC``), the released files
 by default. ``make handoff`` fails unless they are the files that the
 levels' sign-off configurations name for each mode
 (``HANDOFF_PARTITION_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF``, by default
-``signoff/RUN.toml``). Settings given on make's command line apply to
-``build/handoff`` only. The grade's are fixed in ``flow/handoff.mk``.
+``signoff/RUN.toml``).
 
 A chip that places the block as a hard macro takes the top's own views:
 the abstract ``str_top.lef`` and the Liberty files ``str_top_slow.lib``,
@@ -473,7 +395,7 @@ These views are estimates where they rest on the partition's abstract.
 The arcs of scan chains 0 to 15, which run through the partitions, and
 every path between the top and a partition are timed through the
 partition's Liberty file. Paths inside a partition appear only as that
-file gives them. ``make flat-timing-release`` times both levels together, and
+file gives them. ``make flat-timing`` times both levels together, and
 the hand-off holds the netlists and SPEF that a chip needs to do the same.
 
 ``make handoff`` on release 1.1's layouts (runs ``squelch-p3`` and
@@ -561,7 +483,8 @@ the arrival values and the run.
      - setup and hold at the fast corner, where hold is signed off
 
 Use each file at its own corner only. The clock arrives earlier at faster
-corners. The late arrival at the reference register is 1.315 ns at the
+corners. On release 1.1's layouts (runs ``squelch-p3`` and ``squelch-t2``)
+the late arrival at the reference register is 1.315 ns at the
 slow corner and 0.537 ns at the fast one in the partition, and 2.535 ns
 and 1.113 ns at the top, so a file timed at another corner is wrong by up
 to 0.78 ns and 1.42 ns, in setup and in hold. The slow file timed at the
@@ -687,10 +610,11 @@ Sign-off times the slow and fast corners only, so no sign-off figure
 stands beside the typical files. Like the others, they are held to the
 project's constraints at their own corner in the flow's timer.
 
-For the grade, ``make handoff-faults`` makes the same eight inputs from the
-grade's own files and times them on the grade's layout, and adds release
-1.2's slow functional file (``build/handoff/str_partition_slow.func.sdc``,
-at 8.68 ns) timed on the grade's partition at the slow corner. On the
+At commit ``41eb8ac``, ``make handoff-faults`` also makes the same eight
+inputs from the grade's own files and times them on the grade's layout,
+and adds release 1.2's slow functional file
+(``build/handoff/str_partition_slow.func.sdc``, at 8.68 ns) timed on the
+grade's partition at the slow corner. On the
 grade's layouts (runs ``str_partition_g128`` and ``str_top_g128``), that
 file gave the partition +0.665 ns of worst setup slack where the grade's
 own constraints give +0.382 ns,
@@ -699,9 +623,9 @@ Its slow file timed at the fast corner differed in 584 setup and 584 hold
 slacks, by up to 0.69 ns and 0.62 ns. These figures were read on the grade's build
 before its review fixes, and have not been read again on the recorded
 layouts (runs ``g128-p1``, ``g128-t1``). The view check's three cases also
-run on the grade's top views. For both releases, ``MANIFEST`` is not
-written when the levels' modes are swapped, since the constraints then
-differ from those of sign-off in all four modes.
+run on the grade's top views. ``MANIFEST`` is not written when the
+levels' modes are swapped, since the constraints then differ from those
+of sign-off in all four modes.
 
 Models behind the views
 =======================
@@ -710,22 +634,49 @@ The partition's Liberty files are abstracts of its routed layout, written
 by the layout tool one corner at a time from extracted parasitics. The
 top's timing at its own level, and everything the chip derives from those
 files, rests on them, so such figures are estimates until the chip is
-timed flat. Flat timing across both levels (``make flat-timing-release``) is
+timed flat. Flat timing across both levels (``make flat-timing``) is
 the project's own check of the levels together. The kit's SRAMs have
 Liberty at all three corners, so no figure rests on a typical-only model.
 The power of each partition instance at the top is taken from the
 partition's own run, on its own workload activity.
 
 Every step times the standard cells with the kit's own Liberty (revision
-0.1.4): layout, the views, flat timing, the stand-alone SDC and, since
-release 1.1, sign-off, whose configuration names the kit's file at each of
-its three corners. Release 1.0 was signed off with the copy that comes
-with the flow scripts (0.1.3), which gave its top 0.16 ns more setup
-slack and 0.025 ns more hold slack than the kit's files
-(``runs/11_kit_liberty_and_top_hold.rst``).
+0.1.4): layout, the views, flat timing, the stand-alone SDC and sign-off,
+whose configuration names the kit's file at each of its three corners.
 
 Sign-off runs
 =============
+
+Two configurations are built at this commit, and ``make signoff`` runs
+both: ``signoff/str_partition.toml`` and ``signoff/str_top.toml``, the
+released pair, laid out from ``rtl/``. The others build and sign off at
+commit ``41eb8ac``, and their files stay in the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configurations
+     - what they build
+     - record
+   * - ``str_partition_eco``, ``str_top_eco``
+     - the squelch ECO on the frozen partition, and the top re-assembled
+       with it (release 1.1)
+     - ``runs/09_squelch_eco.rst``, ``runs/10_eco_wires.rst``
+   * - ``str_partition_metal``, ``str_top_metal``
+     - the metal-only version of release 1.2's change, not signed off and
+       not released
+     - ``runs/13_metal_eco.rst``
+   * - ``str_partition_release``, ``str_top_release``
+     - release 1.2's all-layer ECO, and the top re-assembled with it
+     - ``runs/14_release_eco.rst``
+   * - ``str_partition_g128``, ``str_top_g128``
+     - the 128 MHz grade, with release 1.2's function
+     - ``runs/15_g128.rst``
+
+The runs below were made at earlier commits. A run of
+``signoff/str_partition.toml`` or ``signoff/str_top.toml`` among them
+signed off the layout that the configuration built then, from the frozen
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -742,7 +693,7 @@ Sign-off runs
        ``signoff/str_top_release.toml``
      - the release at half the threshold as an all-layer ECO on
        ``spare-e1``'s partition, and the top re-assembled with it, SIGNOFF
-       PASS; the released design (release 1.2, ``runs/14_release_eco.rst``)
+       PASS; release 1.2 (``runs/14_release_eco.rst``)
    * - ``release-p1``
      - ``signoff/str_partition_release.toml``
      - the release ECO's first build, before its review, SIGNOFF PASS
@@ -777,8 +728,7 @@ Sign-off runs
        kept, SIGNOFF PASS (release 1.1)
    * - ``squelch-t2``
      - ``signoff/str_top_eco.toml``
-     - ``record-t4`` re-assembled with it, the released design (release
-       1.1)
+     - ``record-t4`` re-assembled with it, release 1.1
    * - ``clean-4``
      - all four, by ``make signoff`` from a clean checkout
      - release 1.1 rebuilt, all four SIGNOFF PASS
