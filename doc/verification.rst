@@ -11,9 +11,14 @@ setup, expected symbols in output order, register reads afterwards), and
 end-to-end run at six carriers.
 
 The testbench ``tb/str_tb.sv`` was written from the specification and the
-interface alone. It drives the top, checks every symbol bit for bit and in
-order, checks the register handshake's rules and the port rules, and ends
-each run with ``BENCH PASS`` or ``BENCH FAIL``. Every run has a watchdog.
+interface alone, and its squelch and release patches
+(``eco/02_squelch_bench.patch``, ``eco/03_release_bench.patch``) by someone
+other than the RTL's author. ``make bench-src`` applies both to a copy in
+``build/bench``, and that bench runs on ``rtl/`` through the sign-off
+configurations ``str_partition`` and ``str_top``. It drives the top, checks
+every symbol bit for bit and in order, checks the register handshake's
+rules and the port rules, and ends each run with ``BENCH PASS`` or
+``BENCH FAIL``. Every run has a watchdog.
 
 Runs
 ====
@@ -50,15 +55,20 @@ Runs
        shortest estimator window
    * - ``rst_n``
      - the sample-domain reset in mid-traffic with a register read and a
-       write in flight, and an access right after it ends (DR-7)
+       write in flight, and an access right after it ends (DR-7); then in
+       mid-squelch with a read in the first cycle after the reset
    * - ``rst_reg``
      - the register-domain reset in mid-access during traffic, and an
-       acknowledge that must survive ``rst_n`` (R2-5). Its traffic is the
-       ``clamp`` case (``+case=clamp``), in which the loop filter's
-       proportional term clamps
+       acknowledge that must survive ``rst_n`` (R2-5), then in mid-squelch
+       as for ``rst_n``. Its traffic is the ``clamp`` case
+       (``+case=clamp``), in which the loop filter's proportional term
+       clamps
    * - ``short``
      - bursts shorter than the window, bursts cut by the next load, and
        bursts driven into clipping so soft values saturate
+   * - ``release``
+     - the squelch and its release at the threshold, and the loop's
+       rounding (Squelch, Squelch release and loop rounding below)
 
 The partition is tested where it stands, through this bench, with all four
 instances exercised.
@@ -69,20 +79,25 @@ allow a job in its slot starts one, so no job waits on a neighbor (DR-1);
 the symbol reservation stays in range; the local skirt queue never holds
 more than two words (see Skirt queue depth below).
 
-Sign-off allows the bench twelve runs. The frozen design uses eleven, and
-the squelch ECO the twelfth (Squelch ECO below), so a new case goes into a
-run whose test works with any traffic. ``rst_reg`` is such a run, because a reset of the register domain
-leaves the sample traffic alone. It runs ``clamp`` in place of
-``neighbors``, which keeps its own run.
+Sign-off allows the bench twelve runs, and the table above uses all of
+them, so a new case goes into a run whose test works with any traffic.
+``rst_reg`` is such a run, because a reset of the register domain leaves
+the sample traffic alone. It runs ``clamp`` in place of ``neighbors``,
+which keeps its own run, and ``release`` takes its cases as a list.
+
+``make test`` runs the model's tests beside sign-off's ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants`` groups of
+``str_partition`` and ``str_top``, then ``make release-mutants``, the reset
+races with their faults and the register latency with its fault (below).
 
 Results
 =======
 
-On commit ``c97f5c3`` all eleven runs pass at both levels (sign-off's
-``bench`` group, ``--only lock,design,bench``), and the workload measures
-2.0003 cycles per symbol against the goal of 2.02. Coverage and mutants
-come from sign-off's ``coverage`` and ``mutants`` groups on the same
-commit. The mutants run took 224 s for the partition and 453 s for the top
+Coverage and mutants come from sign-off's ``coverage`` and ``mutants``
+groups. The figures below were taken on commit ``c97f5c3``, on the frozen
+RTL without the squelch, where all eleven runs of the time passed at both
+levels and the workload measured 2.0003 cycles per symbol against the goal
+of 2.02. The mutants run took 224 s for the partition and 453 s for the top
 at 4 threads.
 
 .. list-table::
@@ -113,8 +128,12 @@ the ``overrun`` and ``cut`` counters at 65,535, the register port's
 handling of a request withdrawn before its acknowledge, and the test-mode
 arm of the reset synchronizer.
 
-Surviving mutant
-----------------
+Surviving mutants
+-----------------
+
+Sign-off's mutants left two that no input can show, one on the frozen RTL
+and one in the squelch. Both parts of the RTL are unchanged in ``rtl/``,
+so both stay listed.
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +144,16 @@ Surviving mutant
        (``str_skirt_writer``, partition draw, mutant 6)
      - Legal traffic never holds more than two words in the four-entry
        queue (Skirt queue depth below), so entries 2 and 3 are written but
-       never read. No legal input can show the mutant, so it stays listed.
+       never read. No legal input can show the mutant.
        The assertion ``assert_queue_occupancy`` holds the bound in every
        run.
+   * - bit 0 of the constant in ``value < MINIMUM`` inverted in the
+       squelch's clamp of the rate (``str_saturate`` as
+       ``u_squelch.u_rate``), so the test reads ``value < -2047``
+     - It differs from the original only at ``value`` = -2048, and there
+       both branches give -2048, the clamp's ``MINIMUM`` on one side and
+       ``value`` itself on the other. The sign-off analysis did not prove
+       it within its time.
 
 The loop filter's clamp of the proportional term, selected as for a gain
 above 2 while the gain is 0 to 2 (``str_loop_filter``, top draw, mutant 10),
@@ -243,9 +269,9 @@ the skirt writer checks ``queue_count <= 2`` in every cycle of every run at
 both levels, and all runs pass with it. To see it fail, its bound was cut to
 1 in a copy of the RTL outside the repository: the ``workload`` run then
 stops on the assertion in partition 3 at 152,425 ns. The assertion changes
-no logic, and the synthesized partition netlist is byte for byte the one of
-the frozen RTL. The unused entries are an area cost, given in the plan's
-Size section.
+no logic: with it, at commit ``c97f5c3``, the synthesized partition netlist
+was byte for byte the one of the frozen RTL. The unused entries are an
+area cost, given in the plan's Size section.
 
 Reset races
 ===========
@@ -353,96 +379,38 @@ caught, in 8 s for the whole target:
 In the ``table_write`` case the relay is idle at E, so lane 2 changes no
 input there. No lane asserts ``rst_reg_n`` a cycle before a launch edge.
 
-Squelch ECO
-===========
+Squelch
+=======
 
-The squelch was verified on the patched sources that ``make eco-src``
-writes, with a bench patch of its own (``eco/02_squelch_bench.patch``),
-written from the specification by someone other than the RTL's author.
-The reference model has the squelch, off by default, and every earlier
-case regenerates unchanged from it. Four generated cases cover the squelch
-(``tests/cases/README.rst``), and the bench uses its twelfth run for them:
+Four generated cases cover the squelch (``tests/cases/README.rst``). The
+``release`` run reads their traffic as ``squelch_half_levels``,
+``squelch_half_edges``, ``squelch_half_reprogram`` and
+``squelch_half_reset``, with expected outputs from the model's one rule:
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - case
      - what it shows
-   * - ``squelch``
-     - the cases ``squelch_levels``, ``squelch_edges`` and
-       ``squelch_reprogram`` in sequence with a reset between them:
-       thresholds 0, 2046, 2047, 2048 and 4095 against rates saturated at
-       both ends (SQ-1), lengths 0, 1, 2 and 255 and a count that saturates,
-       the shared target of SQ-2, squelched carriers at every partition edge
-       and at both ends of the design, ``SQUELCH`` written during traffic to
-       engage, release, shorten and turn off, loads that clear a squelch,
-       cut a burst or meet an update at one edge; then the bit masks and
-       read-only behavior of both words
-   * - ``rst_n``, ``rst_reg``
-     - as before, and in mid-squelch with a read in the first cycle after
-       the reset (``+squelch_case=squelch_reset``)
+   * - ``squelch_levels``, ``squelch_edges``, ``squelch_reprogram``
+     - thresholds 0, 2046, 2047, 2048 and 4095 against rates saturated at
+       both ends (SQ-1), lengths 0, 1, 2 and 255 and a count that
+       saturates, the shared target of SQ-2, squelched carriers at every
+       partition edge and at both ends of the design, ``SQUELCH`` written
+       during traffic to engage, release, shorten and turn off, loads that
+       clear a squelch, cut a burst or meet an update at one edge; then the
+       bit masks and read-only behavior of both words
+   * - ``squelch_reset``
+     - each reset in mid-squelch, with a read in the first cycle after it,
+       in the ``rst_n`` and ``rst_reg`` runs
 
 Every symbol and every ``SQUELCH_STATE`` read is compared with the model
 bit for bit. Accesses during traffic are placed where the carrier has no
 update and no load within the window in which the register port's crossing
 can land them, so the outcome does not depend on the crossing. The bench
-also fails if an acknowledge comes later than that window. On the frozen
-design the eleven earlier runs pass and the ``squelch`` run fails at its
-first ``SQUELCH`` read-back, which shows that it tests the new logic.
-
-Results of the whole sign-off run of the ECO'd partition (``squelch-p1``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - ECO'd partition
-   * - bench
-     - all 12 runs pass, 2.0003 cycles per symbol
-   * - lines covered
-     - 99.7%
-   * - branches covered
-     - 99.0%
-   * - mutants caught, all modules (bar 26 of 30)
-     - 28 of 30
-   * - mutants caught, control logic (bar 14 of 20)
-     - 20 of 20
-
-Two mutants survive. One is the skirt queue's entry (above). The other is
-in the squelch's clamp of the rate (``str_saturate`` as ``u_squelch.u_rate``):
-bit 0 of the constant in ``value < MINIMUM`` is inverted, so the test reads
-``value < -2047``. That differs from the original only at ``value`` =
--2048, and there both branches give -2048, the clamp's ``MINIMUM`` on one
-side and ``value`` itself on the other. No input can show it, and it stays
-listed; the sign-off analysis did not prove it within its time. With two
-other seeds every mutant drawn in ``str_squelch`` was caught.
-
-Frozen wires
-------------
-
-The ECO may change the wires of the frozen nets whose pins it changes, and
-no others. The stage writes the names of the nets it touched
-(``6_eco_touched.txt``), and ``scripts/eco_wiring.py compare`` then
-compares the wire of every net of the frozen DEF with the ECO's DEF, path
-by path. It lists each net whose wire changed, touched or not, in
-``6_eco_wires.rpt``, puts a summary line in the stage's output and fails
-the stage when an untouched net is among them. A net whose paths are only
-written in another order counts as unchanged. ``make check-eco-wires``
-runs the same comparison on the DEF as built, as part of
-``make own-checks-eco``.
-
-``make eco-wires-fault`` shows the check failing: it moves the first point
-of ``net2687``, an untouched reset net, by one Metal2 pitch in a copy of
-the ECO's DEF, and the comparison must fail naming exactly that net. Run
-on the layout of ``squelch-p1``, whose router had detoured untouched
-nets, the comparison fails on 23 of them. ``tests/test_eco_wiring.py``
-checks the comparison and the splice on small DEF files.
-
-In ``squelch-p2`` (``runs/10_eco_wires.rst``) the ECO touched 107 frozen
-nets, exactly those 107 have new wires, and no untouched frozen net moved.
-The comparison does not judge the new nets' wires, which sign-off's
-``routing`` and ``drc`` checks cover, nor coupling onto kept wires from new
-ones beside them, which the extracted timing includes.
+also fails if an acknowledge comes later than that window. Run on the RTL
+without the squelch, these cases fail at their first ``SQUELCH``
+read-back.
 
 Squelch release and loop rounding
 =================================
@@ -455,11 +423,10 @@ bench that ``make bench-src`` writes (the locked bench with the squelch and
 release bench patches). The model has the one rule, and every case's
 expected outputs are generated with it.
 
-Sign-off allows twelve runs, so the ``release`` run takes its cases as a
-list: ``squelch_half_levels``, ``squelch_half_edges`` and
-``squelch_half_reprogram`` (the squelch cases' traffic under the names that
-the run reads), every ``squelch_release`` case, ``squelch_run_limit`` and
-``weak_qpsk``, with a reset between them. The ``rst_n`` and ``rst_reg`` runs
+The ``release`` run takes its cases as a list: ``squelch_half_levels``,
+``squelch_half_edges`` and ``squelch_half_reprogram`` (Squelch above),
+every ``squelch_release`` case, ``squelch_run_limit`` and ``weak_qpsk``,
+with a reset between them. The ``rst_n`` and ``rst_reg`` runs
 take ``+squelch_case=squelch_half_reset,squelch_release_reset``.
 
 .. list-table::
@@ -568,126 +535,81 @@ The generator runs the same models of these faults against the cases meant
 for them and refuses a case that they do not change
 (``tests/cases/README.rst``, Release cases).
 
-Release 1.2's ECO configurations
---------------------------------
+Register latency
+================
 
-The metal-only and all-layer ECO configurations of release 1.2
-(``str_partition_metal``, ``str_partition_release`` and their tops) build
-the squelch patches' sources with the release at half the threshold and
-the floor shifts. Their bench reads the cases in ``tests/cases``, whose
-expected outputs are now those of the released function, so it cannot pass
-on them, and it has not been run since. The figures below were taken on
-those configurations before the change.
+The register latency bench (``tests/reg_latency/``, ``make reg-latency``)
+holds every register access to the bound of *Whitethroat-STR interface*,
+Register port, under sample traffic. It runs the top's RTL with the samples
+of the ``workload`` and ``allstart`` cases and makes accesses of the four
+kinds of the interface's table in traffic: words that the top answers
+itself, words relayed to a partition (per-carrier words and ``CONTROL``
+writes), ``TABLE`` writes and ``TABLE`` reads. The host changes its inputs
+at a random delay after the ``clk_reg`` edge, from 0.02 to 9 ns, half of
+the time within 1 ns.
 
-Results of ``signoff run signoff/str_partition_metal.toml --only
-lock,design,bench,coverage,mutants`` and the same for
-``str_top_metal.toml``, on the commit that adds these cases:
+RTL simulation always captures a synchronizer's input at the first edge,
+so the bench holds each latency one cycle of ``clk_reg`` and one of
+``clk`` below the interface's bound, which allows one late cycle at each of
+the two synchronizers. A probe on every response table records each wait
+of a register access for the regenerator and the longest run of
+back-to-back regenerator reads. A run fails when an access goes over its
+bound, a kind has fewer than 50 accesses in traffic, no table access
+waited, or the regenerator reads the table more than 2C cycles in a row,
+which is the premise of the ``TABLE`` bounds.
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - metal-only ECO, partition
-     - metal-only ECO, top
-   * - bench
-     - all 12 runs pass, 2.0003 cycles per symbol
-     - all 12 runs pass, 2.0003 cycles per symbol
-   * - lines covered
-     - 99.7% (781 of 783)
-     - 99.6% (1,315 of 1,320)
-   * - branches covered
-     - 99.0% (296 of 299)
-     - 99.0% (481 of 486)
-   * - mutants caught, all modules (bar 26 of 30)
-     - 28 of 30
-     - 30 of 30
-   * - mutants caught, control logic (bar 14 of 20)
-     - 20 of 20
-     - 20 of 20
-   * - time at 4 threads
-     - 357 s
-     - 512 s
-
-The partition's two survivors are those of the squelch ECO (above): the
-skirt queue's unused entry and the clamp constant that no input can show.
-Both ran on the squelch ECO's partition too, so they are not results of
-the change. The squelch ECO's own bench, ``signoff/str_partition_eco.toml``
-with ``--only lock,design,bench``, still passes all twelve runs on its
-unchanged sources (35 s for the bench check).
-
-``make test`` runs both metal-only ECO configurations with coverage and
-mutants and then ``make release-mutants``. One whole ``make test`` at 4
-threads took 1,645 s: the model tests 194 s, the frozen partition 218 s
-and top 389 s, the squelch ECO's bench 31 s, the metal-only ECO's
-partition 315 s and top 473 s, and the release mutants about 25 s. The
-additions of release 1.2 come to about 900 s of that (the model tests had
-taken about 110 s before the new cases), so CI, which also places the
-partition and runs equivalence and the early checks, now runs well past
-its aim of 20 minutes.
-
-CI has therefore run the metal-only configurations with ``--only
-lock,design,bench`` since: their coverage and sign-off mutants run in
-``make signoff``'s whole runs of ``str_partition_metal`` and
-``str_top_metal``, and the hand-written mutants of the release rule stay
-in ``make test``. On those timings this takes about 550 s off ``make
-test``. ``.ci/run`` on a fresh clone of commit ``ee965de``, with an empty
-``HOME``, then passed in 1,039 s, while two sign-off runs shared the
-machine.
-
-The metal-only and the all-layer release ECO share the RTL with both
-patches, so CI now runs the bench once on it, through the release pair's
-configurations (``--only lock,design,bench``), and gives the metal-only
-pair its lock and design checks alone.
-
-Release ECO checks
-------------------
-
-The all-layer release ECO (design specification, Release ECO) is checked
-in its own stage, and each check has a failing input:
+``make reg-latency`` runs both cases with four host seeds, eight runs in
+all, and fails if any of them fails. ``make reg-latency-fault`` takes one
+``clk`` cycle off every bound (``+lower=1``) and must see the workload
+fail with register accesses over the bound. On commit ``b37c87a`` all
+eight runs pass, and the fault run fails on 56 register accesses of the
+workload. The longest latencies over the eight runs were:
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - what it holds
-     - failing input
-   * - ``make check-release``
-     - setup through the new cells not negative at the slow corner, hold
-       at least 0.1 ns at the fast corner, on the ECO's extracted wires;
-       every new cell in the ECO region; every input buffer within 30 um
-       of its driver
-     - ``make release-check-fault``: each limit set past the layout
-       (setup floor 5 ns, hold margin 2 ns, a region of 10 um, a reach of
-       1 um) must fail, naming it
-   * - ``make check-release-wires``
-     - no wire of the start layout changed but those of the 31 nets whose
-       pins the ECO changed
-     - ``make release-wires-fault``: ``net2687`` moved one Metal2 pitch
-   * - ``make check-release-cone``
-     - the six ``squelched`` registers of the final netlist follow the
-       release rule on 32,768 random runs with seed 2 (the port search
-       uses seed 1 and 8,192)
-     - ``make metal-cone-fault``: the start netlist, on the release 1.1
-       rule, fails naming all six
-   * - ``make check-release-spares``
-     - the spares free by the plan's rule are the same before and after
-     - ``make release-spares-fault``: one free spare wired, and another
-       crossed by a Metal2 wire of a new net, each named alone
+   * - access
+     - longest (ns)
+     - bound in simulation (ns)
+     - interface's bound (ns)
+   * - words the top answers
+     - 159.98
+     - 163.40
+     - 192.1
+   * - relayed words
+     - 179.98
+     - 198.12
+     - 226.8
+   * - ``TABLE`` write
+     - 299.87
+     - 310.96
+     - 339.6
+   * - ``TABLE`` read
+     - 318.36
+     - 328.32
+     - 357.0
 
-In the review the cone check, then on seed 1 and 8,192 runs, was probed
-with 301 hand-made mutations of the first build's netlist (run
-``release-p1``: 51 cells swapped, 250 pins stuck or bits rewired), judged
-against an exhaustive model of the patch, and caught every one. Sign-off's
-``equiv`` proves the layout against the partition synthesized from both
-patches.
+``allstart`` reaches table waits of 12 cycles and runs of 12 regenerator
+reads, the largest that C = 6 allows, and the workload 10 and 10.
 
 Netlist runs
 ============
 
-Both whole sign-off runs (``route-p2``, ``route-t2``) simulate the bench on
-the synthesized and routed netlists (``gatesim``), and both pass. The
-project's own runs on the final netlists, ``make own-checks``, also pass:
-the scan shift bench gives every one of the 20 chains exactly its stitched
-length, and in the four-state run no control output of either level is
-unknown after reset. ``make own-checks-faults`` shows each of these benches
-failing on a netlist with one fault put in.
+Sign-off's ``gatesim`` simulates the bench on the synthesized and routed
+netlists of both levels. The project's own runs on the placed netlists,
+``make own-checks``, shift a pattern through every one of the 20 chains
+and require exactly its stitched length, and in a four-state run from
+reset require that no control output of either level is unknown. ``make
+own-checks-faults`` shows each of these benches failing on a netlist with
+one fault put in.
+
+Earlier releases
+================
+
+The ECO configurations of releases 1.0 to 1.2 and the 128 MHz grade, with
+their benches, the squelch ECO's frozen-wire check and the release ECO's
+own checks, build and run at commit ``41eb8ac`` (``runs/09_squelch_eco.rst``,
+``runs/10_eco_wires.rst``, ``runs/13_metal_eco.rst``,
+``runs/14_release_eco.rst``, ``runs/15_g128.rst``). Their bench cannot pass
+on the cases in ``tests/cases`` at later commits, since those cases'
+expected outputs are now the released function's.
