@@ -3,9 +3,12 @@ Design review
 =============
 
 The plan was reviewed twice from the requirements and the plan alone. Each
-row gives the failing case that was shown, its severity, the fix now in
-*Whitethroat-STR design specification*, and the bench run or layout run that
-covers it. Bench runs are named by their ``+test`` argument.
+row gives the failing case that was shown, its severity, the fix or the
+reason for none, with the section of *Whitethroat-STR design
+specification* that holds it, and the bench run or layout run that covers
+it. Bench runs are named by their ``+test`` argument. The checks
+and runs of the ECO flows and of the 128 MHz grade that rows name build
+and run at commit ``41eb8ac``.
 
 First review
 ============
@@ -73,7 +76,7 @@ First review
        asserts at once is released, and the request level is cleared by a
        copy that asserts at a clock edge. The access is carried out after
        the reset (interface, Resets).
-     - ``rst_n``
+     - ``rst_n``; ``make reset-race`` (case ``finish``)
    * - DR-8
      - The skirt buffer does not fit upright in the partition, and turned
        by 90 degrees its Metal4 supply stripes cannot be reached.
@@ -192,9 +195,10 @@ registers, distances and slack.
        be exceeded.
      - medium
      - The squelch logic clamps the register to 12 bits again, so the
-       compared value is the written-back ``rate`` (Squelch ECO).
-     - ``squelch`` (case ``squelch_levels``): thresholds 0, 2046, 2047,
-       2048 and 4095 with the rate saturated both ways
+       compared value is the written-back ``rate`` (Squelch, Logic).
+     - ``release`` (case ``squelch_half_levels``, the traffic of
+       ``squelch_levels``): thresholds 0, 2046, 2047, 2048 and 4095 with
+       the rate saturated both ways
    * - SQ-2
      - With a sender at rate -2048, two successive decisions aim at one
        neighbor position. The engaging job sends (checked in J+11,
@@ -205,7 +209,7 @@ registers, distances and slack.
      - A squelched job writes nothing, the buffer holds exactly the words
        sent, and the replace rule acts among those (Skirts of a squelched
        carrier).
-     - ``squelch`` (case ``squelch_levels``): shared target with the
+     - ``release`` (case ``squelch_half_levels``): shared target with the
        sender at -2048
    * - SQ-3
      - The interface said the squelched carrier's own symbols and loop are
@@ -215,28 +219,31 @@ registers, distances and slack.
      - medium
      - Reworded in both documents. The bench compares every symbol with
        the reference model, never with a run without the squelch.
-     - ``squelch``, every symbol against the model
+     - ``release``, every symbol against the model
    * - SQ-4
      - All 174 new flops at the end of chain 3 give chains of 931, 931,
        931 and 1,105, which breaks the rule that chains differ by one flop
        at most and lengthens the top's longest chain by 19%.
      - low
-     - The new flops are spread over the ends of the four chains, 43, 43,
-       44 and 44, and the scan-shift check reads the lengths from the ECO
-       stage's log (Squelch ECO).
-     - ``make own-checks-eco``: chains of 974, 974, 975 and 975 flops,
-       scan shift at both levels
+     - The ECO spread the new flops over the ends of the four chains, 43,
+       43, 44 and 44. In the released layouts, built from ``rtl/``, the
+       squelch's flops are stitched by location with the rest, into
+       chains of 975, 976, 975 and 976 flops.
+     - ``make own-checks``: scan shift at both levels against the lengths
+       in the placement logs
    * - SQ-5
      - 388 of the partition's 511 leaf clock nets already drive 8 sinks,
        and only 27 free leaf slots lie within 100 um of the region, so the
        new flops cannot hang on existing leaves within the fanout limit of
        8. Reset and scan enable have the same problem.
      - low
-     - A small clock subtree of about 22 leaf buffers under 3 branch
-       buffers, matched to the frozen registers' latency, and branches of
-       the reset and scan-enable trees (Squelch ECO).
+     - The ECO gave the new flops a small clock subtree of about 22 leaf
+       buffers under 3 branch buffers, matched to the frozen registers'
+       latency, and branches of the reset and scan-enable trees. In the
+       released layouts the squelch's flops are on the partition's own
+       trees, built with every other flop.
      - sign-off ``electrical`` and ``clocks`` of the ECO'd partition (run
-       ``squelch-p1``)
+       ``squelch-p1``) and of ``str_partition``
 
 Spare cells and release review
 ==============================
@@ -340,9 +347,10 @@ cases and ``make release-mutants`` are taken as recorded.
        ``_042_`` on ``spare_r3c7_inv0`` lies 271 um from the centre of its
        pins, where the plan's rule would have stopped the ECO.
      - medium
-     - Fixed in the plan (Floorplan, Spare cells): it states the
-       script's rule, weights, reach and model; the seed is fixed at 1 and
-       no longer chosen by routed slack.
+     - Fixed: the plan stated the script's rule, weights, reach and model,
+       and the seed is fixed at 1, no longer chosen by routed slack. The
+       script serves the metal-only flow, which builds at commit
+       ``41eb8ac``.
      - ``6_metal_spares.rpt`` and ``6_metal_mapping.tsv``. Not covered by
        a check.
    * - SR-6
@@ -366,10 +374,10 @@ cases and ``make release-mutants`` are taken as recorded.
        this corner.
      - low
      - Fixed in the bench. ``squelch_release_extreme`` writes threshold
-       4,095 to a squelched carrier whose next rate is -2,048, reads it
-       held, and reads it released after the next other rate. The release
-       mutant ``minimum_folded`` compares -2,048 as 2,047 and is caught by
-       that case alone.
+       4,095 to a squelched carrier whose next rate is -2,048. Under the
+       released rule, which releases at the threshold, that rate releases
+       it. The release mutant ``minimum_folded`` compares -2,048 as 2,047
+       and is caught, first by ``squelch_levels``.
      - ``squelch_release_extreme`` in the ``release`` run, ``make
        release-mutants``
 
