@@ -96,8 +96,139 @@ Program the response table and the per-carrier ``CTRL`` words while the
 carriers are idle, then start the sample stream. ``CONTROL.skirts`` may
 stay at its reset value of 1 once the table holds the responses of the
 channelizer's filter; with an empty table the cancellation subtracts
-nothing. The ``kp`` and ``ki`` reset values (0 and 5) are the gains the
-reference model locks with.
+nothing.
+
+The ``kp`` and ``ki`` reset values (0 and 5) and the reset
+``CONTROL.window`` of 32 samples lock every noiseless burst in the ranges
+below, and its decisions are right from symbol 400 on. The figures come
+from the reference model at C = 6, on bursts of about 590 symbols with
+random data and a random timing phase, raised-cosine pulses of roll-off
+0.35, no skirts and no noise. A level is the amplitude per axis of a QPSK
+symbol, and 8PSK is sent at the same power. A rate error is the symbol
+period's offset from exactly two samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constellation
+     - level per axis
+     - rate error
+     - bursts
+     - with any wrong decision
+     - right from symbol, worst burst
+   * - QPSK
+     - 300 to 2,000
+     - +-500 ppm
+     - 4,752
+     - 10
+     - 308
+   * - QPSK
+     - 1,024 to 2,000
+     - +-2,000 ppm
+     - 3,504
+     - 4
+     - 308
+   * - 8PSK
+     - 700 to 2,000
+     - +-500 ppm
+     - 3,408
+     - 29
+     - 363
+   * - 8PSK
+     - 1,024 to 2,000
+     - +-2,000 ppm
+     - 3,504
+     - 24
+     - 326
+
+Nearly every late burst is one that the estimator starts more than a
+quarter symbol off the centre (window table below). Weaker carriers follow a rate error poorly,
+because the integral term ``rnd(es, 5)`` is then mostly 0. QPSK at 150 and
+8PSK at 150 to 500 per axis had bursts that did not lock within 590 symbols
+at 100 to 500 ppm. Beyond 5,000 ppm (0.5% of the symbol period) few bursts
+locked at 1,024 per axis or below. At C = 8 (384 bursts at 1,024 and 2,000
+per axis, 0 and +-500 ppm) the worst QPSK burst was right from symbol 0 and
+the worst 8PSK burst from symbol 148, and 8PSK at 300 per axis again had
+bursts that did not lock.
+
+A shorter window starts more bursts near half a symbol off, where the
+Gardner detector has its unstable point. For 240 noiseless bursts of each
+kind at 1,024 per axis and no rate error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CONTROL.window``
+     - 8PSK started over a quarter symbol off
+     - 8PSK right only after symbol 60
+     - 8PSK, median / worst of those (symbol)
+     - QPSK right only after symbol 60
+     - QPSK, worst (symbol)
+   * - 2
+     - 100%
+     - 96%
+     - 278 / 591 (5 never)
+     - 48%
+     - 497
+   * - 3
+     - 88%
+     - 79%
+     - 308 / 592 (7 never)
+     - 30%
+     - 488
+   * - 4
+     - 35%
+     - 23%
+     - 251 / 591 (2 never)
+     - 8%
+     - 342
+   * - 5
+     - 30%
+     - 22%
+     - 256 / 482
+     - 7%
+     - 376
+   * - 6
+     - 35%
+     - 23%
+     - 273 / 487
+     - 5%
+     - 239
+   * - 7
+     - 26%
+     - 18%
+     - 268 / 516
+     - 4%
+     - 223
+   * - 8
+     - 27%
+     - 17%
+     - 255 / 476
+     - 5%
+     - 206
+   * - 16
+     - 8%
+     - 6%
+     - 285 / 427
+     - 2%
+     - 245
+   * - 24
+     - 2%
+     - 2%
+     - 278 / 443
+     - 1%
+     - 422
+   * - 32
+     - 0%
+     - 0%
+     - none / 55
+     - 0.4%
+     - 68
+
+A window of 32 samples is the smallest of those measured that keeps every
+burst right from symbol 400 on. Windows of 25 to 31 and above 32 were not
+measured. ``test_reset_gains_decide_right_from_bring_up_symbol`` in
+``tests/test_model.py`` checks the figure at 1,024 per axis and -500 ppm.
 
 The decoder must accept one symbol per cycle at peak. The average rate is
 one symbol every two cycles. A decoder that holds ``sym_ready`` low slows

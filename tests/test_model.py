@@ -224,6 +224,45 @@ def test_weak_qpsk_decisions_equal_the_symbols_sent():
     assert abs(offset) < 0.015
 
 
+
+# the reset gains' lock figure in the integration notes' Bring-up section
+BRING_UP_RIGHT_FROM = 400
+
+
+def point_index(value, psk8):
+    if not psk8:
+        return (value.real >= 0, value.imag >= 0)
+    return int(math.floor(np.angle(value) / (math.pi / 4))) % 8
+
+
+@pytest.mark.parametrize("psk8, seed", [(0, 5291), (1, 5741)])
+def test_reset_gains_decide_right_from_bring_up_symbol(psk8, seed):
+    # A seed whose 8PSK bursts include one that starts a quarter symbol off
+    # and locks late, so an earlier figure fails.
+    scenario = gen_cases.Scenario("bring_up", 1200, seed, 6)
+    scenario.table = [0] * 256
+    scenario.program(gen_cases.KP, gen_cases.KI, psk8_carriers=range(24) if psk8 else ())
+    scenario.quiet = True
+    timing = np.random.default_rng(seed + 1000)
+    bursts = [scenario.span(carrier, 2, 1191, ppm=-500.0, gain=1024 / gen_cases.AMPLITUDE,
+                            tau=float(timing.uniform(0.0, 2.0)))
+              for carrier in range(scenario.total)]
+    assert scenario.settings.window == 32
+    model = str_model.run_case(scenario.settings, scenario.stimulus())
+
+    checked = 0
+    for burst in bursts:
+        jobs = [job for p, job in model.finished_jobs
+                if job.ontime and not job.killed and p * 6 + job.carrier == burst.carrier]
+        for job in jobs:
+            m = int(round((job.context.pos / 65536.0 - burst.instants[0]) / burst.period))
+            if BRING_UP_RIGHT_FROM <= m < burst.symbols_count:
+                decided = complex(*job.decision)
+                assert point_index(decided, psk8) == point_index(burst.values[m], psk8), \
+                    "carrier %d symbol %d" % (burst.carrier, m)
+                checked += 1
+    assert checked > 24 * 180
+
 def test_squelch_registers():
     settings = str_model.Settings(6)
     base = str_model.CARRIER_BASE + 8 * 23
