@@ -261,10 +261,11 @@ Resets
    * - request in the first cycle after a reset ends
      - After ``rst_reg_n``, a ``reg_req`` at 1 is taken as a new access.
        After ``rst_n``, a waiting request is carried out as above.
-
-Each reset must be held low for at least two ``clk_reg`` cycles, because
-the register port also takes copies of both resets that assert at its
-clock edges.
+   * - shortest assertion
+     - ``rst_reg_n``: two cycles of ``clk_reg`` (40 ns). ``rst_n``: five
+       cycles of ``clk`` (43.4 ns), which covers two cycles of ``clk_reg``.
+       The register port and the partitions take copies of the resets that
+       assert at clock edges, and a shorter pulse can miss them.
 
 Register map
 ============

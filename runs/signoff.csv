@@ -1,18 +1,18 @@
 name,figure,value
-str_partition,bench_cycles_per_symbol,2.0003
-str_partition,cell_area_um2,510275
+str_partition,bench_cycles_per_symbol,2.0006
+str_partition,cell_area_um2,535841
 str_partition,core_area_um2,1.36386e+06
 str_partition,die_area_um2,1.42099e+06
-str_partition,excepted_endpoints,7454
+str_partition,excepted_endpoints,7682
 str_partition,exceptions,6
-str_partition,hold_slack_ns,0.114211
+str_partition,hold_slack_ns,0.119865
 str_partition,max_delays_ns,16
 str_partition,period_ns,8.68
-str_partition,power_mw,21.6118
-str_partition,setup_slack_ns,0.734076
-str_partition,synth_cells,27507
-str_partition,timed_endpoints,23237
-str_partition,wire_length_um,1.5982e+06
+str_partition,power_mw,22.897
+str_partition,setup_slack_ns,0.25581
+str_partition,synth_cells,28651
+str_partition,timed_endpoints,24176
+str_partition,wire_length_um,1.68677e+06
 str_partition_eco,bench_cycles_per_symbol,2.0003
 str_partition_eco,cell_area_um2,532080
 str_partition_eco,core_area_um2,1.36386e+06
