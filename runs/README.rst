@@ -568,3 +568,56 @@ kit's own files (0.1.4).
      - as above
      - as above
      - 15_g128
+   * - repair-x1
+     - both levels, the RTL with both squelch patches merged, before the
+       repairs, in release 1.2's outlines
+     - sign-off ``slack``, ``clocks``, ``electrical`` pass; floorplans equal
+       release 1.2's
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - 16_repair
+   * - repair-x2
+     - both levels, with the loop filter, squelch and reset repairs
+     - sign-off ``structure``, ``crossings``, ``equiv``, ``rtl`` pass;
+       ``gatesim`` fails on the old model's expected outputs
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - 16_repair
+   * - repair-p1
+     - partition, release 1.4
+     - SIGNOFF PASS, recorded
+     - +0.256
+     - 0
+     - +0.120
+     - routed clean
+     - 0
+     - 535,841
+     - 16_repair
+   * - repair-t1
+     - top, release 1.4, with ``repair-p1``'s views
+     - SIGNOFF PASS, recorded
+     - +0.711
+     - 0
+     - +0.114
+     - routed clean
+     - 0
+     - 663,420
+     - 16_repair
+   * - flat-repair-1
+     - both levels flat, on ``repair-p1`` and ``repair-t1``
+     - flat timing PASS in both modes at both corners
+     - +0.255
+     - 0
+     - +0.114
+     - not applicable
+     - not applicable
+     - as ``repair-p1``
+     - 16_repair

@@ -69,20 +69,20 @@ str_partition_release,setup_slack_ns,0.404341
 str_partition_release,synth_cells,28434
 str_partition_release,timed_endpoints,24281
 str_partition_release,wire_length_um,1.85874e+06
-str_top,bench_cycles_per_symbol,2.0003
-str_top,cell_area_um2,660420
+str_top,bench_cycles_per_symbol,2.0006
+str_top,cell_area_um2,663423
 str_top,core_area_um2,3.34278e+06
 str_top,die_area_um2,9.10328e+06
-str_top,excepted_endpoints,11774
+str_top,excepted_endpoints,11624
 str_top,exceptions,16
-str_top,hold_slack_ns,0.103356
+str_top,hold_slack_ns,0.114094
 str_top,max_delays_ns,64.68
 str_top,period_ns,8.68
-str_top,power_mw,128.958
-str_top,setup_slack_ns,0.956401
-str_top,synth_cells,28123
-str_top,timed_endpoints,37549
-str_top,wire_length_um,3.68106e+06
+str_top,power_mw,135.141
+str_top,setup_slack_ns,0.711134
+str_top,synth_cells,28190
+str_top,timed_endpoints,37403
+str_top,wire_length_um,3.54515e+06
 str_top_eco,bench_cycles_per_symbol,2.0003
 str_top_eco,cell_area_um2,660420
 str_top_eco,core_area_um2,3.34278e+06
