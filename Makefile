@@ -284,7 +284,7 @@ ci: lint test
 # antenna deck and the hand-off views with their checks. Every step runs,
 # and any failure fails the target at the end. Each run's output is in
 # build/signoff/NAME.log.
-SIGNOFF_STAGES ?= synth-partition route-partition gds-partition views-partition synth-top route-top gds-top
+SIGNOFF_STAGES ?= bench-src synth-partition route-partition gds-partition views-partition synth-top route-top gds-top
 SIGNOFF_OWN_CHECKS ?= own-checks own-checks-faults check-released-floorplan flat-timing flat-timing-fault \
 	strict-antenna-top handoff handoff-faults
 SIGNOFF_FAILED := build/signoff.failed
