@@ -811,9 +811,11 @@ The requirements count the size as placed, which adds the clock trees,
 port buffers, hold and antenna repair to the synthesized count. The planned
 size is therefore corrected from about 78,000 cells to four times the
 partition's placed count plus the top's, without fill (sign-off's
-``placed_cells``), with the same 16 SRAMs. The locked limits keep their own
-planned sizes for synthesis (``cells`` = 32,000 in the partition, 28,000 at
-the top), which the synthesized netlists meet.
+``placed_cells``), with the same 16 SRAMs. The partition places 35,049
+cells (run ``repair-p1``) and the top 39,498 (run ``repair-t1``), so the
+block is 4 x 35,049 + 39,498 = 179,694 cells. The locked limits keep their
+own planned sizes for synthesis (``cells`` = 32,000 in the partition,
+28,000 at the top), which the synthesized netlists meet.
 
 The skirt writer's local queue is four entries deep, but legal traffic
 never puts more than two words in it (*Verification*, Skirt queue depth).
@@ -829,9 +831,9 @@ the entries stay.
 Floorplan
 =========
 
-Sizes come from the synthesized netlists at ``CARRIERS`` = 6, with flops
-counted at their scan size, at 52% utilization in the partition and 53%
-over the spine (runs ``place-p2`` and ``place-t2``).
+Sizes are those of the floorplans of the released layouts, from the
+synthesized netlists at ``CARRIERS`` = 6 with flops counted at their scan
+size (the layouts of runs ``repair-p1`` and ``repair-t1``).
 
 .. list-table::
    :header-rows: 1
@@ -841,11 +843,11 @@ over the spine (runs ``place-p2`` and ``place-t2``).
      - outline (um)
      - utilization at floorplan
    * - partition
-     - 459,867 + 243,831
+     - 478,958 + 243,831
      - 1,685.76 x 842.94 (2:1), core 1,662.72 x 820.26
-     - 51.6%
+     - 53.0%
    * - spine
-     - 567,180 + 1,205,201
+     - 568,315 + 1,205,201
      - 3,401.52 x 990.36
      - 52.6%
    * - top die
@@ -853,13 +855,11 @@ over the spine (runs ``place-p2`` and ``place-t2``).
      - 3,401.52 x 2,676.24
      -
 
-The first routed pass (runs ``route-p2`` and ``route-t2``) kept these
-outlines, and they were frozen with the RTL. The released layouts keep
-release 1.2's floorplans, which have these outlines, and ``make
-check-released-floorplan`` holds both levels to them (die, rows, tracks,
-pins, macros, blockages and grid). With the squelch the partition's cells
-start at 53.0% of its core, over the planned 52%, and its placement check
-bounds the figure at 54%. The spine starts at 52.6%.
+The outlines are those fixed at RTL freeze, and ``make
+check-released-floorplan`` holds both levels to release 1.2's floorplans
+(die, rows, tracks, pins, macros, blockages and grid). The squelch's cells
+take the partition to 53.0% of its core, one point over the planned 52%,
+and its placement check bounds the figure at 54%.
 
 .. list-table::
    :header-rows: 1
@@ -1050,11 +1050,11 @@ recovery path. The top's side of a port carries the spine wires, up to
    * - scan shift, both levels
      - 40% of 40 ns outside
 
-Flat timing across both levels (run ``route-t2``) confirms the split. At
-the slow corner the worst path into a partition input has 0.92 ns of setup
-slack and the worst path out of a partition output 1.41 ns. At the fast
-corner hold across the edge is at least 0.169 ns. The budgets are kept as
-they are.
+Flat timing across both levels (run ``flat-repair-1``) confirms the split.
+At the slow corner the worst path into a partition input has 1.086 ns of
+setup slack and the worst path out of a partition output 1.493 ns. At the
+fast corner hold across the edge is at least 0.134 ns in both modes, on a
+path out of a partition output. The budgets are kept as they are.
 
 The bank's clock-to-output time at the slow corner is 6.6 to 6.9 ns. With
 0.26 ns uncertainty and 5% derate on the data path, about 1.17 ns is left
@@ -1084,9 +1084,9 @@ clock sinks: the top's registers on each clock, each partition's
 registers, response table and skirt buffer, and the two clock pins of each
 bank. A sink's arrival is taken midway between its early and late arrival,
 as sign-off takes it, so the 5% derates cancel. The offset is a group's
-mean against the mean of the top's registers. On the sign-off runs of
-``route-t2`` (top) and ``route-p2`` (partition), with the report of
-commit ``186af84``, the trees are (ns):
+mean against the mean of the top's registers. On the netlists and
+parasitics of runs ``repair-t1`` (top) and ``repair-p1`` (partition), the
+trees are (ns):
 
 .. list-table::
    :header-rows: 1
@@ -1101,135 +1101,131 @@ commit ``186af84``, the trees are (ns):
      - fast offset
    * - top registers
      - 5630
-     - 2.358
-     - 0.384
+     - 2.356
+     - 0.189
      -
-     - 1.029
-     - 0.194
+     - 1.001
+     - 0.151
      -
    * - top registers, ``clk_reg``
-     - 86
-     - 0.602
+     - 90
+     - 0.548
      - 0.004
      -
-     - 0.244
-     - 0.003
+     - 0.225
+     - 0.005
      -
    * - partition 0 registers
-     - 3724
-     - 2.292
-     - 0.108
-     - -0.066
-     - 0.984
-     - 0.047
-     - -0.045
+     - 3902
+     - 2.215
+     - 0.082
+     - -0.142
+     - 0.932
+     - 0.035
+     - -0.069
    * - partition 1 registers
-     - 3724
-     - 2.234
-     - 0.108
-     - -0.124
-     - 0.967
-     - 0.047
-     - -0.062
+     - 3902
+     - 2.193
+     - 0.082
+     - -0.163
+     - 0.927
+     - 0.035
+     - -0.074
    * - partition 2 registers
-     - 3724
-     - 2.227
-     - 0.108
-     - -0.131
-     - 0.963
-     - 0.047
-     - -0.066
+     - 3902
+     - 2.197
+     - 0.082
+     - -0.159
+     - 0.927
+     - 0.035
+     - -0.074
    * - partition 3 registers
-     - 3724
-     - 2.392
-     - 0.108
-     - +0.033
-     - 1.056
-     - 0.047
-     - +0.027
+     - 3902
+     - 2.172
+     - 0.082
+     - -0.185
+     - 0.911
+     - 0.035
+     - -0.089
    * - bank 0
      - 2
-     - 2.545
+     - 2.386
      - 0.001
-     - +0.187
-     - 1.140
+     - +0.029
+     - 0.999
      - 0.001
-     - +0.110
+     - -0.001
    * - bank 1
      - 2
-     - 2.414
+     - 2.349
+     - 0.001
+     - -0.008
+     - 0.973
      - 0.000
-     - +0.055
-     - 1.019
-     - 0.000
-     - -0.010
+     - -0.027
    * - bank 2
      - 2
-     - 2.236
-     - 0.001
-     - -0.122
-     - 0.996
-     - 0.001
-     - -0.033
+     - 2.306
+     - 0.000
+     - -0.050
+     - 0.937
+     - 0.000
+     - -0.064
    * - bank 3
      - 2
-     - 2.369
-     - 0.000
-     - +0.011
-     - 1.012
-     - 0.000
-     - -0.017
+     - 2.280
+     - 0.001
+     - -0.076
+     - 0.962
+     - 0.001
+     - -0.039
    * - bank 4
      - 2
-     - 2.214
+     - 2.286
      - 0.000
-     - -0.144
-     - 0.983
+     - -0.070
+     - 0.977
      - 0.000
-     - -0.046
+     - -0.023
    * - bank 5
      - 2
-     - 2.338
+     - 2.329
      - 0.001
-     - -0.020
-     - 0.995
+     - -0.028
+     - 0.968
      - 0.001
-     - -0.034
+     - -0.033
    * - bank 6
      - 2
-     - 2.491
+     - 2.293
      - 0.001
-     - +0.133
-     - 1.076
+     - -0.063
+     - 0.968
      - 0.001
-     - +0.047
+     - -0.032
    * - bank 7
      - 2
-     - 2.451
+     - 2.296
      - 0.000
-     - +0.093
-     - 1.063
+     - -0.060
+     - 0.980
      - 0.000
-     - +0.034
+     - -0.021
 
-Inside every partition the response table is clocked 0.055 ns (slow) and
-0.024 ns (fast) before the partition's registers, and the skirt buffer
-0.037 and 0.018 ns before, the same in every copy. At the slow corner
-the partitions' registers arrive between 0.131 ns before and 0.033 ns
-after the top's, well inside the 0.3 ns that flat timing allows.
+Inside every partition the response table is clocked 0.044 ns (slow) and
+0.027 ns (fast) before the partition's registers, and the skirt buffer
+0.022 and 0.020 ns before, the same in every copy. At the slow corner
+the partitions' registers arrive 0.142 to 0.185 ns before the top's, and
+at the fast corner 0.069 to 0.089 ns before, well inside the 0.3 ns that
+flat timing allows.
 
-The top's own registers spread from 2.196 to 2.580 ns at the slow corner
-and from 0.965 to 1.160 ns at the fast one, which matches sign-off's clock
-skew of 0.384 ns. The tree was built to 0.06 ns at the slow corner on the
-placement's wire estimates, and the spread came with routing. The global
-routes show it larger still, 0.51 ns (slow) and 0.37 ns (fast), so the
-top repairs hold on the extracted wires alone, where a repair on the global
-routes would pad paths against skew that the routed tree does not have.
-Every register is 13 cells deep, and most of the spread lies between the five
-trunk branches that carry the top's registers, whose means differ by
-0.30 ns at the slow corner against at most 0.16 ns within one branch.
-The banks hang on the same trunk, from 0.144 ns before to 0.187 ns
-after the top's registers, with bank 0 the latest at both corners. A late
+The top's own registers spread from 2.260 to 2.448 ns at the slow corner
+and from 0.925 to 1.075 ns at the fast one, which matches sign-off's clock
+skew of 0.189 ns (run ``repair-t1``). The top repairs hold on the
+extracted wires alone, where a repair on the global routes would pad paths
+against skew that the routed tree does not have. The banks hang on the
+same trunk, from 0.076 ns before to 0.029 ns after the top's registers at
+the slow corner, with bank 0 the latest at both corners. A late
 bank clock costs hold into the bank's write pins, where the SRAM's own
 hold time is 0.35 ns at the fast corner, and setup of the read data,
 which leaves the bank 6.6 to 6.9 ns after its clock at the slow corner.
