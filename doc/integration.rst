@@ -804,6 +804,27 @@ commit ``41eb8ac``, and their files stay in the tree:
      - the 128 MHz grade, with release 1.2's function
      - ``runs/15_g128.rst``
 
+The released layouts of release 1.4, built from the inputs of commit
+``2acc0ec``, were signed off in these runs (``runs/16_repair.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - what it signed off
+   * - ``repair-p1``
+     - ``signoff/str_partition.toml``, with ``--record``
+     - the partition laid out from ``rtl/`` in release 1.2's floorplan,
+       SIGNOFF PASS
+   * - ``repair-t1``
+     - ``signoff/str_top.toml``, with ``--record``
+     - the top with ``repair-p1``'s partition views, SIGNOFF PASS
+   * - ``flat-repair-1``
+     - ``make flat-timing`` on the netlists and parasitics of both runs
+     - both levels flat, PASS in both modes at both corners (setup
+       +0.255 ns, hold +0.114 ns in functional mode)
+
 The runs below were made at earlier commits. A run of
 ``signoff/str_partition.toml`` or ``signoff/str_top.toml`` among them
 signed off the layout that the configuration built then, from the frozen
@@ -883,7 +904,7 @@ section. The top's side gets 60% of the sample period in functional mode
 and 40% of the shift period in scan shift, and the minimum delay is 0, so
 each side meets hold on its own. The delays count from the mean clock
 arrival at the partition's registers, not from its clock pin. On the routed
-partition (run ``route-p2``) that mean is 1.221 ns after the pin at the
+partition (run ``repair-p1``) that mean is 1.167 ns after the pin at the
 slow corner.
 
 .. list-table::
