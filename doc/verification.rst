@@ -94,11 +94,12 @@ Results
 =======
 
 Coverage and mutants come from sign-off's ``coverage`` and ``mutants``
-groups. The figures below were taken on commit ``c97f5c3``, on the frozen
-RTL without the squelch, where all eleven runs of the time passed at both
-levels and the workload measured 2.0003 cycles per symbol against the goal
-of 2.02. The mutants run took 224 s for the partition and 453 s for the top
-at 4 threads.
+groups of runs ``repair-p1`` (partition) and ``repair-t1`` (top), on
+``rtl/``, where all twelve bench runs passed at both levels and the
+workload measured 2.0006 cycles per symbol against the goal of 2.02.
+Sign-off runs its groups side by side and logs only the time at which each
+ends, 1,964 s (partition) and 1,112 s (top) into the run for the mutants,
+so the mutants' own run time was not measured.
 
 .. list-table::
    :header-rows: 1
@@ -107,33 +108,32 @@ at 4 threads.
      - partition
      - top
    * - lines covered
-     - 99.7% (711 of 713)
-     - 99.6% (1,245 of 1,250)
+     - 99.7% (781 of 783)
+     - 99.8% (1,316 of 1,318)
    * - branches covered
-     - 98.9% (273 of 276)
-     - 98.9% (458 of 463)
+     - 99.0% (299 of 302)
+     - 99.2% (493 of 497)
    * - mutants caught, all modules (bar 26 of 30)
-     - 29 of 30
+     - 28 of 30
      - 30 of 30
    * - mutants caught, control logic (bar 14 of 20)
      - 20 of 20
      - 20 of 20
 
 The ``clamp`` case covers the loop filter's gain cases 1 and 2, its term
-clamp and both integrator clamps, which no case reached before (at commit
-``20c0831`` the lines stood at 705 of 713 and 1,239 of 1,250). What is left
-is the upper link's wait behind a lower link word in the skirt writer,
-which legal traffic never needs (see Skirt queue depth), the saturation of
-the ``overrun`` and ``cut`` counters at 65,535, the register port's
-handling of a request withdrawn before its acknowledge, and the test-mode
-arm of the reset synchronizer.
+clamp and both integrator clamps. What is left is the upper link's wait
+behind a lower link word in the skirt writer (``str_skirt_writer.sv``
+lines 170 and 171), which legal traffic never needs (see Skirt queue
+depth), the saturation of the ``overrun`` and ``cut`` counters at 65,535
+(``str_partition_regs.sv`` lines 142 and 143), and at the top the
+test-mode arm of the reset synchronizer (``str_reset_sync.sv`` line 19).
 
 Surviving mutants
 -----------------
 
-Sign-off's mutants left two that no input can show, one on the frozen RTL
-and one in the squelch. Both parts of the RTL are unchanged in ``rtl/``,
-so both stay listed.
+Sign-off's mutants in run ``repair-p1`` left two that no input can show,
+numbers 7 and 17 of the partition's draw, one in the skirt writer and one
+in the squelch. The top's draw left none.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +141,7 @@ so both stay listed.
    * - mutant
      - why no test catches it
    * - the local skirt queue's write enable for one entry stuck at 1
-       (``str_skirt_writer``, partition draw, mutant 6)
+       (``str_skirt_writer``, partition draw, mutant 7)
      - Legal traffic never holds more than two words in the four-entry
        queue (Skirt queue depth below), so entries 2 and 3 are written but
        never read. No legal input can show the mutant.
@@ -149,17 +149,19 @@ so both stay listed.
        run.
    * - bit 0 of the constant in ``value < MINIMUM`` inverted in the
        squelch's clamp of the rate (``str_saturate`` as
-       ``u_squelch.u_rate``), so the test reads ``value < -2047``
+       ``u_squelch.u_rate``, partition draw, mutant 17), so the test reads
+       ``value < -2047``
      - It differs from the original only at ``value`` = -2048, and there
        both branches give -2048, the clamp's ``MINIMUM`` on one side and
        ``value`` itself on the other. The sign-off analysis did not prove
        it within its time.
 
 The loop filter's clamp of the proportional term, selected as for a gain
-above 2 while the gain is 0 to 2 (``str_loop_filter``, top draw, mutant 10),
-survived until the ``clamp`` case. It is now caught by the run
-``test=rst_reg,case=clamp``: symbol 417, from carrier 1 in the mutated
-partition 0, comes out as ``008057`` instead of ``008056``.
+above 2 while the gain is 0 to 2 (``str_loop_filter``, top draw, mutant
+10), is caught by the ``clamp`` case in the run
+``test=rst_reg,case=clamp``. In run ``repair-t1`` symbol 416, from
+carrier 1 in the mutated partition 0, comes out as ``008058`` instead of
+``00805b``.
 
 Loop filter clamp
 -----------------
@@ -596,12 +598,17 @@ Netlist runs
 ============
 
 Sign-off's ``gatesim`` simulates the bench on the synthesized and routed
-netlists of both levels. The project's own runs on the placed netlists,
-``make own-checks``, shift a pattern through every one of the 20 chains
-and require exactly its stitched length, and in a four-state run from
-reset require that no control output of either level is unknown. ``make
-own-checks-faults`` shows each of these benches failing on a netlist with
-one fault put in.
+netlists of both levels, and in runs ``repair-p1`` and ``repair-t1`` all
+24 of its items passed at each level (the twelve runs on each netlist).
+The project's own runs on the placed netlists, ``make own-checks``, shift
+a pattern through every chain and require exactly its stitched length,
+and in a four-state run from reset require that no control output of
+either level is unknown. On the layouts of those runs both pass: the
+partition's 4 chains of 975 and 976 flops and the top's 20 chains shift
+whole, and the 6 control outputs of the partition and the 3 of the top are
+known after reset. ``make own-checks-faults`` shows each of these benches
+failing on a netlist with one fault put in (one chain of 4 and one of 20
+wrong, one control output unknown at each level).
 
 Earlier releases
 ================
