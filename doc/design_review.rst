@@ -242,8 +242,8 @@ registers, distances and slack.
        latency, and branches of the reset and scan-enable trees. In the
        released layouts the squelch's flops are on the partition's own
        trees, built with every other flop.
-     - sign-off ``electrical`` and ``clocks`` of the ECO'd partition (run
-       ``squelch-p1``) and of ``str_partition``
+     - sign-off ``electrical`` and ``clocks`` of ``str_partition``, both
+       PASS in run ``repair-p1`` (worst fanout 8 of 8, clock slew 62.5 ps)
 
 Spare cells and release review
 ==============================
