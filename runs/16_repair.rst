@@ -255,7 +255,7 @@ reset, the pin table, both floorplan checks) and ``make own-checks-faults``
 pass, ``make check-released-floorplan`` passes at both levels, ``make
 flat-timing-fault`` fails on both of its inputs as it must, and the strict
 antenna deck finds 0 markers on the assembled GDS. ``make test`` passed on
-the integrated tree: both levels' lock, design, bench (15 and 16 runs),
+the integrated tree: both levels' lock, design, bench (12 runs at each level),
 coverage and mutants, the Python tests, the release mutants, the reset-race
 cases and their faults, and the register-latency bench and its failing
 input.
