@@ -529,10 +529,9 @@ partition's Liberty file. Paths inside a partition appear only as that
 file gives them. ``make flat-timing`` times both levels together, and
 the hand-off holds the netlists and SPEF that a chip needs to do the same.
 
-``make handoff`` on release 1.1's layouts (runs ``squelch-p3`` and
-``squelch-t2``), run at commit ``f46c23d`` into an empty
-``build/handoff``, printed the figures below. That whole run took 4 min
-5 s, of which 3 min 45 s went to the twelve SDC files.
+``make handoff`` on release 1.4's layouts (runs ``repair-p1`` and
+``repair-t1``), run at commit ``1d2b72a``, printed the figures below. The
+time of the whole run is not recorded.
 
 .. list-table::
    :header-rows: 1
@@ -541,31 +540,27 @@ the hand-off holds the netlists and SPEF that a chip needs to do the same.
      - worst setup slack (ns)
      - worst hold slack (ns)
      - bytes
-     - session (s)
    * - ``str_top_slow.lib``
-     - 0.772
-     - 0.330
-     - 581,176
-     - 2.2
+     - 0.689
+     - 0.233
+     - 587,660
    * - ``str_top_typ.lib``
-     - 2.416
-     - 0.209
-     - 589,799
-     - 2.0
+     - 2.161
+     - 0.197
+     - 591,470
    * - ``str_top_fast.lib``
-     - 3.164
-     - 0.107
-     - 595,957
-     - 2.1
+     - 2.976
+     - 0.106
+     - 601,047
    * - ``str_top.lef``
      -
      -
-     - 83,793
-     -
+     - 85,075
 
 The slacks cover every path of the top in the session, register to
-register included, not only those in the arcs, and they agree with the
-top's own sign-off run within a few picoseconds.
+register included, not only those in the arcs. They are 22 ps (setup, slow
+corner) and 8 ps (hold, fast corner) below the top's own sign-off run
+(``repair-t1``, +0.711 ns and +0.114 ns).
 
 ``make handoff`` fails unless the abstract and every Liberty file hold
 every port of ``str_top.v``, the abstract has a power and a ground pin on
@@ -614,18 +609,18 @@ the arrival values and the run.
      - setup and hold at the fast corner, where hold is signed off
 
 Use each file at its own corner only. The clock arrives earlier at faster
-corners. On release 1.1's layouts (runs ``squelch-p3`` and ``squelch-t2``)
-the late arrival at the reference register is 1.315 ns at the
-slow corner and 0.537 ns at the fast one in the partition, and 2.535 ns
-and 1.113 ns at the top, so a file timed at another corner is wrong by up
-to 0.78 ns and 1.42 ns, in setup and in hold. The slow file timed at the
-fast corner, for example, shows the partition's hold at -0.554 ns, where
-its own constraints give +0.047 ns. Release 1.1 handed off one file a
-mode, with ``-max`` delays from the slow corner and ``-min`` delays from
-the fast one. At the slow corner that file showed hold down to -0.388 ns
-in the partition and -0.682 ns at the top, where the block's own
-constraints give +0.248 ns and +0.329 ns. ``make handoff`` removes those
-files from ``build/handoff``.
+corners. On release 1.4's layouts (runs ``repair-p1`` and ``repair-t1``,
+arrivals in the table below) the reference register's late arrival moves
+by 0.73 ns from the slow to the fast corner in the partition and by
+1.45 ns on ``clk`` at the top, and its early arrival by 0.65 ns and
+1.30 ns. A file timed at another corner is wrong by up to those amounts,
+in setup and in hold. The slow file timed at the fast corner, for
+example, shows the partition's hold at -0.467 ns, where its own
+constraints give +0.126 ns (case ``slow_at_fast`` below). A single file
+for each mode, with ``-max`` delays from the slow corner and ``-min``
+delays from the fast one, fails hold at the slow corner as well (case
+``release_1_1``), and ``make handoff`` removes such files
+(``str_partition.func.sdc`` and the like) from ``build/handoff``.
 
 ``make handoff`` checks every file in a plain timer session on the final
 netlist with its parasitics at the file's own corner, with no other
@@ -634,12 +629,13 @@ the worst setup and hold slack, with those that the timer gives for the
 project's constraints as held at the same corner, and fails on a
 difference above 2 ps. The arrivals are taken in the layout tool, whose
 clock arrivals can differ from the timer's by a fraction of a picosecond.
-The largest difference seen was 0.76 ps, so the tolerance stays at 2 ps.
-``make handoff`` on release 1.1's layouts (runs ``squelch-p3`` and
-``squelch-t2``, commit ``f46c23d``) gave the figures below. The slacks are
-the worst of the whole level in the timer session with the stand-alone
-file, register paths included. Hold was the same in both modes, and so
-were the differences within 0.01 ps.
+The largest difference on release 1.4's layouts is 0.78 ps, well inside
+the tolerance. ``make handoff`` on those layouts (runs
+``repair-p1`` and ``repair-t1``, commit ``1d2b72a``) gave the figures
+below. The slacks are the worst of the whole level in the timer session
+with the stand-alone file, register paths included. Hold was the same in
+both modes, and so were the differences within 0.01 ps. Each difference
+in the table is the larger of the two modes.
 
 .. list-table::
    :header-rows: 1
@@ -652,46 +648,49 @@ were the differences within 0.01 ps.
      - largest difference, setup / hold (ps)
    * - partition
      - slow
-     - 1.164 / 1.315
-     - 0.685 / 13.827
-     - 0.248
-     - 0.17 / 0.12
+     - 1.100 / 1.243
+     - 0.142 / 13.381
+     - 0.386
+     - 0.271 / 0.241
    * - partition
      - typical
-     - 0.722 / 0.820
-     - 1.765 / 14.659
-     - 0.123
-     - 0.22 / 0.21
+     - 0.675 / 0.789
+     - 1.497 / 14.392
+     - 0.221
+     - 0.103 / 0.110
    * - partition
      - fast
-     - 0.469 / 0.537
-     - 2.272 / 15.136
-     - 0.047
-     - 0.08 / 0.01
+     - 0.450 / 0.515
+     - 2.099 / 14.956
+     - 0.126
+     - 0.136 / 0.086
    * - top
      - slow
-     - ``clk`` 2.224 / 2.535, ``clk_reg`` 0.564 / 0.640
-     - 0.774 / 8.660
-     - 0.329
-     - 0.76 / 0.68
+     - ``clk`` 2.251 / 2.528, ``clk_reg`` 0.513 / 0.584
+     - 0.658 / 7.484
+     - 0.234
+     - 0.588 / 0.783
    * - top
      - typical
-     - ``clk`` 1.419 / 1.629, ``clk_reg`` 0.349 / 0.399
-     - 2.440 / 11.460
-     - 0.209
-     - 0.58 / 0.48
+     - ``clk`` 1.419 / 1.609, ``clk_reg`` 0.320 / 0.366
+     - 2.144 / 10.817
+     - 0.198
+     - 0.395 / 0.378
    * - top
      - fast
-     - ``clk`` 0.956 / 1.113, ``clk_reg`` 0.227 / 0.261
-     - 3.144 / 13.007
-     - 0.107
-     - 0.11 / 0.07
+     - ``clk`` 0.947 / 1.080, ``clk_reg`` 0.209 / 0.241
+     - 2.967 / 12.704
+     - 0.106
+     - 0.023 / 0.121
 
-Each file took about 16 s for the partition and 20 s for the top, in one
-layout-tool session and two timer sessions. ``make handoff-faults`` shows
-the check failing on the bad inputs below, each made from the partition's
-functional files of the same run and timed at one corner. It took 57 s,
-the view check's three cases included.
+At the slow corner these sessions give less setup slack than the levels'
+sign-off runs, +0.142 ns against +0.256 ns for the partition
+(``repair-p1``) and +0.658 ns against +0.711 ns for the top
+(``repair-t1``). The difference has not been traced.
+
+``make handoff-faults`` on the same layouts shows the check failing on the
+bad inputs below, each made from the partition's functional files of the
+same run and timed at one corner. Its time is not recorded.
 
 .. list-table::
    :header-rows: 1
@@ -715,24 +714,24 @@ the view check's three cases included.
    * - ``min_moved``
      - fast file with one ``-min`` delay moved by 5 ps
      - fast
-     - the hold slack of ``sym_ready`` differs by 5.0 ps, setup within
-       0.08 ps
+     - the hold slack of ``sym_ready`` differs by 4.9 ps, setup within
+       0.14 ps
    * - ``slow_at_fast``
      - slow file, which is also release 1.0's single file
      - fast
-     - 584 setup and 584 hold slacks differ, by up to 0.78 ns and 0.70 ns
+     - 584 setup and 584 hold slacks differ, by up to 0.73 ns and 0.65 ns
    * - ``typ_at_fast``
      - typical file
      - fast
-     - 584 setup and 584 hold slacks differ, by up to 0.28 ns and 0.25 ns
+     - 584 setup and 584 hold slacks differ, by up to 0.27 ns and 0.23 ns
    * - ``fast_arrival``
      - slow file written with the fast corner's arrival
      - slow
-     - 582 setup and 583 hold slacks differ, by up to 0.78 ns and 0.70 ns
+     - 582 setup and 583 hold slacks differ, by up to 0.73 ns and 0.65 ns
    * - ``release_1_1``
      - release 1.1's single file
      - slow
-     - 583 hold slacks differ, by up to 0.70 ns, and no setup slack
+     - 583 hold slacks differ, by up to 0.65 ns, and no setup slack
 
 The last two inputs are made by ``fast_arrival.awk`` and
 ``release_1_1.awk`` in ``tests/cases/standalone_sdc``. The files are
