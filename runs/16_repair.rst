@@ -32,6 +32,9 @@ floorplans. Runs:
    * - ``flat-repair-1``
      - ``make flat-timing`` on both levels' sign-off netlists and parasitics
      - PASS in both modes at both corners: setup +0.255 ns, hold +0.114 ns in functional mode
+   * - ``clean-8``, ``clean-9``
+     - ``make signoff`` from fresh clones of ``1d2b72a`` and ``989ccb8``
+     - fails (the bench was not written), then exit 0 (Clean sign-off)
 
 The faults
 ----------
@@ -268,3 +271,28 @@ latency bound rest on the RTL's structure; no simulation shows a
 synchronizer capturing a cycle late. The reset-race bench compares one
 edge a case. The 128 MHz grade was not laid out again and carries the old
 function.
+
+Clean sign-off
+--------------
+
+``make signoff`` from a fresh clone beside the working checkout, so that
+the lock was compared, in an empty build folder:
+
+* ``clean-8``, commit ``1d2b72a``: ``str_partition`` ended SIGNOFF FAIL on
+  ``design`` (``there is no file build/bench/tb/str_tb.sv``) and on every
+  check that runs the bench, because only ``make test`` and ``make lint``
+  wrote the patched bench. It was stopped in the top's run. Commit
+  ``9d2accb`` puts ``bench-src`` first in ``make signoff``.
+* ``clean-9``, commit ``989ccb8``: exit 0 after 1 h 25 min (04:39 to
+  06:04 UTC). Both levels ended SIGNOFF PASS with every recorded figure
+  equal to ``runs/signoff.csv``, the synthesized netlists and both final
+  DEF and GDS files byte for byte as in ``repair-p1`` and ``repair-t1``.
+  The own checks and their failing inputs, both floorplans against release
+  1.2's, flat timing (+0.255 / +0.114 ns) with its failing inputs, the
+  strict antenna deck (0 markers over 31 rules) and the hand-off (31
+  views, each with the same SHA-256 as the recorded hand-off's MANIFEST)
+  with its thirteen failing inputs passed.
+
+CI (``.ci/run``) passed on a fresh clone of commit ``989ccb8`` with an
+empty ``HOME`` in 823 s (13 min 43 s), while ``clean-9`` shared the
+machine.

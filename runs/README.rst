@@ -621,3 +621,28 @@ kit's own files (0.1.4).
      - not applicable
      - as ``repair-p1``
      - 16_repair
+   * - clean-8
+     - both levels, ``make signoff`` from a fresh clone of commit
+       ``1d2b72a`` beside the lock, empty build folder
+     - fails: ``str_partition`` SIGNOFF FAIL, the patched bench was not
+       written (fixed in ``9d2accb``); stopped in the top's run
+     - as ``repair-p1``
+     - 0
+     - as ``repair-p1``
+     - routed clean
+     - 0
+     - as ``repair-p1``
+     - 16_repair
+   * - clean-9
+     - both levels, ``make signoff`` from a fresh clone of commit
+       ``989ccb8`` beside the lock, empty build folder
+     - exit 0 after 1 h 25 min: both SIGNOFF PASS with every figure equal
+       to ``signoff.csv``, layouts byte for byte as recorded, own checks,
+       flat timing, strict antenna deck (0 markers) and hand-off passed
+     - as ``repair-p1``, ``repair-t1``
+     - 0
+     - as above
+     - routed clean
+     - 0
+     - as above
+     - 16_repair
