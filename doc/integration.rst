@@ -98,14 +98,15 @@ stay at its reset value of 1 once the table holds the responses of the
 channelizer's filter; with an empty table the cancellation subtracts
 nothing.
 
-The ``kp`` and ``ki`` reset values (0 and 5) and the reset
-``CONTROL.window`` of 32 samples lock every noiseless burst in the ranges
-below, and its decisions are right from symbol 400 on. The figures come
-from the reference model at C = 6, on bursts of about 590 symbols with
-random data and a random timing phase, raised-cosine pulses of roll-off
-0.35, no skirts and no noise. A level is the amplitude per axis of a QPSK
-symbol, and 8PSK is sent at the same power. A rate error is the symbol
-period's offset from exactly two samples.
+With the ``kp`` and ``ki`` reset values (0 and 5) and the reset
+``CONTROL.window`` of 32 samples, every noiseless burst measured in the
+ranges below locked, and every decision from symbol 400 on was right. A
+burst that the estimator starts near half a symbol off can take longer.
+The figures come from the reference model at C = 6, on bursts of about 590
+symbols with random data and a random timing phase, raised-cosine pulses
+of roll-off 0.35, no skirts and no noise. A level is the amplitude per
+axis of a QPSK symbol, and 8PSK is sent at the same power. A rate error is
+the symbol period's offset from exactly two samples.
 
 .. list-table::
    :header-rows: 1
@@ -225,9 +226,9 @@ kind at 1,024 per axis and no rate error:
      - 0.4%
      - 68
 
-A window of 32 samples is the smallest of those measured that keeps every
-burst right from symbol 400 on. Windows of 25 to 31 and above 32 were not
-measured. ``test_reset_gains_decide_right_from_bring_up_symbol`` in
+A window of 32 samples is the smallest of those measured with which every
+measured burst was right from symbol 400 on. Windows of 25 to 31 and above
+32 were not measured. ``test_reset_gains_decide_right_from_bring_up_symbol`` in
 ``tests/test_model.py`` checks the figure at 1,024 per axis and -500 ppm.
 
 The decoder must accept one symbol per cycle at peak. The average rate is

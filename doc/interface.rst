@@ -198,10 +198,19 @@ While both resets are released, ``reg_ack`` rises within the time below
 after ``reg_req`` rises, given as cycles of ``clk_reg`` plus cycles of
 ``clk``. They include one late cycle at each of the two synchronizers
 that an access crosses and, for a ``TABLE`` access, the wait in each
-partition for a cycle without a regenerator read, which is at most 12
-cycles at C = 6. An access that is not acknowledged within its bound can
-be taken as hung. Accesses are carried out in the order they are made,
-one at a time.
+partition for a cycle without a regenerator read, which is at most 2C
+cycles. The times are at 115.2 MHz and 50 MHz, rounded up. Two cases
+take longer:
+
+* A request that rises in the first two cycles of ``clk_reg`` after a
+  reset ends can take up to two cycles of ``clk_reg`` more, while the
+  reset's synchronizer releases.
+* The first access after ``rst_reg_n`` can also wait for an access that
+  the reset met to finish in the sample domain, up to that access's own
+  bound.
+
+An access that is not acknowledged within its bound can be taken as hung.
+Accesses are carried out in the order they are made, one at a time.
 
 .. list-table::
    :header-rows: 1
@@ -218,15 +227,15 @@ one at a time.
    * - words of carriers below 4C, and a ``CONTROL`` write
      - 7
      - 10
-     - 226.8 ns
+     - 226.9 ns
    * - ``TABLE`` write
      - 7
-     - 23
-     - 339.6 ns
+     - 11 + 2C
+     - 339.7 ns at C = 6, 374.4 ns at C = 8
    * - ``TABLE`` read
      - 7
-     - 25
-     - 357.0 ns
+     - 13 + 2C
+     - 357.1 ns at C = 6, 391.8 ns at C = 8
 
 Resets
 ------

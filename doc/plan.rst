@@ -462,9 +462,11 @@ standing timing error, which grows as a carrier gets weaker (the detector's
 gain goes with the square of the amplitude). The shift of ``e`` by 12 stays
 a floor on purpose: its bias of half a unit in ``es`` cancels the half unit
 that the rounding of halves up adds, so the loop settles where the mean
-Gardner error is zero. Noiseless QPSK at +-300 per axis, at ``kp`` 0 and
-``ki`` 5, settles within 0.015 samples of the symbol centre and decides
-every symbol from its 150th on right (case ``weak_qpsk``).
+Gardner error is zero. In case ``weak_qpsk``, noiseless QPSK at +-300 per
+axis, at ``kp`` 0 and ``ki`` 5, settles within 0.015 samples of the symbol
+centre and decides every symbol from its 150th on right. Other bursts at
+that level can settle farther off, and one that the estimator starts near
+half a symbol off can take longer.
 
 Slicer
 ------

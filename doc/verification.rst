@@ -581,18 +581,22 @@ workload. The longest latencies over the eight runs were:
    * - relayed words
      - 179.98
      - 198.12
-     - 226.8
+     - 226.9
    * - ``TABLE`` write
      - 299.87
      - 310.96
-     - 339.6
+     - 339.7
    * - ``TABLE`` read
      - 318.36
      - 328.32
-     - 357.0
+     - 357.1
 
 ``allstart`` reaches table waits of 12 cycles and runs of 12 regenerator
-reads, the largest that C = 6 allows, and the workload 10 and 10.
+reads, the largest that C = 6 allows, and the workload 10 and 10. The
+bench runs the design's C = 6 with ``clk`` at 8.68 ns and ``clk_reg`` at
+20 ns, and every access starts while both resets are released. The
+``TABLE`` bounds at C = 7 and 8 and the two longer cases after a reset are
+derived from the RTL and not simulated.
 
 Netlist runs
 ============
